@@ -1,0 +1,368 @@
+Dalry-ECA specification
+=======================
+
+Dalry-ECA is the echo-canceller reference alignment engine of a long-reach full-duplex cable transceiver. It keeps the last 4,096 transmit samples, finds the bulk delay of the line echo by correlating decimated receive data against a three-level copy of the transmit data, and then sends the echo canceller one aligned, interpolated transmit reference sample in every ``clk_core`` cycle. A second-order loop driven by the canceller's residual error follows slow drift of the echo delay to 1/16 of a sample and finer.
+
+The block is ``dalry_eca``, one flat level in IHP SG13G2 at 115 MHz, with nine SRAM macros and about 32,000 placed instances. Ports and registers are specified in the interface document (*Dalry-ECA interface*); this document gives the function, the pipeline, clocks, resets and the floorplan, and derives the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+     - Contents
+   * - Capture front end
+     - ``afe_capture``, ``rx_fifo``, ``decimator``
+     - rx_fclk, clk_core
+     - DDR capture of six lanes, 8-entry FIFO with a Gray write pointer, 16-tap decimate-by-4 filter
+   * - Transmit history
+     - ``tx_history``, ``level_history``, ``sram_2p_512x16``, ``sram_1p_512x16``
+     - clk_core
+     - write side, bank addressing, DOUT and rotation registers; second decimator, three-level quantizer and its single-port buffer
+   * - Coarse correlator
+     - ``coarse_correlator``, ``correlator_lane``
+     - clk_core
+     - ``LANES`` lanes, reference window, peak search and quality sum
+   * - Interpolator
+     - ``interpolator``
+     - clk_core
+     - 8 taps, 16 phases, fixed 12-bit coefficients, 16-bit saturated output, reference slope
+   * - Drift tracker
+     - ``drift_tracker``
+     - clk_core
+     - error register, slope delay line, multiply, PI loop filter, delay register with clamp
+   * - Registers and sequencer
+     - ``apb_slave``, ``csr``, ``sequencer``
+     - clk_apb, clk_core
+     - APB3 slave, four-phase request/acknowledge handshake, control and status registers, acquisition state machine
+
+Shared wrappers are ``sync_2ff``, ``reset_sync``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``) and the two SRAM wrappers. No other module instantiates a kit cell. The coefficient tables are in the package ``eca_coeffs_pkg``, written by the committed script ``scripts/gen_coefficients.py``.
+
+Time base
+---------
+
+Core cycle index ``i`` counts ``clk_core`` edges from the first edge at which the core logic leaves reset (``i = 0``). Every unit that works on decimated data uses the same phase: decimated sample ``m`` is produced from the raw samples up to ``i = 4m + 3``. A frame is 32 core cycles (eight decimated samples) and starts where ``i`` is a multiple of 32.
+
+Data path
+---------
+
+Transmit history
+^^^^^^^^^^^^^^^^
+
+The transmit input register samples ``tx_ref`` and ``tx_valid`` at every edge. The sample captured at edge ``k`` is ``tx[k] = tx_ref`` if ``tx_valid`` was high and 0 otherwise, so the history is indexed by time and a silent line stores zeros. ``tx[k]`` is written two edges later, through port A, into bank ``k mod 8`` at address ``(k >> 3) mod 512``. Each bank is one ``RM_IHPSG13_2P_512x16_c2_bm_bist``; bits 9:0 hold the sample and bits 15:10 are written as zero.
+
+The delay register ``D`` is 32 bits, unsigned: a 12-bit integer part ``D_int = D[31:20]``, the 4-bit phase ``p = D[19:16]`` and 16 further fraction bits. The reference sample loaded into ``ec_ref`` at edge ``t`` is
+
+.. math::
+
+   y[t] = \mathrm{sat}_{16}\Big(\big(\textstyle\sum_{j=0}^{7} c[p][j]\, tx[t - 11 - D_{int} + j] + 8\big) \gg 4\Big)
+
+where ``D_int`` and ``p`` are the values the delay register held after edge ``t - 7``, ``c`` is the interpolator table, ``>>`` is an arithmetic shift and ``sat16`` clamps to -32,768 and 32,767. Row ``p`` of the table places the point ``p/16`` of a sample before tap 4, so the reference is the transmit signal at ``t - 7 - D`` with ``D`` read as a fixed-point number, scaled by 64.
+
+Window and clamp. While sample ``n`` is written, the read window holds samples ``n - D_int - 4`` to ``n - D_int + 3``. It must lie inside ``n - 4095`` to ``n - 1``, because sample ``n - 4096`` shares the bank and address of sample ``n``. Hence
+
+- ``D_MIN = 4.0`` (``0x0040_0000``), the newest tap then being the sample written one edge earlier;
+- ``D_MAX = 4091 + 1 - 2^-20`` (``0xFFBF_FFFF``), the oldest tap then being ``n - 4095``.
+
+That gives 4,088 usable integer delays. One clamp at the input of the delay register serves every writer: the tracker, ALIGN, a software write and the reset value. A value below ``D_MIN`` is loaded as ``D_MIN`` and one above ``D_MAX`` as ``D_MAX``. The reset value is ``D_MIN``. The two ports of a bank therefore never address the same word at one edge, and the macros need no collision logic.
+
+Bank addressing. For the window that starts at sample ``s = n - D_int - 4``, bank ``b`` reads the sample ``s + ((b - s) mod 8)``, at address ``((s + ((b - s) mod 8)) >> 3) mod 512``. The rotation register then puts the eight words in tap order by ``s mod 8``.
+
+History full. A flag rises once 4,096 samples have been written since core reset. The sequencer does not leave FILL before it, so no reference is ever read from an unwritten word.
+
+Interpolator and slope
+^^^^^^^^^^^^^^^^^^^^^^
+
+The interpolator forms the eight products ``c[p][j] x_j`` from the rotated taps in one stage and sums them in the next (see the loop table below). The 16 x 8 table has 12-bit signed coefficients, each row summing to 1,024. Phase 0 is the unit impulse on tap 4.
+
+The reference slope is the central difference of the output, ``g[t] = y[t+1] - y[t-1]``, 17 bits signed, on the saturated values. It is available in a register two edges after ``y[t]`` and is delayed with the valid bit of ``y[t]`` for the drift tracker.
+
+Receive path and decimators
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the six AFE lanes carries two bits of a 12-bit two's complement sample per ``rx_fclk`` period. Lane ``l`` presents bit ``2l + 1`` around a rising edge of ``rx_fclk`` and bit ``2l`` around the following falling edge. A rising-edge and a falling-edge register capture the lanes, and the next rising edge writes the assembled sample into the FIFO. One sample is written in every ``rx_fclk`` period.
+
+``rx_fifo`` is an elastic buffer of eight 12-bit entries. The write side writes in every period and has no flow control, so only its 4-bit Gray write pointer crosses to ``clk_core``, through a three-stage synchronizer. The read side reads one entry in every core cycle and checks the distance ``d`` between the synchronized write pointer and its read pointer before each read:
+
+- After a reset the read side waits until ``d`` is at least 2, then sets its read pointer to one behind the synchronized write pointer (``d = 1``) and starts. Until then the receive sample is 0.
+- ``d`` is expected to stay between 0 and 3. Below 0 (underflow) or above 3 (overflow) the read side recentres at ``d = 1``. Samples are then repeated or dropped, at most three, and a slip is reported.
+- The end of an ``rx_rst_n`` reset also counts as a slip, reported when the FIFO restarts.
+
+A slip sets sticky status and counts. In FILL or SWEEP it restarts the sweep; in TRACK it only counts, because tracking does not use the receive path.
+
+Each decimator is a 16-tap symmetric FIR filter (taps 0, -1, -3, -3, 5, 23, 46, 61, 61, 46, 23, 5, -3, -3, -1, 0, sum 256) that produces one output every four core cycles:
+
+.. math::
+
+   d[m] = \mathrm{sat}_{\pm 8191}\Big(\big(\textstyle\sum_{j=0}^{15} h[j]\, r[4m + 3 - j] + 2^{S-1}\big) \gg S\Big)
+
+with ``S = 6`` for the 12-bit receive samples and ``S = 4`` for the 10-bit transmit samples, so that both reach full scale at 14 bits. The output saturates symmetrically to ±8,191, so that a pass of 256 products never exceeds ``2^21 - 1``. ``x[m]`` is the receive decimator's output and ``u[m]`` the transmit decimator's (its input is ``tx[i]``).
+
+Three-level history
+^^^^^^^^^^^^^^^^^^^
+
+``t3[m]`` is +1 if ``u[m] > T``, -1 if ``u[m] < -T`` and 0 otherwise, with ``T`` from the register THRESH. Eight 2-bit values are packed per word (value ``m`` in bits ``2(m mod 8) + 1 : 2(m mod 8)`` of word ``(m >> 3) mod 512``; 0 is ``00``, +1 is ``01``, -1 is ``11``) into the single-port macro ``RM_IHPSG13_1P_512x16_c2_bm_bist``, a circular buffer of 4,096 decimated samples. Accesses use fixed slots of each frame: slot 0 writes the word completed in the previous frame, slot 1 is the steady read of the correlator, and slots 2 to 31 are preload reads. Reads and writes therefore never meet on the port.
+
+A value reaches the macro up to 16 decimated samples after it is made. The correlator's window and preload take the newest 16 values from the packing register and the last written word whenever the value they need is among them, so even lag 0 reads current data.
+
+Coarse correlator
+^^^^^^^^^^^^^^^^^
+
+The sweep covers the lags ``LAG_FIRST`` to 1,023 (register SWEEP) in passes of ``LANES`` consecutive lags. Pass ``q`` covers ``L_q = LAG_FIRST + q * LANES`` to ``L_q + LANES - 1``; lags above 1,023 are ignored. The number of passes is ``ceil((1024 - LAG_FIRST) / LANES)``, or the register's PASSES field where that is smaller and not zero.
+
+A pass lasts 34 frames (1,088 cycles). The first two frames unload the previous pass into the peak search and preload the reference window; the next 32 frames accumulate the 256 decimated samples ``m = M_q`` to ``M_q + 255``. Lane ``k`` accumulates
+
+.. math::
+
+   C(L_q + k) = \textstyle\sum_{m=M_q}^{M_q+255} x[m]\, t3[m - L_q - k]
+
+in a 22-bit register that is clocked through a clock gate only when a decimated sample arrives. The product is ``+x``, ``-x`` or zero, so a lane needs no multiplier.
+
+Peak search. At each unload the lanes are compared, in increasing lag order, by magnitude with the best so far; a strictly larger magnitude replaces it, so ties keep the lowest lag. The sign of the winning correlation is kept. The magnitudes of all lags searched are summed in 32 bits, saturating, for the quality figure (QSUM). With ``LANES = 48`` there are 48 magnitudes per pass, which the 64 cycles of unload still cover.
+
+Drift tracker
+^^^^^^^^^^^^^
+
+``ec_err`` is the canceller's residual, the received signal minus its echo estimate, as 12-bit two's complement. The error register samples ``ec_err`` and ``ec_err_valid`` at every edge. The error sampled at edge ``u`` is paired with the reference sample loaded into ``ec_ref`` at edge ``t = u - 2 - LAT``, where ``LAT`` (0 to 31, register LOOP) is the canceller's own register latency. The slope ``g[t]`` and the valid bit of ``y[t]`` pass through a delay line of ``LAT`` stages for that pairing.
+
+An update happens at edge ``u + 2`` when the error was valid, the paired reference sample was valid, the sequencer is in TRACK and the loop is not held (CTRL.HOLD). With ``s = +1`` for a positive echo and ``s = -1`` for an inverted one,
+
+- edge ``u + 1``: product ``P = e * g`` (29 bits signed);
+- edge ``u + 2``: ``phi = -s * P``; ``I <- sat32(I + (phi >>> KI))``; ``D <- clamp(D + (phi >>> KP) + I_old)``, where ``I_old`` is the integrator before this update.
+
+``KP`` and ``KI`` (0 to 31) are shifts from register LOOP. The integrator ``I`` is 32 bits signed in units of ``D``'s last bit, and ALIGN clears it. ``s`` is the sign of the winning correlation, latched at ALIGN, unless CTRL.POL_OVR sets it from CTRL.POL. A clamped result sets the sticky CLAMP bit and asks the sequencer to re-acquire.
+
+A software write of DELAY loads ``clamp(wdata)`` into ``D`` in any state, and wins over a tracker update in the same cycle; the integrator keeps its value.
+
+Sequencer
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Does
+     - Leaves
+   * - IDLE
+     - ``ec_ref_valid`` low
+     - to FILL on CTRL.START
+   * - FILL
+     - waits for the history to be full and for ``LAG_FIRST + LANES + 16`` decimated samples since reset
+     - to SWEEP
+   * - SWEEP
+     - runs the passes; a slip restarts it at pass 0 with the best cleared
+     - to ALIGN after the last pass
+   * - ALIGN
+     - qualifies the peak, checks its lag, loads ``D`` and clears ``I``
+     - to TRACK, to SWEEP (retry) or to IDLE
+   * - TRACK
+     - ``ec_ref_valid`` follows the data; the loop runs
+     - to FILL on a clamp (re-acquisition), to IDLE at the try limit
+
+Qualification. The peak is accepted when it is non-zero and ``PEAK * QUAL >= QSUM`` (register QUAL; QUAL = 0 requires only a non-zero peak). ``QUAL`` is the number of lags searched divided by the wanted peak-to-mean ratio; the reset value 64 asks for a ratio of 16 over a full sweep. A rejected peak sets NO_PEAK and the sweep is repeated, counting as a try.
+
+Lag check. ALIGN forms ``S = sat13(4 * LAG + OFFSET)``, with OFFSET a signed 13-bit register and ``sat13`` clamping to 0 and 8,191. The lag is searchable when ``S`` lies in ``[D_MIN + 16, D_MAX - 16]``, that is ``20 <= S <= 4075``, which leaves 16 samples of drift margin at each end. The searchable lags are therefore ``ceil((20 - OFFSET)/4) <= LAG <= floor((4075 - OFFSET)/4)`` (lags 5 to 1,018 with OFFSET = 0). A winner outside them sets the sticky LAG_RANGE bit and returns to IDLE, with no automatic retry. Otherwise ``D <- S`` as integer part, with phase and fraction zero.
+
+Re-acquisition. A clamp in TRACK, when CTRL.AUTO is set, starts a new acquisition from FILL and counts a try. Tries (clamps and rejected peaks) are counted from CTRL.START; at the limit REACQ (0 to 15) the sequencer sets REACQ_LIMIT and goes to IDLE. CTRL.START in any state restarts the acquisition and clears the count; CTRL.ABORT returns to IDLE and wins over START in the same write.
+
+Reference valid. The bank address stage attaches a valid bit, high in TRACK, which travels with the data to ``ec_ref_valid``. ``ec_ref_valid`` thus rises with the first sample read at the ALIGN delay and stays high in every cycle whose sample was addressed in TRACK.
+
+Tracking loop budget
+--------------------
+
+The canceller's adaptation bounds the loop from a residual-error sample at the port to the first reference sample that uses the updated delay at 12 core cycles. The design uses 10, counting the edge that samples ``ec_err`` as 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Where
+   * - 1
+     - error input register
+     - canceller ports, right edge
+   * - 2
+     - tracker product ``P``
+     - tracker
+   * - 3
+     - loop filter, integrator and delay register (with clamp)
+     - tracker
+   * - 4
+     - bank address registers, one set beside each macro, with the window valid bit
+     - channel
+   * - 5
+     - the SRAMs latch the address
+     - macros
+   * - 6
+     - DOUT registers, one set beside each macro
+     - channel
+   * - 7
+     - rotation register
+     - channel, middle
+   * - 8
+     - interpolator products
+     - below the lower-row gap
+   * - 9
+     - adder tree
+     - below the lower-row gap
+   * - 10
+     - ``ec_ref`` output register
+     - right edge
+
+The slow-corner SRAM read takes about 6.5 ns from clock to DOUT, so DOUT is registered beside its macro, and the rotation has a whole cycle for its wire across the array. The address and write-data registers sit beside each macro so that the macros' hold requirement (up to 0.85 ns) is met with local delay. Two cycles of the budget are spare, for a second multiplier or adder-tree stage should timing need them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Contents
+   * - ``clk_core``
+     - 8.695 ns
+     - chip clock generator
+     - everything not listed below
+   * - ``rx_fclk``
+     - 8.695 ns
+     - forwarded by the AFE, asynchronous, drifting phase
+     - DDR capture registers and the FIFO write side
+   * - ``clk_apb``
+     - 20 ns
+     - asynchronous
+     - APB3 slave and its half of the handshake
+   * - ``test_clk_core``, ``test_rx_fclk``, ``test_clk_apb``
+     - 40 ns
+     - tester, one on each clock port
+     - every register, in mode shift
+
+The modes are ``func`` and ``shift``. In shift the tester drives the three clock ports from one 25 MHz source; the shift constraints declare a 40 ns clock on each port with the same waveform and time them together, so that each port counts from its own tree's mean arrival and the lockup latches between trees are still checked. ``test_mode`` is 0 in func and 1 in shift, and ``scan_en`` is 1 in shift. The eight scan chains are ordered by clock domain, with a lockup latch wherever a chain passes from one tree to another, and no chain ends on a synchronizer's first stage.
+
+``rx_fclk`` is declared with a 50% waveform. Its 45 to 55% duty cycle matters only on the internal half-cycle transfers from the falling-edge capture register to rising-edge registers, which get an extra 0.435 ns (5% of the period) of uncertainty. The pin window does not depend on the duty cycle.
+
+AFE window. Each lane is valid from 1.3 ns before to 1.1 ns after every ``rx_fclk`` edge at the pins, and every lane must keep 0.2 ns of margin on each side. Stated against ``rx_fclk`` at its pin as delays from the opposite edge:
+
+- maximum input delay ``8.695 / 2 - 1.3 + 0.2 = 3.248`` ns,
+- minimum input delay ``1.1 - 0.2 = 0.9`` ns,
+
+for the rising and, with ``-clock_fall -add_delay``, the falling edge. The capture registers sit in a fence directly above the AFE pins on a small ``rx_fclk`` tree whose insertion delay is matched to the data path, and the per-lane margin table comes from sign-off timing at both corners.
+
+Port budgets. Every other budget counts from the mean clock arrival at the registers: ``tx_ref`` and ``tx_valid`` 4.3 ns in (the encoder is across the die), canceller ports 3.5 ns in and out, APB 9 ns in and out, test ports half a ``clk_core`` period in func and 10 ns in shift. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF.
+
+Clock-domain crossings
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - FIFO write pointer (Gray, 4 bits)
+     - clk_core
+     - three-stage synchronizer, cleared by the core side's ``rx_rst_n`` clear
+   * - FIFO entries
+     - clk_core
+     - qualified by the synchronized write pointer
+   * - APB request (level)
+     - clk_core
+     - ``sync_2ff``; address, write data and direction held in APB-side registers without reset, qualified by it
+   * - core acknowledge (level)
+     - clk_apb
+     - ``sync_2ff``; read data and error held in core-side registers, qualified by it
+   * - ``core_rst_n``
+     - rx_fclk, clk_apb
+     - ``reset_sync``, asserted asynchronously
+   * - ``rx_rst_n``
+     - clk_core
+     - ``sync_2ff``, used as a synchronous clear of the FIFO read side
+   * - each reset in its own domain
+     - its domain
+     - ``reset_sync``
+
+Resets
+------
+
+Each domain has its own active-low reset port. Each is asserted asynchronously and released through a two-register ``reset_sync``. In ``test_mode`` the synchronizers are bypassed, so reset is controlled from its port. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+     - Minimum low time
+   * - ``core_rst_n``
+     - all core logic and registers (back to their reset values, IDLE, ``D = D_MIN``); the FIFO write side through its ``reset_sync``; the APB side sees it and answers every access with PSLVERR
+     - the APB side's state
+     - 60 ns
+   * - ``rx_rst_n``
+     - capture and FIFO write side at once; the FIFO read side by a synchronous clear two to three core cycles later, which also masks its distance check
+     - all core state; TRACK continues with ``ec_ref_valid`` high
+     - 40 ns
+   * - ``apb_rst_n``
+     - the APB slave and its half of the handshake
+     - every core register; a request the core has already taken completes whole
+     - 60 ns
+
+Derivation of the minimum lengths:
+
+- ``rx_rst_n`` reaches the core side through ``sync_2ff`` as a synchronous clear, so it must be seen at a ``clk_core`` edge by both stages: at least three core periods (26.1 ns) plus margin for the capture registers' own recovery, giving 40 ns. A shorter pulse still clears the write side and then shows at the read side as a clean slip.
+- ``core_rst_n`` must hold the core's request synchronizer in reset until the APB side, which sees the reset asynchronously, has dropped an outstanding request at its next ``clk_apb`` edge (at most 20 ns), and the core's own ``reset_sync`` then adds two core cycles. Three ``clk_apb`` periods, 60 ns, cover that with margin.
+- ``apb_rst_n`` must cover the APB side's ``reset_sync`` and the acknowledge synchronizer: three ``clk_apb`` periods, 60 ns.
+
+Why the FIFO's read side is cleared synchronously. ``rx_rst_n`` clears the write pointer at once. If it also cleared the core-side read pointer and synchronizers asynchronously, their outputs would change inside the setup window of the decimator and the sequencer, which are not in reset, and a mixed pointer value could reach them. The core side therefore takes ``rx_rst_n`` through ``sync_2ff`` as a synchronous clear. The write pointer's synchronizer has three stages, so the clear, which is in force from the second or third core edge after the reset, always arrives before a value captured while the pointer changed can leave the third stage; the distance check is masked while the clear is in force. ``core_rst_n`` reaches the write side through ``reset_sync``, asserted asynchronously, which is safe there because the whole write side is then in reset.
+
+Why the APB request holds its address without reset. An ``apb_rst_n`` that falls while the core is taking a write must not change the address or data under it. The APB side loads them into registers without reset when a request starts, and only the request level is reset. The core either has taken the request whole, and completes it, or never sees it.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of width ``W`` and height ``H``, wider than tall, with the AFE's notch (``W/2`` by ``H/2``) removed at the lower left. The top arm is the full width of the upper half; the right arm is the right half of the lower half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Top arm, upper part
+     - the eight two-port macros in two rows of four, upper row R0 and lower row MX, pin edges facing one horizontal channel of at least 80 um, with a gap in the lower row at its middle
+   * - Channel
+     - address and write-data registers and DOUT registers beside each macro, rotation register at the middle
+   * - Top arm, lower strip
+     - capture fence at the notch's inner corner, FIFO, receive decimator
+   * - Right arm
+     - interpolator below the lower-row gap, tracker and canceller port registers at the right edge, transmit decimator, three-level history with the single-port macro beside the correlator lanes, sequencer, registers
+   * - Top right column
+     - APB slave and handshake
+
+AFE pins lie on the notch's upper edge within about 200 um of the inner corner, with ``rx_fclk`` between the third and fourth lanes and ``rx_rst_n`` beside them. Transmit and canceller ports are on the right edge of the right arm, APB on the top edge above the right column, test ports on the right edge above the canceller ports, and ``core_rst_n`` and ``clk_core`` on the right edge. No macro is rotated by 90 degrees. The notch gets hard placement and routing blockages on every layer. The scripts find macros and pins by query and place them from these rules.
+
+Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1. TopMetal2 stays free for the chip. The macros block Metal1 to Metal4, so the grid crosses their Metal4 supply pins with Metal5 straps. Static drop is at most 3% per rail.
+
+Size and outline
+^^^^^^^^^^^^^^^^
+
+The outline comes from the synthesized area (cells after scan replacement, plus the nine macros) at 52% of the L's area. The channel between the macro rows is at least 80 um, because 40 um channels between stacked IHP SRAMs have failed global routing, and the single-port macro sits in the right arm so that the top arm holds only the two rows, the channel and the lower strip. If the arrangement does not fit the outline, the arrangement changes, never the utilization. The outline's figures, and the lane count chosen from the first synthesis, are recorded below once they are measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - 2P macro
+     - 402.61 x 219.77 um, eight
+     - the kit's LEF
+   * - 1P macro
+     - 236.8 x 191.34 um, one
+     - the kit's LEF
+   * - macro area
+     - 753,150 um2
+     - sum of the above
