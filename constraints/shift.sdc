@@ -1,0 +1,92 @@
+# Dalry-ECA scan shift mode
+
+# Test clocks
+# The tester drives all three clock ports from one 25 MHz source. Each port gets its own clock with the same
+# waveform, timed together, so that every port counts from its own tree and the lockup latches between the
+# trees are checked.
+create_clock -name test_clk_core -period 40.0 [get_ports clk_core]
+create_clock -name test_rx_fclk -period 40.0 [get_ports rx_fclk]
+create_clock -name test_clk_apb -period 40.0 [get_ports clk_apb]
+
+# Margins
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Static test controls
+# test_mode bypasses the reset synchronizers so that the resets come straight from their ports.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en selects the scan path of every flop, opens every clock gate and holds the SRAM enables off.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Registers of the given clocks that nets lead to, forward to a data pin or back to an output, through at most
+# six cells: {name {clock edge} ...}. Other pins of registers end the walk.
+proc registers_met {nets direction clocks} {
+    set kind [expr {$direction eq "forward" ? "-data_pins" : "-output_pins"}]
+    set member {}
+    foreach clock $clocks {
+        foreach edge {rise fall} {
+            foreach pin [all_registers -${edge}_clock $clock $kind] { dict set member [get_full_name $pin] [list $clock $edge] }
+        }
+    }
+    set registers {}
+    foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+    set far [expr {$direction eq "forward" ? "input" : "output"}]
+    set near [expr {$direction eq "forward" ? "output" : "input"}]
+    set found {}
+    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $far"] {
+            set cell [get_cells -of_objects $pin]
+            if {[dict exists $member [get_full_name $pin]]} {
+                dict set found [get_full_name $cell] [dict get $member [get_full_name $pin]]
+            } elseif {![dict exists $registers [get_full_name $cell]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == $near"]]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# {clock edge} of the register that a port meets, else the first clock's rising edge
+proc port_clock {port clocks} {
+    set direction [expr {[get_property $port direction] eq "input" ? "forward" : "back"}]
+    set found [registers_met [get_nets -quiet [get_full_name $port]] $direction $clocks]
+    if {[dict size $found]} { return [lindex [dict values $found] 0] }
+    return [list [lindex $clocks 0] rise]
+}
+
+# Ports
+# Every port has a quarter of the test period. A port is timed against the tree of the register that it meets,
+# which for the scan ports follows the chain order. Ports that meet no register take test_clk_core.
+set timed_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] ni {clk_core rx_fclk clk_apb}} { lappend timed_ports $port }
+}
+foreach port $timed_ports {
+    switch -glob -- [get_full_name $port] {
+        afe_data* - rx_rst_n { set clock test_rx_fclk }
+        apb_* { set clock test_clk_apb }
+        scan_* { lassign [port_clock $port {test_clk_core test_rx_fclk test_clk_apb}] clock edge }
+        default { set clock test_clk_core }
+    }
+    set reference [at_mean_arrival $clock]
+    if {[string match scan_* [get_full_name $port]] && $edge eq "fall"} { lappend reference -clock_fall }
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$reference -max 10.0 $port
+        set_input_delay {*}$reference -min 0.0 $port
+    } else {
+        set_output_delay {*}$reference -max 10.0 $port
+        set_output_delay {*}$reference -min 0.0 $port
+    }
+}
