@@ -1,0 +1,245 @@
+# Holds a placed DEF and the flow's settings to the floorplan and scan targets of the plan.
+# PLACED_DEF=build/dalry_eca/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+set def $::env(PLACED_DEF)
+set root [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+read_lef $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+read_def $def
+
+set block [ord::get_db_block]
+set failures 0
+proc check {name ok detail} {
+    global failures
+    if {$ok} { puts "PASS $name: $detail" } else { puts "FAIL $name: $detail"; incr failures }
+}
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# Outline
+set vertices [[$block getDieAreaPolygon] getPoints]
+set points {}
+for {set index 0} {$index < [$vertices size]} {incr index} {
+    set point [$vertices get $index]
+    lappend points [list [um [$point getX]] [um [$point getY]]]
+}
+if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} { set points [lrange $points 0 end-1] }
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+set half_width [expr {$width / 2.0}]
+set half_height [expr {$height / 2.0}]
+set expected [list [list $half_width 0.0] [list $half_width $half_height] [list 0.0 $half_height] [list 0.0 $height] [list $width $height] [list $width 0.0]]
+set corners_match [expr {[llength $points] == 6}]
+foreach corner $expected {
+    set seen 0
+    foreach point $points {
+        if {abs([lindex $point 0] - [lindex $corner 0]) < 0.01 && abs([lindex $point 1] - [lindex $corner 1]) < 0.01} { set seen 1 }
+    }
+    if {!$seen} { set corners_match 0 }
+}
+check outline [expr {$corners_match && $width > $height}] [format "%.2f x %.2f um, L with the lower-left quarter removed: %s" $width $height $points]
+
+# Utilization over the L
+set l_area [expr {$width * $height * 0.75}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / $l_area}]
+check utilization [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "%.1f%% of the L's %.0f um2 (52%% at the start; placement only adds cells)" $utilization $l_area]
+
+# Keep-outs: nothing placed in the notch, and blockages over it on every layer
+set intruders {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $half_width - 0.001 && [um [$box yMin]] < $half_height - 0.001} { lappend intruders [$inst getName] }
+}
+check notch_cells [expr {![llength $intruders]}] "[llength $intruders] instances in the notch [lrange $intruders 0 4]"
+set blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[um [$box xMin]] <= 0.001 && [um [$box yMin]] <= 0.001 && [um [$box xMax]] >= $half_width - 0.001 && [um [$box yMax]] >= $half_height - 0.001 && ![$blockage isSoft]} { set blocked 1 }
+}
+check notch_placement_blockage $blocked "hard placement blockage over the notch"
+set layers_blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[um [$box xMin]] <= 0.001 && [um [$box yMin]] <= 0.001 && [um [$box xMax]] >= $half_width - 0.001 && [um [$box yMax]] >= $half_height - 0.001} {
+        lappend layers_blocked [[$box getTechLayer] getName]
+    }
+}
+set missing {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [lsearch $layers_blocked [$layer getName]] < 0} { lappend missing [$layer getName] }
+}
+check notch_routing_blockage [expr {![llength $missing]}] "routing obstructions over the notch; missing on: $missing"
+
+# Macros
+set upper {}
+set lower {}
+set single {}
+set macro_right 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set name [$inst getName]
+    check "macro $name orientation" [expr {$orient in {R0 MX}}] $orient
+    set inside [expr {[um [$box xMin]] >= 0 && [um [$box xMax]] <= $width && [um [$box yMin]] >= $half_height && [um [$box yMax]] <= $height || [um [$box xMin]] >= $half_width && [um [$box xMax]] <= $width && [um [$box yMin]] >= 0 && [um [$box yMax]] <= $height}]
+    check "macro $name inside" $inside [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    switch [[$inst getMaster] getName] {
+        RM_IHPSG13_2P_512x16_c2_bm_bist {
+            if {$orient eq "R0"} { lappend upper $inst } else { lappend lower $inst }
+            set macro_right [expr {max($macro_right, [um [$box xMax]])}]
+        }
+        RM_IHPSG13_1P_512x16_c2_bm_bist { lappend single $inst }
+    }
+}
+check macro_rows [expr {[llength $upper] == 4 && [llength $lower] == 4 && [llength $single] == 1}] "[llength $upper] two-port R0, [llength $lower] two-port MX, [llength $single] single-port"
+set channel 1e9
+foreach top $upper {
+    foreach bottom $lower {
+        set channel [expr {min($channel, [um [[$top getBBox] yMin]] - [um [[$bottom getBBox] yMax]])}]
+    }
+}
+check channel [expr {$channel >= 80.0}] [format "%.1f um between the rows" $channel]
+set xs [lsort -real [lmap inst $lower { um [[$inst getBBox] xMin] }]]
+set gaps [lmap left [lrange $xs 0 2] right [lrange $xs 1 3] { expr {$right - $left} }]
+set middle [expr {[lindex $gaps 1] > [lindex $gaps 0] + 20.0 && [lindex $gaps 1] > [lindex $gaps 2] + 20.0}]
+check lower_row_gap $middle "pitches of the lower row $gaps"
+if {[llength $single]} {
+    set box [[lindex $single 0] getBBox]
+    check single_port_place [expr {[um [$box xMin]] >= $half_width && [um [$box yMax]] <= $half_height}] "in the right arm's lower half"
+}
+
+# Pins
+proc pin_box {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { return {} }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+proc ports_like {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] { if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] } }
+    return $names
+}
+set afe_x {}
+foreach name [concat [ports_like afe_data*] rx_fclk rx_rst_n] {
+    lassign [pin_box $name] x0 y0 x1 y1
+    set ok [expr {$x0 ne "" && abs($y0 - $half_height) < 0.01 && $x1 <= $half_width && $half_width - $x0 <= 200.0}]
+    check "pin $name" $ok "on the notch's upper edge within 200 um of the inner corner"
+    if {$x0 ne ""} { dict set afe_x $name $x0 }
+}
+set lanes [lsort -real [lmap name [ports_like afe_data*] { dict get $afe_x $name }]]
+set clock_x [dict get $afe_x rx_fclk]
+check rx_fclk_between_lanes [expr {$clock_x > [lindex $lanes 2] && $clock_x < [lindex $lanes 3]}] "rx_fclk at $clock_x, lanes at $lanes"
+set reset_x [dict get $afe_x rx_rst_n]
+check rx_rst_n_beside [expr {$reset_x < [lindex $lanes 0] || $reset_x > [lindex $lanes end]}] "rx_rst_n at $reset_x"
+
+set canceller_top 0.0
+foreach name [concat [ports_like tx_*] [ports_like ec_*]] {
+    lassign [pin_box $name] x0 y0 x1 y1
+    check "pin $name" [expr {$x0 ne "" && abs($x1 - $width) < 0.01 && $y1 <= $half_height}] "on the right arm's right edge"
+    if {$y1 ne ""} { set canceller_top [expr {max($canceller_top, $y1)}] }
+}
+foreach name [concat test_mode scan_en [ports_like scan_*]] {
+    lassign [pin_box $name] x0 y0 x1 y1
+    check "pin $name" [expr {$x0 ne "" && abs($x1 - $width) < 0.01 && $y0 > $canceller_top}] "on the right edge above the canceller ports"
+}
+foreach name {clk_core core_rst_n} {
+    lassign [pin_box $name] x0 y0 x1 y1
+    check "pin $name" [expr {$x0 ne "" && abs($x1 - $width) < 0.01}] "on the right edge"
+}
+foreach name [concat [ports_like apb_*] clk_apb] {
+    lassign [pin_box $name] x0 y0 x1 y1
+    check "pin $name" [expr {$x0 ne "" && abs($y1 - $height) < 0.01 && $x0 >= $macro_right}] "on the top edge over the right column"
+}
+
+# Routing layers: the flow keeps signals on Metal1 to Metal5, and no port or signal wire is above it
+set settings [read [open $root/flow/libraries.tcl]]
+check routing_setting [regexp -- {set_routing_layers -signal Metal[1-5]-Metal5} $settings] "set_routing_layers in the flow"
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 5} { lappend high [$bterm getName] }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} { lappend high [$net getName]; break }
+    }
+}
+check signal_layers [expr {![llength $high]}] "signals above Metal5: [lrange $high 0 4]"
+
+# Scan chains: scan_in[i] leads through scan flops, lockup latches and buffers to scan_out[i]
+# The next stage of a chain from a net: {flop|latch|port object}, looking through the buffers and inverter
+# pairs that repair put in; a stage reached through an odd number of inverters does not count
+proc next_stage {net chain} {
+    set front [list [list $net 0]]
+    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+        set further {}
+        foreach item $front {
+            lassign $item net inverted
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]" && !$inverted} { return [list port $bterm] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match sg13g2_sdf* $master] && $pin eq "SCD" && !$inverted} { return [list flop $inst] }
+                if {[string match sg13g2_dllrq* $master] && $pin eq "D" && !$inverted} { return [list latch $inst] }
+                if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+                    set out [[$inst findITerm X] getNet]
+                    if {$out ne "NULL"} { lappend further [list $out $inverted] }
+                }
+                if {[string match sg13g2_inv* $master]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend further [list $out [expr {!$inverted}]] }
+                }
+            }
+        }
+        set front $further
+    }
+    return {}
+}
+set chained {}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops } }
+for {set chain 0} {$chain < 8} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL"} { check "scan chain $chain" 0 "ports missing or unconnected"; continue }
+    set net [$in getNet]
+    set length 0
+    set latches 0
+    set reached 0
+    for {set step 0} {$step < 100000} {incr step} {
+        lassign [next_stage $net $chain] kind object
+        if {$kind eq "port"} { set reached 1; break }
+        if {$kind eq ""} break
+        if {$kind eq "flop"} { incr length; dict incr chained [$object getName] } else { incr latches }
+        set net [[$object findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    check "scan chain $chain" [expr {$reached && $length > 0}] "$length flops and $latches lockup latches from scan_in\[$chain\] to scan_out\[$chain\]"
+}
+set once [expr {[dict size $chained] == $scan_flops && [llength [lsearch -all -not [dict values $chained] 1]] == 0}]
+check scan_coverage $once "[dict size $chained] of $scan_flops scan flops on a chain, each once"
+
+puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
+if {$failures} { exit 1 }

@@ -1,0 +1,21 @@
+#!/usr/bin/env python3
+"""Writes a copy of a placed DEF that breaks two floorplan rules: one SRAM is turned by 90 degrees and one
+standard cell is moved into the notch. check_floorplan.tcl must fail on it."""
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+turned = moved = False
+lines = []
+for line in text.splitlines(keepends=True):
+    if not turned and "RM_IHPSG13_2P_512x16_c2_bm_bist" in line and re.search(r"\+ (FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \) \w+", line):
+        line = re.sub(r"(\+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \)) \w+", r"\1 W", line)
+        turned = True
+    elif not moved and re.search(r"- \S+ sg13g2_\w+ .*\+ PLACED \( -?\d+ -?\d+ \) \w+", line):
+        line = re.sub(r"\+ PLACED \( -?\d+ -?\d+ \)", "+ PLACED ( 10000 10000 )", line)
+        moved = True
+    lines.append(line)
+if not (turned and moved):
+    sys.exit("spoil_def: found no macro or no placed cell to change")
+open(target, "w").write("".join(lines))
