@@ -268,7 +268,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 2
      - W1C
      - 0
-     - the tracker reached D_MIN or D_MAX
+     - a tracker update would have left [D_MIN, D_MAX] and was clamped
    * -
      -
      - SLIP
@@ -345,7 +345,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 20:16
      - RW
      - 0
-     - canceller latency, cycles
+     - canceller latency, cycles; change it with HOLD set, since for up to 31 cycles after a change errors can pair with the wrong slope
    * - 0x024
      - REACQ
      - REACQ
@@ -387,7 +387,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 31:0
      - RO
      - 0
-     - saturating sum of the magnitudes of all lags searched
+     - sum of the magnitudes of all lags searched
    * - 0x038
      - SLIPS
      - SLIPS
@@ -425,9 +425,9 @@ The slave follows APB3. In the setup phase it loads address, direction and write
    * - address not in the table (from 0x044 upward)
      - ``apb_pslverr`` = 1, read data zero, a write changes nothing
    * - ``core_rst_n`` low, or the core still leaving reset, when the transfer starts
-     - completes within 4 ``clk_apb`` cycles with ``apb_pslverr`` = 1 and zero data; nothing is written
+     - completes within 6 ``clk_apb`` cycles with ``apb_pslverr`` = 1 and zero data; nothing is written
    * - ``core_rst_n`` falls while the transfer waits
-     - completes within 4 ``clk_apb`` cycles of the reset with ``apb_pslverr`` = 1 and zero data; a write may or may not have taken effect and is lost with the reset
+     - completes within 6 ``clk_apb`` cycles of the reset with ``apb_pslverr`` = 1 and zero data; a write may or may not have taken effect and is lost with the reset
    * - ``apb_rst_n`` falls during a transfer
      - the transfer is abandoned; a write that the core had already taken takes effect whole, any other has no effect
    * - first transfer after ``apb_rst_n`` ends

@@ -122,7 +122,7 @@ A pass lasts 34 frames (1,088 cycles). The first two frames unload the previous 
 
 in a 22-bit register that is clocked through a clock gate only when a decimated sample arrives. The product is ``+x``, ``-x`` or zero, so a lane needs no multiplier.
 
-Peak search. At each unload the lanes are compared, in increasing lag order, by magnitude with the best so far; a strictly larger magnitude replaces it, so ties keep the lowest lag. The sign of the winning correlation is kept. The magnitudes of all lags searched are summed in 32 bits, saturating, for the quality figure (QSUM). With ``LANES = 48`` there are 48 magnitudes per pass, which the 64 cycles of unload still cover.
+Peak search. At each unload the lanes are compared, in increasing lag order, by magnitude with the best so far; a strictly larger magnitude replaces it, so ties keep the lowest lag. The sign of the winning correlation is kept. The magnitudes of all lags searched are summed in 32 bits for the quality figure (QSUM); at most 1,024 magnitudes below ``2^21`` cannot overflow it. With ``LANES = 48`` there are 48 magnitudes per pass, which the 64 cycles of unload still cover.
 
 Drift tracker
 ^^^^^^^^^^^^^
@@ -276,6 +276,9 @@ Clock-domain crossings
    * - core acknowledge (level)
      - clk_apb
      - ``sync_2ff``; read data and error held in core-side registers, qualified by it
+   * - core-in-reset flag (``reset_sync`` of ``core_rst_n`` on ``clk_apb``)
+     - clk_apb
+     - ``sync_2ff``, because the flag falls asynchronously
    * - ``core_rst_n``
      - rx_fclk, clk_apb
      - ``reset_sync``, asserted asynchronously
@@ -301,7 +304,7 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
    * - ``core_rst_n``
      - all core logic and registers (back to their reset values, IDLE, ``D = D_MIN``); the FIFO write side through its ``reset_sync``; the APB side sees it and answers every access with PSLVERR
      - the APB side's state
-     - 60 ns
+     - 100 ns
    * - ``rx_rst_n``
      - capture and FIFO write side at once; the FIFO read side by a synchronous clear two to three core cycles later, which also masks its distance check
      - all core state; TRACK continues with ``ec_ref_valid`` high
@@ -313,8 +316,8 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
 
 Derivation of the minimum lengths:
 
-- ``rx_rst_n`` reaches the core side through ``sync_2ff`` as a synchronous clear, so it must be seen at a ``clk_core`` edge by both stages: at least three core periods (26.1 ns) plus margin for the capture registers' own recovery, giving 40 ns. A shorter pulse still clears the write side and then shows at the read side as a clean slip.
-- ``core_rst_n`` must hold the core's request synchronizer in reset until the APB side, which sees the reset asynchronously, has dropped an outstanding request at its next ``clk_apb`` edge (at most 20 ns), and the core's own ``reset_sync`` then adds two core cycles. Three ``clk_apb`` periods, 60 ns, cover that with margin.
+- ``rx_rst_n`` reaches the core side through ``sync_2ff`` as a synchronous clear, so it must be seen at a ``clk_core`` edge by both stages: at least three core periods (26.1 ns) plus margin for the capture registers' own recovery, giving 40 ns. A pulse shorter than one core period can be missed by the core side while it clears the write pointer, and the read side may then take one jump in the sample stream without reporting a slip. Such a pulse is outside the specification.
+- ``core_rst_n`` must hold the core's request synchronizer in reset until the APB side has dropped an outstanding request. The APB side sees the reset through ``reset_sync`` and a ``sync_2ff`` (the flag falls asynchronously, so it is synchronized before the transfer logic reads it) and drops the request one edge later: at most four ``clk_apb`` periods, 80 ns. The core's own ``reset_sync`` adds two core cycles after the release. Five ``clk_apb`` periods, 100 ns, cover that with margin.
 - ``apb_rst_n`` must cover the APB side's ``reset_sync`` and the acknowledge synchronizer: three ``clk_apb`` periods, 60 ns.
 
 Why the FIFO's read side is cleared synchronously. ``rx_rst_n`` clears the write pointer at once. If it also cleared the core-side read pointer and synchronizers asynchronously, their outputs would change inside the setup window of the decimator and the sequencer, which are not in reset, and a mixed pointer value could reach them. The core side therefore takes ``rx_rst_n`` through ``sync_2ff`` as a synchronous clear. The write pointer's synchronizer has three stages, so the clear, which is in force from the second or third core edge after the reset, always arrives before a value captured while the pointer changed can leave the third stage; the distance check is masked while the clear is in force. ``core_rst_n`` reaches the write side through ``reset_sync``, asserted asynchronously, which is safe there because the whole write side is then in reset.
@@ -364,5 +367,25 @@ The outline comes from the synthesized area (cells after scan replacement, plus 
      - 236.8 x 191.34 um, one
      - the kit's LEF
    * - macro area
-     - 753,150 um2
+     - 753,162 um2
      - sum of the above
+   * - synthesized cells, 32 lanes
+     - 22,887 (3,671 registers)
+     - first synthesis, run 001
+   * - cells per lane
+     - about 180
+     - synthesis at 16, 32 and 48 lanes
+   * - synthesized cells, 48 lanes
+     - 25,655 (4,057 registers)
+     - run 002
+   * - placed instances, 48 lanes
+     - 29,344 (ties, port and repair buffers added)
+     - run 002
+   * - outline at 48 lanes
+     - 2,279.04 x 1,368.36 um box, L area 2,339,552 um2
+     - run 002
+   * - macro channel, lower strip, right column
+     - 101.5 um, 132.3 um, 274.2 um
+     - run 002
+
+Lane count. The lane count is the block's sizing parameter. At 32 lanes the placed design had 26,265 instances, and each lane adds about 180 cells, so even 48 lanes, the top of the accepted range, stays below the planned 32,000. We set ``LANES = 48``, the nearest to the plan, and correct the planned size to about 29,000 placed instances before the clock tree and hold repair, which add roughly 1,000 to 2,000. With 48 lanes a sweep of all 1,024 lags takes 22 passes (23,936 cycles) instead of 32.

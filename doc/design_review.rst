@@ -1,0 +1,79 @@
+Dalry-ECA design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes below about lag 16 read three-level data one lap old, so the near-end echo at lags 3 to 10 is missed.
+     - serious
+     - The window and its preload take the newest 16 values from the packing register and the last written word.
+     - ``test=lags``: echoes at coarse lags 0, 3, 7, 8, 9, 15 and 16 each acquire their lag
+   * - R2
+     - Sweep lags exceed the usable history; ALIGN can wrap to a small delay; clamp and re-acquire can loop forever; a software write of 0 collides on a bank.
+     - serious
+     - One clamp to ``[D_MIN, D_MAX] = [4.0, 4091.99]`` at the delay register's input for every writer; ALIGN's saturating 13-bit sum; searchable lags with 16 samples of drift margin; a winner outside them sets LAG_RANGE and returns to IDLE; tries are counted and limited.
+     - ``test=range``: both ends of the searchable range, one lag outside, software writes of 0 and 4,095 clamped, delay at both bounds and across the history wrap
+   * - R3
+     - An inverted echo drives the loop away until it clamps.
+     - serious
+     - ALIGN latches the sign of the winning correlation and the tracker negates its product for a negative one; CTRL.POL_OVR overrides.
+     - ``test=inverted``: an inverted echo acquires and tracks a delay ramp
+   * - R4
+     - ``ec_ref_valid`` follows the state, so the first samples after ALIGN come from the old delay.
+     - moderate
+     - A valid bit travels with the data from the bank address stage; tracker updates use only errors whose reference was valid.
+     - ``test=valid``: first valid sample after ALIGN and after a software DELAY write equal the model's
+   * - R5
+     - A slip or ``rx_rst_n`` alone forces re-acquisition while tracking.
+     - moderate
+     - A slip in TRACK only counts; in FILL or SWEEP it restarts the sweep.
+     - ``test=rx_reset``: ``rx_rst_n`` pulsed in TRACK with ``ec_ref_valid`` held high, and a slip during SWEEP
+   * - R6
+     - The FIFO pointer synchronizers see the other side's reset late and capture a mixed pointer.
+     - moderate
+     - The write side takes ``core_rst_n`` through ``reset_sync``, asserted asynchronously. The read side takes ``rx_rst_n`` as a synchronous clear, and the write pointer has a three-stage synchronizer, so the clear always comes first (see S1).
+     - ``test=rx_reset``: each reset asserted in each cycle of a FIFO transfer, no phantom sample
+   * - R7
+     - One test clock on three ports fails the port-register rule in shift.
+     - moderate
+     - Three 40 ns clocks, one per clock port, with one waveform and timed together.
+     - sign-off early run in mode shift on the placed layout
+   * - R8
+     - At 52% the outline can be smaller than the macro arrangement needs.
+     - moderate
+     - The single-port macro moves to the right arm; the arrangement changes, never the utilization.
+     - the placement run reports the channel width and the strip heights
+   * - R9
+     - A full pass at -8,192 overflows the 22-bit accumulator; the quality sum needs 32 bits.
+     - minor
+     - The decimators saturate to ±8,191; QSUM is 32 bits and saturates.
+     - ``test=fullscale``: a whole pass at full scale gives the model's peak
+   * - R10
+     - Test ports had no functional-mode budget.
+     - minor
+     - Half a ``clk_core`` period in func, 10 ns in shift.
+     - sign-off early run in mode func
+   * - S1
+     - ``rx_rst_n`` alone falling just before a ``clk_core`` edge clears core-side FIFO registers asynchronously while the decimator and sequencer run, so a mixed value can reach them.
+     - serious
+     - The core side takes ``rx_rst_n`` through ``sync_2ff`` as a synchronous clear that also masks the distance check; the write pointer's synchronizer has three stages.
+     - ``test=rx_reset``: ``rx_rst_n`` at each phase against ``clk_core`` during SWEEP gives one clean slip and a restarted sweep
+   * - S2
+     - A sweep that misses the echo (``tx_valid`` low over the right pass) enters TRACK on a noise peak.
+     - serious
+     - ALIGN accepts a peak only if it is non-zero and ``PEAK * QUAL >= QSUM``; otherwise NO_PEAK is set and the sweep repeats within the try limit.
+     - ``test=no_peak``
+   * - S3
+     - ``apb_rst_n`` falling while the core takes a write clears the held address and data, so a wrong value can land in another register.
+     - serious
+     - The APB side holds address, data and direction in registers without reset, loaded only when a request starts; only the request level is reset.
+     - ``test=resets``: ``apb_rst_n`` in each cycle of a write; the target register holds the old or the new value and no other register changes
