@@ -427,7 +427,7 @@ The slave follows APB3. In the setup phase it loads address, direction and write
    * - ``core_rst_n`` low, or the core still leaving reset, when the transfer starts
      - completes within 6 ``clk_apb`` cycles with ``apb_pslverr`` = 1 and zero data; nothing is written
    * - ``core_rst_n`` falls while the transfer waits
-     - completes within 6 ``clk_apb`` cycles of the reset with ``apb_pslverr`` = 1 and zero data; a write may or may not have taken effect and is lost with the reset
+     - if the core had already taken the transfer, it completes normally within 3 ``clk_apb`` cycles of the reset (a read returns the register as the core read it); otherwise it completes within 6 ``clk_apb`` cycles of the reset with ``apb_pslverr`` = 1 and zero data. A write that was taken is lost with the reset
    * - ``apb_rst_n`` falls during a transfer
      - the transfer is abandoned; a write that the core had already taken takes effect whole, any other has no effect
    * - first transfer after ``apb_rst_n`` ends

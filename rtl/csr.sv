@@ -113,11 +113,11 @@ module csr #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else if (take) begin
+  // Held response, no reset
+  // A core reset can come after the acknowledge has left, so the APB side may still complete with these
+  // registers; they keep the data of the transfer that the core took.
+  always_ff @(posedge clk) begin
+    if (take) begin
       ack_rdata <= (req_write || !mapped) ? '0 : read_value;
       ack_error <= !mapped;
     end

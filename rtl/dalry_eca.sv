@@ -65,10 +65,12 @@ module dalry_eca #(
     .rst_n_out(core_rst_n_apb)
   );
 
-  // The core-in-reset flag falls asynchronously, so the APB side reads it through a synchronizer.
+  // The core-in-reset flag falls asynchronously, so the APB side reads it through a synchronizer. It resets to
+  // one so that the first transfer after an APB reset is not refused; the acknowledge synchronizer, which also
+  // resets to one, holds that transfer until the flag has passed.
   sync_2ff #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_core_up_apb (
     .clk(clk_apb),
     .rst_n(apb_rst_n_sync),
