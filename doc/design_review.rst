@@ -31,17 +31,17 @@ The plan was reviewed before design work by reviewers who had only the statement
      - ``ec_ref_valid`` follows the state, so the first samples after ALIGN come from the old delay.
      - moderate
      - A valid bit travels with the data from the bank address stage; tracker updates use only errors whose reference was valid.
-     - ``test=valid``: first valid sample after ALIGN and after a software DELAY write equal the model's
+     - every run compares each ``ec_ref`` sample with the model, the first one after ALIGN included; ``test=range`` and ``test=registers`` add software DELAY writes in TRACK
    * - R5
      - A slip or ``rx_rst_n`` alone forces re-acquisition while tracking.
      - moderate
      - A slip in TRACK only counts; in FILL or SWEEP it restarts the sweep.
-     - ``test=rx_reset``: ``rx_rst_n`` pulsed in TRACK with ``ec_ref_valid`` held high, and a slip during SWEEP
+     - ``test=slips``: ``rx_rst_n`` pulsed in TRACK at eight phases with ``ec_ref_valid`` held high, and a slip during SWEEP restarting the sweep; ``test=drift`` runs with a drifting ``rx_fclk``
    * - R6
      - The FIFO pointer synchronizers see the other side's reset late and capture a mixed pointer.
      - moderate
      - The write side takes ``core_rst_n`` through ``reset_sync``, asserted asynchronously. The read side takes ``rx_rst_n`` as a synchronous clear, and the write pointer has a three-stage synchronizer, so the clear always comes first (see S1).
-     - ``test=rx_reset``: each reset asserted in each cycle of a FIFO transfer, no phantom sample
+     - ``test=slips``: ``rx_rst_n`` and ``core_rst_n`` at 16 phase positions across both clocks' periods, each sweep afterwards matching the model exactly
    * - R7
      - One test clock on three ports fails the port-register rule in shift.
      - moderate
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the statement
      - A full pass at -8,192 overflows the 22-bit accumulator; the quality sum needs 32 bits.
      - minor
      - The decimators saturate to ±8,191; QSUM is 32 bits and saturates.
-     - ``test=fullscale``: a whole pass at full scale gives the model's peak
+     - ``test=fullscale``: whole passes at +8,191 and -8,191 give the model's peak, and a full sweep's QSUM uses bit 31
    * - R10
      - Test ports had no functional-mode budget.
      - minor
@@ -66,14 +66,14 @@ The plan was reviewed before design work by reviewers who had only the statement
      - ``rx_rst_n`` alone falling just before a ``clk_core`` edge clears core-side FIFO registers asynchronously while the decimator and sequencer run, so a mixed value can reach them.
      - serious
      - The core side takes ``rx_rst_n`` through ``sync_2ff`` as a synchronous clear that also masks the distance check; the write pointer's synchronizer has three stages.
-     - ``test=rx_reset``: ``rx_rst_n`` at each phase against ``clk_core`` during SWEEP gives one clean slip and a restarted sweep
+     - ``test=slips``: ``rx_rst_n`` 20 ps, 200 ps and 1 ns before a ``clk_core`` edge during SWEEP gives one slip and a restarted sweep that matches the model
    * - S2
      - A sweep that misses the echo (``tx_valid`` low over the right pass) enters TRACK on a noise peak.
      - serious
      - ALIGN accepts a peak only if it is non-zero and ``PEAK * QUAL >= QSUM``; otherwise NO_PEAK is set and the sweep repeats within the try limit.
-     - ``test=no_peak``
+     - ``test=nopeak``: the echo's pass silenced by ``tx_valid``; the peak is rejected, NO_PEAK is set and the repeated sweep finds the echo
    * - S3
      - ``apb_rst_n`` falling while the core takes a write clears the held address and data, so a wrong value can land in another register.
      - serious
      - The APB side holds address, data and direction in registers without reset, loaded only when a request starts; only the request level is reset.
-     - ``test=resets``: ``apb_rst_n`` in each cycle of a write; the target register holds the old or the new value and no other register changes
+     - ``test=resets``: ``apb_rst_n`` in 2.5 ns steps across a write; the target register holds the old or the new value and every other register is unchanged
