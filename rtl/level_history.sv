@@ -54,9 +54,16 @@ module level_history #(
   assign pack_position = sample_count[2:0];
   assign completing = u_valid && (pack_position == 3'd7);
 
+  // A loop over the positions, not an indexed write after a whole copy, which one synthesis front end
+  // reads as a write to position 0 only
   always_comb begin
-    pack_next = pack;
-    pack_next[2*pack_position +: 2] = level;
+    for (int position = 0; position < 8; position++) begin
+      if (position == int'(pack_position)) begin
+        pack_next[2*position +: 2] = level;
+      end else begin
+        pack_next[2*position +: 2] = pack[2*position +: 2];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
