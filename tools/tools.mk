@@ -11,3 +11,12 @@ layout = laypnr -exit flow/$(1).tcl
 
 # equivalence WORK_DIR NETLIST: proves NETLIST equal to the RTL, scan held off
 equivalence = tools/equivalence.sh $(1) $(2)
+
+# The router's own limit on clock skew, passed to the clock tree step. Without it the tree builder spends skew
+# on timing; 0.3 ns keeps the tree well inside the plan's 0.6 ns with SRAM clock pins counted.
+export CLOCK_TREE_OPTIONS := -max_skew 0.3
+
+# simulate4 WORK_DIR TOP SOURCES LIBRARIES: four-state simulation from an unknown start, specify blocks off; the
+# LIBRARIES (cell models) give no tops. A $error, $fatal or failed assertion ends it with exit 1.
+simulate4 = poppy sim --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+	-nospecify --error-exit 1 --cache $(abspath $(1))/cache $(3) $(foreach library,$(4),-v $(library))
