@@ -22,14 +22,40 @@ proc read_kit_liberty {} {
     foreach master $sram_masters { read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
 }
 
+# Slow and fast corners together, from the clock tree on, so that repair sees setup and hold at once. The
+# functional mode is named, so that scan shift can be timed beside it.
+proc read_kit_corners {} {
+    global kit sram_masters platform
+    define_corners slow fast
+    set_mode func
+    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+        read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    }
+}
+
 proc read_constraints {} {
     global platform
     read_sdc $::env(FUNC_SDC)
     source $platform/setRC.tcl
 }
 
-# Cells that no repair may add
-set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
+# Scan shift in scenes of its own, for hold repair: in shift the three trees are timed together, and the
+# paths between them see the full difference of their insertion delays. The scenes exist before the
+# constraints are read, so that port budgets find their trees' mean arrival.
+proc read_shift_mode {} {
+    global sram_masters
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [concat sg13g2_stdcell_slow_1p08V_125C [lmap master $sram_masters { string cat $master _slow_1p08V_125C }]]
+    define_scene shift_fast -mode shift -liberty [concat sg13g2_stdcell_fast_1p32V_m40C [lmap master $sram_masters { string cat $master _fast_1p32V_m55C }]]
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+}
+
+# Cells that no repair may add; the delay cells stay free for hold repair
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
 
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the grid and TopMetal2 is left to the chip
 proc set_layers {} {

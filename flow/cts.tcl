@@ -1,0 +1,56 @@
+# Clock trees, timing repair at the slow and fast corners, and legalization.
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_kit_lef
+read_kit_corners
+read_db $::env(RESULTS)/place.odb
+set_layers
+set_dont_use $repair_dont_use
+read_constraints
+
+# Trees
+# The kit's fanout limit of 8 applies to clock nets too, so no cluster may hold more sinks than that. The
+# router's own options on skew come from the tool settings.
+estimate_parasitics -placement
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} { set tree_options $::env(CLOCK_TREE_OPTIONS) }
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
+
+# Port budgets count from the trees' mean arrival, so the constraints are read again now that the trees stand
+set ::clock_tree_built 1
+read_constraints
+read_shift_mode
+estimate_parasitics -placement
+
+set reports $::env(REPORTS)
+report_clock_latency -digits 3 > $reports/cts_latency_before_repair.rpt
+
+# Repair
+# Hold is repaired in both modes with 0.1 ns in hand, because hold into the SRAMs' address and data pins
+# (up to 0.85 ns) left misses at sign-off with less.
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_latency -scenes $corner -digits 3
+    report_clock_skew -scenes $corner -digits 3
+}
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(RESULTS)/cts.odb
+write_def $::env(RESULTS)/cts.def
