@@ -1,4 +1,4 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets of the plan.
+# Holds a placed or routed DEF and the flow's settings to the floorplan and scan targets of the plan.
 # PLACED_DEF=build/dalry_eca/place.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 set def $::env(PLACED_DEF)
@@ -174,12 +174,15 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} { lappend high [$net getName]; break }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 5} { lappend high [$net getName]; break }
     }
 }
 check signal_layers [expr {![llength $high]}] "signals above Metal5: [lrange $high 0 4]"

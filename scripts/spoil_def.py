@@ -1,8 +1,19 @@
 #!/usr/bin/env python3
 """Writes a copy of a placed DEF that breaks two floorplan rules: one SRAM is turned by 90 degrees and one
-standard cell is moved into the notch. check_floorplan.tcl must fail on it."""
+standard cell is moved into the notch. With --grow, the outline is instead made a tenth larger on each side,
+so that utilization falls below its bound. check_floorplan.tcl must fail on either."""
 import re
 import sys
+
+if sys.argv[1] == "--grow":
+    source, target = sys.argv[2], sys.argv[3]
+    text = open(source).read()
+    area = re.search(r"DIEAREA (.*?) ;", text)
+    if not area:
+        sys.exit("spoil_def: no DIEAREA")
+    grown = re.sub(r"-?\d+", lambda number: str(int(number.group()) * 11 // 10), area.group(1))
+    open(target, "w").write(text[:area.start(1)] + grown + text[area.end(1):])
+    sys.exit(0)
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
