@@ -52,7 +52,7 @@ module drift_tracker (
   // A slope enters at stage LAT and moves down one stage per edge, so stage 1 always holds the slope that was
   // registered LAT edges ago and no wide output mux is needed in front of the multiplier.
   logic signed [16:0] line_slope [1:LINE_STAGES];
-  logic               line_valid [1:LINE_STAGES];
+  logic [LINE_STAGES:1] line_valid;
 
   always_ff @(posedge clk) begin
     for (int stage = 1; stage < LINE_STAGES; stage++) begin
