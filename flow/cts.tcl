@@ -16,6 +16,43 @@ set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} { set tree_options $::env(CLOCK_TREE_OPTIONS) }
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
 
+# Wide tree nets
+# The tree builder bounds its clusters of sinks, not the buffers that a root drives, and once gave the clk_apb
+# port ten. A net of the trees with more than eight loads gets one more level of buffers, its loads taken in
+# groups of eight from left to right, so that every load keeps the same number of stages. Antenna diodes are
+# no fanout and stay on the net.
+proc split_wide_clock_net {net limit} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend loads [list $x "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $loads] <= $limit} return
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set name [$net getName]
+    for {set group 0} {$group < $groups} {incr group} {
+        set pins {}
+        foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lappend pins [lindex $load 1] }
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 -buffer_name ${name}_split_$group -net_name ${name}_split_$group
+    }
+    puts "cts: $name had [llength $loads] loads, split into $groups"
+}
+set block [ord::get_db_block]
+set tree_nets {}
+foreach port {clk_core rx_fclk clk_apb} { lappend tree_nets [$block findNet $port] }
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend tree_nets [$iterm getNet] }
+    }
+}
+foreach net $tree_nets { split_wide_clock_net $net 8 }
+
 # Port budgets count from the trees' mean arrival, so the constraints are read again now that the trees stand
 set ::clock_tree_built 1
 read_constraints

@@ -143,6 +143,9 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     odb::dbObstruction_create $block $layer 0 0 [um $half_width] [um $half_height]
 }
+# The row right above the notch stays empty: a cell there can lose every access point of a pin against the
+# notch's obstructions, which stopped the router once on a capture flop's SCE pin.
+create_blockage -region [list 0 $half_height $half_width [expr {$half_height + $row_height}]]
 
 # Pins
 # A pin on a horizontal edge is a Metal2 stub and one on a vertical edge a Metal3 stub, drawn inward from the
@@ -250,8 +253,8 @@ foreach inst [$block getInsts] {
 set fence_x0 [expr {$afe_left - 20.0}]
 set fence_x1 [expr {$half_width - 0.0}]
 set fence_rows [expr {max(4, int(ceil(2.0 * $capture_area / ($fence_x1 - $fence_x0) / $row_height)))}]
-set fence_y0 $half_height
-set fence_y1 [expr {$half_height + $fence_rows * $row_height}]
+set fence_y0 [expr {$half_height + $row_height}]
+set fence_y1 [expr {$fence_y0 + $fence_rows * $row_height}]
 set region [odb::dbRegion_create $block capture_fence]
 odb::dbBox_create $region [um $fence_x0] [um $fence_y0] [um $fence_x1] [um $fence_y1]
 $region setRegionType EXCLUSIVE
