@@ -66,6 +66,13 @@ if {$scale < 1.0} {
 }
 set half_width [expr {round($least_width * $scale / 2.0 / $site_width) * $site_width}]
 set half_height [expr {round($least_height * $scale / 2.0 / $row_height) * $row_height}]
+puts [format "floorplan: box from 52%% of this netlist %.2f x %.2f um" [expr {2.0 * $half_width}] [expr {2.0 * $half_height}]]
+
+# Frozen outline
+# The box was fixed at RTL freeze (run 005) from 52% of the netlist then; later netlists keep it.
+set frozen_box {2280.00 1368.36}
+set half_width [expr {[lindex $frozen_box 0] / 2.0}]
+set half_height [expr {[lindex $frozen_box 1] / 2.0}]
 set width [expr {2.0 * $half_width}]
 set height [expr {2.0 * $half_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, box %.2f x %.2f um" $cell_area $macro_area $l_area $width $height]
