@@ -211,7 +211,7 @@ check-floorplan-fails: $(BUILD)/place.def
 	@grep -E '^(FAIL)' $(REPORTS)/check_floorplan_spoiled.log
 
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 ci: signoff-bench place early check-floorplan check-floorplan-fails eqcheck scan-shift scan-shift-fails xcheck xcheck-fails
 
