@@ -77,3 +77,13 @@ The plan was reviewed before design work by reviewers who had only the statement
      - serious
      - The APB side holds address, data and direction in registers without reset, loaded only when a request starts; only the request level is reset.
      - ``test=resets``: ``apb_rst_n`` in 2.5 ns steps across a write; the target register holds the old or the new value and every other register is unchanged
+
+Known weaknesses
+----------------
+
+These were found by the mutant check, by probing and by reasoning, and are left as they are.
+
+- Three mutants survive the bench. Losing the reset of the APB side's acknowledge synchronizer only makes the first transfer after ``apb_rst_n`` complete one or two ``clk_apb`` cycles sooner, with correct data, because the synchronizer samples the acknowledge throughout the 60 ns minimum reset. Losing the reset of the correlator's reference window changes nothing, because every pass rewrites all ``LANES`` entries before its first accumulation. Extra preload reads of the three-level buffer while the correlator is idle change nothing at the ports, because each pass fetches its window afresh. A probe bench that recorded every APB response and a checksum of ``ec_ref`` saw no difference for any of them.
+- An ``rx_rst_n`` pulse shorter than one core period can be missed by the FIFO's read side while it clears the write pointer, giving one unreported jump in the sample stream. Such a pulse is below the specified minimum of 40 ns.
+- The bench runs RTL without metastability, so the receive latency through the FIFO came out as 6 cycles at every phase tried, and the latency spread that real synchronizers show is not exercised.
+- Changing LOOP.LAT while residuals are valid can pair errors with the wrong slope for up to 31 cycles; the interface asks for HOLD during such a change.

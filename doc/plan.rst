@@ -389,3 +389,8 @@ The outline comes from the synthesized area (cells after scan replacement, plus 
      - run 002
 
 Lane count. The lane count is the block's sizing parameter. At 32 lanes the placed design had 26,265 instances, and each lane adds about 180 cells, so even 48 lanes, the top of the accepted range, stays below the planned 32,000. We set ``LANES = 48``, the nearest to the plan, and correct the planned size to about 29,000 placed instances before the clock tree and hold repair, which add roughly 1,000 to 2,000. With 48 lanes a sweep of all 1,024 lags takes 22 passes (23,936 cycles) instead of 32.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its outline is fixed from that netlist: 25,725 synthesized cells and 4,057 registers at 48 lanes, 463,884 um2 of cells at their scan size and 753,162 um2 of macros, which at 52% ask for 2,340,473 um2 of L. Snapped to the sites and rows with the macro arrangement's aspect ratio, that gives a bounding box of 2,280.00 x 1,368.36 um and an L of 2,339,896 um2 (the notch is 1,140.00 x 684.18 um). The floorplan script now takes this box as given. Coverage at freeze is 99.7% of lines and 98.5% of branches. Later RTL changes need a reason from a report, a review or a failing test, and keep this outline.
