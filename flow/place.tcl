@@ -48,6 +48,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
+# An unconstrained endpoint, an unclocked register or a loop stops the flow here
+if {[file size $reports/place_check_setup.rpt] > 0} {
+    error "place: check_setup is not clean, see $reports/place_check_setup.rpt"
+}
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3

@@ -77,3 +77,17 @@ Not checked
 The kit's extra DRC rules and its density rules were not run (``extra_rules = false``, for the run time on
 this die). No stricter antenna deck was run on the SRAM pins, where diodes stand at every input. The hand-off
 Liberty and SPEF come from the router's nominal extraction, not sign-off's corner RC.
+
+Placement guard
+---------------
+
+The placement stage now stops when ``check_setup`` is not clean, so CI's flow fails on an unconstrained endpoint
+before the early sign-off runs. It was shown failing once on a copy of the constraints without the transmit
+input delays::
+
+   Warning: There are 11 input ports missing set_input_delay.
+   Error: place.tcl, 54 place: check_setup is not clean, see .../place_check_setup.rpt
+
+With the capture fence one row higher, the AFE lanes' placement slack on ideal clocks is -0.077 ns (it was
++0.353 ns in run 002); after the rx_fclk tree, whose insertion is matched to the lanes, sign-off gives every
+lane at least 0.22 ns beyond its 0.2 ns margin.
