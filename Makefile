@@ -44,7 +44,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route gds picture views check-routed check-routed-fails signoff early eqcheck check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route gds picture views check-routed check-routed-fails signoff early equivalence check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
 all: place
 
 # Synthesis
@@ -196,8 +196,8 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
 
 # The last netlist of the flow against the RTL
-eqcheck: $(BUILD)/place.def
-	$(call equivalence,$(BUILD)/eqcheck,$(BUILD)/place.v)
+equivalence: $(BUILD)/place.def
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
@@ -213,7 +213,7 @@ check-floorplan-fails: $(BUILD)/place.def
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: signoff-bench place early check-floorplan check-floorplan-fails eqcheck scan-shift scan-shift-fails xcheck xcheck-fails
+ci: signoff-bench place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)

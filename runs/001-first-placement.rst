@@ -59,7 +59,7 @@ Checks
 
 ``signoff run --early`` on the placed DEF passed lock, sdc, constrained and exceptions in both modes.
 ``make check-floorplan`` passed, and ``make check-floorplan-fails`` showed it failing on a copy with one SRAM
-turned by 90 degrees and one cell in the notch. eqcheck proved the placed netlist equal to the RTL with
+turned by 90 degrees and one cell in the notch. The equivalence checker proved the placed netlist equal to the RTL with
 ``scan_en`` held at 0.
 
 Unchecked
