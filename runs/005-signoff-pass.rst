@@ -91,3 +91,17 @@ input delays::
 With the capture fence one row higher, the AFE lanes' placement slack on ideal clocks is -0.077 ns (it was
 +0.353 ns in run 002); after the rx_fclk tree, whose insertion is matched to the lanes, sign-off gives every
 lane at least 0.22 ns beyond its 0.2 ns margin.
+
+Clean rebuild
+-------------
+
+``make signoff`` from a fresh clone at commit d0ceefa (outline frozen, RTL frozen), with an empty build folder,
+rebuilt every stage and ended the same way, now with the record check against this run's figures::
+
+   SIGNOFF PASS dalry_eca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS insertion_delay: 1.593 ns, limit 2.7 ns
+   PASS skew: 0.363 ns, limit 0.6 ns
+   scan shift: all 8 chains pass
+   xcheck: no control output unknown after reset
+
+It left every committed generated file (the layout picture, the IR feed points) unchanged.
