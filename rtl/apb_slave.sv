@@ -6,6 +6,7 @@
 module apb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_rst_n,
   input  logic        psel,
   input  logic        penable,

@@ -142,6 +142,7 @@ module dalry_eca #(
     .wr_data(rx_sample),
     .rd_clk(clk_core),
     .rd_rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .rd_clear(!rx_rst_n_core),
     .rd_data(rx_data),
     .running(fifo_running),
@@ -154,6 +155,7 @@ module dalry_eca #(
   ) u_rx_decimator (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .phase(frame_slot[1:0]),
     .in_sample(rx_data),
     .out_sample(x_sample),
@@ -205,6 +207,7 @@ module dalry_eca #(
   drift_tracker u_drift_tracker (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .ec_err(ec_err),
     .ec_err_valid(ec_err_valid),
     .slope(slope),
@@ -247,6 +250,7 @@ module dalry_eca #(
   ) u_tx_decimator (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .phase(frame_slot[1:0]),
     .in_sample(tx_sample),
     .out_sample(u_sample),
@@ -282,6 +286,7 @@ module dalry_eca #(
   sequencer u_sequencer (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .frame_slot(frame_slot),
     .start_command(start_command),
     .abort_command(abort_command),
@@ -327,6 +332,7 @@ module dalry_eca #(
   apb_slave u_apb_slave (
     .clk(clk_apb),
     .rst_n(apb_rst_n_sync),
+    .scan_en(scan_en),
     .core_rst_n(core_up_apb),
     .psel(apb_psel),
     .penable(apb_penable),

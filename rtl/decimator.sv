@@ -10,6 +10,7 @@ module decimator
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          phase,
   input  logic [IN_WIDTH-1:0] in_sample,
   output logic signed [13:0]  out_sample,

@@ -5,6 +5,7 @@
 module drift_tracker (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [11:0]        ec_err,
   input  logic               ec_err_valid,
   input  logic signed [16:0] slope,

@@ -8,6 +8,7 @@ module rx_fifo (
   input  logic [11:0] wr_data,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        scan_en,
   input  logic        rd_clear,
   output logic [11:0] rd_data,
   output logic        running,

@@ -6,6 +6,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [4:0]  frame_slot,
 
   // commands and settings
