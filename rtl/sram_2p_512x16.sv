@@ -11,11 +11,15 @@ module sram_2p_512x16 (
 );
 
   // Enables off in scan shift
+  // A read is selected by B_MEN alone. B_REN stays high outside scan shift, since the macro draws no read energy
+  // in a cycle whose B_MEN is low.
   logic write_enable;
   logic read_enable;
+  logic read_port_on;
 
   assign write_enable = wr_en & ~scan_en;
   assign read_enable = rd_en & ~scan_en;
+  assign read_port_on = ~scan_en;
 
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -38,7 +42,7 @@ module sram_2p_512x16 (
     .B_CLK       (clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
-    .B_REN       (read_enable),
+    .B_REN       (read_port_on),
     .B_ADDR      (rd_addr),
     .B_DIN       (16'd0),
     .B_DLY       (1'b1),

@@ -1,7 +1,8 @@
 // Transmit history: the last 4,096 transmit samples in eight two-port banks and the window read for the interpolator.
-// Sample k is written into bank k mod 8 at address (k >> 3) mod 512, two edges after it is captured. In every cycle
-// the eight banks read the window of eight samples that starts D_int + 4 samples before the one being written, and
-// the rotation register puts the words in tap order (tap 0 oldest) with the phase and valid bit of their delay.
+// Sample k is written into bank k mod 8 at address (k >> 3) mod 512, two edges after it is captured. The window of
+// eight samples starts D_int + 4 samples before the one being written, and the rotation register puts the words in
+// tap order (tap 0 oldest) with the phase and valid bit of their delay. A bank is read only when its word of the
+// window changes, which while the delay holds is one bank per cycle; the other banks' DOUT registers hold.
 module tx_history (
   input  logic             clk,
   input  logic             rst_n,
@@ -98,33 +99,64 @@ module tx_history (
     logic       write_enable;
     logic [8:0] write_address;
     logic [9:0] write_data;
+    logic       write_select;
+    logic       write_clk;
+
+    assign write_select = sample_index[2:0] == 3'(bank);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_enable <= 1'b0;
       end else begin
-        write_enable <= captured && sample_index[2:0] == 3'(bank);
+        write_enable <= captured && write_select;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (sample_index[2:0] == 3'(bank)) begin
-        write_address <= sample_index[11:3];
-        write_data <= tx_sample;
-      end
+    clock_gate u_write_gate (
+      .clk     (clk),
+      .enable  (write_select),
+      .scan_en (scan_en),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_address <= sample_index[11:3];
+      write_data <= tx_sample;
     end
 
     // Read address register
-    // Banks below the window's first bank read the next row.
+    // Banks below the window's first bank read the next row. A bank is read only when its address changes. While
+    // the delay holds, the window moves by one sample per cycle, so every bank has been read within eight cycles of
+    // reset, long before the history holds the window.
+    logic [8:0] next_read_address;
     logic [8:0] read_address;
+    logic       read_request;
+    logic       read_enable;
+    logic       read_clk;
+
+    assign next_read_address = second_row_banks[bank] ? window_next_row[11:3] : window_start[11:3];
+    assign read_request = next_read_address != read_address;
+
+    clock_gate u_read_gate (
+      .clk     (clk),
+      .enable  (read_request),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_address <= 9'd0;
+      end else begin
+        read_address <= next_read_address;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        read_address <= 9'd0;
-      end else if (second_row_banks[bank]) begin
-        read_address <= window_next_row[11:3];
+        read_enable <= 1'b0;
       end else begin
-        read_address <= window_start[11:3];
+        read_enable <= read_request;
       end
     end
 
@@ -136,15 +168,34 @@ module tx_history (
       .wr_en   (write_enable),
       .wr_addr (write_address),
       .wr_data ({6'd0, write_data}),
-      .rd_en   (1'b1),
+      .rd_en   (read_enable),
       .rd_addr (read_address),
       .rd_data (macro_read_data)
     );
 
     // DOUT register
+    // It loads only in the cycle after its bank was read and otherwise keeps the word, which is still in the
+    // window: the clamp keeps every window sample from being overwritten while it is in use.
+    logic       dout_load;
+    logic       dout_clk;
     logic [9:0] dout_word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dout_load <= 1'b0;
+      end else begin
+        dout_load <= read_enable;
+      end
+    end
+
+    clock_gate u_dout_gate (
+      .clk     (clk),
+      .enable  (dout_load),
+      .scan_en (scan_en),
+      .gclk    (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
       dout_word <= macro_read_data[9:0];
     end
 
