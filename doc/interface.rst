@@ -137,6 +137,14 @@ Cycle ``k`` below is the ``clk_core`` edge that samples or loads a port.
 - ``ec_err``/``ec_err_valid`` sampled at edge ``u`` pair with the reference loaded at edge ``u - 2 - LAT``; the delay register changes at edge ``u + 2``, and the first reference that uses the new value is loaded at edge ``u + 9``. Counting edge ``u`` as 1, the loop latency is 10 cycles.
 - When ``ec_ref_valid`` is low, ``ec_ref`` still carries the interpolated sample at the current delay.
 
+History reads. The interpolator's window is read from the eight banks as the specification describes (Transmit history), but a bank is read only at an edge where its address in the window changes. The ports see no difference, and the outcomes where accesses meet are fixed:
+
+- While the delay's integer part holds, the window moves by one sample per cycle, and exactly one bank is read in each cycle (the bank of the sample that enters the window). The other seven DOUT registers keep their words.
+- A step of the integer part by +1 leaves the window where it is for one cycle, so no bank is read. A step by -1 moves it by two samples and reads two banks. A software write of DELAY or an ALIGN reads every bank whose address changes, all eight for a jump of eight samples or more.
+- A read and a write never meet on one bank and address at one edge. The window of the delay after the clamp lies within samples ``n - 4095`` to ``n - 1`` while sample ``n`` is written (specification, Window and clamp), and every writer of the delay register passes that clamp, so the outcome of such a collision is never needed and the banks have no collision logic.
+- A delay step at a history wrap (the window crossing from sample address 511 of a bank to address 0) reads the banks whose addresses change, modulo 512, exactly as elsewhere. The word read is the one the window needs, since the clamp keeps a word from being overwritten while it is in the window.
+- Reads follow the window in every cycle, including outside TRACK, because ``ec_ref`` carries the interpolated sample at the current delay whether or not ``ec_ref_valid`` is high.
+
 AFE capture
 -----------
 

@@ -72,6 +72,8 @@ That gives 4,088 usable integer delays. One clamp at the input of the delay regi
 
 Bank addressing. For the window that starts at sample ``s = n - D_int - 4``, bank ``b`` reads the sample ``s + ((b - s) mod 8)``, at address ``((s + ((b - s) mod 8)) >> 3) mod 512``. The rotation register then puts the eight words in tap order by ``s mod 8``.
 
+Reads. A bank's word of the window changes only when its address does, so each bank's read-address register compares the next address with the one it holds, and the bank is read (``B_MEN`` high for one edge) only when they differ. The read-address register and, one edge later, the DOUT register load behind their own clock gates at those edges alone. While the delay holds, ``s`` advances by one per cycle and one bank is read per cycle, against eight before. The DOUT registers that are not loaded keep words that are still in the window, and the clamp guarantees that none of them has been overwritten in the meantime. ``B_REN`` stays high outside scan shift, since a port whose ``B_MEN`` is low draws no read energy.
+
 History full. A flag rises once 4,096 samples have been written since core reset. The sequencer does not leave FILL before it, so no reference is ever read from an unwritten word.
 
 Interpolator and slope
