@@ -140,7 +140,7 @@ Cycle ``k`` below is the ``clk_core`` edge that samples or loads a port.
 History reads. The interpolator's window is read from the eight banks as the specification describes (Transmit history), but a bank is read only at an edge where its address in the window changes. The ports see no difference, and the outcomes where accesses meet are fixed:
 
 - While the delay's integer part holds, the window moves by one sample per cycle, and exactly one bank is read in each cycle (the bank of the sample that enters the window). The other seven DOUT registers keep their words.
-- A step of the integer part by +1 leaves the window where it is for one cycle, so no bank is read. A step by -1 moves it by two samples and reads two banks. A software write of DELAY or an ALIGN reads every bank whose address changes, all eight for a jump of eight samples or more.
+- A step of the integer part by +1 leaves the window where it is for one cycle, so no bank is read. A step by -1 moves it by two samples and reads two banks. A software write of DELAY or an ALIGN reads every bank whose address changes. The window moves by one sample less than the integer part drops, so all eight banks are read when it moves by eight samples or more in either direction (a delay step of -7 or below, or of +9 or above) After a core reset the read-address registers hold address 0, so the first edge reads every bank whose window address is not 0.
 - A read and a write never meet on one bank and address at one edge. The window of the delay after the clamp lies within samples ``n - 4095`` to ``n - 1`` while sample ``n`` is written (specification, Window and clamp), and every writer of the delay register passes that clamp, so the outcome of such a collision is never needed and the banks have no collision logic.
 - A delay step at a history wrap (the window crossing from sample address 511 of a bank to address 0) reads the banks whose addresses change, modulo 512, exactly as elsewhere. The word read is the one the window needs, since the clamp keeps a word from being overwritten while it is in the window.
 - Reads follow the window in every cycle, including outside TRACK, because ``ec_ref`` carries the interpolated sample at the current delay whether or not ``ec_ref_valid`` is high.
