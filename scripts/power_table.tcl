@@ -432,8 +432,9 @@ foreach library [lrange $libraries 1 end] {
 }
 
 # The analysis weighs each state by the product of the pins' probabilities, as if they were independent. At the
-# real rates a write is a cycle with WEN set and a read one with REN set: in both wrappers a write asserts MEN and
-# WEN, a read MEN and REN, and never WEN with REN.
+# real rates a write is a cycle with MEN and WEN set and a read one with MEN and REN set. In both wrappers WEN and
+# REN are never set together, and each is either held (no toggles) or set only with MEN, so the rate of MEN with
+# one of them is the smaller of the two probabilities.
 set clock_deviation 0.0
 foreach name $macros {
     set master $master_name($name)
@@ -442,13 +443,22 @@ foreach name $macros {
         if {![info exists ::so::activity($name.${port}_CLK)]} continue
         set edges [expr {[density $name.${port}_CLK] / 2.0}]
         foreach enable {MEN WEN REN} { set probability($enable) [duty $name.${port}_$enable] }
-        if {$probability(WEN) + $probability(REN) > $probability(MEN) + 1e-4} {
-            error "power_table: $name port $port has WEN or REN without MEN"
+        foreach enable {WEN REN} {
+            if {[density $name.${port}_$enable] > 0 && $probability($enable) > $probability(MEN) + 1e-4} {
+                error "power_table: $name port $port toggles $enable outside MEN"
+            }
+            set with_men($enable) [expr {min($probability(MEN), $probability($enable))}]
         }
-        set real_probability(MEN&WEN&!REN) $probability(WEN)
-        set real_probability(MEN&!WEN&REN) $probability(REN)
-        set real_probability(MEN&!WEN&!REN) [expr {$probability(MEN) - $probability(WEN) - $probability(REN)}]
-        set real_probability(!MEN&!WEN&!REN) [expr {1.0 - $probability(MEN)}]
+        if {$with_men(WEN) + $with_men(REN) > $probability(MEN) + 1e-4} {
+            error "power_table: $name port $port sets WEN and REN together"
+        }
+        set real_probability(MEN&WEN&!REN) $with_men(WEN)
+        set real_probability(MEN&!WEN&REN) $with_men(REN)
+        set real_probability(MEN&!WEN&!REN) [expr {$probability(MEN) - $with_men(WEN) - $with_men(REN)}]
+        set real_probability(!MEN&WEN&!REN) [expr {$probability(WEN) - $with_men(WEN)}]
+        set real_probability(!MEN&!WEN&REN) [expr {$probability(REN) - $with_men(REN)}]
+        set real_probability(!MEN&!WEN&!REN) [expr {1.0 - $probability(MEN) - $real_probability(!MEN&WEN&!REN)
+                                                    - $real_probability(!MEN&!WEN&REN)}]
         foreach state_kind {write read other} {
             foreach figure {analysis real} { set state_power($name,$port,$state_kind,$figure) 0.0 }
         }
@@ -484,8 +494,8 @@ foreach name $macros {
             lappend failures "$name ${port}_CLK: [format %.4g $clock_pin_power($name,$port)] W in the analysis,\
                 [format %.4g $liberty_clock] W from the Liberty's states"
         }
-        set access($name,$port,write) $probability(WEN)
-        set access($name,$port,read) $probability(REN)
+        set access($name,$port,write) $with_men(WEN)
+        set access($name,$port,read) $with_men(REN)
     }
 }
 
@@ -714,7 +724,7 @@ dict with sram_sum {
 }
 set bank_master $master_name($bank)
 lappend lines ""
-lappend lines "Writes and reads per cycle are the static probabilities of WEN and REN. The write and read columns"
+lappend lines "Writes and reads per cycle are the rates of MEN with WEN and of MEN with REN. The write and read columns"
 lappend lines "hold every pin of their port (clock, enables, address, data and mask), the read port with the"
 lappend lines "switching of its outputs. For the single-port macro they hold only its clock pin's write and read"
 lappend lines [format "states, and its other pins' %.4f mW are in the total alone." [expr {$single_rest * 1e3}]]
@@ -733,10 +743,15 @@ lappend lines [format "which never occurs, %.4f. For %s the clock pin of port A 
     [expr {$clock_pin_power($bank,A) * 1e3}]]
 lappend lines [format "where the Liberty's energy per write at the real rate of %.4f writes per cycle gives %.3f mW." \
     [duty $bank.A_WEN] [expr {$state_power($bank,A,write,real) * 1e3}]]
-lappend lines "The real-rate columns replace each clock pin's part in this way, with a write in every cycle with WEN"
-lappend lines "set and a read in every cycle with REN set. In both wrappers a write asserts MEN and WEN and a read"
-lappend lines "MEN and REN, never WEN and REN together. The reads of the two-port banks are enabled in every cycle,"
-lappend lines "so there the product is exact. Each macro's clock pin power from the Liberty's states, weighed as the"
+lappend lines "The real-rate columns replace each clock pin's part in this way, with a write in every cycle with MEN"
+lappend lines "and WEN set and a read in every cycle with MEN and REN set. In both wrappers WEN and REN are never set"
+if {[density $bank.B_REN] == 0 && [duty $bank.B_REN] > 0.999} {
+    lappend lines "together. The two-port banks hold REN high and select a read by MEN alone, so for their reads the"
+    lappend lines "analysis's product is exact. Each macro's clock pin power from the Liberty's states, weighed as the"
+} else {
+    lappend lines "together. The two-port banks set MEN and REN together, so for their reads the analysis's product is"
+    lappend lines "exact only where they read in every cycle. Each macro's clock pin power from the Liberty's states, weighed as the"
+}
 lappend lines [format "analysis does, matches the analysis's within %.4f%%." [expr {100.0 * $clock_deviation}]]
 lappend lines [format "At the real rates the SRAM macros draw %.2f mW instead of %.2f mW, and the block %.2f mW." \
     [expr {$sram_real * 1e3}] [expr {[dict get $sram_sum all] * 1e3}] \
