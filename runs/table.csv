@@ -13,3 +13,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 012,signoff,48,0.000,0.000,0.901,0.082,0,0,54.8,1282045,34164,"electrical repair with the case analysis of test_mode and scan_en lifted; every check passes but record; ECO finds nothing to change"
 013,signoff,48,0.000,0.000,0.888,0.119,0,0,54.6,1278640,33776,"SIGNOFF PASS in both modes with all closure work; own checks pass; figures recorded"
 014,signoff,48,0.000,0.000,0.888,0.119,0,0,54.6,1278640,33776,"release 1.0: make signoff with --release from a clean clone at 3d55060; SIGNOFF PASS (30 checks, record included) and every own check; layout identical to run 013"
+015,gds,48,0.000,0.000,0.927,0.084,0,0,,1283237,,"reads only where a bank's word changes; history registers behind gates; power 47.72 to 31.20 mW (signoff --only power); other checks not run on this layout"
