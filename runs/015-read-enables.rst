@@ -41,8 +41,8 @@ and the transmit history unit test (``make history-reads``) passed and failed on
 
 The change alone takes the block below the 38.2 mW goal. Timing after the ECO stage, which changed nothing:
 setup +0.927 ns slow and +0.894 ns fast, hold +0.084 ns fast in func and +0.107 ns in shift. The router
-reported no violation and no antenna. The reads that remain cost 0.31 mW per bank, of which 0.25 mW is the read
-itself at one bank per cycle and the rest the idle cycles' clock and the address and data pins.
+reported no violation and no antenna. The read port of each bank now costs 0.31 mW: 19.6 pJ per read at one read in eight cycles is 0.28 mW, and the
+idle cycles' clock and the address and data pins draw the rest.
 
 At the real write rate (a write in one cycle of eight per bank), the Liberty's 23.5 pJ per write gives 2.82 mW
 for the eight banks, where the analysis counts 0.43 mW; the block would then be 33.62 mW. Run 014 has the same
