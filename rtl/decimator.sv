@@ -1,7 +1,9 @@
 // Decimate-by-4 filter with the 16 symmetric taps of the coefficient package. The
-// filter runs at the input rate in four register stages (delay line, pair sums,
-// three partial sums, rounded and saturated output), and the output register
-// takes the result for the sample sampled with phase 3.
+// filter has four register stages (delay line, pair sums, three partial sums,
+// rounded and saturated output), and the output register takes the result for the
+// sample sampled with phase 3. Only one result in four reaches the output, so each
+// stage loads in one phase alone, behind that phase's clock gate. This needs a phase
+// that steps by one at every edge, as the frame counter does.
 module decimator
   import eca_coeffs_pkg::*;
 #(
@@ -21,29 +23,54 @@ module decimator
   localparam int PAIR_WIDTH = IN_WIDTH + 1;
   localparam int SUM_WIDTH = IN_WIDTH + 9;
   localparam int SCALED_WIDTH = SUM_WIDTH - SHIFT;
+  localparam int LINE_TAPS = DECIM_TAPS / 4;
   localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (SHIFT - 1);
   localparam logic signed [SCALED_WIDTH-1:0] LIMIT = SCALED_WIDTH'(8191);
 
-  // delay line, newest first
+  // Phase clocks
+  // Each gate is also open during reset, so that a simulation that starts in reset, with no falling edge on it,
+  // still loads the reset values.
+  logic [3:0] phase_clk;
+
+  for (genvar r = 0; r < 4; r++) begin : gen_phase
+    clock_gate gate (
+      .clk     (clk),
+      .enable  (!rst_n || phase == 2'(r)),
+      .scan_en (scan_en),
+      .gclk    (phase_clk[r])
+    );
+  end
+
+  // Delay line
+  // The line is four interleaved lines of four, line r taking the samples of phase r. After the phase 3 edge,
+  // when the pair sums read it, history[k] is the sample taken k edges earlier, as in a plain 16-stage line.
   logic signed [IN_WIDTH-1:0] history [DECIM_TAPS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int tap = 0; tap < DECIM_TAPS; tap++) begin
-        history[tap] <= '0;
+  for (genvar r = 0; r < 4; r++) begin : gen_line
+    logic signed [IN_WIDTH-1:0] taps [LINE_TAPS];
+
+    always_ff @(posedge phase_clk[r] or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int tap = 0; tap < LINE_TAPS; tap++) begin
+          taps[tap] <= '0;
+        end
+      end else begin
+        taps[0] <= in_sample;
+        for (int tap = 1; tap < LINE_TAPS; tap++) begin
+          taps[tap] <= taps[tap-1];
+        end
       end
-    end else begin
-      history[0] <= in_sample;
-      for (int tap = 1; tap < DECIM_TAPS; tap++) begin
-        history[tap] <= history[tap-1];
-      end
+    end
+
+    for (genvar tap = 0; tap < LINE_TAPS; tap++) begin : gen_tap
+      assign history[4 * tap + 3 - r] = taps[tap];
     end
   end
 
-  // pre-add of mirrored taps
+  // pre-add of mirrored taps, phase 0
   logic signed [PAIR_WIDTH-1:0] pair_sum [PAIRS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
         pair_sum[pair] <= '0;
@@ -55,7 +82,7 @@ module decimator
     end
   end
 
-  // partial sums: small taps, middle taps, centre taps with rounding
+  // partial sums, phase 1: small taps, middle taps, centre taps with rounding
   logic signed [SUM_WIDTH-1:0] product [PAIRS];
 
   always_comb begin
@@ -68,7 +95,7 @@ module decimator
   logic signed [SUM_WIDTH-1:0] middle_sum;
   logic signed [SUM_WIDTH-1:0] centre_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       outer_sum <= '0;
       middle_sum <= '0;
@@ -98,23 +125,31 @@ module decimator
     end
   end
 
-  // Output once per four samples. The first phase 2 after reset belongs to no
-  // sample, so the output waits for a phase 3 input.
+  // Output once per four samples, phase 2. The first phase 2 after reset belongs to
+  // no sample, so the output waits for a phase 3 input.
   logic primed;
+
+  always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      out_sample <= '0;
+    end else begin
+      out_sample <= limited;
+    end
+  end
+
+  always_ff @(posedge phase_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+    end else begin
+      primed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      primed <= 1'b0;
-      out_sample <= '0;
       out_valid <= 1'b0;
     end else begin
-      if (phase == 2'd3) begin
-        primed <= 1'b1;
-      end
       out_valid <= primed && phase == 2'd2;
-      if (phase == 2'd2) begin
-        out_sample <= limited;
-      end
     end
   end
 
