@@ -1,6 +1,6 @@
 // Drift tracker: a proportional-integral loop that steers the delay register from the canceller's residual error.
-// The error is paired with the slope of the reference sample it was computed from, through a delay line of LAT
-// stages, and their product, negated for a positive echo, drives the integrator and the delay register. Every
+// The error is paired with the slope of the reference sample it was computed from, kept LAT edges in a circular
+// buffer, and their product, negated for a positive echo, drives the integrator and the delay register. Every
 // writer of the delay register (the loop, ALIGN and software) passes one clamp to [D_MIN, D_MAX].
 module drift_tracker (
   input  logic               clk,
@@ -31,13 +31,22 @@ module drift_tracker (
 
   localparam logic [31:0] D_MIN = 32'h0040_0000;
   localparam logic [31:0] D_MAX = 32'hFFBF_FFFF;
-  localparam int LINE_STAGES = 31;
+  localparam int SLOTS = 32;
 
   // Error input register
+  // The error and the product load only when valid, because nothing reads them otherwise.
+  logic               error_clk;
   logic signed [11:0] error;
   logic               error_valid;
 
-  always_ff @(posedge clk) begin
+  clock_gate error_gate (
+    .clk     (clk),
+    .enable  (ec_err_valid),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     error <= ec_err;
   end
 
@@ -49,43 +58,118 @@ module drift_tracker (
     end
   end
 
-  // Slope delay line
-  // A slope enters at stage LAT and moves down one stage per edge, so stage 1 always holds the slope that was
-  // registered LAT edges ago and no wide output mux is needed in front of the multiplier.
-  logic signed [16:0] line_slope [1:LINE_STAGES];
-  logic [LINE_STAGES:1] line_valid;
+  // Slope buffer
+  // Slot s holds the slope for the product of an edge whose count is s modulo 32. A slope is written into the
+  // slot LAT edges ahead and into the slot 31 edges ahead, and a later write to a slot wins, so pairing follows
+  // a 31-stage line that slopes enter at stage LAT. After LAT changes from L to L', the first min(L, L') products
+  // keep the old pairing. A raised LAT then gives L' - L products the slope of 31 edges earlier, and a lowered
+  // one leaves L - L' slopes unpaired.
+  logic [4:0]         slot;
+  logic [4:0]         slot_ahead;
+  logic [4:0]         slot_default;
+  logic [4:0]         slot_paired;
+  logic               paired_write;
+  logic [SLOTS-1:0]   slot_clk;
+  logic signed [16:0] slot_slope [SLOTS];
+  logic [SLOTS-1:0]   slot_valid;
 
-  always_ff @(posedge clk) begin
-    for (int stage = 1; stage < LINE_STAGES; stage++) begin
-      line_slope[stage] <= lat == 5'(stage) ? slope : line_slope[stage + 1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 5'd1;
     end
-    line_slope[LINE_STAGES] <= slope;
+  end
+
+  assign slot_ahead = slot + 5'd1;
+  assign slot_default = slot + 5'd31;
+  assign slot_paired = slot + lat;
+  assign paired_write = lat >= 5'd2;
+
+  // A slot is left alone when both the slope and its old contents are invalid. The slot, delay and integrator
+  // gates are also open during reset, so that a simulation that starts in reset, with no falling edge on it, still
+  // loads the reset values.
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : gen_slot
+    logic               write;
+    logic signed [16:0] stored_slope;
+    logic               stored_valid;
+
+    assign write = !rst_n || ((slot_default == 5'(entry) || (paired_write && slot_paired == 5'(entry)))
+                && (slope_valid || stored_valid));
+
+    clock_gate gate (
+      .clk     (clk),
+      .enable  (write),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[entry])
+    );
+
+    always_ff @(posedge slot_clk[entry]) begin
+      stored_slope <= slope;
+    end
+
+    always_ff @(posedge slot_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_valid <= 1'b0;
+      end else begin
+        stored_valid <= slope_valid;
+      end
+    end
+
+    assign slot_slope[entry] = stored_slope;
+    assign slot_valid[entry] = stored_valid;
+  end
+
+  // Read register
+  // It takes the slot of the next edge, or for LAT 1 the slope now at the input, so that the multiplier starts
+  // from a register. LAT 0 bypasses it.
+  logic               read_clk;
+  logic signed [16:0] read_slope_next;
+  logic               read_valid_next;
+  logic signed [16:0] read_slope;
+  logic               read_valid;
+
+  assign read_slope_next = lat == 5'd1 ? slope : slot_slope[slot_ahead];
+  assign read_valid_next = lat == 5'd1 ? slope_valid : slot_valid[slot_ahead];
+
+  clock_gate read_gate (
+    .clk     (clk),
+    .enable  (read_valid_next),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_slope <= read_slope_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= LINE_STAGES; stage++) begin
-        line_valid[stage] <= 1'b0;
-      end
+      read_valid <= 1'b0;
     end else begin
-      for (int stage = 1; stage < LINE_STAGES; stage++) begin
-        line_valid[stage] <= lat == 5'(stage) ? slope_valid : line_valid[stage + 1];
-      end
-      line_valid[LINE_STAGES] <= slope_valid;
+      read_valid <= read_valid_next;
     end
   end
 
   logic signed [16:0] paired_slope;
   logic               paired_valid;
 
-  assign paired_slope = lat == 5'd0 ? slope : line_slope[1];
-  assign paired_valid = lat == 5'd0 ? slope_valid : line_valid[1];
+  assign paired_slope = lat == 5'd0 ? slope : read_slope;
+  assign paired_valid = lat == 5'd0 ? slope_valid : read_valid;
 
   // Product
+  logic               product_clk;
   logic signed [28:0] product;
   logic               product_valid;
 
-  always_ff @(posedge clk) begin
+  clock_gate product_gate (
+    .clk     (clk),
+    .enable  (error_valid && paired_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product <= error * paired_slope;
   end
 
@@ -190,21 +274,44 @@ module drift_tracker (
   end
 
   // Delay register and integrator
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic delay_clk;
+  logic integ_clk;
+
+  clock_gate delay_gate (
+    .clk     (clk),
+    .enable  (!rst_n || sw_write || align_load || update),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
+  clock_gate integ_gate (
+    .clk     (clk),
+    .enable  (!rst_n || align_load || (update && !sw_write)),
+    .scan_en (scan_en),
+    .gclk    (integ_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay <= D_MIN;
+    end else begin
+      delay <= delay_next;
+    end
+  end
+
+  always_ff @(posedge integ_clk or negedge rst_n) begin
+    if (!rst_n) begin
       integ <= 32'd0;
+    end else begin
+      integ <= align_load ? 32'd0 : integ_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       clamp_hit <= 1'b0;
       sw_clamped <= 1'b0;
     end else begin
-      if (sw_write || align_load || update) begin
-        delay <= delay_next;
-      end
-      if (align_load) begin
-        integ <= 32'd0;
-      end else if (update && !sw_write) begin
-        integ <= integ_next;
-      end
       clamp_hit <= update && !sw_write && !align_load && (below || above);
       sw_clamped <= sw_write && (below || above);
     end
