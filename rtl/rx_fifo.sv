@@ -22,7 +22,9 @@ module rx_fifo (
   logic [3:0]  write_count_next;
 
   // write side, one entry per period once out of reset
-  assign write_count_next = write_count + 4'd1;
+  // The count adds writing rather than holding on it: writing is low only in the
+  // first period after reset, when the count and its Gray code are zero anyway.
+  assign write_count_next = write_count + 4'(writing);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -31,18 +33,26 @@ module rx_fifo (
       write_gray <= '0;
     end else begin
       writing <= 1'b1;
-      if (writing) begin
-        write_count <= write_count_next;
-        write_gray <= write_count_next ^ (write_count_next >> 1);
-      end
+      write_count <= write_count_next;
+      write_gray <= write_count_next ^ (write_count_next >> 1);
     end
   end
 
   // The entries have no reset and are not written in reset, so that rx_rst_n
-  // never changes a word that the read side may still be taking.
-  always_ff @(posedge wr_clk) begin
-    if (writing) begin
-      entries[write_count[2:0]] <= wr_data;
+  // never changes a word that the read side may still be taking. Each entry has
+  // its own clock gate, open in the one period of eight that writes it.
+  for (genvar entry = 0; entry < 8; entry++) begin : entry_gates
+    logic entry_clk;
+
+    clock_gate gate (
+      .clk     (wr_clk),
+      .enable  (writing && write_count[2:0] == 3'(entry)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= wr_data;
     end
   end
 
@@ -83,32 +93,42 @@ module rx_fifo (
   assign read_address = (!running || off_centre) ? write_synced - 4'd1 : read_count;
 
   // read side
+  // The read count and the sample are zero whenever the read side is not running,
+  // so they load zero rather than hold while it waits.
   logic restart_pending;
+  logic reading;
+
+  assign reading = running || can_start;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_count <= '0;
+      rd_data <= '0;
+    end else if (rd_clear || !reading) begin
+      read_count <= '0;
+      rd_data <= '0;
+    end else begin
+      read_count <= read_address + 4'd1;
+      rd_data <= entries[read_address[2:0]];
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       running <= 1'b0;
       restart_pending <= 1'b0;
-      rd_data <= '0;
       slip <= 1'b0;
     end else if (rd_clear) begin
-      read_count <= '0;
       running <= 1'b0;
       restart_pending <= 1'b1;
-      rd_data <= '0;
       slip <= 1'b0;
     end else if (!running) begin
       slip <= can_start && restart_pending;
       if (can_start) begin
-        read_count <= read_address + 4'd1;
         running <= 1'b1;
         restart_pending <= 1'b0;
-        rd_data <= entries[read_address[2:0]];
       end
     end else begin
-      read_count <= read_address + 4'd1;
-      rd_data <= entries[read_address[2:0]];
       slip <= off_centre;
     end
   end
