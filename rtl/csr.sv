@@ -100,27 +100,34 @@ module csr #(
   );
 
   // Handshake
+  // The acknowledge is the synchronized request one cycle later, so take is the first cycle of a request.
   assign take = req_sync && !ack;
   assign write = take && req_write && mapped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
-    end else if (take) begin
-      ack <= 1'b1;
-    end else if (!req_sync) begin
-      ack <= 1'b0;
+    end else begin
+      ack <= req_sync;
     end
   end
 
   // Held response, no reset
   // A core reset can come after the acknowledge has left, so the APB side may still complete with these
-  // registers; they keep the data of the transfer that the core took.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      ack_rdata <= (req_write || !mapped) ? '0 : read_value;
-      ack_error <= !mapped;
-    end
+  // registers; they keep the data of the transfer that the core took. Their gate opens only on take, which
+  // is low throughout reset.
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    ack_rdata <= (req_write || !mapped) ? '0 : read_value;
+    ack_error <= !mapped;
   end
 
   // Read decode
@@ -300,21 +307,43 @@ module csr #(
     end
   end
 
-  // Sticky events
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sticky events, clocked only by a new event or a write to EVENTS
+  logic [5:0] event_set;
+  logic       events_write;
+  logic       events_clk;
+
+  assign event_set = {sw_clamp_event, reacq_limit_event, slip_event, clamp_event, no_peak_event, lag_range_event};
+  assign events_write = write && req_addr == ADDR_EVENTS;
+
+  clock_gate u_events_gate (
+    .clk(clk),
+    .enable(!rst_n || events_write || event_set != '0),
+    .scan_en(scan_en),
+    .gclk(events_clk)
+  );
+
+  always_ff @(posedge events_clk or negedge rst_n) begin
     if (!rst_n) begin
       events <= '0;
     end else begin
-      events <= (events & ~((write && req_addr == ADDR_EVENTS) ? req_wdata[5:0] : 6'b0))
-              | {sw_clamp_event, reacq_limit_event, slip_event, clamp_event, no_peak_event, lag_range_event};
+      events <= (events & ~(events_write ? req_wdata[5:0] : 6'b0)) | event_set;
     end
   end
 
-  // Slip count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Slip count, saturating
+  logic slips_clk;
+
+  clock_gate u_slips_gate (
+    .clk(clk),
+    .enable(!rst_n || (slip_event && slips != 16'hFFFF)),
+    .scan_en(scan_en),
+    .gclk(slips_clk)
+  );
+
+  always_ff @(posedge slips_clk or negedge rst_n) begin
     if (!rst_n) begin
       slips <= '0;
-    end else if (slip_event && slips != 16'hFFFF) begin
+    end else begin
       slips <= slips + 16'd1;
     end
   end
