@@ -29,6 +29,7 @@ module apb_slave (
   logic waiting;
   logic access;
   logic start;
+  logic respond;
 
   // The acknowledge synchronizer resets to one. After an APB reset the first request then waits until the core
   // has dropped the acknowledge of a request it took before the reset.
@@ -48,25 +49,33 @@ module apb_slave (
   assign start = waiting && !req && core_rst_n && !ack_sync;
 
   // Held request, no reset
-  always_ff @(posedge clk) begin
-    if (start) begin
-      req_addr <= paddr;
-      req_write <= pwrite;
-      req_wdata <= pwdata;
-    end
+  // The gate opens on start alone, never for reset, so that an APB reset leaves the request under the core.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr <= paddr;
+    req_write <= pwrite;
+    req_wdata <= pwdata;
   end
 
   // Request and response
+  assign respond = core_rst_n && req && ack_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
       if (!core_rst_n) begin
         req <= 1'b0;
         if (access) begin
@@ -78,11 +87,28 @@ module apb_slave (
           req <= 1'b0;
           pready <= 1'b1;
           pslverr <= ack_error;
-          prdata <= ack_rdata;
         end
       end else if (start) begin
         req <= 1'b1;
       end
+    end
+  end
+
+  // Read data, clocked for a response and in the cycle after it, when it returns to zero
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(!rst_n || respond || pready),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prdata <= '0;
+    end else begin
+      prdata <= respond ? ack_rdata : '0;
     end
   end
 
