@@ -62,6 +62,7 @@ module sequencer (
   logic command;
   logic filled;
   logic sweep_end;
+  logic multiplying;
   logic decide;
   logic qualified;
   logic in_range;
@@ -87,8 +88,37 @@ module sequencer (
   assign command = start_command || abort_command;
   assign filled = current == FILL && hist_full && level_ready;
   assign sweep_end = current == SWEEP && sweep_done && !slip;
+  assign multiplying = current == ALIGN && multiplier != '0;
   assign decide = current == ALIGN && multiplier == '0 && !command;
   assign reacquire = current == TRACK && clamp_hit && auto_reacq && !command;
+
+  // Clock gates
+  // Each is also open during reset, so that a simulation that starts in reset, with no falling edge on it,
+  // still loads the reset values.
+  logic state_clk;
+  logic result_clk;
+  logic product_clk;
+
+  clock_gate u_state_gate (
+    .clk(clk),
+    .enable(!rst_n || command || filled || sweep_end || decide || reacquire),
+    .scan_en(scan_en),
+    .gclk(state_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(!rst_n || sweep_end),
+    .scan_en(scan_en),
+    .gclk(result_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(!rst_n || sweep_end || multiplying),
+    .scan_en(scan_en),
+    .gclk(product_clk)
+  );
 
   // Qualification
   assign qualified = result_peak != '0 && (qual == '0 || product >= {1'b0, result_qsum});
@@ -119,74 +149,74 @@ module sequencer (
                     || (no_peak_event && !limit_reached);
 
   // State and try count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for a command and for each condition that leaves a state. IDLE and the unused codes still
+  // hold, although the gate never opens there without a command. An unknown enable clocks the register in
+  // four-state simulation, and the hold then keeps an unknown state unknown instead of settling it.
+  // The count adds try_failed, which a command keeps low, so ABORT keeps the count.
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= IDLE;
       tries <= '0;
-    end else if (abort_command) begin
-      current <= IDLE;
-    end else if (start_command) begin
-      current <= FILL;
-      tries <= '0;
     end else begin
-      if (try_failed) begin
-        tries <= tries_next[3:0];
+      tries <= (start_command && !abort_command) ? '0 : tries + 4'(try_failed);
+      if (abort_command) begin
+        current <= IDLE;
+      end else if (start_command) begin
+        current <= FILL;
+      end else begin
+        case (current)
+          FILL: current <= SWEEP;
+          SWEEP: current <= ALIGN;
+          ALIGN: begin
+            if (align_load) begin
+              current <= TRACK;
+            end else if (lag_range_event || reacq_limit_event) begin
+              current <= IDLE;
+            end else begin
+              current <= SWEEP;
+            end
+          end
+          TRACK: begin
+            if (reacq_limit_event) begin
+              current <= IDLE;
+            end else begin
+              current <= FILL;
+            end
+          end
+          default: begin
+          end
+        endcase
       end
-      case (current)
-        FILL: begin
-          if (filled) begin
-            current <= SWEEP;
-          end
-        end
-        SWEEP: begin
-          if (sweep_end) begin
-            current <= ALIGN;
-          end
-        end
-        ALIGN: begin
-          if (align_load) begin
-            current <= TRACK;
-          end else if (lag_range_event || reacq_limit_event) begin
-            current <= IDLE;
-          end else if (decide) begin
-            current <= SWEEP;
-          end
-        end
-        TRACK: begin
-          if (reacq_limit_event) begin
-            current <= IDLE;
-          end else if (reacquire) begin
-            current <= FILL;
-          end
-        end
-        default: begin
-        end
-      endcase
     end
   end
 
-  // Sweep result and qualification product
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sweep result
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_lag <= '0;
       result_negative <= 1'b0;
       result_peak <= '0;
       result_qsum <= '0;
-      multiplicand <= '0;
-      multiplier <= '0;
-      product <= '0;
-    end else if (sweep_end) begin
+    end else begin
       result_lag <= best_lag;
       result_negative <= best_negative;
       result_peak <= peak;
       result_qsum <= qsum;
+    end
+  end
+
+  // Qualification product, one shift and add per cycle in ALIGN
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand <= '0;
+      multiplier <= '0;
+      product <= '0;
+    end else if (sweep_end) begin
       multiplicand <= {12'b0, peak};
       multiplier <= qual;
       product <= '0;
-    end else if (current == ALIGN && multiplier != '0) begin
-      if (multiplier[0]) begin
-        product <= product + multiplicand;
-      end
+    end else begin
+      product <= product + (multiplier[0] ? multiplicand : '0);
       multiplicand <= multiplicand << 1;
       multiplier <= multiplier >> 1;
     end
