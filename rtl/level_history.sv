@@ -66,21 +66,43 @@ module level_history #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock gates
+  // Each is also open during reset, so that a simulation that starts in reset, with no falling edge on it,
+  // still loads the reset values.
+  logic sample_clk;
+  logic completed_clk;
+
+  clock_gate sample_gate (
+    .clk     (clk),
+    .enable  (!rst_n || u_valid),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  clock_gate completed_gate (
+    .clk     (clk),
+    .enable  (!rst_n || completing),
+    .scan_en (scan_en),
+    .gclk    (completed_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
       lapped <= 1'b0;
       pack <= '0;
-      completed <= '0;
-    end else if (u_valid) begin
+    end else begin
       sample_count <= sample_count + 12'd1;
+      lapped <= lapped || sample_count == 12'hFFF;
       pack <= pack_next;
-      if (sample_count == 12'hFFF) begin
-        lapped <= 1'b1;
-      end
-      if (completing) begin
-        completed <= pack_next;
-      end
+    end
+  end
+
+  always_ff @(posedge completed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed <= '0;
+    end else begin
+      completed <= pack_next;
     end
   end
 
@@ -127,17 +149,19 @@ module level_history #(
   logic        fetch_to_current;
   logic [8:0]  fetch_word;
   logic [2:0]  fetch_flight;
-  logic [2:0]  fetch_to_current_flight;
-  logic [8:0]  flight_word [3];
+  logic        flight_to_current;
+  logic [8:0]  flight_word;
   logic [15:0] memory_data_q;
   logic [11:0] read_index_next;
   logic        crossing;
   logic        deliver;
   logic [15:0] delivered;
-  logic [15:0] current_base;
-  logic [15:0] following_base;
   logic        current_ok_next;
   logic        following_ok_next;
+  logic        current_refresh;
+  logic        following_refresh;
+  logic        current_load;
+  logic        following_load;
 
   assign crossing = stream_shift && (read_position == 3'd7);
   assign read_index_next = stream_start ? stream_index : read_index + 12'(stream_shift);
@@ -145,9 +169,9 @@ module level_history #(
 
   // Words not yet in the buffer come from the packing or completed-word register.
   always_comb begin
-    if (flight_word[2] == pack_word) begin
+    if (flight_word == pack_word) begin
       delivered = pack_next;
-    end else if (flight_word[2] == pack_word - 9'd1) begin
+    end else if (flight_word == pack_word - 9'd1) begin
       delivered = completed;
     end else begin
       delivered = memory_data_q;
@@ -155,62 +179,115 @@ module level_history #(
   end
 
   always_comb begin
-    current_base = current;
-    following_base = following;
     current_ok_next = current_ok;
     following_ok_next = following_ok;
     if (stream_start) begin
       current_ok_next = 1'b0;
       following_ok_next = 1'b0;
     end else if (crossing) begin
-      current_base = following;
       following_ok_next = 1'b0;
-    end else if (deliver && fetch_to_current_flight[2]) begin
-      current_base = delivered;
+    end else if (deliver && flight_to_current) begin
       current_ok_next = 1'b1;
     end else if (deliver) begin
-      following_base = delivered;
       following_ok_next = 1'b1;
     end
   end
+
+  // A copy of the word that completes now may be stale, so it is replaced.
+  assign current_refresh = completing && read_index_next[11:3] == pack_word;
+  assign following_refresh = completing && read_index_next[11:3] + 9'd1 == pack_word;
+  assign current_load = current_refresh || (!stream_start && crossing) || (deliver && !crossing && flight_to_current);
+  assign following_load = following_refresh || (deliver && !crossing && !flight_to_current);
 
   // fetch the missing word, one at a time
   assign fetch_to_current = !current_ok_next;
   assign fetch_word = read_index_next[11:3] + 9'(!fetch_to_current);
   assign fetch_issue = (fetch_flight == 3'b000) && !stream_start && read_slot_allowed && !(current_ok_next && following_ok_next);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reader clock gates. One fetch is in flight at a time, so its word and destination are held from the
+  // issue to the delivery three cycles later.
+  logic index_clk;
+  logic current_clk;
+  logic following_clk;
+  logic flight_clk;
+
+  clock_gate index_gate (
+    .clk     (clk),
+    .enable  (!rst_n || stream_start || stream_shift),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  clock_gate current_gate (
+    .clk     (clk),
+    .enable  (!rst_n || current_load),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  clock_gate following_gate (
+    .clk     (clk),
+    .enable  (!rst_n || following_load),
+    .scan_en (scan_en),
+    .gclk    (following_clk)
+  );
+
+  clock_gate flight_gate (
+    .clk     (clk),
+    .enable  (!rst_n || fetch_issue),
+    .scan_en (scan_en),
+    .gclk    (flight_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= '0;
+    end else begin
+      read_index <= read_index_next;
+    end
+  end
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
       current <= '0;
+    end else if (current_refresh) begin
+      current <= pack_next;
+    end else if (crossing) begin
+      current <= following;
+    end else begin
+      current <= delivered;
+    end
+  end
+
+  always_ff @(posedge following_clk or negedge rst_n) begin
+    if (!rst_n) begin
       following <= '0;
+    end else if (following_refresh) begin
+      following <= pack_next;
+    end else begin
+      following <= delivered;
+    end
+  end
+
+  always_ff @(posedge flight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_word <= '0;
+      flight_to_current <= 1'b0;
+    end else begin
+      flight_word <= fetch_word;
+      flight_to_current <= fetch_to_current;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_ok <= 1'b0;
       following_ok <= 1'b0;
       fetch_flight <= '0;
-      fetch_to_current_flight <= '0;
-      for (int stage = 0; stage < 3; stage++) begin
-        flight_word[stage] <= '0;
-      end
     end else begin
-      read_index <= read_index_next;
       current_ok <= current_ok_next;
       following_ok <= following_ok_next;
-      // A copy of the word that completes now may be stale, so it is replaced.
-      if (completing && read_index_next[11:3] == pack_word) begin
-        current <= pack_next;
-      end else begin
-        current <= current_base;
-      end
-      if (completing && read_index_next[11:3] + 9'd1 == pack_word) begin
-        following <= pack_next;
-      end else begin
-        following <= following_base;
-      end
       fetch_flight <= {fetch_flight[1:0] & {2{!stream_start}}, fetch_issue};
-      fetch_to_current_flight <= {fetch_to_current_flight[1:0], fetch_to_current};
-      flight_word[0] <= fetch_word;
-      flight_word[1] <= flight_word[0];
-      flight_word[2] <= flight_word[1];
     end
   end
 
@@ -224,24 +301,46 @@ module level_history #(
 
   assign write_slot = next_slot == 5'd0;
 
+  logic address_clk;
+  logic data_clk;
+
+  clock_gate address_gate (
+    .clk     (clk),
+    .enable  (!rst_n || write_slot || fetch_issue),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_en <= 1'b0;
       memory_wr <= 1'b0;
-      memory_addr <= '0;
     end else begin
       memory_en <= write_slot || fetch_issue;
       memory_wr <= write_slot;
-      if (write_slot) begin
-        memory_addr <= pack_word - 9'd1;
-      end else if (fetch_issue) begin
-        memory_addr <= fetch_word;
-      end
     end
   end
 
-  // The read takes most of a cycle, so the data is registered beside the macro.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_addr <= '0;
+    end else if (write_slot) begin
+      memory_addr <= pack_word - 9'd1;
+    end else begin
+      memory_addr <= fetch_word;
+    end
+  end
+
+  // The read takes most of a cycle, so the data is registered beside the macro, and only in the cycle that
+  // brings the word of a fetch.
+  clock_gate data_gate (
+    .clk     (clk),
+    .enable  (!rst_n || fetch_flight[1]),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_data_q <= '0;
     end else begin
