@@ -68,60 +68,127 @@ module coarse_correlator #(
   logic        accumulate;
   logic        unload;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The control registers load in five groups, each behind a gate that opens exactly when it loads. Abort,
+  // a start and a start request win over the steps of a running pass, in that order. A running sweep never has
+  // a start pending, and a pass and its tail never overlap, so the flags need no hold.
+  logic advance;
+  logic pass_end;
+  logic tail_end;
+  logic next_pass;
+
+  assign advance = !sweep_abort && !start_now && !sweep_start;
+  assign pass_end = in_pass && pass_cycle == 11'(PASS_CYCLES - 1);
+  assign tail_end = tail && pass_cycle == 11'(TAIL_END);
+  assign next_pass = advance && pass_end && !last_pass;
+
+  // Clock gates
+  // Each is also open during reset, so that a simulation that starts in reset, with no falling edge on it,
+  // still loads the reset values.
+  logic flags_clk;
+  logic cycle_clk;
+  logic pass_clk;
+  logic limit_clk;
+  logic unload_lag_clk;
+
+  clock_gate flags_gate (
+    .clk     (clk),
+    .enable  (!rst_n || sweep_abort || sweep_start || start_now || pass_end || tail_end),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  clock_gate cycle_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start_now || (advance && running && !tail_end)),
+    .scan_en (scan_en),
+    .gclk    (cycle_clk)
+  );
+
+  clock_gate pass_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start_now || next_pass),
+    .scan_en (scan_en),
+    .gclk    (pass_clk)
+  );
+
+  clock_gate limit_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start_now),
+    .scan_en (scan_en),
+    .gclk    (limit_clk)
+  );
+
+  clock_gate unload_lag_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (advance && (pass_end || (running && unload && !tail_end)))),
+    .scan_en (scan_en),
+    .gclk    (unload_lag_clk)
+  );
+
+  // pass flags
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       in_pass <= 1'b0;
       tail <= 1'b0;
       previous_valid <= 1'b0;
+    end else begin
+      pending <= !sweep_abort && !start_now && sweep_start;
+      in_pass <= start_now || next_pass;
+      tail <= advance && pass_end && last_pass;
+      previous_valid <= advance && pass_end;
+    end
+  end
+
+  // cycle within the pass
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_cycle <= '0;
+    end else if (start_now || pass_end) begin
+      pass_cycle <= '0;
+    end else begin
+      pass_cycle <= pass_cycle + 11'd1;
+    end
+  end
+
+  // pass number and first lag
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_index <= '0;
       lag_base <= '0;
+    end else if (start_now) begin
+      pass_index <= '0;
+      lag_base <= 11'(lag_first);
+    end else begin
+      pass_index <= pass_index + 7'd1;
+      lag_base <= lag_base + 11'(LANES);
+    end
+  end
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       passes_limit <= '0;
+    end else begin
+      passes_limit <= passes;
+    end
+  end
+
+  // lag of the lane being unloaded
+  always_ff @(posedge unload_lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       unload_lag <= '0;
+    end else if (pass_end) begin
+      unload_lag <= lag_base;
+    end else begin
+      unload_lag <= unload_lag + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_done <= 1'b0;
     end else begin
-      sweep_done <= 1'b0;
-      if (sweep_abort) begin
-        pending <= 1'b0;
-        in_pass <= 1'b0;
-        tail <= 1'b0;
-        previous_valid <= 1'b0;
-      end else if (start_now) begin
-        pending <= 1'b0;
-        in_pass <= 1'b1;
-        tail <= 1'b0;
-        previous_valid <= 1'b0;
-        pass_cycle <= '0;
-        pass_index <= '0;
-        lag_base <= 11'(lag_first);
-        passes_limit <= passes;
-      end else if (sweep_start) begin
-        pending <= 1'b1;
-        in_pass <= 1'b0;
-        tail <= 1'b0;
-        previous_valid <= 1'b0;
-      end else if (in_pass && pass_cycle == 11'(PASS_CYCLES - 1)) begin
-        pass_cycle <= '0;
-        previous_valid <= 1'b1;
-        unload_lag <= lag_base;
-        if (last_pass) begin
-          in_pass <= 1'b0;
-          tail <= 1'b1;
-        end else begin
-          pass_index <= pass_index + 7'd1;
-          lag_base <= lag_base + 11'(LANES);
-        end
-      end else if (tail && pass_cycle == 11'(TAIL_END)) begin
-        tail <= 1'b0;
-        previous_valid <= 1'b0;
-        sweep_done <= 1'b1;
-      end else if (running) begin
-        pass_cycle <= pass_cycle + 11'd1;
-        if (unload) begin
-          unload_lag <= unload_lag + 11'd1;
-        end
-      end
+      sweep_done <= advance && tail_end;
     end
   end
 
@@ -159,12 +226,21 @@ module coarse_correlator #(
                          && preload_count != 6'(LANES - 1) && stream_ok;
   assign window_shift = take_shift || preload_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic preload_clk;
+
+  clock_gate preload_gate (
+    .clk     (clk),
+    .enable  (!rst_n || stream_start || preload_shift),
+    .scan_en (scan_en),
+    .gclk    (preload_clk)
+  );
+
+  always_ff @(posedge preload_clk or negedge rst_n) begin
     if (!rst_n) begin
       preload_count <= '0;
     end else if (stream_start) begin
       preload_count <= '0;
-    end else if (preload_shift) begin
+    end else begin
       preload_count <= preload_count + 6'd1;
     end
   end
@@ -218,7 +294,17 @@ module coarse_correlator #(
   logic signed [13:0] x_negative;
   logic signed [21:0] lane_sum [LANES+1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The lanes read the sample only in the cycle after take_shift, so it is loaded only then.
+  logic input_clk;
+
+  clock_gate input_gate (
+    .clk     (clk),
+    .enable  (!rst_n || take_shift),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_positive <= '0;
       x_negative <= '0;
@@ -246,59 +332,117 @@ module coarse_correlator #(
   end
 
   // peak search: capture, magnitude, compare and sum
+  // Each stage's data is loaded only with its valid bit, since nothing reads it otherwise.
   logic signed [21:0] unload_value;
   logic [9:0]         unload_value_lag;
   logic               unload_valid;
+  logic               unload_take;
   logic [20:0]        magnitude;
   logic               magnitude_neg;
   logic [9:0]         magnitude_lag;
   logic               magnitude_valid;
   logic               first;
   logic [31:0]        magnitude_sum;
+  logic               search;
+  logic               better;
 
   assign qsum = magnitude_sum;
+  assign unload_take = unload && !unload_lag[10];
+  assign search = magnitude_valid && previous_valid;
+  assign better = search && (first || magnitude > peak);
+
+  logic capture_clk;
+  logic magnitude_clk;
+  logic sum_clk;
+  logic best_clk;
+
+  clock_gate capture_gate (
+    .clk     (clk),
+    .enable  (!rst_n || unload_take),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  clock_gate magnitude_gate (
+    .clk     (clk),
+    .enable  (!rst_n || unload_valid),
+    .scan_en (scan_en),
+    .gclk    (magnitude_clk)
+  );
+
+  clock_gate sum_gate (
+    .clk     (clk),
+    .enable  (!rst_n || clear_results || search),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  clock_gate best_gate (
+    .clk     (clk),
+    .enable  (!rst_n || clear_results || better),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unload_value <= '0;
-      unload_value_lag <= '0;
       unload_valid <= 1'b0;
-      magnitude <= '0;
-      magnitude_neg <= 1'b0;
-      magnitude_lag <= '0;
       magnitude_valid <= 1'b0;
     end else begin
-      unload_value <= lane_sum[0];
-      unload_value_lag <= unload_lag[9:0];
-      unload_valid <= unload && !unload_lag[10];
-      magnitude <= 21'(unload_value[21] ? -unload_value : unload_value);
-      magnitude_neg <= unload_value[21];
-      magnitude_lag <= unload_value_lag;
+      unload_valid <= unload_take;
       magnitude_valid <= unload_valid;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unload_value <= '0;
+      unload_value_lag <= '0;
+    end else begin
+      unload_value <= lane_sum[0];
+      unload_value_lag <= unload_lag[9:0];
+    end
+  end
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+      magnitude_neg <= 1'b0;
+      magnitude_lag <= '0;
+    end else begin
+      magnitude <= 21'(unload_value[21] ? -unload_value : unload_value);
+      magnitude_neg <= unload_value[21];
+      magnitude_lag <= unload_value_lag;
+    end
+  end
+
+  // first and sum load on every lag searched, the best only when it changes
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       first <= 1'b1;
-      peak <= '0;
-      best_lag <= '0;
-      best_neg <= 1'b0;
       magnitude_sum <= '0;
     end else if (clear_results) begin
       first <= 1'b1;
+      magnitude_sum <= '0;
+    end else begin
+      first <= 1'b0;
+      magnitude_sum <= magnitude_sum + 32'(magnitude);
+    end
+  end
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
       peak <= '0;
       best_lag <= '0;
       best_neg <= 1'b0;
-      magnitude_sum <= '0;
-    end else if (magnitude_valid && previous_valid) begin
-      first <= 1'b0;
-      if (first || magnitude > peak) begin
-        peak <= magnitude;
-        best_lag <= magnitude_lag;
-        best_neg <= magnitude_neg;
-      end
-      magnitude_sum <= magnitude_sum + 32'(magnitude);
+    end else if (clear_results) begin
+      peak <= '0;
+      best_lag <= '0;
+      best_neg <= 1'b0;
+    end else begin
+      peak <= magnitude;
+      best_lag <= magnitude_lag;
+      best_neg <= magnitude_neg;
     end
   end
 
