@@ -87,3 +87,8 @@ reason = "registers sit at word addresses, so the byte offset of the APB address
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# Release 1.1: the bench's workload power at least 20% below release 1.0's 47.72 mW (run 014)
+[[goal]]
+figure = "power_mw"
+max = 38.2
