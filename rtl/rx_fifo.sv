@@ -39,20 +39,12 @@ module rx_fifo (
   end
 
   // The entries have no reset and are not written in reset, so that rx_rst_n
-  // never changes a word that the read side may still be taking. Each entry has
-  // its own clock gate, open in the one period of eight that writes it.
-  for (genvar entry = 0; entry < 8; entry++) begin : entry_gates
-    logic entry_clk;
-
-    clock_gate gate (
-      .clk     (wr_clk),
-      .enable  (writing && write_count[2:0] == 3'(entry)),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entries[entry] <= wr_data;
+  // never changes a word that the read side may still be taking. They stay on
+  // the free-running rx_fclk: gates on them would join the capture registers'
+  // tree, which sets every lane's window.
+  always_ff @(posedge wr_clk) begin
+    if (writing) begin
+      entries[write_count[2:0]] <= wr_data;
     end
   end
 
