@@ -8,6 +8,74 @@ read_db $::env(RESULTS)/pdn.odb
 set_layers
 set_dont_use $repair_dont_use
 
+# Output registers at their pins
+# The ec_ref register ends the tracking loop, whose budget puts it at the canceller ports. Left free, the placer
+# keeps it by the interpolator and its 16 bits cross the right arm to the pins, which costs the output budget
+# about 1.5 ns and saves no power, because the bus toggles alike on either side of the register. So every
+# ec_ref register that drives a port through buffers alone is put on the free sites nearest its pin and fixed
+# before the first spread, where the scan order sees it too.
+set block [ord::get_db_block]
+set core_right [[$block getCoreArea] xMax]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set taken {}
+
+proc place_beside {inst x y} {
+    global rows taken
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set nearest [lsort -integer -index 0 [lmap row $rows { list [expr {abs([lindex $row 1] + $height / 2 - $y)}] $row }]]
+    foreach entry [lrange $nearest 0 20] {
+        lassign [lindex $entry 1] x0 y0 x1 orient site
+        set start [expr {$x0 + (min($x1 - $width, max($x0, $x - $width / 2)) - $x0) / $site * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            set left [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+            if {$left < $x0 || $left + $width > $x1} continue
+            set clear 1
+            foreach span [expr {[dict exists $taken $y0] ? [dict get $taken $y0] : {}}] {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set clear 0; break }
+            }
+            if {!$clear} continue
+            dict lappend taken $y0 [list $left [expr {$left + $width}]]
+            $inst setOrient $orient
+            $inst setLocation $left $y0
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "place: no free sites for [$inst getName] near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+# The output port that a register drives through buffers alone, or NULL
+proc driven_port {inst} {
+    set net [[$inst findITerm Q] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [lindex [$net getBTerms] 0] }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$load getMaster] getName]]} { set next [[$load findITerm X] getNet] }
+        }
+        set net $next
+    }
+    return "NULL"
+}
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst] || ![string match *ec_ref* [$inst getName]]} continue
+    set port [driven_port $inst]
+    if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} continue
+    set pin [$port getBBox]
+    place_beside $inst [expr {$core_right - [um 20.0]}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    incr placed
+}
+if {!$placed} { error "place: no ec_ref register drives an output port" }
+puts "place: $placed output registers fixed beside their pins"
+
 # First spread
 # Wire length alone, and only to give the flops places by which to order the chains.
 global_placement -density 0.6 -random_seed 1
