@@ -8,6 +8,37 @@ set_layers
 set_dont_use $repair_dont_use
 read_constraints
 
+# Root buffer
+# The clk_core port is on the right edge, some 900 um from the middle of its sinks. The tree builder starts
+# that trunk where it sees fit. With the output registers fixed at the right edge it started mid-way, and the
+# port drove 125 fF of wire, so the chip's driver set part of the insertion. The root is therefore a buffer
+# of the tree's largest size on the sites next to the pin, fixed and kept, and the tree is built from its
+# output.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk_core]
+set pin [$clock_port getBBox]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set nearest {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < [$pin xMin] - [um 10.0]} continue
+    set distance [expr {abs([$box yMin] + [$box yMax] - 2 * $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $row] }
+}
+if {$nearest eq ""} { error "cts: no row reaches the clk_core pin" }
+set row [lindex $nearest 1]
+set box [$row getBBox]
+set site [[$row getSite] getWidth]
+set root_x [expr {[$box xMax] - [$root_master getWidth] - ([um 2.0] + $site - 1) / $site * $site}]
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_root_clk_core \
+    -net_name clk_core_root -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns [$box yMin]]]
+set root [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+$root setOrient [$row getOrient]
+$root setLocation $root_x [$box yMin]
+$root setPlacementStatus FIRM
+set_dont_touch [$root getName]
+
 # Trees
 # The kit's fanout limit of 8 applies to clock nets too, so no cluster may hold more sinks than that. Leaf
 # clusters may span 100 um, because each correlator lane's 22 gated registers spread over 150 to 230 um and a
@@ -60,6 +91,13 @@ set ::clock_tree_built 1
 read_constraints
 read_shift_mode
 estimate_parasitics -placement
+
+# The tree must hang from the root buffer, with the port driving nothing else
+set port_loads [[$clock_port getNet] getITerms]
+if {[llength $port_loads] != 1 || [[lindex $port_loads 0] getInst] ne $root} {
+    error "cts: the clk_core port drives [llength $port_loads] pins, not the root buffer alone"
+}
+puts [format "cts: clk_core root %s at (%.2f, %.2f)" [$root getName] [ord::dbu_to_microns $root_x] [ord::dbu_to_microns [$box yMin]]]
 
 set reports $::env(REPORTS)
 report_clock_latency -digits 3 > $reports/cts_latency_before_repair.rpt
