@@ -382,10 +382,11 @@ check signal_layers [expr {![llength $high]}] "signals above Metal5: [lrange $hi
 
 # Scan chains: scan_in[i] leads through scan flops, lockup latches and buffers to scan_out[i]
 # The next stage of a chain from a net: {flop|latch|port object}, looking through the buffers and inverter
-# pairs that repair put in; a stage reached through an odd number of inverters does not count
+# pairs that repair put in; a stage reached through an odd number of inverters does not count. A chain link
+# that shares a register's high-fanout output net can lie 13 or more buffers deep in its repair tree.
 proc next_stage {net chain} {
     set front [list [list $net 0]]
-    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
         set further {}
         foreach item $front {
             lassign $item net inverted
