@@ -14,4 +14,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 013,signoff,48,0.000,0.000,0.888,0.119,0,0,54.6,1278640,33776,"SIGNOFF PASS in both modes with all closure work; own checks pass; figures recorded"
 014,signoff,48,0.000,0.000,0.888,0.119,0,0,54.6,1278640,33776,"release 1.0: make signoff with --release from a clean clone at 3d55060; SIGNOFF PASS (30 checks, record included) and every own check; layout identical to run 013"
 015,gds,48,0.000,0.000,0.927,0.084,0,0,,1283237,,"reads only where a bank's word changes; history registers behind gates; power 47.72 to 31.20 mW (signoff --only power); other checks not run on this layout"
-017,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277600,32900,"SIGNOFF PASS with power work; power 18.45 mW; FIFO entries ungated; fixed clk_core root buffer; ec_ref registers at their pins; AFE lanes matched within 5 ps"
+017,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277518,32900,"SIGNOFF PASS with power work; power 18.45 mW; FIFO entries ungated; fixed clk_core root buffer; ec_ref registers at their pins; AFE lanes matched within 5 ps"
