@@ -34,7 +34,7 @@ Units
    * - Drift tracker
      - ``drift_tracker``
      - clk_core
-     - error register, slope delay line, multiply, PI loop filter, delay register with clamp
+     - error register, slope buffer, multiply, PI loop filter, delay register with clamp
    * - Registers and sequencer
      - ``apb_slave``, ``csr``, ``sequencer``
      - clk_apb, clk_core
@@ -104,6 +104,8 @@ Each decimator is a 16-tap symmetric FIR filter (taps 0, -1, -3, -3, 5, 23, 46, 
 
 with ``S = 6`` for the 12-bit receive samples and ``S = 4`` for the 10-bit transmit samples, so that both reach full scale at 14 bits. The output saturates symmetrically to ±8,191, so that a pass of 256 products never exceeds ``2^21 - 1``. ``x[m]`` is the receive decimator's output and ``u[m]`` the transmit decimator's (its input is ``tx[i]``).
 
+A decimator keeps one result in four, so each of its stages loads in one phase of the frame counter's two low bits. The delay line is built as four interleaved lines of four samples, one for each phase, so each line moves once in four cycles. The pair sums load at phase 0, the partial sums at phase 1 and the output at phase 2, and each phase's registers sit behind a clock gate of their own.
+
 Three-level history
 ^^^^^^^^^^^^^^^^^^^
 
@@ -129,7 +131,9 @@ Peak search. At each unload the lanes are compared, in increasing lag order, by 
 Drift tracker
 ^^^^^^^^^^^^^
 
-``ec_err`` is the canceller's residual, the received signal minus its echo estimate, as 12-bit two's complement. The error register samples ``ec_err`` and ``ec_err_valid`` at every edge. The error sampled at edge ``u`` is paired with the reference sample loaded into ``ec_ref`` at edge ``t = u - 2 - LAT``, where ``LAT`` (0 to 31, register LOOP) is the canceller's own register latency. The slope ``g[t]`` and the valid bit of ``y[t]`` pass through a delay line of ``LAT`` stages for that pairing.
+``ec_err`` is the canceller's residual, the received signal minus its echo estimate, as 12-bit two's complement. The error register samples ``ec_err`` and ``ec_err_valid`` at every edge. The error sampled at edge ``u`` is paired with the reference sample loaded into ``ec_ref`` at edge ``t = u - 2 - LAT``, where ``LAT`` (0 to 31, register LOOP) is the canceller's own register latency. The slope ``g[t]`` and the valid bit of ``y[t]`` are kept for that pairing in a buffer of 32 slots, one for each edge modulo 32. Each slope is written into the slot of the edge ``LAT`` cycles ahead and into that of the edge 31 cycles ahead, and the later write wins, so the buffer pairs exactly as a line of 31 stages that slopes enter at stage ``LAT``. A register reads the next edge's slot one cycle early, so the multiplier starts from a register and the loop budget is unchanged. Only one or two slots load in a cycle, each behind its own clock gate, where a line would move every stage at every edge.
+
+After ``LAT`` changes from ``L`` to ``L'``, the first ``min(L, L')`` products keep the old pairing. A raised ``LAT`` then gives ``L' - L`` products the slope of 31 cycles earlier, and a lowered one leaves ``L - L'`` slopes unpaired. ``LAT`` is therefore changed with the loop held (CTRL.HOLD).
 
 An update happens at edge ``u + 2`` when the error was valid, the paired reference sample was valid, the sequencer is in TRACK and the loop is not held (CTRL.HOLD). With ``s = +1`` for a positive echo and ``s = -1`` for an inverted one,
 

@@ -14,3 +14,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 013,signoff,48,0.000,0.000,0.888,0.119,0,0,54.6,1278640,33776,"SIGNOFF PASS in both modes with all closure work; own checks pass; figures recorded"
 014,signoff,48,0.000,0.000,0.888,0.119,0,0,54.6,1278640,33776,"release 1.0: make signoff with --release from a clean clone at 3d55060; SIGNOFF PASS (30 checks, record included) and every own check; layout identical to run 013"
 015,gds,48,0.000,0.000,0.927,0.084,0,0,,1283237,,"reads only where a bank's word changes; history registers behind gates; power 47.72 to 31.20 mW (signoff --only power); other checks not run on this layout"
+016,signoff,48,0.000,0.000,1.018,0.087,0,0,54.6,,,"clock gating throughout; power 18.65 mW; rtl failed on the FIFO entries' eight write clocks, whose gates also moved the rx_fclk capture clock 0.4 ns and spread the AFE lanes by 118 ps"
