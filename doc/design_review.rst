@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,26 @@ The plan was reviewed before design work by reviewers who had only the statement
      - serious
      - The APB side holds address, data and direction in registers without reset, loaded only when a request starts; only the request level is reset.
      - ``test=resets``: ``apb_rst_n`` in 2.5 ns steps across a write; the target register holds the old or the new value and every other register is unchanged
+   * - P1
+     - A bank that is not read keeps its old word in the DOUT register; if a write had replaced that word in the macro meanwhile, the window would use a stale sample.
+     - serious
+     - A bank's word of the window changes only when its address does, and the clamp keeps every window sample from being overwritten while it is in the window (specification, Window and clamp), so a held word is always current. The interface states it.
+     - ``make history-reads``: DOUT and tap data against a model of the window at every edge, over delays from D_MIN to D_MAX, with no read and write on one address; a spoiled copy that loads DOUT from an unread bank fails
+   * - P2
+     - A delay step at the moment the window crosses a bank's address 511 to 0 reads the wrong banks.
+     - moderate
+     - The read enable compares 9-bit addresses, so it follows the wrap like any other step; the interface states the outcome.
+     - ``make history-reads``: steps of 1, 2, 3, 7, 8 and 9 samples both ways at 13 window positions across the wrap
+   * - P3
+     - Clock gates on the receive FIFO's entries join the ``rx_fclk`` tree and move the capture registers' clock, and with it every lane's window.
+     - moderate
+     - The entries stay on the free-running ``rx_fclk``; the ``rx_fclk`` tree has no gate.
+     - runs 016 and 017: lanes spread by 118 ps with the gates, within 5 ps without
+   * - P4
+     - The tracker's slope buffer pairs errors with other slopes than the 31-stage line did after a LOOP.LAT change.
+     - minor
+     - Each slope is written at ``LAT`` ahead and at 31 ahead, with the later write winning, which pairs exactly as the line did, also across a change; the interface asks for HOLD during such a change as before.
+     - the bench's runs with their LOOP writes; the pairing across ``LAT`` changes was compared with the line's in a simulation outside the repository, which is not repeated here
 
 Known weaknesses
 ----------------
@@ -87,3 +107,5 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - An ``rx_rst_n`` pulse shorter than one core period can be missed by the FIFO's read side while it clears the write pointer, giving one unreported jump in the sample stream. Such a pulse is below the specified minimum of 40 ns.
 - The bench runs RTL without metastability, so the receive latency through the FIFO came out as 6 cycles at every phase tried, and the latency spread that real synchronizers show is not exercised.
 - Changing LOOP.LAT while residuals are valid can pair errors with the wrong slope for up to 31 cycles; the interface asks for HOLD during such a change.
+- One mutant drawn with another seed (``--seed 2``) survives in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The sign-off draw does not include it.
+- Four-state simulation clocks a gated register whenever its gate's enable is unknown, so the reset X check is weaker on registers behind gates than on free-running ones.

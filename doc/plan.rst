@@ -401,16 +401,16 @@ Lane count. The lane count is the block's sizing parameter. At 32 lanes the plac
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its outline is fixed from that netlist: 25,725 synthesized cells and 4,057 registers at 48 lanes, 463,884 um2 of cells at their scan size and 753,162 um2 of macros, which at 52% ask for 2,340,473 um2 of L. Snapped to the sites and rows with the macro arrangement's aspect ratio, that gives a bounding box of 2,280.00 x 1,368.36 um and an L of 2,339,896 um2 (the notch is 1,140.00 x 684.18 um). The floorplan script now takes this box as given. Coverage at freeze is 99.7% of lines and 98.5% of branches. Later RTL changes need a reason from a report, a review or a failing test, and keep this outline.
+The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its outline is fixed from that netlist: 25,725 synthesized cells and 4,057 registers at 48 lanes, 463,884 um2 of cells at their scan size and 753,162 um2 of macros, which at 52% ask for 2,340,473 um2 of L. Snapped to the sites and rows with the macro arrangement's aspect ratio, that gives a bounding box of 2,280.00 x 1,368.36 um and an L of 2,339,896 um2 (the notch is 1,140.00 x 684.18 um). The floorplan script now takes this box as given. Coverage at freeze is 99.7% of lines and 98.5% of branches. Later RTL changes need a reason from a report, a review or a failing test, and keep this outline. Release 1.1 changed the RTL to lower the workload power, each change with the line of the power table that it acts on (section Power), and kept the outline.
 
 Placement by unit
 ^^^^^^^^^^^^^^^^^
 
-The picture shows the final layout of run 013 (``eco.def``, SHA-256 ``ca7004e46589...``, 33,776 placed standard cells besides fill) with every placed cell coloured by its unit. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,101 cells are matched by name (``u_rx_fifo...``) and the other 20,448 logic cells take the unit of the first registers their output reaches, or of those that feed them where they reach none. That is the module that holds them in the RTL wherever a module registers its own results. Clock-tree, hold, repair and port buffers, the ties on the SRAM pins, antenna diodes, the two scan lockup latches and the top level's reset synchronizers are grey (9,222 cells), and fill and decap cells are left out. The legend sits in the AFE notch, which holds no cells. The small black box at the notch's inner corner is the capture fence.
+The picture shows the final layout of the release run 018 (``eco.def``, SHA-256 ``1ffd051efdc8...``, 32,900 placed standard cells besides fill) with every placed cell coloured by its unit. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,234 cells are matched by name (``u_rx_fifo...``) and the other 19,102 logic cells take the unit of the first registers their output reaches, or of those that feed them where they reach none. Clock-tree, hold, repair and port buffers, the ties on the SRAM pins, antenna diodes, the two scan lockup latches and the top level's reset synchronizers are grey (9,560 cells), and fill and decap cells are left out. The legend sits in the AFE notch, which holds no cells. The small black box at the notch's inner corner is the capture fence.
 
 .. image:: units.png
    :width: 700
-   :alt: placed cells of run 013 coloured by unit, over the SRAMs and the L
+   :alt: placed cells of run 018 coloured by unit, over the SRAMs and the L
 
 ``make units-picture`` draws it from the DEF named by ``UNITS_DEF`` (by default the build's final ``eco.def``) and prints the figures used here. ``UNITS_RUN`` gives the run named in the picture.
 
@@ -427,100 +427,100 @@ Coordinates are in um from the lower left corner of the bounding box, so the not
    * - ``u_afe_capture``
      - capture fence
      - 24
-     - 1,077, 701
+     - 1,077, 702
      - lower strip 100%
    * - ``u_rx_fifo``
      - lower strip
-     - 529
-     - 534, 744
+     - 510
+     - 1,019, 754
      - lower strip 100%
    * - ``u_rx_decimator``
      - lower strip
-     - 1,656
-     - 219, 782
-     - lower strip 77%, beside macros 23%
+     - 1,653
+     - 1,247, 470
+     - right arm 100%
    * - ``u_tx_decimator``
      - right arm
-     - 1,415
-     - 1,826, 1,085
-     - channel 67%, right column 33%
+     - 1,403
+     - 1,193, 1,093
+     - channel 78%, beside macros 22%
    * - ``u_tx_history``
      - channel
-     - 1,462
-     - 1,127, 1,066
-     - channel 95%
+     - 1,311
+     - 914, 1,067
+     - channel 97%
    * - ``u_interpolator``
      - below the lower-row gap
-     - 3,600
-     - 1,141, 805
-     - lower strip 63%, beside macros 24%, channel 9%, right arm 4%
+     - 3,601
+     - 590, 741
+     - lower strip 85%, beside macros 10%, right arm 5%
    * - ``u_drift_tracker``
      - right arm, at the right edge
-     - 4,248
-     - 2,041, 579
-     - right arm 58%, right column 42%
+     - 3,780
+     - 2,150, 648
+     - right column 61%, right arm 39%
    * - ``u_coarse_correlator``
      - right arm
-     - 10,018
-     - 1,585, 460
-     - right arm 95%, lower strip 3%
+     - 9,802
+     - 1,675, 478
+     - right arm 87%, lower strip 10%, right column 2%
    * - ``u_sequencer``
      - right arm
-     - 705
-     - 2,027, 752
-     - right column 59%, lower strip 33%, right arm 8%
+     - 514
+     - 2,075, 799
+     - right column 96%, right arm 3%
    * - ``u_csr``
      - right arm
-     - 680
-     - 2,093, 917
-     - right column 98%, lower strip 2%
+     - 606
+     - 2,087, 990
+     - right column 99%
    * - ``u_apb_slave``
      - top right column
-     - 212
-     - 2,136, 1,167
+     - 132
+     - 2,132, 1,212
      - right column 100%
 
-The macros, the capture fence, the channel and the APB column are as planned. The write address, write data and DOUT registers of every bank lie within their own macro's width, the correlator lanes fill the right arm, and the three-level packing register sits beside the single-port macro at (2,123, 358).
+The macros, the capture fence, the channel and the APB column are as planned. The write-address and write-data registers of every bank lie within their own macro's width, and the DOUT registers of seven banks, the correlator lanes fill the right arm, and the three-level packing register sits beside the single-port macro at (1,986, 334).
 
-Only the capture registers are fenced. Every other cell is placed by the global placer from wire length, density and timing, so the regions above fix the macros and the pins but bind no cell. Placement departs from them in the following places, none of which cost timing (run 013 keeps +0.888 ns of setup and +0.119 ns of hold, and meets every port budget). The figures in this list were read from the layout of run 005. Run 013 shows the same arrangement, every unit's centroid within 64 um of run 005's.
+Two cell groups are placed by constraint. The capture registers are fenced above their pins, and the 16 ``ec_ref`` output registers and ``ec_ref_valid`` are fixed on the free sites nearest their pins before global placement (``flow/place.tcl`` finds them as the registers that reach an output port through buffers alone). Every other cell is placed by the global placer from wire length, density and timing. The figures below on wires come from ``scripts/unit_wires.tcl``, which estimates each net from placement and prices it at the workload's toggle rates (0.5 C V\ :sup:`2` per toggle at 1.2 V). On that estimate the block's signal nets draw 3.37 mW, and the links below 1.06 mW of it.
 
-- The receive path runs away from the correlator. The FIFO's entries (x 437 to 599) and the receive decimator (centroid x 216) sit at the left end of the lower strip, so the 12-bit sample travels about 550 um from the capture fence to the FIFO, and the 14-bit decimated sample about 1,000 um back to the correlator's input registers (x 1,213 to 1,427). The strip between them holds the interpolator, and the receive path is tied to the rest of the block by little more than those two buses, so moving it to the far end cost the placer little.
-- The transmit decimator sits at the right end of the channel, beside banks 3 and 7, and at the top of the right column, not in the right arm. Its input register (centroid 1,959, 567) also loads the write-data registers of all eight banks, so the transmit sample's nets already span the channel, and its first stage costs little wire there. We think the rest of the decimator followed its first stage, and its 14-bit output now runs about 700 um down to the packing register. The right arm had room (35% of its free rows are used), while the channel is the most crowded region at 60%.
-- The interpolator's adder tree is below the lower-row gap as planned (x 1,131 to 1,194, y 709 to 784), but its 140 product registers spread from x 796 along the lower strip under bank 5 and up through the gap to y 1,155, between the rotation register (x 776 to 1,102) and the adder tree. The ``ec_ref`` output register, which the tracking loop budget puts at the right edge, stays near the adder tree at x 1,208 to 1,529, and its 16 bits run 750 to 1,070 um across the right arm to their pins. The 3.5 ns output budget is still met. Keeping the register at the edge would need a placement constraint that the flow does not set.
-- The tracker's error and product registers are at the right edge (x 2,125 to 2,250, y 539 to 697), and its slope delay line sits in the right arm beside the correlator lanes. The integrator and the delay register rose into the right column (y 788 to 996), beside the CSR (centroid 2,092, 903) that writes DELAY and sets the loop's shifts, and nearer the channel that the delay register feeds. That puts 39% of the tracker's cells above the notch's height.
-- The bank read-address registers (edge 4 of the tracking loop) are not beside their macros. All 72 sit at x 1,159 to 1,437 near the lower-row gap, and only banks 2 and 6 have theirs within their macro's width. They are all loaded from the delay register and the write position, which the eight banks share, so the placer kept them together, and the address wires run up to about 900 um to banks 0 and 4. The plan kept the address registers local so that the macros' hold would be met by local delay, but the hold repair buffered both ports alike: 142 hold buffers stand in front of the 72 write-address pins and 92 in front of the 72 read-address pins.
-- The sequencer and the CSR sit where the right arm meets the right column (95% of their cells above y = 684, centroid 2,053, 822) instead of in the right arm. That corner lies beside the tracker and the correlator's peak search, which they exchange most of their signals with, and below the APB slave.
+- The ``ec_ref`` output register now lies 8 to 205 um from its pins (in 1.0, 750 to 1,070 um). The interpolator stayed beside the rotation register at the west end of the lower strip, so the 16-bit sum now runs a mean of 1,920 um to the register instead of from it to the pins: 181 uW on the register's input against 31 uW on its output. Trials at the clock tree stage showed the move costs the same power within the placement's noise (the two sides together drew 156 uW before it and 143 uW after), while the output's setup slack rose from 2.71 to 4.24 ns. The interpolator follows the rotation register's 80-bit output, the heaviest link of the block (677 uW), which is why it stays west.
+- The receive path follows the data now. The FIFO lies beside the capture fence (centroid 1,019, 754), and the receive decimator sits in the right arm (centroid 1,247, 470), 160 to 330 um from the correlator's input registers, so the decimated sample costs 11 uW. The FIFO's output runs 240 to 620 um to the decimator (35 uW). A fence that kept the decimator at the notch's corner was tried at the clock tree stage and saved nothing over three placements, because it pushed the interpolator west, and the decimator's input toggles 2.8 times as often as its output.
+- The bank read-address registers (edge 4 of the tracking loop) are still not beside their macros. All 72 sit at x 729 to 966, and their wires to the macros reach up to 979 um (bank 3), 28 uW on the workload. Fixing each set beside its macro was tried: it cut that to 7 uW, but the shared address logic then fanned out up to 1,944 um to the eight sets, and the two sides together rose from 57 to 68 uW, with 44 more hold delay cells. The registers stay where the placer puts them.
+- The transmit decimator sits in the channel (78% of its cells) and beside the macros, not in the right arm. Its input register also loads the write-data registers of all eight banks, so the transmit sample's nets span the channel anyway.
+- The tracker's slope slots and product lie at the right edge and in the right arm, and its integrator and delay register rose into the right column, beside the CSR that writes DELAY and near the channel that the delay register feeds.
+- The sequencer and the CSR sit in the right column instead of the right arm, beside the tracker and the correlator's peak search, which they exchange most of their signals with, and below the APB slave.
 
 Clock trees
 -----------
 
-Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. Every tree starts at its port: ``clk_core`` on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. The ``clk_core`` tree runs through the 56 clock gates (one for each correlator lane, the correlator's window gate and seven register gates) and builds a branch below each gate, balanced against the rest of the tree. The figures below are those of run 007, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``.
+Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 018, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``.
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
-     - Port
      - Sinks
+     - Gates
      - Buffers
      - Buffers from port to sink
    * - ``clk_core``
-     - right edge, y = 684.39 um
-     - 3,858, of which 17 SRAM clock pins and 1,230 registers behind gates
-     - 776
-     - 5 to 7
+     - 3,895, of which 17 SRAM clock pins and 3,423 behind gates
+     - 150
+     - 1,063, of which 862 behind gates
+     - 6 to 8
    * - ``rx_fclk``
-     - notch edge, x = 1,084.08 um
      - 132
-     - 25
+     - none
+     - 26 and one inverter for the falling-edge capture
      - 3 to 4
    * - ``clk_apb``
-     - top edge, x = 2,020.56 um
-     - 86
-     - 13
+     - 86, of which 75 behind gates
+     - 2
+     - 16, of which 13 behind gates
      - 2
 
-The first ``clk_core`` buffer stands just above the line where the arms meet, at x = 1,442 um, so the port drives about 840 um of wire (96 fF at typical). Two buffers of the second stage take the trunk into the top arm's lower strip, at x = 744 um and x = 1,712 um. The channel is entered from them at x = 1,044 um and x = 1,689 um, and from the strip's west end at x = 205 um. The eastern buffer also feeds about half of the right arm, and a third buffer of the second stage, at (1,576, 469) um, feeds most of the rest. The right arm holds more than half of the sinks, mostly the correlator lanes.
+From the root at the pin, the first tree buffer stands at (1,284, 790) um in the lower strip, near the middle of the sinks. Its two buffers of the next stage split the tree between the top arm, at (1,095, 1,210) um above the channel, and the right arm, at (1,725, 435) um. The right arm holds more than half of the sinks, mostly the correlator lanes and the tracker's slope slots behind their gates.
 
 Groups
 ^^^^^^
@@ -538,60 +538,60 @@ Insertion is the latest arrival of the rising clock edge at a sink of the group,
      - Fast, insertion / spread (ns)
    * - Channel
      - ``clk_core``
-     - 651
+     - 637
      - the two-port SRAMs' 16 clock pins, their address, write-data and DOUT registers, the rotation register
-     - 1.520 / 0.316
-     - 0.681 / 0.187
+     - 1.721 / 0.376
+     - 0.727 / 0.164
    * - Row gaps
      - ``clk_core``
-     - 164
+     - 136
      - registers in the gaps between the macros of a row
-     - 1.521 / 0.073
-     - 0.682 / 0.072
+     - 1.692 / 0.069
+     - 0.722 / 0.044
    * - Lower strip
      - ``clk_core``
-     - 519
-     - interpolator, FIFO read side, receive decimator
-     - 1.494 / 0.119
-     - 0.660 / 0.083
+     - 387
+     - interpolator, FIFO read side
+     - 1.690 / 0.169
+     - 0.716 / 0.059
    * - Top right column
      - ``clk_core``
-     - 398
-     - control and status registers, parts of the transmit decimator and the tracker
-     - 1.449 / 0.073
-     - 0.627 / 0.043
+     - 428
+     - control and status registers, sequencer, part of the tracker
+     - 1.676 / 0.163
+     - 0.692 / 0.046
    * - Right arm
      - ``clk_core``
-     - 2,126
-     - correlator lanes behind their gates, three-level history with the single-port SRAM, tracker, sequencer
-     - 1.513 / 0.318
-     - 0.663 / 0.152
+     - 2,307
+     - correlator lanes, three-level history with the single-port SRAM, receive decimator, tracker
+     - 1.628 / 0.323
+     - 0.702 / 0.137
    * - All ``clk_core`` sinks
      - ``clk_core``
-     - 3,858
-     - the SRAM clock pins alone: 1.291 / 0.096 slow, 0.576 / 0.081 fast
-     - 1.521 / 0.326
-     - 0.682 / 0.187
+     - 3,895
+     - the SRAM clock pins alone: 1.508 / 0.203 slow, 0.645 / 0.082 fast
+     - 1.721 / 0.415
+     - 0.727 / 0.164
    * - Capture fence
      - ``rx_fclk``
      - 24
      - DDR capture registers
-     - 0.700 / 0.048
-     - 0.295 / 0.022
+     - 0.531 / 0.014
+     - 0.226 / 0.007
    * - FIFO write side
      - ``rx_fclk``
      - 108
      - FIFO entries, write pointer, reset synchronizer, lockup latch
-     - 0.657 / 0.050
-     - 0.275 / 0.023
+     - 0.534 / 0.059
+     - 0.228 / 0.026
    * - APB column
      - ``clk_apb``
      - 86
      - APB slave and its half of the handshake
-     - 0.452 / 0.030
-     - 0.183 / 0.011
+     - 0.579 / 0.014
+     - 0.240 / 0.007
 
-The SRAM clock pins are the earliest sinks of ``clk_core``, at 1.195 to 1.291 ns at the slow corner, while the registers lie between 1.373 and 1.521 ns. Most of the tree's skew is thus between the SRAMs and the registers, and it works for the SRAMs' address and data pins, whose hold requirement the early SRAM clock eases. The capture fence lands at 0.70 ns. Its registers' clock and the lanes' data paths are alike on all six lanes, so the lanes' window margins come out within a few picoseconds of one another (see the integration notes, section AFE window).
+The SRAM clock pins are the earliest sinks of ``clk_core``, at 1.305 to 1.508 ns at the slow corner, while the registers lie between about 1.5 and 1.72 ns. The address and data registers of the banks now sit behind gates, one stage further from the root than the macros' clock pins, so the macros' hold needs more delay on those pins than in 1.0 (``signoff/reports/hold_cells.txt``). The capture fence lands at 0.53 ns. Its registers' clock and the lanes' data paths are alike on all six lanes, so the lanes' window margins come out within 5 ps of one another (see the integration notes, section AFE window).
 
 Settings
 ^^^^^^^^
@@ -602,6 +602,9 @@ Settings
    * - Setting
      - Value
      - Reason
+   * - Root of ``clk_core``
+     - a fixed ``sg13g2_buf_16`` on the row nearest the pin, the tree built from its output
+     - the chip's driver then sees the pin and a micron of wire, not a trunk that placement decides; without it the tree builder put its first buffer hundreds of microns in, and the port drove up to 141 fF
    * - Sinks per leaf cluster
      - 8 at most
      - the kit's Liberty fanout limit of 8, which sign-off holds on clock nets too
@@ -613,27 +616,245 @@ Settings
      - leaves room within the specification's 0.6 ns for routing and the SRAM clock pins; without a bound the builder spends skew on timing
    * - Slew aim at register clock pins
      - 0.12 ns at the slow corner
-     - sign-off's clock-pin limit is 150 ps at typical; the builder's own aim of 84 ps gave 68 ps there, and 0.12 ns gives 78 ps
+     - sign-off's clock-pin limit is 150 ps at typical; the builder's own aim of 84 ps gave 68 ps there, and 0.12 ns gives 84 ps
    * - Cells
      - ``sg13g2_buf_1`` to ``sg13g2_buf_16``, one inverter on ``rx_fclk`` for the falling-edge capture
      - the builder's default family, so that all ways from a port to its registers are alike
    * - Wide tree nets
      - any tree net with more than 8 loads gets one more level of ``sg13g2_buf_4``, its loads taken by eight from left to right
-     - the builder bounds sink clusters, not the buffers a root drives, and once gave the ``clk_apb`` port ten; in run 007 no net needs it
+     - the builder bounds sink clusters, not the buffers a root drives, and once gave the ``clk_apb`` port ten; in run 018 no net needs it
 
 The skew bound and the slew aim are options of the router's own, set with the tools; the other settings are in ``flow/cts.tcl``.
 
 Size and power
 ^^^^^^^^^^^^^^
 
-The ``clk_core`` tree has 776 buffers: 618 leaf buffers, 152 branch buffers and 6 that drive only clock gates. Run 003 had 998 and run 005 975, with 782 leaves. The leaf count sets the size. A leaf may drive eight sinks, so the 3,858 sinks need at least 483 leaves, and the gates divide them further: a lane's 22 registers need three leaves, and each gate drives one buffer that fans out to them. That gives a floor of about 500 leaves and 56 buffers behind the gates. Above them the fanout of 8 adds three levels of some 60 buffers, so about 610 buffers is the least that this netlist can have. The leaves now hold 7.0 sinks on free-running nets and 5.1 behind the gates, where the lanes' spread keeps them short of eight.
+The ``clk_core`` tree has 1,063 buffers, against 738 in 1.0. Only 201 stand ahead of the gates, where they drive 464 sinks, and 862 stand behind the 150 gates. A leaf may drive eight sinks, and each gate drives a branch of its own, so the many small gated groups (a tracker slot of 18 registers, a bank's DOUT register of 10) need more leaves than the same registers on free-running nets would. On the workload the clock trees and gates draw 3.50 mW, against 6.00 mW in 1.0: 1.98 mW ahead of the gates, 1.20 mW for the gates and their branches, 0.30 mW for ``rx_fclk`` and 0.02 mW for ``clk_apb`` (``signoff/reports/power-018.txt``). The branches behind the gates carry most of the tree's capacitance (23 pF of 30 pF at the slow corner), but they pass few edges. The registers' own clock pins are counted with the registers, not here.
 
-On the bench's workload sign-off's power check puts the clock network (every cell whose output carries a clock, that is the tree buffers and the clock gates) at 5.99 mW of the block's 47.76 mW, 12.5%. The ``clk_core`` tree cells take 5.63 mW of it, ``rx_fclk`` 0.31 mW and ``clk_apb`` 0.05 mW. The registers' own clock pins are counted as sequential power and are not part of these figures. We checked the switching part by hand: the free-running ``clk_core`` nets carry 17.3 pF at typical (10.5 pF of pins and 6.8 pF of wire), and C V\ :sup:`2` f at 1.2 V and 115 MHz gives 2.87 mW. Without the port's own net (0.1 pF), which no cell drives, that is 2.85 mW, the figure sign-off gives for the switching of the cells that drive these nets. The branches behind the gates carry 8.0 pF, but on the workload the lane gates pass about 12% of the clock edges, so they add only 0.14 mW.
+Power
+-----
 
-What would cut the tree further:
+Sign-off's power analysis runs the bench's workload (``+test=workload``) on the final netlist, with parasitics extracted from the layout, at the typical corner. The workload is 88,004 ``clk_core`` cycles (765 us). ``make power-table`` (``scripts/power_table.tcl``) loads the same netlist, parasitics and activity and splits the power by unit and by kind. Its tables are ``signoff/reports/power-014.txt`` for release 1.0 and ``signoff/reports/power-018.txt`` for release 1.1, and each adds up to sign-off's ``power_mw`` within 0.001%.
 
-- Larger clock buffers would not. The fanout limit, not drive strength, bounds every net, so a tree built from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` alone saved 38 buffers and drew 3% more power.
-- Another clustering did. Wider leaf clusters and a slew aim closer to sign-off's limit took the tree from 975 to 776 buffers and the clock network from 6.91 to 5.99 mW (run 007). A slew aim of 0.14 ns would save a little more power, but it also moves the ``rx_fclk`` tree about 0.12 ns earlier, which shifts the AFE window of every lane by as much. It was measured before the constraints of run 006 had matched the lanes, when lane 0 kept only 0.19 ns of setup, and was not routed.
-- A trunk along the channel would not. The channel takes 112 leaves and only 20 branch buffers of its own, and a trunk of repeaters along its 1,730 um would replace those 20 at most, about 2% of the tree. Insertion is 1.1 ns short of its limit, so there is no gain there either.
+The workload spends its cycles as follows (from the sequencer's state register, cross-checked against the bench's log):
 
-The remaining excess over the floor lies in the gated branches. Placing each lane's registers closer together would fill those leaves, which is a matter for placement, not for the tree.
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycles
+     - Share
+   * - IDLE, reset included
+     - 157
+     - 0.2%
+   * - FILL
+     - 3,964
+     - 4.5%
+   * - SWEEP (seven sweeps, 34 passes of 1,088 cycles)
+     - 37,523
+     - 42.6%
+   * - ALIGN
+     - 57
+     - 0.1%
+   * - TRACK
+     - 46,303
+     - 52.6%
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The table gives the workload power of release 1.0 (run 014) by line, with the release run of 1.1 (run 018) beside it. Each change of release 1.1 below names the line it acts on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Kind
+     - Run 014
+     - Run 018
+   * - P1
+     - SRAM reads, eight two-port banks (eight reads per cycle in run 014, one in run 018)
+     - 18.01 mW
+     - 2.51 mW
+   * - P2
+     - SRAM writes, as the analysis counts them, and the single-port macro
+     - 0.43 mW
+     - 0.43 mW
+   * - P3
+     - register clock pins on a free-running clock
+     - 10.84 mW
+     - 2.29 mW
+   * - P4
+     - register clock pins behind a clock gate
+     - 0.53 mW
+     - 1.63 mW
+   * - P5
+     - registers, the rest (data, scan and reset pins, and the nets they drive)
+     - 6.75 mW
+     - 4.66 mW
+   * - P6
+     - ``clk_core`` tree ahead of the gates
+     - 5.22 mW
+     - 1.98 mW
+   * - P7
+     - ``clk_core`` gates and the branches behind them
+     - 0.41 mW
+     - 1.20 mW
+   * - P8
+     - ``rx_fclk`` and ``clk_apb`` trees and their gates
+     - 0.36 mW
+     - 0.32 mW
+   * - P9
+     - other logic
+     - 5.15 mW
+     - 3.42 mW
+   * - P10
+     - leakage, all kinds
+     - 0.01 mW
+     - 0.01 mW
+   * -
+     - block
+     - 47.72 mW
+     - 18.45 mW
+
+Registers by unit, the three register lines together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers, 014 / 018
+     - Behind a gate, 014 / 018
+     - Run 014
+     - Run 018
+   * - ``u_drift_tracker``
+     - 668 / 709
+     - 0 / 698
+     - 4.28 mW
+     - 1.44 mW
+   * - ``u_coarse_correlator`` with the three-level history
+     - 1,525 / 1,505
+     - 1,152 / 1,490
+     - 3.03 mW
+     - 1.26 mW
+   * - ``u_rx_decimator``
+     - 350 / 350
+     - 0 / 349
+     - 2.51 mW
+     - 0.84 mW
+   * - ``u_tx_history``
+     - 445 / 461
+     - 0 / 304
+     - 2.45 mW
+     - 1.73 mW
+   * - ``u_tx_decimator``
+     - 300 / 300
+     - 0 / 299
+     - 2.18 mW
+     - 0.75 mW
+   * - ``u_interpolator``
+     - 228 / 228
+     - 0 / 0
+     - 1.57 mW
+     - 1.55 mW
+   * - ``u_sequencer``
+     - 154 / 154
+     - 0 / 149
+     - 0.70 mW
+     - 0.04 mW
+   * - ``u_rx_fifo``
+     - 136 / 136
+     - 0 / 0
+     - 0.68 mW
+     - 0.70 mW
+   * - ``u_csr``, ``u_apb_slave``, ``u_afe_capture`` and the reset synchronizers
+     - 253 / 253
+     - 78 / 209
+     - 0.71 mW
+     - 0.29 mW
+
+A register on the free-running ``clk_core`` draws about 4.4 uW in its clock pin alone, whatever its data does, and one behind a closed gate almost nothing. In release 1.0 two thirds of the registers' power was such clock-pin power (P3), and 18 of the block's 48 mW went to reading eight banks in every cycle while only one word of the window changed (P1).
+
+The analysis weighs each state of a macro's enables by the product of the pins' probabilities, as if they were independent. A bank's write enable drives both ``A_MEN`` and ``A_WEN`` and is high in one cycle of eight, so the write state counts at 1/64 of cycles. At the real rate the Liberty's 23.5 pJ per write gives 2.82 mW for the eight banks where P2 counts 0.43 mW, so the block would draw 50.14 mW in run 014 and 20.87 mW in run 018. Reads are counted at their real rate in both runs: in 1.0 the enables were high in every cycle, and in 1.1 ``B_REN`` is held high and ``B_MEN`` alone selects a read.
+
+Changes of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+- Reads only where a word changes (P1, 18.01 to 2.51 mW). Each bank is read only when its read address changes, one bank per cycle while the delay holds (section Transmit history). The read-address and DOUT registers load behind their own gates at those edges. Run 015 measured this change alone: 47.72 to 31.20 mW.
+- Clock gating throughout (P3, 10.84 to 2.29 mW; P5, 6.75 to 4.66 mW; P9, 5.15 to 3.42 mW). Every register group that loads under one enable sits behind a gate of the ``clock_gate`` wrapper, as listed below. Where a group's value is used only in some cycles (a decimator stage, the lanes' input pair, the peak search), it now loads only then, so its data and the logic it feeds toggle less too. The tracker's slope line of 31 stages that all moved in every cycle became a buffer of 32 slots, one or two of which load in a cycle (section Drift tracker).
+- Clock tree (P6, 5.22 to 1.98 mW; P7, 0.41 to 1.20 mW). With 3,498 of the 4,096 registers behind gates, the tree ahead of the gates drives 464 sinks instead of 2,620. The gated branches hold more buffers, but they pass few edges.
+- The ``ec_ref`` output registers stand at their pins and the ``clk_core`` tree has a fixed root at its port (sections Placement by unit and Clock trees). These do not change the power measurably.
+
+Clock gating
+^^^^^^^^^^^^
+
+Release 1.1 has 152 clock gates, against 56 in 1.0: 150 on ``clk_core`` and two on ``clk_apb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Register groups behind them
+   * - ``u_coarse_correlator``
+     - 68
+     - the 48 lanes, the reference window, the lane input pair, the peak search stages, the sweep control and pass count, and in the three-level history the packing register, the reader and the macro's port registers
+   * - ``u_drift_tracker``
+     - 37
+     - the 32 slope slots, the slope read register, the error register, the product, the delay register and the integrator
+   * - ``u_tx_history``
+     - 24
+     - for each bank the write address and data, the read address, and the DOUT register
+   * - ``u_csr``
+     - 10
+     - each writable register, the held response, the sticky events and the slip count
+   * - ``u_rx_decimator``, ``u_tx_decimator``
+     - 4 each
+     - one per phase of the frame counter: a quarter of the delay line and the stage that loads in that phase
+   * - ``u_sequencer``
+     - 3
+     - the state and try count, the sweep result, the qualification product
+   * - ``u_apb_slave``
+     - 2
+     - the held request (address, data, direction) and the read data
+
+A gate opens exactly when its group loads, so these groups have no enable mux. The gates of registers with a reset also open during reset. These stay on a feedback mux:
+
+- The receive FIFO's 96 entry registers. With a gate for each entry the eight gates joined the ``rx_fclk`` tree, which grew from 25 to 64 buffers and moved the capture registers' clock 0.4 ns later at the slow corner, so the AFE lanes' margins came apart by up to 118 ps (run 016). Their clock pins draw 0.5 mW, which the power goal does not need.
+- The eight 2-bit fields of the three-level packing register (16 registers). They sit behind the sample gate, which is open one cycle in four, and a gate for each field would cost about as much as the two registers it serves.
+- Four bits of the correlator's first lag, which adding ``LANES = 48`` never changes. They sit behind the pass gate.
+- The sequencer's state (3 registers), behind the state gate. IDLE and the unused codes hold.
+- Single registers that load rarely: the history-full flag, the FIFO's running and restart flags, the latched polarity and the APB request level. A gate costs about as much as the register's clock.
+
+Registers that load in every cycle stay on the free-running clocks: the interpolator (228 registers, 1.55 mW, since ``ec_ref`` carries the interpolated sample in every cycle, valid or not), the rotation register and the history's pipeline of phase, rotation and valid, the frame counter, the FIFO's read side and write pointer, the synchronizers and the AFE capture registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 014 (1.0)
+     - Run 018 (1.1)
+   * - Clock gates
+     - 56
+     - 152
+   * - Registers behind gates
+     - 1,230
+     - 3,498
+   * - ``clk_core`` tree buffers
+     - 738
+     - 1,063
+   * - Clock trees and gates, workload power
+     - 6.00 mW
+     - 3.50 mW
+   * - ``clk_core`` insertion / skew, slow, SRAM clock pins counted (own check)
+     - 1.368 / 0.321 ns
+     - 1.721 / 0.415 ns
+   * - AFE lanes, least slack beyond the 0.2 ns margin, slow: setup / hold
+     - 0.922 / 0.565 ns
+     - 0.845 / 0.666 ns
+   * - AFE lanes, least slack beyond the 0.2 ns margin, fast: setup / hold
+     - 0.888 / 0.730 ns
+     - 0.855 / 0.766 ns
+   * - Spread of the six lanes, each side and corner
+     - 5 ps or less
+     - 5 ps or less
