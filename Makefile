@@ -301,7 +301,7 @@ check-floorplan-fails: $(BUILD)/place.def
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: signoff-bench history-reads history-reads-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+ci: signoff-bench history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -310,3 +310,4 @@ FORCE:
 
 include tests/checks.mk
 include tests/history.mk
+include tests/tracker.mk

@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had only the statement
      - The tracker's slope buffer pairs errors with other slopes than the 31-stage line did after a LOOP.LAT change.
      - minor
      - Each slope is written at ``LAT`` ahead and at 31 ahead, with the later write winning, which pairs exactly as the line did, also across a change; the interface asks for HOLD during such a change as before.
-     - the bench's runs with their LOOP writes; the pairing across ``LAT`` changes was compared with the line's in a simulation outside the repository, which is not repeated here
+     - ``make tracker-unit``: the tracker against a model of the 31-stage line at every edge, with 1,713 ``LAT`` changes while errors are valid, valid errors against invalid slopes, HOLD, ALIGN and software writes; ``make tracker-unit-fails`` shows it failing on three spoiled copies
 
 Known weaknesses
 ----------------
@@ -107,5 +107,5 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - An ``rx_rst_n`` pulse shorter than one core period can be missed by the FIFO's read side while it clears the write pointer, giving one unreported jump in the sample stream. Such a pulse is below the specified minimum of 40 ns.
 - The bench runs RTL without metastability, so the receive latency through the FIFO came out as 6 cycles at every phase tried, and the latency spread that real synchronizers show is not exercised.
 - Changing LOOP.LAT while residuals are valid can pair errors with the wrong slope for up to 31 cycles; the interface asks for HOLD during such a change.
-- One mutant drawn with another seed (``--seed 2``) survives in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The sign-off draw does not include it.
+- One mutant drawn with another seed (``--seed 2``) survives the bench in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The tracker's unit test (``make tracker-unit``) drives valid errors against invalid slopes and fails on that fault (``make tracker-unit-fails``, patch ``slot_valid_kept``). The sign-off draw does not include the mutant.
 - Four-state simulation clocks a gated register whenever its gate's enable is unknown, so the reset X check is weaker on registers behind gates than on free-running ones.
