@@ -198,17 +198,20 @@ puts $file "  dalry_eca u_block (\n[join $connections ",\n"]\n  );"
 puts $file "endmodule"
 close $file
 
-# Nominal insertion over the rising-edge flip-flops: the earliest and the latest arrival
+# Nominal insertion over every register's clock pin, latches and falling-edge flip-flops included, as the
+# model's clock tree paths count them: the earliest and the latest arrival of the port's rising edge. That edge
+# reaches a pin behind the falling-edge capture's inverter as a fall, half a period before the next rise, so the
+# earlier of a pin's rise and fall arrivals is that edge's.
 foreach way {-early -late} { foreach kind {-cell_delay -net_delay} { set_timing_derate $way $kind 1.0 } }
 foreach clock $clocks {
     set early {}
     set late {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
+        lappend early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        lappend late [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
     }
-    if {![llength $early]} { error "compare_views: $clock reaches no flip-flop" }
+    if {![llength $early]} { error "compare_views: $clock reaches no register" }
     lappend rows [list $clock early [tcl::mathfunc::min {*}$early] 0.0] [list $clock late [tcl::mathfunc::max {*}$late] 0.0]
 }
 
