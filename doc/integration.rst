@@ -1,7 +1,7 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from the release run 014 unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 018, the release run of version 1.1, unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
 
 Hand-off views
 --------------
@@ -111,7 +111,7 @@ Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to M
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of the release run 014.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of the release run 018.
 
 .. list-table::
    :header-rows: 1
@@ -122,44 +122,44 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - Fast, setup
      - Fast, hold
    * - ``afe_data[0]``
-     - 0.923
-     - 0.568
-     - 0.889
-     - 0.731
+     - 0.847
+     - 0.671
+     - 0.855
+     - 0.766
    * - ``afe_data[1]``
-     - 0.927
-     - 0.565
-     - 0.890
-     - 0.730
+     - 0.849
+     - 0.667
+     - 0.856
+     - 0.766
    * - ``afe_data[2]``
-     - 0.922
-     - 0.569
-     - 0.888
-     - 0.732
+     - 0.850
+     - 0.667
+     - 0.857
+     - 0.766
    * - ``afe_data[3]``
-     - 0.925
-     - 0.567
-     - 0.890
-     - 0.730
+     - 0.846
+     - 0.669
+     - 0.856
+     - 0.767
    * - ``afe_data[4]``
-     - 0.925
-     - 0.567
-     - 0.890
-     - 0.731
+     - 0.850
+     - 0.666
+     - 0.857
+     - 0.766
    * - ``afe_data[5]``
-     - 0.926
-     - 0.566
-     - 0.891
-     - 0.729
+     - 0.845
+     - 0.666
+     - 0.860
+     - 0.766
 
-All figures are in ns. The six lanes lie within 5 ps of one another on each side at each corner, because the capture registers sit in one fence directly above the pins, where the ``rx_fclk`` tree reaches them within 0.05 ns of one another, and each lane has the same input buffer and nearly the same wire.
+All figures are in ns. The six lanes lie within 5 ps of one another on each side at each corner, because the capture registers sit in one fence directly above the pins, where the ``rx_fclk`` tree reaches them within 15 ps of one another (0.516 to 0.531 ns at the slow corner and 0.219 to 0.226 ns at the fast one), and each lane has the same input buffer and nearly the same wire.
 
 How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with sign-off's extracted parasitics of that corner (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the functional constraints as signed off: ``rx_fclk`` on a 50% waveform at its pin with its tree propagated, each lane's input delay at most 3.248 ns and at least 0.9 ns from the opposite edge (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side), 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
 
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of the release run 014, for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of the release run 018, for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +169,19 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - Sinks
      - Notes
    * - ``clk_core``
-     - 1.24 / 0.80 / 0.54 ns
-     - 3,840 registers and 17 SRAM clock pins
-     - latest 1.37 ns at the slow corner, skew 0.32 ns over every sink, SRAM clock pins included
+     - 1.51 / 0.96 / 0.65 ns
+     - 3,877 registers and 17 SRAM clock pins
+     - latest 1.721 ns at the slow corner, skew 0.415 ns over every sink, SRAM clock pins included
    * - ``rx_fclk``
-     - 0.59 / 0.37 / 0.24 ns
+     - 0.50 / 0.31 / 0.21 ns
      - capture fence and FIFO write side
      -
    * - ``clk_apb``
-     - 0.43 / 0.26 / 0.17 ns
+     - 0.55 / 0.34 / 0.23 ns
      - APB slave
      -
+
+The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (2,265.1, 684.2) um. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (``scripts/clock_report.tcl`` on the final layout, with sign-off's parasitics). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. Only the slew at the pin changes them, and the timing models give their tree delays against that slew. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
 
 In shift each clock port carries its own 40 ns test clock, and the insertion delays are those above.
 
@@ -242,7 +244,7 @@ Each corner has its own parasitics and its own Liberty model, both from the fina
 
 Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the functional constraints as signed off. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest flip-flop, for the chip's tree to balance against.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in the release run 014.
+``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in the release run 018.
 
 .. list-table:: Model minus flat timing, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
@@ -252,43 +254,47 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - Typical
      - Fast
    * - ``afe_data[5:0]`` against ``rx_fclk``
-     - +11 / -13
-     - +10 / -11
-     - +9 / -10
-   * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
-     - +3 / -3
-     - +3 / -3
-     - +2 / -2
-   * - ``ec_err[0]``, ``ec_err[11]``, ``ec_err_valid``
-     - +3 / -3
      - +2 / -3
      - +2 / -2
+     - +1 / -2
+   * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
+     - +2 / -2
+     - +2 / -2
+     - +1 / -1
+   * - ``ec_err[0]``, ``ec_err[11]``, ``ec_err_valid``
+     - +1 / -1
+     - +2 / -2
+     - +1 / -1
    * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid`` (clock to output)
-     - -4 / +3
-     - -4 / +3
-     - -2 / +2
+     - -3 / +2
+     - -4 / +2
+     - -3 / +1
    * - APB inputs (``apb_psel``, ``apb_penable``, ``apb_pwrite``, two address and two write data bits)
-     - +6 / -13
-     - +5 / -8
-     - +3 / -6
+     - +7 / -7
+     - +6 / -6
+     - +5 / -5
    * - APB outputs (``apb_prdata[0]``, ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr``)
-     - -8 / +6
-     - -6 / +4
-     - -4 / +4
+     - -9 / +7
+     - -7 / +6
+     - -6 / +5
    * - ``clk_core`` insertion
-     - +3 / +3
-     - +3 / +3
      - +2 / +2
+     - +2 / +2
+     - +1 / +2
    * - ``rx_fclk`` insertion
-     - -3 / +12
-     - +1 / +10
-     - +3 / +10
+     - -26 / +3
+     - -10 / +3
+     - -3 / +2
    * - ``clk_apb`` insertion
+     - +7 / +8
      - +6 / +6
      - +5 / +5
-     - +4 / +4
 
-The flat figures themselves, with the model's beside them, are in ``timing_views.txt`` in the views folder. Every figure is within 13 ps. The models are slightly optimistic on input setup (up to 11 ps, on the AFE lanes) and on output hold (up to 6 ps), slightly pessimistic on input hold and output setup, and their insertion runs up to 12 ps long. We did not trace these small differences further. Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 57 of the 58 figures.
+The flat figures themselves, with the model's beside them, are in ``timing_views.txt`` in the views folder. Every port figure is within 9 ps. The models are slightly optimistic on input setup and output hold (up to 7 ps each, on the APB ports) and slightly pessimistic on input hold and output setup (up to 9 ps), and their latest insertion runs up to 8 ps long. We did not trace these small differences further.
+
+The earliest ``rx_fclk`` insertion is the exception: the model gives it 26 ps earlier than flat timing at the slow corner, beyond the 25 ps allowed, so ``make check-views`` fails at that corner. The two sides count different sinks. The flat side takes the earliest rising-edge flip-flop, a FIFO entry at 0.481 ns. The model's earliest, 0.455 ns, matches chain 0's lockup latch, which the ``rx_fclk`` tree reaches before any flip-flop, at 0.452 ns in flat timing. The lanes' setup and hold arcs, on which the AFE window rests, agree with flat timing within 3 ps.
+
+Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 51 of the 58 figures.
 
 Not compared: shift mode, which has no model; the scan ports; the reset inputs, which are bounded by ``set_max_delay``; minimum pulse width and period; and any timer but OpenSTA. The router warns that the model leaves out exceptions with ``-through`` or ``-to``. In these constraints they are the crossings between clocks and the scan flops' unsampled inputs, and none of the compared port figures shows an effect.
 
@@ -310,26 +316,34 @@ Test
      - Lockup latches
      - First and last register
    * - 0
-     - 507
+     - 511
      - 1
-     - ``u_afe_capture.fall_bits[4]`` to ``u_drift_tracker.line_slope[18][14]``
-   * - 1 to 6
-     - 507 each
+     - ``u_afe_capture.fall_bits[1]`` to ``u_coarse_correlator.lanes[10].lane_unit.sum[9]``
+   * - 1 to 3
+     - 512 each
+     - 0
+     - ``clk_core`` registers only
+   * - 4
+     - 511
+     - 0
+     - ``clk_core`` registers only
+   * - 5 and 6
+     - 512 each
      - 0
      - ``clk_core`` registers only
    * - 7
-     - 508
+     - 512
      - 1
-     - ``u_tx_decimator.outer_sum[14]`` to ``u_apb_slave.req_addr[6]``
+     - ``u_drift_tracker.integ[29]`` to ``u_apb_slave.prdata[24]``
 
-The chains hold all 4,057 registers and are ordered by clock domain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,094 registers and are ordered by clock domain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
 Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 1 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz gives the figures below.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz in run 018 gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -337,14 +351,18 @@ The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMeta
    * - Part
      - Power
    * - SRAM macros
-     - 18.4 mW
+     - 2.95 mW
    * - registers
-     - 18.1 mW
+     - 8.59 mW
    * - clock trees and clock gates
-     - 6.0 mW
+     - 3.50 mW
    * - other logic
-     - 5.2 mW
+     - 3.42 mW
    * - whole block, all from VDD and returned on VSS
-     - 47.7 mW
+     - 18.45 mW
 
-The static drop at that power is 1.23 mV, 0.10% of the supply, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
+Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW. ``signoff/reports/power-018.txt`` splits it by unit and by kind, with the SRAM accesses of each macro, the registers' clock pins, the clock trees by group and the phases of the workload.
+
+The SRAM figure understates the writes. The analysis weighs each state of a macro's clock pin by the product of its enables' probabilities, as if they were independent. One enable drives both MEN and WEN of a bank's write port and is high in 1/8 of the cycles, so the writes count at 1/64 of the cycles instead of 1/8. At the real access rates the SRAM macros draw 5.36 mW and the block 20.87 mW, which is the figure to budget for.
+
+The static drop at that power is 0.88 mV, 0.07% of the supply, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
