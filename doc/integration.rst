@@ -242,7 +242,7 @@ Timing views
 
 Each corner has its own parasitics and its own Liberty model, both from the final layout. The SPEF files are extracted once with the kit's OpenRCX rules, each via priced by its cut layer's resistance in the technology LEF, and OpenRCX then scales the capacitance, ground and coupling alike, to 1.12 times for the slow corner and 0.88 times for the fast one, with the resistance kept. This is how sign-off extracts, and the three files agree with sign-off's net for net, to rounding. The router's own extraction has one rules model and cannot scale by corner, and before the flow set the kit's via resistance its SPEF carried about a fifth of OpenRCX's resistance, so the views do not use it.
 
-Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the functional constraints as signed off. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest flip-flop, for the chip's tree to balance against.
+Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the functional constraints as signed off. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
 
 ``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in the release run 018.
 
@@ -282,9 +282,9 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - +2 / +2
      - +1 / +2
    * - ``rx_fclk`` insertion
-     - -26 / +3
-     - -10 / +3
-     - -3 / +2
+     - +3 / +3
+     - +3 / +3
+     - +2 / +2
    * - ``clk_apb`` insertion
      - +7 / +8
      - +6 / +6
@@ -292,7 +292,7 @@ Each model is written from its own corner's SPEF, in a session with only that co
 
 The flat figures themselves, with the model's beside them, are in ``timing_views.txt`` in the views folder. Every port figure is within 9 ps. The models are slightly optimistic on input setup and output hold (up to 7 ps each, on the APB ports) and slightly pessimistic on input hold and output setup (up to 9 ps), and their latest insertion runs up to 8 ps long. We did not trace these small differences further.
 
-The earliest ``rx_fclk`` insertion is the exception: the model gives it 26 ps earlier than flat timing at the slow corner, beyond the 25 ps allowed, so ``make check-views`` fails at that corner. The two sides count different sinks. The flat side takes the earliest rising-edge flip-flop, a FIFO entry at 0.481 ns. The model's earliest, 0.455 ns, matches chain 0's lockup latch, which the ``rx_fclk`` tree reaches before any flip-flop, at 0.452 ns in flat timing. The lanes' setup and hold arcs, on which the AFE window rests, agree with flat timing within 3 ps.
+The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner: the flat side's earliest was a FIFO entry at 0.481 ns. Counting the same sinks on both sides, the difference is 3 ps.
 
 Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 51 of the 58 figures.
 

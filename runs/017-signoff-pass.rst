@@ -15,9 +15,9 @@ goal, and ``--record`` wrote its figures to ``runs/signoff.csv``.
    PASS skew: 0.415 ns, limit 0.6 ns
    scan shift: all 8 chains pass
    xcheck: no control output unknown after reset
-   compare_views: every figure at slow, typical and fast within 25 ps of flat timing
+   compare_views: 1 of 58 figures at slow differ by more than 25 ps
 
-The own floorplan check on the routed layout first failed on scan chain 2: its trace stopped after 475
+Two own checks failed in this run. The timing view comparison put the model's earliest ``rx_fclk`` insertion 26 ps before flat timing's at the slow corner, against a 25 ps limit; run 018 found the cause (the two sides counted different sinks). The own floorplan check on the routed layout failed on scan chain 2: its trace stopped after 475
 flops, at ``u_coarse_correlator.unload``, whose output also feeds the lane gates through a repair tree of
 buffers. The chain's next flop lies 13 buffers down that tree, and the trace looked 12 deep. The scan shift
 simulation passed on the same chain. The trace now looks 32 deep and passes (4,094 scan flops, each once on a
