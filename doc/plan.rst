@@ -406,11 +406,11 @@ The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its 
 Placement by unit
 ^^^^^^^^^^^^^^^^^
 
-The picture shows the final layout of the release run 018 (``eco.def``, SHA-256 ``1ffd051efdc8...``, 32,900 placed standard cells besides fill) with every placed cell coloured by its unit. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,234 cells are matched by name (``u_rx_fifo...``) and the other 19,102 logic cells take the unit of the first registers their output reaches, or of those that feed them where they reach none. Clock-tree, hold, repair and port buffers, the ties on the SRAM pins, antenna diodes, the two scan lockup latches and the top level's reset synchronizers are grey (9,560 cells), and fill and decap cells are left out. The legend sits in the AFE notch, which holds no cells. The small black box at the notch's inner corner is the capture fence.
+The picture shows the final layout of the release run 019 (``eco.def``, SHA-256 ``1ffd051efdc8...``, 32,900 placed standard cells besides fill) with every placed cell coloured by its unit. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,234 cells are matched by name (``u_rx_fifo...``) and the other 19,102 logic cells take the unit of the first registers their output reaches, or of those that feed them where they reach none. Clock-tree, hold, repair and port buffers, the ties on the SRAM pins, antenna diodes, the two scan lockup latches and the top level's reset synchronizers are grey (9,560 cells), and fill and decap cells are left out. The legend sits in the AFE notch, which holds no cells. The small black box at the notch's inner corner is the capture fence.
 
 .. image:: units.png
    :width: 700
-   :alt: placed cells of run 018 coloured by unit, over the SRAMs and the L
+   :alt: placed cells of run 019 coloured by unit, over the SRAMs and the L
 
 ``make units-picture`` draws it from the DEF named by ``UNITS_DEF`` (by default the build's final ``eco.def``) and prints the figures used here. ``UNITS_RUN`` gives the run named in the picture.
 
@@ -494,7 +494,7 @@ Two cell groups are placed by constraint. The capture registers are fenced above
 Clock trees
 -----------
 
-Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 018, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``.
+Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 019, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -622,19 +622,19 @@ Settings
      - the builder's default family, so that all ways from a port to its registers are alike
    * - Wide tree nets
      - any tree net with more than 8 loads gets one more level of ``sg13g2_buf_4``, its loads taken by eight from left to right
-     - the builder bounds sink clusters, not the buffers a root drives, and once gave the ``clk_apb`` port ten; in run 018 no net needs it
+     - the builder bounds sink clusters, not the buffers a root drives, and once gave the ``clk_apb`` port ten; in run 019 no net needs it
 
 The skew bound and the slew aim are options of the router's own, set with the tools; the other settings are in ``flow/cts.tcl``.
 
 Size and power
 ^^^^^^^^^^^^^^
 
-The ``clk_core`` tree has 1,063 buffers, against 738 in 1.0. Only 201 stand ahead of the gates, where they drive 464 sinks, and 862 stand behind the 150 gates. A leaf may drive eight sinks, and each gate drives a branch of its own, so the many small gated groups (a tracker slot of 18 registers, a bank's DOUT register of 10) need more leaves than the same registers on free-running nets would. On the workload the clock trees and gates draw 3.50 mW, against 6.00 mW in 1.0: 1.98 mW ahead of the gates, 1.20 mW for the gates and their branches, 0.30 mW for ``rx_fclk`` and 0.02 mW for ``clk_apb`` (``signoff/reports/power-018.txt``). The branches behind the gates carry most of the tree's capacitance (23 pF of 30 pF at the slow corner), but they pass few edges. The registers' own clock pins are counted with the registers, not here.
+The ``clk_core`` tree has 1,063 buffers, against 738 in 1.0. Only 201 stand ahead of the gates, where they drive 464 sinks, and 862 stand behind the 150 gates. A leaf may drive eight sinks, and each gate drives a branch of its own, so the many small gated groups (a tracker slot of 18 registers, a bank's DOUT register of 10) need more leaves than the same registers on free-running nets would. On the workload the clock trees and gates draw 3.50 mW, against 6.00 mW in 1.0: 1.98 mW ahead of the gates, 1.20 mW for the gates and their branches, 0.30 mW for ``rx_fclk`` and 0.02 mW for ``clk_apb`` (``signoff/reports/power-019.txt``). The branches behind the gates carry most of the tree's capacitance (23 pF of 30 pF at the slow corner), but they pass few edges. The registers' own clock pins are counted with the registers, not here.
 
 Power
 -----
 
-Sign-off's power analysis runs the bench's workload (``+test=workload``) on the final netlist, with parasitics extracted from the layout, at the typical corner. The workload is 88,004 ``clk_core`` cycles (765 us). ``make power-table`` (``scripts/power_table.tcl``) loads the same netlist, parasitics and activity and splits the power by unit and by kind. Its tables are ``signoff/reports/power-014.txt`` for release 1.0 and ``signoff/reports/power-018.txt`` for release 1.1, and each adds up to sign-off's ``power_mw`` within 0.001%.
+Sign-off's power analysis runs the bench's workload (``+test=workload``) on the final netlist, with parasitics extracted from the layout, at the typical corner. The workload is 88,004 ``clk_core`` cycles (765 us). ``make power-table`` (``scripts/power_table.tcl``) loads the same netlist, parasitics and activity and splits the power by unit and by kind. Its tables are ``signoff/reports/power-014.txt`` for release 1.0 and ``signoff/reports/power-019.txt`` for release 1.1, and each adds up to sign-off's ``power_mw`` within 0.001%.
 
 The workload spends its cycles as follows (from the sequencer's state register, cross-checked against the bench's log):
 
@@ -663,7 +663,7 @@ The workload spends its cycles as follows (from the sequencer's state register, 
 Where the power goes
 ^^^^^^^^^^^^^^^^^^^^
 
-The table gives the workload power of release 1.0 (run 014) by line, with the release run of 1.1 (run 018) beside it. Each change of release 1.1 below names the line it acts on.
+The table gives the workload power of release 1.0 (run 014) by line, with the release run of 1.1 (run 019) beside it. Each change of release 1.1 below names the line it acts on.
 
 .. list-table::
    :header-rows: 1
@@ -671,9 +671,9 @@ The table gives the workload power of release 1.0 (run 014) by line, with the re
    * - Line
      - Kind
      - Run 014
-     - Run 018
+     - Run 019
    * - P1
-     - SRAM reads, eight two-port banks (eight reads per cycle in run 014, one in run 018)
+     - SRAM reads, eight two-port banks (eight reads per cycle in run 014, one in run 019)
      - 18.01 mW
      - 2.51 mW
    * - P2
@@ -723,10 +723,10 @@ Registers by unit, the three register lines together:
    :header-rows: 1
 
    * - Unit
-     - Registers, 014 / 018
-     - Behind a gate, 014 / 018
+     - Registers, 014 / 019
+     - Behind a gate, 014 / 019
      - Run 014
-     - Run 018
+     - Run 019
    * - ``u_drift_tracker``
      - 668 / 709
      - 0 / 698
@@ -775,7 +775,7 @@ Registers by unit, the three register lines together:
 
 A register on the free-running ``clk_core`` draws about 4.4 uW in its clock pin alone, whatever its data does, and one behind a closed gate almost nothing. In release 1.0 two thirds of the registers' power was such clock-pin power (P3), and 18 of the block's 48 mW went to reading eight banks in every cycle while only one word of the window changed (P1).
 
-The analysis weighs each state of a macro's enables by the product of the pins' probabilities, as if they were independent. A bank's write enable drives both ``A_MEN`` and ``A_WEN`` and is high in one cycle of eight, so the write state counts at 1/64 of cycles. At the real rate the Liberty's 23.5 pJ per write gives 2.82 mW for the eight banks where P2 counts 0.43 mW, so the block would draw 50.14 mW in run 014 and 20.87 mW in run 018. Reads are counted at their real rate in both runs: in 1.0 the enables were high in every cycle, and in 1.1 ``B_REN`` is held high and ``B_MEN`` alone selects a read.
+The analysis weighs each state of a macro's enables by the product of the pins' probabilities, as if they were independent. A bank's write enable drives both ``A_MEN`` and ``A_WEN`` and is high in one cycle of eight, so the write state counts at 1/64 of cycles. At the real rate the Liberty's 23.5 pJ per write gives 2.82 mW for the eight banks where P2 counts 0.43 mW, so the block would draw 50.14 mW in run 014 and 20.87 mW in run 019. Reads are counted at their real rate in both runs: in 1.0 the enables were high in every cycle, and in 1.1 ``B_REN`` is held high and ``B_MEN`` alone selects a read.
 
 Changes of release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -833,7 +833,7 @@ Registers that load in every cycle stay on the free-running clocks: the interpol
 
    * - Figure
      - Run 014 (1.0)
-     - Run 018 (1.1)
+     - Run 019 (1.1)
    * - Clock gates
      - 56
      - 152

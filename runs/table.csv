@@ -17,3 +17,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 016,signoff,48,0.000,0.000,1.018,0.087,0,0,54.6,,,"clock gating throughout; power 18.65 mW; rtl failed on the FIFO entries' eight write clocks, whose gates also moved the rx_fclk capture clock 0.4 ns and spread the AFE lanes by 118 ps"
 017,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277518,32900,"SIGNOFF PASS with power work; power 18.45 mW; FIFO entries ungated; fixed clk_core root buffer; ec_ref registers at their pins; AFE lanes matched within 5 ps"
 018,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277518,32900,"release run at c4bd0b5: SIGNOFF PASS (30, lock and record included), layout identical to 017; own view comparison failed on rx_fclk earliest insertion (-26 ps), which counted different sinks on its two sides"
+019,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277518,32900,"release 1.1: make signoff with --release from a clean clone at 0950f37; SIGNOFF PASS (30 checks, lock, record and power goal included) and every own check; power 18.45 mW; layout identical to 017 and 018"
