@@ -37,7 +37,7 @@ and hold 0.666 ns beyond the 0.2 ns margin at the slow corner, 0.855 and 0.766 n
      - 18.45 mW
    * - Worst setup, func slow / fast
      - +0.922 / +0.888 ns
-     - +0.845 / +0.856 ns
+     - +0.845 / +0.855 ns
    * - Worst hold, func fast / shift fast
      - +0.119 / +0.133 ns
      - +0.107 / +0.110 ns
