@@ -1,5 +1,5 @@
 017: SIGNOFF PASS with the power work, the fixed clock root and the ec_ref registers at their pins
-=================================================================================================
+==================================================================================================
 
 This run is ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on the RTL of run 016 with the receive FIFO's
 entries back on the free-running ``rx_fclk``, and with two placement changes: the ``ec_ref`` output registers
