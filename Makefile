@@ -311,3 +311,4 @@ FORCE:
 include tests/checks.mk
 include tests/history.mk
 include tests/tracker.mk
+include eco/eco.mk
