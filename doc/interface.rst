@@ -442,6 +442,8 @@ The slave follows APB3. In the setup phase it loads address, direction and write
      - waits until the core has finished any write it took, then proceeds normally
    * - software DELAY write and tracker update in the same core cycle
      - the software value (clamped) is loaded; the update is lost
+   * - software DELAY write and ALIGN in the same core cycle
+     - the software value (clamped) is loaded and ALIGN's delay is lost. ALIGN still clears the loop filter's integrator and latches the echo's polarity, and the sequencer enters TRACK, so tracking starts from the written delay. Software that writes DELAY during an acquisition means to set the delay itself
    * - EVENTS write-one-to-clear and a new event on the same bit
      - the bit stays set
    * - CTRL with START and ABORT both set
@@ -464,7 +466,7 @@ Shared resources
      - fixed slots of each 32-cycle frame: slot 0 writes, slot 1 reads for the running pass, slots 2 to 31 preload; they never meet
    * - delay register
      - ALIGN, tracker update, software write
-     - ALIGN happens only in state ALIGN, where the tracker is idle; a software write wins over a tracker update; every value passes the one clamp
+     - ALIGN happens only in state ALIGN, where the tracker is idle. A software write wins over ALIGN and over a tracker update, and every value passes the one clamp
    * - sequencer
      - CTRL.START while tracking
      - ``ec_ref_valid`` falls seven cycles later and a new acquisition starts from FILL

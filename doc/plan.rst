@@ -292,7 +292,7 @@ Clock-domain crossings
      - ``reset_sync``, asserted asynchronously
    * - ``rx_rst_n``
      - clk_core
-     - ``sync_2ff``, used as a synchronous clear of the FIFO read side
+     - ``reset_sync`` on ``clk_core`` (the catch), then ``sync_2ff``, used as a synchronous clear of the FIFO read side
    * - each reset in its own domain
      - its domain
      - ``reset_sync``
@@ -314,9 +314,9 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
      - the APB side's state
      - 100 ns
    * - ``rx_rst_n``
-     - capture and FIFO write side at once; the FIFO read side by a synchronous clear two to three core cycles later, which also masks its distance check
+     - capture and FIFO write side at once; the FIFO read side by a synchronous clear at every core edge from the second or third after the fall to the fourth or fifth after the rise, which also masks its distance check; the restart counts as one slip
      - all core state; TRACK continues with ``ec_ref_valid`` high
-     - 40 ns
+     - 40 ns; any pulse from 1 ns acts the same
    * - ``apb_rst_n``
      - the APB slave and its half of the handshake
      - every core register; a request the core has already taken completes whole
@@ -324,11 +324,13 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
 
 Derivation of the minimum lengths:
 
-- ``rx_rst_n`` reaches the core side through ``sync_2ff`` as a synchronous clear, so it must be seen at a ``clk_core`` edge by both stages: at least three core periods (26.1 ns) plus margin for the capture registers' own recovery, giving 40 ns. A pulse shorter than one core period can be missed by the core side while it clears the write pointer, and the read side may then take one jump in the sample stream without reporting a slip. Such a pulse is outside the specification.
+- ``rx_rst_n`` clears the capture registers and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (section Release 1.2 gives the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
+- The minimum for a full ``rx_rst_n`` reset stays 40 ns. The integration notes and the chip's reset generator are built for it, and nothing is gained by a shorter figure; the block now meets it with margin instead of by a count of core periods, as 1.1 did.
+- After ``rx_rst_n`` rises, the write side stays in reset until its ``reset_sync`` releases at the second ``rx_fclk`` rising edge. The sample whose upper half is presented at the first rising edge after the rise is therefore not taken. The first one taken has its upper half at the second rising edge, or at the third when the rise falls within the synchronizer's recovery window.
 - ``core_rst_n`` must hold the core's request synchronizer in reset until the APB side has dropped an outstanding request. The APB side sees the reset through ``reset_sync`` and a ``sync_2ff`` (the flag falls asynchronously, so it is synchronized before the transfer logic reads it) and drops the request one edge later: at most four ``clk_apb`` periods, 80 ns. The core's own ``reset_sync`` adds two core cycles after the release. Five ``clk_apb`` periods, 100 ns, cover that with margin.
 - ``apb_rst_n`` must cover the APB side's ``reset_sync`` and the acknowledge synchronizer: three ``clk_apb`` periods, 60 ns.
 
-Why the FIFO's read side is cleared synchronously. ``rx_rst_n`` clears the write pointer at once. If it also cleared the core-side read pointer and synchronizers asynchronously, their outputs would change inside the setup window of the decimator and the sequencer, which are not in reset, and a mixed pointer value could reach them. The core side therefore takes ``rx_rst_n`` through ``sync_2ff`` as a synchronous clear. The write pointer's synchronizer has three stages, so the clear, which is in force from the second or third core edge after the reset, always arrives before a value captured while the pointer changed can leave the third stage; the distance check is masked while the clear is in force. ``core_rst_n`` reaches the write side through ``reset_sync``, asserted asynchronously, which is safe there because the whole write side is then in reset.
+Why the FIFO's read side is cleared synchronously. ``rx_rst_n`` clears the write pointer at once. If it also cleared the core-side read pointer and synchronizers asynchronously, their outputs would change inside the setup window of the decimator and the sequencer, which are not in reset, and a mixed pointer value could reach them. The core side therefore takes ``rx_rst_n`` through the catch and ``sync_2ff`` as a synchronous clear. The write pointer's synchronizer has three stages, so the clear, which is in force from the second or third core edge after the reset, always arrives before a value captured while the pointer changed can leave the third stage; the distance check is masked while the clear is in force. ``core_rst_n`` reaches the write side through ``reset_sync``, asserted asynchronously, which is safe there because the whole write side is then in reset.
 
 Why the APB request holds its address without reset. An ``apb_rst_n`` that falls while the core is taking a write must not change the address or data under it. The APB side loads them into registers without reset when a request starts, and only the request level is reset. The core either has taken the request whole, and completes it, or never sees it.
 
