@@ -72,7 +72,7 @@ module rx_reset_tb;
     #(real'($urandom_range(8694)) + 0.5);
     forever begin
       period = CORE_PS + rx_rate + int'($urandom_range(2)) - 1;
-      high = period * int'($urandom_range(550, 450)) / 1000;
+      high = period * int'($urandom_range(549, 451)) / 1000;
       rx_fclk = 1'b1;
       rx_edge++;
       rx_rise_time = $realtime;
@@ -82,6 +82,39 @@ module rx_reset_tb;
       #1500 afe_data = rise_bits(rx_edge + 1);
       #(period - high - 1500);
     end
+  end
+
+  // The clocks as the block sees them
+  real     rx_period_low = 1.0e9;
+  real     rx_period_high = 0.0;
+  real     rx_duty_low = 1.0;
+  real     rx_duty_high = 0.0;
+  realtime rx_last_rise = -1.0;
+  realtime rx_last_fall = -1.0;
+  realtime core_last_rise = -1.0;
+
+  always @(posedge clk_core) begin
+    if (core_last_rise >= 0.0 && ($realtime - core_last_rise - CORE_PERIOD > 0.01 ||
+        $realtime - core_last_rise - CORE_PERIOD < -0.01)) begin
+      $fatal(1, "rx reset: clk_core period %0.3f ps", $realtime - core_last_rise);
+    end
+    core_last_rise = $realtime;
+  end
+
+  always @(negedge rx_fclk) rx_last_fall = $realtime;
+
+  always @(posedge rx_fclk) begin
+    if (rx_last_rise >= 0.0) begin
+      real period;
+      real duty;
+      period = $realtime - rx_last_rise;
+      duty = (rx_last_fall - rx_last_rise) / period;
+      if (period < rx_period_low) rx_period_low = period;
+      if (period > rx_period_high) rx_period_high = period;
+      if (duty < rx_duty_low) rx_duty_low = duty;
+      if (duty > rx_duty_high) rx_duty_high = duty;
+    end
+    rx_last_rise = $realtime;
   end
 
   // Ports
@@ -334,6 +367,7 @@ module rx_reset_tb;
     int rx_phase_bin;
     int clock_phase_bin;
     int offset;
+    realtime fall_time;
     logic [31:0] register;
     real delay;
 
@@ -344,6 +378,7 @@ module rx_reset_tb;
     #(delay);
 
     // Fall
+    fall_time = $realtime;
     pulse_number++;
     pulse_name = $sformatf("pulse %0d, %0d ps", pulse_number, width);
     fall_edge = core_edge + 1;
@@ -379,6 +414,9 @@ module rx_reset_tb;
     // Rise
     #(width - 1);
     rx_rst_n = 1'b1;
+    if ($realtime - fall_time != real'(width)) begin
+      $fatal(1, "rx reset: %s lasted %0.3f ps", pulse_name, $realtime - fall_time);
+    end
     rise_edge = core_edge + 1;
     rise_rx_edge = rx_edge + 1;
     released = 1'b1;
@@ -559,12 +597,19 @@ module rx_reset_tb;
         kinds = {kinds, $sformatf("%s%s %0d", kinds == "" ? "" : ", ", kind, misses[kind])};
       end
       if (kinds == "") kinds = "none";
+      if (rx_duty_low < 0.45 - 1.0e-9 || rx_duty_high > 0.55 + 1.0e-9 || rx_period_low < CORE_PERIOD - 8.0 ||
+          rx_period_high > CORE_PERIOD + 8.0) begin
+        $display("rx reset: rx_fclk left its period or duty cycle");
+        covered = 1'b0;
+      end
       verdict = total == 0 && covered ? "PASS" : "FAIL";
       $display("%s", {
         $sformatf("rx reset: %s, seed %0d, %0d pulses (%0d in TRACK, %0d in a sweep), shortest %0d ps, longest %0d ps, ",
           verdict, seed, pulse_number, track_count, sweep_count, WIDTHS[0], WIDTHS[10]),
         $sformatf("%0d shorter than a core period (%0d between two core edges, %0d across one), ", shorter, between,
           across),
+        $sformatf("rx_fclk period %0.3f to %0.3f ns and duty cycle %0.1f to %0.1f%%, ", rx_period_low / 1000.0,
+          rx_period_high / 1000.0, rx_duty_low * 100.0, rx_duty_high * 100.0),
         $sformatf("%0d slips counted, %0d jumps in %0d read samples, %0d of them with a slip, ", slips_counted,
           jumps, stream_samples, reported_jumps),
         $sformatf("the restart reads written sample %0d to %0d counting from 0, ", first_offset_low,
