@@ -24,7 +24,8 @@ rx-reset-pulses: eco-rtl
 		timeout 300 $(call simulate4,$(RX_RESET_WORK),rx_reset_tb,$(RX_RESET_RTL) $(RX_RESET_MODELS) \
 			tests/rx_reset/rx_reset_tb.sv +seed=$$seed,$(RX_RESET_CELLS)) > $$log 2>&1 || status=1; \
 		grep -E 'rx reset: [a-z ]+: ' $$log | head -10; \
-		grep -E '^rx reset: (PASS|FAIL),' $$log || { echo "rx reset: FAIL, seed $$seed ended without a summary"; status=1; }; \
+		grep -E '^rx reset: (PASS|FAIL),' $$log \
+			|| { echo "rx reset: FAIL, seed $$seed ended without a summary"; status=1; }; \
 	done; exit $$status
 
 # The same bench on the RTL of release 1.1, which must fail: there a pulse between two clk_core edges clears the

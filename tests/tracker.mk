@@ -55,7 +55,8 @@ tracker-align-write: eco-rtl
 tracker-align-write-fails: eco-rtl
 	@rm -rf $(TRACKER_BUILD)/align_fails
 	@copy=$(TRACKER_BUILD)/align_fails/align_priority; \
-	mkdir -p $$copy && cp -r $(ECO_RTL_DIR) $$copy/rtl && patch -s -p1 -d $$copy < tests/tracker/align_priority.patch || exit 1; \
+	mkdir -p $$copy && cp -r $(ECO_RTL_DIR) $$copy/rtl \
+		&& patch -s -p1 -d $$copy < tests/tracker/align_priority.patch || exit 1; \
 	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tracker-align-write \
 		TRACKER_ALIGN_RTL="$(addprefix $$copy/rtl/,clock_gate.sv sequencer.sv drift_tracker.sv)" \
 		TRACKER_ALIGN_WORK=$$copy/run > $$copy/check.log 2>&1; then \

@@ -604,8 +604,9 @@ module rx_reset_tb;
       end
       verdict = total == 0 && covered ? "PASS" : "FAIL";
       $display("%s", {
-        $sformatf("rx reset: %s, seed %0d, %0d pulses (%0d in TRACK, %0d in a sweep), shortest %0d ps, longest %0d ps, ",
-          verdict, seed, pulse_number, track_count, sweep_count, WIDTHS[0], WIDTHS[10]),
+        $sformatf("rx reset: %s, seed %0d, %0d pulses (%0d in TRACK, %0d in a sweep), ", verdict, seed, pulse_number,
+          track_count, sweep_count),
+        $sformatf("shortest %0d ps, longest %0d ps, ", WIDTHS[0], WIDTHS[10]),
         $sformatf("%0d shorter than a core period (%0d between two core edges, %0d across one), ", shorter, between,
           across),
         $sformatf("rx_fclk period %0.3f to %0.3f ns and duty cycle %0.1f to %0.1f%%, ", rx_period_low / 1000.0,
