@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had only the statement
    * - R5
      - A slip or ``rx_rst_n`` alone forces re-acquisition while tracking.
      - moderate
-     - A slip in TRACK only counts; in FILL or SWEEP it restarts the sweep.
+     - A slip in TRACK only counts; in SWEEP it restarts the sweep (FILL uses no receive sample, so there it only counts as well).
      - ``test=slips``: ``rx_rst_n`` pulsed in TRACK at eight phases with ``ec_ref_valid`` held high, and a slip during SWEEP restarting the sweep; ``test=drift`` runs with a drifting ``rx_fclk``
    * - R6
      - The FIFO pointer synchronizers see the other side's reset late and capture a mixed pointer.

@@ -94,7 +94,7 @@ Each of the six AFE lanes carries two bits of a 12-bit two's complement sample p
 - ``d`` is expected to stay between 0 and 3. Below 0 (underflow) or above 3 (overflow) the read side recentres at ``d = 1``. Samples are then repeated or dropped, at most three, and a slip is reported.
 - The end of an ``rx_rst_n`` reset also counts as a slip, reported when the FIFO restarts.
 
-A slip sets sticky status and counts. In FILL or SWEEP it restarts the sweep; in TRACK it only counts, because tracking does not use the receive path.
+A slip sets sticky status and counts. In SWEEP it restarts the sweep. In FILL and in TRACK it only counts, because neither uses the receive samples; a sweep that starts after a slip in FILL starts from its first pass anyway.
 
 Each decimator is a 16-tap symmetric FIR filter (taps 0, -1, -3, -3, 5, 23, 46, 61, 61, 46, 23, 5, -3, -3, -1, 0, sum 256) that produces one output every four core cycles:
 
@@ -142,7 +142,7 @@ An update happens at edge ``u + 2`` when the error was valid, the paired referen
 
 ``KP`` and ``KI`` (0 to 31) are shifts from register LOOP. The integrator ``I`` is 32 bits signed in units of ``D``'s last bit, and ALIGN clears it. ``s`` is the sign of the winning correlation, latched at ALIGN, unless CTRL.POL_OVR sets it from CTRL.POL. A clamped result sets the sticky CLAMP bit and asks the sequencer to re-acquire.
 
-A software write of DELAY loads ``clamp(wdata)`` into ``D`` in any state, and wins over a tracker update in the same cycle; the integrator keeps its value.
+A software write of DELAY loads ``clamp(wdata)`` into ``D`` in any state, and wins over a tracker update in the same cycle; the integrator keeps its value. It also wins over ALIGN in the same cycle, which then still clears the integrator and latches ``s``, so tracking starts from the written delay (interface, APB transfers).
 
 Sequencer
 ^^^^^^^^^

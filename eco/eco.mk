@@ -8,15 +8,15 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 export ECO_NETLIST := $(abspath $(ECO_BUILD)/synth/synth.v)
 
-# Patched copy of the RTL
+# Patched copy of the RTL, made in a folder of its own so that makes running side by side don't patch it twice
 $(ECO_BUILD)/rtl.stamp: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES),$(notdir $(ECO_PATCHES)))
 $(ECO_RTL_DIR)/.patched: $(ECO_BUILD)/rtl.stamp
-	rm -rf $(ECO_RTL_DIR) $(ECO_BUILD)/copy
-	mkdir -p $(ECO_BUILD)/copy && cp -r rtl $(ECO_BUILD)/copy/
-	cd $(ECO_BUILD)/copy && for patch in $(abspath $(ECO_PATCHES)); do \
-		patch -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done
-	mv $(ECO_BUILD)/copy/rtl $(ECO_RTL_DIR) && rmdir $(ECO_BUILD)/copy
+	@mkdir -p $(ECO_BUILD)
+	copy=$$(mktemp -d $(ECO_BUILD)/copy.XXXXXX) && cp -r rtl $$copy/ && \
+	for patch in $(abspath $(ECO_PATCHES)); do \
+		patch -s -p1 -d $$copy --no-backup-if-mismatch --forward < $$patch || exit 1; done && \
+	rm -rf $(ECO_RTL_DIR) && mv $$copy/rtl $(ECO_RTL_DIR) && rmdir $$copy
 	@for file in $(ECO_RTL_FILES); do test -f $$file || { echo "FAIL: $$file is not in the patched copy"; exit 1; }; done
 	touch $@
 eco-rtl: $(ECO_RTL_DIR)/.patched
