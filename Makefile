@@ -45,7 +45,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early equivalence check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-eco clean FORCE
 all: place
 
 # Synthesis
@@ -301,7 +301,11 @@ check-floorplan-fails: $(BUILD)/place.def
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: signoff-bench history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+# The same on the patched copy of release 1.2
+signoff-bench-eco: eco-rtl
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco
+
+ci: signoff-bench signoff-bench-eco xcheck-eco rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)

@@ -31,3 +31,10 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.stamp
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
 .PHONY: eco-rtl eco-synth
+
+# The reset X check on the patched copy
+xcheck-eco: $(ECO_RTL_DIR)/.patched
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" \
+		XCHECK_WORK=$(CHECKS)/xcheck-eco
+
+.PHONY: xcheck-eco
