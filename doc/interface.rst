@@ -441,9 +441,9 @@ The slave follows APB3. In the setup phase it loads address, direction and write
    * - first transfer after ``apb_rst_n`` ends
      - waits until the core has finished any write it took, then proceeds normally
    * - software DELAY write and tracker update in the same core cycle
-     - the software value (clamped) is loaded; the update is lost
-   * - software DELAY write and ALIGN in the same core cycle
-     - the software value (clamped) is loaded and ALIGN's delay is lost. ALIGN still clears the loop filter's integrator and latches the echo's polarity, and the sequencer enters TRACK, so tracking starts from the written delay. Software that writes DELAY during an acquisition means to set the delay itself
+     - the software value (clamped) is loaded and the update is lost whole: the integrator keeps its value, and an update that would have clamped sets no CLAMP and starts no re-acquisition
+   * - software DELAY write and an ALIGN that loads the delay, in the same core cycle
+     - the software value (clamped) is loaded and ALIGN's delay is lost. ALIGN still clears the loop filter's integrator and latches the echo's polarity, and the sequencer enters TRACK, so tracking starts from the written delay. The delay register takes one writer per edge in a fixed order (software, ALIGN, tracker), so a write that lands on ALIGN's edge is treated like any other software write; a write one edge earlier is overwritten by ALIGN. Software that wants its own delay to stand after an acquisition sets CTRL.HOLD and writes DELAY once the state is TRACK
    * - EVENTS write-one-to-clear and a new event on the same bit
      - the bit stays set
    * - CTRL with START and ABORT both set

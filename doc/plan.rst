@@ -171,11 +171,11 @@ Sequencer
 
 Qualification. The peak is accepted when it is non-zero and ``PEAK * QUAL >= QSUM`` (register QUAL; QUAL = 0 requires only a non-zero peak). ``QUAL`` is the number of lags searched divided by the wanted peak-to-mean ratio; the reset value 64 asks for a ratio of 16 over a full sweep. A rejected peak sets NO_PEAK and the sweep is repeated, counting as a try.
 
-Lag check. ALIGN forms ``S = sat13(4 * LAG + OFFSET)``, with OFFSET a signed 13-bit register and ``sat13`` clamping to 0 and 8,191. The lag is searchable when ``S`` lies in ``[D_MIN + 16, D_MAX - 16]``, that is ``20 <= S <= 4075``, which leaves 16 samples of drift margin at each end. The searchable lags are therefore ``ceil((20 - OFFSET)/4) <= LAG <= floor((4075 - OFFSET)/4)`` (lags 5 to 1,018 with OFFSET = 0). A winner outside them sets the sticky LAG_RANGE bit and returns to IDLE, with no automatic retry. Otherwise ``D <- S`` as integer part, with phase and fraction zero.
+Lag check. ALIGN forms ``S = sat13(4 * LAG + OFFSET)``, with OFFSET a signed 13-bit register and ``sat13`` clamping to 0 and 8,191. The lag is searchable when ``S`` lies in ``[D_MIN + 16, D_MAX - 16]``, that is ``20 <= S <= 4075``, which leaves 16 samples of drift margin at each end. The searchable lags are therefore ``ceil((20 - OFFSET)/4) <= LAG <= floor((4075 - OFFSET)/4)`` (lags 5 to 1,018 with OFFSET = 0). A winner outside them sets the sticky LAG_RANGE bit and returns to IDLE, with no automatic retry. Otherwise ``D <- S`` as integer part, with phase and fraction zero, unless a software DELAY write lands in the same cycle and wins (section Drift tracker).
 
 Re-acquisition. A clamp in TRACK, when CTRL.AUTO is set, starts a new acquisition from FILL and counts a try. Tries (clamps and rejected peaks) are counted from CTRL.START; at the limit REACQ (0 to 15) the sequencer sets REACQ_LIMIT and goes to IDLE. CTRL.START in any state restarts the acquisition and clears the count; CTRL.ABORT returns to IDLE and wins over START in the same write.
 
-Reference valid. The bank address stage attaches a valid bit, high in TRACK, which travels with the data to ``ec_ref_valid``. ``ec_ref_valid`` thus rises with the first sample read at the ALIGN delay and stays high in every cycle whose sample was addressed in TRACK.
+Reference valid. The bank address stage attaches a valid bit, high in TRACK, which travels with the data to ``ec_ref_valid``. ``ec_ref_valid`` thus rises with the first sample read at the delay loaded at ALIGN (ALIGN's own, or a software value written in the same cycle) and stays high in every cycle whose sample was addressed in TRACK.
 
 Tracking loop budget
 --------------------
@@ -314,7 +314,7 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
      - the APB side's state
      - 100 ns
    * - ``rx_rst_n``
-     - capture and FIFO write side at once; the FIFO read side by a synchronous clear at every core edge from the second or third after the fall to the fourth or fifth after the rise, which also masks its distance check; the restart counts as one slip
+     - the assembled-sample register and the FIFO write side at once (the two half-sample registers have no reset); the FIFO read side by a synchronous clear that acts at every core edge from the third or fourth after the fall to the fourth or fifth after the rise, which also masks its distance check; the restart counts as one slip
      - all core state; TRACK continues with ``ec_ref_valid`` high
      - 40 ns; any pulse from 1 ns acts the same
    * - ``apb_rst_n``
@@ -324,13 +324,14 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
 
 Derivation of the minimum lengths:
 
-- ``rx_rst_n`` clears the capture registers and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (section Release 1.2 gives the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
+- ``rx_rst_n`` clears the assembled-sample register and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (section Changes of release 1.2 gives the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
 - The minimum for a full ``rx_rst_n`` reset stays 40 ns. The integration notes and the chip's reset generator are built for it, and nothing is gained by a shorter figure; the block now meets it with margin instead of by a count of core periods, as 1.1 did.
-- After ``rx_rst_n`` rises, the write side stays in reset until its ``reset_sync`` releases at the second ``rx_fclk`` rising edge. The sample whose upper half is presented at the first rising edge after the rise is therefore not taken. The first one taken has its upper half at the second rising edge, or at the third when the rise falls within the synchronizer's recovery window.
+- ``rx_rst_n`` and ``core_rst_n`` released close together. ``u_rx_reset_core`` is held at its released value by the core reset and starts to sample the catch at the third core edge after ``core_rst_n`` rises. If the catch has released by then, the read side starts cleanly and reports no slip, otherwise it is cleared once more and reports one slip. So no slip is reported when ``rx_rst_n`` rises one core period or more before ``core_rst_n``, one slip is reported when it rises one core period or more after it, and either can happen in between. In 1.1 the core side sampled the port itself, so this window lay about two core periods later.
+- After ``rx_rst_n`` rises, the write side stays in reset until its ``reset_sync`` releases at the second ``rx_fclk`` rising edge. The sample whose upper half is presented at the first rising edge after the rise is therefore not taken. The first one taken has its upper half at the second rising edge, or at the third when the rise falls within the synchronizer's recovery window, and is written to entry 0 two edges later. The read side starts one entry behind the synchronized write pointer once the distance is 2, so that first sample is never read, and the first sample read is the second or third written.
 - ``core_rst_n`` must hold the core's request synchronizer in reset until the APB side has dropped an outstanding request. The APB side sees the reset through ``reset_sync`` and a ``sync_2ff`` (the flag falls asynchronously, so it is synchronized before the transfer logic reads it) and drops the request one edge later: at most four ``clk_apb`` periods, 80 ns. The core's own ``reset_sync`` adds two core cycles after the release. Five ``clk_apb`` periods, 100 ns, cover that with margin.
 - ``apb_rst_n`` must cover the APB side's ``reset_sync`` and the acknowledge synchronizer: three ``clk_apb`` periods, 60 ns.
 
-Why the FIFO's read side is cleared synchronously. ``rx_rst_n`` clears the write pointer at once. If it also cleared the core-side read pointer and synchronizers asynchronously, their outputs would change inside the setup window of the decimator and the sequencer, which are not in reset, and a mixed pointer value could reach them. The core side therefore takes ``rx_rst_n`` through the catch and ``sync_2ff`` as a synchronous clear. The write pointer's synchronizer has three stages, so the clear, which is in force from the second or third core edge after the reset, always arrives before a value captured while the pointer changed can leave the third stage; the distance check is masked while the clear is in force. ``core_rst_n`` reaches the write side through ``reset_sync``, asserted asynchronously, which is safe there because the whole write side is then in reset.
+Why the FIFO's read side is cleared synchronously. ``rx_rst_n`` clears the write pointer at once. If it also cleared the core-side read pointer and synchronizers asynchronously, their outputs would change inside the setup window of the decimator and the sequencer, which are not in reset, and a mixed pointer value could reach them. The core side therefore takes ``rx_rst_n`` through the catch and ``sync_2ff`` as a synchronous clear. The write pointer's synchronizer has three stages. A pointer value captured while the reset changed it enters the first stage at the first core edge after the fall and reaches the third at the third edge. The clear is asserted after the second or third edge, so it acts at the third or fourth, where it loads zero into the three stages and every read-side register, and the distance check is masked while it is in force. When the synchronizer's first stage misses the fall at the first edge, the mixed value sits in the third stage for one cycle, and the clear at the fourth edge still decides every read-side register. That margin is zero cycles, so the clear must gate every register that reads the third stage directly from ``u_rx_reset_core``, with no register between them; the RTL does so. ``core_rst_n`` reaches the write side through ``reset_sync``, asserted asynchronously, which is safe there because the whole write side is then in reset.
 
 Why the APB request holds its address without reset. An ``apb_rst_n`` that falls while the core is taking a write must not change the address or data under it. The APB side loads them into registers without reset when a request starts, and only the request level is reset. The core either has taken the request whole, and completes it, or never sees it.
 
