@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,46 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - Each slope is written at ``LAT`` ahead and at 31 ahead, with the later write winning, which pairs exactly as the line did, also across a change; the interface asks for HOLD during such a change as before.
      - ``make tracker-unit``: the tracker against a model of the 31-stage line at every edge, with 1,713 ``LAT`` changes while errors are valid, valid errors against invalid slopes, HOLD, ALIGN and software writes; ``make tracker-unit-fails`` shows it failing on three spoiled copies
+   * - E1
+     - An ``rx_rst_n`` pulse shorter than a core period that falls between two ``clk_core`` edges clears the FIFO write pointer, but the core side's ``sync_2ff`` never samples it low. The read side keeps its pointer while the write side starts again at entry 0, so the sample stream jumps and no slip is reported.
+     - moderate
+     - A second ``reset_sync`` on ``clk_core``, reset by the port, catches the pulse and holds it until two core edges after the rise, ahead of the ``sync_2ff``. Every pulse from 1 ns clears both sides and reports one slip (specification, Resets).
+     - ``make rx-reset-pulses``: 1,408 pulses of 1 to 100 ns at random phases against both clocks and in each write slot of the FIFO, over 460 of them between two core edges, each with the read side cleared, one slip and no unreported jump; ``make rx-reset-pulses-fails`` shows the 1.1 RTL failing it with unreported jumps and missed slips
+   * - E2
+     - Holding ``A_WEN`` high is not free: the macro's Liberty charges 0.53 pJ for each edge at which ``A_MEN`` is low and ``A_WEN`` high, which a bank's write port sees in seven cycles of eight, 0.43 mW for the eight banks. The same holds for ``B_REN`` (0.31 pJ, 0.25 mW). The plan stated neither the wiring nor ``A_REN``.
+     - moderate
+     - The plan states the wiring (``A_REN`` held low) and both costs. They are the price of a sign-off figure that counts each access at its real rate, which is what 1.2 asks for.
+     - sign-off's power check on the release layout; ``make sram-wrapper``: the kit's model wired both ways in lockstep
+   * - E3
+     - A software DELAY write and an ALIGN in one cycle: the interface gave the software value while the plan still loaded ``S``, and the stated reason held only for a write that lands on ALIGN's edge.
+     - moderate
+     - The plan's Lag check, Drift tracker and Reference valid follow the interface. The interface gives the fixed writer order and how software makes its own delay stand.
+     - ``make tracker-align-write``: writes at ALIGN's edge, one edge before and one after, 100 runs each; ``make tracker-align-write-fails`` shows a copy that gives ALIGN the priority failing
+   * - E4
+     - The read side's clear acts from the third or fourth core edge after the fall, not the second or third as the plan said, and a mixed pointer value captured at the fall reaches the third synchronizer stage at the third edge, so the margin is zero cycles.
+     - minor
+     - The plan gives the edges and requires that the clear gate every reader of the third stage directly, which the RTL does.
+     - ``make rx-reset-pulses`` checks the clearing edges of every pulse; metastability is not simulated
+   * - E5
+     - For resets of 40 ns and longer the ports can show a difference from 1.1: the read side restarts up to two core cycles later, and when ``rx_rst_n`` rises shortly after ``core_rst_n`` a slip is reported where 1.1 reported none.
+     - minor
+     - The plan states the window in which either outcome can happen, and the integration notes list the change.
+     - the locked bench's ``test=resets`` and ``test=slips`` pass on 1.2; the window's edges are not tested
+   * - E6
+     - The plan took the first sample after an ``rx_rst_n`` reset to be incomplete, since it called every capture register reset.
+     - minor
+     - The plan says that only the assembled-sample register is reset, which sample is taken first, and that the read side never reads it.
+     - ``make rx-reset-pulses`` checks that nothing presented before the release reaches the read stream and which sample is written first
+   * - E7
+     - The 1 ns figure had no measured basis, and the kit's minimum pulse width grows with the reset pin's slew.
+     - minor
+     - The plan gives the measured slews, pulse narrowing and minimum pulse widths of every reset pin that ``rx_rst_n`` reaches.
+     - ``make reset-pulse`` on the release layout at both corners
+   * - E8
+     - A software DELAY write and a tracker update in one cycle: the interface did not say whether the lost update still sets CLAMP, starts a re-acquisition or moves the integrator.
+     - minor
+     - The interface says the update is lost whole.
+     - ``make tracker-unit``: software writes over updates with the integrator and the clamp event checked against the model
 
 Known weaknesses
 ----------------
@@ -104,7 +144,7 @@ Known weaknesses
 These were found by the mutant check, by probing and by reasoning, and are left as they are.
 
 - Three mutants survive the bench. Losing the reset of the APB side's acknowledge synchronizer only makes the first transfer after ``apb_rst_n`` complete one or two ``clk_apb`` cycles sooner, with correct data, because the synchronizer samples the acknowledge throughout the 60 ns minimum reset. Losing the reset of the correlator's reference window changes nothing, because every pass rewrites all ``LANES`` entries before its first accumulation. Extra preload reads of the three-level buffer while the correlator is idle change nothing at the ports, because each pass fetches its window afresh. A probe bench that recorded every APB response and a checksum of ``ec_ref`` saw no difference for any of them.
-- An ``rx_rst_n`` pulse shorter than one core period can be missed by the FIFO's read side while it clears the write pointer, giving one unreported jump in the sample stream. Such a pulse is below the specified minimum of 40 ns.
+- An ``rx_rst_n`` pulse shorter than 1 ns is outside the specification and can reach some of its registers and not others. Zero-delay simulation cannot show the 1 ns floor, which rests on the kit's minimum pulse widths and the layout's reset nets (``make reset-pulse``).
 - The bench runs RTL without metastability, so the receive latency through the FIFO came out as 6 cycles at every phase tried, and the latency spread that real synchronizers show is not exercised.
 - Changing LOOP.LAT while residuals are valid can pair errors with the wrong slope for up to 31 cycles; the interface asks for HOLD during such a change.
 - One mutant drawn with another seed (``--seed 2``) survives the bench in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The tracker's unit test (``make tracker-unit``) drives valid errors against invalid slopes and fails on that fault (``make tracker-unit-fails``, patch ``slot_valid_kept``). The sign-off draw does not include the mutant.
