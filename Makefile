@@ -313,3 +313,4 @@ include tests/history.mk
 include tests/tracker.mk
 include eco/eco.mk
 include tests/sram_wrapper.mk
+include tests/reset_pulse.mk
