@@ -173,7 +173,7 @@ set file [open $::env(ROWS) w]
 puts $file [join $rows "\n"]
 close $file
 puts [join $rows "\n"]
-puts "reset_pulse: [llength $rows] reset pins, [llength $blocked] that neither edge reaches in functional mode, $data_pins data pins"
+puts "reset_pulse: reset pins [llength $rows], pins that neither edge reaches in functional mode [llength $blocked], register data pins $data_pins"
 if {$other_pins} { puts "reset_pulse: $other_pins pins of cells without a Liberty function reached, not followed" }
 lassign $worst need name
 if {$need > $pulse} {
