@@ -317,3 +317,5 @@ include tests/history.mk
 include tests/tracker.mk
 include eco/eco.mk
 include tests/rx_reset.mk
+include tests/sram_wrapper.mk
+include tests/reset_pulse.mk
