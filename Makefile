@@ -305,7 +305,7 @@ signoff-bench:
 signoff-bench-eco: eco-rtl
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco
 
-ci: signoff-bench signoff-bench-eco xcheck-eco rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+ci: signoff-bench signoff-bench-eco xcheck-eco sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)

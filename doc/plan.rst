@@ -72,7 +72,7 @@ That gives 4,088 usable integer delays. One clamp at the input of the delay regi
 
 Bank addressing. For the window that starts at sample ``s = n - D_int - 4``, bank ``b`` reads the sample ``s + ((b - s) mod 8)``, at address ``((s + ((b - s) mod 8)) >> 3) mod 512``. The rotation register then puts the eight words in tap order by ``s mod 8``.
 
-Reads. A bank's word of the window changes only when its address does, so each bank's read-address register compares the next address with the one it holds, and the bank is read (``B_MEN`` high for one edge) only when they differ. The read-address register and, one edge later, the DOUT register load behind their own clock gates at those edges alone. While the delay holds, ``s`` advances by one per cycle and one bank is read per cycle, against eight before. The DOUT registers that are not loaded keep words that are still in the window, and the clamp guarantees that none of them has been overwritten in the meantime. ``B_REN`` stays high outside scan shift, since a port whose ``B_MEN`` is low draws no read energy.
+Reads. A bank's word of the window changes only when its address does, so each bank's read-address register compares the next address with the one it holds, and the bank is read (``B_MEN`` high for one edge) only when they differ. The read-address register and, one edge later, the DOUT register load behind their own clock gates at those edges alone. While the delay holds, ``s`` advances by one per cycle and one bank is read per cycle, against eight before. The DOUT registers that are not loaded keep words that are still in the window, and the clamp guarantees that none of them has been overwritten in the meantime. ``B_REN`` stays high outside scan shift and ``B_MEN`` alone selects a read, so that sign-off's power analysis counts reads at their real rate (section Power gives the cost of that wiring). Release 1.2 wires the write port the same way: ``A_MEN`` selects a write, ``A_WEN`` is held high outside scan shift and ``A_REN`` is low.
 
 History full. A flag rises once 4,096 samples have been written since core reset. The sequencer does not leave FILL before it, so no reference is ever read from an unwritten word.
 
@@ -778,7 +778,27 @@ Registers by unit, the three register lines together:
 
 A register on the free-running ``clk_core`` draws about 4.4 uW in its clock pin alone, whatever its data does, and one behind a closed gate almost nothing. In release 1.0 two thirds of the registers' power was such clock-pin power (P3), and 18 of the block's 48 mW went to reading eight banks in every cycle while only one word of the window changed (P1).
 
-The analysis weighs each state of a macro's enables by the product of the pins' probabilities, as if they were independent. A bank's write enable drives both ``A_MEN`` and ``A_WEN`` and is high in one cycle of eight, so the write state counts at 1/64 of cycles. At the real rate the Liberty's 23.5 pJ per write gives 2.82 mW for the eight banks where P2 counts 0.43 mW, so the block would draw 50.14 mW in run 014 and 20.87 mW in run 019. Reads are counted at their real rate in both runs: in 1.0 the enables were high in every cycle, and in 1.1 ``B_REN`` is held high and ``B_MEN`` alone selects a read.
+The analysis weighs each state of a macro's enables by the product of the pins' probabilities, as if they were independent. Up to 1.1 a bank's write enable drove both ``A_MEN`` and ``A_WEN`` and was high in one cycle of eight, so the write state counted at 1/64 of cycles. At the real rate the eight banks' write ports draw 2.73 mW where P2 counts 0.43 mW, and the single-port macro, whose three enables are also weighed as independent, 0.12 mW where 0.01 mW is counted, so the block drew 50.14 mW in run 014 and 20.87 mW in run 019. Reads were counted at their real rate in both runs: in 1.0 the enables were high in every cycle, and in 1.1 ``B_REN`` is held high and ``B_MEN`` alone selects a read.
+
+Release 1.2 gives the write port the read port's wiring, so that sign-off's figure is the real one for the banks. ``A_MEN`` selects the write, ``A_WEN`` is held high outside scan shift and ``A_REN`` stays low. In the kit's model of the macro, port A writes only when ``A_MEN`` and ``A_WEN`` are both high at the clock, ``A_WEN`` does nothing while ``A_MEN`` is low, and ``A_DOUT``, which the wrapper leaves open, is loaded only when ``A_REN`` is high. The write condition is the write enable in both wirings, scan shift included, and the model's timing checks and the Liberty's setup and hold arcs are armed under the same conditions (``A_MEN`` for ``A_WEN``, ``(A_WEN | A_REN) & A_MEN`` for the address, ``A_WEN & A_MEN`` for the data). ``make sram-wrapper`` runs both wirings on the kit's model in lockstep and fails on three spoiled ones. The Liberty's clock-pin energies at the typical corner, which the analysis uses, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the port's enables at the clock edge
+     - Energy
+   * - ``MEN & WEN & !REN`` (a write)
+     - 23.47 pJ
+   * - ``MEN & !WEN & REN`` (a read)
+     - 19.57 pJ
+   * - ``!MEN & WEN & !REN``
+     - 0.53 pJ
+   * - ``!MEN & !WEN & REN``
+     - 0.31 pJ
+   * - ``!MEN & !WEN & !REN``, ``MEN & !WEN & !REN``
+     - 0
+
+With ``A_WEN`` at 1 the write state is weighed at the write enable's own rate, one cycle in eight, and the seven other cycles fall in the state ``!MEN & WEN & !REN``. Per bank and cycle the write port then counts 3.43 pJ as it really draws, against 0.46 pJ counted and 2.97 pJ drawn in 1.1. That idle state is the price of a count at the real rate: 0.47 pJ per bank and cycle, 0.43 mW for the eight banks, if the Liberty's figure for it holds for the macro. The read port has paid the same since 1.1 for ``B_REN`` held high, 0.25 mW. With the enables weighed as independent, a wiring with no idle state (``WEN`` equal to ``MEN``) is counted at the square of the access rate, and one that is counted at the real rate has the idle state. The single-port macro is unchanged, and sign-off still counts it 0.11 mW low.
 
 Changes of release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -787,6 +807,11 @@ Changes of release 1.1
 - Clock gating throughout (P3, 10.84 to 2.29 mW; P5, 6.75 to 4.66 mW; P9, 5.15 to 3.42 mW). Every register group that loads under one enable sits behind a gate of the ``clock_gate`` wrapper, as listed below. Where a group's value is used only in some cycles (a decimator stage, the lanes' input pair, the peak search), it now loads only then, so its data and the logic it feeds toggle less too. The tracker's slope line of 31 stages that all moved in every cycle became a buffer of 32 slots, one or two of which load in a cycle (section Drift tracker).
 - Clock tree (P6, 5.22 to 1.98 mW; P7, 0.41 to 1.20 mW). With 3,498 of the 4,096 registers behind gates, the tree ahead of the gates drives 464 sinks instead of 2,620. The gated branches hold more buffers, but they pass few edges.
 - The ``ec_ref`` output registers stand at their pins and the ``clk_core`` tree has a fixed root at its port (sections Placement by unit and Clock trees). These do not change the power measurably.
+
+Changes of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^
+
+- SRAM writes are counted at their real rate (P2, 0.43 to 3.16 mW as counted, 2.73 mW drawn in 1.1), as above.
 
 Clock gating
 ^^^^^^^^^^^^
