@@ -38,3 +38,24 @@ xcheck-eco: $(ECO_RTL_DIR)/.patched
 		XCHECK_WORK=$(CHECKS)/xcheck-eco
 
 .PHONY: xcheck-eco
+
+# The abstract of 1.2 against that of 1.1 (run 019): the LEF holds the outline, every pin's shape and the pin
+# order, so equal bytes mean that none of them changed for the chip
+define check_abstract
+	@test -f $(1) || { echo "FAIL: no abstract at $(1)"; exit 1; }
+	@if test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/base_views.sha256)"; then \
+		echo "check-abstract: PASS, $(1) is byte-equal to the abstract of release 1.1"; \
+	else echo "check-abstract: FAIL, $(1) differs from the abstract of release 1.1 (eco/base_views.sha256)"; exit 1; fi
+endef
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	$(call check_abstract,$(VIEWS)/$(DESIGN).lef)
+
+# The same on a copy whose rx_rst_n pin has moved by 10 nm: it must fail
+check-abstract-fails: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(ECO_BUILD)
+	awk '/PIN rx_rst_n/ { pin = 1 } pin && /^ *RECT / && !done { $$2 = $$2 + 0.01; done = 1 } { print }' $< > $(ECO_BUILD)/spoiled.lef
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-abstract-file ABSTRACT=$(ECO_BUILD)/spoiled.lef
+check-abstract-file:
+	$(call check_abstract,$(ABSTRACT))
+
+.PHONY: check-abstract check-abstract-fails check-abstract-file
