@@ -1,0 +1,101 @@
+#!/bin/bash
+# Points whose function differs between two synthesized netlists of the block, registers paired by name:
+# netlist_compare.sh WORK_DIR BASE.v NEW.v writes WORK_DIR/differences.txt, one line each:
+#   pin INSTANCE PIN    an input pin of a macro whose driving function changed
+#   data REGISTER       the data input of a register whose function changed
+#   port NAME           an output port whose function changed
+#   added REGISTER      a register of the new netlist with no partner in the base
+#   removed REGISTER    a register of the base with no partner in the new netlist
+# Environment: DESIGN THREADS PDK_ROOT FLOW_HOME.
+set -euo pipefail
+work=$(realpath -m "$1")
+base=$(realpath "$2")
+new=$(realpath "$3")
+cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# eqcheck refuses links and inputs in its own folder: inputs go one folder below a real one
+rm -rf "$work"
+mkdir -p "$work/in"
+cd "$work"
+cp "$base" in/base.v
+cp "$new" in/new.v
+
+# Both sides are synthesis netlists without scan, so no input is held. Every register is paired by name, and
+# the diagnosis of a difference lists each differing point and each register left without a partner.
+cat > job.yaml <<JOB
+input_paths: ['in/base.v', 'in/new.v']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: ['$cells', '$sram/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib', '$sram/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib']
+registers: paired
+clock: ['clk_core', 'rx_fclk', 'clk_apb']
+control_rule: off
+threads: $THREADS
+budget_wall_s: 1200
+max_reported_differences: 1000
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+if [ "$status" -gt 1 ]; then
+    tail -5 run.log
+    echo "netlist compare: FAIL, no answer from the checker (exit $status)"
+    exit 1
+fi
+
+# Only a decided verdict with every point either proved or listed counts
+python3 - report.json in/new.v "$DESIGN" "$status" > differences.txt <<'PY'
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+text = open(sys.argv[2]).read()
+design, status = sys.argv[3], int(sys.argv[4])
+head = re.search(r"module\s+%s\b.*?;(.*?)endmodule" % re.escape(design), text, re.S)
+outputs = set()
+for match in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", head.group(1), re.M):
+    for name in match.group(3).split(","):
+        name = name.strip()
+        if match.group(1) is None:
+            outputs.add(name)
+        else:
+            high, low = int(match.group(1)), int(match.group(2))
+            for bit in range(min(high, low), max(high, low) + 1):
+                outputs.add("%s[%d]" % (name, bit))
+
+verdict = report.get("verdict")
+if status == 0:
+    if verdict != "EQUIVALENT":
+        sys.exit("netlist compare: FAIL, exit 0 with verdict %s" % verdict)
+    sys.exit(0)
+diagnosis = report.get("diagnosis") or {}
+failing = diagnosis.get("failing")
+if verdict != "NOT-EQUIVALENT" or failing is None:
+    sys.exit("netlist compare: FAIL, verdict %s without a diagnosis" % verdict)
+if diagnosis.get("undecided") or diagnosis.get("open"):
+    sys.exit("netlist compare: FAIL, %s points undecided, %d open" %
+             (diagnosis.get("undecided"), len(diagnosis.get("open") or [])))
+if diagnosis.get("failing_found") != len(failing):
+    sys.exit("netlist compare: FAIL, %s differing points found but %d listed" % (diagnosis.get("failing_found"), len(failing)))
+for point in failing:
+    name = point["candidate"]
+    if name != point["golden"]:
+        sys.exit("netlist compare: FAIL, point %s paired with %s" % (name, point["golden"]))
+    if ":" in name:
+        register, kind = name.rsplit(":", 1)
+        if kind != "data":
+            sys.exit("netlist compare: FAIL, register point %s of an unknown kind" % name)
+        print("data", register)
+    elif name in outputs:
+        print("port", name)
+    elif "." in name:
+        print("pin", *name.rsplit(".", 1))
+    else:
+        sys.exit("netlist compare: FAIL, point %s is neither a port nor a pin" % name)
+for register in diagnosis.get("unmatched") or []:
+    if register.get("cause") != "no partner":
+        sys.exit("netlist compare: FAIL, register %s unmatched: %s" % (register["register"], register.get("cause")))
+    print("added" if register["design"] == "candidate" else "removed", register["register"])
+PY
+echo "netlist compare: $(wc -l < differences.txt) points differ ($(grep -c '^added' differences.txt || true) added registers)"
