@@ -312,3 +312,4 @@ include tests/checks.mk
 include tests/history.mk
 include tests/tracker.mk
 include eco/eco.mk
+include eco/layout.mk
