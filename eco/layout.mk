@@ -81,17 +81,17 @@ compare-layouts: $(FUNCTIONAL_ECO_FINAL).def
 	@grep -v -E '^  (rewired|new net|added|removed) ' $(ECO_BUILD)/compare.txt
 
 # The same on two spoiled copies of the ECO layout, each of which must fail: one cell of the base moved right
-# by a site, and one pin moved up by a micron
+# by a site, and the first signal pin moved up by half a micron
 compare-layouts-fails: $(FUNCTIONAL_ECO_FINAL).def
 	awk '!done && /^ *- [^ ]+ sg13g2_(buf|inv|nand|nor|and|or)[^ ]* .*PLACED \( [0-9]+ [0-9]+ \)/ { \
 		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 		sub(/\( [0-9]+ /, "( " x + 480 " "); done = 1 } { print }' $(FUNCTIONAL_ECO_FINAL).def > $(ECO_BUILD)/spoiled_cell.def
 	! $(call compare_layouts,$(BASE_LAYOUT).def,$(ECO_BUILD)/spoiled_cell.def,$(ECO_BUILD)/compare_spoiled_cell.txt)
 	grep '^FAIL moved' $(ECO_BUILD)/compare_spoiled_cell.txt
-	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
-		pins && !done && /PLACED \( [0-9]+ [0-9]+ \)/ { \
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } /^ *- / { signal = /USE SIGNAL/ } \
+		pins && signal && !done && /(PLACED|FIXED) \( [0-9]+ [0-9]+ \)/ { \
 		match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); \
-		sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " xy[2] + 1000 " )"); done = 1 } { print }' \
+		sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " xy[2] + 500 " )"); done = 1 } { print }' \
 		$(FUNCTIONAL_ECO_FINAL).def > $(ECO_BUILD)/spoiled_pin.def
 	! $(call compare_layouts,$(BASE_LAYOUT).def,$(ECO_BUILD)/spoiled_pin.def,$(ECO_BUILD)/compare_spoiled_pin.txt)
 	grep '^FAIL pins' $(ECO_BUILD)/compare_spoiled_pin.txt
