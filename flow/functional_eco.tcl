@@ -485,6 +485,61 @@ foreach inst $new_registers {
     puts "functional eco: [$inst getName] stitched between [$previous getName] and [$next getName]"
 }
 
+# Chains as they now run, from each scan input to its scan output, in the stitching lines of the flow's log.
+# The step from one flop to the next may pass a lockup latch and the repair's strings of buffers and inverters,
+# a dozen deep in places.
+proc chain_step {net} {
+    set start [$net getName]
+    set nets [list $net]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set found {}
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[is_scan_flop $inst] && $pin eq "SCD"} {
+                    lappend found [list flop $inst]
+                } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+                    lappend found [list latch $inst]
+                } elseif {[string match sg13g2_inv_* $master] && $pin eq "A"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        if {[llength $found] == 1} { return [lindex $found 0] }
+        if {[llength $found] > 1} { error "functional eco: the chain forks after $start" }
+        set nets $next
+    }
+    error "functional eco: the chain stops after $start"
+}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [port_net "scan_in\[$chain\]"]
+    set flops {}
+    while 1 {
+        lassign [chain_step $net] kind object
+        if {$kind eq "port"} break
+        if {$kind eq "flop"} { lappend flops $object }
+        set net [[$object findITerm Q] getNet]
+    }
+    if {$object ne "scan_out\[$chain\]"} { error "functional eco: chain $chain ends at $object" }
+    set last [lindex $flops end]
+    if {[is_first_stage $last [clock_root [$last findITerm CLK]]]} {
+        error "functional eco: chain $chain ends on a synchronizer's first stage, [$last getName]"
+    }
+    puts [format "scan: chain %d, %d flops, from %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] [$last getName]]
+    incr chained [llength $flops]
+}
+set scan_flops [llength [lmap inst [$block getInsts] { if {![is_scan_flop $inst]} continue; set inst }]]
+if {$chained != $scan_flops} { error "functional eco: $chained of $scan_flops scan flops on the chains" }
+
 # Refill and supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
