@@ -97,4 +97,11 @@ compare-layouts-fails: $(FUNCTIONAL_ECO_FINAL).def
 	grep '^FAIL pins' $(ECO_BUILD)/compare_spoiled_pin.txt
 	rm -f $(ECO_BUILD)/spoiled_cell.def $(ECO_BUILD)/spoiled_pin.def
 
-.PHONY: base-check base-check-fails eco-diff functional-eco functional-eco-equivalence compare-layouts compare-layouts-fails
+.PHONY: base-check base-check-fails eco-diff functional-eco functional-eco-equivalence functional-eco-equivalence-fails \
+	compare-layouts compare-layouts-fails
+
+# The same proof on the 1.1 netlist, which lacks the change: it must fail
+functional-eco-equivalence-fails: $(BASE_LAYOUT).def
+	! RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) \
+		$(call equivalence,$(ECO_BUILD)/equivalence_base,$(BASE_LAYOUT).v) > $(ECO_BUILD)/equivalence_base.log 2>&1
+	grep -E 'NOT-EQUIVALENT' $(ECO_BUILD)/equivalence_base.log | tail -1
