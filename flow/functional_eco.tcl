@@ -44,80 +44,44 @@ proc find_iterm {inst pin} {
     return $iterm
 }
 
-# Places on fill
-# Each cell takes the free stretch nearest the place it stands at, where free means covered by fill cells that
-# abut one another; only the fill cells under it are taken out, and the rest of the fill stays. Returns the
-# count of fill cells taken out.
-proc place_on_fill {cells} {
+# Legalization of new cells among fixed ones
+# The fill within a window of each new cell's place is taken out and every other cell is locked, so that only
+# the new cells move. Where the legalizer finds no room, the window grows. Returns the count of fill cells taken
+# out; the caller fills the rows again.
+proc legalize_new {cells} {
     global block
-    set rows {}
-    foreach row [$block getRows] {
-        lassign [$row getOrigin] row_x row_y
-        dict set rows $row_y [list $row_x [[$row getSite] getWidth] [$row getOrient]]
-    }
-    set stretches {}
-    set fills {}
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        dict lappend stretches [$box yMin] [list [$box xMin] [$box xMax]]
-        dict lappend fills [$box yMin] $inst
-    }
-    dict for {row_y pieces} $stretches {
-        set merged {}
-        foreach piece [lsort -integer -index 0 $pieces] {
-            lassign $piece x0 x1
-            if {[llength $merged] && [lindex $merged end 1] == $x0} {
-                lset merged end 1 $x1
-            } else {
-                lappend merged [list $x0 $x1]
-            }
-        }
-        dict set stretches $row_y $merged
-    }
+    set names {}
+    foreach inst $cells { dict set names [$inst getName] 1 }
     set removed 0
-    foreach inst $cells {
-        lassign [$inst getLocation] aim_x aim_y
-        set width [[$inst getMaster] getWidth]
-        set best ""
-        dict for {row_y merged} $stretches {
-            if {abs($row_y - $aim_y) > [um 40]} continue
-            lassign [dict get $rows $row_y] row_x site
-            set index 0
-            foreach stretch $merged {
-                lassign $stretch x0 x1
-                set x [expr {max($x0, min($aim_x, $x1 - $width))}]
-                set x [expr {$row_x + (($x - $row_x + $site - 1) / $site) * $site}]
-                if {$x + $width <= $x1} {
-                    set gap [expr {abs($x - $aim_x) + abs($row_y - $aim_y)}]
-                    if {$best eq "" || $gap < $best_gap} { set best [list $row_y $index $x]; set best_gap $gap }
-                }
-                incr index
-            }
-        }
-        if {$best eq ""} { error "functional eco: no free stretch near [$inst getName]" }
-        lassign $best row_y index x
-        lassign [lindex [dict get $stretches $row_y] $index] x0 x1
-        set merged [lreplace [dict get $stretches $row_y] $index $index]
-        if {$x > $x0} { lappend merged [list $x0 $x] }
-        if {$x + $width < $x1} { lappend merged [list [expr {$x + $width}] $x1] }
-        dict set stretches $row_y $merged
-        set kept {}
-        foreach fill [dict get $fills $row_y] {
+    foreach {reach rows} {30 4 60 8 120 16} {
+        set windows [lmap inst $cells {
+            lassign [$inst getLocation] x y
+            list [expr {$x - [um $reach]}] [expr {$y - $rows * [um 3.78]}] [expr {$x + [um $reach]}] [expr {$y + $rows * [um 3.78]}]
+        }]
+        foreach fill [$block getInsts] {
+            if {![string match sg13g2_fill* [[$fill getMaster] getName]]} continue
             set box [$fill getBBox]
-            if {[$box xMax] <= $x || [$box xMin] >= $x + $width} {
-                lappend kept $fill
-                continue
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    odb::dbInst_destroy $fill
+                    incr removed
+                    break
+                }
             }
-            odb::dbInst_destroy $fill
-            incr removed
         }
-        dict set fills $row_y $kept
-        $inst setOrient [lindex [dict get $rows $row_y] 2]
-        $inst setLocation $x $row_y
-        $inst setPlacementStatus PLACED
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        set failed [catch {detailed_placement} message]
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        if {!$failed} { return $removed }
+        puts "functional eco: no legal place within $reach um and $rows rows ($message)"
     }
-    return $removed
+    error "functional eco: the new cells found no legal place"
 }
 
 # Sourced by the repair stage for these procedures alone
@@ -414,12 +378,7 @@ dict for {name inst} $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-dict for {name inst} $new_cells { dict set places $name [$inst getLocation] }
-set fill_removed [place_on_fill [dict values $new_cells]]
-
-# Each new cell now stands on free sites of a row, so no legalizer runs. With every other cell locked, the
-# legalizer found no room for the flops in those same places, which the placement check passes.
-check_placement -verbose
+set fill_removed [legalize_new [dict values $new_cells]]
 dict for {name inst} $new_cells {
     lassign [dict get $places $name] x y
     lassign [$inst getLocation] placed_x placed_y

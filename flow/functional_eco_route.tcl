@@ -204,7 +204,7 @@ dict for {name place} $places_before {
 }
 puts "functional eco: $put_back cells put back where they stood before the repair"
 
-# New and resized cells go on free stretches of fill, every other cell stays
+# New and resized cells are legalized, every other cell stays
 set cells_repaired [cell_snapshot]
 set placed {}
 set added {}
@@ -229,7 +229,7 @@ foreach name [concat $added $resized $removed] {
 set fill_removed 0
 set rerouted {}
 if {[llength $placed]} {
-    set fill_removed [place_on_fill $placed]
+    set fill_removed [legalize_new $placed]
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
