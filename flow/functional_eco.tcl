@@ -378,6 +378,7 @@ dict for {name inst} $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Legalization among locked cells
 set fill_removed [legalize_new [dict values $new_cells]]
 dict for {name inst} $new_cells {
     lassign [dict get $places $name] x y
