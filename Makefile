@@ -316,6 +316,7 @@ include tests/checks.mk
 include tests/history.mk
 include tests/tracker.mk
 include eco/eco.mk
+include eco/layout.mk
 include tests/rx_reset.mk
 include tests/sram_wrapper.mk
 include tests/reset_pulse.mk
