@@ -105,8 +105,9 @@ $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	@grep '^eco:' $(REPORTS)/eco.log
 eco: $(BUILD)/eco.def
 
-# The final layout, which every later step reads: the ECO's database, DEF, netlist and parasitics
-FINAL := $(BUILD)/eco
+# The final layout, which every later step reads. Release 1.2 is the functional ECO on the 1.1 layout
+# (eco/layout.mk), whose own final database is $(BUILD)/eco, the base of that ECO.
+FINAL := $(BUILD)/functional_eco/final
 
 # GDS with the kit's cell and SRAM layouts
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -211,7 +212,7 @@ check-views-fails: $(VIEWS)/$(DESIGN).lef
 # Own checks of the routed layout that sign-off does not make, on sign-off's extracted parasitics: utilization
 # and the floorplan rules, the clk_core tree at the slow corner, and the AFE window margin of every lane at both
 # corners, written as a table
-PARASITICS := build/signoff/$(DESIGN)/parasitics
+PARASITICS := build/signoff/$(DESIGN)-eco/parasitics
 SLOW_SPEF := $(PARASITICS)/slow_1p08V_125C.spef
 FAST_SPEF := $(PARASITICS)/fast_1p32V_m40C.spef
 ROUTED_DEF := $(abspath $(FINAL).def)
@@ -269,14 +270,20 @@ hold-cells:
 	ROWS="$(foreach session,func_slow shift_slow func_fast shift_fast,$(abspath $(HOLD_CELLS)/$(session).tsv))" \
 		TABLE=$(abspath $(REPORTS)/hold_cells.txt) openroad -exit -no_init scripts/hold_cells.tcl
 
-# Sign-off from a clean checkout: the layout to GDS, the views, then sign-off and the own checks. Both run,
-# and either failing fails the target.
-signoff: $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+# Sign-off of release 1.2 from a clean checkout: the 1.1 layout rebuilt and held to run 019's, the functional
+# ECO on it, GDS and views, then sign-off and the own checks. Both run, and either failing fails the target.
+signoff: base-check $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
+	$(MAKE) --no-print-directory compare-layouts || status=1; \
+	$(MAKE) --no-print-directory functional-eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory reset-pulse || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def \
+		SCAN_REPORT=$(REPORTS)/functional_eco.log || status=1; \
+	$(MAKE) --no-print-directory xcheck-eco || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
 	exit $$status
 
 # Constraints and taps at placement, in both modes
