@@ -4,7 +4,7 @@
 
 set unit_names {u_tx_history u_coarse_correlator u_drift_tracker u_interpolator u_rx_decimator u_tx_decimator
     u_rx_fifo u_afe_capture u_sequencer u_csr u_apb_slave resets}
-set reset_synchronizers {u_core_reset u_rx_reset u_apb_reset u_apb_core_reset u_core_up_apb u_rx_reset_core}
+set reset_synchronizers {u_core_reset u_rx_reset u_apb_reset u_apb_core_reset u_core_up_apb u_rx_reset_core u_rx_reset_catch}
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "power_table: $name is not set" }
@@ -735,14 +735,24 @@ foreach {master state label} [list $bank_master MEN&WEN&!REN "write (MEN WEN)" $
     lappend lines [format "  %-22s %7.3f pJ" $label $state_energy($master,$state)]
 }
 lappend lines "The analysis weighs each state by the product of the three pins' probabilities, as if the pins"
-lappend lines "were independent. One enable drives both MEN and WEN of a bank's port A, high in 1/8 of cycles, so"
-lappend lines [format "the write state gets %.5f (%.4f x %.4f x %.4f), about 1/64, and the state with WEN alone," \
-    $state_weight($bank,A,MEN&WEN&!REN) [duty $bank.A_MEN] [duty $bank.A_WEN] [expr {1.0 - [duty $bank.A_REN]}]]
-lappend lines [format "which never occurs, %.4f. For %s the clock pin of port A thus draws %.3f mW," \
-    $state_weight($bank,A,!MEN&WEN&!REN) [regsub {\.u_sram\.u_macro$} $bank {}] \
-    [expr {$clock_pin_power($bank,A) * 1e3}]]
-lappend lines [format "where the Liberty's energy per write at the real rate of %.4f writes per cycle gives %.3f mW." \
-    [duty $bank.A_WEN] [expr {$state_power($bank,A,write,real) * 1e3}]]
+if {[density $bank.A_WEN] == 0 && [duty $bank.A_WEN] > 0.999} {
+    lappend lines "were independent. A bank's port A holds WEN high and selects a write by MEN alone, high in 1/8 of"
+    lappend lines [format "cycles, so the write state gets %.5f (%.4f x %.4f x %.4f), its real rate, and the state with WEN" \
+        $state_weight($bank,A,MEN&WEN&!REN) [duty $bank.A_MEN] [duty $bank.A_WEN] [expr {1.0 - [duty $bank.A_REN]}]]
+    lappend lines [format "alone, which occurs in every other cycle, %.4f. For %s the clock pin of port A thus draws" \
+        $state_weight($bank,A,!MEN&WEN&!REN) [regsub {\.u_sram\.u_macro$} $bank {}]]
+    lappend lines [format "%.3f mW, of which the writes at their real rate of %.4f per cycle take %.3f mW." \
+        [expr {$clock_pin_power($bank,A) * 1e3}] [duty $bank.A_MEN] [expr {$state_power($bank,A,write,real) * 1e3}]]
+} else {
+    lappend lines "were independent. One enable drives both MEN and WEN of a bank's port A, high in 1/8 of cycles, so"
+    lappend lines [format "the write state gets %.5f (%.4f x %.4f x %.4f), about 1/64, and the state with WEN alone," \
+        $state_weight($bank,A,MEN&WEN&!REN) [duty $bank.A_MEN] [duty $bank.A_WEN] [expr {1.0 - [duty $bank.A_REN]}]]
+    lappend lines [format "which never occurs, %.4f. For %s the clock pin of port A thus draws %.3f mW," \
+        $state_weight($bank,A,!MEN&WEN&!REN) [regsub {\.u_sram\.u_macro$} $bank {}] \
+        [expr {$clock_pin_power($bank,A) * 1e3}]]
+    lappend lines [format "where the Liberty's energy per write at the real rate of %.4f writes per cycle gives %.3f mW." \
+        [duty $bank.A_WEN] [expr {$state_power($bank,A,write,real) * 1e3}]]
+}
 lappend lines "The real-rate columns replace each clock pin's part in this way, with a write in every cycle with MEN"
 lappend lines "and WEN set and a read in every cycle with MEN and REN set. In both wrappers WEN and REN are never set"
 if {[density $bank.B_REN] == 0 && [duty $bank.B_REN] > 0.999} {

@@ -14,6 +14,8 @@ gds = "build/dalry_eca/final.gds"
 [frozen]
 start = "build/dalry_eca/eco.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["rebuffer1919", "u_rx_reset_catch.release_n$_DFF_PN0_", "u_rx_reset_catch.stage$_DFF_PN0_"]
+reason = "rebuffer1919 drove only the write enables' net toward the eight A_WEN pins and is swept once they leave it; the two registers of the rx_rst_n catch are new clk_core sinks on an existing leaf net"
 
 # Over 10,000 cells the kit's extra rules take over an hour on this die, and a release of this size leaves them
 # out as well, so they are not run
