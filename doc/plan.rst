@@ -666,7 +666,7 @@ The workload spends its cycles as follows (from the sequencer's state register, 
 Where the power goes
 ^^^^^^^^^^^^^^^^^^^^
 
-The table gives the workload power of release 1.0 (run 014) by line, with the release run of 1.1 (run 019) beside it. Each change of release 1.1 below names the line it acts on.
+The table gives the workload power of release 1.0 (run 014) by line, with the release run of 1.1 (run 019) and the first sign-off of release 1.2 (run 020) beside it. Each change of releases 1.1 and 1.2 below names the line it acts on.
 
 .. list-table::
    :header-rows: 1
@@ -675,50 +675,62 @@ The table gives the workload power of release 1.0 (run 014) by line, with the re
      - Kind
      - Run 014
      - Run 019
+     - Run 020
    * - P1
      - SRAM reads, eight two-port banks (eight reads per cycle in run 014, one in run 019)
      - 18.01 mW
      - 2.51 mW
+     - 2.51 mW
    * - P2
-     - SRAM writes, as the analysis counts them, and the single-port macro
+     - SRAM writes, as the analysis counts them (at 1/64 of cycles up to 1.1, at the real rate in 1.2), and the single-port macro
      - 0.43 mW
      - 0.43 mW
+     - 3.17 mW
    * - P3
      - register clock pins on a free-running clock
      - 10.84 mW
      - 2.29 mW
+     - 2.30 mW
    * - P4
      - register clock pins behind a clock gate
      - 0.53 mW
+     - 1.63 mW
      - 1.63 mW
    * - P5
      - registers, the rest (data, scan and reset pins, and the nets they drive)
      - 6.75 mW
      - 4.66 mW
+     - 4.66 mW
    * - P6
      - ``clk_core`` tree ahead of the gates
      - 5.22 mW
+     - 1.98 mW
      - 1.98 mW
    * - P7
      - ``clk_core`` gates and the branches behind them
      - 0.41 mW
      - 1.20 mW
+     - 1.20 mW
    * - P8
      - ``rx_fclk`` and ``clk_apb`` trees and their gates
      - 0.36 mW
+     - 0.32 mW
      - 0.32 mW
    * - P9
      - other logic
      - 5.15 mW
      - 3.42 mW
+     - 3.42 mW
    * - P10
      - leakage, all kinds
+     - 0.01 mW
      - 0.01 mW
      - 0.01 mW
    * -
      - block
      - 47.72 mW
      - 18.45 mW
+     - 21.21 mW
 
 Registers by unit, the three register lines together:
 
@@ -811,7 +823,51 @@ Changes of release 1.1
 Changes of release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^
 
-- SRAM writes are counted at their real rate (P2, 0.43 to 3.16 mW as counted, 2.73 mW drawn in 1.1), as above.
+- SRAM writes are counted at their real rate (P2, 0.43 to 3.17 mW as counted, 2.85 mW drawn in 1.1), as above. The block's sign-off figure went from 18.45 to 21.21 mW, which is the real figure but for the single-port macro's 0.11 mW; at the real rates 1.1 drew 20.87 mW, and 1.2 adds the 0.43 mW of the write ports' idle state.
+- ``rx_rst_n`` is caught on ``clk_core`` (section Resets). The catch adds two registers, a multiplexer and a tie cell, and it draws under 0.01 mW.
+- The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` on the layout of run 020 with sign-off's parasitics. A low pulse of width ``W`` at the port reaches a reset pin ``W + d_rise - d_fall`` wide, where ``d_fall`` and ``d_rise`` are the port-to-pin delays of its two edges (falling edges taken late and rising ones early, with the 5% derates), and must be at least the cell's minimum pulse width at the pin's slew:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Reset pins (``sg13g2_sdfrbpq_1``)
+       - Corner
+       - ``d_fall``
+       - ``d_rise``
+       - Slew
+       - Minimum pulse width
+       - Shortest port pulse
+     * - ``u_rx_reset_catch`` (two)
+       - slow
+       - 2.21 ns
+       - 1.94 ns
+       - 0.08 ns
+       - 0.26 ns
+       - 0.53 ns
+     * - ``u_rx_reset`` (two)
+       - slow
+       - 0.63 ns
+       - 0.67 ns
+       - 0.22 ns
+       - 0.45 ns
+       - 0.40 ns
+     * - ``u_rx_reset_catch`` (two)
+       - fast
+       - 0.91 ns
+       - 0.82 ns
+       - 0.04 ns
+       - 0.10 ns
+       - 0.20 ns
+     * - ``u_rx_reset`` (two)
+       - fast
+       - 0.25 ns
+       - 0.27 ns
+       - 0.09 ns
+       - 0.20 ns
+       - 0.18 ns
+
+  The 1 ns of the specification leaves 0.47 ns over the worst pin. The capture and FIFO write-side registers take their reset from ``u_rx_reset``, so they see whatever it sees. The catch's reset branch carries the delay cells that shift mode's removal check on the ``clk_core`` tree asks for (the port is timed against the ``rx_fclk`` tree in shift), so the catch falls 1.6 ns after the write side at the slow corner. When the write side's change falls just before a core edge, the catch is then first seen one edge later, and the read side's clear acts at the fourth edge after the fall, the latest case of section Resets. The first stage of ``u_rx_reset_core`` samples the catch more than 7 ns after it fell, so that stage cannot also miss it, and the zero-cycle margin holds.
+- Nothing else moved: the lines P3 to P10 are within 0.01 mW of run 019, since the ECO left every other cell and wire where 1.1 had it.
 
 Clock gating
 ^^^^^^^^^^^^
