@@ -1,7 +1,20 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 019, the release run of version 1.1, unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 020, the first sign-off of release 1.2, whose layout the release run 021 rebuilt byte for byte, unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a functional ECO on the layout of release 1.1. Every cell of 1.1 keeps its place and orientation, the outline, pins, macros, power grid and clock-tree cells are unchanged, and the abstract LEF is byte-equal to 1.1's, so the pin order and the pins' shapes are too (``make check-abstract``). The ECO added 22 cells (two registers, a multiplexer, an inverter and a tie cell for the change, 13 buffers and four delay cells from repair of the touched nets) and removed one buffer that was left driving nothing. 46 nets were routed again: 23 of 1.1's nets, 22 new ones, and one that is gone (``make compare-layouts``, sign-off's frozen check).
+
+For the chip:
+
+- ``rx_rst_n`` pulses. Any low pulse from 1 ns now clears the capture and the FIFO on both sides and is reported as one slip, like a reset of the specified length, which stays 40 ns (section Resets below). After a reset of 40 ns or more the FIFO's read side restarts up to two core cycles later than in 1.1.
+- Resets released together. When ``rx_rst_n`` rises one core period or more after ``core_rst_n``, one slip is reported; when it rises one core period or more before, none. 1.1 had the same behaviour about two core periods later.
+- Scan chains. The two new registers sit in chain 4, which now holds 513 registers; the chains hold 4,096 in all. No chain's first or last register changed.
+- Port timing. The models of 1.2 differ from 1.1's only at ``rx_rst_n`` and, by a few ps, at ``clk_core`` and two scan ports (``scripts/compare_models.py``, 1.1's models of run 019 against 1.2's of run 020). ``rx_rst_n`` now also reaches the catch registers on the ``clk_core`` tree, so its recovery arc against ``clk_core`` grew by 1.68 / 1.07 / 0.74 ns (slow / typical / fast) and its arc against ``rx_fclk`` by 94 / 62 / 41 ps. Both remain inside the port's 8.695 ns bound for an asynchronous reset. ``clk_core``'s minimum low pulse grew from 0.46 to 0.53 ns at the slow corner, and its latest insertion by 8 ps. ``scan_out[5]`` moved by 3 ps and ``scan_in[6]`` by 3 ps, at the slow corner. Every other arc is within 1 ps, and pin capacitances within 0.1 fF.
+- Power. The SRAM writes are now counted at their real rate, and sign-off's figure, 21.21 mW, is the block's real figure to within the single-port macro's 0.11 mW (section Power).
 
 Hand-off views
 --------------
@@ -111,7 +124,7 @@ Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to M
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of the release run 019.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 020.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +136,17 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - Fast, hold
    * - ``afe_data[0]``
      - 0.847
-     - 0.671
-     - 0.855
+     - 0.670
+     - 0.856
      - 0.766
    * - ``afe_data[1]``
      - 0.849
      - 0.667
-     - 0.856
+     - 0.857
      - 0.766
    * - ``afe_data[2]``
      - 0.850
-     - 0.667
+     - 0.666
      - 0.857
      - 0.766
    * - ``afe_data[3]``
@@ -143,7 +156,7 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - 0.767
    * - ``afe_data[4]``
      - 0.850
-     - 0.666
+     - 0.665
      - 0.857
      - 0.766
    * - ``afe_data[5]``
@@ -159,7 +172,7 @@ How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of the release run 019, for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 020 (as in 1.1's release run 019), for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +183,8 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - Notes
    * - ``clk_core``
      - 1.51 / 0.96 / 0.65 ns
-     - 3,877 registers and 17 SRAM clock pins
-     - latest 1.721 ns at the slow corner, skew 0.415 ns over every sink, SRAM clock pins included
+     - 3,879 registers and 17 SRAM clock pins
+     - latest 1.721 ns at the slow corner, skew 0.416 ns over every sink, SRAM clock pins included
    * - ``rx_fclk``
      - 0.50 / 0.31 / 0.21 ns
      - capture fence and FIFO write side
@@ -244,7 +257,7 @@ Each corner has its own parasitics and its own Liberty model, both from the fina
 
 Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the functional constraints as signed off. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in the release run 019.
+``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in run 020, which gave every figure of the release run 019 of 1.1 again.
 
 .. list-table:: Model minus flat timing, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
@@ -303,6 +316,8 @@ Resets
 
 The three reset ports are asynchronous and active low. Each is asserted at once and released inside the block through its own two-register synchronizer, so a release needs no timing against any clock. The minimum low times are 100 ns for ``core_rst_n``, 40 ns for ``rx_rst_n`` and 60 ns for ``apb_rst_n``, and the resets may be asserted and released in any order, alone or together. The specification (section Resets) states what each reset alone clears: ``core_rst_n`` clears the core and every register and makes each APB access end with ``apb_pslverr``, ``rx_rst_n`` clears the capture and the FIFO and leaves tracking running, and ``apb_rst_n`` clears the APB slave and leaves every register. At power-up, hold all three low together for 100 ns with every clock running.
 
+From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between.
+
 Test
 ----
 
@@ -324,7 +339,7 @@ Test
      - 0
      - ``clk_core`` registers only
    * - 4
-     - 511
+     - 513 (511 in 1.1)
      - 0
      - ``clk_core`` registers only
    * - 5 and 6
@@ -336,14 +351,14 @@ Test
      - 1
      - ``u_drift_tracker.integ[29]`` to ``u_apb_slave.prdata[24]``
 
-The chains hold all 4,094 registers and are ordered by clock domain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,096 registers (4,094 in 1.1) and are ordered by clock domain. Release 1.2's two catch registers sit in chain 4, between ``u_rx_fifo.rd_data[3]`` and ``rd_data[5]``. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
 Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 1 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz in run 019 gives the figures below.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz in run 020 gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -351,18 +366,16 @@ The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMeta
    * - Part
      - Power
    * - SRAM macros
-     - 2.95 mW
+     - 5.68 mW
    * - registers
-     - 8.59 mW
+     - 8.60 mW
    * - clock trees and clock gates
-     - 3.50 mW
+     - 3.51 mW
    * - other logic
      - 3.42 mW
    * - whole block, all from VDD and returned on VSS
-     - 18.45 mW
+     - 21.21 mW
 
-Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW. ``signoff/reports/power-019.txt`` splits it by unit and by kind, with the SRAM accesses of each macro, the registers' clock pins, the clock trees by group and the phases of the workload.
-
-The SRAM figure understates the writes. The analysis weighs each state of a macro's clock pin by the product of its enables' probabilities, as if they were independent. One enable drives both MEN and WEN of a bank's write port and is high in 1/8 of the cycles, so the writes count at 1/64 of the cycles instead of 1/8. At the real access rates the SRAM macros draw 5.36 mW and the block 20.87 mW, which is the figure to budget for.
+Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Its 21.21 mW is therefore the real figure, but for the single-port macro, which the analysis still counts 0.11 mW low; budget 21.32 mW. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). ``signoff/reports/power-020.txt`` splits the power by unit and by kind, with the SRAM accesses of each macro, the registers' clock pins, the clock trees by group and the phases of the workload.
 
 The static drop at that power is 0.88 mV, 0.07% of the supply, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
