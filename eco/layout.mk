@@ -19,7 +19,7 @@ define base_check
 		echo "FAIL: $(1) is not the release layout of run 019 (eco/base.sha256); rebuild it with make eco THREADS=6"; exit 1; }
 	@echo "base-check: $(1) is the release layout of run 019"
 endef
-base-check:
+base-check: $(BASE_LAYOUT).def
 	$(call base_check,$(BASE_LAYOUT).def)
 
 # The same check on a copy of the base with one byte changed: it must fail
