@@ -37,6 +37,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Resets: each is asserted at once and released through its own synchronizer
+# Release 1.2's catch: rx_rst_n also resets a reset_sync on clk_core, whose output the read side's sync_2ff
+# samples, so that a pulse shorter than a core period still clears the FIFO's read side
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_catch.stage", "u_rx_reset_catch.release_n"]
+modes = ["func"]
+reason = "rx_rst_n caught on clk_core by the reset synchronizer u_rx_reset_catch, asserted at once and released after two core edges"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "apb_rst_n"]
