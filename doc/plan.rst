@@ -406,6 +406,13 @@ RTL freeze
 
 The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its outline is fixed from that netlist: 25,725 synthesized cells and 4,057 registers at 48 lanes, 463,884 um2 of cells at their scan size and 753,162 um2 of macros, which at 52% ask for 2,340,473 um2 of L. Snapped to the sites and rows with the macro arrangement's aspect ratio, that gives a bounding box of 2,280.00 x 1,368.36 um and an L of 2,339,896 um2 (the notch is 1,140.00 x 684.18 um). The floorplan script now takes this box as given. Coverage at freeze is 99.7% of lines and 98.5% of branches. Later RTL changes need a reason from a report, a review or a failing test, and keep this outline. Release 1.1 changed the RTL to lower the workload power, each change with the line of the power table that it acts on (section Power), and kept the outline.
 
+Release 1.2 is a functional ECO on the routed layout of 1.1, and the RTL under ``rtl/`` stays as 1.1 froze it. The change is kept as patches in ``eco/``, which make applies to a copy of the RTL and synthesizes with the same script and settings. A clean checkout gets the base layout by running the 1.1 flow from synthesis on the frozen sources (``make eco`` builds its last stage), which repeats run 019's layout byte for byte at ``THREADS=6``. ``make base-check`` compares the SHA-256 of that DEF with run 019's, kept in ``eco/base.sha256``, and every later step of the ECO starts only when they agree. The ECO then works on that database in two stages:
+
+- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the 1.1 synthesis netlist against the patched copy's, with registers paired by name, and writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net.
+- ``flow/functional_eco.tcl`` builds the cones in the routed database, places the new cells on free sites beside their connections with every other cell fixed, makes the new registers scan flops on the nearest ``clk_core`` leaf net and stitches them into the nearest chain, sweeps cells left driving nothing, and routes the touched nets by incremental global and detailed routing. ``flow/functional_eco_route.tcl`` repairs slew, fanout and hold on the touched nets only, with extracted parasitics at both corners, and writes the final database, DEF, netlist and parasitics.
+
+``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of 1.1 that moves fails it unless it is listed with its reason. Sign-off's own configuration for the ECO, ``signoff/dalry_eca_eco.toml``, has the same limits, a frozen table against the base and a goal of no moved cell.
+
 Placement by unit
 ^^^^^^^^^^^^^^^^^
 
