@@ -33,7 +33,7 @@ Ports
      - in
      - 1
      - async
-     - receive capture reset, active low
+     - receive capture reset, active low; any low pulse from 1 ns acts as a full reset (specification, Resets)
    * - ``afe_data``
      - in
      - 6
@@ -283,7 +283,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 3
      - W1C
      - 0
-     - the receive FIFO slipped or restarted
+     - the receive FIFO slipped, or restarted after an ``rx_rst_n`` reset
    * -
      -
      - REACQ_LIMIT
