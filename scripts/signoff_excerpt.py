@@ -13,7 +13,11 @@ FIGURES = [
     "power_mw", "ir_drop_pct", "ir_drop_mv",
     "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent",
     "bench_ref_samples_per_100_cycles", "bench_pass_cycles", "bench_loop_latency_cycles",
+
 ]
+
+# The frozen check's figures, which only a configuration with a [frozen] table has
+FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 
 
 def main(report_path, run, out_path):
@@ -30,6 +34,11 @@ def main(report_path, run, out_path):
             sys.exit(f"signoff_excerpt: figure {name} missing from {report_path}")
         value = figures[name]
         lines.append(f"{name} = {value:.4g}" if isinstance(value, float) else f"{name} = {value}")
+    if report["checks"].get("frozen", {}).get("status") == "pass":
+        for name in FROZEN_FIGURES:
+            if name not in figures:
+                sys.exit(f"signoff_excerpt: figure {name} missing from {report_path}, whose frozen check passed")
+            lines.append(f"{name} = {figures[name]:.4g}")
     with open(out_path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
