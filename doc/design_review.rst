@@ -149,3 +149,6 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - Changing LOOP.LAT while residuals are valid can pair errors with the wrong slope for up to 31 cycles; the interface asks for HOLD during such a change.
 - One mutant drawn with another seed (``--seed 2``) survives the bench in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The tracker's unit test (``make tracker-unit``) drives valid errors against invalid slopes and fails on that fault (``make tracker-unit-fails``, patch ``slot_valid_kept``). The sign-off draw does not include the mutant.
 - Four-state simulation clocks a gated register whenever its gate's enable is unknown, so the reset X check is weaker on registers behind gates than on free-running ones.
+- The catch's reset branch carries the delay cells that shift mode's removal check on the ``clk_core`` tree asked for, since shift times ``rx_rst_n`` against the ``rx_fclk`` tree. The catch therefore falls 1.6 ns after the FIFO's write side at the slow corner. The specification (section Changes of release 1.2) shows that the read side's clear still keeps its zero-cycle margin, but the margin rests on that reasoning and on no simulation with delays.
+- The ``rx_rst_n`` pulse bench runs the RTL without delays or metastability. Its clock edges sit on half picoseconds, so no pulse edge meets a clock edge exactly. In TRACK it checks ``ec_ref_valid`` and the state, not ``ec_ref``'s values, with the error input held invalid. No APB transfer overlaps a pulse, each pulse width covers every FIFO write slot and every core phase but not every pair of them, and the clocks differ by only 2 to 6 ps a period. The DELAY-against-ALIGN bench runs at unit level, without the APB slave and the registers, and with LAT, HOLD and the polarity override fixed.
+- Sign-off's power analysis still counts the single-port SRAM 0.11 mW low, because its three enables are weighed as independent and no wiring of a single port makes them so.
