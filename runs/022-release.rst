@@ -27,7 +27,7 @@ checks included, and every own check passed in the same run.
 
 Report excerpts: ``signoff/reports/signoff-022.txt``, ``power-022.txt``, ``afe_margins.txt`` and
 ``timing_views.txt``. Run 021, a first release attempt at dfeedba, was stopped during sign-off when the
-crossing configuration gained an entry of its own for the catch. Its base and ECO layouts had the same hashes.
+crossing configuration gained an entry of its own for the catch. Its base and ECO layouts had the same hashes. An attempt before that, at 7397592, stopped within seconds: ``base-check`` only looked for the base layout instead of building it, and in an empty build folder there was none. Since dfeedba it depends on the base layout, so make builds it first.
 
 The new ``rx_rst_n`` test was seen to fail on the RTL of 1.1 (``make rx-reset-pulses-fails``, in the CI run
 from a clean clone at 57a660e). Each seed ran 352 pulses of 1 to 100 ns, 115 to 118 of them between two core
