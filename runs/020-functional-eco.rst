@@ -1,5 +1,5 @@
 020: release 1.2 as a functional ECO on the 1.1 layout
-=====================================================
+======================================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` at commit be6a5fa, with the 1.1 layout of run 019 as the
 base (``base-check`` passed: the base DEF has run 019's SHA-256) and the two patches of ``eco/`` applied to a
