@@ -45,7 +45,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-eco clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
 all: place
 
 # Synthesis
@@ -105,9 +105,8 @@ $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	@grep '^eco:' $(REPORTS)/eco.log
 eco: $(BUILD)/eco.def
 
-# The final layout, which every later step reads. Release 1.2 is the functional ECO on the 1.1 layout
-# (eco/layout.mk), whose own final database is $(BUILD)/eco, the base of that ECO.
-FINAL := $(BUILD)/functional_eco/final
+# The final layout, which every later step reads
+FINAL := $(BUILD)/eco
 
 # GDS with the kit's cell and SRAM layouts
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -212,7 +211,7 @@ check-views-fails: $(VIEWS)/$(DESIGN).lef
 # Own checks of the routed layout that sign-off does not make, on sign-off's extracted parasitics: utilization
 # and the floorplan rules, the clk_core tree at the slow corner, and the AFE window margin of every lane at both
 # corners, written as a table
-PARASITICS := build/signoff/$(DESIGN)-eco/parasitics
+PARASITICS := build/signoff/$(DESIGN)/parasitics
 SLOW_SPEF := $(PARASITICS)/slow_1p08V_125C.spef
 FAST_SPEF := $(PARASITICS)/fast_1p32V_m40C.spef
 ROUTED_DEF := $(abspath $(FINAL).def)
@@ -270,19 +269,17 @@ hold-cells:
 	ROWS="$(foreach session,func_slow shift_slow func_fast shift_fast,$(abspath $(HOLD_CELLS)/$(session).tsv))" \
 		TABLE=$(abspath $(REPORTS)/hold_cells.txt) openroad -exit -no_init scripts/hold_cells.tcl
 
-# Sign-off of release 1.2 from a clean checkout: the 1.1 layout rebuilt and held to run 019's, the functional
-# ECO on it, GDS and views, then sign-off and the own checks. Both run, and either failing fails the target.
-signoff: base-check $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+# Sign-off from a clean checkout: the layout from synthesis, GDS and views, then sign-off and the own checks. Both
+# run, and either failing fails the target.
+signoff: $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
-	$(MAKE) --no-print-directory compare-layouts || status=1; \
-	$(MAKE) --no-print-directory functional-eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory reset-pulse || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def \
-		SCAN_REPORT=$(REPORTS)/functional_eco.log || status=1; \
-	$(MAKE) --no-print-directory xcheck-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
 	exit $$status
 
@@ -293,6 +290,10 @@ early: $(BUILD)/place.def
 # The last netlist of the flow against the RTL
 equivalence: $(BUILD)/place.def
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
+
+# The final netlist against the RTL
+final-equivalence: $(FINAL).def
+	$(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
@@ -308,11 +309,7 @@ check-floorplan-fails: $(BUILD)/place.def
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# The same on the patched copy of release 1.2
-signoff-bench-eco: eco-rtl
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco
-
-ci: signoff-bench signoff-bench-eco xcheck-eco sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+ci: signoff-bench sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)

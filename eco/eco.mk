@@ -1,6 +1,6 @@
-# Release 1.2 is a functional ECO on the release 1.1 layout. The RTL under rtl/ stays as 1.1 froze it, so that
-# the flow from synthesis rebuilds the 1.1 layout byte for byte; the change is kept as patches in eco/, applied
-# here to a copy, and synthesized with the same script and settings.
+# The ECO path: a change to the released function is kept as patches in eco/, applied here to a copy of rtl/ and
+# synthesized with the same script and settings, so that rtl/ keeps building the released layout. With no patch
+# in eco/, the copy equals rtl/.
 
 ECO_BUILD := $(BUILD)/functional_eco
 ECO_RTL_DIR := $(ECO_BUILD)/rtl
@@ -32,20 +32,13 @@ eco-synth: $(ECO_BUILD)/synth/synth.v
 
 .PHONY: eco-rtl eco-synth
 
-# The reset X check on the patched copy
-xcheck-eco: $(ECO_RTL_DIR)/.patched
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" \
-		XCHECK_WORK=$(CHECKS)/xcheck-eco
-
-.PHONY: xcheck-eco
-
-# The abstract of 1.2 against that of 1.1 (run 019): the LEF holds the outline, every pin's shape and the pin
-# order, so equal bytes mean that none of them changed for the chip
+# The abstract against that of releases 1.1 and 1.2 (runs 019 and 022): the LEF holds the outline, every pin's
+# shape and the pin order, so equal bytes mean that none of them changed for the chip
 define check_abstract
 	@test -f $(1) || { echo "FAIL: no abstract at $(1)"; exit 1; }
 	@if test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/base_views.sha256)"; then \
-		echo "check-abstract: PASS, $(1) is byte-equal to the abstract of release 1.1"; \
-	else echo "check-abstract: FAIL, $(1) differs from the abstract of release 1.1 (eco/base_views.sha256)"; exit 1; fi
+		echo "check-abstract: PASS, $(1) is byte-equal to the abstract of releases 1.1 and 1.2"; \
+	else echo "check-abstract: FAIL, $(1) differs from the abstract of releases 1.1 and 1.2 (eco/base_views.sha256)"; exit 1; fi
 endef
 check-abstract: $(VIEWS)/$(DESIGN).lef
 	$(call check_abstract,$(VIEWS)/$(DESIGN).lef)

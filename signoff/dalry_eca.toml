@@ -26,6 +26,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# rx_rst_n also resets a reset_sync on clk_core, whose output the read side's sync_2ff samples, so that a pulse
+# shorter than a core period still clears the FIFO's read side
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_catch.stage", "u_rx_reset_catch.release_n"]
+modes = ["func"]
+reason = "rx_rst_n caught on clk_core by the reset synchronizer u_rx_reset_catch, asserted at once and released after two core edges"
+
 # Resets: each is asserted at once and released through its own synchronizer
 [[crossing]]
 scheme = "reset"
@@ -88,7 +97,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# Release 1.1: the bench's workload power at least 20% below release 1.0's 47.72 mW (run 014)
+# Release 1.1: the bench's workload power at least 20% below release 1.0's 47.72 mW (run 014), held since
 [[goal]]
 figure = "power_mw"
 max = 38.2

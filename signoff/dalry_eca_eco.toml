@@ -1,5 +1,5 @@
-# Sign-off configuration of Dalry-ECA release 1.2, a functional ECO on the release 1.1 layout; the limits are the
-# specification's, as for 1.1.
+# Sign-off configuration of a functional ECO on the release layout; the limits are the specification's, as for the
+# release.
 include = ["signoff/dalry_eca.limits.toml", "signoff/dalry_eca.power.toml"]
 name = "dalry_eca-eco"
 design = "eco/design.json"
@@ -10,12 +10,10 @@ synth = "build/dalry_eca/functional_eco/synth/synth.v"
 def = "build/dalry_eca/functional_eco/final.def"
 gds = "build/dalry_eca/final.gds"
 
-# Everything but the change keeps its 1.1 place, pins and outline
+# Everything but the change keeps its place, pins and outline
 [frozen]
 start = "build/dalry_eca/eco.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["rebuffer1919", "u_rx_reset_catch.release_n$_DFF_PN0_", "u_rx_reset_catch.stage$_DFF_PN0_"]
-reason = "rebuffer1919 drove only the write enables' net toward the eight A_WEN pins and is swept once they leave it; the two registers of the rx_rst_n catch are new clk_core sinks on an existing leaf net"
 
 # Over 10,000 cells the kit's extra rules take over an hour on this die, and a release of this size leaves them
 # out as well, so they are not run
@@ -36,8 +34,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Resets: each is asserted at once and released through its own synchronizer
-# Release 1.2's catch: rx_rst_n also resets a reset_sync on clk_core, whose output the read side's sync_2ff
+# rx_rst_n also resets a reset_sync on clk_core, whose output the read side's sync_2ff
 # samples, so that a pulse shorter than a core period still clears the FIFO's read side
 [[crossing]]
 scheme = "reset"
@@ -46,6 +43,7 @@ to = ["u_rx_reset_catch.stage", "u_rx_reset_catch.release_n"]
 modes = ["func"]
 reason = "rx_rst_n caught on clk_core by the reset synchronizer u_rx_reset_catch, asserted at once and released after two core edges"
 
+# Resets: each is asserted at once and released through its own synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "apb_rst_n"]
@@ -107,12 +105,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# Release 1.1: the bench's workload power at least 20% below release 1.0's 47.72 mW (run 014), held in 1.2
+# Release 1.1: the bench's workload power at least 20% below release 1.0's 47.72 mW (run 014), held since
 [[goal]]
 figure = "power_mw"
 max = 38.2
 
-# Release 1.2: no cell of the 1.1 layout moves
+# No cell of the release layout moves
 [[goal]]
 figure = "cells_moved"
 max = 0

@@ -2,7 +2,7 @@
 
 RX_RESET_BUILD = build/rx_reset
 RX_RESET_WORK ?= $(RX_RESET_BUILD)/pulses
-RX_RESET_RTL ?= $(ECO_RTL_FILES)
+RX_RESET_RTL ?= $(RTL_FILES)
 RX_RESET_SEEDS ?= 1 2 3 4
 
 # The kit's SRAM macros with their behavioral cores and the clock gate cell, four-state
@@ -17,7 +17,7 @@ RX_RESET_CELLS = $(RX_RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 .PHONY: rx-reset-pulses rx-reset-pulses-fails
 
 # One run of the bench for each seed, each of which must pass
-rx-reset-pulses: eco-rtl
+rx-reset-pulses:
 	@mkdir -p $(RX_RESET_WORK)
 	@status=0; for seed in $(RX_RESET_SEEDS); do \
 		log=$(RX_RESET_WORK)/seed$$seed.log; \
@@ -28,12 +28,15 @@ rx-reset-pulses: eco-rtl
 			|| { echo "rx reset: FAIL, seed $$seed ended without a summary"; status=1; }; \
 	done; exit $$status
 
-# The same bench on the RTL of release 1.1, which must fail: there a pulse between two clk_core edges clears the
-# write side but never reaches the read side, so the stream jumps with no slip.
+# The same bench on a copy of the RTL without the catch, as releases up to 1.1 had it, which must fail: there a
+# pulse between two clk_core edges clears the write side but never reaches the read side, so the stream jumps
+# with no slip.
 rx-reset-pulses-fails:
 	@rm -rf $(RX_RESET_BUILD)/release_1.1
 	@mkdir -p $(RX_RESET_BUILD)/release_1.1
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory rx-reset-pulses RX_RESET_RTL="$(RTL_FILES)" \
+	cp -r rtl $(RX_RESET_BUILD)/release_1.1/
+	patch -s -p1 -d $(RX_RESET_BUILD)/release_1.1 < tests/rx_reset/without_catch.patch
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory rx-reset-pulses RX_RESET_RTL="$(RTL_FILES:%=$(RX_RESET_BUILD)/release_1.1/%)" \
 		RX_RESET_WORK=$(RX_RESET_BUILD)/release_1.1/run > $(RX_RESET_BUILD)/release_1.1/check.log 2>&1; then \
 		echo "rx reset: release 1.1 passed the bench"; exit 1; \
 	fi

@@ -1,9 +1,9 @@
-# Two-port bank wrapper of release 1.1 against that of release 1.2, included by the top Makefile
+# Two-port bank wrapper against its read-port-only wiring of releases 1.0 and 1.1, included by the top Makefile
 
 SRAM_WRAPPER_BUILD = build/sram_wrapper
 SRAM_WRAPPER_WORK ?= $(SRAM_WRAPPER_BUILD)/run
-SRAM_WRAPPER_OLD ?= rtl/sram_2p_512x16.sv
-SRAM_WRAPPER_NEW ?= $(ECO_RTL_DIR)/sram_2p_512x16.sv
+SRAM_WRAPPER_OLD ?= $(SRAM_WRAPPER_BUILD)/read_port_wiring/rtl/sram_2p_512x16.sv
+SRAM_WRAPPER_NEW ?= rtl/sram_2p_512x16.sv
 
 # The kit's macro and its behavioral core, four-state
 SRAM_WRAPPER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -16,7 +16,14 @@ rename_wrapper = sed 's/^module sram_2p_512x16 (/module sram_2p_512x16_$(2) (/' 
 
 .PHONY: sram-wrapper sram-wrapper-fails
 
-sram-wrapper: $(ECO_RTL_DIR)/.patched
+# The earlier wiring, from a patch on a copy of the wrapper
+$(SRAM_WRAPPER_BUILD)/read_port_wiring/rtl/sram_2p_512x16.sv: rtl/sram_2p_512x16.sv tests/sram_wrapper/read_port_wiring.patch
+	rm -rf $(SRAM_WRAPPER_BUILD)/read_port_wiring
+	mkdir -p $(SRAM_WRAPPER_BUILD)/read_port_wiring/rtl
+	cp rtl/sram_2p_512x16.sv $(SRAM_WRAPPER_BUILD)/read_port_wiring/rtl/
+	patch -s -p1 -d $(SRAM_WRAPPER_BUILD)/read_port_wiring < tests/sram_wrapper/read_port_wiring.patch
+
+sram-wrapper: $(SRAM_WRAPPER_BUILD)/read_port_wiring/rtl/sram_2p_512x16.sv
 	@mkdir -p $(SRAM_WRAPPER_WORK)
 	@$(call rename_wrapper,$(SRAM_WRAPPER_OLD),old) || { echo "sram wrapper: no wrapper in $(SRAM_WRAPPER_OLD)"; exit 1; }
 	@$(call rename_wrapper,$(SRAM_WRAPPER_NEW),new) || { echo "sram wrapper: no wrapper in $(SRAM_WRAPPER_NEW)"; exit 1; }
@@ -25,11 +32,11 @@ sram-wrapper: $(ECO_RTL_DIR)/.patched
 		> $(SRAM_WRAPPER_WORK)/run.log 2>&1; \
 		status=$$?; grep -E 'sram wrapper: ' $(SRAM_WRAPPER_WORK)/run.log | tail -12; exit $$status
 
-# The same bench with the 1.2 wrapper spoiled, each of which must fail with the misses named: A_MEN tied high
+# The same bench with the wrapper spoiled, each of which must fail with the misses named: A_MEN tied high
 # writes in every cycle, A_WEN tied low never writes, and A_REN tied high reads into port A's unused DOUT.
 SRAM_WRAPPER_SPOILS := men_high:memory wen_low:B_DOUT ren_high:A_DOUT
 
-sram-wrapper-fails: $(ECO_RTL_DIR)/.patched
+sram-wrapper-fails: $(SRAM_WRAPPER_BUILD)/read_port_wiring/rtl/sram_2p_512x16.sv
 	@rm -rf $(SRAM_WRAPPER_BUILD)/fails
 	@for pair in $(SRAM_WRAPPER_SPOILS); do \
 		spoil=$${pair%%:*}; copy=$(SRAM_WRAPPER_BUILD)/fails/$$spoil; mkdir -p $$copy; \

@@ -38,24 +38,24 @@ tracker-unit-fails:
 	done
 	@echo "tracker unit: every spoiled run failed with wrong delays"
 
-# A software DELAY write and the sequencer's ALIGN load at one edge, and one edge apart in both orders, on the
-# patched copy: the software value must win at the shared edge and tracking must go on from it.
+# A software DELAY write and the sequencer's ALIGN load at one edge, and one edge apart in both orders: the
+# software value must win at the shared edge and tracking must go on from it.
 TRACKER_ALIGN_WORK ?= $(TRACKER_BUILD)/align_write
-TRACKER_ALIGN_RTL ?= $(addprefix $(ECO_RTL_DIR)/,clock_gate.sv sequencer.sv drift_tracker.sv)
+TRACKER_ALIGN_RTL ?= $(addprefix rtl/,clock_gate.sv sequencer.sv drift_tracker.sv)
 
 .PHONY: tracker-align-write tracker-align-write-fails
 
-tracker-align-write: eco-rtl
+tracker-align-write:
 	@mkdir -p $(TRACKER_ALIGN_WORK)
 	timeout 300 $(call simulate4,$(TRACKER_ALIGN_WORK),align_write_tb,$(TRACKER_ALIGN_RTL) $(TRACKER_MODELS) \
 		tests/tracker/align_write_tb.sv,$(TRACKER_CELLS)) > $(TRACKER_ALIGN_WORK)/align_write.log 2>&1; \
 		status=$$?; grep -E 'tracker align write: ' $(TRACKER_ALIGN_WORK)/align_write.log | tail -20; exit $$status
 
 # The same bench on a copy in which ALIGN wins over the software write: it must fail with wrong delays.
-tracker-align-write-fails: eco-rtl
+tracker-align-write-fails:
 	@rm -rf $(TRACKER_BUILD)/align_fails
 	@copy=$(TRACKER_BUILD)/align_fails/align_priority; \
-	mkdir -p $$copy && cp -r $(ECO_RTL_DIR) $$copy/rtl \
+	mkdir -p $$copy && cp -r rtl $$copy/rtl \
 		&& patch -s -p1 -d $$copy < tests/tracker/align_priority.patch || exit 1; \
 	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tracker-align-write \
 		TRACKER_ALIGN_RTL="$(addprefix $$copy/rtl/,clock_gate.sv sequencer.sv drift_tracker.sv)" \
