@@ -29,6 +29,31 @@ text = text[:head.start(1)] + ",\n    ".join(ports) + text[head.end(1):]
 text, count = re.subn(r"^(\s*)output (\[7:0\] )?scan_out;", r"\1wire \2scan_out;", text, flags=re.M)
 if count != 1:
     sys.exit("equivalence: no scan_out declaration in the netlist")
+
+# Spare cells and their ties are set apart: each spare_* instance is taken out once the nets that its outputs
+# drive are shown to reach spare_* inputs alone, so that taking them out cannot change the function. Their inputs
+# may sit on logic nets (the spare flops' clock pins on the clk_core tree), which lose only a load.
+statement = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\)\s*;", re.M | re.S)
+connection = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+outputs = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+spare_outputs = set()
+other_inputs = set()
+spares = []
+for match in statement.finditer(text):
+    pins = [(pin, net) for pin, net in connection.findall(match.group(3)) if net]
+    if match.group(2).lstrip("\\").startswith("spare_"):
+        spares.append(match.span())
+        spare_outputs |= {net for pin, net in pins if pin in outputs}
+    else:
+        other_inputs |= {net for pin, net in pins if pin not in outputs}
+for line in re.findall(r"^\s*assign\s+(.*?);", text, re.M | re.S):
+    other_inputs |= set(re.findall(r"[\\\w][\w.\[\]$]*", line))
+shared = sorted(spare_outputs & (other_inputs | set(ports)))
+if shared:
+    sys.exit("equivalence: spare cells drive nets of the logic: " + ", ".join(shared[:10]))
+for start, end in reversed(spares):
+    text = text[:start] + text[end:]
+print(f"equivalence: {len(spares)} spare cells and ties set apart, driving {len(spare_outputs)} nets of their own")
 open(sys.argv[2], "w").write(text)
 PY
 
