@@ -24,6 +24,12 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/libraries.tcl flow/scan.tcl
 
+# One group of spare cells, kind:master:count, as the plan's section on spare cells sets it. Placement builds the
+# groups from it and the reach check judges them by it.
+export SPARE_GROUP := inv:sg13g2_inv_1:2 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:1 \
+	o21ai:sg13g2_o21ai_1:1 a21oi:sg13g2_a21oi_1:1 a22oi:sg13g2_a22oi_1:1 xnor2:sg13g2_xnor2_1:1 mux2:sg13g2_mux2_1:1 \
+	flop:sg13g2_sdfrbpq_1:2 gate:sg13g2_slgcp_1:1 high:sg13g2_tiehi:1
+
 # Variables that every layout stage reads
 export DESIGN_NAME := $(DESIGN)
 export THREADS
@@ -75,7 +81,7 @@ pdn: $(BUILD)/pdn.odb
 
 # Placement, scan chains and repair
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb $(FUNC_SDC) flow/place.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/pdn.odb $(FUNC_SDC) flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(SPARE_GROUP))
 $(BUILD)/place.def: $(BUILD)/place.stamp
 	$(call layout,place) > $(REPORTS)/place.log 2>&1 || { tail -20 $(REPORTS)/place.log; exit 1; }
 	@grep -E '^(wns|tns|worst slack|Design area|scan:)' $(REPORTS)/place.log

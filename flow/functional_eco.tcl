@@ -317,7 +317,8 @@ while {[llength $queue]} {
         }
     }
     if {$live} continue
-    if {$driver ne "" && ([[$driver getMaster] isBlock] || [is_scan_flop $driver])} continue
+    # Spare cells and their ties stay for the next metal change
+    if {$driver ne "" && ([[$driver getMaster] isBlock] || [is_scan_flop $driver] || [string match spare_* [$driver getName]])} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         odb::dbInst_destroy [$iterm getInst]

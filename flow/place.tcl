@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 read_kit_lef
 read_kit_liberty
 read_db $::env(RESULTS)/pdn.odb
@@ -105,6 +106,125 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+# Spare cells
+# Groups of spare cells for metal-only changes go beside each set of registers that the ports or the macros
+# meet, then on the points of a regular grid that have logic near them and no group yet. The contents, pitch
+# and reach come from the plan's section on spare cells. Each group is fixed on free rows, so that the
+# legalizer moves the logic around it, and every spare input sits on a tie cell of its own.
+set spare_pitch 230.0
+set spare_search 120.0
+set spare_reach 240.0
+lassign [spare_site_map] spare_rows spare_blocked
+set targets {}
+proc registers_named {pattern} {
+    lmap inst [[ord::get_db_block] getInsts] { if {![is_scan_flop $inst] || ![regexp $pattern [$inst getName]]} continue; set inst }
+}
+lappend targets capture [registers_named {^u_afe_capture\.}]
+lappend targets fifo [registers_named {^u_rx_fifo\.}]
+lappend targets apb [registers_named {^u_apb_slave\.}]
+set registers {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set port [driven_port $inst]
+    if {$port ne "NULL" && [string match ec_ref* [$port getName]]} { lappend registers $inst }
+}
+lappend targets ecref $registers
+set registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(tx_ref|tx_valid|ec_err)} [$bterm getName]]} continue
+    lappend registers {*}[registers_through [$bterm getNet] D 4]
+}
+lappend targets portin $registers
+
+# Address, write data and read data registers of the macros: the banks by macro column, in the channel, and
+# the three-level history's single-port macro on its own
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set column [expr {[string match *2P* [[$inst getMaster] getName]] ? [lindex [$inst getLocation] 0] : "history"}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set register [register_behind $net 4]
+            if {$register ne "NULL"} { dict lappend columns $column $register }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach register [registers_through $net D 3] { dict lappend columns $column $register }
+        }
+    }
+}
+set index 0
+foreach column [lsort -dictionary [dict keys $columns]] {
+    set group [expr {$column eq "history" ? "history" : "channel$index"}]
+    lappend targets $group [lsort -unique [dict get $columns $column]]
+    if {$column ne "history"} { incr index }
+}
+
+set points {}
+foreach {group registers} $targets {
+    if {![llength $registers]} { error "place: no registers found for the spare group $group" }
+    lappend points $group [centre_of $registers]
+    puts [format "spares: %s beside %d registers" $group [llength $registers]]
+}
+
+# Grid points with logic within half a pitch and no group nearer than that. The points alternate row by row,
+# so that the squares of Manhattan reach around them tile the plane with half the groups of a square grid.
+set bin [um 20.0]
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    dict set occupied [expr {$x / $bin}],[expr {$y / $bin}] 1
+}
+set core [$block getCoreArea]
+set pitch [um $spare_pitch]
+set half [expr {$pitch / 2}]
+set index 0
+set grid_row 0
+for {set y [expr {[$core yMin] + $half}]} {$y < [$core yMax]} {incr y $pitch} {
+    set start [expr {[$core xMin] + $half + ($grid_row % 2) * $pitch}]
+    incr grid_row
+    for {set x $start} {$x < [$core xMax]} {incr x [expr {2 * $pitch}]} {
+        set near 0
+        foreach {group point} $points {
+            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $half} { set near 1; break }
+        }
+        if {$near} continue
+        set logic 0
+        for {set bx [expr {($x - $half) / $bin}]} {$bx <= ($x + $half) / $bin && !$logic} {incr bx} {
+            for {set by [expr {($y - $half) / $bin}]} {$by <= ($y + $half) / $bin} {incr by} {
+                if {[dict exists $occupied $bx,$by]} { set logic 1; break }
+            }
+        }
+        if {!$logic} continue
+        lappend points [format grid%02d $index] [list $x $y]
+        incr index
+    }
+}
+
+# The spare flops hang on the clk_core tree, so that they are clocked registers like any other and a fix needs
+# no clock wire. They stay free of dont_touch, which the tree builder refuses on a sink; their fixed place and
+# tied inputs keep repair away from them.
+set groups 0
+set spare_centres {}
+foreach {group point} $points {
+    incr groups [add_spare_group $group {*}$point $spare_search [$block findNet clk_core]]
+}
+
+# Where the grid leaves logic beyond the reach, mostly beside the macros, one more group goes at the farthest cell
+set index 0
+while {[lindex [set worst [farthest_logic]] 0] > [um $spare_reach] && $index < 10} {
+    lassign $worst distance x y
+    puts [format "spares: gap at (%.1f, %.1f), %.1f um from the nearest group" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $distance]]
+    incr groups [add_spare_group [format gap%02d $index] $x $y $spare_search [$block findNet clk_core]]
+    incr index
+}
+puts [format "spares: every logic cell within %.1f um of a group" [ord::dbu_to_microns [lindex [farthest_logic] 0]]]
+set spares [get_cells spare_*]
+set_dont_touch [get_cells -filter "ref_name != sg13g2_sdfrbpq_1" spare_*]
+set_dont_touch [get_nets spare_*]
+puts "spares: $groups groups, [llength $spares] cells with their ties"
+
 detailed_placement
 check_placement -verbose
 global_connect

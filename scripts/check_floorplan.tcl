@@ -416,7 +416,12 @@ proc next_stage {net chain} {
 }
 set chained {}
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops } }
+# Spare flops stay off the chains until a metal change stitches them in
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 for {set chain 0} {$chain < 8} {incr chain} {
     set in [$block findBTerm "scan_in\[$chain\]"]
     set out [$block findBTerm "scan_out\[$chain\]"]
@@ -435,8 +440,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     check "scan chain $chain" [expr {$reached && $length > 0}] "$length flops and $latches lockup latches from scan_in\[$chain\] to scan_out\[$chain\]"
 }
-set once [expr {[dict size $chained] == $scan_flops && [llength [lsearch -all -not [dict values $chained] 1]] == 0}]
-check scan_coverage $once "[dict size $chained] of $scan_flops scan flops on a chain, each once"
+set spares_chained [llength [lsearch -all -glob [dict keys $chained] spare_*]]
+set once [expr {[dict size $chained] - $spares_chained == $scan_flops && [llength [lsearch -all -not [dict values $chained] 1]] == 0}]
+check scan_coverage $once "[expr {[dict size $chained] - $spares_chained}] of $scan_flops scan flops on a chain, each once"
+check spare_flops_off_chains [expr {$spares_chained == 0}] "$spares_chained of $spare_flops spare flops on a chain"
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
 if {$failures} { exit 1 }

@@ -282,11 +282,17 @@ def main():
     with open(arguments.plusargs, "w") as out:
         out.write(" ".join(f"+length{index}={len(chain['flops'])}" for index, chain in enumerate(chains)) + "\n")
 
-    flops = sum(1 for instance in netlist.instances.values() if cells[instance["master"]]["kind"] == "ff")
+    # Spare flops stay off the chains until a metal change stitches one in; every other flop must be on one
+    on_chains = {flop for chain in chains for flop in chain["flops"]}
+    flops = [name for name, instance in netlist.instances.items() if cells[instance["master"]]["kind"] == "ff"]
+    spares = [name for name in flops if name.lstrip("\\").startswith("spare_")]
     chained = sum(len(chain["flops"]) for chain in chains)
-    print(f"scan_chains: {chained} of {flops} flops on {len(chains)} chains")
-    if chained != flops:
-        fail(f"{flops - chained} flops are on no chain")
+    print(f"scan_chains: {chained} of {len(flops) - len(spares)} flops on {len(chains)} chains, "
+          f"{len(spares)} spare flops beside them")
+    if any(name in on_chains for name in spares):
+        fail("a spare flop is on a chain")
+    if chained != len(flops) - len(spares):
+        fail(f"{len(flops) - len(spares) - chained} flops are on no chain")
 
     if arguments.report:
         expected = flow_report_lengths(arguments.report)
