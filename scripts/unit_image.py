@@ -9,6 +9,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# Shared module, with no bytecode cache left in the checkout
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_units import INSTANCES, UNITS, Layout, LayoutError, attribute, cell_kinds, read_lefs, unescape  # noqa: E402
+
 given = globals()
 
 
@@ -25,216 +30,31 @@ routed = given["routed"]
 image = given["image"]
 run = given["run"]
 
-# Units by top-level instance, in the order of the data flow
-UNITS = [
-    ("Capture front end, receive FIFO", ("u_afe_capture", "u_rx_fifo"), 0xE41A1C),
-    ("Receive and transmit decimators", ("u_rx_decimator", "u_tx_decimator"), 0xFF7F00),
-    ("Transmit history and channel", ("u_tx_history",), 0x377EB8),
-    ("Interpolator", ("u_interpolator",), 0x984EA3),
-    ("Drift tracker", ("u_drift_tracker",), 0x4DAF4A),
-    ("Correlator, three-level history", ("u_coarse_correlator",), 0x17BECF),
-    ("Sequencer and registers", ("u_sequencer", "u_csr"), 0xA65628),
-    ("APB slave", ("u_apb_slave",), 0xF781BF),
-]
-UNIT_OF_INSTANCE = {instance: index for index, (_, instances, _) in enumerate(UNITS) for instance in instances}
-INSTANCES = [instance for _, instances, _ in UNITS for instance in instances]
-
-# Synchronizers of the top level itself
-TOP_LEVEL = {"u_core_reset", "u_rx_reset", "u_apb_reset", "u_apb_core_reset", "u_core_up_apb", "u_rx_reset_core"}
-
-# Cells that the flow adds, by the names it gives them
-CLOCK_TREE = re.compile(r"^(clkbuf_|clk_apb_split_)")
-BUFFERS = re.compile(r"^(hold|rebuffer|fanout|input|output|load_slew|max_cap)\d|_port_buffer\d+$")
-LEFT_OUT = re.compile(r"^sg13g2_(fill|decap)")
-
-# Pins that carry clock, reset or scan, which the attribution never follows
-CONTROL_PINS = {"CLK", "A_CLK", "B_CLK", "RESET_B", "SET_B", "SCD", "SCE", "GCLK"}
-
 NEUTRAL = 0xBDBDBD
+SPARE = 0x424242
 
-
-# Kit LEFs: size, class and pin directions
-masters = {}
-for path in given["lefs"].split():
-    name = None
-    pin = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": None, "block": False, "pins": {}}
-            elif name is None:
-                continue
-            elif words[0] == "SIZE" and pin is None:
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "CLASS" and pin is None:
-                masters[name]["block"] = words[1] == "BLOCK"
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin is not None:
-                masters[name]["pins"][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == name:
-                    name = None
-if not masters:
-    fail("no MACRO in the LEFs")
-
-
-# DEF: outline, components, regions and the connections of every net
-def unescape(name):
-    return name.replace("\\", "")
-
-
-die = []
-scale = None
-components = {}
-regions = {}
-blockages = []
-drivers = {}
-loads = collections.defaultdict(list)
-clock_nets = set()
-macro_pins = {}
-section = None
-net = None
-in_connections = False
-with open(routed) as source:
-    for line in source:
-        words = line.split()
-        if not words:
-            continue
-        if section is None:
-            if words[0] == "UNITS":
-                scale = float(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [float(word) for word in re.findall(r"-?\d+", line)]
-                die = list(zip(numbers[0::2], numbers[1::2]))
-            elif words[0] in ("COMPONENTS", "REGIONS", "BLOCKAGES", "NETS"):
-                section = words[0]
-            continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-            continue
-        if section == "COMPONENTS" and words[0] == "-":
-            match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
-            if not match:
-                fail(f"unplaced or unparsed component: {line.strip()}")
-            if words[2] not in masters:
-                fail(f"{words[1]} is a {words[2]}, which no LEF holds")
-            components[words[1]] = (words[2], int(match.group(2)), int(match.group(3)), match.group(4))
-        elif section == "REGIONS" and words[0] == "-":
-            numbers = [int(word) for word in re.findall(r"-?\d+", line.split("+")[0])]
-            regions[words[1]] = numbers[:4]
-        elif section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"]:
-            numbers = [int(word) for word in re.findall(r"-?\d+", line)]
-            blockages.append(numbers[:4])
-        elif section == "NETS":
-            if words[0] == "-":
-                net = words[1]
-                in_connections = True
-                line = line.split(None, 2)[2] if len(words) > 2 else ""
-            if in_connections:
-                head = re.split(r"(?:^|\s)[+;]", line, maxsplit=1)
-                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0]):
-                    if instance == "PIN":
-                        continue
-                    if instance not in components:
-                        fail(f"net {net} reaches {instance}, which is not a component")
-                    direction = masters[components[instance][0]]["pins"].get(pin)
-                    if masters[components[instance][0]]["block"]:
-                        macro_pins[instance, pin] = net
-                    if direction == "OUTPUT":
-                        drivers[net] = instance
-                    elif direction == "INPUT" and pin not in CONTROL_PINS:
-                        loads[net].append(instance)
-                if len(head) > 1:
-                    in_connections = False
-                    if "USE CLOCK" in line:
-                        clock_nets.add(net)
-            elif "USE CLOCK" in line:
-                clock_nets.add(net)
-
-if scale is None or len(die) < 4 or not components:
-    fail(f"{routed} has no units, outline or components")
-if not drivers:
-    fail(f"{routed} has no nets to attribute logic by")
-
-
-def um(value):
-    return value / scale
-
-
-# Kinds of cells
-kind = {}
-unit = {}
-for instance, (master, _, _, _) in components.items():
-    top_instance = unescape(instance).split(".")[0]
-    if masters[master]["block"]:
-        kind[instance] = "macro"
-    elif LEFT_OUT.match(master):
-        kind[instance] = "left out"
-    elif master.startswith("sg13g2_antenna"):
-        kind[instance] = "diode"
-    elif master.startswith("sg13g2_tie"):
-        kind[instance] = "tie"
-    elif CLOCK_TREE.match(instance):
-        kind[instance] = "clock tree"
-    elif BUFFERS.search(instance):
-        kind[instance] = "buffer"
-    elif instance.startswith("scan_lockup_"):
-        kind[instance] = "scan lockup"
-    elif top_instance in TOP_LEVEL:
-        kind[instance] = "top level"
-    elif top_instance in UNIT_OF_INSTANCE:
-        kind[instance] = "named"
-        unit[instance] = top_instance
-    # Logic of synthesis, and gates that timing repair remapped or cloned
-    elif re.match(r"^(_\d+_|(remap|clone)\d+)$", instance):
-        kind[instance] = "logic"
-    elif top_instance.startswith("u_"):
-        fail(f"{unescape(instance)} belongs to {top_instance}, which no unit lists")
-    else:
-        fail(f"no kind for {unescape(instance)} ({master})")
-
-# Synthesis keeps names only for registers, clock gates and macros, so the rest of the logic takes the instance
-# of the registers its output cone reaches first. Buffers pass the walk on and stay neutral.
-inputs = collections.defaultdict(list)
-outputs = collections.defaultdict(list)
-for net_name, driver in drivers.items():
-    if net_name in clock_nets:
-        continue
-    outputs[driver].append(net_name)
-    for load in loads[net_name]:
-        inputs[load].append(net_name)
-walked = {"logic", "buffer"}
-
-
-def attribute(frontier, neighbours):
-    rounds = 0
-    while frontier:
-        votes = collections.defaultdict(collections.Counter)
-        for instance in frontier:
-            for other in neighbours(instance):
-                if kind[other] in walked and other not in unit:
-                    votes[other][unit[instance]] += 1
-        for other, counts in votes.items():
-            unit[other] = min(counts, key=lambda name: (-counts[name], INSTANCES.index(name)))
-        frontier = list(votes)
-        rounds += 1
-    return rounds
-
-
-seeds = [instance for instance in components if kind[instance] == "named"]
-backward_rounds = attribute(seeds, lambda instance: [drivers[net_name] for net_name in inputs[instance]])
-backward = sum(1 for instance in components if kind[instance] == "logic" and instance in unit)
-forward_rounds = attribute([instance for instance in components if instance in unit],
-                           lambda instance: [load for net_name in outputs[instance] for load in loads[net_name]])
-forward = sum(1 for instance in components if kind[instance] == "logic" and instance in unit) - backward
-unattributed = [instance for instance in components if kind[instance] == "logic" and instance not in unit]
+# DEF and LEFs, kinds of cells and their units
+try:
+    masters = read_lefs(given["lefs"].split())
+    layout = Layout(routed, masters)
+    kind = cell_kinds(layout)
+    attribution = attribute(layout, kind)
+except LayoutError as error:
+    fail(error)
+components = layout.components
+die = layout.die
+scale = layout.scale
+regions = layout.regions
+blockages = layout.blockages
+drivers = layout.drivers
+macro_pins = layout.macro_pins
+um = layout.um
+box_of = layout.box
+unit = attribution.unit
+inputs = attribution.inputs
+backward, backward_rounds = attribution.backward, attribution.backward_rounds
+forward, forward_rounds = attribution.forward, attribution.forward_rounds
+unattributed = attribution.unattributed
 
 
 # Outline, notch and macro rows
@@ -246,14 +66,6 @@ if len(die) != 6:
     fail(f"outline has {len(die)} corners, not the L's six")
 half_width = width / 2
 half_height = height / 2
-
-
-def box_of(instance):
-    master, x, y, orient = components[instance]
-    size_x, size_y = masters[master]["size"]
-    if orient in ("E", "W", "FE", "FW"):
-        size_x, size_y = size_y, size_x
-    return um(x), um(y), um(x) + size_x, um(y) + size_y
 
 
 macros = [instance for instance in components if kind[instance] == "macro"]
@@ -320,8 +132,9 @@ for name, members in by_instance.items():
 instance_figures = {name: figures(members) for name, members in by_instance.items()}
 unit_figures = [figures([i for name in instances for i in by_instance[name]]) for _, instances, _ in UNITS]
 neutral = [instance for instance in components
-           if kind[instance] not in ("named", "logic", "macro", "left out")
+           if kind[instance] not in ("named", "logic", "macro", "left out", "spare")
            or kind[instance] == "logic" and instance not in unit]
+spares = [instance for instance in components if kind[instance] == "spare"]
 
 with open(routed, "rb") as source:
     digest = hashlib.sha256(source.read()).hexdigest()
@@ -334,7 +147,8 @@ print(f"unit_image: {len(coloured)} coloured: {kinds['named']} by name, {backwar
       f"they feed ({backward_rounds} levels), {forward} by the registers that feed them; "
       f"{len(unattributed)} logic cells unattributed {' '.join(unescape(name) for name in unattributed[:5])}")
 print("unit_image: neutral: " + ", ".join(f"{kinds[name]} {name}" for name in
-                                           ("clock tree", "buffer", "tie", "diode", "scan lockup", "top level")))
+                                           ("clock tree", "buffer", "tie", "diode", "scan lockup", "top level",
+                                            "spare") if name != "spare" or kinds[name]))
 print(f"unit_image: outline {width:.2f} x {height:.2f} um, notch {half_width:.2f} x {half_height:.2f} um; "
       f"channel y {lower_row_top:.1f} to {upper_row_bottom:.1f}, lower strip y {half_height:.1f} to "
       f"{lower_row_bottom:.1f}, right column x {macro_right:.1f} on")
@@ -492,6 +306,8 @@ outline_layer = layer(0xFFFFFF, 0x212121, dither=1, line_width=2)
 macro_layer = layer(0xEEEEEE, 0x757575, line_width=1)
 neutral_layer = layer(NEUTRAL)
 unit_layers = [layer(colour) for _, _, colour in UNITS]
+if spares:
+    spare_layer = layer(SPARE)
 fence_layer = layer(0x000000, 0x000000, dither=1, line_width=1)
 text_layer = layer(0x212121)
 small_text_layer = layer(0x616161)
@@ -503,6 +319,8 @@ for instance in macros:
 area(neutral_layer, neutral)
 for index, (_, instances, _) in enumerate(UNITS):
     area(unit_layers[index], [i for name in instances for i in by_instance[name]])
+if spares:
+    area(spare_layer, spares)
 if "capture_fence" in regions:
     rectangle(fence_layer, *[um(value) for value in regions["capture_fence"]])
 
@@ -542,6 +360,12 @@ for row_index, (layer_index, text) in enumerate(entries):
     y = panel_top - 0.6 * text_size - (row_index + 1) * step
     rectangle(layer_index, x, y, x + text_size, y + text_size)
     label(text_layer, text, x + 1.5 * text_size, y + 0.1 * text_size, text_size)
+
+# Spare cells share the last row with the macros, since the notch has no room for another
+if spares:
+    x_spares = half_width / 2
+    rectangle(spare_layer, x_spares, y, x_spares + text_size, y + text_size)
+    label(text_layer, f"Spare cells ({len(spares):,})", x_spares + 1.5 * text_size, y + 0.1 * text_size, text_size)
 for row_index, text in enumerate(notes):
     label(small_text_layer, text, x, panel_bottom + 0.6 * text_size + (len(notes) - 1 - row_index) * 0.8 * step,
           0.8 * text_size)
