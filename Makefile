@@ -324,3 +324,4 @@ include eco/layout.mk
 include tests/rx_reset.mk
 include tests/sram_wrapper.mk
 include tests/reset_pulse.mk
+include tests/spares.mk

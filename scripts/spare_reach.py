@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+# Spare cell groups of a placed DEF: their ties, their reach from the logic and to the clock trees
+import argparse
+import collections
+import hashlib
+import os
+import re
+import sys
+
+# Shared module, with no bytecode cache left in the checkout
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_units import (HOLD, UNITS, UNIT_OF_INSTANCE, Layout, LayoutError, attribute, cell_kinds,  # noqa: E402
+                          clock_cells, group_centre, read_lefs, spare_groups, unescape)
+
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TIE = re.compile(r"^sg13g2_tie")
+LOGIC_KINDS = {"named", "logic", "buffer", "scan lockup", "top level"}
+LISTED = 20
+
+parser = argparse.ArgumentParser(description="reach and ties of the spare cell groups of a placed DEF")
+parser.add_argument("def_path", metavar="DEF")
+parser.add_argument("--lefs", required=True, help="kit LEFs, separated by spaces")
+parser.add_argument("--group", required=True, help="composition of a full group, kind:master:count ...")
+parser.add_argument("--reach", type=float, required=True, help="logic cell to nearest full group, um")
+parser.add_argument("--clock-reach", type=float, required=True, help="group to nearest clock-tree cell, um")
+parser.add_argument("--report", required=True)
+arguments = parser.parse_args()
+
+shown = os.path.abspath(arguments.def_path)
+if shown.startswith(CHECKOUT + os.sep):
+    shown = os.path.relpath(shown, CHECKOUT)
+else:
+    shown = arguments.def_path
+report = []
+verdicts = []
+
+
+def finish():
+    failures = [line for line in verdicts if line.startswith("FAIL")]
+    lines = report + [""] + [f"spare_reach: {line}" for line in verdicts]
+    with open(arguments.report, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    for line in verdicts:
+        print(f"spare_reach: {line}")
+    sys.exit(1 if failures else 0)
+
+
+# Composition of a full group
+composition = collections.Counter()
+kind_of_master = {}
+try:
+    masters = read_lefs(arguments.lefs.split())
+    for item in arguments.group.split():
+        fields = item.split(":")
+        if len(fields) != 3 or not fields[2].isdigit() or int(fields[2]) < 1:
+            raise LayoutError(f"group item {item} is not kind:master:count")
+        if fields[1] not in masters:
+            raise LayoutError(f"group item {item} names a master that no LEF holds")
+        composition[fields[1]] += int(fields[2])
+        kind_of_master[fields[1]] = fields[0]
+    if not composition:
+        raise LayoutError("empty group composition")
+    with open(arguments.def_path, "rb") as source:
+        digest = hashlib.sha256(source.read()).hexdigest()
+    layout = Layout(arguments.def_path, masters)
+    kind = cell_kinds(layout)
+    attribution = attribute(layout, kind)
+except (LayoutError, OSError) as error:
+    report.append(f"Spare cell reach of {shown}")
+    verdicts.append(f"FAIL cannot check: {error}")
+    verdicts.append("FAIL, the layout could not be checked")
+    finish()
+
+report.append(f"Spare cell reach of {shown} (sha256 {digest[:12]})")
+report.append(f"Limits: logic cell to the nearest full group {arguments.reach:g} um, group to the nearest clock-tree "
+              f"buffer or clock gate {arguments.clock_reach:g} um, Manhattan between cell centres.")
+report.append("A group's centre is the middle of the box around its spare cells, ties left out.")
+report.append("Full group: " + ", ".join(f"{kind_of_master[master]} {count}" for master, count in composition.items())
+              + f" ({sum(composition.values())} cells)")
+
+
+# One line per failure, up to a number per category
+unlisted = collections.Counter()
+
+
+def listed(category, lines):
+    for line in lines[:LISTED]:
+        verdicts.append(f"FAIL {category}: {line}")
+    if len(lines) > LISTED:
+        unlisted[category] = len(lines) - LISTED
+        verdicts.append(f"FAIL {category}: {unlisted[category]} more as above")
+
+
+def name(instance):
+    return unescape(instance)
+
+
+def at(point):
+    return f"{point[0]:.0f} {point[1]:.0f}"
+
+
+# Names, placement status and own ties
+groups, unparsed = spare_groups(layout)
+listed("name", [f"{instance} does not read as spare_GROUP_KIND_N" for instance in unparsed])
+spares = [instance for members in groups.values() for instance in members["spares"]]
+ties = [instance for members in groups.values() for instance in members["ties"]]
+spare_set = set(spares)
+problems = []
+for instance in spares + ties + unparsed:
+    if layout.status[instance] != "FIXED":
+        problems.append(f"{instance} is {layout.status[instance]}, not FIXED")
+listed("fixed", problems)
+
+
+def input_pins(instance):
+    pins = layout.masters[layout.components[instance][0]]["pins"]
+    return [pin for pin, direction in pins.items() if direction == "INPUT"]
+
+
+problems = []
+for instance in ties:
+    master = layout.components[instance][0]
+    if instance[:-len("_tie")] not in spare_set:
+        problems.append(f"{instance} is the tie of no spare")
+    if not TIE.match(master):
+        problems.append(f"{instance} is a {master}, not a tie cell")
+for instance in spares:
+    if input_pins(instance) and instance + "_tie" not in layout.components:
+        problems.append(f"{instance} has no tie {instance}_tie")
+listed("tie", problems)
+
+# Every input on a tie net that reaches spares alone, every output open
+problems = []
+tied = 0
+open_outputs = 0
+spare_pins = collections.defaultdict(list)
+for instance, pin in layout.net_of:
+    if kind[instance] == "spare":
+        spare_pins[instance].append(pin)
+
+
+def foreign(net):
+    others = [f"{name(other)} {pin}" for other, pin in layout.connections[net] if kind[other] != "spare"]
+    return others + [f"port {port}" for port in layout.ports.get(net, [])]
+
+
+for instance in spares + ties:
+    pins = layout.masters[layout.components[instance][0]]["pins"]
+    for pin in spare_pins[instance]:
+        if pin not in pins:
+            problems.append(f"{instance} has no pin {pin}, yet net {layout.net_of[instance, pin]} reaches it")
+    for pin, direction in sorted(pins.items()):
+        net = layout.net_of.get((instance, pin))
+        if direction == "INPUT":
+            if net is None:
+                problems.append(f"{instance} {pin} is open")
+                continue
+            drivers = [other for other, other_pin in layout.connections[net]
+                       if layout.direction(other, other_pin) == "OUTPUT"]
+            if len(drivers) != 1 or not TIE.match(layout.components[drivers[0]][0]):
+                problems.append(f"{instance} {pin} is on net {name(net)}, driven by "
+                                f"{' '.join(name(other) for other in drivers) or 'nothing'}, not by a tie cell")
+            elif foreign(net):
+                problems.append(f"{instance} {pin} is on net {name(net)}, which also reaches "
+                                f"{', '.join(foreign(net)[:3])}")
+            else:
+                tied += 1
+        elif direction == "OUTPUT" and instance not in spare_set:
+            if net is not None and foreign(net):
+                problems.append(f"{instance} {pin} drives net {name(net)}, which also reaches "
+                                f"{', '.join(foreign(net)[:3])}")
+        elif direction == "OUTPUT":
+            others = [f"{name(other)} {other_pin}" for other, other_pin in layout.connections.get(net, [])
+                      if (other, other_pin) != (instance, pin)] + [f"port {port}" for port in layout.ports.get(net, [])]
+            if others:
+                problems.append(f"{instance} {pin} drives net {name(net)}, which reaches {', '.join(others[:3])}"
+                                + (f" and {len(others) - 3} more" if len(others) > 3 else ""))
+            else:
+                open_outputs += 1
+listed("connection", problems)
+connections_ok = not problems
+
+# Groups
+level_sources = [instance for instance in spares if TIE.match(layout.components[instance][0])]
+spare_cells = [instance for instance in spares if not TIE.match(layout.components[instance][0])]
+full = {}
+not_full = {}
+for group, members in groups.items():
+    held = collections.Counter(layout.components[instance][0] for instance in members["spares"])
+    if held == composition:
+        full[group] = group_centre(layout, members["spares"])
+    else:
+        missing = composition - held
+        extra = held - composition
+        not_full[group] = ", ".join([f"lacks {count} {master}" for master, count in missing.items()]
+                                    + [f"{count} extra {master}" for master, count in extra.items()])
+
+
+# Clock reach: nearest clock-tree buffer or gate, and the port whose tree it hangs on
+clock_points = [(instance, layout.centre(instance)) for instance in clock_cells(layout, kind)]
+if not any(kind[instance] == "clock tree" for instance, _ in clock_points):
+    report.append("The layout has no clock-tree buffers yet, so groups are measured to the clock gates alone.")
+
+
+def tree_of(instance):
+    for _ in range(64):
+        pins = input_pins(instance)
+        pin = "CLK" if "CLK" in pins else pins[0] if len(pins) == 1 else None
+        net = layout.net_of.get((instance, pin))
+        if net is None:
+            return "?"
+        if layout.ports.get(net):
+            return layout.ports[net][0]
+        instance = layout.drivers.get(net)
+        if instance is None:
+            return "?"
+    return "?"
+
+
+def nearest(point, candidates):
+    best = None
+    for instance, (x, y) in candidates:
+        distance = abs(x - point[0]) + abs(y - point[1])
+        if best is None or distance < best[1]:
+            best = (instance, distance)
+    return best
+
+
+clock_reach = {}
+for group, centre in full.items():
+    if clock_points:
+        instance, distance = nearest(centre, clock_points)
+        clock_reach[group] = (distance, instance, tree_of(instance))
+
+
+def ordered(group):
+    match = re.match(r"([a-z]+)([0-9]*)$", group)
+    return (match.group(1), int(match.group(2) or -1)) if match else (group, -1)
+
+
+report.append("")
+report.append(f"{'group':<10} {'centre um':<10} {'spares':>6} {'ties':>5}  {'full':<5} {'clock um':>8}  "
+              f"nearest clock-tree cell (tree)")
+for group in sorted(groups, key=ordered):
+    members = groups[group]
+    if group in full:
+        distance, instance, tree = clock_reach.get(group, (float("nan"), "none", "?"))
+        report.append(f"{group:<10} {at(full[group]):<10} {len(members['spares']):>6} {len(members['ties']):>5}  "
+                      f"{'yes':<5} {distance:>8.1f}  {name(instance)} ({tree})")
+    else:
+        centre = at(group_centre(layout, members["spares"])) if members["spares"] else "-"
+        report.append(f"{group:<10} {centre:<10} {len(members['spares']):>6} {len(members['ties']):>5}  "
+                      f"{'no':<5} {'':>8}  {not_full[group]}")
+if not groups:
+    report.append("(no spare cells)")
+
+# Logic reach per unit
+logic_cells = [instance for instance in layout.components
+               if kind[instance] in LOGIC_KINDS and not HOLD.match(instance)]
+coloured = {instance for instance in logic_cells
+            if kind[instance] in ("named", "logic") and instance in attribution.unit}
+rows = [title for title, _, _ in UNITS] + ["not in a unit"]
+worst = {}
+over = collections.Counter()
+members = collections.Counter()
+group_points = list(full.items())
+for instance in logic_cells:
+    if instance in coloured:
+        row = rows[UNIT_OF_INSTANCE[attribution.unit[instance]]]
+    else:
+        row = rows[-1]
+    members[row] += 1
+    if not group_points:
+        continue
+    centre = layout.centre(instance)
+    group, distance = nearest(centre, group_points)
+    if distance > arguments.reach:
+        over[row] += 1
+    if row not in worst or distance > worst[row][0]:
+        worst[row] = (distance, instance, centre, group)
+
+report.append("")
+report.append(f"{'unit':<32} {'cells':>6} {'reach um':>8} {'over':>5}  {'group':<10} {'at um':<10} worst cell")
+for row in rows:
+    if row in worst:
+        distance, instance, centre, group = worst[row]
+        report.append(f"{row:<32} {members[row]:>6} {distance:>8.1f} {over[row]:>5}  {group:<10} {at(centre):<10} "
+                      f"{name(instance)}")
+    else:
+        report.append(f"{row:<32} {members[row]:>6} {'-':>8} {'-':>5}")
+report.append("The last row holds the logic cells that the unit picture leaves neutral: repair and port buffers, the "
+              "top level's synchronizers, lockup latches and logic that reaches no register.")
+
+# Totals
+spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in map(layout.box, spare_cells))
+other_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in map(layout.box, level_sources + ties))
+share = 100 * len(spare_cells) / len(logic_cells) if logic_cells else 0.0
+report.append("")
+report.append(f"Logic cells {len(logic_cells):,} (clock-tree, hold, tie, diode, fill and decap cells apart). "
+              f"Spare cells {len(spare_cells):,}, {share:.2f}% of the logic cells, with {len(ties):,} ties and "
+              f"{len(level_sources):,} spare tie-high cells.")
+report.append(f"Groups {len(groups)}: {len(full)} full, {len(not_full)} not full. Spare cell area "
+              f"{spare_area:,.0f} um2, {spare_area + other_area:,.0f} um2 with the ties and tie-high cells.")
+
+# Verdicts
+if not full:
+    verdicts.append("FAIL groups: no full spare group" + (f" ({len(not_full)} not full)" if not_full else "")
+                    + ", so no reach is measured")
+if connections_ok and not unparsed and spares:
+    verdicts.append(f"PASS connections: {tied:,} spare inputs tied, {open_outputs:,} outputs open")
+if full:
+    for row in rows:
+        if row in worst and worst[row][0] > arguments.reach:
+            distance, instance, centre, group = worst[row]
+            verdicts.append(f"FAIL logic reach: {row} {distance:.1f} um > {arguments.reach:g} um at {name(instance)} "
+                            f"({at(centre)}), nearest group {group}; {over[row]:,} cells over")
+    logic_worst = max(worst.values(), key=lambda entry: entry[0]) if worst else None
+    if logic_worst and logic_worst[0] <= arguments.reach:
+        verdicts.append(f"PASS logic reach: worst {logic_worst[0]:.1f} um at {name(logic_worst[1])}, "
+                        f"limit {arguments.reach:g} um")
+    if not clock_points:
+        verdicts.append("FAIL clock reach: no clock-tree buffer or clock gate in the layout")
+    for group in sorted(clock_reach, key=ordered):
+        distance, instance, tree = clock_reach[group]
+        if distance > arguments.clock_reach:
+            verdicts.append(f"FAIL clock reach: group {group} ({at(full[group])}) {distance:.1f} um > "
+                            f"{arguments.clock_reach:g} um from {name(instance)} ({tree})")
+    clock_worst = max(clock_reach.items(), key=lambda item: item[1][0]) if clock_reach else None
+    if clock_worst and clock_worst[1][0] <= arguments.clock_reach:
+        verdicts.append(f"PASS clock reach: worst {clock_worst[1][0]:.1f} um at group {clock_worst[0]}, "
+                        f"limit {arguments.clock_reach:g} um")
+failures = sum(1 for line in verdicts if line.startswith("FAIL")) + sum(unlisted.values()) - len(unlisted)
+logic_figure = f"{max(entry[0] for entry in worst.values()):.1f} um" if worst else "-"
+clock_figure = f"{max(entry[0] for entry in clock_reach.values()):.1f} um" if clock_reach else "-"
+verdict = f"FAIL, {failures} failure{'s' if failures > 1 else ''}" if failures else "PASS"
+verdicts.append(f"{verdict}, {len(full)} full groups, "
+                f"{len(spare_cells):,} spare cells, logic reach {logic_figure}, clock reach {clock_figure}")
+finish()

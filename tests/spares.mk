@@ -1,0 +1,47 @@
+# Reach of the spare cell groups from the logic and to the clock trees, included by the top Makefile
+
+# Limits and the composition of a full group, as set in the plan's section Spare cells
+SPARE_REACH_UM ?= 250
+SPARE_CLOCK_REACH_UM ?= 150
+SPARE_GROUP ?= inv:sg13g2_inv_1:2 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:1 \
+	o21ai:sg13g2_o21ai_1:1 a21oi:sg13g2_a21oi_1:1 a22oi:sg13g2_a22oi_1:1 xnor2:sg13g2_xnor2_1:1 \
+	mux2:sg13g2_mux2_1:1 flop:sg13g2_sdfrbpq_1:2 gate:sg13g2_slgcp_1:1 high:sg13g2_tiehi:1
+
+# The layout to check; it is read as it lies and nothing is rebuilt
+SPARE_DEF ?= $(FINAL).def
+SPARE_BUILD = build/spares
+
+# spare_reach DEF REPORT
+spare_reach = python3 scripts/spare_reach.py $(1) --lefs "$(KIT_LEFS)" --group "$(SPARE_GROUP)" \
+	--reach $(SPARE_REACH_UM) --clock-reach $(SPARE_CLOCK_REACH_UM) --report $(2)
+# spoil_spares SPOIL: a spoiled copy of SPARE_DEF in the build folder, which must differ from it
+spoil_spares = python3 scripts/spoil_spares.py $(1) $(SPARE_DEF) $(SPARE_BUILD)/$(1).def --lefs "$(KIT_LEFS)" && \
+	! cmp -s $(SPARE_DEF) $(SPARE_BUILD)/$(1).def
+
+.PHONY: spare-reach spare-reach-fails
+
+spare-reach:
+	@test -f $(SPARE_DEF) || { echo "FAIL: no layout at $(SPARE_DEF)"; exit 1; }
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/spare_reach.txt
+	@$(call spare_reach,$(SPARE_DEF),$(REPORTS)/spare_reach.txt)
+
+# Four spoiled copies, each of which must fail for its own reason: the groups of the die's right half removed
+# (logic reach), one group moved into a corner away from the trees (clock reach), one spare input taken off its
+# tie and one spare output put on a net of the logic (connections). The copies are removed once all have failed.
+spare-reach-fails:
+	@test -f $(SPARE_DEF) || { echo "FAIL: no layout at $(SPARE_DEF)"; exit 1; }
+	@mkdir -p $(SPARE_BUILD) && rm -f $(SPARE_BUILD)/*.txt
+	$(call spoil_spares,right-half)
+	! $(call spare_reach,$(SPARE_BUILD)/right-half.def,$(SPARE_BUILD)/right-half.txt) > /dev/null
+	grep '^spare_reach: FAIL logic reach' $(SPARE_BUILD)/right-half.txt
+	$(call spoil_spares,corner)
+	! $(call spare_reach,$(SPARE_BUILD)/corner.def,$(SPARE_BUILD)/corner.txt) > /dev/null
+	grep '^spare_reach: FAIL clock reach' $(SPARE_BUILD)/corner.txt
+	$(call spoil_spares,open-input)
+	! $(call spare_reach,$(SPARE_BUILD)/open-input.def,$(SPARE_BUILD)/open-input.txt) > /dev/null
+	grep -E '^spare_reach: FAIL connection: spare_\S+ \S+ is open' $(SPARE_BUILD)/open-input.txt
+	$(call spoil_spares,driven-output)
+	! $(call spare_reach,$(SPARE_BUILD)/driven-output.def,$(SPARE_BUILD)/driven-output.txt) > /dev/null
+	grep -E '^spare_reach: FAIL connection: spare_\S+ \S+ drives net' $(SPARE_BUILD)/driven-output.txt
+	rm -f $(SPARE_BUILD)/*.def
+	@echo "spare reach: the four spoiled layouts failed, each for its own reason"
