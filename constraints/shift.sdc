@@ -28,14 +28,18 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Registers of the given clocks that nets lead to, forward to a data pin or back to an output, through at most
-# six cells: {name {clock edge} ...}. Other pins of registers end the walk.
-proc registers_met {nets direction clocks} {
-    set kind [expr {$direction eq "forward" ? "-data_pins" : "-output_pins"}]
+# Registers of the given clocks that nets lead to, forward to a data pin (and to an asynchronous pin, with
+# async) or back to an output, through at most depth cells: {name {clock edge} ...}. Other pins of registers end
+# the walk.
+proc registers_met {nets direction clocks {async 0} {depth 6}} {
+    set kinds [expr {$direction eq "forward" ? "-data_pins" : "-output_pins"}]
+    if {$async} { lappend kinds -async_pins }
     set member {}
     foreach clock $clocks {
         foreach edge {rise fall} {
-            foreach pin [all_registers -${edge}_clock $clock $kind] { dict set member [get_full_name $pin] [list $clock $edge] }
+            foreach kind $kinds {
+                foreach pin [all_registers -${edge}_clock $clock $kind] { dict set member [get_full_name $pin] [list $clock $edge] }
+            }
         }
     }
     set registers {}
@@ -43,7 +47,7 @@ proc registers_met {nets direction clocks} {
     set far [expr {$direction eq "forward" ? "input" : "output"}]
     set near [expr {$direction eq "forward" ? "output" : "input"}]
     set found {}
-    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
         set next {}
         foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $far"] {
             set cell [get_cells -of_objects $pin]
@@ -71,11 +75,11 @@ proc port_clock {port clocks} {
 # which for the scan ports follows the chain order. Ports that meet no register take test_clk_core.
 set timed_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {[get_full_name $port] ni {clk_core rx_fclk clk_apb}} { lappend timed_ports $port }
+    if {[get_full_name $port] ni {clk_core rx_fclk clk_apb core_rst_n rx_rst_n apb_rst_n}} { lappend timed_ports $port }
 }
 foreach port $timed_ports {
     switch -glob -- [get_full_name $port] {
-        afe_data* - rx_rst_n { set clock test_rx_fclk }
+        afe_data* { set clock test_rx_fclk }
         apb_* { set clock test_clk_apb }
         scan_* { lassign [port_clock $port {test_clk_core test_rx_fclk test_clk_apb}] clock edge }
         default { set clock test_clk_core }
@@ -91,6 +95,37 @@ foreach port $timed_ports {
     }
 }
 
+# Reset ports
+# test_mode bypasses the reset synchronizers, so each reset port reaches the reset pins of every register that it
+# clears, on each tree that it meets, and the data pins of the other side's synchronizer. The walk goes 16 cells
+# deep to pass the reset nets' buffer trees. The tester changes a
+# reset port only inside the quarter period of the other ports, counted from each of those trees' mean arrival,
+# so the port gets one input delay for each tree.
+set test_clocks {test_clk_core test_rx_fclk test_clk_apb}
+foreach name {core_rst_n rx_rst_n apb_rst_n} {
+    set port [get_ports $name]
+    set met {}
+    foreach {register clock_edge} [registers_met [get_nets -quiet $name] forward $test_clocks 1 16] {
+        dict set met [lindex $clock_edge 0] 1
+    }
+    if {![dict size $met]} { error "shift.sdc: $name meets no register" }
+    foreach clock [dict keys $met] {
+        set reference [at_mean_arrival $clock]
+        set_input_delay {*}$reference -max 10.0 $port -add_delay
+        set_input_delay {*}$reference -min 0.0 $port -add_delay
+    }
+    foreach launch [dict keys $met] {
+        foreach capture [dict keys $met] {
+            if {$launch eq $capture} continue
+            # Each input delay counts from one tree, so it is checked in full only at that tree's registers; at
+            # another tree's it is bounded to the test period, with no removal check
+            set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -through $port -to [get_clocks $capture]
+            # Same paths, no removal check against another tree
+            set_false_path -hold -from [get_clocks $launch] -through $port -to [get_clocks $capture]
+        }
+    }
+}
+
 # Functional inputs of the scan flops
 # With scan_en at 1 each scan flop's internal mux takes SCD, so D is never sampled while shifting. The kit's
 # flops still check setup and hold on D with no condition on SCE, and those checks would pad functional paths
@@ -102,7 +137,6 @@ set scan_d_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"] {
     dict set scan_d_pins [get_full_name $pin] $pin
 }
-set test_clocks {test_clk_core test_rx_fclk test_clk_apb}
 foreach clock $test_clocks {
     set captured {}
     foreach pin [all_registers -clock $clock -data_pins] {
