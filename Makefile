@@ -51,7 +51,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
 all: place
 
 # Synthesis
@@ -282,6 +282,8 @@ signoff: $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
+	$(MAKE) --no-print-directory spare-reach || status=1; \
+	$(MAKE) --no-print-directory spare-reach-fails || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory reset-pulse || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
@@ -301,6 +303,10 @@ equivalence: $(BUILD)/place.def
 final-equivalence: $(FINAL).def
 	$(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
 
+# Spare cells on the placed design, whose clock tree is not built yet
+spare-reach-placed: $(BUILD)/place.def
+	$(MAKE) --no-print-directory spare-reach SPARE_DEF=$(BUILD)/place.def SPARE_FLAGS=--before-tree
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
 	PLACED_DEF=$(abspath $(BUILD)/place.def) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log | grep -E '^(check_floorplan|FAIL)'; test $${PIPESTATUS[0]} -eq 0
@@ -315,7 +321,7 @@ check-floorplan-fails: $(BUILD)/place.def
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: signoff-bench sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+ci: signoff-bench sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place spare-reach-placed early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)

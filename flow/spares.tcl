@@ -63,9 +63,12 @@ proc spare_site_map {} {
         set box [$inst getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    # Fences, and four rows around them, where the AFE lanes' input buffers sit beside their capture flops
+    set margin [um 15.12]
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-            lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
     }
     return [list $rows $blocked]

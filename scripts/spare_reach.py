@@ -25,6 +25,8 @@ parser.add_argument("--group", required=True, help="composition of a full group,
 parser.add_argument("--reach", type=float, required=True, help="logic cell to nearest full group, um")
 parser.add_argument("--clock-reach", type=float, required=True, help="group to nearest clock-tree cell, um")
 parser.add_argument("--report", required=True)
+parser.add_argument("--before-tree", action="store_true",
+                    help="a placed layout with no clock tree yet: the clock reach is reported as not measured")
 arguments = parser.parse_args()
 
 shown = os.path.abspath(arguments.def_path)
@@ -130,9 +132,28 @@ for instance in spares:
         problems.append(f"{instance} has no tie {instance}_tie")
 listed("tie", problems)
 
-# Every input on a tie net that reaches spares alone, every output open
+# Clock port that a pin's clock walk ends at, through the tree's buffers and gates
+def tree_of(instance):
+    for _ in range(64):
+        pins = input_pins(instance)
+        pin = "CLK" if "CLK" in pins else pins[0] if len(pins) == 1 else None
+        net = layout.net_of.get((instance, pin))
+        if net is None:
+            return "?"
+        if layout.ports.get(net):
+            return layout.ports[net][0]
+        instance = layout.drivers.get(net)
+        if instance is None:
+            return "?"
+    return "?"
+
+
+# Every input on a tie net that reaches spares alone, but the spare flops' clock pins, which hang on the
+# clk_core tree; every output open
+FLOPS = {master for master in layout.masters if re.match(r"sg13g2_s?df", master)}
 problems = []
 tied = 0
+clocked = 0
 open_outputs = 0
 spare_pins = collections.defaultdict(list)
 for instance, pin in layout.net_of:
@@ -155,6 +176,13 @@ for instance in spares + ties:
         if direction == "INPUT":
             if net is None:
                 problems.append(f"{instance} {pin} is open")
+                continue
+            if pin == "CLK" and layout.components[instance][0] in FLOPS:
+                tree = tree_of(instance)
+                if tree == "clk_core":
+                    clocked += 1
+                else:
+                    problems.append(f"{instance} {pin} is on net {name(net)}, not on the clk_core tree ({tree})")
                 continue
             drivers = [other for other, other_pin in layout.connections[net]
                        if layout.direction(other, other_pin) == "OUTPUT"]
@@ -201,21 +229,6 @@ for group, members in groups.items():
 clock_points = [(instance, layout.centre(instance)) for instance in clock_cells(layout, kind)]
 if not any(kind[instance] == "clock tree" for instance, _ in clock_points):
     report.append("The layout has no clock-tree buffers yet, so groups are measured to the clock gates alone.")
-
-
-def tree_of(instance):
-    for _ in range(64):
-        pins = input_pins(instance)
-        pin = "CLK" if "CLK" in pins else pins[0] if len(pins) == 1 else None
-        net = layout.net_of.get((instance, pin))
-        if net is None:
-            return "?"
-        if layout.ports.get(net):
-            return layout.ports[net][0]
-        instance = layout.drivers.get(net)
-        if instance is None:
-            return "?"
-    return "?"
 
 
 def nearest(point, candidates):
@@ -308,7 +321,8 @@ if not full:
     verdicts.append("FAIL groups: no full spare group" + (f" ({len(not_full)} not full)" if not_full else "")
                     + ", so no reach is measured")
 if connections_ok and not unparsed and spares:
-    verdicts.append(f"PASS connections: {tied:,} spare inputs tied, {open_outputs:,} outputs open")
+    verdicts.append(f"PASS connections: {tied:,} spare inputs tied, {clocked:,} flop clock pins on the clk_core tree, "
+                    f"{open_outputs:,} outputs open")
 if full:
     for row in rows:
         if row in worst and worst[row][0] > arguments.reach:
@@ -319,7 +333,10 @@ if full:
     if logic_worst and logic_worst[0] <= arguments.reach:
         verdicts.append(f"PASS logic reach: worst {logic_worst[0]:.1f} um at {name(logic_worst[1])}, "
                         f"limit {arguments.reach:g} um")
-    if not clock_points:
+    if arguments.before_tree:
+        verdicts.append("NOTE clock reach: not measured, the layout has no clock tree yet")
+        clock_reach = {}
+    elif not clock_points:
         verdicts.append("FAIL clock reach: no clock-tree buffer or clock gate in the layout")
     for group in sorted(clock_reach, key=ordered):
         distance, instance, tree = clock_reach[group]

@@ -1,19 +1,17 @@
 # Reach of the spare cell groups from the logic and to the clock trees, included by the top Makefile
 
-# Limits and the composition of a full group, as set in the plan's section Spare cells
+# Limits, as set in the plan's section Spare cells; the composition of a full group is SPARE_GROUP
 SPARE_REACH_UM ?= 250
 SPARE_CLOCK_REACH_UM ?= 150
-SPARE_GROUP ?= inv:sg13g2_inv_1:2 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:1 \
-	o21ai:sg13g2_o21ai_1:1 a21oi:sg13g2_a21oi_1:1 a22oi:sg13g2_a22oi_1:1 xnor2:sg13g2_xnor2_1:1 \
-	mux2:sg13g2_mux2_1:1 flop:sg13g2_sdfrbpq_1:2 gate:sg13g2_slgcp_1:1 high:sg13g2_tiehi:1
 
 # The layout to check; it is read as it lies and nothing is rebuilt
 SPARE_DEF ?= $(FINAL).def
 SPARE_BUILD = build/spares
 
-# spare_reach DEF REPORT
+# spare_reach DEF REPORT; SPARE_FLAGS=--before-tree on a placed layout, which has no clock tree to reach yet
+SPARE_FLAGS ?=
 spare_reach = python3 scripts/spare_reach.py $(1) --lefs "$(KIT_LEFS)" --group "$(SPARE_GROUP)" \
-	--reach $(SPARE_REACH_UM) --clock-reach $(SPARE_CLOCK_REACH_UM) --report $(2)
+	--reach $(SPARE_REACH_UM) --clock-reach $(SPARE_CLOCK_REACH_UM) --report $(2) $(SPARE_FLAGS)
 # spoil_spares SPOIL: a spoiled copy of SPARE_DEF in the build folder, which must differ from it
 spoil_spares = python3 scripts/spoil_spares.py $(1) $(SPARE_DEF) $(SPARE_BUILD)/$(1).def --lefs "$(KIT_LEFS)" && \
 	! cmp -s $(SPARE_DEF) $(SPARE_BUILD)/$(1).def
