@@ -252,6 +252,8 @@ The modes are ``func`` and ``shift``. In shift the tester drives the three clock
 
 The kit's scan flops check setup and hold on both data inputs whatever ``SCE`` selects. Each mode therefore leaves out the input that it never samples: shift does not time the functional ``D`` pins, and func does not time the scan input ``SCD`` inside one clock. Paths into ``D`` from another tree are still bounded in shift, to the 40 ns period, with no hold check. So shift times the chains, the lockup latches, the resets straight from their ports and the clock gates, and adds no hold delay to functional paths. Capture is not a timed mode: a capture cycle clocks ``D`` pins, including those across trees, which no mode pads for the trees' difference in insertion, so test patterns capture one clock domain at a time (see the integration notes).
 
+Reset ports in shift. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches the reset pins of its registers directly, on every tree that it clears: ``core_rst_n`` the core registers, the FIFO write side's synchronizer on ``rx_fclk`` and the APB side's on ``clk_apb``, ``rx_rst_n`` the capture and FIFO write side on ``rx_fclk`` and the catch on ``clk_core``, and ``apb_rst_n`` the APB side. The tester changes a reset port only in the window of the other ports, 0 to 10 ns after the test clock's rising edge as it reaches each of those trees (their mean arrival). The shift constraints therefore give each reset port one input delay for each tree that it meets, found by a walk from the port through the reset nets' buffer trees, and check each in full at that tree's registers only. At another tree's registers the path is bounded to the 40 ns period, with no removal check. The integration notes give the window at the pins.
+
 ``rx_fclk`` is declared with a 50% waveform. Its 45 to 55% duty cycle matters only on the internal half-cycle transfers from the falling-edge capture register to rising-edge registers, which get an extra 0.435 ns (5% of the period) of uncertainty. Only transfers into a register's ``D`` pin count, so that a scan chain link between edges does not give a capture register's pin path the extra uncertainty. The pin window does not depend on the duty cycle.
 
 AFE window. Each lane is valid from 1.3 ns before to 1.1 ns after every ``rx_fclk`` edge at the pins, and every lane must keep 0.2 ns of margin on each side. Stated against ``rx_fclk`` at its pin as delays from the opposite edge:
@@ -500,6 +502,136 @@ Two cell groups are placed by constraint. The capture registers are fenced above
 - The transmit decimator sits in the channel (78% of its cells) and beside the macros, not in the right arm. Its input register also loads the write-data registers of all eight banks, so the transmit sample's nets span the channel anyway.
 - The tracker's slope slots and product lie at the right edge and in the right arm, and its integrator and delay register rose into the right column, beside the CSR that writes DELAY and near the channel that the delay register feeds.
 - The sequencer and the CSR sit in the right column instead of the right arm, beside the tracker and the correlator's peak search, which they exchange most of their signals with, and below the APB slave.
+
+Spare cells
+-----------
+
+From release 1.3 the layout carries groups of spare cells, so that a later fix can be made by changing metal alone: a metal-only change takes a spare cell near the logic it changes and wires it in, and the base layers stay as they were. The groups are placed after the first timing-driven placement, fixed, and kept by every later stage.
+
+Kinds and counts
+^^^^^^^^^^^^^^^^
+
+The fixes that we expect in this block are a gated or added condition (an enable or a qualifier on a control bit), an inverted term, a held or delayed bit, and a changed reset value. The mix of a group follows the cell functions that synthesis chose most often for this block. Counted on the routed netlist of run 023, the 27,084 logic cells (tree, hold, tie, diode and fill cells apart) are 15.1% scan flops, 11.4% inverters, 10.5% buffers, 10.0% O21AI, 9.5% A22OI, 9.1% NAND2, 8.5% XNOR2, 5.6% NOR2, 4.0% XOR2 and 3.5% A21OI, with a long tail below 3.3%. The block uses 6 two-input muxes and 152 clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - What a fix uses it for
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a held or delayed bit, a new state bit; with the inverters, a bit whose reset value is 1
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - an inverted term, a reset value changed from 0 to 1
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - a gated or added condition
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 1
+     - a gated or added condition of the other polarity
+   * - O21AI, A21OI, A22OI
+     - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - a condition added to a term, a two-way select with its enable
+   * - XNOR2
+     - ``sg13g2_xnor2_1``
+     - 1
+     - a polarity made programmable, a compare bit
+   * - two-input mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - a held bit (the flop's output fed back), a select
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - a delayed bit, or drive for a long new wire
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - an enable for new or spare flops, since every register group of the block that loads under one enable sits behind a gate
+   * - tie-high
+     - ``sg13g2_tiehi``
+     - 1
+     - a constant 1 for a fix (not counted as a spare)
+
+A group holds 14 spare cells, each with a tie cell of its own, and one tie-high: 29 cells and 452 um2 of cells, 351 um2 of them the spares. Doubles go to the flops, the inverters and the NAND2, which are among the most common functions and the ones that the four kinds of fix need most. The mux is rare in the netlist, since synthesis builds selects from A22OI and O21AI, but a held bit is much the simplest with one.
+
+Thirty groups hold 420 spare cells, 1.55% of the 27,084 logic cells, within the 1 to 2% that a block of this size usually carries. They add 870 instances with their ties, and their leakage is 0.12 uW at the typical corner, which sign-off's power counts with everything else.
+
+Places
+^^^^^^
+
+``flow/place.tcl`` chooses the places by query after timing-driven placement, when the logic has found its place, and ``flow/spares.tcl`` builds the groups. A group goes on the free rows nearest its point, at most 120 um away, in three rows of cells about 30 um long, and never over a macro, its halo, the notch or a fixed cell, nor within four rows of the capture fence, where the AFE lanes' input buffers sit.
+
+First, one group beside each set of registers that the ports or the macros meet, at the centre of those registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+   * - ``capture``
+     - the AFE capture registers, by the notch
+   * - ``fifo``
+     - the receive FIFO's entries and pointers
+   * - ``apb``
+     - the APB slave's registers, under the top edge
+   * - ``ecref``
+     - the ``ec_ref`` output registers, fixed at their pins on the right edge
+   * - ``portin``
+     - the registers that ``tx_ref``, ``tx_valid`` and ``ec_err`` reach through buffers, at the right edge
+   * - ``channel0`` to ``channel3``
+     - the address, write-data and DOUT registers of each column of two-port macros, in the channel
+   * - ``history``
+     - the address, data and DOUT registers of the single-port macro
+
+Then a group on every point of a regular grid of 230 um pitch over the core that has logic within half a pitch and no group yet. The points alternate from row to row, so that the squares of Manhattan reach around them tile the plane, and each group serves an area of 2 x 230 x 230 um, twice what a square grid gives. Last, where logic is still more than 240 um from every group, a group goes at the farthest logic cell, and this repeats until none is. On run 023's placement the grid gave 17 groups and three more (``gap00`` to ``gap02``) went beside the macros: at the left end of the channel, at the top of the right column and at the channel's right end, where the grid's points fell on the macros.
+
+Reach
+^^^^^
+
+A metal-only fix puts a spare cell into a path, so the path gains the wire from its driver to the spare, the spare's own delay, and the wire from the spare back to the load. The worst path has 0.85 ns of setup slack at the slow corner (run 022). We let the added wire take half of it, 0.42 ns, and leave the other half for the spare's own delay (0.2 to 0.4 ns for these cells at a light load at the slow corner).
+
+At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.52 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares.
+
+A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps, well inside the 0.18 ns left under the skew limit and the 0.10 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate.
+
+``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and the clock reach of each group, and ``make signoff`` fails where either is over its limit. It also requires every group to be full, every spare and tie to be fixed, every spare input on its tie and every spare output open. ``make spare-reach-fails`` shows it failing on four spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, and one spare output put on a net of the logic. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
+
+Connections
+^^^^^^^^^^^
+
+Every spare input is tied low through a tie cell of its own (``spare_<group>_<kind>_<n>_tie``, net ``..._low``), so a fix frees one input by cutting one short wire and leaves the others tied. Outputs stay open. A spare flop's ``RESET_B`` is held low, so its output is a known 0 in simulation and in silicon, and its ``SCE`` and ``SCD`` are low.
+
+The spare flops' clock pins sit on the ``clk_core`` tree. The alternative, a tied clock pin, costs nothing in the tree, but the timer then reports the 60 flops as unclocked registers, which the flow's constraint check and sign-off's both treat as a fault, and every fix that uses a flop would need a clock wire as well. On the tree, the 60 flops are 60 more sinks among 3,956 on ``clk_core``. Run 023 has 1.701 ns of insertion and 0.489 ns of skew against 1.721 and 0.416 ns in run 022, and sign-off counts 0.11 mW for the spare flops' clock pins on the workload (section Power). The tree builder refuses a sink that is marked dont_touch, so the spare flops are kept by their fixed places and their constant inputs alone: no repair has a path through them to act on.
+
+How a metal-only change uses a spare flop:
+
+- Clock domain. It is already a ``clk_core`` register. For ``rx_fclk``, ``clk_apb`` or a gated branch, its clock pin is cut from its leaf net and joined to the nearest leaf net of that tree, or to the output of the group's spare clock gate, whose ``CLK`` is joined to a leaf net, ``GATE`` to the enable and ``SCE`` to ``scan_en``.
+- Reset. ``RESET_B`` is cut from its tie and joined to the net that resets the nearest register of the same domain, which is that domain's synchronized reset (bypassed in ``test_mode``). A flop that needs no reset takes the group's tie-high instead.
+- Scan. The chain link between two neighbouring registers of the same tree is cut: the earlier register's ``Q`` goes to the spare's ``SCD``, the spare's ``Q`` to the later register's ``SCD``, and ``SCE`` joins the nearest ``scan_en`` buffer net. The chain grows by one; a link to another tree needs a lockup latch, so a spare flop is stitched only between registers of its own tree.
+- Data. ``D`` is cut from its tie and joined to the new logic, and ``Q`` drives its loads.
+
+After the change, sign-off runs again in both modes, and the scan shift simulation and the chain lengths of the integration notes follow the new chain.
+
+Keeping them
+^^^^^^^^^^^^
+
+Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 870 cells count in the placed instances.
+
+Checks with the spares in:
+
+- Equivalence (``make final-equivalence``, eqcheck) sets the spares apart: it takes every ``spare_*`` cell out of its copy of the netlist once the nets that their outputs drive are shown to reach spare inputs alone, so that taking them out cannot change the function; a spare output on a logic net stops it. Sign-off's own equivalence, RTL and structure checks read the netlist with the spares and need no entry for them.
+- The floorplan check and the scan chain tracer expect the spare flops off the chains and still fail on any other flop that no chain reaches, and on a spare flop that one does.
+- The gate-level bench, the reset X check on the netlist and the scan shift simulation run with the spares in. A spare's output is open and its inputs are constant, so none of them sees it.
+- The reach check is the only one that judges open outputs and tied inputs, and only for ``spare_*`` cells; any other open or floating pin is for sign-off's structure and routing checks, which have no entry for spares.
 
 Clock trees
 -----------
