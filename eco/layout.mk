@@ -71,9 +71,10 @@ functional-eco-equivalence: $(FUNCTIONAL_ECO_FINAL).def
 		$(call equivalence,$(ECO_BUILD)/equivalence,$(FUNCTIONAL_ECO_FINAL).v)
 
 # The ECO layout against the base. A cell of the base may move only if ECO_MOVES lists it with its reason.
+# compare_layouts BASE NEW REPORT [release]: with release, moves are counted rather than failed.
 ECO_MOVES ?=
 compare_layouts = BASE_DEF=$(abspath $(1)) ECO_DEF=$(abspath $(2)) REPORT=$(abspath $(3)) ALLOWED_MOVES=$(ECO_MOVES) \
-	openroad -threads $(THREADS) -exit -no_init scripts/compare_layouts.tcl > $(3).log 2>&1
+	$(if $(4),RELEASE_COMPARE=1) openroad -threads $(THREADS) -exit -no_init scripts/compare_layouts.tcl > $(3).log 2>&1
 compare-layouts: $(FUNCTIONAL_ECO_FINAL).def
 	$(call base_check,$(BASE_LAYOUT).def)
 	$(call compare_layouts,$(BASE_LAYOUT).def,$(FUNCTIONAL_ECO_FINAL).def,$(ECO_BUILD)/compare.txt) \

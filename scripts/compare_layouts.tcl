@@ -1,6 +1,11 @@
 # An ECO layout against its base: cells added, removed and moved, nets whose wiring changed, and the outline,
-# pins, macros, power grid and clock-tree cells, which must stay as they were.
-# BASE_DEF=... ECO_DEF=... REPORT=... [ALLOWED_MOVES=file] openroad -exit -no_init scripts/compare_layouts.tcl
+# pins, macros, power grid and clock-tree cells, which must stay as they were. With RELEASE_COMPARE=1, a release
+# laid out again against the previous one: moves, sizes, cells and wiring are counted, and only the outline,
+# pins, macros and power grid must stay.
+# BASE_DEF=... ECO_DEF=... REPORT=... [ALLOWED_MOVES=file] [RELEASE_COMPARE=1] openroad -exit -no_init scripts/compare_layouts.tcl
+
+source [file dirname [file normalize [info script]]]/checkout_path.tcl
+set release [expr {[info exists ::env(RELEASE_COMPARE)] && $::env(RELEASE_COMPARE) eq "1"}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -19,9 +24,31 @@ proc load_layout {def} {
 
 proc box_of {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Kind of a cell, first match: macro, hold or delay cell, diode, tie, register or latch, clock tree (what drives
+# a clock net, clock gates included), buffer, logic
+proc kind_of {inst} {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} { return macro }
+    if {[regexp {^hold\d+$} [$inst getName]] || [string match sg13g2_dlygate* $master]} { return hold }
+    if {[string match sg13g2_antenna* $master]} { return diode }
+    if {[string match sg13g2_tie* $master]} { return tie }
+    if {[regexp {^sg13g2_(sdf|df|dl)} $master] && ![string match sg13g2_dlygate* $master]} { return register }
+    if {[drives_clock $inst]} { return clock }
+    if {[string match sg13g2_buf* $master]} { return buffer }
+    return logic
+}
+
 # Everything that is compared, from one layout
 proc summary {block} {
     set cells {}
+    set kinds {}
     set fill {}
     set macros {}
     set clock_cells {}
@@ -33,12 +60,9 @@ proc summary {block} {
             continue
         }
         dict set cells [$inst getName] $place
+        dict set kinds [$inst getName] [kind_of $inst]
         if {[$master isBlock]} { dict set macros [$inst getName] $place }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                dict set clock_cells [$inst getName] $place
-            }
-        }
+        if {[drives_clock $inst]} { dict set clock_cells [$inst getName] $place }
     }
     set wires {}
     set grid {}
@@ -64,7 +88,9 @@ proc summary {block} {
         dict set wires [$net getName] $code
     }
     set pins {}
+    set pin_order {}
     foreach bterm [$block getBTerms] {
+        lappend pin_order [$bterm getName]
         set shapes {}
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
@@ -81,8 +107,8 @@ proc summary {block} {
     }
     lappend outline [box_of [$block getDieArea]] [box_of [$block getCoreArea]]
     lappend outline [lsort [lmap row [$block getRows] { list [$row getName] {*}[$row getOrigin] [$row getSiteCount] [$row getOrient] }]]
-    return [dict create cells $cells fill $fill macros $macros clock_cells $clock_cells wires $wires grid $grid \
-        pins $pins outline $outline]
+    return [dict create cells $cells kinds $kinds fill $fill macros $macros clock_cells $clock_cells wires $wires \
+        grid $grid pins $pins pin_order $pin_order outline $outline units [$block getDefUnits]]
 }
 
 set failures 0
@@ -132,11 +158,95 @@ if {[info exists ::env(ALLOWED_MOVES)] && $::env(ALLOWED_MOVES) ne ""} {
 
 set base [summary [load_layout $::env(BASE_DEF)]]
 set eco [summary [load_layout $::env(ECO_DEF)]]
-say "compare_layouts: $::env(ECO_DEF) against $::env(BASE_DEF)"
+if {$release} {
+    say "compare_layouts: release [checkout_path $::env(ECO_DEF)] against the previous release [checkout_path $::env(BASE_DEF)]"
+} else {
+    say "compare_layouts: [checkout_path $::env(ECO_DEF)] against [checkout_path $::env(BASE_DEF)]"
+}
+
+# Value at a fraction of a sorted list, by nearest rank
+proc rank {values fraction} {
+    if {![llength $values]} { return 0.0 }
+    lindex $values [expr {max(0, int(ceil($fraction * [llength $values])) - 1)}]
+}
+
+# Cells of a release laid out again, by kind: kept in place, moved (with the distance), resized, added and
+# removed. Lists of names follow the checks.
+proc release_cells {base eco} {
+    global details
+    set kinds {register logic buffer hold clock diode tie macro}
+    set kind_names {register "registers and latches" logic logic buffer buffers hold "hold and delay cells"
+        clock "clock tree and gates" diode diodes tie "tie cells" macro macros}
+    set micron [dict get $eco units]
+    foreach kind [concat $kinds total] {
+        foreach count {previous new kept moved resized added removed} { dict set tally $kind,$count 0 }
+        dict set distances $kind {}
+    }
+    set moves {}
+    set resizes {}
+    dict for {name place} [dict get $base cells] {
+        set kind [dict get $base kinds $name]
+        foreach key [list $kind total] { dict incr tally $key,previous }
+        if {![dict exists $eco cells $name]} {
+            foreach key [list $kind total] { dict incr tally $key,removed }
+            lappend details "  removed $name [lindex $place 0] ($kind)"
+            continue
+        }
+        set new [dict get $eco cells $name]
+        set kind [dict get $eco kinds $name]
+        set counts {}
+        if {[lindex $place 0] ne [lindex $new 0]} {
+            lappend counts resized
+            lappend resizes "  resized $name [lindex $place 0] -> [lindex $new 0]"
+        }
+        if {[lrange $place 1 end] ne [lrange $new 1 end]} {
+            lappend counts moved
+            set distance [expr {(abs([lindex $new 1] - [lindex $place 1]) + abs([lindex $new 2] - [lindex $place 2])) / double($micron)}]
+            foreach key [list $kind total] { dict lappend distances $key $distance }
+            lappend moves [list $distance $name [lrange $place 1 end] [lrange $new 1 end]]
+        }
+        if {![llength $counts]} { set counts kept }
+        foreach count $counts { foreach key [list $kind total] { dict incr tally $key,$count } }
+    }
+    dict for {name place} [dict get $eco cells] {
+        set kind [dict get $eco kinds $name]
+        foreach key [list $kind total] { dict incr tally $key,new }
+        if {![dict exists $base cells $name]} {
+            foreach key [list $kind total] { dict incr tally $key,added }
+            lappend details "  added $name [lindex $place 0] ($kind)"
+        }
+    }
+
+    say "Cells by kind, fill apart, paired by instance name (moved includes turned; distance in um, Manhattan; a cell"
+    say "can be moved and resized). After a new synthesis its numbered names (_12345_) pair unrelated cells."
+    say [format "%-22s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" kind previous new kept moved resized added removed \
+        median 90% max]
+    foreach kind [concat $kinds total] {
+        set sorted [lsort -real [dict get $distances $kind]]
+        set line [format "%-22s" [expr {$kind eq "total" ? "total" : [dict get $kind_names $kind]}]]
+        foreach count {previous new kept moved resized added removed} { append line [format " %8d" [dict get $tally $kind,$count]] }
+        append line [format " %8.2f %8.2f %8.2f" [rank $sorted 0.5] [rank $sorted 0.9] [rank $sorted 1.0]]
+        say $line
+    }
+    set largest [lmap move [lrange [lsort -real -decreasing -index 0 $moves] 0 19] {
+        lassign $move distance name from to
+        format "  moved %-60s %9.2f  %s -> %s" $name $distance $from $to
+    }]
+    set details [concat [list "" "Largest moves (um, previous -> new place and orientation):"] \
+        [expr {[llength $largest] ? $largest : {{  none}}}] [list "" "Cells resized, removed and added:"] $resizes $details]
+}
 
 # Cells
+set details {}
 lassign [differ [dict get $base cells] [dict get $eco cells]] removed added changed
-say "Cells added: [llength $added]; removed: [llength $removed]; moved, turned or resized: [llength $changed]"
+if {$release} {
+    release_cells $base $eco
+    set removed {}
+    set added {}
+    set changed {}
+} else {
+    say "Cells added: [llength $added]; removed: [llength $removed]; moved, turned or resized: [llength $changed]"
+}
 foreach name $added { say "  added $name [lindex [dict get $eco cells $name] 0]" }
 foreach name $removed { say "  removed $name [lindex [dict get $base cells $name] 0]" }
 foreach name $changed {
@@ -153,7 +263,7 @@ set refilled 0
 foreach name $changed {
     if {[lrange [dict get $base fill $name] 1 end] eq [lrange [dict get $eco fill $name] 1 end]} {
         incr refilled
-    } else {
+    } elseif {!$release} {
         fail "fill cell $name moved"
     }
 }
@@ -161,18 +271,24 @@ say "Fill cells added: [llength $added]; removed: [llength $removed]; refilled a
 
 # Wiring
 lassign [differ [dict get $base wires] [dict get $eco wires]] removed added changed
-say "Nets with changed wiring: [llength $changed]; new nets: [llength $added]; nets gone: [llength $removed]"
-foreach name $changed { say "  rewired $name" }
-foreach name $added { say "  new net $name" }
-foreach name $removed { say "  net gone $name" }
+say "Nets with changed wiring: [llength $changed]; new nets: [llength $added]; nets gone: [llength $removed];\
+ unchanged: [expr {[dict size [dict get $base wires]] - [llength $removed] - [llength $changed]}]"
+if {!$release} {
+    foreach name $changed { say "  rewired $name" }
+    foreach name $added { say "  new net $name" }
+    foreach name $removed { say "  net gone $name" }
+}
 
 # What must not change
-foreach {key label} {outline outline pins pins macros macros grid "power grid" clock_cells "clock-tree cells"} {
+set fixed {outline outline pins pins macros macros grid "power grid" clock_cells "clock-tree cells"}
+if {$release} { set fixed [lrange $fixed 0 end-2] }
+foreach {key label} $fixed {
     lassign [differ [dict get $base $key] [dict get $eco $key]] removed added changed
     if {$key eq "outline"} {
         if {[dict get $base outline] ne [dict get $eco outline]} { fail "outline changed" } else { say "outline unchanged" }
         continue
     }
+    if {$key eq "pins" && [dict get $base pin_order] ne [dict get $eco pin_order]} { fail "pins: order changed" }
     if {[llength $removed] + [llength $added] + [llength $changed] == 0} {
         say "$label unchanged ([dict size [dict get $base $key]])"
         continue
@@ -183,11 +299,11 @@ foreach {key label} {outline outline pins pins macros macros grid "power grid" c
 }
 
 if {$failures} {
-    say "compare_layouts: FAIL, $failures differences that the ECO may not make"
+    say "compare_layouts: FAIL, $failures differences that the [expr {$release ? "release" : "ECO"}] may not make"
 } else {
     say "compare_layouts: PASS"
 }
 set report [open $::env(REPORT) w]
-puts $report [join $lines "\n"]
+puts $report [join [concat $lines $details] "\n"]
 close $report
 exit [expr {$failures ? 1 : 0}]
