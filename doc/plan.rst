@@ -413,6 +413,8 @@ Release 1.2 is a functional ECO on the routed layout of 1.1, and the RTL under `
 
 ``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of 1.1 that moves fails it unless it is listed with its reason. Sign-off's own configuration for the ECO, ``signoff/dalry_eca_eco.toml``, has the same limits, a frozen table against the base and a goal of no moved cell.
 
+A release laid out again from synthesis keeps the outline, the pins and their order, the macro places and the power grid of 1.2, while every other cell may move. ``make compare-releases`` builds the layout of release 1.2 from its commit 732e048 in a checkout of its own under ``build/release-1.2`` (``make functional-eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-1.2.sha256``. A build that already has that hash is reused. It then compares that layout with the new one, which ``FINAL`` names, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. A change of the outline, the rows, a pin's shape, layer or place in the pin order, a macro's place or the power grid fails it, and ``make compare-releases-fails`` shows that a pin moved by half a micron and a die one micron wider each fail.
+
 Placement by unit
 ^^^^^^^^^^^^^^^^^
 
@@ -873,7 +875,7 @@ Changes of release 1.2
        - 0.20 ns
        - 0.18 ns
 
-  The 1 ns of the specification leaves 0.47 ns over the worst pin. The capture and FIFO write-side registers take their reset from ``u_rx_reset``, so they see whatever it sees. The catch's reset branch carries the delay cells that shift mode's removal check on the ``clk_core`` tree asks for (the port is timed against the ``rx_fclk`` tree in shift), so the catch falls 1.6 ns after the write side at the slow corner. When the write side's change falls just before a core edge, the catch is then first seen one edge later, and the read side's clear acts at the fourth edge after the fall, the latest case of section Resets. The first stage of ``u_rx_reset_core`` samples the catch more than 7 ns after it fell, so that stage cannot also miss it, and the zero-cycle margin holds.
+  The 1 ns of the specification leaves 0.47 ns over the worst pin. The capture and FIFO write-side registers take their reset from ``u_rx_reset``, so they see whatever it sees. The catch's reset branch carries the delay cells that shift mode's removal check on the ``clk_core`` tree asks for (the port is timed against the ``rx_fclk`` tree in shift), so the catch falls 1.6 ns after the write side at the slow corner. When the write side's change falls just before a core edge, the catch is then first seen one edge later, and the read side's clear acts at the fourth edge after the fall, the latest case of section Resets. The first stage of ``u_rx_reset_core`` samples the catch more than 7 ns after it fell, so that stage cannot also miss it, and the zero-cycle margin holds. ``make hold-cells`` lists these four cells (``eco_hold9202`` to ``eco_hold9205``, named by the ECO) with the delay cells not named ``hold<digits>``. None of them is needed alone, and together they are needed only by shift mode's removal check, so they stand on the report's line of cells that only that check needs on a functional reset path. A release laid out again from synthesis must bring that line to zero.
 - Nothing else moved: the lines P3 to P10 are within 0.01 mW of run 019, since the ECO left every other cell and wire where 1.1 had it.
 
 Clock gating

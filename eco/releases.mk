@@ -25,6 +25,7 @@ previous-release:
 
 # Whatever FINAL names is the new release
 compare-releases: previous-release $(FINAL).def
+	@mkdir -p $(REPORTS)
 	$(call compare_layouts,$(PREVIOUS_DEF),$(FINAL).def,$(REPORTS)/compare_releases.txt,release) \
 		|| { tail -3 $(REPORTS)/compare_releases.txt.log; grep '^FAIL' $(REPORTS)/compare_releases.txt; exit 1; }
 	@sed '/^compare_layouts: [PF]A/q' $(REPORTS)/compare_releases.txt
