@@ -1,6 +1,7 @@
 # Clock trees, timing repair at the slow and fast corners, and legalization.
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 read_kit_lef
 read_kit_corners
 read_db $::env(RESULTS)/place.odb
@@ -85,6 +86,61 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net $tree_nets { split_wide_clock_net $net 8 }
+
+# Capture registers on one leaf
+# The falling-edge capture registers share the inverter that synthesis put on rx_fclk, but the tree builder
+# spreads the rising-edge ones over leaves of different depth when it balances the rest of the rx_fclk tree,
+# which once left one lane 19 ps later than the others. They are therefore moved onto a leaf of their own, a
+# copy of the leaf buffer that holds most of them, on the same parent net, so that every lane sees the same
+# clock. The registers are those that an AFE lane reaches through its input buffer.
+set rising {}
+foreach bterm [$block getBTerms] {
+    if {![string match afe_data* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
+        foreach load [[[$buffer findITerm X] getNet] getITerms] {
+            set register [$load getInst]
+            if {![is_scan_flop $register] || [[$load getMTerm] getName] ne "D"} continue
+            set clock_net [[$register findITerm CLK] getNet]
+            set driver [lindex [lmap pin [$clock_net getITerms] { if {![$pin isOutputSignal]} continue; $pin getInst }] 0]
+            if {[string match sg13g2_buf* [[$driver getMaster] getName]]} { dict lappend rising [$clock_net getName] $register }
+        }
+    }
+}
+if {[dict size $rising] == 0} { error "cts: no rising-edge capture register found" }
+set count 0
+foreach net_name [dict keys $rising] {
+    set registers [dict get $rising $net_name]
+    if {[llength $registers] > $count} { set count [llength $registers]; set main_net [$block findNet $net_name] }
+}
+set main_driver [lindex [lmap pin [$main_net getITerms] { if {![$pin isOutputSignal]} continue; $pin getInst }] 0]
+set parent [[lindex [lmap pin [$main_driver getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0] getNet]
+set leaf [odb::dbInst_create $block [$main_driver getMaster] clkbuf_capture_rise]
+set leaf_net [odb::dbNet_create $block clknet_capture_rise]
+$leaf_net setSigType CLOCK
+[$leaf findITerm A] connect $parent
+[$leaf findITerm X] connect $leaf_net
+set registers [concat {*}[dict values $rising]]
+set sum_x 0
+set sum_y 0
+foreach register $registers {
+    [$register findITerm CLK] connect $leaf_net
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+$leaf setPlacementStatus PLACED
+# A leaf left with no sink goes
+foreach net_name [dict keys $rising] {
+    set net [$block findNet $net_name]
+    if {[llength [$net getITerms]] > 1} continue
+    foreach pin [$net getITerms] { odb::dbInst_destroy [$pin getInst] }
+    odb::dbNet_destroy $net
+}
+puts "cts: [llength $registers] rising-edge capture registers from [dict size $rising] leaves moved to clkbuf_capture_rise on [$parent getName]"
+global_connect
 
 # Port budgets count from the trees' mean arrival, so the constraints are read again now that the trees stand
 set ::clock_tree_built 1
