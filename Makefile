@@ -27,7 +27,8 @@ FLOW_COMMON := flow/libraries.tcl flow/scan.tcl
 # One group of spare cells, kind:master:count, as the plan's section on spare cells sets it. Placement builds the
 # groups from it and the reach check judges them by it.
 export SPARE_GROUP := inv:sg13g2_inv_1:2 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:1 \
-	o21ai:sg13g2_o21ai_1:1 a21oi:sg13g2_a21oi_1:1 a22oi:sg13g2_a22oi_1:1 xnor2:sg13g2_xnor2_1:1 mux2:sg13g2_mux2_1:1 \
+	and2:sg13g2_and2_1:1 or2:sg13g2_or2_1:1 o21ai:sg13g2_o21ai_1:1 a21oi:sg13g2_a21oi_1:1 a22oi:sg13g2_a22oi_1:1 \
+	xnor2:sg13g2_xnor2_1:1 mux2:sg13g2_mux2_1:1 \
 	flop:sg13g2_sdfrbpq_1:2 gate:sg13g2_slgcp_1:1 high:sg13g2_tiehi:1
 
 # Variables that every layout stage reads
@@ -284,6 +285,9 @@ signoff: $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \
 	$(MAKE) --no-print-directory spare-reach-fails || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(MAKE) --no-print-directory compare-releases || status=1; \
+	$(MAKE) --no-print-directory compare-releases-fails || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory reset-pulse || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \

@@ -377,6 +377,7 @@ proc write_table {} {
     }
 
     # The figure that a release after 1.2 must bring to zero
+    set shift_only {}
     lappend lines ""
     lappend lines "Cells that only shift mode's removal check needs, on a functional reset path (alone / in series):"
     foreach kind {hold delay} label {"hold cells" "other delay cells"} {
@@ -391,6 +392,7 @@ proc write_table {} {
         }
         if {[llength $named]} { append line "   [join [lrange $named 0 11]][expr {[llength $named] > 12 ? " ..." : ""}]" }
         lappend lines $line
+        lappend shift_only {*}$named
     }
 
     lappend lines ""
@@ -491,11 +493,16 @@ proc write_table {} {
         lappend lines ""
         lappend lines "FAIL: [llength $unclassified] hold cells have no hold path in any mode: [join [lrange $unclassified 0 19]]"
     }
+    # No functional reset path may carry delay that only shift mode asks for
+    if {[llength $shift_only]} {
+        lappend lines ""
+        lappend lines "FAIL: [llength $shift_only] delay cells on functional reset paths serve only shift mode's removal check: [join [lrange $shift_only 0 19]]"
+    }
     set file [open $table_file w]
     puts $file [join $lines "\n"]
     close $file
     puts [join $lines "\n"]
-    if {[llength $unclassified]} { exit 1 }
+    if {[llength $unclassified] || [llength $shift_only]} { exit 1 }
 }
 
 if {[info exists ::env(MODE)]} {
