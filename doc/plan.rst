@@ -408,14 +408,19 @@ RTL freeze
 
 The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its outline is fixed from that netlist: 25,725 synthesized cells and 4,057 registers at 48 lanes, 463,884 um2 of cells at their scan size and 753,162 um2 of macros, which at 52% ask for 2,340,473 um2 of L. Snapped to the sites and rows with the macro arrangement's aspect ratio, that gives a bounding box of 2,280.00 x 1,368.36 um and an L of 2,339,896 um2 (the notch is 1,140.00 x 684.18 um). The floorplan script now takes this box as given. Coverage at freeze is 99.7% of lines and 98.5% of branches. Later RTL changes need a reason from a report, a review or a failing test, and keep this outline. Release 1.1 changed the RTL to lower the workload power, each change with the line of the power table that it acts on (section Power), and kept the outline.
 
-Release 1.2 is a functional ECO on the routed layout of 1.1, and the RTL under ``rtl/`` stays as 1.1 froze it. The change is kept as patches in ``eco/``, which make applies to a copy of the RTL and synthesizes with the same script and settings. A clean checkout gets the base layout by running the 1.1 flow from synthesis on the frozen sources (``make eco`` builds its last stage), which repeats run 019's layout byte for byte at ``THREADS=6``. ``make base-check`` compares the SHA-256 of that DEF with run 019's, kept in ``eco/base.sha256``, and every later step of the ECO starts only when they agree. The ECO then works on that database in two stages:
+Release 1.2 was a functional ECO on the routed layout of 1.1: its two RTL changes were kept as patches in ``eco/`` and built on 1.1's layout, which the 1.1 flow rebuilt from the frozen sources. Release 1.3 is a new base. The two patches are applied to ``rtl/``, which therefore holds the released function again, and the layout is laid out from synthesis on the 1.2 floorplan with the spare cells of section Spare cells. This changes the layout scripts of 1.1 and 1.2 (placement builds the spare groups, the clock tree step gives the capture registers their own leaf, and the shift constraints time the reset ports against each tree), so 1.3 is a new freeze of the layout: the outline, pin order, macro places and power grid stay those of 1.2, and everything else is laid out again. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, as the README says.
 
-- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the 1.1 synthesis netlist against the patched copy's, with registers paired by name, and writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net.
-- ``flow/functional_eco.tcl`` builds the cones in the routed database, places the new cells on free sites beside their connections with every other cell fixed, makes the new registers scan flops on the nearest ``clk_core`` leaf net and stitches them into the nearest chain, sweeps cells left driving nothing, and routes the touched nets by incremental global and detailed routing. ``flow/functional_eco_route.tcl`` repairs slew, fanout and hold on the touched nets only, with extracted parasitics at both corners, and writes the final database, DEF, netlist and parasitics.
+The ECO path stays in the flow for the next change, with 1.3's layout as its base:
 
-``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of 1.1 that moves fails it unless it is listed with its reason. Sign-off's own configuration for the ECO, ``signoff/dalry_eca_eco.toml``, has the same limits, a frozen table against the base and a goal of no moved cell.
+- A change is kept as patches in ``eco/``, which make applies to a copy of ``rtl/`` (``make eco-rtl``) and synthesizes with the same script and settings. With no patch, as in 1.3, the copy equals ``rtl/``.
+- A clean checkout gets the base by running the flow from synthesis (``make eco`` builds its last stage), which repeats the release layout byte for byte at ``THREADS=6``. ``make base-check`` compares the SHA-256 of that DEF with the release run's, kept in ``eco/base.sha256``, and every later step of an ECO starts only when they agree. ``make signoff`` runs it too, so that the release run shows the base to be the layout it signed off.
+- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the base synthesis netlist against the patched copy's, with registers paired by name, and writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net.
+- ``flow/functional_eco.tcl`` builds the cones in the routed database, places the new cells on free sites beside their connections with every other cell fixed, makes the new registers scan flops on the nearest ``clk_core`` leaf net and stitches them into the nearest chain, sweeps cells left driving nothing (never a ``spare_*`` cell), and routes the touched nets by incremental global and detailed routing. ``flow/functional_eco_route.tcl`` repairs slew, fanout and hold on the touched nets only, with extracted parasitics at both corners, and writes the final database, DEF, netlist and parasitics.
+- ``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of the base that moves fails it unless it is listed with its reason. Sign-off's own configuration for an ECO, ``signoff/dalry_eca_eco.toml``, has the same limits, a frozen table against the base and a goal of no moved cell.
 
-A release laid out again from synthesis keeps the outline, the pins and their order, the macro places and the power grid of 1.2, while every other cell may move. ``make compare-releases`` builds the layout of release 1.2 from its commit 732e048 in a checkout of its own under ``build/release-1.2`` (``make functional-eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-1.2.sha256``. A build that already has that hash is reused. It then compares that layout with the new one, which ``FINAL`` names, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. A change of the outline, the rows, a pin's shape, layer or place in the pin order, a macro's place or the power grid fails it, and ``make compare-releases-fails`` shows that a pin moved by half a micron and a die one micron wider each fail.
+These stages add cells on free sites, so they change the base layers. A metal-only change instead uses the spare cells, as section Spare cells describes, and is the job of its own stage when it comes.
+
+Release 1.3, laid out again from synthesis, keeps the outline, the pins and their order, the macro places and the power grid of 1.2, while every other cell may move. ``make compare-releases`` builds the layout of release 1.2 from its commit 732e048 in a checkout of its own under ``build/release-1.2`` (``make functional-eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-1.2.sha256``. A build that already has that hash is reused. It then compares that layout with the new one, which ``FINAL`` names, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. A change of the outline, the rows, a pin's shape, layer or place in the pin order, a macro's place or the power grid fails it, and ``make compare-releases-fails`` shows that a pin moved by half a micron and a die one micron wider each fail.
 
 Placement by unit
 ^^^^^^^^^^^^^^^^^
@@ -538,6 +543,10 @@ The fixes that we expect in this block are a gated or added condition (an enable
      - ``sg13g2_nor2_1``
      - 1
      - a gated or added condition of the other polarity
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - a qualifier on an active-high term in one stage, where NAND2 or NOR2 would need an inverter after it
    * - O21AI, A21OI, A22OI
      - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
      - 1 each
@@ -563,9 +572,9 @@ The fixes that we expect in this block are a gated or added condition (an enable
      - 1
      - a constant 1 for a fix (not counted as a spare)
 
-A group holds 14 spare cells, each with a tie cell of its own, and one tie-high: 29 cells and 452 um2 of cells, 351 um2 of them the spares. Doubles go to the flops, the inverters and the NAND2, which are among the most common functions and the ones that the four kinds of fix need most. The mux is rare in the netlist, since synthesis builds selects from A22OI and O21AI, but a held bit is much the simplest with one.
+A group holds 16 spare cells, each with a tie cell of its own, and one tie-high: 33 cells and 503 um2 of cells, 387 um2 of them the spares. Doubles go to the flops, the inverters and the NAND2, which are among the most common functions and the ones that the four kinds of fix need most. The mux is rare in the netlist, since synthesis builds selects from A22OI and O21AI, but a held bit is much the simplest with one.
 
-Thirty groups hold 420 spare cells, 1.55% of the 27,084 logic cells, within the 1 to 2% that a block of this size usually carries. They add 870 instances with their ties, and their leakage is 0.12 uW at the typical corner, which sign-off's power counts with everything else.
+Thirty groups hold 480 spare cells, 1.8% of the 27,084 logic cells, within the 1 to 2% that a block of this size usually carries. They add 990 instances with their ties, and their leakage is about 0.13 uW at the typical corner, which sign-off's power counts with everything else.
 
 Places
 ^^^^^^
@@ -601,9 +610,15 @@ Reach
 
 A metal-only fix puts a spare cell into a path, so the path gains the wire from its driver to the spare, the spare's own delay, and the wire from the spare back to the load. The worst path has 0.85 ns of setup slack at the slow corner (run 022). We let the added wire take half of it, 0.42 ns, and leave the other half for the spare's own delay (0.2 to 0.4 ns for these cells at a light load at the slow corner).
 
-At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.52 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares.
+At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.50 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares. A group is about 30 um wide and 11 um high, so each of its cells is then within about 265 um, 0.42 ns.
 
-A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps, well inside the 0.18 ns left under the skew limit and the 0.10 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate.
+The budget holds for one spare stage spliced into a net whose driver or load is the logic cell near the group. Three cases cost more, and a fix in them needs that much more slack on the path, or a base-layer change:
+
+- Two stages, such as an inverter after a flop for a reset value of 1, or a NAND2 and an inverter where the AND2 is taken, add a second cell delay of 0.2 to 0.4 ns.
+- A spare spliced into the middle of a long net also adds the net's own remaining wire behind the spare's drive, about ``2.1 ohm x 0.17 fF/um x a x L`` for ``a`` um of existing wire: 87 ps for 979 um of a bank address wire at 250 um. Such a fix takes the group nearest the load, not the driver.
+- A weak driver such as O21AI (about 10 kohm) drives the new wire more slowly: its added wire then goes through the group's buffer first.
+
+A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps. That is well inside what is left under the skew limit (section Changes of release 1.3 gives the figure) and the 0.10 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate. The check measures to the cells of every tree; ``rx_fclk`` and ``clk_apb`` have cells only by the notch and in the right column, so a spare flop is moved to those trees only from the ``capture``, ``fifo`` and ``apb`` groups.
 
 ``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and the clock reach of each group, and ``make signoff`` fails where either is over its limit. It also requires every group to be full, every spare and tie to be fixed, every spare input on its tie and every spare output open. ``make spare-reach-fails`` shows it failing on four spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, and one spare output put on a net of the logic. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
 
@@ -616,8 +631,8 @@ The spare flops' clock pins sit on the ``clk_core`` tree. The alternative, a tie
 
 How a metal-only change uses a spare flop:
 
-- Clock domain. It is already a ``clk_core`` register. For ``rx_fclk``, ``clk_apb`` or a gated branch, its clock pin is cut from its leaf net and joined to the nearest leaf net of that tree, or to the output of the group's spare clock gate, whose ``CLK`` is joined to a leaf net, ``GATE`` to the enable and ``SCE`` to ``scan_en``.
-- Reset. ``RESET_B`` is cut from its tie and joined to the net that resets the nearest register of the same domain, which is that domain's synchronized reset (bypassed in ``test_mode``). A flop that needs no reset takes the group's tie-high instead.
+- Clock domain. It is already a ``clk_core`` register. For ``rx_fclk``, ``clk_apb`` or a gated branch, its clock pin is cut from its leaf net and joined to the nearest rising-edge leaf net of that tree that drives fewer than eight sinks (the kit's fanout limit, which binds clock nets too), never to the capture registers' leaves, whose lanes are matched. For a new enable the group's spare clock gate is used: its ``CLK`` is joined to the net that feeds the nearest existing clock gate's ``CLK``, so that its branch has the depth of the block's other gated branches rather than a gate delay more than a leaf, its ``GATE`` to the enable and its ``SCE`` to ``scan_en``. Hold on the new links is checked by sign-off after the change; the group's buffer is the only delay cell that a metal change has at hand.
+- Reset. ``RESET_B`` is cut from its tie and joined to the domain's synchronized reset, the net that the domain's ``reset_sync`` drives (its output after the ``test_mode`` bypass), never to the ``RESET_B`` of a synchronizer's own register, whose reset comes raw from a port. A flop that needs no reset takes the group's tie-high instead.
 - Scan. The chain link between two neighbouring registers of the same tree is cut: the earlier register's ``Q`` goes to the spare's ``SCD``, the spare's ``Q`` to the later register's ``SCD``, and ``SCE`` joins the nearest ``scan_en`` buffer net. The chain grows by one; a link to another tree needs a lockup latch, so a spare flop is stitched only between registers of its own tree.
 - Data. ``D`` is cut from its tie and joined to the new logic, and ``Q`` drives its loads.
 
@@ -626,7 +641,7 @@ After the change, sign-off runs again in both modes, and the scan shift simulati
 Keeping them
 ^^^^^^^^^^^^
 
-Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 870 cells count in the placed instances.
+Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses, and its tie, to ``eco_<group>_<kind>_<n>``, so that the cell is logic from then on and every rule below applies to the unused spares alone; a group that has lent a cell stops counting as full, and the reach check then shows which logic has lost its full group. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 870 cells count in the placed instances.
 
 Checks with the spares in:
 
