@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,46 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - The interface says the update is lost whole.
      - ``make tracker-unit``: software writes over updates with the integrator and the clamp event checked against the model
+   * - B1
+     - A fix that uses a spare takes an input off its tie and puts its output on a logic net, so the reach check, the equivalence script and the scan tracer would fail on every layout after the first metal-only change.
+     - serious
+     - A metal-only change renames each spare that it uses, and its tie, from ``spare_`` to ``eco_``, so every spare rule applies to the unused spares alone, and a group that lent a cell stops counting as full.
+     - ``make spare-reach`` on the release layout; the renaming is first exercised by the metal-only change that follows 1.3
+   * - B2
+     - Building the spare groups changes the layout scripts, so the rebuilt base no longer matched run 019's hash and the 1.2 ECO could not start.
+     - serious
+     - The plan calls 1.3 a new base with a new freeze: ``rtl/`` holds the released function, ``eco/base.sha256`` holds the 1.3 release run's layout, and 1.0 to 1.2 are built from their own commits.
+     - ``make base-check`` against the release run's hash; ``make compare-releases`` builds 1.2 from commit 732e048 and checks its hash
+   * - B3
+     - The 250 um reach covers one spare stage only: a qualifier built as NAND2 and inverter, a splice into a long net (87 ps more on a 979 um address wire) or a cell 20 um off the group's centre exceeds the 0.42 ns budget.
+     - moderate
+     - AND2 and OR2 join each group. The plan states that the budget holds to 265 um for any cell of the group, and which fixes (two stages, a splice into a long net, a weak driver) need more slack or the group's buffer.
+     - ``make spare-reach`` (worst logic reach per unit) in the release run
+   * - B4
+     - A spare clock gate hung on a leaf adds a gate delay to its branch, which can break the 0.6 ns skew limit and the fast corner's hold margin.
+     - moderate
+     - The gate's ``CLK`` joins the net that feeds the nearest existing clock gate, so its branch has the depth of the block's other gated branches; sign-off checks hold after the change.
+     - ``make spare-reach`` measures each group's distance to a clock gate or buffer; sign-off after the first metal-only change
+   * - B5
+     - Taking a spare flop's reset from the nearest register can pick a synchronizer register, whose ``RESET_B`` is the raw port.
+     - moderate
+     - The plan names the net: the domain's synchronized reset that its ``reset_sync`` drives, never a synchronizer register's own ``RESET_B``.
+     - the procedure in the plan; not exercised until a metal-only change
+   * - B6
+     - Moving a spare flop to ``rx_fclk`` could load a capture leaf or an inverted leaf, or a leaf already at the fanout limit of 8; the clock reach was not judged per tree.
+     - moderate
+     - The plan asks for a rising-edge leaf with fewer than eight sinks, never the capture registers' leaves, and moves to ``rx_fclk`` or ``clk_apb`` only from the groups by the notch and in the right column.
+     - sign-off's electrical and clocks checks after a change; ``make spare-reach`` names each group's nearest tree cell and its tree
+   * - B7
+     - Timing each reset port against the mean arrival of each tree leaves the tester's window at the pins unstated; a change at 1.0 ns after the clock meets ``rx_fclk``'s window but not the catch's.
+     - moderate
+     - The integration notes (section Test) give each reset port's window at the pins, the part of every tree's window that holds at both corners.
+     - sign-off's shift timing at both corners in the release run
+   * - B8
+     - The plan's cost of the spare flops on the tree and its skew headroom came from estimates and run 022.
+     - minor
+     - The figures come from sign-off's power analysis and the own clock check of run 023, and the wire slope is 1.50 ps/um.
+     - sign-off power and ``make check-routed`` in runs 023 and 024
 
 Known weaknesses
 ----------------
@@ -149,6 +189,8 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - Changing LOOP.LAT while residuals are valid can pair errors with the wrong slope for up to 31 cycles; the interface asks for HOLD during such a change.
 - One mutant drawn with another seed (``--seed 2``) survives the bench in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The tracker's unit test (``make tracker-unit``) drives valid errors against invalid slopes and fails on that fault (``make tracker-unit-fails``, patch ``slot_valid_kept``). The sign-off draw does not include the mutant.
 - Four-state simulation clocks a gated register whenever its gate's enable is unknown, so the reset X check is weaker on registers behind gates than on free-running ones.
-- The catch's reset branch carries the delay cells that shift mode's removal check on the ``clk_core`` tree asked for, since shift times ``rx_rst_n`` against the ``rx_fclk`` tree. The catch therefore falls 1.6 ns after the FIFO's write side at the slow corner. The specification (section Changes of release 1.2) shows that the read side's clear still keeps its zero-cycle margin, but the margin rests on that reasoning and on no simulation with delays.
+- In release 1.2 the catch's reset branch carried delay cells that only shift mode's removal check asked for, and the catch fell 1.6 ns after the FIFO's write side. From 1.3 shift times each reset port against every tree that it meets, the branch has no delay cell (``make hold-cells``), and the catch falls before the write side. The read side's zero-cycle margin still rests on reasoning (specification, section Resets) and on no simulation with delays.
+- The spare cells' reach is measured from cell centres to the centre of a group, and the metal-only procedures of the specification (section Spare cells) have not been carried out on the layout. The first metal-only change will be the first to exercise them, the renaming of used spares included, and a fix on a path with less slack than its stages need must wait for a base-layer change.
+- The six AFE lanes are matched to 5 ps because their rising-edge capture registers share one leaf and their falling-edge ones one inverter. Lane 5's input buffer sits beside the fence rather than above it, which makes it up to 5 ps different from the others at the slow corner.
 - The ``rx_rst_n`` pulse bench runs the RTL without delays or metastability. Its clock edges sit on half picoseconds, so no pulse edge meets a clock edge exactly. In TRACK it checks ``ec_ref_valid`` and the state, not ``ec_ref``'s values, with the error input held invalid. No APB transfer overlaps a pulse, each pulse width covers every FIFO write slot and every core phase but not every pair of them, and the clocks differ by only 2 to 6 ps a period. The DELAY-against-ALIGN bench runs at unit level, without the APB slave and the registers, and with LAT, HOLD and the polarity override fixed.
 - Sign-off's power analysis still counts the single-port SRAM 0.11 mW low, because its three enables are weighed as independent and no wiring of a single port makes them so.
