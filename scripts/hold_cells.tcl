@@ -2,6 +2,7 @@
 # they serve, and the delay cells of other names beside them.
 #   ROUTED_DEF=... SPEF=... CORNER=slow|fast MODE=func|shift ROWS=func_fast.tsv openroad -exit -no_init scripts/hold_cells.tcl
 #   ROWS="func_slow.tsv shift_slow.tsv func_fast.tsv shift_fast.tsv" TABLE=hold_cells.txt openroad -exit -no_init scripts/hold_cells.tcl
+# SDC_DIR names another folder of func.sdc and shift.sdc, to judge a layout under the constraints it was built with.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/scripts/checkout_path.tcl
@@ -36,7 +37,7 @@ proc time_mode {} {
     set macros {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
     set routed [need_file [need ROUTED_DEF]]
     set spef [need_file [need SPEF]]
-    set sdc [need_file $root/constraints/$mode.sdc]
+    set sdc [need_file [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "$root/constraints"}]/$mode.sdc]
     set rows_file [need ROWS]
 
     read_lef [need_file $platform/lef/sg13g2_tech.lef]
