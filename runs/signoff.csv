@@ -2,19 +2,19 @@ name,figure,value
 dalry_eca,bench_loop_latency_cycles,10
 dalry_eca,bench_pass_cycles,1088
 dalry_eca,bench_ref_samples_per_100_cycles,100
-dalry_eca,cell_area_um2,524356
+dalry_eca,cell_area_um2,539768
 dalry_eca,core_area_um2,3.10132e+06
 dalry_eca,die_area_um2,3.11986e+06
-dalry_eca,excepted_endpoints,9539
-dalry_eca,exceptions,20
-dalry_eca,hold_slack_ns,0.107231
+dalry_eca,excepted_endpoints,20740
+dalry_eca,exceptions,22
+dalry_eca,hold_slack_ns,0.115985
 dalry_eca,max_delays_ns,48.695
 dalry_eca,period_ns,8.695
-dalry_eca,power_mw,18.4532
-dalry_eca,setup_slack_ns,0.845234
-dalry_eca,synth_cells,24287
+dalry_eca,power_mw,22.277
+dalry_eca,setup_slack_ns,0.879377
+dalry_eca,synth_cells,24275
 dalry_eca,timed_endpoints,14758
-dalry_eca,wire_length_um,1.43083e+06
+dalry_eca,wire_length_um,1.46898e+06
 dalry_eca-eco,bench_loop_latency_cycles,10
 dalry_eca-eco,bench_pass_cycles,1088
 dalry_eca-eco,bench_ref_samples_per_100_cycles,100

@@ -3,7 +3,7 @@
 #     openroad -threads 4 -exit -no_init scripts/power_table.tcl
 
 set unit_names {u_tx_history u_coarse_correlator u_drift_tracker u_interpolator u_rx_decimator u_tx_decimator
-    u_rx_fifo u_afe_capture u_sequencer u_csr u_apb_slave resets}
+    u_rx_fifo u_afe_capture u_sequencer u_csr u_apb_slave resets spares}
 set reset_synchronizers {u_core_reset u_rx_reset u_apb_reset u_apb_core_reset u_core_up_apb u_rx_reset_core u_rx_reset_catch}
 
 proc need {name} {
@@ -245,6 +245,8 @@ proc lib_pin_property {name pin property} {
 foreach instance [all_registers -cells] { set register([plain [get_full_name $instance]]) 1 }
 
 proc unit_of_name {name} {
+    # Spare cells and their ties drive nothing, so no vote would reach them
+    if {[string match spare_* $name]} { return spares }
     set top [lindex [split $name .] 0]
     if {$top eq $name} { return "" }
     if {$top in $::reset_synchronizers} { return resets }
@@ -664,7 +666,8 @@ lappend lines "Power is internal plus switching power at the typical corner, in 
 lappend lines "of the net it drives. Leakage is given once, in section 5. Units are the top-level instances, and"
 lappend lines "resets are the reset synchronizers of the top level. Cells without a unit's name (synthesized logic,"
 lappend lines "repair, hold and port buffers, lockup latches) count with the unit whose pins they drive, and the"
-lappend lines "buffers of the reset trees with resets."
+lappend lines "buffers of the reset trees with resets. spares are the spare cells and their ties (spare_*), whose"
+lappend lines "flops' clock pins hang on the clk_core tree."
 lappend lines ""
 lappend lines [format "%-44s %9s %13s %11s" "Kind, with its leakage" mW "sign-off mW" difference]
 lappend lines $rule
