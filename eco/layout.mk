@@ -1,5 +1,5 @@
-# Release 1.2 on the routed 1.1 layout: the points whose function changed, the patch of their cones, the
-# patch placed and routed on the base database, repair of the new paths, and the comparison with the base.
+# A functional ECO on the routed release layout: the points whose function changed, the patch of their cones,
+# the patch placed and routed on the base database, repair of the new paths, and the comparison with the base.
 
 include tools/netlist_compare.mk
 
@@ -11,13 +11,13 @@ ECO_LAYOUT_VARS = ECO_DIR=$(abspath $(ECO_BUILD)) BASE_ODB=$(abspath $(BASE_LAYO
 	ECO_PATCH=$(abspath $(ECO_BUILD)/patch.tcl)
 FUNCTIONAL_ECO_FINAL := $(ECO_BUILD)/final
 
-# The base is the release layout of run 019. The 1.1 flow rebuilds it from the frozen sources, and only with
-# THREADS=6 byte for byte, since the router's result follows its thread count.
+# The base is the layout of the last release run, whose SHA-256 eco/base.sha256 keeps. The flow rebuilds it from
+# rtl/, and only with THREADS=6 byte for byte, since the router's result follows its thread count.
 define base_check
 	@test -f $(BASE_LAYOUT).def || { echo "FAIL: no base layout at $(BASE_LAYOUT).def"; exit 1; }
 	@test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/base.sha256)" || { \
-		echo "FAIL: $(1) is not the release layout of run 019 (eco/base.sha256); rebuild it with make eco THREADS=6"; exit 1; }
-	@echo "base-check: $(1) is the release layout of run 019"
+		echo "FAIL: $(1) is not the release layout (eco/base.sha256); rebuild it with make eco THREADS=6"; exit 1; }
+	@echo "base-check: $(1) is the release layout, $$(cut -d' ' -f3- eco/base.sha256)"
 endef
 base-check: $(BASE_LAYOUT).def
 	$(call base_check,$(BASE_LAYOUT).def)
@@ -30,7 +30,7 @@ base-check-fails:
 	! $(MAKE) --no-print-directory base-check BASE_LAYOUT=$(ECO_BUILD)/spoiled_base
 	rm -f $(ECO_BUILD)/spoiled_base.def
 
-# Points whose function differs between the 1.1 synthesis netlist and the patched copy's, by the checker
+# Points whose function differs between the base synthesis netlist and the patched copy's, by the checker
 $(ECO_BUILD)/diff.stamp: $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v FORCE
 	$(call stamp,$(BUILD)/synth/synth.v $(ECO_NETLIST) tools/netlist_compare.sh tools/tools.mk,$(SYNTHESIS_VERSION))
 $(ECO_BUILD)/differences.txt: $(ECO_BUILD)/diff.stamp
@@ -101,7 +101,7 @@ compare-layouts-fails: $(FUNCTIONAL_ECO_FINAL).def
 .PHONY: base-check base-check-fails eco-diff functional-eco functional-eco-equivalence functional-eco-equivalence-fails \
 	compare-layouts compare-layouts-fails
 
-# The same proof on the 1.1 netlist, which lacks the change: it must fail
+# The same proof on the base netlist, which lacks the change: it must fail
 functional-eco-equivalence-fails: $(BASE_LAYOUT).def
 	! RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) \
 		$(call equivalence,$(ECO_BUILD)/equivalence_base,$(BASE_LAYOUT).v) > $(ECO_BUILD)/equivalence_base.log 2>&1
