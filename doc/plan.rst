@@ -326,7 +326,7 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
 
 Derivation of the minimum lengths:
 
-- ``rx_rst_n`` clears the assembled-sample register and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (section Changes of release 1.2 gives the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
+- ``rx_rst_n`` clears the assembled-sample register and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (sections Changes of release 1.2 and Changes of release 1.3 give the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
 - The minimum for a full ``rx_rst_n`` reset stays 40 ns. The integration notes and the chip's reset generator are built for it, and nothing is gained by a shorter figure; the block now meets it with margin instead of by a count of core periods, as 1.1 did.
 - ``rx_rst_n`` and ``core_rst_n`` released close together. ``u_rx_reset_core`` is held at its released value by the core reset and starts to sample the catch at the third core edge after ``core_rst_n`` rises. If the catch has released by then, the read side starts cleanly and reports no slip, otherwise it is cleared once more and reports one slip. So no slip is reported when ``rx_rst_n`` rises one core period or more before ``core_rst_n``, one slip is reported when it rises one core period or more after it, and either can happen in between. In 1.1 the core side sampled the port itself, so this window lay about two core periods later.
 - After ``rx_rst_n`` rises, the write side stays in reset until its ``reset_sync`` releases at the second ``rx_fclk`` rising edge. The sample whose upper half is presented at the first rising edge after the rise is therefore not taken. The first one taken has its upper half at the second rising edge, or at the third when the rise falls within the synchronizer's recovery window, and is written to entry 0 two edges later. The read side starts one entry behind the synchronized write pointer once the distance is 2, so that first sample is never read, and the first sample read is the second or third written.
@@ -518,7 +518,7 @@ From release 1.3 the layout carries groups of spare cells, so that a later fix c
 Kinds and counts
 ^^^^^^^^^^^^^^^^
 
-The fixes that we expect in this block are a gated or added condition (an enable or a qualifier on a control bit), an inverted term, a held or delayed bit, and a changed reset value. The mix of a group follows the cell functions that synthesis chose most often for this block. Counted on the routed netlist of run 023, the 27,084 logic cells (tree, hold, tie, diode and fill cells apart) are 15.1% scan flops, 11.4% inverters, 10.5% buffers, 10.0% O21AI, 9.5% A22OI, 9.1% NAND2, 8.5% XNOR2, 5.6% NOR2, 4.0% XOR2 and 3.5% A21OI, with a long tail below 3.3%. The block uses 6 two-input muxes and 152 clock gates.
+The fixes that we expect in this block are a gated or added condition (an enable or a qualifier on a control bit), an inverted term, a held or delayed bit, and a changed reset value. The mix of a group follows the cell functions that synthesis chose most often for this block. Counted on the routed netlist of run 023, the logic cells (tree, hold, tie, diode and fill cells apart) are 15.1% scan flops, 11.4% inverters, 10.5% buffers, 10.0% O21AI, 9.5% A22OI, 9.1% NAND2, 8.5% XNOR2, 5.6% NOR2, 4.0% XOR2 and 3.5% A21OI, with a long tail below 3.3%. The block uses 6 two-input muxes and 152 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -572,9 +572,9 @@ The fixes that we expect in this block are a gated or added condition (an enable
      - 1
      - a constant 1 for a fix (not counted as a spare)
 
-A group holds 16 spare cells, each with a tie cell of its own, and one tie-high: 33 cells and 503 um2 of cells, 387 um2 of them the spares. Doubles go to the flops, the inverters and the NAND2, which are among the most common functions and the ones that the four kinds of fix need most. The mux is rare in the netlist, since synthesis builds selects from A22OI and O21AI, but a held bit is much the simplest with one.
+A group holds 16 spare cells, each with a tie cell of its own, and one tie-high: 33 cells and 403 um2 of cells, 279 um2 of them the spares. Doubles go to the flops, the inverters and the NAND2, which are among the most common functions and the ones that the four kinds of fix need most. The mux is rare in the netlist, since synthesis builds selects from A22OI and O21AI, but a held bit is much the simplest with one.
 
-Thirty groups hold 480 spare cells, 1.8% of the 27,084 logic cells, within the 1 to 2% that a block of this size usually carries. They add 990 instances with their ties, and their leakage is about 0.13 uW at the typical corner, which sign-off's power counts with everything else.
+Thirty groups hold 480 spare cells, 1.8% of the 26,839 logic cells that ``make spare-reach`` counts in run 023, within the 1 to 2% that a block of this size usually carries. They add 990 instances with their ties, and their leakage is about 0.13 uW at the typical corner, which sign-off's power counts with everything else.
 
 Places
 ^^^^^^
@@ -618,7 +618,7 @@ The budget holds for one spare stage spliced into a net whose driver or load is 
 - A spare spliced into the middle of a long net also adds the net's own remaining wire behind the spare's drive, about ``2.1 ohm x 0.17 fF/um x a x L`` for ``a`` um of existing wire: 87 ps for 979 um of a bank address wire at 250 um. Such a fix takes the group nearest the load, not the driver.
 - A weak driver such as O21AI (about 10 kohm) drives the new wire more slowly: its added wire then goes through the group's buffer first.
 
-A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps. That is well inside what is left under the skew limit (section Changes of release 1.3 gives the figure) and the 0.10 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate. The check measures to the cells of every tree; ``rx_fclk`` and ``clk_apb`` have cells only by the notch and in the right column, so a spare flop is moved to those trees only from the ``capture``, ``fifo`` and ``apb`` groups.
+A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps. That is well inside the 0.21 ns left under the skew limit in run 023 and the 0.12 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate. The check measures to the cells of every tree; ``rx_fclk`` and ``clk_apb`` have cells only by the notch and in the right column, so a spare flop is moved to those trees only from the ``capture``, ``fifo`` and ``apb`` groups.
 
 ``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and the clock reach of each group, and ``make signoff`` fails where either is over its limit. It also requires every group to be full, every spare and tie to be fixed, every spare input on its tie and every spare output open. ``make spare-reach-fails`` shows it failing on four spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, and one spare output put on a net of the logic. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
 
@@ -627,7 +627,7 @@ Connections
 
 Every spare input is tied low through a tie cell of its own (``spare_<group>_<kind>_<n>_tie``, net ``..._low``), so a fix frees one input by cutting one short wire and leaves the others tied. Outputs stay open. A spare flop's ``RESET_B`` is held low, so its output is a known 0 in simulation and in silicon, and its ``SCE`` and ``SCD`` are low.
 
-The spare flops' clock pins sit on the ``clk_core`` tree. The alternative, a tied clock pin, costs nothing in the tree, but the timer then reports the 60 flops as unclocked registers, which the flow's constraint check and sign-off's both treat as a fault, and every fix that uses a flop would need a clock wire as well. On the tree, the 60 flops are 60 more sinks among 3,956 on ``clk_core``. Run 023 has 1.701 ns of insertion and 0.489 ns of skew against 1.721 and 0.416 ns in run 022, and sign-off counts 0.11 mW for the spare flops' clock pins on the workload (section Power). The tree builder refuses a sink that is marked dont_touch, so the spare flops are kept by their fixed places and their constant inputs alone: no repair has a path through them to act on.
+The spare flops' clock pins sit on the ``clk_core`` tree. The alternative, a tied clock pin, costs nothing in the tree, but the timer then reports the 60 flops as unclocked registers, which the flow's constraint check and sign-off's both treat as a fault, and every fix that uses a flop would need a clock wire as well. On the tree, the 60 flops are 60 more sinks ahead of the gates, 526 instead of 466. Run 023 has 1.651 ns of insertion and 0.390 ns of skew against 1.721 and 0.416 ns in run 022; the tree was built again, so these figures do not isolate the spares. On the workload the spare flops' clock pins draw 0.29 mW, and the ``clk_core`` trunk that drives them 0.40 mW more than in run 022 (2.38 against 1.98 mW), some 0.7 mW or 3% of the block, where tied clock pins would cost nothing (section Changes of release 1.3). The tree builder refuses a sink that is marked dont_touch, so the spare flops are kept by their fixed places and their constant inputs alone: no repair has a path through them to act on.
 
 How a metal-only change uses a spare flop:
 
@@ -641,7 +641,7 @@ After the change, sign-off runs again in both modes, and the scan shift simulati
 Keeping them
 ^^^^^^^^^^^^
 
-Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses, and its tie, to ``eco_<group>_<kind>_<n>``, so that the cell is logic from then on and every rule below applies to the unused spares alone; a group that has lent a cell stops counting as full, and the reach check then shows which logic has lost its full group. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 870 cells count in the placed instances.
+Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses, and its tie, to ``eco_<group>_<kind>_<n>``, so that the cell is logic from then on and every rule below applies to the unused spares alone; a group that has lent a cell stops counting as full, and the reach check then shows which logic has lost its full group. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 990 cells count in the placed instances.
 
 Checks with the spares in:
 
@@ -1024,6 +1024,58 @@ Changes of release 1.2
 
   The 1 ns of the specification leaves 0.47 ns over the worst pin. The capture and FIFO write-side registers take their reset from ``u_rx_reset``, so they see whatever it sees. The catch's reset branch carries the delay cells that shift mode's removal check on the ``clk_core`` tree asks for (the port is timed against the ``rx_fclk`` tree in shift), so the catch falls 1.6 ns after the write side at the slow corner. When the write side's change falls just before a core edge, the catch is then first seen one edge later, and the read side's clear acts at the fourth edge after the fall, the latest case of section Resets. The first stage of ``u_rx_reset_core`` samples the catch more than 7 ns after it fell, so that stage cannot also miss it, and the zero-cycle margin holds. ``make hold-cells`` lists these four cells (``eco_hold9202`` to ``eco_hold9205``, named by the ECO) with the delay cells not named ``hold<digits>``. None of them is needed alone, and together they are needed only by shift mode's removal check, so they stand on the report's line of cells that only that check needs on a functional reset path. A release laid out again from synthesis must bring that line to zero.
 - Nothing else moved: the lines P3 to P10 are within 0.01 mW of run 019, since the ECO left every other cell and wire where 1.1 had it.
+
+Changes of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 is laid out again from synthesis with the spare cells (section Spare cells), so every line moves a little; ``signoff/reports/power-023.txt`` gives the table of run 023 beside ``power-022.txt``. The block's figure went from 21.21 to 22.28 mW:
+
+- The spare flops' clock pins draw 0.29 mW (P3), and the ``clk_core`` trunk, which now drives their 60 clock pins besides its 466 other sinks, 2.38 instead of 1.98 mW (P6). The spare cells' leakage is below 0.01 mW.
+- The ``rx_fclk`` tree draws 0.48 instead of 0.30 mW (P8). It was built again, with 30 buffers instead of 26 and a leaf of its own for the six rising-edge capture registers (section Clock trees).
+- The other lines are within 0.05 mW of run 022.
+
+The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` on the layout of run 023 as for 1.2 above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset pins (``sg13g2_sdfrbpq_1``)
+     - Corner
+     - ``d_fall``
+     - ``d_rise``
+     - Slew
+     - Minimum pulse width
+     - Shortest port pulse
+   * - ``u_rx_reset_catch`` (two)
+     - slow
+     - 0.60 ns
+     - 0.61 ns
+     - 0.06 ns
+     - 0.23 ns
+     - 0.22 ns
+   * - ``u_rx_reset`` (two)
+     - slow
+     - 0.79 ns
+     - 0.81 ns
+     - 0.14 ns
+     - 0.34 ns
+     - 0.31 ns
+   * - ``u_rx_reset_catch`` (two)
+     - fast
+     - 0.25 ns
+     - 0.25 ns
+     - 0.03 ns
+     - 0.09 ns
+     - 0.09 ns
+   * - ``u_rx_reset`` (two)
+     - fast
+     - 0.32 ns
+     - 0.33 ns
+     - 0.06 ns
+     - 0.14 ns
+     - 0.13 ns
+
+The 1 ns of the specification leaves 0.69 ns over the worst pin. Shift mode now times ``rx_rst_n`` against the ``clk_core`` tree at the catch (section Clocks and modes), where its removal check has 0.62 ns of slack at the slow corner with no delay cell, so the catch's reset branch is plain buffers again, and ``make hold-cells`` finds no delay cell on a functional reset path that only shift asks for. The catch now falls 0.18 ns before the write side's ``u_rx_reset`` at the slow corner (0.08 ns at the fast one), where in 1.2 it fell 1.6 ns after it. So when the write side's change falls just before a core edge, the catch is seen at that edge or earlier, and the read side's clear acts at the third or fourth edge after the fall, as section Resets requires.
 
 Clock gating
 ^^^^^^^^^^^^
