@@ -1,7 +1,22 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 020, the first sign-off of release 1.2, whose layout the release run 022 rebuilt byte for byte, unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 023, the first sign-off of release 1.3, whose layout the release run 024 rebuilt byte for byte, unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is the base-layer release before the block is frozen for metal-only changes. It has the function of 1.2, laid out again from synthesis on the same floorplan, with 30 groups of spare cells (specification, section Spare cells). The outline, the pins and their order, the macro places and the power grid are those of 1.2, and the abstract LEF equals 1.2's in every line but the pins' antenna figures, which follow the wires inside the block (``make check-abstract``). Every other cell may have moved (``make compare-releases``).
+
+For the chip:
+
+- Spare cells. 480 spare cells and 510 tie cells, fixed and named ``spare_*``, in 30 groups of two inverters, a buffer, two NAND2, a NOR2, an AND2, an OR2, O21AI, A21OI, A22OI, XNOR2, a mux, two scan flops with reset, a clock gate and a tie-high. Their inputs are tied low and their outputs are open. The 60 spare flops hang on the ``clk_core`` tree, held in reset and off the scan chains. Placed instances went from 32,921 to 33,840. A later metal-only change uses them without touching the base layers.
+- Antenna figures. The pins' antenna areas and ratios in the LEF changed with the wiring. A chip-level antenna check must read the 1.3 LEF.
+- Reset ports in test mode. Each reset port is now timed in shift against every tree that it reaches, and section Test gives the window in which the tester may change it. In 1.2 ``rx_rst_n`` was timed against the ``rx_fclk`` tree alone.
+- Scan chains. They were stitched again from the new placement: eight chains of 512 registers, 4,096 in all, with the two lockup latches, and new first and last registers (section Test).
+- Clock. ``clk_core``'s latest insertion is 1.651 ns and its skew 0.390 ns at the slow corner, against 1.721 and 0.416 ns. The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree.
+- Port timing. Liberty, SPEF, netlist and both SDCs are rebuilt from the new layout, and the figures of section Timing views come from run 023.
+- Power. 22.28 mW on the workload as signed off (1.2: 21.21 mW), 0.29 mW of it the spare flops' clock pins (section Power).
 
 Changes in release 1.2
 ----------------------
@@ -124,7 +139,7 @@ Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to M
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 020.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 023.
 
 .. list-table::
    :header-rows: 1
@@ -135,44 +150,44 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - Fast, setup
      - Fast, hold
    * - ``afe_data[0]``
-     - 0.847
-     - 0.670
-     - 0.856
-     - 0.766
+     - 0.909
+     - 0.586
+     - 0.880
+     - 0.728
    * - ``afe_data[1]``
-     - 0.849
-     - 0.667
-     - 0.857
-     - 0.766
+     - 0.909
+     - 0.586
+     - 0.880
+     - 0.728
    * - ``afe_data[2]``
-     - 0.850
-     - 0.666
-     - 0.857
-     - 0.766
+     - 0.908
+     - 0.586
+     - 0.880
+     - 0.728
    * - ``afe_data[3]``
-     - 0.846
-     - 0.669
-     - 0.856
-     - 0.767
+     - 0.907
+     - 0.588
+     - 0.879
+     - 0.729
    * - ``afe_data[4]``
-     - 0.850
-     - 0.665
-     - 0.857
-     - 0.766
+     - 0.908
+     - 0.587
+     - 0.880
+     - 0.728
    * - ``afe_data[5]``
-     - 0.845
-     - 0.666
-     - 0.860
-     - 0.766
+     - 0.912
+     - 0.583
+     - 0.881
+     - 0.727
 
-All figures are in ns. The six lanes lie within 5 ps of one another on each side at each corner, because the capture registers sit in one fence directly above the pins, where the ``rx_fclk`` tree reaches them within 15 ps of one another (0.516 to 0.531 ns at the slow corner and 0.219 to 0.226 ns at the fast one), and each lane has the same input buffer and nearly the same wire.
+All figures are in ns. The six lanes lie within 5 ps of one another on each side at each corner, because the capture registers sit in one fence directly above the pins, where the ``rx_fclk`` tree reaches them within 22 ps of one another (0.560 to 0.581 ns at the slow corner and 0.237 to 0.253 ns at the fast one, in sign-off's timing of run 023), and each lane has the same input buffer and nearly the same wire. The six rising-edge registers share one leaf of the tree and the six falling-edge ones another, so each six are clocked within 1 ps of one another.
 
 How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with sign-off's extracted parasitics of that corner (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the functional constraints as signed off: ``rx_fclk`` on a 50% waveform at its pin with its tree propagated, each lane's input delay at most 3.248 ns and at least 0.9 ns from the opposite edge (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side), 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
 
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 020 (as in 1.1's release run 019), for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 023, for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +197,11 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - Sinks
      - Notes
    * - ``clk_core``
-     - 1.51 / 0.96 / 0.65 ns
-     - 3,879 registers and 17 SRAM clock pins
-     - latest 1.721 ns at the slow corner, skew 0.416 ns over every sink, SRAM clock pins included
+     - 1.46 / 0.91 / 0.61 ns
+     - 3,939 registers (60 of them spare flops) and 17 SRAM clock pins
+     - latest 1.651 ns at the slow corner, skew 0.390 ns over every sink, SRAM clock pins included
    * - ``rx_fclk``
-     - 0.50 / 0.31 / 0.21 ns
+     - 0.57 / 0.36 / 0.24 ns
      - capture fence and FIFO write side
      -
    * - ``clk_apb``
@@ -257,7 +272,7 @@ Each corner has its own parasitics and its own Liberty model, both from the fina
 
 Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the functional constraints as signed off. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in run 020, which gave every figure of the release run 019 of 1.1 again.
+``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in run 023.
 
 .. list-table:: Model minus flat timing, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
@@ -267,25 +282,25 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - Typical
      - Fast
    * - ``afe_data[5:0]`` against ``rx_fclk``
-     - +2 / -3
-     - +2 / -2
-     - +1 / -2
+     - +11 / -13
+     - +10 / -11
+     - +9 / -10
    * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
-     - +2 / -2
-     - +2 / -2
+     - +1 / -1
+     - +1 / -2
      - +1 / -1
    * - ``ec_err[0]``, ``ec_err[11]``, ``ec_err_valid``
      - +1 / -1
-     - +2 / -2
+     - +1 / -1
      - +1 / -1
    * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid`` (clock to output)
-     - -3 / +2
-     - -4 / +2
-     - -3 / +1
+     - -2 / +1
+     - -2 / +1
+     - -2 / +1
    * - APB inputs (``apb_psel``, ``apb_penable``, ``apb_pwrite``, two address and two write data bits)
-     - +7 / -7
-     - +6 / -6
-     - +5 / -5
+     - +6 / -7
+     - +5 / -6
+     - +4 / -5
    * - APB outputs (``apb_prdata[0]``, ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr``)
      - -9 / +7
      - -7 / +6
@@ -293,19 +308,19 @@ Each model is written from its own corner's SPEF, in a session with only that co
    * - ``clk_core`` insertion
      - +2 / +2
      - +2 / +2
-     - +1 / +2
+     - +1 / +1
    * - ``rx_fclk`` insertion
-     - +3 / +3
-     - +3 / +3
-     - +2 / +2
+     - +12 / +7
+     - +11 / +5
+     - +10 / +5
    * - ``clk_apb`` insertion
-     - +7 / +8
+     - +7 / +7
      - +6 / +6
      - +5 / +5
 
-The flat figures themselves, with the model's beside them, are in ``timing_views.txt`` in the views folder. Every port figure is within 9 ps. The models are slightly optimistic on input setup and output hold (up to 7 ps each, on the APB ports) and slightly pessimistic on input hold and output setup (up to 9 ps), and their latest insertion runs up to 8 ps long. We did not trace these small differences further.
+The flat figures themselves, with the model's beside them, are in ``timing_views.txt`` in the views folder. Every port figure is within 13 ps. The models are slightly optimistic on input setup and output hold (up to 11 ps on the AFE lanes' setup and 7 ps on the APB outputs' hold) and slightly pessimistic on input hold and output setup (up to 13 ps, on the AFE lanes' hold). Their earliest insertion runs up to 12 ps long (``rx_fclk`` at the slow corner) and their latest up to 7 ps. We did not trace these small differences further.
 
-The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner: the flat side's earliest was a FIFO entry at 0.481 ns. Counting the same sinks on both sides, the difference is 3 ps.
+The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner: the flat side's earliest was a FIFO entry at 0.481 ns. Counting the same sinks on both sides, the difference was 3 ps in release 1.2 and is 12 ps in run 023.
 
 Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 51 of the 58 figures.
 
@@ -323,6 +338,30 @@ Test
 
 ``test_mode`` is static: 0 in operation and 1 in test, where it passes each reset port straight to its registers. With ``scan_en`` high the SRAM enables are held off and the eight chains shift, ``scan_in[i]`` to ``scan_out[i]``, with the same 25 MHz test clock on all three clock ports.
 
+In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 023):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Trees it meets
+     - May change from
+     - to
+   * - ``core_rst_n``
+     - ``clk_core``, ``rx_fclk``, ``clk_apb``
+     - 1.5 ns
+     - 10.2 ns
+   * - ``rx_rst_n``
+     - ``clk_core``, ``rx_fclk``
+     - 1.5 ns
+     - 10.2 ns
+   * - ``apb_rst_n``
+     - ``clk_apb``
+     - 0.6 ns
+     - 10.2 ns
+
+The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival: ``clk_core`` 1.46 ns slow and 0.61 ns fast, ``rx_fclk`` 0.57 and 0.24 ns, ``clk_apb`` 0.55 and 0.23 ns), narrowed to the part common to the trees and corners. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -331,34 +370,46 @@ Test
      - Lockup latches
      - First and last register
    * - 0
-     - 511
+     - 512
      - 1
-     - ``u_afe_capture.fall_bits[1]`` to ``u_coarse_correlator.lanes[10].lane_unit.sum[9]``
-   * - 1 to 3
-     - 512 each
+     - ``u_afe_capture.fall_bits[3]`` to ``u_coarse_correlator.lanes[34].lane_unit.sum[1]``
+   * - 1
+     - 512
      - 0
-     - ``clk_core`` registers only
+     - ``u_coarse_correlator.lanes[34].lane_unit.sum[0]`` to ``u_rx_decimator.pair_sum[7][6]``
+   * - 2
+     - 512
+     - 0
+     - ``u_rx_decimator.gen_line[0].taps[0][6]`` to ``u_coarse_correlator.pass_cycle[10]``
+   * - 3
+     - 512
+     - 0
+     - ``u_coarse_correlator.pass_cycle[4]`` to ``u_interpolator.slope[16]``
    * - 4
-     - 513 (511 in 1.1)
+     - 512
      - 0
-     - ``clk_core`` registers only
-   * - 5 and 6
-     - 512 each
+     - ``u_interpolator.reference_previous[15]`` to ``u_coarse_correlator.lanes[22].lane_unit.sum[16]``
+   * - 5
+     - 512
      - 0
-     - ``clk_core`` registers only
+     - ``u_coarse_correlator.lanes[22].lane_unit.sum[19]`` to ``u_coarse_correlator.passes_limit[0]``
+   * - 6
+     - 512
+     - 0
+     - ``u_coarse_correlator.passes_limit[6]`` to ``u_tx_history.g_bank[7].write_data[9]``
    * - 7
      - 512
      - 1
-     - ``u_drift_tracker.integ[29]`` to ``u_apb_slave.prdata[24]``
+     - ``u_drift_tracker.delay[31]`` to ``u_apb_reset.release_n``
 
-The chains hold all 4,096 registers (4,094 in 1.1) and are ordered by clock domain. Release 1.2's two catch registers sit in chain 4, between ``u_rx_fifo.rd_data[3]`` and ``rd_data[5]``. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,096 registers (4,094 in 1.1), 512 on each, and are ordered by clock domain. The 60 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
-Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 1 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
+Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.9 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz in run 020 gives the figures below.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz in run 023 gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -368,14 +419,16 @@ The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMeta
    * - SRAM macros
      - 5.68 mW
    * - registers
-     - 8.60 mW
+     - 8.94 mW
    * - clock trees and clock gates
-     - 3.51 mW
+     - 4.22 mW
    * - other logic
-     - 3.42 mW
+     - 3.44 mW
    * - whole block, all from VDD and returned on VSS
-     - 21.21 mW
+     - 22.28 mW
 
-Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Its 21.21 mW is therefore the real figure, but for the single-port macro, which the analysis still counts 0.11 mW low; budget 21.32 mW. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). ``signoff/reports/power-022.txt`` splits the power by unit and by kind, with the SRAM accesses of each macro, the registers' clock pins, the clock trees by group and the phases of the workload.
+Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). Since 1.2, sign-off's figure is the real one but for the single-port macro, which the analysis still counts 0.11 mW low, so the block should be budgeted at 22.39 mW (21.32 mW in 1.2).
 
-The static drop at that power is 0.88 mV, 0.07% of the supply, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
+Release 1.3 draws 1.07 mW more than the 21.21 mW of 1.2, and its SRAM macros draw the same. The registers take 0.34 mW more, of which 0.29 mW is the clock pins of the 60 spare flops. The clock trees and clock gates take 0.71 mW more. Most of it is in the ``clk_core`` trunk, which now also reaches the spare flops (526 sinks against 466) and draws 2.38 mW against 1.98 mW, and in the ``rx_fclk`` tree, built again with 30 buffers against 26, which draws 0.48 mW against 0.30 mW. The gated ``clk_core`` groups add 0.13 mW together and other logic 0.02 mW. ``signoff/reports/power-023.txt`` splits the power by unit and by kind, with the SRAM accesses of each macro, the registers' clock pins, the clock trees by group and the phases of the workload, and ``power-022.txt`` does the same for 1.2.
+
+The static drop at that power is 0.92 mV, 0.08% of the supply, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.

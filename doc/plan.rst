@@ -750,7 +750,7 @@ Insertion is the latest arrival of the rising clock edge at a sink of the group,
      - 0.579 / 0.014
      - 0.240 / 0.007
 
-The SRAM clock pins are the earliest sinks of ``clk_core``, at 1.305 to 1.508 ns at the slow corner, while the registers lie between about 1.5 and 1.72 ns. The address and data registers of the banks now sit behind gates, one stage further from the root than the macros' clock pins, so the macros' hold needs more delay on those pins than in 1.0 (``signoff/reports/hold_cells.txt``). The capture fence lands at 0.53 ns. Its registers' clock and the lanes' data paths are alike on all six lanes, so the lanes' window margins come out within 5 ps of one another (see the integration notes, section AFE window).
+The SRAM clock pins are the earliest sinks of ``clk_core``, at 1.305 to 1.508 ns at the slow corner, while the registers lie between about 1.5 and 1.72 ns. The address and data registers of the banks now sit behind gates, one stage further from the root than the macros' clock pins, so the macros' hold needs more delay on those pins than in 1.0 (``signoff/reports/hold_cells-019.txt`` for 1.1, ``hold_cells-024.txt`` for 1.3). The capture fence lands at 0.53 ns. Its registers' clock and the lanes' data paths are alike on all six lanes, so the lanes' window margins come out within 5 ps of one another (see the integration notes, section AFE window).
 
 Settings
 ^^^^^^^^

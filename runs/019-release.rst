@@ -55,5 +55,5 @@ checks included, and every own check passed in the same run. The layout is that 
      - 99.6% / 98.2%; 93.3% / 95%
 
 The report excerpts are ``signoff/reports/signoff-019.txt``, ``power-019.txt``, ``afe_margins.txt`` and
-``hold_cells.txt``. Not run: the kit's extra DRC and density rules, an antenna deck stricter than the kit's,
+``hold_cells-019.txt`` (named ``hold_cells.txt`` until release 1.3). Not run: the kit's extra DRC and density rules, an antenna deck stricter than the kit's,
 timing of a capture cycle, and the timing models in shift mode.
