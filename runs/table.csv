@@ -22,3 +22,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 021,signoff,48,,,,,,,,,32921,"release attempt at dfeedba, stopped by hand during sign-off once the crossing configuration gained an entry of its own for the rx_rst_n catch; its base layout matched run 019's hash and its ECO layout run 020's (final.def SHA-256 5d79cf5ab76a...); superseded by 022"
 022,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277959,32921,"release 1.2: make signoff with --release from a clean clone at 57a660e; base rebuilt with run 019 hash, ECO layout identical to 020; SIGNOFF PASS (31 checks, lock, record, frozen and goals included) and every own check; power 21.21 mW at the SRAMs real write rate"
 023,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.3 flow at 6278f62: layout from synthesis on rtl/ with 30 spare groups (480 spares), capture registers on one rx_fclk leaf, reset ports timed in shift against every tree; SIGNOFF PASS (29 checks), figures recorded; power 22.28 mW; every own check passed but check-abstract, which failed on pin antenna figures only and now leaves them out"
+024,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.3: make signoff with --release from a clean clone at 295ceaf; layout identical to 023 (eco.def SHA-256 69efbc4f2a9b...), now the ECO base; SIGNOFF PASS (30 checks, lock, record and goals included) and every own check; power 22.28 mW; 480 spare cells in 30 groups, reach 237.8 um"

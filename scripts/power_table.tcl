@@ -40,6 +40,7 @@ proc count {number} {
 proc percent {part whole} { format %.1f%% [expr {100.0 * $part / $whole}] }
 
 set signoff [file normalize [need SIGNOFF_DIR]]
+source [file join [file dirname [info script]] checkout_path.tcl]
 set run [need RUN]
 set table_path [file normalize [need TABLE]]
 
@@ -656,9 +657,9 @@ if {abs($outside_per_sweep - $log_overhead) > 16} {
 set rule [string repeat - 108]
 set lines {}
 lappend lines "Workload power of run $run by unit and by kind, written by scripts/power_table.tcl (make power-table)"
-lappend lines "from the sign-off folder of run $run, $signoff."
+lappend lines "from the sign-off folder of run $run, [checkout_path $signoff]."
 lappend lines "It loads what power/power.tcl loads, in the same way:"
-foreach path [concat $libraries [list $odb_path $spef_path $ports_path $activity_path]] { lappend lines "  $path" }
+foreach path [concat $libraries [list $odb_path $spef_path $ports_path $activity_path]] { lappend lines "  [checkout_path $path]" }
 lappend lines "The workload is [count $cycles] clk_core cycles at [format %.3f $clock_period(clk_core)] ns,\
     [format %.3f $expected(workload_ns)] ns in all (activity/run.log, report.json)."
 lappend lines ""
