@@ -170,8 +170,8 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - ID
      - 31:0
      - RO
-     - 0xECA1_0001
-     - block identity and revision
+     - 0xECA1_0002
+     - block identity and revision; 0xECA1_0001 in releases up to 1.3, which have no EVENTS.RESTART
    * - 0x004
      - CTRL
      - START
@@ -298,6 +298,13 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - W1C
      - 0
      - a software DELAY write was clamped
+   * -
+     -
+     - RESTART
+     - 6
+     - W1C
+     - 0
+     - the receive FIFO restarted after an ``rx_rst_n`` reset; sets together with SLIP, never for a slip while the FIFO runs (from release 1.4)
    * - 0x010
      - SWEEP
      - LAG_FIRST

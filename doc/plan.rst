@@ -94,7 +94,7 @@ Each of the six AFE lanes carries two bits of a 12-bit two's complement sample p
 - ``d`` is expected to stay between 0 and 3. Below 0 (underflow) or above 3 (overflow) the read side recentres at ``d = 1``. Samples are then repeated or dropped, at most three, and a slip is reported.
 - The end of an ``rx_rst_n`` reset also counts as a slip, reported when the FIFO restarts.
 
-A slip sets sticky status and counts. In SWEEP it restarts the sweep. In FILL and in TRACK it only counts, because neither uses the receive samples; a sweep that starts after a slip in FILL starts from its first pass anyway.
+A slip sets sticky status and counts. A restart after an ``rx_rst_n`` reset also sets EVENTS.RESTART, so that software can tell it from a slip of a running FIFO (from release 1.4). The read side's ``slip`` and ``restart`` registers load at the ``clk_core`` edge at which the read side restarts, which is also the edge at which STATUS.FIFO_RUN rises, and EVENTS.SLIP and EVENTS.RESTART both set at the next edge. A slip while the FIFO runs sets SLIP alone, and a start after ``core_rst_n`` sets neither. SLIPS counts both kinds. ID reads 0xECA1_0002 from release 1.4 and 0xECA1_0001 before, so software can tell whether RESTART exists. In SWEEP it restarts the sweep. In FILL and in TRACK it only counts, because neither uses the receive samples; a sweep that starts after a slip in FILL starts from its first pass anyway.
 
 Each decimator is a 16-tap symmetric FIR filter (taps 0, -1, -3, -3, 5, 23, 46, 61, 61, 46, 23, 5, -3, -3, -1, 0, sum 256) that produces one output every four core cycles:
 

@@ -59,11 +59,11 @@
   "bench": {
     "top": "dalry_eca_tb",
     "files": [
-      "tb/eca_model_pkg.sv",
-      "tb/dalry_eca_tb.sv"
+      "build/dalry_eca/functional_eco/tb/eca_model_pkg.sv",
+      "build/dalry_eca/functional_eco/tb/dalry_eca_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/dalry_eca/functional_eco/tb"
     ],
     "data": [],
     "seconds": 20,

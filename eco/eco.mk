@@ -8,15 +8,21 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 export ECO_NETLIST := $(abspath $(ECO_BUILD)/synth/synth.v)
 
-# Patched copy of the RTL, made in a folder of its own so that makes running side by side don't patch it twice
+# Patched copy of the RTL and the benches, made in a folder of its own so that makes running side by side don't
+# patch it twice
+ECO_TB_DIR := $(ECO_BUILD)/tb
+ECO_TESTS_DIR := $(ECO_BUILD)/tests
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/* tests/rx_reset/*.sv))
 $(ECO_BUILD)/rtl.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES),$(notdir $(ECO_PATCHES)))
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(notdir $(ECO_PATCHES)))
 $(ECO_RTL_DIR)/.patched: $(ECO_BUILD)/rtl.stamp
 	@mkdir -p $(ECO_BUILD)
-	copy=$$(mktemp -d $(ECO_BUILD)/copy.XXXXXX) && cp -r rtl $$copy/ && \
+	copy=$$(mktemp -d $(ECO_BUILD)/copy.XXXXXX) && mkdir -p $$copy/tests && cp -r rtl tb $$copy/ && \
+	cp -r tests/rx_reset $$copy/tests/ && \
 	for patch in $(abspath $(ECO_PATCHES)); do \
 		patch -s -p1 -d $$copy --no-backup-if-mismatch --forward < $$patch || exit 1; done && \
-	rm -rf $(ECO_RTL_DIR) && mv $$copy/rtl $(ECO_RTL_DIR) && rmdir $$copy
+	rm -rf $(ECO_RTL_DIR) $(ECO_TB_DIR) $(ECO_TESTS_DIR) && mv $$copy/rtl $(ECO_RTL_DIR) && mv $$copy/tb $(ECO_TB_DIR) && \
+	mv $$copy/tests $(ECO_TESTS_DIR) && rmdir $$copy
 	@for file in $(ECO_RTL_FILES); do test -f $$file || { echo "FAIL: $$file is not in the patched copy"; exit 1; }; done
 	touch $@
 eco-rtl: $(ECO_RTL_DIR)/.patched
