@@ -112,8 +112,9 @@ $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	@grep '^eco:' $(REPORTS)/eco.log
 eco: $(BUILD)/eco.def
 
-# The final layout, which every later step reads
-FINAL := $(BUILD)/eco
+# The final layout, which every later step reads: release 1.4's metal-only ECO (eco/metal.mk) on the 1.3 layout,
+# which the stages above rebuild as $(BUILD)/eco
+FINAL := $(BUILD)/metal_eco/final
 
 # GDS with the kit's cell and SRAM layouts
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -130,6 +131,15 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 		|| { grep -v 'No mapping' $(REPORTS)/gds.log | tail -5; exit 1; }
 	@grep '^def2gds' $(REPORTS)/gds.log
 gds: $(BUILD)/final.gds
+
+# GDS of the 1.3 layout, which the ECO's GDS is compared with
+$(BUILD)/base_gds.stamp: $(BUILD)/eco.def FORCE
+	$(call stamp,$(BUILD)/eco.def scripts/def2gds.py,$(KIT_LEFS) $(KIT_GDS))
+$(BUILD)/base.gds: $(BUILD)/base_gds.stamp
+	klayout -zz -r scripts/def2gds.py -rd routed=$(BUILD)/eco.def -rd out=$@ -rd lefs="$(KIT_LEFS)" \
+		-rd layouts="$(KIT_GDS)" -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(REPORTS)/base_gds.log 2>&1 \
+		|| { grep -v 'No mapping' $(REPORTS)/base_gds.log | tail -5; exit 1; }
+	@grep '^def2gds' $(REPORTS)/base_gds.log
 
 # The layout picture of the README
 doc/layout.png: $(FINAL).def scripts/layout_image.tcl
@@ -338,6 +348,7 @@ include tests/tracker.mk
 include eco/eco.mk
 include eco/layout.mk
 include eco/releases.mk
+include eco/metal.mk
 include tests/rx_reset.mk
 include tests/sram_wrapper.mk
 include tests/reset_pulse.mk

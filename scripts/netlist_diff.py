@@ -159,6 +159,9 @@ def main():
             words = line.split()
             if not words:
                 continue
+            # a point that reads a new register is a changed point like any other
+            if words[-4:] == ["reads", "a", "new", "register"]:
+                words = words[:-4]
             kind = words[0]
             if kind == "pin" and len(words) == 3:
                 changed_pins.add((words[1], words[2]))

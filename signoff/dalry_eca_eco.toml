@@ -1,19 +1,23 @@
-# Sign-off configuration of a functional ECO on the release layout; the limits are the specification's, as for the
-# release.
+# Sign-off configuration of release 1.4, a metal-only ECO on the release 1.3 layout; the limits are the
+# specification's, as for the release.
 include = ["signoff/dalry_eca.limits.toml", "signoff/dalry_eca.power.toml"]
 name = "dalry_eca-eco"
 design = "eco/design.json"
 
-# The netlist of the patched RTL's synthesis, which the ECO copies its changed cones from
+# The patched RTL's synthesis, against which the final netlist is proved
 [files]
 synth = "build/dalry_eca/functional_eco/synth/synth.v"
-def = "build/dalry_eca/functional_eco/final.def"
+def = "build/dalry_eca/metal_eco/final.def"
 gds = "build/dalry_eca/final.gds"
 
-# Everything but the change keeps its place, pins and outline
+# The base layers, pins, outline and clock tree of the rebuilt 1.3 layout stay, and so do the masks of the power
+# grid's top layers; signal wires and vias on Metal1 to Metal5 may change (the plan, section Spare cells)
 [frozen]
 start = "build/dalry_eca/eco.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_grid12_flop_0", "spare_grid15_flop_0", "eco_grid12_flop_0", "eco_grid15_flop_0"]
+reason = "the two spare flops that the change uses hang on the same clk_core leaves as before and are renamed eco_*, as the plan's procedure for a used spare asks, so the tree sees one sink leave and one arrive under each name"
 
 # Over 10,000 cells the kit's extra rules take over an hour on this die, and a release of this size leaves them
 # out as well, so they are not run
@@ -110,7 +114,19 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 figure = "power_mw"
 max = 38.2
 
-# No cell of the release layout moves
+# No cell of the 1.3 layout is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
