@@ -38,9 +38,15 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# A new register has no partner, so the checker leaves undecided (exit 2) the points that read it. That answer is
+# taken only when registers without partner are its one reason, and those points are then found below.
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-if [ "$status" -gt 1 ]; then
+if [ "$status" -gt 2 ] || { [ "$status" -eq 2 ] && ! python3 -c '
+import json, sys
+report = json.load(open("report.json"))
+codes = {reason.get("code") for reason in report.get("reasons") or []}
+sys.exit(0 if report.get("verdict") == "INCONCLUSIVE" and codes == {"unmatched-registers"} else 1)'; }; then
     tail -5 run.log
     echo "netlist compare: FAIL, no answer from the checker (exit $status)"
     exit 1
@@ -71,7 +77,7 @@ if status == 0:
     sys.exit(0)
 diagnosis = report.get("diagnosis") or {}
 failing = diagnosis.get("failing")
-if verdict != "NOT-EQUIVALENT" or failing is None:
+if verdict not in ("NOT-EQUIVALENT", "INCONCLUSIVE") or failing is None:
     sys.exit("netlist compare: FAIL, verdict %s without a diagnosis" % verdict)
 if diagnosis.get("undecided") or diagnosis.get("open"):
     sys.exit("netlist compare: FAIL, %s points undecided, %d open" %
@@ -93,9 +99,58 @@ for point in failing:
         print("pin", *name.rsplit(".", 1))
     else:
         sys.exit("netlist compare: FAIL, point %s is neither a port nor a pin" % name)
-for register in diagnosis.get("unmatched") or []:
+unmatched = diagnosis.get("unmatched") or []
+for register in unmatched:
     if register.get("cause") != "no partner":
         sys.exit("netlist compare: FAIL, register %s unmatched: %s" % (register["register"], register.get("cause")))
     print("added" if register["design"] == "candidate" else "removed", register["register"])
+added = {register["register"] for register in unmatched if register["design"] == "candidate"}
+if verdict == "INCONCLUSIVE" and not added:
+    sys.exit("netlist compare: FAIL, undecided points without a new register")
+
+# Points of the new netlist that read a new register through logic: register data and clock-gate enables, macro
+# pins and output ports. The checker names their number but not the points.
+statement = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\)\s*;", re.M | re.S)
+connection = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+driven = {"X", "Y", "Q", "Q_N", "GCLK"}
+loads = {}
+cells = {}
+for match in statement.finditer(head.group(1)):
+    name = match.group(2).lstrip("\\")
+    pins = dict(connection.findall(match.group(3)))
+    cells[name] = (match.group(1), pins)
+    for pin, net in pins.items():
+        if pin not in driven and net:
+            loads.setdefault(net, []).append((name, pin))
+stateful = re.compile(r"^(sg13g2_s?dfr|sg13g2_dl|sg13g2_s?lgcp|RM_)")
+reading = set()
+for register in added:
+    if register not in cells:
+        sys.exit("netlist compare: FAIL, new register %s is not in the netlist" % register)
+    front = [net for pin, net in cells[register][1].items() if pin in driven and net]
+    seen = set(front)
+    while front:
+        net = front.pop()
+        if net in outputs:
+            reading.add(("port", net))
+        for name, pin in loads.get(net, []):
+            cell = cells[name][0]
+            if stateful.match(cell):
+                if cell.startswith("RM_"):
+                    reading.add(("pin", "%s %s" % (name, pin)))
+                elif "lgcp" in cell:
+                    reading.add(("pin", "%s %s" % (name, pin)))
+                elif pin == "D" and name not in added:
+                    reading.add(("data", name))
+                continue
+            for out_pin, out_net in cells[name][1].items():
+                if out_pin in driven and out_net and out_net not in seen:
+                    seen.add(out_net)
+                    front.append(out_net)
+listed = {("data", point["candidate"].rsplit(":", 1)[0]) for point in failing if ":" in point["candidate"]}
+for kind, point in sorted(reading - listed):
+    print(kind, point, "reads a new register")
+if verdict == "INCONCLUSIVE" and not reading - listed:
+    sys.exit("netlist compare: FAIL, undecided points, but none reads a new register")
 PY
 echo "netlist compare: $(wc -l < differences.txt) points differ ($(grep -c '^added' differences.txt || true) added registers)"
