@@ -33,7 +33,8 @@ HOLD = re.compile(r"^(eco_)?hold\d+$")
 BUFFERS = re.compile(r"^(eco_)?(hold|rebuffer|fanout|input|output|load_slew|max_cap)\d|_port_buffer\d+$")
 LOGIC = re.compile(r"^(_\d+_|eco_\d+_|(remap|clone)\d+)$")
 SPARE = re.compile(r"^spare_")
-SPARE_NAME = re.compile(r"^spare_([a-z]+[0-9]*)_([a-z][a-z0-9]*)_([0-9]+)(_tie)?$")
+SPARE_NAME = re.compile(r"^(spare|eco)_([a-z]+[0-9]*)_([a-z][a-z0-9]*)_([0-9]+)(_tie)?$")
+LENT = re.compile(r"^eco_[a-z]+[0-9]*_[a-z][a-z0-9]*_[0-9]+(_tie)?$")
 LEFT_OUT = re.compile(r"^sg13g2_(fill|decap)")
 
 # Pins that carry clock, reset or scan, which the attribution never follows
@@ -205,6 +206,9 @@ def cell_kinds(layout):
             kind[instance] = "diode"
         elif master.startswith("sg13g2_tie"):
             kind[instance] = "tie"
+        # Spares that a metal change has used are logic from then on
+        elif LENT.match(instance):
+            kind[instance] = "logic"
         elif CLOCK_TREE.match(instance):
             kind[instance] = "clock tree"
         elif BUFFERS.search(instance):
@@ -268,20 +272,21 @@ def attribute(layout, kind):
     return Attribution(unit, inputs, backward, backward_rounds, forward, forward_rounds, unattributed)
 
 
-# Spare cells and their ties by group, and the spare names that do not read as spare_GROUP_KIND_N
+# Spare cells and their ties by group, with the cells that metal changes have used (eco_GROUP_KIND_N and their
+# ties), and the spare names that do not read as spare_GROUP_KIND_N
 def spare_groups(layout):
-    groups = collections.defaultdict(lambda: {"spares": [], "ties": []})
+    groups = collections.defaultdict(lambda: {"spares": [], "ties": [], "lent": [], "lent ties": []})
     unparsed = []
     for instance in layout.components:
-        if not SPARE.match(instance):
-            continue
         match = SPARE_NAME.match(instance)
-        if not match:
+        if match and match.group(1) == "eco":
+            groups[match.group(2)]["lent ties" if match.group(5) else "lent"].append(instance)
+        elif not SPARE.match(instance):
+            continue
+        elif not match:
             unparsed.append(instance)
-        elif match.group(4):
-            groups[match.group(1)]["ties"].append(instance)
         else:
-            groups[match.group(1)]["spares"].append(instance)
+            groups[match.group(2)]["ties" if match.group(5) else "spares"].append(instance)
     return groups, unparsed
 
 
@@ -291,9 +296,9 @@ def clock_cells(layout, kind):
             if kind[instance] == "clock tree" or kind[instance] != "spare" and CLOCK_GATE.match(master)]
 
 
-# The middle of the box around a group's spares. Their ties are left out, since an ECO removes the tie of every
-# spare it uses.
-def group_centre(layout, spares):
-    boxes = [layout.box(instance) for instance in spares]
+# The middle of the box around a group's spare and used cells, ties left out, so that the centre stays put as a
+# metal change uses cells and cuts or reuses their ties
+def group_centre(layout, cells):
+    boxes = [layout.box(instance) for instance in cells]
     return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
             (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)

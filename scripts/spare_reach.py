@@ -22,7 +22,8 @@ parser = argparse.ArgumentParser(description="reach and ties of the spare cell g
 parser.add_argument("def_path", metavar="DEF")
 parser.add_argument("--lefs", required=True, help="kit LEFs, separated by spaces")
 parser.add_argument("--group", required=True, help="composition of a full group, kind:master:count ...")
-parser.add_argument("--reach", type=float, required=True, help="logic cell to nearest full group, um")
+parser.add_argument("--reach", type=float, required=True,
+                    help="logic cell to the nearest group that still holds a spare of each kind, um")
 parser.add_argument("--clock-reach", type=float, required=True, help="group to nearest clock-tree cell, um")
 parser.add_argument("--report", required=True)
 parser.add_argument("--before-tree", action="store_true",
@@ -75,9 +76,11 @@ except (LayoutError, OSError) as error:
     finish()
 
 report.append(f"Spare cell reach of {shown} (sha256 {digest[:12]})")
-report.append(f"Limits: logic cell to the nearest full group {arguments.reach:g} um, group to the nearest clock-tree "
-              f"buffer or clock gate {arguments.clock_reach:g} um, Manhattan between cell centres.")
-report.append("A group's centre is the middle of the box around its spare cells, ties left out.")
+report.append(f"Limits: logic cell to the nearest group that still holds an unused spare of each kind "
+              f"{arguments.reach:g} um, group to the nearest clock-tree buffer or clock gate {arguments.clock_reach:g} "
+              f"um, Manhattan between cell centres.")
+report.append("A group's centre is the middle of the box around its spare_ and eco_ cells, ties left out. A group is "
+              "full when its spare_ cells and the eco_ cells that metal changes took from it make up the full group.")
 report.append("Full group: " + ", ".join(f"{kind_of_master[master]} {count}" for master, count in composition.items())
               + f" ({sum(composition.values())} cells)")
 
@@ -113,6 +116,15 @@ for instance in spares + ties + unparsed:
     if layout.status[instance] != "FIXED":
         problems.append(f"{instance} is {layout.status[instance]}, not FIXED")
 listed("fixed", problems)
+
+# Used spares are logic and their places are the metal change's, so a loose one is only noted
+lent = [instance for members in groups.values() for instance in members["lent"]]
+lent_ties = [instance for members in groups.values() for instance in members["lent ties"]]
+loose = [instance for instance in lent + lent_ties if layout.status[instance] != "FIXED"]
+for instance in loose[:LISTED]:
+    verdicts.append(f"NOTE fixed: {instance} is {layout.status[instance]}, not FIXED")
+if len(loose) > LISTED:
+    verdicts.append(f"NOTE fixed: {len(loose) - LISTED} more as above")
 
 
 def input_pins(instance):
@@ -209,20 +221,30 @@ for instance in spares + ties:
 listed("connection", problems)
 connections_ok = not problems
 
-# Groups
+# Groups, with the cells that metal changes took from them counted back in
 level_sources = [instance for instance in spares if TIE.match(layout.components[instance][0])]
 spare_cells = [instance for instance in spares if not TIE.match(layout.components[instance][0])]
+lent_cells = [instance for instance in lent if not TIE.match(layout.components[instance][0])]
+kinds = list(dict.fromkeys(kind_of_master[master] for master in composition))
+master_of_kind = {kind_of_master[master]: master for master in composition}
+centres = {}
 full = {}
 not_full = {}
+left = {}
 for group, members in groups.items():
-    held = collections.Counter(layout.components[instance][0] for instance in members["spares"])
+    if members["spares"] or members["lent"]:
+        centres[group] = group_centre(layout, members["spares"] + members["lent"])
+    held = collections.Counter(layout.components[instance][0] for instance in members["spares"] + members["lent"])
     if held == composition:
-        full[group] = group_centre(layout, members["spares"])
+        full[group] = centres[group]
+        unused = collections.Counter(layout.components[instance][0] for instance in members["spares"])
+        left[group] = {kind: unused[master_of_kind[kind]] for kind in kinds}
     else:
         missing = composition - held
         extra = held - composition
         not_full[group] = ", ".join([f"lacks {count} {master}" for master, count in missing.items()]
                                     + [f"{count} extra {master}" for master, count in extra.items()])
+listed("group", [f"{group} {not_full[group]}, with spare_ and eco_ cells counted" for group in sorted(not_full)])
 
 
 # Clock reach: nearest clock-tree buffer or gate, and the port whose tree it hangs on
@@ -241,7 +263,7 @@ def nearest(point, candidates):
 
 
 clock_reach = {}
-for group, centre in full.items():
+for group, centre in centres.items():
     if clock_points:
         instance, distance = nearest(centre, clock_points)
         clock_reach[group] = (distance, instance, tree_of(instance))
@@ -257,27 +279,32 @@ report.append(f"{'group':<10} {'centre um':<10} {'spares':>6} {'ties':>5}  {'ful
               f"nearest clock-tree cell (tree)")
 for group in sorted(groups, key=ordered):
     members = groups[group]
-    if group in full:
-        distance, instance, tree = clock_reach.get(group, (float("nan"), "none", "?"))
-        report.append(f"{group:<10} {at(full[group]):<10} {len(members['spares']):>6} {len(members['ties']):>5}  "
-                      f"{'yes':<5} {distance:>8.1f}  {name(instance)} ({tree})")
-    else:
-        centre = at(group_centre(layout, members["spares"])) if members["spares"] else "-"
-        report.append(f"{group:<10} {centre:<10} {len(members['spares']):>6} {len(members['ties']):>5}  "
-                      f"{'no':<5} {'':>8}  {not_full[group]}")
+    distance, instance, tree = clock_reach.get(group, (float("nan"), "none", "?"))
+    centre = at(centres[group]) if group in centres else "-"
+    report.append(f"{group:<10} {centre:<10} {len(members['spares']):>6} {len(members['ties']):>5}  "
+                  f"{'yes' if group in full else 'no':<5} {distance:>8.1f}  {name(instance)} ({tree})"
+                  + (f", {not_full[group]}" if group in not_full else ""))
 if not groups:
     report.append("(no spare cells)")
 
-# Logic reach per unit
+# Reach of every logic cell, kind by kind. Where every full group still holds a kind, its nearest holder is the
+# nearest full group, so only the kinds that some group has lent are searched apart.
 logic_cells = [instance for instance in layout.components
                if kind[instance] in LOGIC_KINDS and not HOLD.match(instance)]
 coloured = {instance for instance in logic_cells
             if kind[instance] in ("named", "logic") and instance in attribution.unit}
 rows = [title for title, _, _ in UNITS] + ["not in a unit"]
-worst = {}
-over = collections.Counter()
-members = collections.Counter()
 group_points = list(full.items())
+holders = {spare_kind: [(group, centre) for group, centre in group_points if left[group][spare_kind]]
+           for spare_kind in kinds}
+lacking = [spare_kind for spare_kind in kinds if len(holders[spare_kind]) < len(group_points)]
+NO_HOLDER = (None, float("inf"))
+worst = {}
+worst_of_kind = {}
+over = collections.Counter()
+over_of_kind = collections.Counter()
+members = collections.Counter()
+beyond = []
 for instance in logic_cells:
     if instance in coloured:
         row = rows[UNIT_OF_INSTANCE[attribution.unit[instance]]]
@@ -288,29 +315,86 @@ for instance in logic_cells:
         continue
     centre = layout.centre(instance)
     group, distance = nearest(centre, group_points)
-    if distance > arguments.reach:
+    reach = (distance, None, group)
+    short = []
+    for spare_kind in lacking:
+        holder, kind_distance = nearest(centre, holders[spare_kind]) or NO_HOLDER
+        if kind_distance > reach[0]:
+            reach = (kind_distance, spare_kind, holder)
+        if kind_distance > arguments.reach and kind_distance > distance:
+            short.append((kind_distance, spare_kind, holder))
+        over_of_kind[spare_kind] += kind_distance > arguments.reach
+        if spare_kind not in worst_of_kind or kind_distance > worst_of_kind[spare_kind][0]:
+            worst_of_kind[spare_kind] = (kind_distance, instance, centre, holder, row)
+    if reach[0] > arguments.reach:
         over[row] += 1
-    if row not in worst or distance > worst[row][0]:
-        worst[row] = (distance, instance, centre, group)
+        if distance > arguments.reach:
+            short.insert(0, (distance, "every kind", group))
+        beyond.append((reach[0], instance, row, centre, short))
+    if row not in worst or reach[0] > worst[row][0]:
+        worst[row] = (reach[0], instance, centre, reach[2], reach[1])
+
+
+def reached(distance, spare_kind, group):
+    if group is None:
+        return f"{spare_kind} left in no group"
+    return (f"{spare_kind} {distance:.1f} um > {arguments.reach:g} um, nearest "
+            + (f"full group {group}" if spare_kind == "every kind" else f"group with one {group}"))
+
+
+beyond.sort(key=lambda entry: -entry[0])
+beyond_lines = [f"{name(instance)} ({row}, {at(centre)}): " + ", ".join(reached(*entry) for entry in short)
+                for _, instance, row, centre, short in beyond]
 
 report.append("")
 report.append(f"{'unit':<32} {'cells':>6} {'reach um':>8} {'over':>5}  {'group':<10} {'at um':<10} worst cell")
 for row in rows:
     if row in worst:
-        distance, instance, centre, group = worst[row]
-        report.append(f"{row:<32} {members[row]:>6} {distance:>8.1f} {over[row]:>5}  {group:<10} {at(centre):<10} "
-                      f"{name(instance)}")
+        distance, instance, centre, group, spare_kind = worst[row]
+        report.append(f"{row:<32} {members[row]:>6} {distance:>8.1f} {over[row]:>5}  {group or '-':<10} "
+                      f"{at(centre):<10} {name(instance)}" + (f" ({spare_kind})" if spare_kind else ""))
     else:
         report.append(f"{row:<32} {members[row]:>6} {'-':>8} {'-':>5}")
 report.append("The last row holds the logic cells that the unit picture leaves neutral: repair and port buffers, the "
               "top level's synchronizers, lockup latches and logic that reaches no register.")
+if lacking:
+    report.append("A cell's reach is that of the kind whose nearest unused spare lies farthest. The kind follows the "
+                  "cell's name where some group has lent it.")
+
+# What is left in each group
+report.append("")
+report.append("What is left in each group")
+report.append(f"{'group':<10} {'left':<8}  lent by kind")
+for group in sorted(groups, key=ordered):
+    group_members = groups[group]
+    held = len(group_members["spares"]) + len(group_members["lent"])
+    taken = collections.Counter(kind_of_master.get(layout.components[instance][0], layout.components[instance][0])
+                                for instance in group_members["lent"])
+    report.append(f"{group:<10} {len(group_members['spares']):>2} of {held:<2}  "
+                  + (", ".join(f"{spare_kind} {count}" for spare_kind, count in
+                               sorted(taken.items(), key=lambda item: kinds.index(item[0])
+                                      if item[0] in kinds else len(kinds))) or "-"))
+report.append(f"Cells lent to metal changes: {len(lent):,}, eco_ ties kept: {len(lent_ties):,}." if lent
+              else "Cells lent to metal changes: none.")
+if lacking:
+    report.append("")
+    report.append(f"{'kind':<8} {'without':>7} {'reach um':>8} {'over':>5}  {'group':<10} {'at um':<10} worst cell (unit)")
+    for spare_kind in lacking:
+        distance, instance, centre, holder, row = worst_of_kind[spare_kind]
+        report.append(f"{spare_kind:<8} {len(group_points) - len(holders[spare_kind]):>7} {distance:>8.1f} "
+                      f"{over_of_kind[spare_kind]:>5}  {holder or 'none':<10} {at(centre):<10} {name(instance)} ({row})")
+    report.append("Without counts the full groups that hold no unused spare of the kind, and the reach is that of the "
+                  "kind alone over every logic cell.")
+elif group_points:
+    report.append("Every full group still holds every kind, so the reach of each kind is the logic reach above.")
 
 # Totals
 spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in map(layout.box, spare_cells))
 other_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in map(layout.box, level_sources + ties))
 share = 100 * len(spare_cells) / len(logic_cells) if logic_cells else 0.0
 report.append("")
-report.append(f"Logic cells {len(logic_cells):,} (clock-tree, hold, tie, diode, fill and decap cells apart). "
+report.append(f"Logic cells {len(logic_cells):,} (clock-tree, hold, tie, diode, fill and decap cells apart, used "
+              f"spares included). "
               f"Spare cells {len(spare_cells):,}, {share:.2f}% of the logic cells, with {len(ties):,} ties and "
               f"{len(level_sources):,} spare tie-high cells.")
 report.append(f"Groups {len(groups)}: {len(full)} full, {len(not_full)} not full. Spare cell area "
@@ -324,15 +408,12 @@ if connections_ok and not unparsed and spares:
     verdicts.append(f"PASS connections: {tied:,} spare inputs tied, {clocked:,} flop clock pins on the clk_core tree, "
                     f"{open_outputs:,} outputs open")
 if full:
-    for row in rows:
-        if row in worst and worst[row][0] > arguments.reach:
-            distance, instance, centre, group = worst[row]
-            verdicts.append(f"FAIL logic reach: {row} {distance:.1f} um > {arguments.reach:g} um at {name(instance)} "
-                            f"({at(centre)}), nearest group {group}; {over[row]:,} cells over")
+    listed("logic reach", beyond_lines)
     logic_worst = max(worst.values(), key=lambda entry: entry[0]) if worst else None
     if logic_worst and logic_worst[0] <= arguments.reach:
-        verdicts.append(f"PASS logic reach: worst {logic_worst[0]:.1f} um at {name(logic_worst[1])}, "
-                        f"limit {arguments.reach:g} um")
+        verdicts.append(f"PASS logic reach: worst {logic_worst[0]:.1f} um at {name(logic_worst[1])}"
+                        + (f" ({logic_worst[4]})" if logic_worst[4] else "") + f", limit {arguments.reach:g} um")
+if centres:
     if arguments.before_tree:
         verdicts.append("NOTE clock reach: not measured, the layout has no clock tree yet")
         clock_reach = {}
@@ -341,7 +422,7 @@ if full:
     for group in sorted(clock_reach, key=ordered):
         distance, instance, tree = clock_reach[group]
         if distance > arguments.clock_reach:
-            verdicts.append(f"FAIL clock reach: group {group} ({at(full[group])}) {distance:.1f} um > "
+            verdicts.append(f"FAIL clock reach: group {group} ({at(centres[group])}) {distance:.1f} um > "
                             f"{arguments.clock_reach:g} um from {name(instance)} ({tree})")
     clock_worst = max(clock_reach.items(), key=lambda item: item[1][0]) if clock_reach else None
     if clock_worst and clock_worst[1][0] <= arguments.clock_reach:
@@ -352,5 +433,6 @@ logic_figure = f"{max(entry[0] for entry in worst.values()):.1f} um" if worst el
 clock_figure = f"{max(entry[0] for entry in clock_reach.values()):.1f} um" if clock_reach else "-"
 verdict = f"FAIL, {failures} failure{'s' if failures > 1 else ''}" if failures else "PASS"
 verdicts.append(f"{verdict}, {len(full)} full groups, "
-                f"{len(spare_cells):,} spare cells, logic reach {logic_figure}, clock reach {clock_figure}")
+                f"{len(spare_cells):,} spare cells" + (f" and {len(lent_cells):,} used" if lent_cells else "")
+                + f", logic reach {logic_figure}, clock reach {clock_figure}")
 finish()
