@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Spoiled copies of a DEF with spare cell groups, each of which the spare reach check must fail
+# Spoiled copies of a DEF with spare cell groups for the spare reach check, and a copy with one spare lent
 import argparse
 import os
 import re
@@ -16,6 +16,10 @@ SPOILS = {
     "corner": "the largest group moved into the die corner farthest from the clock trees",
     "open-input": "one input of the first spare with inputs taken off its tie net",
     "driven-output": "the output of the first logic spare added to a net of the logic",
+    "lent-kind": "the O21AI of every group whose centre lies in the right half of the die renamed eco_, with its tie",
+    "vanished": "one spare of the first group removed with its tie, not renamed",
+    "lent-inverter": "one inverter of the group nearest the mean of the group centres renamed eco_, with its tie, "
+                     "and its input moved from the tie onto a net of the logic nearby",
 }
 parser = argparse.ArgumentParser(description="spoil the spare cells of a DEF")
 parser.add_argument("spoil", choices=SPOILS)
@@ -37,11 +41,23 @@ except LayoutError as error:
     fail(error)
 groups, _ = spare_groups(layout)
 groups = {group: members for group, members in groups.items() if members["spares"]}
+
+
+def centre_of(group):
+    return group_centre(layout, groups[group]["spares"] + groups[group]["lent"])
+
+
+def lend(instance):
+    renamed[instance] = "eco_" + instance[len("spare_"):]
+    if instance + "_tie" in layout.components:
+        renamed[instance + "_tie"] = renamed[instance] + "_tie"
+
 if not groups:
     fail(f"no spare group in {arguments.source}")
 
 removed = set()
 moved = {}
+renamed = {}
 dropped_pins = set()
 added_pins = {}
 xs = [x for x, _ in layout.die]
@@ -50,7 +66,7 @@ ys = [y for _, y in layout.die]
 if arguments.spoil == "right-half":
     middle = layout.um(min(xs) + max(xs)) / 2
     for group, members in groups.items():
-        if group_centre(layout, members["spares"])[0] > middle:
+        if centre_of(group)[0] > middle:
             removed.update(members["spares"] + members["ties"])
     dropped_pins = {(instance, pin) for instance, pin in layout.net_of if instance in removed}
     summary = f"{len(removed)} spares and ties removed"
@@ -66,7 +82,7 @@ elif arguments.spoil == "corner":
         return min(abs(x - point[0]) + abs(y - point[1]) for x, y in clocks)
 
     corner = max(((layout.um(x), layout.um(y)) for x, y in layout.die), key=clearance)
-    centre = group_centre(layout, groups[group]["spares"])
+    centre = centre_of(group)
     boxes = [layout.box(instance) for instance in members]
     half_width = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) / 2 + 5
     half_height = (max(box[3] for box in boxes) - min(box[1] for box in boxes)) / 2 + 5
@@ -112,6 +128,55 @@ elif arguments.spoil == "driven-output":
     added_pins[net] = spare
     summary = f"{spare[0]} {spare[1]} added to net {net}"
 
+elif arguments.spoil == "lent-kind":
+    middle = layout.um(min(xs) + max(xs)) / 2
+    for group in sorted(groups):
+        if centre_of(group)[0] > middle:
+            for instance in groups[group]["spares"]:
+                if layout.components[instance][0] == "sg13g2_o21ai_1":
+                    lend(instance)
+    if not renamed:
+        fail("no O21AI spare in the right half")
+    summary = f"{sum(1 for name in renamed if not name.endswith('_tie'))} O21AI spares lent"
+
+elif arguments.spoil == "vanished":
+    group = sorted(groups)[0]
+    instance = next((instance for instance in sorted(groups[group]["spares"])
+                     if instance + "_tie" in layout.components), None)
+    if instance is None:
+        fail(f"no spare with a tie in group {group}")
+    removed.update({instance, instance + "_tie"})
+    dropped_pins = {(other, pin) for other, pin in layout.net_of if other in removed}
+    summary = f"{instance} and its tie removed"
+
+elif arguments.spoil == "lent-inverter":
+    # The die's own middle is the notch's inner corner, so the middle of the groups is taken instead
+    points = [centre_of(group) for group in groups]
+    middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    def away(point, centre):
+        return abs(point[0] - centre[0]) + abs(point[1] - centre[1])
+
+    group = min(sorted(groups), key=lambda group: away(centre_of(group), middle))
+    inverters = sorted(instance for instance in groups[group]["spares"]
+                       if layout.components[instance][0] == "sg13g2_inv_1")
+    if len(inverters) < 2:
+        fail(f"group {group} holds {len(inverters)} spare inverters, not two")
+    inverter = inverters[0]
+    if (inverter, "A") not in layout.net_of:
+        fail(f"{inverter} A is on no net")
+    centre = centre_of(group)
+    net = min(sorted(net for net, driver in layout.drivers.items()
+                     if kind[driver] == "logic" and net not in layout.clock_nets and layout.loads[net]),
+              key=lambda net: away(layout.centre(layout.drivers[net]), centre), default=None)
+    if net is None:
+        fail("no net of the logic")
+    lend(inverter)
+    dropped_pins = {(inverter, "A")}
+    added_pins[net] = (renamed[inverter], "A")
+    summary = (f"{inverter} of group {group} ({centre[0]:.0f} {centre[1]:.0f}) lent as {renamed[inverter]}, its A "
+               f"moved to net {net}")
+
 
 # The copy, with the component and net counts kept right
 def connection(instance, pin):
@@ -135,6 +200,8 @@ def flush_component(text):
     words = text.split()
     if words[1] in removed:
         return []
+    if words[1] in renamed:
+        text = text.replace(f"- {words[1]} ", f"- {renamed[words[1]]} ", 1)
     if words[1] in moved:
         x, y = moved[words[1]]
         text = re.sub(r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \)", lambda match: f"+ {match.group(1)} ( {x} {y} )", text,
@@ -148,6 +215,9 @@ def flush_net(text):
         return []
     for instance, pin in drop_by_net.get(net, []):
         text = connection(instance, pin).sub("", text, count=1)
+    for instance, _ in layout.connections.get(net, []):
+        if instance in renamed:
+            text = re.sub(r"\(\s*" + re.escape(instance) + r"\s", f"( {renamed[instance]} ", text)
     if net in added_pins:
         instance, pin = added_pins[net]
         text = text.replace(f"- {net} ", f"- {net} ( {instance} {pin} ) ", 1)

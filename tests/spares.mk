@@ -16,22 +16,25 @@ spare_reach = python3 scripts/spare_reach.py $(1) --lefs "$(KIT_LEFS)" --group "
 spoil_spares = python3 scripts/spoil_spares.py $(1) $(SPARE_DEF) $(SPARE_BUILD)/$(1).def --lefs "$(KIT_LEFS)" && \
 	! cmp -s $(SPARE_DEF) $(SPARE_BUILD)/$(1).def
 
-.PHONY: spare-reach spare-reach-fails
+.PHONY: spare-reach spare-reach-fails spare-reach-lent
 
 spare-reach:
 	@test -f $(SPARE_DEF) || { echo "FAIL: no layout at $(SPARE_DEF)"; exit 1; }
 	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/spare_reach.txt
 	@$(call spare_reach,$(SPARE_DEF),$(REPORTS)/spare_reach.txt)
 
-# Four spoiled copies, each of which must fail for its own reason: the groups of the die's right half removed
+# Six spoiled copies, each of which must fail for its own reason: the groups of the die's right half removed
 # (logic reach), one group moved into a corner away from the trees (clock reach), one spare input taken off its
-# tie and one spare output put on a net of the logic (connections). The copies are removed once all have failed.
-spare-reach-fails:
+# tie and one spare output put on a net of the logic (connections), the O21AI of every group in the right half lent
+# to a metal change (logic reach of that kind), and one spare removed outright (group composition). A copy with one
+# inverter lent must pass. The copies are removed once all have been judged.
+SPOILS = right-half corner open-input driven-output lent-kind vanished
+spare-reach-fails: spare-reach-lent
 	@test -f $(SPARE_DEF) || { echo "FAIL: no layout at $(SPARE_DEF)"; exit 1; }
-	@mkdir -p $(SPARE_BUILD) && rm -f $(SPARE_BUILD)/*.txt
+	@mkdir -p $(SPARE_BUILD) && rm -f $(SPOILS:%=$(SPARE_BUILD)/%.txt)
 	$(call spoil_spares,right-half)
 	! $(call spare_reach,$(SPARE_BUILD)/right-half.def,$(SPARE_BUILD)/right-half.txt) > /dev/null
-	grep '^spare_reach: FAIL logic reach' $(SPARE_BUILD)/right-half.txt
+	grep -m 3 '^spare_reach: FAIL logic reach' $(SPARE_BUILD)/right-half.txt
 	$(call spoil_spares,corner)
 	! $(call spare_reach,$(SPARE_BUILD)/corner.def,$(SPARE_BUILD)/corner.txt) > /dev/null
 	grep '^spare_reach: FAIL clock reach' $(SPARE_BUILD)/corner.txt
@@ -41,5 +44,21 @@ spare-reach-fails:
 	$(call spoil_spares,driven-output)
 	! $(call spare_reach,$(SPARE_BUILD)/driven-output.def,$(SPARE_BUILD)/driven-output.txt) > /dev/null
 	grep -E '^spare_reach: FAIL connection: spare_\S+ \S+ drives net' $(SPARE_BUILD)/driven-output.txt
-	rm -f $(SPARE_BUILD)/*.def
-	@echo "spare reach: the four spoiled layouts failed, each for its own reason"
+	$(call spoil_spares,lent-kind)
+	! $(call spare_reach,$(SPARE_BUILD)/lent-kind.def,$(SPARE_BUILD)/lent-kind.txt) > /dev/null
+	grep -m 3 -E '^spare_reach: FAIL logic reach: .*: o21ai [0-9.]+ um > $(SPARE_REACH_UM) um' $(SPARE_BUILD)/lent-kind.txt
+	$(call spoil_spares,vanished)
+	! $(call spare_reach,$(SPARE_BUILD)/vanished.def,$(SPARE_BUILD)/vanished.txt) > /dev/null
+	grep -E '^spare_reach: FAIL group: \S+ lacks 1 ' $(SPARE_BUILD)/vanished.txt
+	rm -f $(SPOILS:%=$(SPARE_BUILD)/%.def)
+	@echo "spare reach: the six spoiled layouts failed, each for its own reason, and the lent inverter passed"
+
+# One inverter of a middle group lent, its input on a net of the logic: the group's other inverter still serves
+spare-reach-lent:
+	@test -f $(SPARE_DEF) || { echo "FAIL: no layout at $(SPARE_DEF)"; exit 1; }
+	@mkdir -p $(SPARE_BUILD) && rm -f $(SPARE_BUILD)/lent-inverter.txt
+	$(call spoil_spares,lent-inverter)
+	$(call spare_reach,$(SPARE_BUILD)/lent-inverter.def,$(SPARE_BUILD)/lent-inverter.txt) > /dev/null
+	grep -E '^\S+ +[0-9]+ of [0-9]+ +inv 1$$' $(SPARE_BUILD)/lent-inverter.txt
+	grep '^spare_reach: PASS logic reach' $(SPARE_BUILD)/lent-inverter.txt
+	rm -f $(SPARE_BUILD)/lent-inverter.def
