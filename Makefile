@@ -228,7 +228,7 @@ check-views-fails: $(VIEWS)/$(DESIGN).lef
 # Own checks of the routed layout that sign-off does not make, on sign-off's extracted parasitics: utilization
 # and the floorplan rules, the clk_core tree at the slow corner, and the AFE window margin of every lane at both
 # corners, written as a table
-PARASITICS := build/signoff/$(DESIGN)/parasitics
+PARASITICS := build/signoff/$(DESIGN)-eco/parasitics
 SLOW_SPEF := $(PARASITICS)/slow_1p08V_125C.spef
 FAST_SPEF := $(PARASITICS)/fast_1p32V_m40C.spef
 ROUTED_DEF := $(abspath $(FINAL).def)
@@ -286,22 +286,26 @@ hold-cells:
 	ROWS="$(foreach session,func_slow shift_slow func_fast shift_fast,$(abspath $(HOLD_CELLS)/$(session).tsv))" \
 		TABLE=$(abspath $(REPORTS)/hold_cells.txt) openroad -exit -no_init scripts/hold_cells.tcl
 
-# Sign-off from a clean checkout: the layout from synthesis, GDS and views, then sign-off and the own checks. Both
-# run, and either failing fails the target.
-signoff: $(BUILD)/final.gds signoff/$(DESIGN).power.toml views picture
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+# Sign-off from a clean checkout: the 1.3 layout from synthesis, held to its release hash, the metal-only ECO of
+# 1.4 on it, GDS and views, then sign-off of the ECO and the own checks. All run, and any failing fails the target.
+signoff: base-check $(BUILD)/final.gds $(BUILD)/base.gds signoff/$(DESIGN).power.toml views picture
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \
 	$(MAKE) --no-print-directory spare-reach-fails || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
-	$(MAKE) --no-print-directory compare-releases || status=1; \
-	$(MAKE) --no-print-directory compare-releases-fails || status=1; \
+	$(MAKE) --no-print-directory compare-eco || status=1; \
+	$(MAKE) --no-print-directory gds-xor || status=1; \
+	$(MAKE) --no-print-directory gds-xor-fails || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory reset-pulse || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory rx-reset-pulses-eco || status=1; \
+	$(MAKE) --no-print-directory restart-bench-fails || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def \
+		SCAN_REPORT=$(REPORTS)/metal_eco.log || status=1; \
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
 	exit $$status
 
@@ -313,9 +317,10 @@ early: $(BUILD)/place.def
 equivalence: $(BUILD)/place.def
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
 
-# The final netlist against the RTL
-final-equivalence: $(FINAL).def
-	$(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
+# The final netlist against the released function, the RTL with the patches of eco/
+final-equivalence: $(FINAL).def $(BUILD)/functional_eco/rtl/.patched
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) \
+		$(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
 
 # Spare cells on the placed design, whose clock tree is not built yet
 spare-reach-placed: $(BUILD)/place.def
@@ -335,7 +340,11 @@ check-floorplan-fails: $(BUILD)/place.def
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: signoff-bench sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place spare-reach-placed early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+# The same for the released function: the RTL and the bench with the patches of eco/
+signoff-bench-eco: $(BUILD)/functional_eco/rtl/.patched
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco
+
+ci: signoff-bench signoff-bench-eco sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place spare-reach-placed early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)

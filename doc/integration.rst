@@ -1,7 +1,19 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 023, the first sign-off of release 1.3, whose layout the release run 024 rebuilt byte for byte, unless stated otherwise. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 023, the first sign-off of release 1.3, whose layout the release run 024 rebuilt byte for byte, unless stated otherwise; section Changes in release 1.4 gives what the metal-only change of 1.4 moved. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a metal-only change of release 1.3: EVENTS gains bit 6, RESTART, which sets with SLIP when the receive FIFO restarts after an ``rx_rst_n`` reset and never for a slip while the FIFO runs, and ID reads 0xECA1_0002 (interface, register table; specification, section Receive path and decimators). RESTART and SLIP set at the same ``clk_core`` edge, the one after the edge at which the read side restarts and STATUS.FIFO_RUN rises. Nothing else at the ports or registers changes. The change is made with 13 of the 1.3 spare cells and new wires alone (specification, sections Spare cells and The first change: release 1.4): no cell is added, removed, moved or resized, and the base layers, pins, outline and power grid are those of 1.3.
+
+For the chip:
+
+- Masks. The new masks are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1, and TopVia1, TopMetal1, TopVia2 and TopMetal2, is unchanged (``make gds-xor``).
+- Abstract. The LEF equals 1.3's as ``make check-abstract`` compares it.
+- Spare cells. 13 spares are used and renamed ``eco_*`` with their ties; 467 are left (section Spare cells of the specification lists what is left in each group).
+- Scan chains. The two new registers are on chains 5 and 6, which now hold 513 registers each (section Test).
 
 Changes in release 1.3
 ----------------------
@@ -390,11 +402,11 @@ The window is that of the other ports in shift, 0 to 10 ns after the clock edge 
      - 0
      - ``u_interpolator.reference_previous[15]`` to ``u_coarse_correlator.lanes[22].lane_unit.sum[16]``
    * - 5
-     - 512
+     - 513
      - 0
      - ``u_coarse_correlator.lanes[22].lane_unit.sum[19]`` to ``u_coarse_correlator.passes_limit[0]``
    * - 6
-     - 512
+     - 513
      - 0
      - ``u_coarse_correlator.passes_limit[6]`` to ``u_tx_history.g_bank[7].write_data[9]``
    * - 7
@@ -402,7 +414,7 @@ The window is that of the other ports in shift, 0 to 10 ns after the clock edge 
      - 1
      - ``u_drift_tracker.delay[31]`` to ``u_apb_reset.release_n``
 
-The chains hold all 4,096 registers (4,094 in 1.1), 512 on each, and are ordered by clock domain. The 60 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,098 registers (4,096 in 1.3), 512 on each but chains 5 and 6, and are ordered by clock domain. Release 1.4 put its two new registers, made from spare flops, into chain 5 between ``u_rx_fifo.gray_stage3[1]`` and ``u_rx_fifo.gray_stage2[0]`` (``u_rx_fifo.restart``) and into chain 6 between ``u_csr.slips[8]`` and ``u_csr.slips[7]`` (``u_csr.events[6]``); the first and last registers are unchanged. The 58 unused spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
 Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.9 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 

@@ -620,7 +620,9 @@ The budget holds for one spare stage spliced into a net whose driver or load is 
 
 A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps. That is well inside the 0.21 ns left under the skew limit in run 023 and the 0.12 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate. The check measures to the cells of every tree; ``rx_fclk`` and ``clk_apb`` have cells only by the notch and in the right column, so a spare flop is moved to those trees only from the ``capture``, ``fifo`` and ``apb`` groups.
 
-``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and the clock reach of each group, and ``make signoff`` fails where either is over its limit. It also requires every group to be full, every spare and tie to be fixed, every spare input on its tie and every spare output open. ``make spare-reach-fails`` shows it failing on four spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, and one spare output put on a net of the logic. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
+Once a change has used spares, reach is judged kind by kind. A group counts, for each kind of the full group, for the unused spares of that kind that it still holds, and every logic cell must have a group holding an unused spare of every kind within 250 um. The group's centre stays where it was, since the used spares (renamed ``eco_*``, see below) still count for its box. Every group must still add up to a full group when its ``eco_*`` cells are counted with its spares, so a spare that went missing fails. A change therefore takes at most one of a double (inverter, NAND2, flop) from a group, and a single kind only from a group whose logic has another group with that kind in reach. Where a change cannot keep to that, the cells that lose a kind are listed by the check, which fails; the limit is not raised.
+
+``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and kind and the clock reach of each group, lists what is left in each group, and ``make signoff`` fails where either reach is over its limit. It also requires every spare and tie to be fixed, every unused spare input on its tie and every unused spare output open. ``make spare-reach-fails`` shows it failing on six spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, one spare output put on a net of the logic, the O21AI of every group on the right half lent (reach of that kind), and one spare removed from its group. A copy with one inverter lent from a group in the middle must pass. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
 
 Connections
 ^^^^^^^^^^^
@@ -631,7 +633,7 @@ The spare flops' clock pins sit on the ``clk_core`` tree. The alternative, a tie
 
 How a metal-only change uses a spare flop:
 
-- Clock domain. It is already a ``clk_core`` register. For ``rx_fclk``, ``clk_apb`` or a gated branch, its clock pin is cut from its leaf net and joined to the nearest rising-edge leaf net of that tree that drives fewer than eight sinks (the kit's fanout limit, which binds clock nets too), never to the capture registers' leaves, whose lanes are matched. For a new enable the group's spare clock gate is used: its ``CLK`` is joined to the net that feeds the nearest existing clock gate's ``CLK``, so that its branch has the depth of the block's other gated branches rather than a gate delay more than a leaf, its ``GATE`` to the enable and its ``SCE`` to ``scan_en``. Hold on the new links is checked by sign-off after the change; the group's buffer is the only delay cell that a metal change has at hand.
+- Clock domain. It is already a ``clk_core`` register, on a free-running leaf. A register that the RTL puts behind an existing gate may stay there when its next value equals its own value whenever that gate is shut: the gate then only saves power, and the spare's clock pin draws that power already. Otherwise, for ``rx_fclk``, ``clk_apb`` or a gated branch, its clock pin is cut from its leaf net and joined to the nearest rising-edge leaf net of that tree that drives fewer than eight sinks (the kit's fanout limit, which binds clock nets too), never to the capture registers' leaves, whose lanes are matched. For a new enable the group's spare clock gate is used: its ``CLK`` is joined to the net that feeds the nearest existing clock gate's ``CLK``, so that its branch has the depth of the block's other gated branches rather than a gate delay more than a leaf, its ``GATE`` to the enable and its ``SCE`` to ``scan_en``. Hold on the new links is checked by sign-off after the change; the group's buffer is the only delay cell that a metal change has at hand.
 - Reset. ``RESET_B`` is cut from its tie and joined to the domain's synchronized reset, the net that the domain's ``reset_sync`` drives (its output after the ``test_mode`` bypass), never to the ``RESET_B`` of a synchronizer's own register, whose reset comes raw from a port. A flop that needs no reset takes the group's tie-high instead.
 - Scan. The chain link between two neighbouring registers of the same tree is cut: the earlier register's ``Q`` goes to the spare's ``SCD``, the spare's ``Q`` to the later register's ``SCD``, and ``SCE`` joins the nearest ``scan_en`` buffer net. The chain grows by one; a link to another tree needs a lockup latch, so a spare flop is stitched only between registers of its own tree.
 - Data. ``D`` is cut from its tie and joined to the new logic, and ``Q`` drives its loads.
@@ -641,7 +643,7 @@ After the change, sign-off runs again in both modes, and the scan shift simulati
 Keeping them
 ^^^^^^^^^^^^
 
-Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses, and its tie, to ``eco_<group>_<kind>_<n>``, so that the cell is logic from then on and every rule below applies to the unused spares alone; a group that has lent a cell stops counting as full, and the reach check then shows which logic has lost its full group. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 990 cells count in the placed instances.
+Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses, and its tie, to ``eco_<group>_<kind>_<n>``, so that the cell is logic from then on and every rule below applies to the unused spares alone. The name keeps the group and kind, which the reach check counts (section Reach). A used tie stays where it is: it may still hold some inputs of its cell low, give a constant to another fix, or drive nothing. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 990 cells count in the placed instances.
 
 Checks with the spares in:
 
@@ -649,6 +651,66 @@ Checks with the spares in:
 - The floorplan check and the scan chain tracer expect the spare flops off the chains and still fail on any other flop that no chain reaches, and on a spare flop that one does.
 - The gate-level bench, the reset X check on the netlist and the scan shift simulation run with the spares in. A spare's output is open and its inputs are constant, so none of them sees it.
 - The reach check is the only one that judges open outputs and tied inputs, and only for ``spare_*`` cells; any other open or floating pin is for sign-off's structure and routing checks, which have no entry for spares.
+
+Masks
+^^^^^
+
+Every cell of the kit has its pins on Metal1, and the block routes signals on Metal1 to Metal5, so a metal-only change of this block may touch nine masks: Metal1 to Metal5 and Via1 to Via4. Everything below Metal1, the contacts (Cont) included, belongs to the cells and is never touched. TopVia1 and TopMetal1 carry only the power grid, and TopVia2 and TopMetal2 are the chip's, so those four are held by every change. Metal5 also carries the grid's lower straps, which a change must leave as they are; its signal wires may change.
+
+Metal4 and Metal5, with Via3 and Via4, could be held as well, but only if no net that the change routes again had wire on them. The router gives up a touched net's old wire whole and routes it again, so a touched net that crossed the macros or the right arm on Metal4 or Metal5 changes those masks. Holding them would take an old wire cut back by hand where a pin leaves it, and a new branch joined to an old wire where a pin arrives, which this flow does not do. Release 1.4 therefore holds only the four top masks: it touches a dozen existing nets that ran on Metal4 and Metal5, and its new nets use both. ``make gds-xor`` lists the masks that a change touched, with the count of differing shapes on each, and fails on any change below Metal1 or on a held mask; the integration notes list the masks to make.
+
+The first change: release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimators) with spare cells alone. ``eco/restart_bit.patch`` is the RTL change. ``make eco-diff`` synthesizes the patched copy with 1.3's script and settings, and the equivalence checker compares it with 1.3's synthesis netlist, registers paired by name. It finds six changed points: the data of ``u_csr.ack_rdata[0]`` and ``[1]`` (the ID), two new registers (``u_rx_fifo.restart`` and ``u_csr.events[6]``), and two points that read them (``u_csr.ack_rdata[6]`` and the enable of the events clock gate).
+
+``eco/restart_map.tcl`` is the map from those points to spare cells, one readable line a connection, and ``flow/metal_eco.tcl`` carries it out on the rebuilt 1.3 database. The stage stops unless the map covers exactly the points of the comparison, and unless no cell was added, removed, moved, resized or renamed other than the used spares. The map takes 13 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare (group)
+     - New name
+     - Function
+     - Joins
+   * - mux2 (``fifo``)
+     - ``eco_fifo_mux2_0``
+     - next value of the restart flag: the slip register's next value while the read side waits, 0 while it runs (A1 stays on its tie)
+     - A0 on the slip register's D net, S on ``running``
+   * - flop (``grid12``)
+     - ``eco_grid12_flop_0``
+     - ``u_rx_fifo.restart``
+     - D from the mux; its leaf of ``clk_core`` as before; RESET_B on a leaf of the core reset tree; scan between two FIFO registers
+   * - inv (``grid12``)
+     - ``eco_grid12_inv_0``
+     - restart inverted, to the event term
+     - 
+   * - o21ai (``portin``)
+     - ``eco_portin_o21ai_0``
+     - RESTART kept unless a clearing write: not (events[6] and not (EVENTS write and data bit 6))
+     - the EVENTS write decode and the inverted write data bit 6, both already in the netlist
+   * - nand2 (``grid13``)
+     - ``eco_grid13_nand2_0``
+     - next value of events[6]: kept or a new restart
+     - 
+   * - flop (``grid15``)
+     - ``eco_grid15_flop_0``
+     - ``u_csr.events[6]``
+     - its leaf of ``clk_core`` as before; RESET_B on a leaf of the core reset tree; scan between two SLIPS registers
+   * - nand2 (``apb``), inv (``apb``), nand2 (``gap01``), nand2 (``grid15``)
+     - ``eco_apb_nand2_0``, ``eco_apb_inv_0``, ``eco_gap01_nand2_0``, ``eco_grid15_nand2_0``
+     - read of bit 6: the old read value, or events[6] where EVENTS is read and the access is a mapped read
+     - the EVENTS read decode and the mapped-read term, both already in the netlist; the read register's D
+   * - inv (``gap01``), inv (``grid15``), nand2 (``gap02``)
+     - ``eco_gap01_inv_0``, ``eco_grid15_inv_0``, ``eco_gap02_nand2_0``
+     - ID bit 1: the other read terms or the decode of address 0
+     - ahead of the AND with the mapped-read term
+
+ID bit 0 needs no spare: the gate that adds the decode of address 0 to it takes a constant 0 instead, from the tie that ``eco_grid13_nand2_0`` no longer needs. ``events[6]`` stays on its flop's free-running leaf (section Connections): its next value is its own value whenever the events gate is shut, because the gate opens for every write to EVENTS and for every event, and RESTART never sets without SLIP. The gate's enable therefore keeps its 1.3 logic, and the clock tree is unchanged but for the two renamed sinks. Both flops take their reset from the nearest leaf of the core reset tree that has room under the fanout limit, and go into a chain between two neighbouring registers of their own tree, so two chains grow by one flop.
+
+The map keeps to the reach rule of section Reach. The doubles come one from a group, and the two single kinds from ``fifo`` and ``portin``, whose logic has another group with a mux and an O21AI within 250 um. A first map that took the O21AI and an OR2 from ``gap01``, nearer the register logic, left eight cells of the right column up to 274 um from those kinds. The register reads have several ns of slack, so the longer wires cost nothing that matters (the timing of the new paths is in the integration notes).
+
+The touched nets, 42 of them with the 13 new ones, lose their wires and are routed again by incremental global and detailed routing, which leaves every other net as it was. Sign-off then runs on the result with ``signoff/dalry_eca_eco.toml``, whose ``[frozen]`` table holds the base layers, pins, pin order, outline and clock tree of the rebuilt 1.3 layout, and the four held masks.
 
 Clock trees
 -----------

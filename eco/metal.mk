@@ -17,3 +17,27 @@ $(METAL_ECO_FINAL).def: $(METAL_ECO)/route.stamp
 metal-eco: $(METAL_ECO_FINAL).def
 
 .PHONY: metal-eco
+
+# The ECO layout against the 1.3 layout: spares used by kind and group, nets routed again, and no cell added,
+# removed, moved or resized
+compare-eco: $(METAL_ECO_FINAL).def
+	$(call base_check,$(BASE_LAYOUT).def)
+	METAL_ECO=1 $(call compare_layouts,$(BASE_LAYOUT).def,$(METAL_ECO_FINAL).def,$(METAL_ECO)/compare.txt) \
+		|| { tail -3 $(METAL_ECO)/compare.txt.log; exit 1; }
+	@grep -v -E '^  (rewired|new net) ' $(METAL_ECO)/compare.txt
+
+# The same on two spoiled copies of the ECO layout, each of which must fail: one cell moved right by a site, and
+# one inverter swapped for the next size
+compare-eco-fails: $(METAL_ECO_FINAL).def
+	awk '!done && /^ *- [^ ]+ sg13g2_(nand|nor)[^ ]* .*PLACED \( [0-9]+ [0-9]+ \)/ { \
+		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+		sub(/\( [0-9]+ /, "( " x + 480 " "); done = 1 } { print }' $(METAL_ECO_FINAL).def > $(METAL_ECO)/spoiled_moved.def
+	! METAL_ECO=1 $(call compare_layouts,$(BASE_LAYOUT).def,$(METAL_ECO)/spoiled_moved.def,$(METAL_ECO)/compare_moved.txt)
+	grep '^FAIL moved' $(METAL_ECO)/compare_moved.txt
+	awk '!done && /^ *- [^ ]+ sg13g2_inv_1 .*PLACED/ { sub(/sg13g2_inv_1/, "sg13g2_inv_2"); done = 1 } { print }' \
+		$(METAL_ECO_FINAL).def > $(METAL_ECO)/spoiled_resized.def
+	! METAL_ECO=1 $(call compare_layouts,$(BASE_LAYOUT).def,$(METAL_ECO)/spoiled_resized.def,$(METAL_ECO)/compare_resized.txt)
+	grep '^FAIL resized' $(METAL_ECO)/compare_resized.txt
+	rm -f $(METAL_ECO)/spoiled_*.def
+
+.PHONY: compare-eco compare-eco-fails

@@ -1,6 +1,7 @@
 # Release 1.4 on spare cells: EVENTS.RESTART and ID 0xECA1_0002. Names are those of the 1.3 layout.
-# Doubles (inverters, NAND2, flops) are taken at most one from a group, and single kinds only where the plan's
-# reach rule allows, so that the groups keep what the next change needs.
+# Doubles (inverters, NAND2, flops) are taken at most one from a group, and single kinds only from groups whose
+# logic has another group with that kind in reach (fifo, portin), so that every cell keeps every kind within the
+# plan's 250 um. That costs longer wires on the register reads, which have several ns of slack.
 
 # Restart flag of the FIFO's read side
 # restart <= slip's next value while the read side waits; the mux's A1 stays on its tie, so it loads 0 while the
@@ -25,7 +26,7 @@ drive $restart_inverter Y eco_restart_n
 # events[6] sits on its flop's free-running leaf. Its next value holds whenever the events gate is shut, since
 # the gate opens for every write to EVENTS and every event, and RESTART never comes without SLIP. So it needs
 # no clock of its own, and the gate's enable need not change.
-set clear_term [use_spare spare_gap01_o21ai_0]
+set clear_term [use_spare spare_portin_o21ai_0]
 connect $clear_term A1 [net_of _21030_ Y]
 connect $clear_term A2 [net_of _24404_ Y]
 drive $clear_term Y eco_events_6_kept_n
@@ -70,13 +71,21 @@ covers data {u_csr.ack_rdata[6]$_DFF_P_} $read_bit
 
 # ID 0xECA1_0001 to 0xECA1_0002
 # _23479_ decodes address 0. Bit 0 loses that term, which a constant from a freed tie replaces, and bit 1 gains
-# it ahead of the and with the mapped-read term.
+# it, as a NAND2 of the two inverted terms, ahead of the and with the mapped-read term.
 connect _23480_ B1 [tie_of $event_term]
 covers data {u_csr.ack_rdata[0]$_DFF_P_} _23480_ B1 low
 
-set id_bit [use_spare spare_gap01_or2_0]
-connect $id_bit A [net_of _23527_ A]
-connect $id_bit B [net_of _23479_ Y]
-drive $id_bit X eco_rdata_1_term
+set address_term_n [use_spare spare_gap01_inv_0]
+connect $address_term_n A [net_of _23527_ A]
+drive $address_term_n Y eco_rdata_1_others_n
+
+set id_select_n [use_spare spare_grid15_inv_0]
+connect $id_select_n A [net_of _23479_ Y]
+drive $id_select_n Y eco_read_id_n
+
+set id_bit [use_spare spare_gap02_nand2_0]
+connect $id_bit A eco_rdata_1_others_n
+connect $id_bit B eco_read_id_n
+drive $id_bit Y eco_rdata_1_term
 connect _23527_ A eco_rdata_1_term
 covers data {u_csr.ack_rdata[1]$_DFF_P_} $id_bit

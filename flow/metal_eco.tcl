@@ -227,6 +227,63 @@ foreach point [dict keys $changed_points] {
 }
 puts "metal eco: the map covers the [dict size $compared] changed points of the comparison"
 
+# Chains as they now run, in the stitching lines that the scan check reads. A step may pass a lockup latch and
+# the repair's strings of buffers, inverters and delay cells.
+proc chain_step {net} {
+    set start [$net getName]
+    set nets [list $net]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set found {}
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[is_scan_flop $inst] && $pin eq "SCD"} {
+                    lappend found [list flop $inst]
+                } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+                    lappend found [list latch $inst]
+                } elseif {[string match sg13g2_inv_* $master] && $pin eq "A"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        if {[llength $found] == 1} { return [lindex $found 0] }
+        if {[llength $found] > 1} { error "metal eco: the chain forks after $start" }
+        set nets $next
+    }
+    error "metal eco: the chain stops after $start"
+}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [port_net "scan_in\[$chain\]"]
+    set flops {}
+    while 1 {
+        lassign [chain_step $net] kind object
+        if {$kind eq "port"} break
+        if {$kind eq "flop"} { lappend flops $object }
+        set net [[$object findITerm Q] getNet]
+    }
+    if {$object ne "scan_out\[$chain\]"} { error "metal eco: chain $chain ends at $object" }
+    puts [format "scan: chain %d, %d flops, from %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] \
+        [[lindex $flops end] getName]]
+    foreach inst $flops {
+        if {[dict exists $used [$inst getName]]} { puts "metal eco: [$inst getName] is on chain $chain" }
+    }
+    incr chained [llength $flops]
+}
+set scan_flops [llength [lmap inst [$block getInsts] {
+    if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
+    set inst
+}]]
+if {$chained != $scan_flops} { error "metal eco: $chained of $scan_flops scan flops on the chains" }
+
 # What changed
 # Only used spares and their ties may have a new name; no cell may be added, removed, moved, resized or swapped.
 set cells_after [cell_snapshot]

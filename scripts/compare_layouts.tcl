@@ -1,11 +1,14 @@
 # An ECO layout against its base: cells added, removed and moved, nets whose wiring changed, and the outline,
 # pins, macros, power grid and clock-tree cells, which must stay as they were. With RELEASE_COMPARE=1, a release
 # laid out again against the previous one: moves, sizes, cells and wiring are counted, and only the outline,
-# pins, macros and power grid must stay.
-# BASE_DEF=... ECO_DEF=... REPORT=... [ALLOWED_MOVES=file] [RELEASE_COMPARE=1] openroad -exit -no_init scripts/compare_layouts.tcl
+# pins, macros and power grid must stay. With METAL_ECO=1, a metal-only change: spares renamed eco_* are paired
+# with their old names, the spares used are counted by kind and group, and any cell added, removed, moved or
+# resized fails.
+# BASE_DEF=... ECO_DEF=... REPORT=... [ALLOWED_MOVES=file] [RELEASE_COMPARE=1 | METAL_ECO=1] openroad -exit -no_init scripts/compare_layouts.tcl
 
 source [file dirname [file normalize [info script]]]/checkout_path.tcl
 set release [expr {[info exists ::env(RELEASE_COMPARE)] && $::env(RELEASE_COMPARE) eq "1"}]
+set metal [expr {[info exists ::env(METAL_ECO)] && $::env(METAL_ECO) eq "1"}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -158,6 +161,21 @@ if {[info exists ::env(ALLOWED_MOVES)] && $::env(ALLOWED_MOVES) ne ""} {
 
 set base [summary [load_layout $::env(BASE_DEF)]]
 set eco [summary [load_layout $::env(ECO_DEF)]]
+
+# Used spares of a metal-only change, under their new names in the base too
+set used {}
+if {$metal} {
+    foreach name [dict keys [dict get $eco cells]] {
+        if {![regexp {^eco_(.+)$} $name -> rest] || ![dict exists $base cells spare_$rest]} continue
+        foreach key {cells kinds clock_cells} {
+            if {![dict exists $base $key spare_$rest]} continue
+            set value [dict get $base $key spare_$rest]
+            dict unset base $key spare_$rest
+            dict set base $key $name $value
+        }
+        if {[regexp {^eco_([a-z]+[0-9]*)_([a-z0-9]+)_[0-9]+$} $name -> group kind]} { dict lappend used $kind $group }
+    }
+}
 if {$release} {
     say "compare_layouts: release [checkout_path $::env(ECO_DEF)] against the previous release [checkout_path $::env(BASE_DEF)]"
 } else {
@@ -247,11 +265,23 @@ if {$release} {
 } else {
     say "Cells added: [llength $added]; removed: [llength $removed]; moved, turned or resized: [llength $changed]"
 }
+if {$metal} {
+    set count 0
+    dict for {kind groups} $used { incr count [llength $groups] }
+    say "Spares used: $count, renamed eco_* with their ties"
+    foreach kind [lsort [dict keys $used]] { say "  $kind: [llength [dict get $used $kind]] ([join [lsort [dict get $used $kind]] ", "])" }
+    foreach name $added { fail "added $name [lindex [dict get $eco cells $name] 0]" }
+    foreach name $removed { fail "removed $name [lindex [dict get $base cells $name] 0]" }
+    set added {}
+    set removed {}
+}
 foreach name $added { say "  added $name [lindex [dict get $eco cells $name] 0]" }
 foreach name $removed { say "  removed $name [lindex [dict get $base cells $name] 0]" }
 foreach name $changed {
     set detail "[dict get $base cells $name] -> [dict get $eco cells $name]"
-    if {[dict exists $allowed $name]} {
+    if {$metal} {
+        fail "[expr {[lindex [dict get $base cells $name] 0] ne [lindex [dict get $eco cells $name] 0] ? "resized" : "moved"}] $name $detail"
+    } elseif {[dict exists $allowed $name]} {
         say "  moved $name $detail, listed: [dict get $allowed $name]"
     } else {
         fail "moved $name $detail, not listed"
@@ -299,7 +329,7 @@ foreach {key label} $fixed {
 }
 
 if {$failures} {
-    say "compare_layouts: FAIL, $failures differences that the [expr {$release ? "release" : "ECO"}] may not make"
+    say "compare_layouts: FAIL, $failures differences that the [expr {$release ? "release" : $metal ? "metal-only ECO" : "ECO"}] may not make"
 } else {
     say "compare_layouts: PASS"
 }

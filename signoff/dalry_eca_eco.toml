@@ -114,15 +114,9 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 figure = "power_mw"
 max = 38.2
 
-# No cell of the 1.3 layout is added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
+# No cell of the 1.3 layout moves or is resized. Sign-off pairs cells by name, so each used spare and its tie,
+# renamed eco_*, count once as removed and once as added (26 cells for the 13 spares); make compare-eco pairs
+# them with their old names and fails on any cell added or removed.
 [[goal]]
 figure = "cells_moved"
 max = 0
