@@ -27,7 +27,8 @@ gds-xor:
 
 # Each spoiled copy is compared with ECO_GDS itself, so the one added box is its only difference: a box on Activ
 # and one on TopMetal1 must fail for their own mask, and one on Metal2 must pass with Metal2 changed. A copy that
-# is only rewritten must pass unchanged, and a cut-off file must fail as unreadable.
+# is only rewritten must pass unchanged, a box on layer 255/0 must fail as unknown to the kit, and a cut-off file
+# must fail as unreadable.
 gds-xor-fails:
 	@test -f $(ECO_GDS) || { echo "FAIL: no ECO GDS at $(ECO_GDS)"; exit 1; }
 	@mkdir -p $(GDS_XOR_BUILD) && rm -f $(GDS_XOR_BUILD)/*.txt
@@ -43,8 +44,12 @@ gds-xor-fails:
 	$(call spoil_gds,metal2,10/0)
 	$(call gds_xor,$(ECO_GDS),$(GDS_XOR_BUILD)/metal2.gds,$(GDS_XOR_BUILD)/metal2.txt)
 	grep -Fx 'gds_xor: PASS changed masks: Metal2 (1)' $(GDS_XOR_BUILD)/metal2.txt
+	$(call spoil_gds,unknown,255/0)
+	! $(call gds_xor,$(ECO_GDS),$(GDS_XOR_BUILD)/unknown.gds,$(GDS_XOR_BUILD)/unknown.txt)
+	grep -Fx "gds_xor: FAIL layer not in the kit's table: 255/0" $(GDS_XOR_BUILD)/unknown.txt
 	head -c 1000000 $(ECO_GDS) > $(GDS_XOR_BUILD)/cut.gds
 	! $(call gds_xor,$(ECO_GDS),$(GDS_XOR_BUILD)/cut.gds,$(GDS_XOR_BUILD)/cut.txt)
 	grep '^gds_xor: FAIL cannot read new ' $(GDS_XOR_BUILD)/cut.txt
 	rm -f $(GDS_XOR_BUILD)/*.gds
-	@echo "gds xor: Activ and TopMetal1 failed, Metal2 passed as changed, the rewritten copy passed unchanged"
+	@echo "gds xor: Activ, TopMetal1, 255/0 and the cut-off file failed, each for its own reason;" \
+		"Metal2 passed as changed and the rewritten copy as unchanged"
