@@ -362,3 +362,4 @@ include tests/rx_reset.mk
 include tests/sram_wrapper.mk
 include tests/reset_pulse.mk
 include tests/spares.mk
+include tests/masks.mk

@@ -1,7 +1,7 @@
-# Masks of a metal-only ECO: the ECO's GDS against the release GDS, included by the top Makefile
+# Masks of a metal-only ECO: the ECO's GDS against the 1.3 GDS, included by the top Makefile
 
-BASE_GDS ?= $(BUILD)/final.gds
-ECO_GDS ?= $(BUILD)/metal_eco/final.gds
+BASE_GDS ?= $(BUILD)/base.gds
+ECO_GDS ?= $(BUILD)/final.gds
 # TopVia1, TopMetal1, TopVia2 and TopMetal2 are held whatever this lists; the plan may add Metal4, Via3, Via4, Metal5
 HELD_MASKS ?= TopVia1 TopMetal1 TopVia2 TopMetal2
 GDS_XOR_REPORT ?= $(REPORTS)/gds_xor.txt
