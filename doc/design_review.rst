@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, and release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +140,8 @@ The plan was reviewed before design work by reviewers who had only the statement
    * - B1
      - A fix that uses a spare takes an input off its tie and puts its output on a logic net, so the reach check, the equivalence script and the scan tracer would fail on every layout after the first metal-only change.
      - serious
-     - A metal-only change renames each spare that it uses, and its tie, from ``spare_`` to ``eco_``, so every spare rule applies to the unused spares alone, and a group that lent a cell stops counting as full.
-     - ``make spare-reach`` on the release layout; the renaming is first exercised by the metal-only change that follows 1.3
+     - A metal-only change renames each spare that it uses, and its tie, from ``spare_`` to ``eco_``, so every spare rule applies to the unused spares alone. From release 1.4, reach is judged kind by kind on the unused spares (specification, section Reach).
+     - ``make spare-reach`` on the release layout; ``make spare-reach-fails`` (a lent kind, a vanished spare, a lent inverter that passes); the renaming in release 1.4
    * - B2
      - Building the spare groups changes the layout scripts, so the rebuilt base no longer matched run 019's hash and the 1.2 ECO could not start.
      - serious
@@ -177,6 +177,66 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - The figures come from sign-off's power analysis and the own clock check of run 023, and the wire slope is 1.50 ps/um.
      - sign-off power and ``make check-routed`` in runs 023 and 024
+   * - M1
+     - The map's table gave the O21AI the plain EVENTS write decode. With that net on A1, a clearing write would keep RESTART and an unrelated write with data bit 6 set would clear it.
+     - serious
+     - The netlist uses the inverted write decode (the net that serves bits 0 to 5), so the logic was right and the table was wrong; the table now names the inverted decode and the pin order.
+     - sign-off's equiv and rtl checks on the 1.4 netlist; ``test=restart`` clears RESTART by a write of 1 and keeps it through other writes
+   * - M2
+     - The comparison lists the events gate's enable as changed, and the map leaves it as in 1.3, which reads as a gap in the rule that the map covers every point.
+     - serious
+     - The map has a line for that point that leaves it unchanged with its reason (RESTART never sets without SLIP, which already opens the gate), and the plan says so. events[6] sits on a free-running leaf with a next value that holds whenever the gate is shut.
+     - ``make metal-eco`` (the map covers all six points); sign-off's equiv and rtl checks; ``make final-equivalence``
+   * - M3
+     - Three NAND2 and an inverter on the read decode, the mapped-read term and the old read value cannot make the new read of bit 6 if the old value is only at hand in true polarity.
+     - moderate
+     - The old value's complement is in the netlist (the AOI output that fed the inverter ahead of the read register), and the last NAND2 takes it; the table names it.
+     - sign-off's equiv check; ``test=restart`` and ``test=registers`` read EVENTS
+   * - M4
+     - The plan's section on clock gating called the FIFO's restart-pending flag the restart flag, which clashes with the new ``u_rx_fifo.restart``.
+     - moderate
+     - The older text now says restart-pending flag.
+     - text only
+   * - M5
+     - The used flops are renamed ``eco_*`` while the RTL calls them ``u_rx_fifo.restart`` and ``u_csr.events[6]``, so equivalence steps that pair registers by name would need a map.
+     - moderate
+     - Neither final check pairs by name: sign-off's equiv takes renamed registers, and ``make final-equivalence`` runs its checker in a mode that frees the registers. The netlist comparison of the next change compares synthesis netlists, which keep the RTL names.
+     - sign-off's equiv check and ``make final-equivalence`` on the 1.4 netlist
+   * - M6
+     - ``portin``'s O21AI is about 450 um from the register logic and drives its wire without the group's buffer, outside the reach budget.
+     - minor
+     - The plan states the exception: a new register-to-register path with several ns of slack, not a spare spliced into an existing path.
+     - sign-off timing; the new paths' slack in the integration notes
+   * - M7
+     - The restart flop was said to go between two FIFO registers; a link to an ``rx_fclk`` register of the FIFO would cross trees without a lockup latch.
+     - minor
+     - The stitch takes only registers of the spare's own tree; the plan now names the two ``clk_core`` registers of the pointer synchronizer that it went between.
+     - ``make scan-shift`` on the 1.4 netlist; sign-off timing in shift
+   * - M8
+     - A group of 403 um2 cannot fit in three rows 30 um long and 11 um high, so the reach from cell to spare is longer than the plan's 265 um.
+     - minor
+     - Measured on run 024, a group spans about 37 by 19 um, so its cells lie within about 280 um of the logic (0.45 ns by the plan's formula); the text says so.
+     - ``make spare-reach``
+   * - M9
+     - Metal5 carries grid straps, yet ``make gds-xor`` lets Metal5 change, so a cut strap would pass it.
+     - minor
+     - ``make compare-eco`` compares the grid's special wiring shape by shape with 1.3's and fails on any difference; the plan says so.
+     - ``make compare-eco``
+   * - M10
+     - The resets table and its derivation spoke of one slip only, and a start after ``core_rst_n`` was said to set neither bit, while a late ``rx_rst_n`` release sets both.
+     - minor
+     - Both places now say that the restart also sets RESTART, and the rule for a start after ``core_rst_n`` is stated with and without a pending ``rx_rst_n`` reset.
+     - ``test=restart`` (both resets at their minimum lengths)
+   * - M11
+     - The interface called the integration notes the hand-off notes, and the plan gave a used spare and its tie one name.
+     - minor
+     - One title throughout; the tie is ``eco_<group>_<kind>_<n>_tie``.
+     - text only
+   * - M12
+     - The reach budget rests on run 022's worst slack, while the change starts from 1.3's layout.
+     - minor
+     - Left as it is: run 023's worst setup slack is 0.907 ns, above the 0.85 ns that the budget assumes.
+     - sign-off timing of runs 023 and 024
 
 Known weaknesses
 ----------------

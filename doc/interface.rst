@@ -481,4 +481,4 @@ Shared resources
 Test
 ----
 
-In ``test_mode`` the reset synchronizers pass their reset ports straight through. With ``scan_en`` high the SRAM enables are forced off, and the eight chains shift on the three test clocks. The chains' order and lengths are listed in the hand-off notes of the layout.
+In ``test_mode`` the reset synchronizers pass their reset ports straight through. With ``scan_en`` high the SRAM enables are forced off, and the eight chains shift on the three test clocks. The chains' order and lengths are listed in the integration notes.

@@ -94,7 +94,7 @@ Each of the six AFE lanes carries two bits of a 12-bit two's complement sample p
 - ``d`` is expected to stay between 0 and 3. Below 0 (underflow) or above 3 (overflow) the read side recentres at ``d = 1``. Samples are then repeated or dropped, at most three, and a slip is reported.
 - The end of an ``rx_rst_n`` reset also counts as a slip, reported when the FIFO restarts.
 
-A slip sets sticky status and counts. A restart after an ``rx_rst_n`` reset also sets EVENTS.RESTART, so that software can tell it from a slip of a running FIFO (from release 1.4). The read side's ``slip`` and ``restart`` registers load at the ``clk_core`` edge at which the read side restarts, which is also the edge at which STATUS.FIFO_RUN rises, and EVENTS.SLIP and EVENTS.RESTART both set at the next edge. A slip while the FIFO runs sets SLIP alone, and a start after ``core_rst_n`` sets neither. SLIPS counts both kinds. ID reads 0xECA1_0002 from release 1.4 and 0xECA1_0001 before, so software can tell whether RESTART exists. In SWEEP it restarts the sweep. In FILL and in TRACK it only counts, because neither uses the receive samples; a sweep that starts after a slip in FILL starts from its first pass anyway.
+A slip sets sticky status and counts. A restart after an ``rx_rst_n`` reset also sets EVENTS.RESTART, so that software can tell it from a slip of a running FIFO (from release 1.4). The read side's ``slip`` and ``restart`` registers load at the ``clk_core`` edge at which the read side restarts, which is also the edge at which STATUS.FIFO_RUN rises, and EVENTS.SLIP and EVENTS.RESTART both set at the next edge. A slip while the FIFO runs sets SLIP alone. A start after ``core_rst_n`` with no ``rx_rst_n`` reset pending sets neither; when ``rx_rst_n`` is released after ``core_rst_n``, the read side is cleared once more and the start sets both (the resets table below). SLIPS counts both kinds. ID reads 0xECA1_0002 from release 1.4 and 0xECA1_0001 before, so software can tell whether RESTART exists. In SWEEP it restarts the sweep. In FILL and in TRACK it only counts, because neither uses the receive samples; a sweep that starts after a slip in FILL starts from its first pass anyway.
 
 Each decimator is a 16-tap symmetric FIR filter (taps 0, -1, -3, -3, 5, 23, 46, 61, 61, 46, 23, 5, -3, -3, -1, 0, sum 256) that produces one output every four core cycles:
 
@@ -316,7 +316,7 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
      - the APB side's state
      - 100 ns
    * - ``rx_rst_n``
-     - the assembled-sample register and the FIFO write side at once (the two half-sample registers have no reset); the FIFO read side by a synchronous clear that acts at every core edge from the third or fourth after the fall to the fourth or fifth after the rise, which also masks its distance check; the restart counts as one slip
+     - the assembled-sample register and the FIFO write side at once (the two half-sample registers have no reset); the FIFO read side by a synchronous clear that acts at every core edge from the third or fourth after the fall to the fourth or fifth after the rise, which also masks its distance check; the restart counts as one slip and sets RESTART
      - all core state; TRACK continues with ``ec_ref_valid`` high
      - 40 ns; any pulse from 1 ns acts the same
    * - ``apb_rst_n``
@@ -326,9 +326,9 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
 
 Derivation of the minimum lengths:
 
-- ``rx_rst_n`` clears the assembled-sample register and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (sections Changes of release 1.2 and Changes of release 1.3 give the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
+- ``rx_rst_n`` clears the assembled-sample register and the FIFO write side through ``u_rx_reset``, asserted asynchronously. On ``clk_core`` it is caught by a second ``reset_sync``, ``u_rx_reset_catch``, whose output falls with the port and rises on the second core edge after the port rises. A ``sync_2ff`` hands that to the read side as a synchronous clear. The catch's second register samples only its first, which changes between edges only when both are being reset, so the first stage of ``u_rx_reset_core`` is the only core register that samples a value that changes asynchronously. Every register that the pulse has to clear is therefore reset asynchronously, and a pulse acts completely as soon as it is wide enough at the reset pins of the cells. The kit's minimum pulse width on ``RESET_B`` of the flip-flops used is at most 0.5 ns at the slow corner at the slews of these nets, and the reset nets make a pulse narrower by far less than that, so 1 ns is the shortest pulse that is guaranteed to act (sections Changes of release 1.2 and Changes of release 1.3 give the measured figures). A pulse from 1 ns to 40 ns does exactly what a long reset does: the write side and the read side are cleared, and the restart is reported as one slip, with RESTART. A pulse shorter than 1 ns is outside the specification, since it may reach some of these registers and not others.
 - The minimum for a full ``rx_rst_n`` reset stays 40 ns. The integration notes and the chip's reset generator are built for it, and nothing is gained by a shorter figure; the block now meets it with margin instead of by a count of core periods, as 1.1 did.
-- ``rx_rst_n`` and ``core_rst_n`` released close together. ``u_rx_reset_core`` is held at its released value by the core reset and starts to sample the catch at the third core edge after ``core_rst_n`` rises. If the catch has released by then, the read side starts cleanly and reports no slip, otherwise it is cleared once more and reports one slip. So no slip is reported when ``rx_rst_n`` rises one core period or more before ``core_rst_n``, one slip is reported when it rises one core period or more after it, and either can happen in between. In 1.1 the core side sampled the port itself, so this window lay about two core periods later.
+- ``rx_rst_n`` and ``core_rst_n`` released close together. ``u_rx_reset_core`` is held at its released value by the core reset and starts to sample the catch at the third core edge after ``core_rst_n`` rises. If the catch has released by then, the read side starts cleanly and reports no slip, otherwise it is cleared once more and reports one slip, with RESTART. So no slip is reported when ``rx_rst_n`` rises one core period or more before ``core_rst_n``, one slip is reported when it rises one core period or more after it, and either can happen in between. In 1.1 the core side sampled the port itself, so this window lay about two core periods later.
 - After ``rx_rst_n`` rises, the write side stays in reset until its ``reset_sync`` releases at the second ``rx_fclk`` rising edge. The sample whose upper half is presented at the first rising edge after the rise is therefore not taken. The first one taken has its upper half at the second rising edge, or at the third when the rise falls within the synchronizer's recovery window, and is written to entry 0 two edges later. The read side starts one entry behind the synchronized write pointer once the distance is 2, so that first sample is never read, and the first sample read is the second or third written.
 - ``core_rst_n`` must hold the core's request synchronizer in reset until the APB side has dropped an outstanding request. The APB side sees the reset through ``reset_sync`` and a ``sync_2ff`` (the flag falls asynchronously, so it is synchronized before the transfer logic reads it) and drops the request one edge later: at most four ``clk_apb`` periods, 80 ns. The core's own ``reset_sync`` adds two core cycles after the release. Five ``clk_apb`` periods, 100 ns, cover that with margin.
 - ``apb_rst_n`` must cover the APB side's ``reset_sync`` and the acknowledge synchronizer: three ``clk_apb`` periods, 60 ns.
@@ -579,7 +579,7 @@ Thirty groups hold 480 spare cells, 1.8% of the 26,839 logic cells that ``make s
 Places
 ^^^^^^
 
-``flow/place.tcl`` chooses the places by query after timing-driven placement, when the logic has found its place, and ``flow/spares.tcl`` builds the groups. A group goes on the free rows nearest its point, at most 120 um away, in three rows of cells about 30 um long, and never over a macro, its halo, the notch or a fixed cell, nor within four rows of the capture fence, where the AFE lanes' input buffers sit.
+``flow/place.tcl`` chooses the places by query after timing-driven placement, when the logic has found its place, and ``flow/spares.tcl`` builds the groups. A group goes on the free rows nearest its point, at most 120 um away, in rows of cells about 30 um long (five rows, some 19 um high, in run 024), and never over a macro, its halo, the notch or a fixed cell, nor within four rows of the capture fence, where the AFE lanes' input buffers sit.
 
 First, one group beside each set of registers that the ports or the macros meet, at the centre of those registers:
 
@@ -610,7 +610,7 @@ Reach
 
 A metal-only fix puts a spare cell into a path, so the path gains the wire from its driver to the spare, the spare's own delay, and the wire from the spare back to the load. The worst path has 0.85 ns of setup slack at the slow corner (run 022). We let the added wire take half of it, 0.42 ns, and leave the other half for the spare's own delay (0.2 to 0.4 ns for these cells at a light load at the slow corner).
 
-At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.50 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares. A group is about 30 um wide and 11 um high, so each of its cells is then within about 265 um, 0.42 ns.
+At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.50 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares. A group is about 37 um wide and 19 um high (run 024), so each of its cells is then within about 280 um, 0.45 ns, a little more than half the slack.
 
 The budget holds for one spare stage spliced into a net whose driver or load is the logic cell near the group. Three cases cost more, and a fix in them needs that much more slack on the path, or a base-layer change:
 
@@ -643,7 +643,7 @@ After the change, sign-off runs again in both modes, and the scan shift simulati
 Keeping them
 ^^^^^^^^^^^^
 
-Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses, and its tie, to ``eco_<group>_<kind>_<n>``, so that the cell is logic from then on and every rule below applies to the unused spares alone. The name keeps the group and kind, which the reach check counts (section Reach). A used tie stays where it is: it may still hold some inputs of its cell low, give a constant to another fix, or drive nothing. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 990 cells count in the placed instances.
+Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` finds them all. A metal-only change renames every spare that it uses to ``eco_<group>_<kind>_<n>``, and its tie to ``eco_<group>_<kind>_<n>_tie``, so that the cell is logic from then on and every rule below applies to the unused spares alone. The name keeps the group and kind, which the reach check counts (section Reach). A used tie stays where it is: it may still hold some inputs of its cell low, give a constant to another fix, or drive nothing. They are fixed in place. The spares other than the flops, and every tie net, are marked dont_touch, so repair, buffer removal and the timing ECO leave them. Filling places fill cells around them. The functional ECO's sweep, which removes cells that drive nothing, skips every ``spare_*`` cell. The 990 cells count in the placed instances.
 
 Checks with the spares in:
 
@@ -655,7 +655,7 @@ Checks with the spares in:
 Masks
 ^^^^^
 
-Every cell of the kit has its pins on Metal1, and the block routes signals on Metal1 to Metal5, so a metal-only change of this block may touch nine masks: Metal1 to Metal5 and Via1 to Via4. Everything below Metal1, the contacts (Cont) included, belongs to the cells and is never touched. TopVia1 and TopMetal1 carry only the power grid, and TopVia2 and TopMetal2 are the chip's, so those four are held by every change. Metal5 also carries the grid's lower straps, which a change must leave as they are; its signal wires may change.
+Every cell of the kit has its pins on Metal1, and the block routes signals on Metal1 to Metal5, so a metal-only change of this block may touch nine masks: Metal1 to Metal5 and Via1 to Via4. Everything below Metal1, the contacts (Cont) included, belongs to the cells and is never touched. TopVia1 and TopMetal1 carry only the power grid, and TopVia2 and TopMetal2 are the chip's, so those four are held by every change. Metal5 also carries the grid's lower straps, which a change must leave as they are; its signal wires may change. ``make compare-eco`` compares the grid's special wiring shape by shape with 1.3's, and fails on any difference, so a strap cut on Metal5 is caught there, though ``make gds-xor`` allows Metal5.
 
 Metal4 and Metal5, with Via3 and Via4, could be held as well, but only if no net that the change routes again had wire on them. The router gives up a touched net's old wire whole and routes it again, so a touched net that crossed the macros or the right arm on Metal4 or Metal5 changes those masks. Holding them would take an old wire cut back by hand where a pin leaves it, and a new branch joined to an old wire where a pin arrives, which this flow does not do. Release 1.4 therefore holds only the four top masks: it touches a dozen existing nets that ran on Metal4 and Metal5, and its new nets use both. ``make gds-xor`` lists the masks that a change touched, with the count of differing shapes on each, and fails on any change below Metal1 or on a held mask; the integration notes list the masks to make.
 
@@ -664,7 +664,7 @@ The first change: release 1.4
 
 Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimators) with spare cells alone. ``eco/restart_bit.patch`` is the RTL change. ``make eco-diff`` synthesizes the patched copy with 1.3's script and settings, and the equivalence checker compares it with 1.3's synthesis netlist, registers paired by name. It finds six changed points: the data of ``u_csr.ack_rdata[0]`` and ``[1]`` (the ID), two new registers (``u_rx_fifo.restart`` and ``u_csr.events[6]``), and two points that read them (``u_csr.ack_rdata[6]`` and the enable of the events clock gate).
 
-``eco/restart_map.tcl`` is the map from those points to spare cells, one readable line a connection, and ``flow/metal_eco.tcl`` carries it out on the rebuilt 1.3 database. The stage stops unless the map covers exactly the points of the comparison, and unless no cell was added, removed, moved, resized or renamed other than the used spares. The map takes 13 spares:
+``eco/restart_map.tcl`` is the map from those points to spare cells, one readable line a connection, and ``flow/metal_eco.tcl`` carries it out on the rebuilt 1.3 database. The stage stops unless the map has a line for exactly the points of the comparison (the line for the events gate's enable leaves it unchanged and says why, below), and unless no cell was added, removed, moved, resized or renamed other than the used spares. The map takes 13 spares:
 
 .. list-table::
    :header-rows: 1
@@ -680,15 +680,15 @@ Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimat
    * - flop (``grid12``)
      - ``eco_grid12_flop_0``
      - ``u_rx_fifo.restart``
-     - D from the mux; its leaf of ``clk_core`` as before; RESET_B on a leaf of the core reset tree; scan between two FIFO registers
+     - D from the mux; its leaf of ``clk_core`` as before; RESET_B on a leaf of the core reset tree; scan between two ``clk_core`` registers of the FIFO's pointer synchronizer
    * - inv (``grid12``)
      - ``eco_grid12_inv_0``
      - restart inverted, to the event term
      - 
    * - o21ai (``portin``)
      - ``eco_portin_o21ai_0``
-     - RESTART kept unless a clearing write: not (events[6] and not (EVENTS write and data bit 6))
-     - the EVENTS write decode and the inverted write data bit 6, both already in the netlist
+     - RESTART kept unless a clearing write: not (events[6] and not (EVENTS write and data bit 6)), from A1 = not EVENTS write, A2 = not data bit 6, B1 = events[6]
+     - the inverted EVENTS write decode and the inverted write data bit 6, both already in the netlist (they serve bits 0 to 5 the same way)
    * - nand2 (``grid13``)
      - ``eco_grid13_nand2_0``
      - next value of events[6]: kept or a new restart
@@ -699,8 +699,8 @@ Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimat
      - its leaf of ``clk_core`` as before; RESET_B on a leaf of the core reset tree; scan between two SLIPS registers
    * - nand2 (``apb``), inv (``apb``), nand2 (``gap01``), nand2 (``grid15``)
      - ``eco_apb_nand2_0``, ``eco_apb_inv_0``, ``eco_gap01_nand2_0``, ``eco_grid15_nand2_0``
-     - read of bit 6: the old read value, or events[6] where EVENTS is read and the access is a mapped read
-     - the EVENTS read decode and the mapped-read term, both already in the netlist; the read register's D
+     - read of bit 6: the old read value, or events[6] where EVENTS is read and the access is a mapped read. NAND2 and inverter give events[6] and the read decode, the second NAND2 adds the mapped-read term, and the last NAND2 joins that with the inverted old value
+     - the EVENTS read decode, the mapped-read term, and the inverted old value (the AOI output that fed the old value's inverter), all already in the netlist; the read register's D, which leaves that inverter driving nothing
    * - inv (``gap01``), inv (``grid15``), nand2 (``gap02``)
      - ``eco_gap01_inv_0``, ``eco_grid15_inv_0``, ``eco_gap02_nand2_0``
      - ID bit 1: the other read terms or the decode of address 0
@@ -708,7 +708,7 @@ Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimat
 
 ID bit 0 needs no spare: the gate that adds the decode of address 0 to it takes a constant 0 instead, from the tie that ``eco_grid13_nand2_0`` no longer needs. ``events[6]`` stays on its flop's free-running leaf (section Connections): its next value is its own value whenever the events gate is shut, because the gate opens for every write to EVENTS and for every event, and RESTART never sets without SLIP. The gate's enable therefore keeps its 1.3 logic, and the clock tree is unchanged but for the two renamed sinks. Both flops take their reset from the nearest leaf of the core reset tree that has room under the fanout limit, and go into a chain between two neighbouring registers of their own tree, so two chains grow by one flop.
 
-The map keeps to the reach rule of section Reach. The doubles come one from a group, and the two single kinds from ``fifo`` and ``portin``, whose logic has another group with a mux and an O21AI within 250 um. A first map that took the O21AI and an OR2 from ``gap01``, nearer the register logic, left eight cells of the right column up to 274 um from those kinds. The register reads have several ns of slack, so the longer wires cost nothing that matters (the timing of the new paths is in the integration notes).
+The map keeps to the reach rule of section Reach. The doubles come one from a group, and the two single kinds from ``fifo`` and ``portin``, whose logic has another group with a mux and an O21AI within 250 um. It does not keep to the timing budget of that section: ``portin``'s O21AI is some 450 um from the register logic and drives its wire without the group's buffer. That is a new register-to-register path in ``clk_core`` with several ns of slack, so the budget, which is for a spare spliced into an existing path, does not bind it. A first map that took the O21AI and an OR2 from ``gap01``, nearer the register logic, left eight cells of the right column up to 274 um from those kinds. The register reads have several ns of slack, so the longer wires cost nothing that matters (the timing of the new paths is in the integration notes).
 
 The touched nets, 42 of them with the 13 new ones, lose their wires and are routed again by incremental global and detailed routing, which leaves every other net as it was. Sign-off then runs on the result with ``signoff/dalry_eca_eco.toml``, whose ``[frozen]`` table holds the base layers, pins, pin order, outline and clock tree of the rebuilt 1.3 layout, and the four held masks.
 
@@ -1178,7 +1178,7 @@ A gate opens exactly when its group loads, so these groups have no enable mux. T
 - The eight 2-bit fields of the three-level packing register (16 registers). They sit behind the sample gate, which is open one cycle in four, and a gate for each field would cost about as much as the two registers it serves.
 - Four bits of the correlator's first lag, which adding ``LANES = 48`` never changes. They sit behind the pass gate.
 - The sequencer's state (3 registers), behind the state gate. IDLE and the unused codes hold.
-- Single registers that load rarely: the history-full flag, the FIFO's running and restart flags, the latched polarity and the APB request level. A gate costs about as much as the register's clock.
+- Single registers that load rarely: the history-full flag, the FIFO's running and restart-pending flags, the latched polarity and the APB request level. A gate costs about as much as the register's clock.
 
 Registers that load in every cycle stay on the free-running clocks: the interpolator (228 registers, 1.55 mW, since ``ec_ref`` carries the interpolated sample in every cycle, valid or not), the rotation register and the history's pipeline of phase, rotation and valid, the frame counter, the FIFO's read side and write pointer, the synchronizers and the AFE capture registers.
 
