@@ -77,7 +77,7 @@
       "+test=nopeak",
       "+test=slips",
       "+test=resets",
-      "+test=registers",
+      "+test=registers +then=restart",
       "+test=drift +rx_ppm=150",
       "+test=lags +rx_phase=0.97",
       "+test=drift +rx_ppm=-150 +rx_phase=0.62"
