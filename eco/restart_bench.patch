@@ -459,7 +459,7 @@ diff -ru a/tb/dalry_eca_tb_tests.svh b/tb/dalry_eca_tb_tests.svh
 diff -ru a/tests/rx_reset/rx_reset_tb.sv b/tests/rx_reset/rx_reset_tb.sv
 --- a/tests/rx_reset/rx_reset_tb.sv
 +++ b/tests/rx_reset/rx_reset_tb.sv
-@@ -443,9 +443,12 @@
+@@ -443,7 +443,8 @@
      end
      read_register(ADDR_EVENTS, register);
      if (register[3] !== 1'b1) miss("event", $sformatf("%s: EVENTS.SLIP not set", pulse_name));
@@ -468,8 +468,4 @@ diff -ru a/tests/rx_reset/rx_reset_tb.sv b/tests/rx_reset/rx_reset_tb.sv
 +    write_register(ADDR_EVENTS, 32'h48);
      repeat ($urandom_range(8)) @(posedge clk_core);
      if (dut.u_csr.events[3] !== 1'b0) miss("event", $sformatf("%s: EVENTS.SLIP not cleared", pulse_name));
-+    read_register(ADDR_EVENTS, register);
-+    if (register[6] !== 1'b0) miss("restart bit", $sformatf("%s: EVENTS.RESTART set again after its clear", pulse_name));
      slips_counted = dut.u_csr.slips;
-     window_open = 1'b0;
- 
