@@ -363,3 +363,4 @@ include tests/sram_wrapper.mk
 include tests/reset_pulse.mk
 include tests/spares.mk
 include tests/masks.mk
+include tests/restart.mk
