@@ -18,16 +18,16 @@ dalry_eca,wire_length_um,1.46898e+06
 dalry_eca-eco,bench_loop_latency_cycles,10
 dalry_eca-eco,bench_pass_cycles,1088
 dalry_eca-eco,bench_ref_samples_per_100_cycles,100
-dalry_eca-eco,cell_area_um2,524797
+dalry_eca-eco,cell_area_um2,539768
 dalry_eca-eco,core_area_um2,3.10132e+06
 dalry_eca-eco,die_area_um2,3.11986e+06
-dalry_eca-eco,excepted_endpoints,9548
-dalry_eca-eco,exceptions,20
-dalry_eca-eco,hold_slack_ns,0.107367
+dalry_eca-eco,excepted_endpoints,20756
+dalry_eca-eco,exceptions,22
+dalry_eca-eco,hold_slack_ns,0.115985
 dalry_eca-eco,max_delays_ns,48.695
 dalry_eca-eco,period_ns,8.695
-dalry_eca-eco,power_mw,21.2085
-dalry_eca-eco,setup_slack_ns,0.845489
-dalry_eca-eco,synth_cells,24275
-dalry_eca-eco,timed_endpoints,14758
-dalry_eca-eco,wire_length_um,1.43845e+06
+dalry_eca-eco,power_mw,22.2816
+dalry_eca-eco,setup_slack_ns,0.879377
+dalry_eca-eco,synth_cells,24213
+dalry_eca-eco,timed_endpoints,14767
+dalry_eca-eco,wire_length_um,1.47536e+06
