@@ -22,7 +22,9 @@ cp "$base" in/base.v
 cp "$new" in/new.v
 
 # Both sides are synthesis netlists without scan, so no input is held. Every register is paired by name, and
-# the diagnosis of a difference lists each differing point and each register left without a partner.
+# the diagnosis of a difference lists each differing point and each register left without a partner. The
+# diagnosis follows the thread count (at six threads it paired two clock gates' enables across names), so the
+# comparison runs on four threads whatever THREADS says.
 cat > job.yaml <<JOB
 input_paths: ['in/base.v', 'in/new.v']
 verilog_design1_top: '$DESIGN'
@@ -31,7 +33,7 @@ liberty_files: ['$cells', '$sram/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C
 registers: paired
 clock: ['clk_core', 'rx_fclk', 'clk_apb']
 control_rule: off
-threads: $THREADS
+threads: 4
 budget_wall_s: 1200
 max_reported_differences: 1000
 report_json: 'report.json'
