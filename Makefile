@@ -297,6 +297,9 @@ signoff: base-check $(BUILD)/final.gds $(BUILD)/base.gds signoff/$(DESIGN).power
 	$(MAKE) --no-print-directory spare-reach-fails || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
 	$(MAKE) --no-print-directory compare-eco || status=1; \
+	$(MAKE) --no-print-directory compare-eco-fails || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory eco-paths-fails || status=1; \
 	$(MAKE) --no-print-directory gds-xor || status=1; \
 	$(MAKE) --no-print-directory gds-xor-fails || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \

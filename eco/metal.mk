@@ -41,3 +41,25 @@ compare-eco-fails: $(METAL_ECO_FINAL).def
 	rm -f $(METAL_ECO)/spoiled_*.def
 
 .PHONY: compare-eco compare-eco-fails
+
+# Setup and hold through every pin that the change rewired, at both corners, on sign-off's parasitics
+eco_paths = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) CORNER=$(3) MAP_REPORT=$(abspath $(METAL_ECO)/map.rpt) \
+	ROWS=$(abspath $(4)) openroad -threads $(THREADS) -exit -no_init scripts/eco_paths.tcl > $(4).log 2>&1
+eco-paths: $(METAL_ECO_FINAL).def
+	@test -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	@status=0; $(call eco_paths,$(METAL_ECO_FINAL).def,$(SLOW_SPEF),slow,$(METAL_ECO)/paths_slow.tsv) || status=1; \
+	$(call eco_paths,$(METAL_ECO_FINAL).def,$(FAST_SPEF),fast,$(METAL_ECO)/paths_fast.tsv) || status=1; \
+	{ echo "Paths through the pins that the metal-only change rewired, worst slack in ns (make eco-paths, scripts/eco_paths.tcl)"; \
+	  cat $(METAL_ECO)/paths_slow.tsv $(METAL_ECO)/paths_fast.tsv; } > $(METAL_ECO)/paths.txt || status=1; \
+	cat $(METAL_ECO)/paths.txt; grep -h '^eco_paths:' $(METAL_ECO)/paths_slow.tsv.log $(METAL_ECO)/paths_fast.tsv.log || status=1; \
+	exit $$status
+
+# The same at the slow corner with the new events bit's data wire made 300 times heavier: it must fail
+eco-paths-fails: $(METAL_ECO_FINAL).def
+	@test -f $(SLOW_SPEF) || { echo "FAIL: no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(METAL_ECO)/heavy.spef 300 --net eco_events_6_d
+	! $(call eco_paths,$(METAL_ECO_FINAL).def,$(METAL_ECO)/heavy.spef,slow,$(METAL_ECO)/paths_heavy.tsv)
+	grep -E '^eco_grid15_flop_0/D +slow +setup .* FAIL' $(METAL_ECO)/paths_heavy.tsv
+	rm -f $(METAL_ECO)/heavy.spef
+
+.PHONY: eco-paths eco-paths-fails
