@@ -1,6 +1,7 @@
 #!/bin/bash
 # Proves a layout netlist equal to the RTL with eqcheck. Scan is held off and the scan outputs, which the RTL
-# ties low, are taken off both sides. Environment: DESIGN LANES THREADS PDK_ROOT RTL_FILES SYNTH_DIR.
+# ties low, are taken off both sides. Environment: DESIGN LANES THREADS PDK_ROOT RTL_FILES SYNTH_DIR, and
+# EQUIVALENCE_THREADS for the checker alone.
 set -euo pipefail
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")
@@ -71,7 +72,7 @@ clock: ['clk_core', 'rx_fclk', 'clk_apb']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['$SYNTH_DIR/stages']
-threads: $THREADS
+threads: ${EQUIVALENCE_THREADS:-$THREADS}
 budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
