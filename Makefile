@@ -320,9 +320,11 @@ early: $(BUILD)/place.def
 equivalence: $(BUILD)/place.def
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
 
-# The final netlist against the released function, the RTL with the patches of eco/
+# The final netlist against the released function, the RTL with the patches of eco/. The checker's search
+# follows its thread count, so it runs on a fixed four: a first 1.4 netlist left two points undecided after its
+# 30 minutes on six threads (run 025).
 final-equivalence: $(FINAL).def $(BUILD)/functional_eco/rtl/.patched
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) \
+	EQUIVALENCE_THREADS=4 RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) \
 		$(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
 
 # Spare cells on the placed design, whose clock tree is not built yet

@@ -657,14 +657,14 @@ Masks
 
 Every cell of the kit has its pins on Metal1, and the block routes signals on Metal1 to Metal5, so a metal-only change of this block may touch nine masks: Metal1 to Metal5 and Via1 to Via4. Everything below Metal1, the contacts (Cont) included, belongs to the cells and is never touched. TopVia1 and TopMetal1 carry only the power grid, and TopVia2 and TopMetal2 are the chip's, so those four are held by every change. Metal5 also carries the grid's lower straps, which a change must leave as they are; its signal wires may change. ``make compare-eco`` compares the grid's special wiring shape by shape with 1.3's, and fails on any difference, so a strap cut on Metal5 is caught there, though ``make gds-xor`` allows Metal5.
 
-Metal4 and Metal5, with Via3 and Via4, could be held as well, but only if no net that the change routes again had wire on them. The router gives up a touched net's old wire whole and routes it again, so a touched net that crossed the macros or the right arm on Metal4 or Metal5 changes those masks. Holding them would take an old wire cut back by hand where a pin leaves it, and a new branch joined to an old wire where a pin arrives, which this flow does not do. Release 1.4 therefore holds only the four top masks: it touches a dozen existing nets that ran on Metal4 and Metal5, and its new nets use both. ``make gds-xor`` lists the masks that a change touched, with the count of differing shapes on each, and fails on any change below Metal1 or on a held mask; the integration notes list the masks to make.
+Metal4 and Metal5, with Via3 and Via4, could be held as well, but only if no net that the change routes again had wire on them. The router gives up a touched net's old wire whole and routes it again, so a touched net that crossed the macros or the right arm on Metal4 or Metal5 changes those masks. Holding them would take an old wire cut back by hand where a pin leaves it, and a new branch joined to an old wire where a pin arrives, which this flow does not do. Release 1.4 therefore holds only the four top masks by rule: it touches a dozen existing nets that ran on Metal4 and Metal5, and its new nets use both. Metal1 came out unchanged all the same, since every new Via1 lands inside the Metal1 shape of a cell pin and every Via1 taken away leaves that shape as it was, so the change needs eight new masks. ``make gds-xor`` lists the masks that a change touched, with the count of differing shapes on each, and fails on any change below Metal1 or on a held mask; the integration notes list the masks to make.
 
 The first change: release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimators) with spare cells alone. ``eco/restart_bit.patch`` is the RTL change. ``make eco-diff`` synthesizes the patched copy with 1.3's script and settings, and the equivalence checker compares it with 1.3's synthesis netlist, registers paired by name. It finds six changed points: the data of ``u_csr.ack_rdata[0]`` and ``[1]`` (the ID), two new registers (``u_rx_fifo.restart`` and ``u_csr.events[6]``), and two points that read them (``u_csr.ack_rdata[6]`` and the enable of the events clock gate).
 
-``eco/restart_map.tcl`` is the map from those points to spare cells, one readable line a connection, and ``flow/metal_eco.tcl`` carries it out on the rebuilt 1.3 database. The stage stops unless the map has a line for exactly the points of the comparison (the line for the events gate's enable leaves it unchanged and says why, below), and unless no cell was added, removed, moved, resized or renamed other than the used spares. The map takes 13 spares:
+``eco/restart_map.tcl`` is the map from those points to spare cells, one readable line a connection, and ``flow/metal_eco.tcl`` carries it out on the rebuilt 1.3 database. The stage stops unless the map has a line for exactly the points of the comparison, and unless no cell was added, removed, moved, resized or renamed other than the used spares. The map takes 15 spares:
 
 .. list-table::
    :header-rows: 1
@@ -705,12 +705,16 @@ Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimat
      - ``eco_gap01_inv_0``, ``eco_grid15_inv_0``, ``eco_gap02_nand2_0``
      - ID bit 1: the other read terms or the decode of address 0
      - ahead of the AND with the mapped-read term
+   * - inv (``grid13``), nand2 (``portin``)
+     - ``eco_grid13_inv_0``, ``eco_portin_nand2_0``
+     - enable of the events clock gate: its 1.3 enable or a restart
+     - the gate's GATE pin; restart inverted from ``eco_grid12_inv_0``
 
-ID bit 0 needs no spare: the gate that adds the decode of address 0 to it takes a constant 0 instead, from the tie that ``eco_grid13_nand2_0`` no longer needs. ``events[6]`` stays on its flop's free-running leaf (section Connections): its next value is its own value whenever the events gate is shut, because the gate opens for every write to EVENTS and for every event, and RESTART never sets without SLIP. The gate's enable therefore keeps its 1.3 logic, and the clock tree is unchanged but for the two renamed sinks. Both flops take their reset from the nearest leaf of the core reset tree that has room under the fanout limit, and go into a chain between two neighbouring registers of their own tree, so two chains grow by one flop.
+ID bit 0 needs no spare: the gate that adds the decode of address 0 to it takes a constant 0 instead, from the tie that ``eco_grid13_nand2_0`` no longer needs. The events gate's enable gains the restart, as in the RTL. ``events[6]`` stays on its flop's free-running leaf (section Connections): its next value is its own value whenever the events gate is shut, because the gate opens for every write to EVENTS and for every event, RESTART included, so the register needs no gated clock and the clock tree is unchanged but for the two renamed sinks. A first map left the enable as it was, since RESTART never sets without SLIP, which already opens the gate. That was correct, but it rested on an invariant of two registers, which the equivalence checker, working from reset, has to find: it proved that netlist in about five minutes in one run on four threads, and left two points undecided after its 30 minutes on six threads (run 025) and after 12 minutes in another run on four. With the restart term in the enable the proof needs no such invariant, and took three minutes. Both flops take their reset from the nearest leaf of the core reset tree that has room under the fanout limit, and go into a chain between two neighbouring registers of their own tree, so two chains grow by one flop.
 
 The map keeps to the reach rule of section Reach. The doubles come one from a group, and the two single kinds from ``fifo`` and ``portin``, whose logic has another group with a mux and an O21AI within 250 um. It does not keep to the timing budget of that section: ``portin``'s O21AI is some 450 um from the register logic and drives its wire without the group's buffer. That is a new register-to-register path in ``clk_core`` with several ns of slack, so the budget, which is for a spare spliced into an existing path, does not bind it. A first map that took the O21AI and an OR2 from ``gap01``, nearer the register logic, left eight cells of the right column up to 274 um from those kinds. The register reads have several ns of slack, so the longer wires cost nothing that matters (the timing of the new paths is in the integration notes).
 
-The touched nets, 42 of them with the 13 new ones, lose their wires and are routed again by incremental global and detailed routing, which leaves every other net as it was. Sign-off then runs on the result with ``signoff/dalry_eca_eco.toml``, whose ``[frozen]`` table holds the base layers, pins, pin order, outline and clock tree of the rebuilt 1.3 layout, and the four held masks.
+The touched nets, 47 of them with the 15 new ones, lose their wires and are routed again by incremental global and detailed routing, which leaves every other net as it was. Sign-off then runs on the result with ``signoff/dalry_eca_eco.toml``, whose ``[frozen]`` table holds the base layers, pins, pin order, outline and clock tree of the rebuilt 1.3 layout, and the four held masks.
 
 Clock trees
 -----------

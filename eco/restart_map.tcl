@@ -23,9 +23,8 @@ connect $restart_inverter A eco_restart
 drive $restart_inverter Y eco_restart_n
 
 # EVENTS.RESTART
-# events[6] sits on its flop's free-running leaf. Its next value holds whenever the events gate is shut, since
-# the gate opens for every write to EVENTS and every event, and RESTART never comes without SLIP. So it needs
-# no clock of its own, and the gate's enable need not change.
+# events[6] sits on its flop's free-running leaf, with a next value that holds whenever the events gate is shut:
+# the gate opens for every write to EVENTS and, with the term below, for every restart.
 set clear_term [use_spare spare_portin_o21ai_0]
 connect $clear_term A1 [net_of _21030_ Y]
 connect $clear_term A2 [net_of _24404_ Y]
@@ -43,7 +42,19 @@ drive $event_bit Q eco_events_6
 connect $clear_term B1 eco_events_6
 stitch $event_bit
 covers added {u_csr.events[6]$_DFF_PP0_} $event_bit on [net_of $event_bit CLK]
-covers pin {u_csr.u_events_gate.gate_cell GATE} unchanged, RESTART comes with SLIP, which opens the gate
+
+# The events gate opens for a restart too, as the RTL has it: its enable, NAND2 of the old enable inverted and
+# restart inverted
+set gate_open_n [use_spare spare_grid13_inv_0]
+connect $gate_open_n A [net_of {u_csr.u_events_gate.gate_cell} GATE]
+drive $gate_open_n Y eco_events_open_n
+
+set gate_term [use_spare spare_portin_nand2_0]
+connect $gate_term A eco_events_open_n
+connect $gate_term B eco_restart_n
+drive $gate_term Y eco_events_open
+connect {u_csr.u_events_gate.gate_cell} GATE eco_events_open
+covers pin {u_csr.u_events_gate.gate_cell GATE} $gate_term
 
 # Read of EVENTS bit 6
 # ack_rdata[6] takes its old value, or events[6] where EVENTS is read (fanout9453) and the access is a mapped
