@@ -6,13 +6,13 @@ These notes are for the chip team that places ``dalry_eca`` beside the AFE, the 
 Changes in release 1.4
 ----------------------
 
-Release 1.4 is a metal-only change of release 1.3: EVENTS gains bit 6, RESTART, which sets with SLIP when the receive FIFO restarts after an ``rx_rst_n`` reset and never for a slip while the FIFO runs, and ID reads 0xECA1_0002 (interface, register table; specification, section Receive path and decimators). RESTART and SLIP set at the same ``clk_core`` edge, the one after the edge at which the read side restarts and STATUS.FIFO_RUN rises. Nothing else at the ports or registers changes. The change is made with 13 of the 1.3 spare cells and new wires alone (specification, sections Spare cells and The first change: release 1.4): no cell is added, removed, moved or resized, and the base layers, pins, outline and power grid are those of 1.3.
+Release 1.4 is a metal-only change of release 1.3: EVENTS gains bit 6, RESTART, which sets with SLIP when the receive FIFO restarts after an ``rx_rst_n`` reset and never for a slip while the FIFO runs, and ID reads 0xECA1_0002 (interface, register table; specification, section Receive path and decimators). RESTART and SLIP set at the same ``clk_core`` edge, the one after the edge at which the read side restarts and STATUS.FIFO_RUN rises. Nothing else at the ports or registers changes. The change is made with 15 of the 1.3 spare cells and new wires alone (specification, sections Spare cells and The first change: release 1.4): no cell is added, removed, moved or resized, and the base layers, pins, outline and power grid are those of 1.3.
 
 For the chip:
 
 - Masks. The new masks are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1, every layer below it, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged: ``make gds-xor`` finds no differing shape on them, and 39 to 136 on each of the eight (run 025).
 - Abstract. The LEF equals 1.3's as ``make check-abstract`` compares it.
-- Spare cells. 13 spares are used and renamed ``eco_*`` with their ties; 467 are left (section Spare cells of the specification lists what is left in each group).
+- Spare cells. 15 spares are used and renamed ``eco_*`` with their ties; 465 are left (section Spare cells of the specification lists what is left in each group).
 - Scan chains. The two new registers are on chains 5 and 6, which now hold 513 registers each (section Test).
 - Port timing. The Liberty models were written again from the 1.4 layout. Against 1.3's (``scripts/compare_models.py``, run 024's models against run 025's) every arc moved by at most 4.2 ps at the slow corner (``scan_out[6]``'s clock-to-output), 2.5 ps at the typical corner, and 1.4 ps at the fast corner but for one entry of ``apb_prdata[16]``'s falling clock-to-output table, 65.6 ps at one load point, whose neighbours moved by less than 0.1 ps; no net of that path was touched, and we have not traced that one entry further. Pin capacitances moved by at most 0.1 fF.
 - Timing. Setup and hold slack are those of 1.3 (+0.879 ns and +0.116 ns worst, section Timing views). The new paths have at least 2.679 ns of setup slack at the slow corner and 0.381 ns of hold slack at the fast corner (``make eco-paths``, run 025).

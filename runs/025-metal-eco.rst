@@ -3,8 +3,9 @@
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` in the working build at commit ac9339c: the 1.3 layout
 rebuilt and held to run 024's hash, the map ``eco/restart_map.tcl`` carried out on it by ``flow/metal_eco.tcl``,
-and sign-off of the result with ``signoff/dalry_eca_eco.toml``. It recorded the figures of the new configuration
-(they had been 1.2's) and passed.
+and sign-off of the result with ``signoff/dalry_eca_eco.toml``. Sign-off passed and recorded the figures of the
+new configuration (they had been 1.2's). Every own check passed but one: ``make final-equivalence`` ended
+INCONCLUSIVE, with two compare points undecided when the checker's 30 minutes ran out on six threads.
 
 ::
 
@@ -76,5 +77,21 @@ Three attempts decided the map before this run, each on the same rebuilt base:
      - 480
      - 467
 
-The run took about 75 minutes on six threads, with the own checks, which ran beside other jobs. Report
+The undecided points come from the events clock gate. This run's map left the gate's enable as in 1.3, since
+RESTART never sets without SLIP, which already opens the gate, and put ``events[6]`` on a free-running leaf with
+a next value that holds while the gate is shut. Both are right, but from reset the checker must find the
+invariant that the restart register is never 1 while the slip register is 0, or the RTL's gate, which also
+opens for RESTART, and the netlist's differ. Sign-off's equiv check, which compares with the patched RTL's
+synthesis, passed. The same proof had passed in about five minutes in an earlier run on four threads, and did
+not finish in 12 minutes in a later one on four, so the search depends on its threads and its luck. The map now
+adds the restart to the gate's enable, as the RTL has it, with two more spares (an inverter from ``grid13`` and a
+NAND2 from ``portin``), and the proof of that netlist finished in three minutes; ``make final-equivalence`` also
+runs the checker on a fixed four threads. The release run 026 signs off that map.
+
+::
+
+   [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted 2 compare points are not decided   (run 025)
+   [eqcheck] Verdict: EQUIVALENT (exit 0)                                                          (map with the gate term)
+
+The run took about 60 minutes on six threads with the own checks, beside other jobs. Report
 excerpts: ``signoff/reports/signoff-025.txt`` and ``power-025.txt``.
