@@ -255,7 +255,7 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - Release 1.4 holds only the four top masks. Metal4, Via3, Via4 and Metal5 changed because the touched nets are routed again whole, and no script cuts back an old wire or joins a branch to one.
 - The bench brackets the edge at which RESTART sets between register reads, 10 to 20 core cycles apart: it checks that RESTART equals SLIP in every read of EVENTS and the order against STATUS.FIFO_RUN, not the edge itself. Its check of a restart against the clearing write takes SLIP as the reference, so a fault that let the clear win on both bits would pass it, as the 1.3 bench never tested a same-cycle clear of SLIP either. The ``slips`` run still accepts up to one slip after ``core_rst_n`` alone, as in 1.3.
 - Two draws of mutants other than sign-off's, run while the 1.4 bench was written, met the bars with one seed and missed the overall bar with another (76.7%). The survivors there lie in logic unchanged since 1.3 (the FIFO's start at a distance of 2, the sequencer's sweep end on a slip, several tracker and history enables); the mutants drawn on the new restart lines were caught in every draw.
-- One entry of ``apb_prdata[16]``'s falling clock-to-output table in the fast model moved by 65.6 ps between 1.3 and 1.4, while its neighbours and every other arc moved by a few ps at most, and no net of that path was touched. It has not been traced further.
+- One entry of ``apb_prdata[16]``'s falling clock-to-output table in the fast model moved by 65.6 ps between 1.3 and 1.4, while its neighbours and every other arc moved by 9.3 ps at most, and ``test_mode``'s pin capacitance grew by 1.0 fF; the change routed none of those ports' nets again. Neither has been traced further.
 - The six AFE lanes are matched to 5 ps because their rising-edge capture registers share one leaf and their falling-edge ones one inverter. Lane 5's input buffer sits beside the fence rather than above it, which makes it up to 5 ps different from the others at the slow corner.
 - The ``rx_rst_n`` pulse bench runs the RTL without delays or metastability. Its clock edges sit on half picoseconds, so no pulse edge meets a clock edge exactly. In TRACK it checks ``ec_ref_valid`` and the state, not ``ec_ref``'s values, with the error input held invalid. No APB transfer overlaps a pulse, each pulse width covers every FIFO write slot and every core phase but not every pair of them, and the clocks differ by only 2 to 6 ps a period. The DELAY-against-ALIGN bench runs at unit level, without the APB slave and the registers, and with LAT, HOLD and the polarity override fixed.
 - Sign-off's power analysis still counts the single-port SRAM 0.11 mW low, because its three enables are weighed as independent and no wiring of a single port makes them so.

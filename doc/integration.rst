@@ -10,12 +10,12 @@ Release 1.4 is a metal-only change of release 1.3: EVENTS gains bit 6, RESTART, 
 
 For the chip:
 
-- Masks. The new masks are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1, every layer below it, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged: ``make gds-xor`` finds no differing shape on them, and 39 to 136 on each of the eight (run 025).
+- Masks. The new masks are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1, every layer below it, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged: ``make gds-xor`` finds no differing shape on them, and 35 to 149 on each of the eight (run 026).
 - Abstract. The LEF equals 1.3's as ``make check-abstract`` compares it.
 - Spare cells. 15 spares are used and renamed ``eco_*`` with their ties; 465 are left (section Spare cells of the specification lists what is left in each group).
 - Scan chains. The two new registers are on chains 5 and 6, which now hold 513 registers each (section Test).
-- Port timing. The Liberty models were written again from the 1.4 layout. Against 1.3's (``scripts/compare_models.py``, run 024's models against run 025's) every arc moved by at most 4.2 ps at the slow corner (``scan_out[6]``'s clock-to-output), 2.5 ps at the typical corner, and 1.4 ps at the fast corner but for one entry of ``apb_prdata[16]``'s falling clock-to-output table, 65.6 ps at one load point, whose neighbours moved by less than 0.1 ps; no net of that path was touched, and we have not traced that one entry further. Pin capacitances moved by at most 0.1 fF.
-- Timing. Setup and hold slack are those of 1.3 (+0.879 ns and +0.116 ns worst, section Timing views). The new paths have at least 2.679 ns of setup slack at the slow corner and 0.381 ns of hold slack at the fast corner (``make eco-paths``, run 025).
+- Port timing. The Liberty models were written again from the 1.4 layout. Against 1.3's (``scripts/compare_models.py``, run 024's models against run 026's) every arc moved by at most 9.3 ps at the slow corner (``scan_in[2]``'s setup and hold against ``clk_core``), 5.3 ps at the typical corner, and 3.1 ps at the fast corner but for one entry of ``apb_prdata[16]``'s falling clock-to-output table, 65.6 ps at one load point, whose neighbours moved by less than 0.1 ps. Pin capacitances moved by at most 0.1 fF, but ``test_mode``'s by 1.0 fF (0.0139 to 0.0149 pF at the slow corner). The change routed none of these ports' nets again; we take the moves for the coupling of new wires beside them and the model writer's sampling, and have not traced them further.
+- Timing. Setup and hold slack are those of 1.3 (+0.879 ns and +0.116 ns worst, section Timing views). The new paths have at least 2.591 ns of setup slack at the slow corner and 0.381 ns of hold slack at the fast corner (``make eco-paths``, run 026).
 - Power. 22.28 mW on the workload, as in 1.3.
 
 Changes in release 1.3

@@ -23,3 +23,5 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 022,signoff,48,0.000,0.000,0.845,0.107,0,0,54.6,1277959,32921,"release 1.2: make signoff with --release from a clean clone at 57a660e; base rebuilt with run 019 hash, ECO layout identical to 020; SIGNOFF PASS (31 checks, lock, record, frozen and goals included) and every own check; power 21.21 mW at the SRAMs real write rate"
 023,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.3 flow at 6278f62: layout from synthesis on rtl/ with 30 spare groups (480 spares), capture registers on one rx_fclk leaf, reset ports timed in shift against every tree; SIGNOFF PASS (29 checks), figures recorded; power 22.28 mW; every own check passed but check-abstract, which failed on pin antenna figures only and now leaves them out"
 024,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.3: make signoff with --release from a clean clone at 295ceaf; layout identical to 023 (eco.def SHA-256 69efbc4f2a9b...), now the ECO base; SIGNOFF PASS (30 checks, lock, record and goals included) and every own check; power 22.28 mW; 480 spare cells in 30 groups, reach 237.8 um"
+025,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.4 metal-only ECO at ac9339c: 1.3 layout rebuilt to run 024 hash, 13 spares wired in by eco/restart_map.tcl, 42 nets routed again; SIGNOFF PASS (30 checks), figures recorded; every own check passed but final-equivalence, inconclusive with two points undecided after 30 minutes"
+026,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.4: make signoff with --release from a clean clone at ee9616c; base rebuilt with run 024 hash; map with the events gate term, 15 spares, 47 nets routed again, masks Via1 to Metal5 but Metal1; SIGNOFF PASS (31 checks, lock, record, frozen and goals included)"
