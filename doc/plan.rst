@@ -414,7 +414,7 @@ The ECO path stays in the flow for the next change, with 1.3's layout as its bas
 
 - A change is kept as patches in ``eco/``, which make applies to a copy of ``rtl/`` (``make eco-rtl``) and synthesizes with the same script and settings. With no patch, as in 1.3, the copy equals ``rtl/``.
 - A clean checkout gets the base by running the flow from synthesis (``make eco`` builds its last stage), which repeats the release layout byte for byte at ``THREADS=6``. ``make base-check`` compares the SHA-256 of that DEF with the release run's, kept in ``eco/base.sha256``, and every later step of an ECO starts only when they agree. ``make signoff`` runs it too, so that the release run shows the base to be the layout it signed off.
-- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the base synthesis netlist against the patched copy's, with registers paired by name, and writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net.
+- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the base synthesis netlist against the patched copy's, with registers paired by name, and ``make eco-patch`` writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net. The cone writer takes new registers on a free-running clock only; release 1.4's ``events[6]``, behind a clock gate in the RTL, stops it, which does not matter to a metal-only change, whose map starts from the points.
 - ``flow/functional_eco.tcl`` builds the cones in the routed database, places the new cells on free sites beside their connections with every other cell fixed, makes the new registers scan flops on the nearest ``clk_core`` leaf net and stitches them into the nearest chain, sweeps cells left driving nothing (never a ``spare_*`` cell), and routes the touched nets by incremental global and detailed routing. ``flow/functional_eco_route.tcl`` repairs slew, fanout and hold on the touched nets only, with extracted parasitics at both corners, and writes the final database, DEF, netlist and parasitics.
 - ``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of the base that moves fails it unless it is listed with its reason. Sign-off's own configuration for an ECO, ``signoff/dalry_eca_eco.toml``, has the same limits, a frozen table against the base and a goal of no moved cell.
 

@@ -43,7 +43,9 @@ $(ECO_BUILD)/differences.txt: $(ECO_BUILD)/diff.stamp
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/differences.txt scripts/netlist_diff.py
 	python3 scripts/netlist_diff.py $(ECO_NETLIST) $< $@ --design $(DESIGN) --liberty $(ECO_LIBERTY) \
 		--macros $(ECO_MACRO_LIBERTY)
-eco-diff: $(ECO_BUILD)/patch.tcl
+eco-diff: $(ECO_BUILD)/differences.txt
+	cat $<
+eco-patch: $(ECO_BUILD)/patch.tcl
 
 # The patch on the routed base: new cells on free sites, new registers in a scan chain, dead cells swept, and
 # the touched nets routed again
@@ -98,7 +100,7 @@ compare-layouts-fails: $(FUNCTIONAL_ECO_FINAL).def
 	grep '^FAIL pins' $(ECO_BUILD)/compare_spoiled_pin.txt
 	rm -f $(ECO_BUILD)/spoiled_cell.def $(ECO_BUILD)/spoiled_pin.def
 
-.PHONY: base-check base-check-fails eco-diff functional-eco functional-eco-equivalence functional-eco-equivalence-fails \
+.PHONY: base-check base-check-fails eco-diff eco-patch functional-eco functional-eco-equivalence functional-eco-equivalence-fails \
 	compare-layouts compare-layouts-fails
 
 # The same proof on the base netlist, which lacks the change: it must fail
