@@ -5,7 +5,7 @@
 ECO_BUILD := $(BUILD)/functional_eco
 ECO_RTL_DIR := $(ECO_BUILD)/rtl
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_RTL_DIR)/%)
 export ECO_NETLIST := $(abspath $(ECO_BUILD)/synth/synth.v)
 
 # Patched copy of the RTL and the benches, made in a folder of its own so that makes running side by side don't

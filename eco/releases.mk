@@ -1,27 +1,27 @@
-# The new release's layout against release 1.2's, for a release laid out again from synthesis: what moved, was
+# The new release's layout against release 1.4's, for a release laid out again from synthesis: what moved, was
 # resized, added or removed is counted, and the outline, pins, macros and power grid must stay as they were.
 
-PREVIOUS := build/release-1.2
-PREVIOUS_COMMIT := 732e048
-PREVIOUS_DEF := $(PREVIOUS)/build/$(DESIGN)/functional_eco/final.def
-PREVIOUS_SHA256 := eco/release-1.2.sha256
+PREVIOUS := build/release-1.4
+PREVIOUS_COMMIT := ee9616c
+PREVIOUS_DEF := $(PREVIOUS)/build/$(DESIGN)/metal_eco/final.def
+PREVIOUS_SHA256 := eco/release-1.4.sha256
 
-# Release 1.2 from its own commit in a checkout of its own. Its router repeats the layout byte for byte only at
+# Release 1.4 from its own commit in a checkout of its own. Its router repeats the layout byte for byte only at
 # six threads, so THREADS does not apply. The inner make is a plain make with this make's flags and variables
 # kept from it, so that make -n builds nothing and no variable set here reaches the old flow.
 define previous_hash_ok
 test -f $(PREVIOUS_DEF) && test "$$(sha256sum < $(PREVIOUS_DEF) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(PREVIOUS_SHA256))"
 endef
 previous-release:
-	@if $(previous_hash_ok); then echo "previous-release: $(PREVIOUS_DEF) is the layout of release 1.2"; exit 0; fi; \
-	git cat-file -e $(PREVIOUS_COMMIT)^{commit} 2>/dev/null || { echo "FAIL: commit $(PREVIOUS_COMMIT) of release 1.2 is not in this clone"; exit 1; }; \
+	@if $(previous_hash_ok); then echo "previous-release: $(PREVIOUS_DEF) is the layout of release 1.4"; exit 0; fi; \
+	git cat-file -e $(PREVIOUS_COMMIT)^{commit} 2>/dev/null || { echo "FAIL: commit $(PREVIOUS_COMMIT) of release 1.4 is not in this clone"; exit 1; }; \
 	rm -rf $(PREVIOUS)/src && mkdir -p $(PREVIOUS)/src $(PREVIOUS)/build && \
 	git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS)/src && ln -s ../build $(PREVIOUS)/src/build || exit 1; \
-	echo "previous-release: building release 1.2 from $(PREVIOUS_COMMIT) in $(PREVIOUS)/src (log in $(PREVIOUS)/build.log)"; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(PREVIOUS)/src functional-eco THREADS=6 > $(PREVIOUS)/build.log 2>&1 \
+	echo "previous-release: building release 1.4 from $(PREVIOUS_COMMIT) in $(PREVIOUS)/src (log in $(PREVIOUS)/build.log)"; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(PREVIOUS)/src metal-eco THREADS=6 > $(PREVIOUS)/build.log 2>&1 \
 		|| { tail -20 $(PREVIOUS)/build.log; exit 1; }; \
-	if $(previous_hash_ok); then echo "previous-release: $(PREVIOUS_DEF) is the layout of release 1.2"; \
-	else echo "FAIL: $(PREVIOUS_DEF) is not the layout of release 1.2 ($(PREVIOUS_SHA256))"; exit 1; fi
+	if $(previous_hash_ok); then echo "previous-release: $(PREVIOUS_DEF) is the layout of release 1.4"; \
+	else echo "FAIL: $(PREVIOUS_DEF) is not the layout of release 1.4 ($(PREVIOUS_SHA256))"; exit 1; fi
 
 # Whatever FINAL names is the new release
 compare-releases: previous-release $(FINAL).def

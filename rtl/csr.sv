@@ -57,7 +57,8 @@ module csr #(
   input  logic        clamp_event,
   input  logic        slip_event,
   input  logic        reacq_limit_event,
-  input  logic        sw_clamp_event
+  input  logic        sw_clamp_event,
+  input  logic        restart_event
 );
 
   localparam logic [9:0] ADDR_ID = 10'h00;
@@ -78,14 +79,14 @@ module csr #(
   localparam logic [9:0] ADDR_INTEG = 10'h0F;
   localparam logic [9:0] ADDR_CONFIG = 10'h10;
 
-  localparam logic [31:0] BLOCK_ID = 32'hECA1_0001;
+  localparam logic [31:0] BLOCK_ID = 32'hECA1_0002;
 
   logic        req_sync;
   logic        take;
   logic        write;
   logic        mapped;
   logic [31:0] read_value;
-  logic [5:0]  events;
+  logic [6:0]  events;
   logic [15:0] slips;
 
   // Request synchronizer
@@ -145,7 +146,7 @@ module csr #(
         read_value[11:8] = tries;
         read_value[22:16] = pass_index;
       end
-      ADDR_EVENTS: read_value[5:0] = events;
+      ADDR_EVENTS: read_value[6:0] = events;
       ADDR_SWEEP: begin
         read_value[9:0] = lag_first;
         read_value[22:16] = passes;
@@ -308,11 +309,12 @@ module csr #(
   end
 
   // Sticky events, clocked only by a new event or a write to EVENTS
-  logic [5:0] event_set;
+  logic [6:0] event_set;
   logic       events_write;
   logic       events_clk;
 
-  assign event_set = {sw_clamp_event, reacq_limit_event, slip_event, clamp_event, no_peak_event, lag_range_event};
+  assign event_set = {restart_event, sw_clamp_event, reacq_limit_event, slip_event, clamp_event, no_peak_event,
+                       lag_range_event};
   assign events_write = write && req_addr == ADDR_EVENTS;
 
   clock_gate u_events_gate (
@@ -326,7 +328,7 @@ module csr #(
     if (!rst_n) begin
       events <= '0;
     end else begin
-      events <= (events & ~(events_write ? req_wdata[5:0] : 6'b0)) | event_set;
+      events <= (events & ~(events_write ? req_wdata[6:0] : 7'b0)) | event_set;
     end
   end
 

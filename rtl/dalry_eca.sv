@@ -137,6 +137,7 @@ module dalry_eca #(
   logic [11:0] rx_data;
   logic        fifo_running;
   logic        slip;
+  logic        fifo_restart;
   logic signed [13:0] x_sample;
   logic        x_valid;
 
@@ -157,7 +158,8 @@ module dalry_eca #(
     .rd_clear(!rx_rst_n_core),
     .rd_data(rx_data),
     .running(fifo_running),
-    .slip(slip)
+    .slip(slip),
+    .restart(fifo_restart)
   );
 
   decimator #(
@@ -409,7 +411,8 @@ module dalry_eca #(
     .clamp_event(clamp_hit),
     .slip_event(slip),
     .reacq_limit_event(reacq_limit_event),
-    .sw_clamp_event(sw_clamped)
+    .sw_clamp_event(sw_clamped),
+    .restart_event(fifo_restart)
   );
 
   // Scan chains are stitched in the layout

@@ -12,7 +12,8 @@ module rx_fifo (
   input  logic        rd_clear,
   output logic [11:0] rd_data,
   output logic        running,
-  output logic        slip
+  output logic        slip,
+  output logic        restart
 );
 
   logic [11:0] entries [8];
@@ -122,6 +123,15 @@ module rx_fifo (
       end
     end else begin
       slip <= off_centre;
+    end
+  end
+
+  // restart flag, with the slip of a restart only
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= !rd_clear && !running && can_start && restart_pending;
     end
   end
 

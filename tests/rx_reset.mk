@@ -15,7 +15,7 @@ RX_RESET_MODELS = $(RX_RESET_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm
 	$(RX_RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 RX_RESET_CELLS = $(RX_RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: rx-reset-pulses rx-reset-pulses-fails rx-reset-pulses-eco rx-reset-pulses-eco-fails
+.PHONY: rx-reset-pulses rx-reset-pulses-fails
 
 # One run of the bench for each seed, each of which must pass
 rx-reset-pulses:
@@ -50,31 +50,3 @@ rx-reset-pulses-fails:
 			|| { echo "rx reset: seed $$seed on release 1.1 shows no unreported jump and missed slip"; exit 1; }; \
 	done
 	@echo "rx reset: release 1.1 failed every seed with unreported jumps and missed slips"
-
-# Release 1.4: the patched bench, which also reads EVENTS.RESTART after every pulse, on the patched RTL
-RX_RESET_ECO_BENCH = $(ECO_TESTS_DIR)/rx_reset/rx_reset_tb.sv
-
-rx-reset-pulses-eco: eco-rtl
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory rx-reset-pulses RX_RESET_RTL="$(ECO_RTL_FILES)" \
-		RX_RESET_BENCH=$(RX_RESET_ECO_BENCH) RX_RESET_WORK=$(RX_RESET_BUILD)/eco
-
-# The same bench on the RTL of release 1.3, which has no RESTART bit: every seed must fail, and on nothing but a
-# RESTART miss at every pulse
-rx-reset-pulses-eco-fails: eco-rtl
-	@rm -rf $(RX_RESET_BUILD)/release_1.3
-	@mkdir -p $(RX_RESET_BUILD)/release_1.3
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory rx-reset-pulses RX_RESET_RTL="$(RTL_FILES)" \
-		RX_RESET_BENCH=$(RX_RESET_ECO_BENCH) RX_RESET_WORK=$(RX_RESET_BUILD)/release_1.3/run \
-		> $(RX_RESET_BUILD)/release_1.3/check.log 2>&1; then \
-		echo "rx reset: release 1.3 passed the bench with RESTART checks"; exit 1; \
-	fi
-	@grep -E 'rx reset: restart bit: ' $(RX_RESET_BUILD)/release_1.3/check.log | head -4
-	@grep -E '^rx reset: (PASS|FAIL),' $(RX_RESET_BUILD)/release_1.3/check.log
-	@for seed in $(RX_RESET_SEEDS); do \
-		line=$$(grep -E '^rx reset: (PASS|FAIL),' $(RX_RESET_BUILD)/release_1.3/run/seed$$seed.log); \
-		pulses=$$(echo "$$line" | sed -n -E 's/^rx reset: FAIL, seed [0-9]+, ([0-9]+) pulses .*/\1/p'); \
-		missed=$$(echo "$$line" | sed -n -E 's/.*; misses: restart bit ([0-9]+)$$/\1/p'); \
-		test -n "$$pulses" -a "$$missed" = "$$pulses" \
-			|| { echo "rx reset: seed $$seed on release 1.3 does not fail on exactly a RESTART miss at every pulse"; exit 1; }; \
-	done
-	@echo "rx reset: release 1.3 failed every seed, with a RESTART miss at every pulse and no other miss"

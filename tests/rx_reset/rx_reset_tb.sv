@@ -443,7 +443,8 @@ module rx_reset_tb;
     end
     read_register(ADDR_EVENTS, register);
     if (register[3] !== 1'b1) miss("event", $sformatf("%s: EVENTS.SLIP not set", pulse_name));
-    write_register(ADDR_EVENTS, 32'h8);
+    if (register[6] !== 1'b1) miss("restart bit", $sformatf("%s: EVENTS.RESTART not set", pulse_name));
+    write_register(ADDR_EVENTS, 32'h48);
     repeat ($urandom_range(8)) @(posedge clk_core);
     if (dut.u_csr.events[3] !== 1'b0) miss("event", $sformatf("%s: EVENTS.SLIP not cleared", pulse_name));
     slips_counted = dut.u_csr.slips;
