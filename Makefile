@@ -20,6 +20,23 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 endif
 
+# Speed grades. The constraints read the clk_core and rx_fclk period in ns from CORE_PERIOD. One layout serves
+# both parts: it is built and closed at the 135 MHz part's period, and signed off for each part under its own
+# configuration. PART picks the part that the own checks of the routed layout judge.
+LAYOUT_PERIOD := 7.407
+PART ?= 135
+PART_PERIOD_135 := 7.407
+PART_PERIOD_115 := 8.695
+PART_CONFIG_135 := signoff/$(DESIGN)_135.toml
+PART_CONFIG_115 := signoff/$(DESIGN).toml
+PART_SIGNOFF_135 := build/signoff/$(DESIGN)_135
+PART_SIGNOFF_115 := build/signoff/$(DESIGN)
+export PART_PERIOD_135 PART_PERIOD_115
+ifeq ($(PART_PERIOD_$(PART)),)
+$(error PART is 135 or 115, not $(PART))
+endif
+export CORE_PERIOD := $(PART_PERIOD_$(PART))
+
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/libraries.tcl flow/scan.tcl
@@ -52,12 +69,29 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
 all: place
+
+# The 135 MHz part's design file for sign-off: design.json with that part's clk_core and rx_fclk period, and
+# every bench run at it (the bench's +period_ns)
+DESIGN_135 := $(BUILD)/design_135.json
+$(DESIGN_135): design.json Makefile
+	@mkdir -p $(dir $@)
+	python3 -c 'import json; design = json.load(open("design.json")); \
+		clocks = [clock for clock in design["clocks"] if clock["port"] in ("clk_core", "rx_fclk")]; \
+		assert len(clocks) == 2; \
+		[clock.update(period_ns=$(PART_PERIOD_135), target_ns=$(PART_PERIOD_135)) for clock in clocks]; \
+		design["bench"]["plusargs"] = [run + " +period_ns=$(PART_PERIOD_135)" for run in design["bench"]["plusargs"]]; \
+		json.dump(design, open("$@", "w"), indent=2)'
+design-135: $(DESIGN_135)
+
+# Every layout stage, and whatever builds on it, runs at the layout's period
+$(BUILD)/synth/synth.v $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/place.def $(BUILD)/cts.def $(BUILD)/route.def \
+	$(BUILD)/eco.def: export CORE_PERIOD := $(LAYOUT_PERIOD)
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES) $(SYNTHESIS_VERSION))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES) CORE_PERIOD=$(LAYOUT_PERIOD) $(SYNTHESIS_VERSION))
 $(BUILD)/synth/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(BUILD)/synth $(REPORTS)
 	$(call synthesize,$(BUILD)/synth,$(abspath $(FUNC_SDC)),$(RTL_FILES)) > $(REPORTS)/synth.log 2>&1 || { tail -20 $(REPORTS)/synth.log; exit 1; }
@@ -66,7 +100,7 @@ synth: $(BUILD)/synth/synth.v
 
 # Floorplan, scan flops and pins
 $(BUILD)/floorplan.stamp: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$(BUILD)/synth/synth.v $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/synth/synth.v $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(REPORTS)
 	$(call layout,floorplan) > $(REPORTS)/floorplan.log 2>&1 || { tail -20 $(REPORTS)/floorplan.log; exit 1; }
@@ -82,7 +116,7 @@ pdn: $(BUILD)/pdn.odb
 
 # Placement, scan chains and repair
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb $(FUNC_SDC) flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(SPARE_GROUP))
+	$(call stamp,$(BUILD)/pdn.odb $(FUNC_SDC) flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(SPARE_GROUP) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/place.def: $(BUILD)/place.stamp
 	$(call layout,place) > $(REPORTS)/place.log 2>&1 || { tail -20 $(REPORTS)/place.log; exit 1; }
 	@grep -E '^(wns|tns|worst slack|Design area|scan:)' $(REPORTS)/place.log
@@ -90,7 +124,7 @@ place: $(BUILD)/place.def
 
 # Clock trees, then repair at both corners
 $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
-	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(CLOCK_TREE_OPTIONS))
+	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(CLOCK_TREE_OPTIONS) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/cts.def: $(BUILD)/cts.stamp
 	$(call layout,cts) > $(REPORTS)/cts.log 2>&1 || { tail -20 $(REPORTS)/cts.log; exit 1; }
 	@grep -E '^(wns|tns|worst slack|Design area)' $(REPORTS)/cts.log
@@ -98,7 +132,7 @@ cts: $(BUILD)/cts.def
 
 # Routing and extraction
 $(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
-	$(call stamp,$(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call layout,route) > $(REPORTS)/route.log 2>&1 || { tail -20 $(REPORTS)/route.log; exit 1; }
 	@grep -E '^(route:|wns|tns|worst slack|Design area)' $(REPORTS)/route.log
@@ -106,15 +140,14 @@ route: $(BUILD)/route.def
 
 # ECO on the routed design: what extracted timing still fails in any scene is repaired and routed again
 $(BUILD)/eco.stamp: $(BUILD)/route.def FORCE
-	$(call stamp,$(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	$(call layout,eco) > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 	@grep '^eco:' $(REPORTS)/eco.log
 eco: $(BUILD)/eco.def
 
-# The final layout, which every later step reads: release 1.4's metal-only ECO (eco/metal.mk) on the 1.3 layout,
-# which the stages above rebuild as $(BUILD)/eco
-FINAL := $(BUILD)/metal_eco/final
+# The final layout, which every later step reads: the routed layout after its timing ECO
+FINAL := $(BUILD)/eco
 
 # GDS with the kit's cell and SRAM layouts
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -131,15 +164,6 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 		|| { grep -v 'No mapping' $(REPORTS)/gds.log | tail -5; exit 1; }
 	@grep '^def2gds' $(REPORTS)/gds.log
 gds: $(BUILD)/final.gds
-
-# GDS of the 1.3 layout, which the ECO's GDS is compared with
-$(BUILD)/base_gds.stamp: $(BUILD)/eco.def FORCE
-	$(call stamp,$(BUILD)/eco.def scripts/def2gds.py,$(KIT_LEFS) $(KIT_GDS))
-$(BUILD)/base.gds: $(BUILD)/base_gds.stamp
-	klayout -zz -r scripts/def2gds.py -rd routed=$(BUILD)/eco.def -rd out=$@ -rd lefs="$(KIT_LEFS)" \
-		-rd layouts="$(KIT_GDS)" -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(REPORTS)/base_gds.log 2>&1 \
-		|| { grep -v 'No mapping' $(REPORTS)/base_gds.log | tail -5; exit 1; }
-	@grep '^def2gds' $(REPORTS)/base_gds.log
 
 # The layout picture of the README
 doc/layout.png: $(FINAL).def scripts/layout_image.tcl
@@ -165,7 +189,8 @@ signoff/$(DESIGN).power.toml: $(FINAL).def scripts/power_sources.tcl
 	ROUTED_DEF=$(abspath $(FINAL).def) SOURCES=$(abspath $@) openroad -threads $(THREADS) -exit -no_init \
 		scripts/power_sources.tcl > $(REPORTS)/power_sources.log 2>&1 || { tail -5 $(REPORTS)/power_sources.log; exit 1; }
 
-# Hand-off views: GDS, the LEF of the L, parasitics and Liberty at each corner, netlist and both modes' SDC.
+# Hand-off views: GDS, the LEF of the L, parasitics and Liberty at each corner, netlist, and the SDC of both modes,
+# the functional one for each part.
 # They read the final layout through FINAL.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -179,9 +204,11 @@ $(VIEW_SPEFS) &: $(FINAL).def scripts/corner_parasitics.tcl
 
 $(VIEWS)/$(DESIGN).lef: $(FINAL).def $(BUILD)/final.gds $(VIEW_SPEFS) flow/views.tcl scripts/lef_outline.py
 	@mkdir -p $(VIEWS)
-	for view in slow,func typical,func fast,func slow,shift; do \
-		VIEW_CORNER=$${view%,*} VIEW_MODE=$${view#*,} VIEWS=$(abspath $(VIEWS)) FINAL_ODB=$(abspath $(FINAL).odb) \
-			$(call layout,views) > $(REPORTS)/views_$${view/,/_}.log 2>&1 || { tail -5 $(REPORTS)/views_$${view/,/_}.log; exit 1; }; \
+	for view in slow,func,135 typical,func,135 fast,func,135 slow,shift,135 slow,func,115; do \
+		IFS=, read corner mode part <<< "$$view"; period=PART_PERIOD_$$part; \
+		VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_PART=$$part LAYOUT_PART=135 CORE_PERIOD=$${!period} \
+			VIEWS=$(abspath $(VIEWS)) FINAL_ODB=$(abspath $(FINAL).odb) \
+			$(call layout,views) > $(REPORTS)/views_$${view//,/_}.log 2>&1 || { tail -5 $(REPORTS)/views_$${view//,/_}.log; exit 1; }; \
 	done
 	python3 scripts/lef_outline.py $(VIEWS)/$(DESIGN).box.lef $(FINAL).def $@
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
@@ -228,7 +255,7 @@ check-views-fails: $(VIEWS)/$(DESIGN).lef
 # Own checks of the routed layout that sign-off does not make, on sign-off's extracted parasitics: utilization
 # and the floorplan rules, the clk_core tree at the slow corner, and the AFE window margin of every lane at both
 # corners, written as a table
-PARASITICS := build/signoff/$(DESIGN)-eco/parasitics
+PARASITICS := $(PART_SIGNOFF_$(PART))/parasitics
 SLOW_SPEF := $(PARASITICS)/slow_1p08V_125C.spef
 FAST_SPEF := $(PARASITICS)/fast_1p32V_m40C.spef
 ROUTED_DEF := $(abspath $(FINAL).def)
@@ -242,27 +269,32 @@ check-routed:
 	PLACED_DEF=$(ROUTED_DEF) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_routed.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|PASS utilization|check_floorplan)' $(REPORTS)/check_floorplan_routed.log; \
 	$(call check_clock_tree,$(FINAL).def,$(SLOW_SPEF),$(REPORTS)/clock_tree.rpt) || status=1; cat $(REPORTS)/clock_tree.rpt; \
-	$(call afe_margins,$(FINAL).def,$(SLOW_SPEF),slow,$(REPORTS)/afe_slow.tsv) || status=1; \
-	$(call afe_margins,$(FINAL).def,$(FAST_SPEF),fast,$(REPORTS)/afe_fast.tsv) || status=1; \
+	$(call afe_margins,$(FINAL).def,$(SLOW_SPEF),slow,$(REPORTS)/afe_$(PART)_slow.tsv) || status=1; \
+	$(call afe_margins,$(FINAL).def,$(FAST_SPEF),fast,$(REPORTS)/afe_$(PART)_fast.tsv) || status=1; \
 	mkdir -p $(VIEWS); \
-	{ echo "AFE window margin per lane, ns of slack beyond the 0.2 ns that the constraints keep (worst of both edges)."; \
+	{ echo "AFE window margin per lane, $(PART) MHz part (period $(CORE_PERIOD) ns), ns of slack beyond the 0.2 ns that the"; \
+	  echo "constraints keep (worst of both edges)."; \
 	  echo "Written by make check-routed (scripts/afe_margins.tcl) from the routed layout and sign-off's parasitics."; \
 	  printf '%-12s %-5s %8s %8s  %-4s %s\n' lane corner setup hold "" "worst setup / hold endpoint"; \
-	  cat $(REPORTS)/afe_slow.tsv $(REPORTS)/afe_fast.tsv; } > $(VIEWS)/afe_margins.txt \
+	  cat $(REPORTS)/afe_$(PART)_slow.tsv $(REPORTS)/afe_$(PART)_fast.tsv; } > $(VIEWS)/afe_margins_$(PART).txt \
 		|| status=1; \
-	cat $(VIEWS)/afe_margins.txt; cp $(VIEWS)/afe_margins.txt signoff/reports/afe_margins.txt; \
-	test $$(grep -c PASS $(VIEWS)/afe_margins.txt) -eq 12 || status=1; \
+	cat $(VIEWS)/afe_margins_$(PART).txt; cp $(VIEWS)/afe_margins_$(PART).txt signoff/reports/afe_margins_$(PART).txt; \
+	test $$(grep -c PASS $(VIEWS)/afe_margins_$(PART).txt) -eq 12 || status=1; \
 	exit $$status
 
 # The same checks on spoiled inputs, each of which must fail: a layout grown by a tenth on each side
-# (utilization), the clock wire into one SRAM made 200 times heavier (insertion and skew), and one AFE lane's
-# wire made 300 times heavier (setup at that lane)
+# (utilization), a read register moved 300 um from its SRAM, the clock wire into one SRAM made 200 times heavier
+# (insertion and skew), and one AFE lane's wire made 300 times heavier (setup at that lane)
 check-routed-fails:
 	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
 	python3 scripts/spoil_def.py --grow $(FINAL).def $(BUILD)/grown.def
 	! PLACED_DEF=$(abspath $(BUILD)/grown.def) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl \
 		> $(REPORTS)/check_floorplan_grown.log 2>&1
 	grep '^FAIL utilization' $(REPORTS)/check_floorplan_grown.log
+	python3 scripts/spoil_def.py --read-register $(FINAL).def $(BUILD)/read_register.def
+	! PLACED_DEF=$(abspath $(BUILD)/read_register.def) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl \
+		> $(REPORTS)/check_floorplan_read_register.log 2>&1
+	grep '^FAIL read_registers' $(REPORTS)/check_floorplan_read_register.log
 	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(BUILD)/clock_spoiled.spef 200 --pin u_coarse_correlator.history.buffer.macro/A_CLK
 	! $(call check_clock_tree,$(FINAL).def,$(BUILD)/clock_spoiled.spef,$(REPORTS)/clock_tree_spoiled.rpt)
 	grep '^FAIL' $(REPORTS)/clock_tree_spoiled.rpt
@@ -286,46 +318,44 @@ hold-cells:
 	ROWS="$(foreach session,func_slow shift_slow func_fast shift_fast,$(abspath $(HOLD_CELLS)/$(session).tsv))" \
 		TABLE=$(abspath $(REPORTS)/hold_cells.txt) openroad -exit -no_init scripts/hold_cells.tcl
 
-# Sign-off from a clean checkout: the 1.3 layout from synthesis, held to its release hash, the metal-only ECO of
-# 1.4 on it, GDS and views, then sign-off of the ECO and the own checks. All run, and any failing fails the target.
-signoff: base-check $(BUILD)/final.gds $(BUILD)/base.gds signoff/$(DESIGN).power.toml views picture
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory check-routed || status=1; \
+# Sign-off from a clean checkout: the layout from synthesis, GDS and views, sign-off of both parts on that one
+# layout, and the own checks, those that follow the period for each part. All run, and any failing fails the
+# target.
+signoff: $(BUILD)/final.gds $(DESIGN_135) signoff/$(DESIGN).power.toml views picture
+	signoff run $(PART_CONFIG_135) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(PART_CONFIG_115) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-routed PART=135 || status=1; \
+	$(MAKE) --no-print-directory check-routed PART=115 || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \
 	$(MAKE) --no-print-directory spare-reach-fails || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
-	$(MAKE) --no-print-directory compare-eco || status=1; \
-	$(MAKE) --no-print-directory compare-eco-fails || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
-	$(MAKE) --no-print-directory eco-paths-fails || status=1; \
-	$(MAKE) --no-print-directory gds-xor || status=1; \
-	$(MAKE) --no-print-directory gds-xor-fails || status=1; \
+	$(MAKE) --no-print-directory compare-releases || status=1; \
+	$(MAKE) --no-print-directory compare-releases-fails || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
-	$(MAKE) --no-print-directory reset-pulse || status=1; \
-	$(MAKE) --no-print-directory rx-reset-pulses-eco || status=1; \
-	$(MAKE) --no-print-directory restart-bench-fails || status=1; \
+	$(MAKE) --no-print-directory reset-pulse PART=135 || status=1; \
+	$(MAKE) --no-print-directory reset-pulse PART=115 || status=1; \
+	$(MAKE) --no-print-directory rx-reset-pulses || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def \
-		SCAN_REPORT=$(REPORTS)/metal_eco.log || status=1; \
-	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+		SCAN_REPORT=$(REPORTS)/place.log || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist SCAN_NETLIST=$(FINAL).v SCAN_NETLIST_STAGE=$(FINAL).def || status=1; \
 	exit $$status
 
 # Constraints and taps at placement, in both modes
-early: $(BUILD)/place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+early: $(BUILD)/place.def $(DESIGN_135)
+	signoff run $(PART_CONFIG_135) --early $(BUILD)/place.def --out build/signoff-early-135
+	signoff run $(PART_CONFIG_115) --early $(BUILD)/place.def --out build/signoff-early
 
 # The last netlist of the flow against the RTL
 equivalence: $(BUILD)/place.def
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
 
-# The final netlist against the released function, the RTL with the patches of eco/. The checker's search
-# follows its thread count, so it runs on a fixed four: a first 1.4 netlist left two points undecided after its
-# 30 minutes on six threads (run 025).
-final-equivalence: $(FINAL).def $(BUILD)/functional_eco/rtl/.patched
-	EQUIVALENCE_THREADS=4 RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) \
-		$(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
+# The final netlist against the RTL. The checker's search follows its thread count, so it runs on a fixed four:
+# a netlist of release 1.4 left two points undecided after 30 minutes on six threads (run 025).
+final-equivalence: $(FINAL).def
+	EQUIVALENCE_THREADS=4 $(call equivalence,$(BUILD)/final_equivalence,$(FINAL).v)
 
 # Spare cells on the placed design, whose clock tree is not built yet
 spare-reach-placed: $(BUILD)/place.def
@@ -341,15 +371,16 @@ check-floorplan-fails: $(BUILD)/place.def
 	python3 scripts/spoil_def.py $(BUILD)/place.def $(BUILD)/spoiled.def
 	! PLACED_DEF=$(abspath $(BUILD)/spoiled.def) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_spoiled.log 2>&1
 	@grep -E '^(FAIL)' $(REPORTS)/check_floorplan_spoiled.log
+	@grep -q '^FAIL macro .* orientation' $(REPORTS)/check_floorplan_spoiled.log
 
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run $(PART_CONFIG_115) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# The same for the released function: the RTL and the bench with the patches of eco/
-signoff-bench-eco: $(BUILD)/functional_eco/rtl/.patched
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco
+# The bench at the 135 MHz part's period; coverage and mutants do not follow the period and run once, above
+signoff-bench-135: $(DESIGN_135)
+	signoff run $(PART_CONFIG_135) --only lock,design,bench --out build/signoff-bench-135
 
-ci: signoff-bench signoff-bench-eco sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place spare-reach-placed early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
+ci: signoff-bench signoff-bench-135 sram-wrapper sram-wrapper-fails rx-reset-pulses rx-reset-pulses-fails tracker-align-write tracker-align-write-fails history-reads history-reads-fails tracker-unit tracker-unit-fails place spare-reach-placed early check-floorplan check-floorplan-fails equivalence scan-shift scan-shift-fails xcheck xcheck-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -362,10 +393,7 @@ include tests/tracker.mk
 include eco/eco.mk
 include eco/layout.mk
 include eco/releases.mk
-include eco/metal.mk
 include tests/rx_reset.mk
 include tests/sram_wrapper.mk
 include tests/reset_pulse.mk
 include tests/spares.mk
-include tests/masks.mk
-include tests/restart.mk

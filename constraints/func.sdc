@@ -1,12 +1,19 @@
 # Dalry-ECA functional mode
 
+# Speed grade
+# One file serves both parts. CORE_PERIOD is the clk_core and rx_fclk period in ns (8.695 for the 115 MHz part,
+# 7.407 for the 135 MHz one), set by the flow and by each sign-off configuration's modes, and every delay below
+# that follows from it is computed here.
+set core_period $::env(CORE_PERIOD)
+set half_period [expr {$core_period / 2.0}]
+
 # clk_core
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # rx_fclk
 # Declared on a 50% waveform because the AFE window below is stated from the opposite edge. Its 45 to 55%
 # duty cycle is covered by extra uncertainty on the internal half-cycle transfers further down.
-create_clock -name rx_fclk -period 8.695 -waveform {0 4.3475} [get_ports rx_fclk]
+create_clock -name rx_fclk -period $core_period -waveform [list 0 $half_period] [get_ports rx_fclk]
 
 # clk_apb
 create_clock -name clk_apb -period 20.0 [get_ports clk_apb]
@@ -74,9 +81,10 @@ proc port_clock {port clocks} {
 }
 
 # Half-cycle transfers inside the rx_fclk domain
-# The AFE's clock may run at 45 to 55% duty cycle, so a path between opposite edges of rx_fclk can lose 0.435 ns
-# (5% of the period). That uncertainty is set on the capturing clock pins of such paths only, because the pin
-# paths of the AFE window use the same edges and must keep the plain uncertainty. Only paths into a flop's D
+# The AFE's clock may run at 45 to 55% duty cycle, so a path between opposite edges of rx_fclk can lose 5% of
+# the period (0.435 ns at 115 MHz, 0.370 ns at 135 MHz). That uncertainty is set on the capturing clock pins of
+# such paths only, because the pin paths of the AFE window use the same edges and must keep the plain
+# uncertainty. Only paths into a flop's D
 # pin count: a scan chain that passes from a falling-edge flop to a lane's capture flop is no functional
 # transfer, and once gave that lane's pin path the extra uncertainty.
 proc half_cycle_capture_pins {clock} {
@@ -94,25 +102,29 @@ proc half_cycle_capture_pins {clock} {
     return $pins
 }
 set half_cycle_pins [half_cycle_capture_pins rx_fclk]
+set duty_cycle_loss [expr {0.05 * $core_period}]
 if {[llength $half_cycle_pins]} {
-    set_clock_uncertainty -setup 0.695 $half_cycle_pins
-    set_clock_uncertainty -hold 0.485 $half_cycle_pins
+    set_clock_uncertainty -setup [expr {0.26 + $duty_cycle_loss}] $half_cycle_pins
+    set_clock_uncertainty -hold [expr {0.05 + $duty_cycle_loss}] $half_cycle_pins
 }
 
 # AFE lanes
 # Each lane is valid from 1.3 ns before to 1.1 ns after every rx_fclk edge at the pins, less 0.2 ns of margin
-# on each side, and is stated from the opposite edge: max 8.695/2 - 1.3 + 0.2, min 1.1 - 0.2.
+# on each side, and is stated from the opposite edge: max half the period - 1.3 + 0.2, rounded up to the
+# picosecond (3.248 ns at 115 MHz, 2.604 ns at 135 MHz), and min 1.1 - 0.2.
+set afe_max [expr {ceil(1000.0 * ($half_period - 1.3 + 0.2) - 1e-6) / 1000.0}]
+set afe_min [expr {1.1 - 0.2}]
 set afe_lanes [get_ports {afe_data[*]}]
-set_input_delay -clock rx_fclk -max 3.248 $afe_lanes
-set_input_delay -clock rx_fclk -min 0.9 $afe_lanes
-set_input_delay -clock rx_fclk -clock_fall -max 3.248 -add_delay $afe_lanes
-set_input_delay -clock rx_fclk -clock_fall -min 0.9 -add_delay $afe_lanes
+set_input_delay -clock rx_fclk -max $afe_max $afe_lanes
+set_input_delay -clock rx_fclk -min $afe_min $afe_lanes
+set_input_delay -clock rx_fclk -clock_fall -max $afe_max -add_delay $afe_lanes
+set_input_delay -clock rx_fclk -clock_fall -min $afe_min -add_delay $afe_lanes
 
 # AFE reset
 # rx_rst_n is asynchronous to every clock and only reaches reset synchronizers, so it is bounded, not timed.
 # The zero input delay only names its clock for the checks; the bound below replaces its requirement.
 set_input_delay -clock rx_fclk 0.0 [get_ports rx_rst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n]
 # Same port: no hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports rx_rst_n]
 
@@ -131,7 +143,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {ec_ref[*] ec_ref_valid}]
 # core_rst_n is asynchronous to clk_core and only reaches reset synchronizers, so it is bounded, not timed.
 # The zero input delay only names its clock for the checks; the bound below replaces its requirement.
 set_input_delay {*}$core 0.0 [get_ports core_rst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Same port: no hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -148,7 +160,7 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 # test_mode and scan_en are static here and take clk_core. Each scan port is timed against the clock of the
 # register that it meets, at half that clock's period, so that it counts from its own tree. Before the chains
 # are stitched the scan ports meet no register and take clk_core.
-set_input_delay {*}$core -max 4.3475 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max $half_period [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
     lassign [port_clock $port {clk_core rx_fclk clk_apb}] clock edge
@@ -190,19 +202,19 @@ if {[llength $scan_flops]} {
 # Crossings
 # rx_fclk and clk_core are asynchronous. Every path between them passes a two-flop synchronizer or is FIFO data
 # qualified by one, so it is bounded to one period and has no hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks rx_fclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_fclk] -to [get_clocks clk_core]
 # Same crossing, no hold check.
 set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks clk_core]
 # Read pointer back to the write side of the receive FIFO, through its synchronizer.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_fclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_fclk]
 # Same crossing, no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_fclk]
 # clk_apb and clk_core are asynchronous. The request and acknowledge pass synchronizers and the address and data
 # they qualify are held, so each path is bounded to one clk_core period and has no hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Same crossing, no hold check.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Acknowledge and read data back to the APB side.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Same crossing, no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

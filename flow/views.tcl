@@ -21,8 +21,15 @@ set_mode $mode
 read_sdc $::env([string toupper $mode]_SDC)
 source $platform/setRC.tcl
 
-# The port budgets' reference registers are those of the slow corner
-if {$corner eq "slow"} { write_sdc $views/$::env(DESIGN_NAME)_$mode.sdc }
+# The port budgets' reference registers are those of the slow corner. The functional SDC follows the part
+# (VIEW_PART, 135 or 115 MHz, whose period the constraints read), and a session for the second part writes only
+# that.
+set part $::env(VIEW_PART)
+if {$corner eq "slow"} {
+    set name [expr {$mode eq "func" ? "$::env(DESIGN_NAME)_func_$part" : "$::env(DESIGN_NAME)_$mode"}]
+    write_sdc $views/$name.sdc
+}
+if {$part ne $::env(LAYOUT_PART)} exit
 
 # The model leaves the constraints' sg13g2_buf_4 drivers out of its arcs (it comes out the same without them),
 # so the chip's own drivers add their delay at the top. A set_drive cannot replace a driving cell here.
