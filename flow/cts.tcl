@@ -92,23 +92,31 @@ foreach net $tree_nets { split_wide_clock_net $net 8 }
 # spreads the rising-edge ones over leaves of different depth when it balances the rest of the rx_fclk tree,
 # which once left one lane 19 ps later than the others. They are therefore moved onto a leaf of their own, a
 # copy of the leaf buffer that holds most of them, on the same parent net, so that every lane sees the same
-# clock. The registers are those that an AFE lane reaches through its input buffer.
+# clock. The registers are those that an AFE lane reaches through its input buffer and that the timer clocks on
+# rx_fclk's rising edge, one a lane. A leaf may be a buffer or an inverter, and a copy of the leaf's own cell
+# keeps its edge.
+set rising_edge {}
+# The timer's names drop the escapes that the database's names keep
+foreach cell [all_registers -rise_clock rx_fclk -cells] { dict set rising_edge [string map {\\ {}} [get_full_name $cell]] 1 }
 set rising {}
+set lanes 0
 foreach bterm [$block getBTerms] {
     if {![string match afe_data* [$bterm getName]]} continue
+    incr lanes
     foreach iterm [[$bterm getNet] getITerms] {
         set buffer [$iterm getInst]
         if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
         foreach load [[[$buffer findITerm X] getNet] getITerms] {
             set register [$load getInst]
             if {![is_scan_flop $register] || [[$load getMTerm] getName] ne "D"} continue
+            if {![dict exists $rising_edge [string map {\\ {}} [$register getName]]]} continue
             set clock_net [[$register findITerm CLK] getNet]
-            set driver [lindex [lmap pin [$clock_net getITerms] { if {![$pin isOutputSignal]} continue; $pin getInst }] 0]
-            if {[string match sg13g2_buf* [[$driver getMaster] getName]]} { dict lappend rising [$clock_net getName] $register }
+            dict lappend rising [$clock_net getName] $register
         }
     }
 }
-if {[dict size $rising] == 0} { error "cts: no rising-edge capture register found" }
+set found [llength [concat {*}[dict values $rising]]]
+if {$found != $lanes} { error "cts: $found rising-edge capture registers for $lanes AFE lanes" }
 set count 0
 foreach net_name [dict keys $rising] {
     set registers [dict get $rising $net_name]
@@ -120,7 +128,8 @@ set leaf [odb::dbInst_create $block [$main_driver getMaster] clkbuf_capture_rise
 set leaf_net [odb::dbNet_create $block clknet_capture_rise]
 $leaf_net setSigType CLOCK
 [$leaf findITerm A] connect $parent
-[$leaf findITerm X] connect $leaf_net
+set output_pin [lindex [lmap pin [$main_driver getITerms] { if {![$pin isOutputSignal]} continue; [$pin getMTerm] getName }] 0]
+[$leaf findITerm $output_pin] connect $leaf_net
 set registers [concat {*}[dict values $rising]]
 set sum_x 0
 set sum_y 0
