@@ -306,6 +306,42 @@ set xs [lsort -real [lmap inst $lower { um [[$inst getBBox] xMin] }]]
 set gaps [lmap left [lrange $xs 0 2] right [lrange $xs 1 3] { expr {$right - $left} }]
 set middle [expr {[lindex $gaps 1] > [lindex $gaps 0] + 20.0 && [lindex $gaps 1] > [lindex $gaps 2] + 20.0}]
 check lower_row_gap $middle "pitches of the lower row $gaps"
+# Read registers at their macros: on the routed layout every cell that a two-port macro's read data drives, its
+# antenna diode aside, is a register within 40 um of the pin, so that the read path pays for no wire or buffer.
+# Placement still has repair's buffers there, which the later stages take out, so it is judged once routed.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+set read_loads 0
+set farthest 0.0
+set stray {}
+foreach inst [concat $upper $lower] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match sg13g2_antenna* $master]} continue
+            incr read_loads
+            lassign [$cell getLocation] x y
+            set distance [um [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {![string match sg13g2_sdfrbpq* $master] || $distance > 40.0} {
+                lappend stray [format "%s (%s) %.1f um" [$cell getName] $master $distance]
+            }
+        }
+    }
+}
+if {!$routed} {
+    puts "NOTE read_registers: judged on the routed layout only"
+} else {
+    check read_registers [expr {$read_loads > 0 && ![llength $stray]}] \
+        [format "%d loads of the read data, farthest %.1f um from its pin%s" $read_loads $farthest \
+            [expr {[llength $stray] ? ", not registers within 40 um: [join [lrange $stray 0 4] {, }]" : ""}]]
+}
 if {[llength $single]} {
     set box [[lindex $single 0] getBBox]
     check single_port_place [expr {[um [$box xMin]] >= $half_width && [um [$box yMax]] <= $half_height}] "in the right arm's lower half"
