@@ -69,7 +69,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails path-classes hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
 all: place
 
 # The 135 MHz part's design file for sign-off: design.json with that part's clk_core and rx_fclk period, and
@@ -302,6 +302,19 @@ check-routed-fails:
 	! $(call afe_margins,$(FINAL).def,$(BUILD)/afe_spoiled.spef,slow,$(REPORTS)/afe_spoiled.tsv)
 	grep 'FAIL' $(REPORTS)/afe_spoiled.tsv
 
+# The worst setup path of each path class, split as the plan's timing budgets are, and the clk_core endpoints
+# by setup slack, at both corners on sign-off's parasitics. It is a report: it fails only where a class finds
+# no path or a file is missing.
+path_classes = ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) ROWS=$(abspath $(REPORTS)/path_classes_$(PART)_$(1).txt) \
+	openroad -threads $(THREADS) -exit -no_init scripts/path_classes.tcl > $(REPORTS)/path_classes_$(PART)_$(1).log 2>&1 \
+	|| { tail -3 $(REPORTS)/path_classes_$(PART)_$(1).log; exit 1; }
+path-classes:
+	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/path_classes_$(PART)_*.txt
+	@$(call path_classes,slow,$(SLOW_SPEF))
+	@$(call path_classes,fast,$(FAST_SPEF))
+	@cat $(REPORTS)/path_classes_$(PART)_slow.txt $(REPORTS)/path_classes_$(PART)_fast.txt
+
 # Hold cells by the mode that needs them and the kind of path they serve, on the routed layout and sign-off's
 # parasitics: one timing session per mode and corner, then the table
 HOLD_CELLS := $(REPORTS)/hold_cells
@@ -326,6 +339,7 @@ signoff: $(BUILD)/final.gds $(DESIGN_135) signoff/$(DESIGN).power.toml views pic
 	signoff run $(PART_CONFIG_115) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed PART=135 || status=1; \
 	$(MAKE) --no-print-directory check-routed PART=115 || status=1; \
+	$(MAKE) --no-print-directory path-classes PART=135 || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \

@@ -306,8 +306,8 @@ set xs [lsort -real [lmap inst $lower { um [[$inst getBBox] xMin] }]]
 set gaps [lmap left [lrange $xs 0 2] right [lrange $xs 1 3] { expr {$right - $left} }]
 set middle [expr {[lindex $gaps 1] > [lindex $gaps 0] + 20.0 && [lindex $gaps 1] > [lindex $gaps 2] + 20.0}]
 check lower_row_gap $middle "pitches of the lower row $gaps"
-# Read registers at their macros: on the routed layout every cell that a two-port macro's read data drives, its
-# antenna diode aside, is a register within 40 um of the pin, so that the read path pays for no wire or buffer.
+# Read registers at their macros: on the routed layout every cell that an SRAM's read data drives, its antenna
+# diode aside, is a register within 40 um of the pin, so that the read path pays for no wire or buffer.
 # Placement still has repair's buffers there, which the later stages take out, so it is judged once routed.
 set routed 0
 foreach net [$block getNets] {
@@ -316,7 +316,7 @@ foreach net [$block getNets] {
 set read_loads 0
 set farthest 0.0
 set stray {}
-foreach inst [concat $upper $lower] {
+foreach inst [concat $upper $lower $single] {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [$iterm getBBox]

@@ -1,0 +1,127 @@
+# Worst setup path of each path class at one corner, split into the parts of the plan's timing budgets, and
+# the clk_core endpoints by setup slack.
+# ROUTED_DEF=... SPEF=... CORNER=slow|fast ROWS=classes.txt [CORE_PERIOD=ns] openroad -exit -no_init scripts/path_classes.tcl
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set corner $::env(CORNER)
+switch $corner {
+    slow { set cells sg13g2_stdcell_slow_1p08V_125C; set sram_corner slow_1p08V_125C }
+    fast { set cells sg13g2_stdcell_fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
+    default { error "path_classes: unknown corner $corner" }
+}
+foreach file [list $::env(ROUTED_DEF) $::env(SPEF)] {
+    if {![file exists $file]} { error "path_classes: no file $file" }
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros { read_lef $sram/lef/$macro.lef }
+read_liberty $platform/lib/$cells.lib
+foreach macro $macros { read_liberty $sram/lib/${macro}_$sram_corner.lib }
+read_def $::env(ROUTED_DEF)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Classes: name, start pins or ports, end pins. An empty start means any.
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set classes [list \
+    sram_read $sram_outputs {} \
+    csr_to_tracker [get_pins -hierarchical u_csr.lat*/CLK] [get_pins -hierarchical u_drift_tracker.product*/D] \
+    sequencer_multiply [get_pins -hierarchical u_sequencer.multiplier*/CLK] [get_pins -hierarchical u_sequencer.product*/D] \
+    afe_lanes [get_ports {afe_data[*]}] {} \
+    tx_inputs [get_ports {tx_ref[*] tx_valid}] {} \
+    canceller_inputs [get_ports {ec_err[*] ec_err_valid}] {} \
+    canceller_outputs {} [get_ports {ec_ref[*] ec_ref_valid}] \
+]
+
+set rows {}
+set missing 0
+foreach {name from to} $classes {
+    if {![llength $from] && ![llength $to]} { error "path_classes: class $name names no pin" }
+    set options [list -path_delay max -group_path_count 1]
+    if {[llength $from]} { lappend options -from $from }
+    if {[llength $to]} { lappend options -to $to }
+    set ends [find_timing_paths {*}$options]
+    if {![llength $ends]} {
+        lappend rows [format "%-20s no path found" $name]
+        incr missing
+        continue
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    set points [get_property $end points]
+    set start_arrival [get_property [lindex $points 0] arrival]
+    set end_arrival [get_property [lindex $points end] arrival]
+    # Cell and wire delays along the data path, the first point being the launch pin
+    set cell_delay 0.0
+    set wire_delay 0.0
+    set previous [lindex $points 0]
+    foreach point [lrange $points 1 end] {
+        set step [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input"} {
+            set wire_delay [expr {$wire_delay + $step}]
+        } else {
+            set cell_delay [expr {$cell_delay + $step}]
+        }
+        set previous $point
+    }
+    set required [expr {$end_arrival + $slack}]
+    set levels [expr {([llength $points] - 1) / 2}]
+    lappend rows [format "%-20s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %5d  %s -> %s" $name $slack $start_arrival $cell_delay \
+        $wire_delay $end_arrival $required $levels [get_full_name [get_property [lindex $points 0] pin]] \
+        [get_full_name [get_property [lindex $points end] pin]]]
+}
+
+# clk_core endpoints by setup slack, for the spare cells' budget
+set bounds {0.2 0.4 0.6 0.85 1.2}
+set counts [lrepeat [expr {[llength $bounds] + 1}] 0]
+set ends [find_timing_paths -path_delay max -to [all_registers -clock clk_core -data_pins] -endpoint_path_count 1 \
+    -group_path_count 100000 -slack_max 1.2]
+set groups {}
+foreach end $ends {
+    set slack [get_property $end slack]
+    set bin 0
+    while {$bin < [llength $bounds] && $slack >= [lindex $bounds $bin]} { incr bin }
+    lset counts $bin [expr {[lindex $counts $bin] + 1}]
+    # Registers below the spare budget by name, bit indices and synthesis' suffix taken off
+    if {$slack < 0.85} {
+        set register [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+        regsub -all {\\?\[[0-9]+\\?\]} $register {} register
+        regsub {\$_.*$} $register {} register
+        dict incr groups "$bin $register"
+    }
+}
+set registers [llength [all_registers -clock clk_core -data_pins]]
+
+set file [open $::env(ROWS) w]
+puts $file [format "Worst setup path of each class at the %s corner, period %s ns, ns (scripts/path_classes.tcl)" $corner \
+    [get_property [get_clocks clk_core] period]]
+puts $file "Arrivals count from the launching clock edge; cells and wires add up the data path from its first pin."
+puts $file [format "%-20s %8s %8s %8s %8s %8s %8s %5s  %s" class slack start cells wires arrival required stages "start -> end"]
+puts $file [join $rows "\n"]
+puts $file ""
+puts $file "clk_core data pins by setup slack (of $registers; the rest have 1.2 ns or more):"
+set low "-inf"
+foreach bound $bounds count [lrange $counts 0 end-1] {
+    puts $file [format "  %6s to %4s ns: %d" $low $bound $count]
+    set low $bound
+}
+puts $file "Registers under 0.85 ns, by slack band and name:"
+foreach key [lsort -dictionary [dict keys $groups]] {
+    lassign $key bin register
+    set low [expr {$bin ? [lindex $bounds [expr {$bin - 1}]] : "-inf"}]
+    puts $file [format "  %6s to %4s ns: %4d  %s" $low [lindex $bounds $bin] [dict get $groups $key] $register]
+}
+close $file
+puts [join $rows "\n"]
+if {$missing} {
+    puts "path_classes: FAIL, $missing classes have no path"
+    exit 1
+}
+puts "path_classes: PASS, [expr {[llength $classes] / 3}] classes reported at $corner"
