@@ -82,11 +82,13 @@ proc port_clock {port clocks} {
 
 # Half-cycle transfers inside the rx_fclk domain
 # The AFE's clock may run at 45 to 55% duty cycle, so a path between opposite edges of rx_fclk can lose 5% of
-# the period (0.435 ns at 115 MHz, 0.370 ns at 135 MHz). That uncertainty is set on the capturing clock pins of
-# such paths only, because the pin paths of the AFE window use the same edges and must keep the plain
-# uncertainty. Only paths into a flop's D
-# pin count: a scan chain that passes from a falling-edge flop to a lane's capture flop is no functional
-# transfer, and once gave that lane's pin path the extra uncertainty.
+# the period for setup (0.435 ns at 115 MHz, 0.370 ns at 135 MHz). That uncertainty is set on the capturing
+# clock pins of such paths only, because the pin paths of the AFE window use the same edges and must keep the
+# plain uncertainty. Only paths into a flop's D pin count: a scan chain that passes from a falling-edge flop to
+# a lane's capture flop is no functional transfer, and once gave that lane's pin path the extra uncertainty.
+# Hold keeps the plain 50 ps there. The hold check of a half-cycle transfer lies at least 45% of a period from
+# its launch, so the duty cycle cannot bind it, while a pin's hold uncertainty also reaches the same-edge checks
+# at that pin, such as the removal check of the sample register's reset, where the duty cycle plays no part.
 proc half_cycle_capture_pins {clock} {
     set pins {}
     foreach {from to} {-fall_clock -rise_clock -rise_clock -fall_clock} {
@@ -105,7 +107,6 @@ set half_cycle_pins [half_cycle_capture_pins rx_fclk]
 set duty_cycle_loss [expr {0.05 * $core_period}]
 if {[llength $half_cycle_pins]} {
     set_clock_uncertainty -setup [expr {0.26 + $duty_cycle_loss}] $half_cycle_pins
-    set_clock_uncertainty -hold [expr {0.05 + $duty_cycle_loss}] $half_cycle_pins
 }
 
 # AFE lanes
@@ -113,7 +114,7 @@ if {[llength $half_cycle_pins]} {
 # on each side, and is stated from the opposite edge: max half the period - 1.3 + 0.2, rounded up to the
 # picosecond (3.248 ns at 115 MHz, 2.604 ns at 135 MHz), and min 1.1 - 0.2.
 set afe_max [expr {ceil(1000.0 * ($half_period - 1.3 + 0.2) - 1e-6) / 1000.0}]
-set afe_min [expr {1.1 - 0.2}]
+set afe_min [expr {round(1000.0 * (1.1 - 0.2)) / 1000.0}]
 set afe_lanes [get_ports {afe_data[*]}]
 set_input_delay -clock rx_fclk -max $afe_max $afe_lanes
 set_input_delay -clock rx_fclk -min $afe_min $afe_lanes
