@@ -89,16 +89,13 @@ foreach {- port period clock_cycles} [regexp -all -inline -line {^SIGNOFF clock 
     if {$port eq "clk_core"} { set cycles $clock_cycles }
 }
 if {![info exists cycles]} { error "power_table: run.log gives no clk_core cycle count" }
-if {![regexp -line {^FIGURE pass_cycles ([0-9]+)$} $run_log -> pass_cycles]} {
+if {![regexp -line {^FIGURE pass_cycles ([0-9]+)$} $run_log -> bench_pass_cycles]} {
     error "power_table: run.log gives no pass length"
 }
 set sweeps [regexp -all -inline -line {^(.+): sweep matches the model \(.*start frame at edge ([0-9]+),.*$} $run_log]
-set to_track {}
-foreach {- - one three} [regexp -all -inline -line \
-                             {^pass timing at phase ([0-9]+): ([0-9]+) and ([0-9]+) cycles from START to TRACK$} $run_log] {
-    lappend to_track [expr {$one - $pass_cycles}] [expr {$three - 3 * $pass_cycles}]
-}
-if {![llength $sweeps] || ![llength $to_track]} { error "power_table: run.log reports no sweep or no pass timing" }
+set pass_timings [regexp -all -inline -line \
+                      {^pass timing at phase ([0-9]+): ([0-9]+) and ([0-9]+) cycles from START to TRACK$} $run_log]
+if {![llength $sweeps] || ![llength $pass_timings]} { error "power_table: run.log reports no sweep or no pass timing" }
 
 # Load as sign-off does
 foreach library $libraries { read_liberty $library }
@@ -637,9 +634,20 @@ set sweep_entries [expr {round([density $mark_net(state1)] * $expected(workload_
 if {$sweep_entries != $log_sweeps} {
     lappend failures "run.log has $log_sweeps sweeps, the state register enters SWEEP $sweep_entries times"
 }
+# The pass length is that of the correlator's own in_pass register. The bench halves the difference of two
+# START-to-TRACK times, each with an APB crossing of its own length, so its figure may lie one cycle off (1,087
+# at 7.407 ns for passes of 1,088 cycles).
+set pass_cycles [expr {round($mark_cycles(in_pass) / double(max($log_passes, 1)))}]
+if {abs($pass_cycles - $bench_pass_cycles) > 1} {
+    lappend failures "the bench gives passes of $bench_pass_cycles cycles, in_pass $pass_cycles"
+}
 if {abs($mark_cycles(in_pass) - $log_passes * $pass_cycles) > 2} {
-    lappend failures "run.log has $log_passes passes of $pass_cycles cycles, in_pass\
-        [format %.1f $mark_cycles(in_pass)] cycles"
+    lappend failures "run.log has $log_passes passes, in_pass [format %.1f $mark_cycles(in_pass)] cycles, not a whole\
+        number of passes"
+}
+set to_track {}
+foreach {- - one three} $pass_timings {
+    lappend to_track [expr {$one - $pass_cycles}] [expr {$three - 3 * $pass_cycles}]
 }
 if {abs($mark_cycles(accumulate) - $log_passes * $samples_per_pass) > 2} {
     lappend failures "accumulate [format %.1f $mark_cycles(accumulate)] cycles, not $samples_per_pass for each of\
@@ -901,9 +909,9 @@ lappend lines [format "%-8s %-62s %10s" total "clk_core cycles" [count $cycles]]
 lappend lines ""
 lappend lines "Each figure is the register output's static probability in activity.tcl times the clk_core cycles."
 lappend lines "The correlator's registers are u_coarse_correlator.pending, in_pass, tail and sweep_done, which"
-lappend lines [format "together hold SWEEP. Its passes take %s cycles (in_pass, %.2f passes of %d), in %s of which" \
-    [count $mark_cycles(in_pass)] [expr {$mark_cycles(in_pass) / $pass_cycles}] $pass_cycles \
-    [count $mark_cycles(accumulate)]]
+lappend lines [format "together hold SWEEP. Its passes take %s cycles (in_pass, %.2f passes of %d; the bench's figure is %d)," \
+    [count $mark_cycles(in_pass)] [expr {$mark_cycles(in_pass) / $pass_cycles}] $pass_cycles $bench_pass_cycles]
+lappend lines [format "in %s of which" [count $mark_cycles(accumulate)]]
 lappend lines "the lanes accumulate a decimated sample (u_coarse_correlator.accumulate). The bank address stage's"
 lappend lines [format "valid bit (u_tx_history.valid_address), which follows TRACK one edge later, is high for %s cycles." \
     [count $mark_cycles(valid)]]
