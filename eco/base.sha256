@@ -1,1 +1,1 @@
-69efbc4f2a9bf8ba87cb6c0c49bf60110bcf36c3028f685eca1f07ec2d652f77  eco.def of the release run 024, release 1.3 at commit 295ceaf
+e7c1af8395712796eebd7f1fcbbb53f51f237331a240d36497929e5e9d37be18  eco.def of run 029, the layout of release 2.0 (135 MHz and 115 MHz parts)
