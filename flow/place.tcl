@@ -97,6 +97,29 @@ foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# AFE input buffers at their pins
+# Each lane's input buffer is fixed on the capture fence's first row right above its pin and joins the fence, so
+# that every lane has the same short wire from its pin to its buffer, and its two capture registers gather round
+# it. Left to the placer, one lane's buffer went 23 um beside the fence and the others a row above it, and the
+# lanes spread over 10 ps (run 029).
+set fence_group [$block findGroup capture_fence]
+if {$fence_group eq "NULL"} { error "place: no capture fence" }
+set fence_bottom [[lindex [[$fence_group getRegion] getBoundaries] 0] yMin]
+set lane_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match afe_data* [$bterm getName]]} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        error "place: [$bterm getName] does not drive one input buffer alone"
+    }
+    set buffer [lindex $loads 0]
+    set pin [$bterm getBBox]
+    place_beside $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$fence_bottom + [[$buffer getMaster] getHeight] / 2}]
+    $fence_group addInst $buffer
+    incr lane_buffers
+}
+puts "place: $lane_buffers AFE input buffers fixed above their pins"
+
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density 0.6 -random_seed 1
 
