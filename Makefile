@@ -263,6 +263,13 @@ check_clock_tree = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) REPORT=$(absp
 	openroad -threads $(THREADS) -exit -no_init scripts/check_clock_tree.tcl > $(3).log 2>&1
 afe_margins = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) CORNER=$(3) ROWS=$(abspath $(4)) \
 	openroad -threads $(THREADS) -exit -no_init scripts/afe_margins.tcl > $(4).log 2>&1
+# afe_spread TABLE: the six lanes' margins must lie within 5 ps of one another on each side at each corner
+afe_spread = awk '$$1 ~ /^afe_data/ { for (side = 3; side <= 4; side++) { name = (side == 3) ? "setup" : "hold"; \
+	key = $$2 " " name; value = $$side + 0; if (!(key in low) || value < low[key]) low[key] = value; \
+	if (!(key in high) || value > high[key]) high[key] = value } } \
+	END { count = 0; for (key in low) count++; bad = count != 4; for (key in low) { spread = 1000 * (high[key] - low[key]); \
+	verdict = (spread > 5.5) ? " FAIL, over 5 ps" : ""; printf "afe lanes: %s spread %.0f ps%s\n", key, spread, verdict; \
+	if (spread > 5.5) bad = 1 } exit bad }' $(1)
 # They judge the layout that sign-off last read, so they rebuild nothing.
 check-routed:
 	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
@@ -280,6 +287,7 @@ check-routed:
 		|| status=1; \
 	cat $(VIEWS)/afe_margins_$(PART).txt; cp $(VIEWS)/afe_margins_$(PART).txt signoff/reports/afe_margins_$(PART).txt; \
 	test $$(grep -c PASS $(VIEWS)/afe_margins_$(PART).txt) -eq 12 || status=1; \
+	$(call afe_spread,$(VIEWS)/afe_margins_$(PART).txt) || status=1; \
 	exit $$status
 
 # The same checks on spoiled inputs, each of which must fail: a layout grown by a tenth on each side
