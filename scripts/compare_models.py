@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""compare_models.py OLD.lib NEW.lib [--threshold PS]: port timing of two timing models of the block"""
+"""compare_models.py OLD.lib NEW.lib [--threshold PS]: port timing of two timing models of the block. Where a
+table's grid differs between the two (a layout made again from synthesis), its smallest entries are compared."""
 
 import argparse
 import re
@@ -61,10 +62,13 @@ new, new_capacitance = read_model(arguments.new)
 only_old = sorted(set(old) - set(new))
 only_new = sorted(set(new) - set(old))
 moved = {}
+regridded = 0
 for key in sorted(set(old) & set(new)):
     if len(old[key]) != len(new[key]):
-        fail(f"table {key} has {len(old[key])} values in the old model and {len(new[key])} in the new")
-    change = max((b - a for a, b in zip(old[key], new[key])), key=abs) * 1000.0
+        regridded += 1
+        change = (min(new[key]) - min(old[key])) * 1000.0
+    else:
+        change = max((b - a for a, b in zip(old[key], new[key])), key=abs) * 1000.0
     pin, related, kind = key[0], key[1], key[2]
     entry = moved.setdefault((pin, related, kind), [0.0, 0.0])
     if "transition" in key[5]:
@@ -74,6 +78,7 @@ for key in sorted(set(old) & set(new)):
 
 print(f"Port timing of {arguments.new} against {arguments.old}")
 print(f"{len(set(old) & set(new))} tables in both, {len(only_old)} only in the old, {len(only_new)} only in the new")
+print(f"{regridded} tables on a new grid, compared by their smallest entries")
 for key in only_old:
     print(f"only in the old model: {' '.join(str(part) for part in key)}")
 for key in only_new:
