@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, and release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,51 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - Left as it is: run 023's worst setup slack is 0.907 ns, above the 0.85 ns that the budget assumes.
      - sign-off timing of runs 023 and 024
+   * - T1
+     - The functional SDC put the duty-cycle term on the hold uncertainty of the half-cycle capture pins as well (0.05 ns plus 5% of the period). A pin's hold uncertainty also reaches its same-edge checks, such as the removal check of the sample register's reset, and it is 0.065 ns larger at 115 MHz than at 135 MHz, where the layout's hold repair ran. So closing at 7.407 ns did not close every hold check of the 115 MHz part, against the specification's claim.
+     - moderate
+     - The duty cycle stays on setup only. The hold check of a half-cycle transfer lies at least 45% of a period from its launch, so the duty cycle cannot bind it. The layout was built again with that constraint, and the specification's section Speed grades says why closing at 135 MHz now covers the 115 MHz part.
+     - sign-off of both parts on the one layout, runs 029, 032 and 033; run 028 (with the first constraint) shows the difference
+   * - T2
+     - The SRAM read table's clock offset (+0.12 ns) did not follow from the text (about 0.08 ns), so the 0.23 ns slack looked 0.1 ns too high.
+     - moderate
+     - The text splits the offset: the capture's early clock against the launch's late one, with the derates, and the reconvergence credit for the tree's common part, both read from sign-off's path.
+     - ``make path-classes``; sign-off's setup report
+   * - T3
+     - The SRAM read budget column has 0.03 ns to spare, and no rule holds the read registers' clock at or after their macro's.
+     - moderate
+     - Stated as such in section Timing budgets at 135 MHz: sign-off's setup check judges the path on every layout, and ``make path-classes`` prints its split. No useful skew is used, so no rule was added.
+     - sign-off timing; ``make path-classes``
+   * - T4
+     - The specification's table bounds the crossings between rx_fclk, clk_apb and clk_core, but the SDC bounds only those with clk_core; a scan link from rx_fclk to clk_apb would be timed as a synchronous path.
+     - moderate
+     - No such path exists: the chains run through the rx_fclk registers, then clk_core's, then clk_apb's, so rx_fclk and clk_apb never meet. The table now says so; an exception that matched no path would fail sign-off's exception check.
+     - sign-off's crossings, constrained and exceptions checks; the chain order in ``flow/scan.tcl``
+   * - T5
+     - The spare budget's long-net case left out the spare's own drive of the remaining wire: an X1 spare in place of a repair buffer on 979 um costs 0.63 ns more.
+     - moderate
+     - The case now counts it, and such a fix splices in at the load's pin or drives the wire through the group's buffer.
+     - text only
+   * - T6
+     - ``1.1 - 0.2`` in Tcl is 0.9000000000000001, a hair above the locked minimum input delay of 0.9 ns.
+     - minor
+     - The minimum is rounded to the picosecond.
+     - sign-off's sdc check
+   * - T7
+     - The test ports' func budget is stated as half a clk_core period in one place and half of the met clock's period in another.
+     - minor
+     - One rule throughout, the constraints': ``test_mode`` and ``scan_en`` half a clk_core period, each scan port half the period of the clock whose register it meets.
+     - sign-off's sdc check (input_pct and output_pct of the port's clock)
+   * - T8
+     - The spare flop's clock wire load (24 fF) was below its own wire figure.
+     - minor
+     - 27.5 fF and 17 ps, against the headroom of the 2.0 tree.
+     - text only
+   * - T9
+     - The shortest acting ``rx_rst_n`` pulse and the catch's order against the write side were given only for 115 MHz layouts.
+     - minor
+     - Measured on the 2.0 layout under both parts' constraints (specification, section Changes of release 2.0).
+     - ``make reset-pulse``, runs 032 and 033
 
 Known weaknesses
 ----------------
@@ -250,12 +295,13 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - One mutant drawn with another seed (``--seed 2``) survives the bench in the tracker's slope buffer: a slot whose valid bit is wrongly kept while slopes are invalid can pair a later valid error with a stale valid slope. The bench's canceller model sends a valid error only for a valid reference, so no bench run reaches it. The tracker's unit test (``make tracker-unit``) drives valid errors against invalid slopes and fails on that fault (``make tracker-unit-fails``, patch ``slot_valid_kept``). The sign-off draw does not include the mutant.
 - Four-state simulation clocks a gated register whenever its gate's enable is unknown, so the reset X check is weaker on registers behind gates than on free-running ones.
 - In release 1.2 the catch's reset branch carried delay cells that only shift mode's removal check asked for, and the catch fell 1.6 ns after the FIFO's write side. From 1.3 shift times each reset port against every tree that it meets, the branch has no delay cell (``make hold-cells``), and the catch falls before the write side. The read side's zero-cycle margin still rests on reasoning (specification, section Resets) and on no simulation with delays.
-- The spare cells' reach is measured from cell centres to the centre of a group. Release 1.4 carried out the metal-only procedures of the specification (section Spare cells) once, on a change whose paths have ns of slack; a fix on a path with less slack than its stages need must still wait for a base-layer change.
-- Release 1.4 keeps the events gate's enable of 1.3 and ``events[6]`` on a free-running leaf. That is right only because RESTART never sets without SLIP. A later change that lets RESTART set alone must also join the gate's enable, or the bit will miss such an event; the equivalence checks would show it.
-- Release 1.4 holds only the four top masks. Metal4, Via3, Via4 and Metal5 changed because the touched nets are routed again whole, and no script cuts back an old wire or joins a branch to one.
+- The spare cells' reach is measured from cell centres to the centre of a group. Release 1.4 carried out the metal-only procedures of the specification (section Spare cells) once, on a change whose paths had ns of slack, and its stage stays at commit ee9616c. At 135 MHz a fix cannot enter the 121 ``clk_core`` pins with less than 0.6 ns of slack (run 032), and must wait for a base-layer change there. A metal-only change routes its touched nets again whole, so it holds only the four top masks by rule.
 - The bench brackets the edge at which RESTART sets between register reads, 10 to 20 core cycles apart: it checks that RESTART equals SLIP in every read of EVENTS and the order against STATUS.FIFO_RUN, not the edge itself. Its check of a restart against the clearing write takes SLIP as the reference, so a fault that let the clear win on both bits would pass it, as the 1.3 bench never tested a same-cycle clear of SLIP either. The ``slips`` run still accepts up to one slip after ``core_rst_n`` alone, as in 1.3.
 - Two draws of mutants other than sign-off's, run while the 1.4 bench was written, met the bars with one seed and missed the overall bar with another (76.7%). The survivors there lie in logic unchanged since 1.3 (the FIFO's start at a distance of 2, the sequencer's sweep end on a slip, several tracker and history enables); the mutants drawn on the new restart lines were caught in every draw.
 - One entry of ``apb_prdata[16]``'s falling clock-to-output table in the fast model moved by 65.6 ps between 1.3 and 1.4, while its neighbours and every other arc moved by 9.3 ps at most, and ``test_mode``'s pin capacitance grew by 1.0 fF; the change routed none of those ports' nets again. Neither has been traced further.
 - The six AFE lanes are matched to 5 ps because their rising-edge capture registers share one leaf and their falling-edge ones one inverter. Lane 5's input buffer sits beside the fence rather than above it, which makes it up to 5 ps different from the others at the slow corner.
 - The ``rx_rst_n`` pulse bench runs the RTL without delays or metastability. Its clock edges sit on half picoseconds, so no pulse edge meets a clock edge exactly. In TRACK it checks ``ec_ref_valid`` and the state, not ``ec_ref``'s values, with the error input held invalid. No APB transfer overlaps a pulse, each pulse width covers every FIFO write slot and every core phase but not every pair of them, and the clocks differ by only 2 to 6 ps a period. The DELAY-against-ALIGN bench runs at unit level, without the APB slave and the registers, and with LAT, HOLD and the polarity override fixed.
+- The bench measures the coarse pass by halving the difference of two START-to-TRACK times, each with an APB crossing of its own length, so its figure can lie one cycle off: it reads 1,087 cycles at 7.407 ns and 1,088 at 8.695 ns, for passes that the correlator's ``in_pass`` register shows to be 1,088 cycles long at both periods (the power table holds the two within one cycle).
+- The SRAM read budget at 135 MHz has 0.03 ns to spare, and no rule holds the read registers' clock at or after their macro's. Sign-off's setup check judges the path on every layout and ``make path-classes`` prints its split, but a tree that clocked a read register early would be caught only there.
+- The Liberty models are written under the 135 MHz part's constraints and serve both parts. Written under the 115 MHz part's, the slow model differed only in ``rx_fclk``'s ``minimum_period`` entry (3.041 and 2.912 ns in the two models, from a scratch run on run 029's layout that was not kept); a model per part is not built.
 - Sign-off's power analysis still counts the single-port SRAM 0.11 mW low, because its three enables are weighed as independent and no wiring of a single port makes them so.

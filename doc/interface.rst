@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz or 135 MHz by speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - AFE forwarded clock, 115 MHz, asynchronous to ``clk_core``
+     - AFE forwarded clock, at the core clock's frequency, asynchronous to ``clk_core``
    * - ``rx_rst_n``
      - in
      - 1

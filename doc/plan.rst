@@ -3,7 +3,7 @@ Dalry-ECA specification
 
 Dalry-ECA is the echo-canceller reference alignment engine of a long-reach full-duplex cable transceiver. It keeps the last 4,096 transmit samples, finds the bulk delay of the line echo by correlating decimated receive data against a three-level copy of the transmit data, and then sends the echo canceller one aligned, interpolated transmit reference sample in every ``clk_core`` cycle. A second-order loop driven by the canceller's residual error follows slow drift of the echo delay to 1/16 of a sample and finer.
 
-The block is ``dalry_eca``, one flat level in IHP SG13G2 at 115 MHz, with nine SRAM macros and about 32,000 placed instances. Ports and registers are specified in the interface document (*Dalry-ECA interface*); this document gives the function, the pipeline, clocks, resets and the floorplan, and derives the main sizes and margins.
+The block is ``dalry_eca``, one flat level in IHP SG13G2, with nine SRAM macros and about 32,000 placed instances. It comes in two speed grades, 115 MHz and, for a faster part of the transceiver that runs the line at 135 MS/s, 135 MHz, and one layout serves both (section Speed grades). Ports and registers are specified in the interface document (*Dalry-ECA interface*); this document gives the function, the pipeline, clocks, resets and the floorplan, and derives the main sizes and margins.
 
 Units
 -----
@@ -221,6 +221,55 @@ The canceller's adaptation bounds the loop from a residual-error sample at the p
 
 The slow-corner SRAM read takes about 6.5 ns from clock to DOUT, so DOUT is registered beside its macro, and the rotation has a whole cycle for its wire across the array. The address and write-data registers sit beside each macro so that the macros' hold requirement (up to 0.85 ns) is met with local delay. Two cycles of the budget are spare, for a second multiplier or adder-tree stage should timing need them.
 
+Timing budgets at 135 MHz
+-------------------------
+
+At 7.407 ns the pipeline above is unchanged: the tracking loop keeps its 10 cycles and its two spare ones. We budget each class of path that binds at the slow corner, from sign-off timing of the 1.4 layout at 8.695 ns (run 026) and of the 2.0 layout at 7.407 ns (run 032), with 5% OCV and 0.26 ns of setup uncertainty. ``make path-classes`` (``scripts/path_classes.tcl``) prints the worst path of each class split this way, at both corners on sign-off's parasitics, and counts the ``clk_core`` endpoints by slack.
+
+SRAM read, ``B_CLK`` of a two-port macro to its DOUT register. The access is the macro's own and cannot be bought back, so the rest of the path must be close to nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path, ns
+     - 1.4 at 8.695 ns (run 026)
+     - budget at 7.407 ns
+     - 2.0 at 7.407 ns (run 032)
+   * - period less uncertainty
+     - 8.435
+     - 7.147
+     - 7.147
+   * - capture clock later than the macro's, with reconvergence credit
+     - +0.26
+     - at least 0
+     - +0.11
+   * - access, ``B_CLK`` to ``B_DOUT``, derated, at the slew of the macro's clock pin
+     - 6.70
+     - 6.75
+     - 6.75
+   * - wire and buffers to the register
+     - 0.35
+     - at most 0.05
+     - 0.00
+   * - register setup, at the input slew that arrives
+     - 0.41
+     - 0.32
+     - 0.32
+   * - slack
+     - 1.23
+     - at least 0.03
+     - 0.19
+
+In 1.4 a repair buffer sat between the worst DOUT pins and their registers and drove 99 fF of wire and pins. The buffer cost 0.33 ns and its slow edge 0.1 ns more of setup. The read register therefore belongs at its macro's DOUT pins, driven by the pin alone: at 7.407 ns the timing-driven placement puts all 80 read registers next to their pins (the farthest 23 um away in run 027, and the single-port macro's 16 within 32 um), and the floorplan check fails the routed layout if any load of an SRAM's read-data pin is not a register within 40 um. We use no useful skew on this class. The read registers hang behind their bank's DOUT clock gate, whose branch reaches them 0.08 ns after the macro's clock pin with the derates applied (the capture's early arrival against the launch's late one), and the reconvergence credit for the part of the tree that both share adds 0.03 ns; the 0.6 ns skew limit counts the SRAM pins with every other ``clk_core`` sink. No rule holds that offset at zero or more, and the budget column has only 0.03 ns to spare, so a tree that clocked a read register earlier than its macro could use that up: sign-off's setup check judges it, and ``make path-classes`` shows the split on every layout.
+
+``u_csr.lat`` to ``u_drift_tracker.product``: the canceller latency selects the stored slope, which the tracker then multiplies by the error, about 30 stages in one cycle. In 1.4 the path arrived at 8.33 ns, 0.08 ns too late for 7.407 ns, mostly through X1 cells that synthesis had chosen for 8.695 ns. Synthesis now maps for 7.407 ns, since its script takes the period from the constraints, and the layout's repair sizes what remains: the path arrives at 7.70 ns, with 0.53 ns of slack (run 032). No RTL change was needed.
+
+``u_sequencer.multiplier`` to ``u_sequencer.product``: the quality test's shift-and-add, 32 stages. The same cause and the same fix: 7.70 ns of arrival and 0.56 ns of slack, against 8.35 ns in 1.4.
+
+AFE lanes. The window is stated against each edge of ``rx_fclk``, so it does not move with the period: the maximum input delay and the half period shrink together, by 0.644 ns, and a lane's margins stay what its capture path makes them. The lanes must stay matched within 5 ps. On the first 2.0 layouts they were not: the placer left one lane's input buffer 23 um beside the fence and the others a row above it, at different distances from their pins, and the lanes spread over 10 ps of setup and 9 ps of hold at the slow corner (run 029). Placement now fixes each lane's input buffer on the fence's first row right above its pin, inside the fence, and the two capture registers of the lane gather round it, so every lane has the same pin wire and nearly the same buffer load; the lanes then lie within 1 ps of one another, with at least 0.887 ns of setup and 0.617 ns of hold margin beyond the 0.2 ns at the slow corner (run 032; 0.907 and 0.583 ns in 1.4). ``make check-routed`` fails where they spread over more than 5 ps. The integration notes give the table.
+
+Ports. The port budgets are fixed in ns, and the registers on the port paths sit at the pins, so they lose only the period's change: ``tx_ref`` keeps 1.40 ns, the canceller inputs 2.38 ns and outputs 2.84 ns at the slow corner.
+
 Clocks and modes
 ----------------
 
@@ -232,11 +281,11 @@ Clocks and modes
      - Source
      - Contents
    * - ``clk_core``
-     - 8.695 ns
+     - 8.695 ns (115 MHz part), 7.407 ns (135 MHz part)
      - chip clock generator
      - everything not listed below
    * - ``rx_fclk``
-     - 8.695 ns
+     - as ``clk_core``
      - forwarded by the AFE, asynchronous, drifting phase
      - DDR capture registers and the FIFO write side
    * - ``clk_apb``
@@ -254,16 +303,65 @@ The kit's scan flops check setup and hold on both data inputs whatever ``SCE`` s
 
 Reset ports in shift. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches the reset pins of its registers directly, on every tree that it clears: ``core_rst_n`` the core registers, the FIFO write side's synchronizer on ``rx_fclk`` and the APB side's on ``clk_apb``, ``rx_rst_n`` the capture and FIFO write side on ``rx_fclk`` and the catch on ``clk_core``, and ``apb_rst_n`` the APB side. The tester changes a reset port only in the window of the other ports, 0 to 10 ns after the test clock's rising edge as it reaches each of those trees (their mean arrival). The shift constraints therefore give each reset port one input delay for each tree that it meets, found by a walk from the port through the reset nets' buffer trees, and check each in full at that tree's registers only. At another tree's registers the path is bounded to the 40 ns period, with no removal check. The integration notes give the window at the pins.
 
-``rx_fclk`` is declared with a 50% waveform. Its 45 to 55% duty cycle matters only on the internal half-cycle transfers from the falling-edge capture register to rising-edge registers, which get an extra 0.435 ns (5% of the period) of uncertainty. Only transfers into a register's ``D`` pin count, so that a scan chain link between edges does not give a capture register's pin path the extra uncertainty. The pin window does not depend on the duty cycle.
+``rx_fclk`` is declared with a 50% waveform. Its 45 to 55% duty cycle matters only on the internal half-cycle transfers from the falling-edge capture register to rising-edge registers, which get an extra 5% of the period (0.435 ns at 115 MHz, 0.370 ns at 135 MHz) of setup uncertainty. Only transfers into a register's ``D`` pin count, so that a scan chain link between edges does not give a capture register's pin path the extra uncertainty. The pin window does not depend on the duty cycle.
 
 AFE window. Each lane is valid from 1.3 ns before to 1.1 ns after every ``rx_fclk`` edge at the pins, and every lane must keep 0.2 ns of margin on each side. Stated against ``rx_fclk`` at its pin as delays from the opposite edge:
 
-- maximum input delay ``8.695 / 2 - 1.3 + 0.2 = 3.248`` ns,
-- minimum input delay ``1.1 - 0.2 = 0.9`` ns,
+- maximum input delay ``T / 2 - 1.3 + 0.2``, rounded up to the picosecond: 3.248 ns at 115 MHz (``T`` = 8.695 ns) and 2.604 ns at 135 MHz (``T`` = 7.407 ns),
+- minimum input delay ``1.1 - 0.2 = 0.9`` ns for both parts,
 
 for the rising and, with ``-clock_fall -add_delay``, the falling edge. The capture registers sit in a fence directly above the AFE pins on a small ``rx_fclk`` tree whose insertion delay is matched to the data path, and the per-lane margin table comes from sign-off timing at both corners.
 
-Port budgets. Every other budget counts from the mean clock arrival at the registers: ``tx_ref`` and ``tx_valid`` 4.3 ns in (the encoder is across the die), canceller ports 3.5 ns in and out, APB 9 ns in and out, test ports half a ``clk_core`` period in func and 10 ns in shift. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF.
+Port budgets. Every other budget counts from the mean clock arrival at the registers: ``tx_ref`` and ``tx_valid`` 4.3 ns in (the encoder is across the die), canceller ports 3.5 ns in and out, APB 9 ns in and out, in func ``test_mode`` and ``scan_en`` half a ``clk_core`` period and each scan port half the period of the clock whose register it meets (the specification's 50% of the port's clock), and every port 10 ns in shift. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF.
+
+Speed grades
+^^^^^^^^^^^^
+
+The block has two parts that differ only in the ``clk_core`` and ``rx_fclk`` period: 8.695 ns (115 MHz) and 7.407 ns (135 MHz). Everything else, the function, the ports, the pins, the outline and every other target, is the same, and one layout serves both. It is synthesized and laid out at 7.407 ns, the harder case, and signed off under the configuration of each part (``signoff/dalry_eca_135.toml`` and ``signoff/dalry_eca.toml``), so one set of masks serves both.
+
+One functional SDC serves both parts. It reads the period from the variable ``CORE_PERIOD``, which the flow sets to the layout's 7.407 ns and each sign-off configuration sets for its part in its modes, and computes every figure that follows from the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - 115 MHz
+     - 135 MHz
+   * - ``clk_core``, ``rx_fclk`` period ``T``
+     - 
+     - 8.695 ns
+     - 7.407 ns
+   * - ``rx_fclk`` falling edge
+     - ``T / 2``
+     - 4.3475 ns
+     - 3.7035 ns
+   * - AFE maximum input delay
+     - ``T / 2 - 1.3 + 0.2``, rounded up to the ps
+     - 3.248 ns
+     - 2.604 ns
+   * - AFE minimum input delay
+     - ``1.1 - 0.2``
+     - 0.9 ns
+     - 0.9 ns
+   * - setup uncertainty on half-cycle ``rx_fclk`` transfers
+     - 0.26 ns plus ``0.05 T``
+     - 0.695 ns
+     - 0.630 ns
+   * - ``test_mode`` and ``scan_en`` in func, scan ports in func
+     - ``T / 2`` (scan ports: half their own clock's period)
+     - 4.3475 ns
+     - 3.7035 ns
+   * - bound on the crossings between ``clk_core`` and each of ``rx_fclk`` and ``clk_apb``, and on ``rx_rst_n`` and ``core_rst_n``
+     - ``T``
+     - 8.695 ns
+     - 7.407 ns
+
+The shift constraints do not depend on the part. The bench runs each part at its own period (its ``+period_ns``), and the 135 MHz part's design file, which make writes from ``design.json`` (``make design-135``), adds that to every bench run and gives the clocks their period, so that the workload's power is counted at 135 MHz. The locked limits of each part are ``signoff/dalry_eca.limits.toml`` and ``signoff/dalry_eca_135.limits.toml``.
+
+``rx_fclk`` and ``clk_apb`` share no path: the scan chains run through the ``rx_fclk`` registers first, then ``clk_core``'s, then ``clk_apb``'s, so no chain link joins the two, and no functional path does.
+
+Closing the layout at 7.407 ns closes the 115 MHz part too, because every check is at least as hard at 135 MHz. Setup and the bounds scale with the period, and no hold or removal check gets harder with a longer one. The duty-cycle term would have been the exception: up to 2.0's first layout (run 028) it was also added to the hold uncertainty of the half-cycle capture pins, where it reached same-edge checks such as the removal check of the sample register's reset and was 0.065 ns larger at 115 MHz than at the 135 MHz that hold repair worked to. The hold check of a half-cycle transfer lies at least 45% of a period from its launch, so the duty cycle cannot bind it, and the term is now on setup alone. Sign-off of both parts on the one layout shows the result.
 
 Clock-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -323,6 +421,8 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
      - the APB slave and its half of the handshake
      - every core register; a request the core has already taken completes whole
      - 60 ns
+
+The minimum lengths are the same for both parts. Each rests on ``clk_apb`` periods, on the kit's pulse widths or on a count of core periods that is covered with margin at 115 MHz and is shorter at 135 MHz. The shortest ``rx_rst_n`` pulse that acts was measured on the 2.0 layout at both parts' constraints (section Changes of release 2.0).
 
 Derivation of the minimum lengths:
 
@@ -410,17 +510,19 @@ The RTL is frozen as of run 005, the first run whose whole sign-off passed. Its 
 
 Release 1.2 was a functional ECO on the routed layout of 1.1: its two RTL changes were kept as patches in ``eco/`` and built on 1.1's layout, which the 1.1 flow rebuilt from the frozen sources. Release 1.3 is a new base. The two patches are applied to ``rtl/``, which therefore holds the released function again, and the layout is laid out from synthesis on the 1.2 floorplan with the spare cells of section Spare cells. This changes the layout scripts of 1.1 and 1.2 (placement builds the spare groups, the clock tree step gives the capture registers their own leaf, and the shift constraints time the reset ports against each tree), so 1.3 is a new freeze of the layout: the outline, pin order, macro places and power grid stay those of 1.2, and everything else is laid out again. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, as the README says.
 
-The ECO path stays in the flow for the next change, with 1.3's layout as its base:
+Release 2.0 is the next new base. ``rtl/`` and ``tb/`` hold the released 1.4 function and bench (section The first change: release 1.4), and ``eco/`` holds no patch again. The layout is laid out from synthesis at 7.407 ns on the same floorplan, with the same grid and the same spare-cell plan, for both speed grades (section Speed grades). The outline, pins and pin order, macro places and power grid stay those of 1.3 and 1.4.
 
-- A change is kept as patches in ``eco/``, which make applies to a copy of ``rtl/`` (``make eco-rtl``) and synthesizes with the same script and settings. With no patch, as in 1.3, the copy equals ``rtl/``.
-- A clean checkout gets the base by running the flow from synthesis (``make eco`` builds its last stage), which repeats the release layout byte for byte at ``THREADS=6``. ``make base-check`` compares the SHA-256 of that DEF with the release run's, kept in ``eco/base.sha256``, and every later step of an ECO starts only when they agree. ``make signoff`` runs it too, so that the release run shows the base to be the layout it signed off.
-- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the base synthesis netlist against the patched copy's, with registers paired by name, and ``make eco-patch`` writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net. The cone writer takes new registers on a free-running clock only; release 1.4's ``events[6]``, behind a clock gate in the RTL, stops it, which does not matter to a metal-only change, whose map starts from the points.
+The ECO path stays in the flow for the next change, with 2.0's layout as its base:
+
+- A change is kept as patches in ``eco/``, which make applies to a copy of ``rtl/`` (``make eco-rtl``) and synthesizes with the same script and settings. With no patch, as in 2.0, the copy equals ``rtl/``.
+- A clean checkout gets the base by running the flow from synthesis (``make eco`` builds its last stage), which repeats the release layout byte for byte at ``THREADS=6``. ``make base-check`` compares the SHA-256 of that DEF with the release run's, kept in ``eco/base.sha256``, and every later step of an ECO starts only when they agree.
+- ``make eco-diff`` finds the points whose function changed, by an equivalence check of the base synthesis netlist against the patched copy's, with registers paired by name, and ``make eco-patch`` writes the new fan-in cones of those points (``scripts/netlist_diff.py``). A pin whose new cone is already a net of the base is joined to that net. The cone writer takes new registers on a free-running clock only.
 - ``flow/functional_eco.tcl`` builds the cones in the routed database, places the new cells on free sites beside their connections with every other cell fixed, makes the new registers scan flops on the nearest ``clk_core`` leaf net and stitches them into the nearest chain, sweeps cells left driving nothing (never a ``spare_*`` cell), and routes the touched nets by incremental global and detailed routing. ``flow/functional_eco_route.tcl`` repairs slew, fanout and hold on the touched nets only, with extracted parasitics at both corners, and writes the final database, DEF, netlist and parasitics.
-- ``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of the base that moves fails it unless it is listed with its reason. Sign-off's own configuration for an ECO, ``signoff/dalry_eca_eco.toml``, has the same limits, a frozen table against the base and a goal of no moved cell.
+- ``make compare-layouts`` reads the base and the ECO layouts and lists the cells added, removed and moved, the nets whose wiring changed, and whether the outline, pins, macros, power grid and clock-tree cells are unchanged; a cell of the base that moves fails it unless it is listed with its reason. An ECO gets a sign-off configuration of its own with the same limits, a frozen table against the base and a goal of no moved cell, as release 1.2's had.
 
-These stages add cells on free sites, so they change the base layers. A metal-only change instead uses the spare cells, as section Spare cells describes, and is the job of its own stage when it comes.
+These stages add cells on free sites, so they change the base layers. A metal-only change instead uses the spare cells, as section Spare cells describes. Release 1.4 did that with a stage of its own, ``flow/metal_eco.tcl``, and its checks (``make compare-eco``, ``make gds-xor``, ``make eco-paths``), which stay at commit ee9616c; the next metal-only change starts from them.
 
-Release 1.3, laid out again from synthesis, keeps the outline, the pins and their order, the macro places and the power grid of 1.2, while every other cell may move. ``make compare-releases`` builds the layout of release 1.2 from its commit 732e048 in a checkout of its own under ``build/release-1.2`` (``make functional-eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-1.2.sha256``. A build that already has that hash is reused. It then compares that layout with the new one, which ``FINAL`` names, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. A change of the outline, the rows, a pin's shape, layer or place in the pin order, a macro's place or the power grid fails it, and ``make compare-releases-fails`` shows that a pin moved by half a micron and a die one micron wider each fail.
+A release laid out again from synthesis, as 1.3 and 2.0 are, keeps the outline, the pins and their order, the macro places and the power grid of the release before, while every other cell may move. ``make compare-releases`` builds the layout of release 1.4 from its commit ee9616c in a checkout of its own under ``build/release-1.4`` (``make metal-eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-1.4.sha256``. A build that already has that hash is reused. (At 1.3 the same target built release 1.2 from commit 732e048.) It then compares that layout with the new one, which ``FINAL`` names, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. A change of the outline, the rows, a pin's shape, layer or place in the pin order, a macro's place or the power grid fails it, and ``make compare-releases-fails`` shows that a pin moved by half a micron and a die one micron wider each fail.
 
 Placement by unit
 ^^^^^^^^^^^^^^^^^
@@ -574,7 +676,7 @@ The fixes that we expect in this block are a gated or added condition (an enable
 
 A group holds 16 spare cells, each with a tie cell of its own, and one tie-high: 33 cells and 403 um2 of cells, 279 um2 of them the spares. Doubles go to the flops, the inverters and the NAND2, which are among the most common functions and the ones that the four kinds of fix need most. The mux is rare in the netlist, since synthesis builds selects from A22OI and O21AI, but a held bit is much the simplest with one.
 
-Thirty groups hold 480 spare cells, 1.8% of the 26,839 logic cells that ``make spare-reach`` counts in run 023, within the 1 to 2% that a block of this size usually carries. They add 990 instances with their ties, and their leakage is about 0.13 uW at the typical corner, which sign-off's power counts with everything else.
+Thirty groups hold 480 spare cells, 1.8% of the 26,839 logic cells that ``make spare-reach`` counts in run 023, within the 1 to 2% that a block of this size usually carries. They add 990 instances with their ties, and their leakage is about 0.13 uW at the typical corner, which sign-off's power counts with everything else. In release 2.0 the same procedure placed 31 groups, 496 spares, since the last step found four gaps on its placement where 1.3's had three; every logic cell has a full group within 237.7 um, and every group is within 89.6 um of a clock tree (run 032).
 
 Places
 ^^^^^^
@@ -612,13 +714,15 @@ A metal-only fix puts a spare cell into a path, so the path gains the wire from 
 
 At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.50 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares. A group is about 37 um wide and 19 um high (run 024), so each of its cells is then within about 280 um, 0.45 ns, a little more than half the slack.
 
+At 135 MHz (release 2.0, run 032) the worst ``clk_core`` path has 0.19 ns of setup slack at the slow corner, so the budget above holds only for paths that still have 0.85 ns, which all but 223 of the 17,270 ``clk_core`` data pins do. A spare stage costs at least its own 0.2 to 0.4 ns and the wire out to the group and back, so a metal-only fix can no longer enter the 121 pins with less than 0.6 ns: the 80 read registers of the two-port macros (0.19 to 0.4 ns) and the 16 of the single-port macro, whose only paths are the macros' own reads, and 25 bits of the correlator lanes' sums, the tracker's delay register, the tracker's and the interpolator's products and the sequencer's product. The 102 pins between 0.6 and 0.85 ns (the correlator lanes' sums, the tracker's delay register and the interpolator's products, in the main) take a spare only from a group within about 100 um, where the wire costs 0.15 ns. ``make path-classes`` counts the pins by slack on each new layout. A fix on those paths is a base-layer change, or takes a register stage from the loop's two spare cycles.
+
 The budget holds for one spare stage spliced into a net whose driver or load is the logic cell near the group. Three cases cost more, and a fix in them needs that much more slack on the path, or a base-layer change:
 
 - Two stages, such as an inverter after a flop for a reset value of 1, or a NAND2 and an inverter where the AND2 is taken, add a second cell delay of 0.2 to 0.4 ns.
-- A spare spliced into the middle of a long net also adds the net's own remaining wire behind the spare's drive, about ``2.1 ohm x 0.17 fF/um x a x L`` for ``a`` um of existing wire: 87 ps for 979 um of a bank address wire at 250 um. Such a fix takes the group nearest the load, not the driver.
+- A spare spliced into the middle of a long net also drives the net's own remaining wire. Its new wire's resistance adds about ``2.1 ohm x 0.17 fF/um x a x L`` for ``a`` um of existing wire, 87 ps for 979 um of a bank address wire at 250 um, and the spare's own drive adds ``(R_spare - R_driver) x 0.17 fF/um x a``: an X1 spare (4.4 kohm) in place of the ``sg13g2_buf_8`` repair buffer (0.6 kohm) that drives such a wire costs 0.63 ns more. Such a fix splices in at the load's pin, from the group nearest the load, so that the spare drives only its own stub, or puts the group's buffer behind the spare.
 - A weak driver such as O21AI (about 10 kohm) drives the new wire more slowly: its added wire then goes through the group's buffer first.
 
-A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (about 24 fF) moves its other sinks by about 15 ps. That is well inside the 0.21 ns left under the skew limit in run 023 and the 0.12 ns hold margin at the fast corner, so each group must lie within 150 um of a clock-tree buffer or clock gate. The check measures to the cells of every tree; ``rx_fclk`` and ``clk_apb`` have cells only by the notch and in the right column, so a spare flop is moved to those trees only from the ``capture``, ``fifo`` and ``apb`` groups.
+A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to another tree, to a gated branch or to the spare clock gate needs a clock wire to the nearest clock-tree buffer or clock gate. A ``clk_core`` leaf buffer (``sg13g2_buf_8``, about 0.6 kohm) driving 150 um more wire and one more pin (25.5 fF of wire and about 2 fF of pin) moves its other sinks by about 17 ps. That is well inside the headroom left under the skew limit and the hold margin at the fast corner (0.21 and 0.12 ns in run 023, 0.18 and 0.10 ns in run 032), so each group must lie within 150 um of a clock-tree buffer or clock gate. The check measures to the cells of every tree; ``rx_fclk`` and ``clk_apb`` have cells only by the notch and in the right column, so a spare flop is moved to those trees only from the ``capture``, ``fifo`` and ``apb`` groups.
 
 Once a change has used spares, reach is judged kind by kind. A group counts, for each kind of the full group, for the unused spares of that kind that it still holds, and every logic cell must have a group holding an unused spare of every kind within 250 um. The group's centre stays where it was, since the used spares (renamed ``eco_*``, see below) still count for its box. Every group must still add up to a full group when its ``eco_*`` cells are counted with its spares, so a spare that went missing fails. A change therefore takes at most one of a double (inverter, NAND2, flop) from a group, and a single kind only from a group whose logic has another group with that kind in reach. Where a change cannot keep to that, the cells that lose a kind are listed by the check, which fails; the limit is not raised.
 
@@ -662,7 +766,7 @@ Metal4 and Metal5, with Via3 and Via4, could be held as well, but only if no net
 The first change: release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.4 adds EVENTS.RESTART and the new ID (section Receive path and decimators) with spare cells alone. ``eco/restart_bit.patch`` is the RTL change. ``make eco-diff`` synthesizes the patched copy with 1.3's script and settings, and the equivalence checker compares it with 1.3's synthesis netlist, registers paired by name. It finds six changed points: the data of ``u_csr.ack_rdata[0]`` and ``[1]`` (the ID), two new registers (``u_rx_fifo.restart`` and ``u_csr.events[6]``), and two points that read them (``u_csr.ack_rdata[6]`` and the enable of the events clock gate).
+Release 1.4 added EVENTS.RESTART and the new ID (section Receive path and decimators) with spare cells alone. This section records how. Its patches, its map and its stage stay at commit ee9616c, where ``make signoff`` builds 1.4; release 2.0 applied the patches to ``rtl/`` and ``tb/`` and laid the block out again, so the spares of 2.0 are all unused. ``eco/restart_bit.patch`` was the RTL change. ``make eco-diff`` synthesizes the patched copy with 1.3's script and settings, and the equivalence checker compares it with 1.3's synthesis netlist, registers paired by name. It finds six changed points: the data of ``u_csr.ack_rdata[0]`` and ``[1]`` (the ID), two new registers (``u_rx_fifo.restart`` and ``u_csr.events[6]``), and two points that read them (``u_csr.ack_rdata[6]`` and the enable of the events clock gate).
 
 ``eco/restart_map.tcl`` is the map from those points to spare cells, one readable line a connection, and ``flow/metal_eco.tcl`` carries it out on the rebuilt 1.3 database. The stage stops unless the map has a line for exactly the points of the comparison, and unless no cell was added, removed, moved, resized or renamed other than the used spares. The map takes 15 spares:
 
@@ -719,7 +823,7 @@ The touched nets, 47 of them with the 15 new ones, lose their wires and are rout
 Clock trees
 -----------
 
-Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 019, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``.
+Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 019, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``; section Changes of release 2.0 gives how 2.0's trees differ.
 
 .. list-table::
    :header-rows: 1
@@ -1142,6 +1246,56 @@ The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` on t
      - 0.13 ns
 
 The 1 ns of the specification leaves 0.69 ns over the worst pin. Shift mode now times ``rx_rst_n`` against the ``clk_core`` tree at the catch (section Clocks and modes), where its removal check has 0.62 ns of slack at the slow corner with no delay cell, so the catch's reset branch is plain buffers again, and ``make hold-cells`` finds no delay cell on a functional reset path that only shift asks for. The catch now falls 0.18 ns before the write side's ``u_rx_reset`` at the slow corner (0.08 ns at the fast one), where in 1.2 it fell 1.6 ns after it. So when the write side's change falls just before a core edge, the catch is seen at that edge or earlier, and the read side's clear acts at the third or fourth edge after the fall, as section Resets requires.
+
+Changes of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 has the function of 1.4 and is laid out again from synthesis at 7.407 ns (sections Speed grades and Timing budgets at 135 MHz). The workload power follows the clock: 25.93 mW at 135 MHz and 22.07 mW at 115 MHz for the same layout (run 032), against 22.28 mW for 1.4 at 115 MHz (run 026). ``signoff/reports/power-135-032.txt`` and ``power-115-032.txt`` split both by line and unit. At 115 MHz the layout draws 0.21 mW less than 1.4: the SRAM macros draw the same 5.68 mW, the registers 8.90 against 8.94 mW, the clock trees and gates 4.03 against 4.22 mW and other logic 3.48 against 3.44 mW. At 135 MHz every line but leakage scales with the clock, 17% more.
+
+The clock trees were built again from the new placement, with 1,152 tree buffers against 1,099 in 1.4. ``clk_core``'s latest insertion is 1.631 ns and its skew 0.423 ns at the slow corner, SRAM clock pins included (1.651 and 0.390 ns in 1.4).
+
+The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` on the layout of run 032, as for 1.3 above, is the same for both parts, since it rests on the reset nets and the kit's pulse widths alone (the release run measures it under each part's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset pins
+     - Corner
+     - ``d_fall``
+     - ``d_rise``
+     - Slew
+     - Minimum pulse width
+     - Shortest port pulse
+   * - ``u_rx_reset_catch`` (two, ``sg13g2_sdfrbpq_1``)
+     - slow
+     - 0.84 ns
+     - 0.74 ns
+     - 0.17 ns
+     - 0.37 ns
+     - 0.47 ns
+   * - ``u_rx_reset`` (``sg13g2_sdfrbpq_2`` and ``_1``)
+     - slow
+     - 1.05 ns
+     - 0.97 ns
+     - 0.12 ns
+     - 0.33 ns
+     - 0.41 ns
+   * - ``u_rx_reset_catch`` (two)
+     - fast
+     - 0.34 ns
+     - 0.31 ns
+     - 0.05 ns
+     - 0.12 ns
+     - 0.16 ns
+   * - ``u_rx_reset`` (two)
+     - fast
+     - 0.42 ns
+     - 0.39 ns
+     - 0.05 ns
+     - 0.14 ns
+     - 0.17 ns
+
+The 1 ns of the specification leaves 0.53 ns over the worst pin, at both parts. The catch falls 0.21 ns before the write side's ``u_rx_reset`` at the slow corner and 0.08 ns before it at the fast one, so the order that section Resets relies on holds.
 
 Clock gating
 ^^^^^^^^^^^^
