@@ -199,17 +199,29 @@ puts $file "endmodule"
 close $file
 
 # Nominal insertion over every register's clock pin, latches and falling-edge flip-flops included, as the
-# model's clock tree paths count them: the earliest and the latest arrival of the port's rising edge. That edge
-# reaches a pin behind the falling-edge capture's inverter as a fall, half a period before the next rise, so the
-# earlier of a pin's rise and fall arrivals is that edge's.
+# model's clock tree paths count them: the arrival of the edge that the register acts on, from the port's edge
+# that makes it. A flip-flop acts on a rise at its pin. Behind the falling-edge capture's inverter that rise
+# comes from the port's falling edge, half a period after the rising one, so its arrival less that half period
+# is the insertion; the port's rising edge reaches such a pin only as a fall, which the flop does not act on.
+# A latch is counted on the earlier of its rise and fall arrivals, each edge of the port's rising one.
 foreach way {-early -late} { foreach kind {-cell_delay -net_delay} { set_timing_derate $way $kind 1.0 } }
+proc acting_edge_arrival {pin kind half latch_pins} {
+    if {[dict exists $latch_pins [get_full_name $pin]]} {
+        return [expr {min([get_property $pin arrival_${kind}_rise], [get_property $pin arrival_${kind}_fall])}]
+    }
+    set rise [get_property $pin arrival_${kind}_rise]
+    return [expr {$rise >= $half ? $rise - $half : $rise}]
+}
 foreach clock $clocks {
     set early {}
     set late {}
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set latch_pins {}
+    foreach pin [all_registers -clock $clock -level_sensitive -clock_pins] { dict set latch_pins [get_full_name $pin] 1 }
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        lappend early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-        lappend late [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        lappend early [acting_edge_arrival $pin min $half $latch_pins]
+        lappend late [acting_edge_arrival $pin max $half $latch_pins]
     }
     if {![llength $early]} { error "compare_views: $clock reaches no register" }
     lappend rows [list $clock early [tcl::mathfunc::min {*}$early] 0.0] [list $clock late [tcl::mathfunc::max {*}$late] 0.0]
