@@ -1,7 +1,27 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. The figures come from run 023, the first sign-off of release 1.3, whose layout the release run 024 rebuilt byte for byte, unless stated otherwise; section Changes in release 1.4 gives what the metal-only change of 1.4 moved. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks and resets in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 2.0 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 032, which signed off release 2.0's layout for both parts, and the release run 034 rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 adds the 135 MHz part. It is the function of release 1.4, laid out again from synthesis with ``clk_core`` and ``rx_fclk`` at 7.407 ns, in the outline and with the pins of 1.3 and 1.4. The one layout is signed off twice, under the 135 MHz part's constraints at 7.407 ns and under the 115 MHz part's at 8.695 ns (specification, section Speed grades), so one set of masks serves both parts.
+
+For the chip:
+
+- Parts. The 135 MHz part runs ``clk_core`` and ``rx_fclk`` at 7.407 ns, the 115 MHz part at 8.695 ns. The figures that follow the period differ with it: the AFE lanes' maximum input delay is 2.604 ns against 3.248 ns, ``test_mode``, ``scan_en`` and the scan ports have half their clock's period, and ``core_rst_n`` and ``rx_rst_n`` are bounded by one period (section Port budgets). The AFE window at the pins, every other budget and the minimum reset lengths are the same for both parts.
+- Function and registers. They are those of 1.4, and ID still reads 0xECA1_0002 (interface, register table).
+- Masks. The layout is new from synthesis, so every mask is new, the base layers included.
+- Outline and pins. The outline, the pins and their order, the macro places and the power grid are those of 1.4. ``make compare-releases`` rebuilds release 1.4's layout from commit ee9616c and finds all of them unchanged (154 pins, nine macros), while 4,125 of the 4,162 registers and latches moved (median 137 um). ``make check-abstract`` finds the LEF equal, in every line but the 1,172 lines of the pins' antenna figures, to the abstract that releases 1.1 and 1.2 share and 1.3 and 1.4 kept. A chip-level antenna check must read the 2.0 LEF.
+- Constraints. The hand-off now has one functional SDC for each part, ``dalry_eca_func_135.sdc`` and ``dalry_eca_func_115.sdc``, beside ``dalry_eca_shift.sdc``, which serves both (section Hand-off views).
+- Scan chains. They were stitched again from the new placement: eight chains over 4,098 registers, 512 on each but chains 3 and 7, which hold 513, with the two lockup latches and new first and last registers (section Test).
+- Spare cells. 496 spare cells in 31 groups of the 1.3 kinds, each spare with its tie cell and each group with a tie-high, 1,023 cells in all, every one unused and named ``spare_*``. 1.3 and 1.4 had 30 groups. On 2.0's placement the last step, which adds a group wherever logic is still more than 240 um from every group, placed four groups where 1.3 had three, the fourth (``gap03``) near the top right at (2,028, 1,355) um. The 62 spare flops hang on the ``clk_core`` tree and are on no chain. The spares that 1.4 used are gone with its layout, since 2.0 builds the same function from synthesis.
+- Clock. The trees were built again. ``clk_core``'s latest insertion is 1.631 ns and its skew 0.423 ns at the slow corner, against 1.651 and 0.390 ns in 1.4. At the slow corner the mean insertion of ``clk_core`` and ``rx_fclk`` is about 0.05 ns shorter than in 1.4 and that of ``clk_apb`` about 0.08 ns longer (section Clocks). The root cell and its place are unchanged.
+- Timing. The worst setup slack is +0.190 ns for the 135 MHz part, on an SRAM read at the slow corner, and +0.866 ns for the 115 MHz part, on an AFE lane at the fast corner. The worst hold slack is +0.098 ns in function and +0.128 ns in shift, both at the fast corner and the same for both parts. The AFE lanes keep at least 0.866 ns beyond the 0.2 ns margin on the setup side and 0.617 ns on the hold side, for both parts (section AFE window).
+- Port timing. Liberty, SPEF, netlist and SDCs were written again from the new layout. The Liberty models are written under the 135 MHz part's constraints and serve both parts (section Timing views).
+- Liberty changes against 1.4. ``scripts/compare_models.py`` finds the same 863 tables in run 032's models as in release 1.4's (run 026). At the slow corner 146 of them lie on a new grid of slews or loads (172 at the typical, 94 at the fast), and those are compared by their smallest entries. 248 arcs moved by 20 ps or more at the slow corner (233 at the typical, 220 at the fast). The largest moves there are in the setup and hold of ``ec_err[9:5]`` and ``scan_in[3]`` against ``clk_core``, up to 645 ps (``ec_err[8]``'s setup), and in ``scan_out[2]``'s clock to output, 616 ps shorter. The APB ports moved by up to 389 ps (``apb_pslverr``'s clock to output) and the AFE lanes by 89 to 133 ps. Each figure is the largest change anywhere in its table and can come from an extreme slew (``afe_data[0]``'s falling-edge setup moved by 133 ps at the largest slews but by 17 ps at the smallest). The capacitance of 145 pins changed, ``rx_fclk``'s most, from 70.6 to 27.8 fF, and the AFE lanes' fell from between 10.8 and 12.9 fF to between 4.2 and 4.4 fF. The lists are in ``signoff/reports/model_changes-034-slow.txt``, ``model_changes-034-typ.txt`` and ``model_changes-034-fast.txt``.
+- Power. 25.93 mW at 135 MHz and 22.07 mW at 115 MHz on the workload, against 22.28 mW for 1.4 at 115 MHz (section Power).
 
 Changes in release 1.4
 ----------------------
@@ -60,16 +80,16 @@ Hand-off views
      - ``dalry_eca.gds``
    * - abstract, with the L outline
      - ``dalry_eca.lef``
-   * - timing, one model per corner
+   * - timing, one model per corner, for both parts
      - ``dalry_eca_slow_1p08V_125C.lib``, ``dalry_eca_typ_1p20V_25C.lib``, ``dalry_eca_fast_1p32V_m40C.lib``
    * - parasitics, one file per corner
      - ``dalry_eca_slow_1p08V_125C.spef`` (maximum RC), ``dalry_eca_typ_1p20V_25C.spef``, ``dalry_eca_fast_1p32V_m40C.spef`` (minimum RC)
    * - final netlist
      - ``dalry_eca.v``
    * - constraints
-     - ``dalry_eca_func.sdc``, ``dalry_eca_shift.sdc``
+     - ``dalry_eca_func_135.sdc`` (135 MHz part), ``dalry_eca_func_115.sdc`` (115 MHz part), ``dalry_eca_shift.sdc`` (both parts)
    * - AFE window margins
-     - ``afe_margins.txt`` (also committed as ``signoff/reports/afe_margins.txt``)
+     - ``afe_margins_135.txt``, ``afe_margins_115.txt`` (also committed as ``signoff/reports/afe_margins_135.txt`` and ``signoff/reports/afe_margins_115.txt``)
    * - timing models against flat timing
      - ``timing_views.txt``
 
@@ -151,10 +171,11 @@ Every signal pin is a 0.30 x 2.00 um shape that runs from the edge 2 um into the
 
 Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to Metal5, and its grid on Metal5 over the SRAMs and on TopMetal1. The chip can route over the block on TopMetal2 only, which also carries its supply straps. The supply pins are the TopMetal1 straps alone, 30 for each supply, and every shape of the block, rails, straps and pins included, lies inside the L: the rows stop one row inside each horizontal edge and one site inside each vertical one, so the straps end 3.15 to 3.56 um inside the top and bottom edges (and 1.64 um above the notch).
 
+
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 023.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 032. Both parts were measured, each under its own constraints, and their figures agree to the picosecond: the window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it.
 
 .. list-table::
    :header-rows: 1
@@ -165,44 +186,46 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - Fast, setup
      - Fast, hold
    * - ``afe_data[0]``
-     - 0.909
-     - 0.586
-     - 0.880
-     - 0.728
+     - 0.887
+     - 0.618
+     - 0.866
+     - 0.748
    * - ``afe_data[1]``
-     - 0.909
-     - 0.586
-     - 0.880
-     - 0.728
+     - 0.888
+     - 0.617
+     - 0.866
+     - 0.748
    * - ``afe_data[2]``
-     - 0.908
-     - 0.586
-     - 0.880
-     - 0.728
+     - 0.887
+     - 0.618
+     - 0.866
+     - 0.748
    * - ``afe_data[3]``
-     - 0.907
-     - 0.588
-     - 0.879
-     - 0.729
+     - 0.887
+     - 0.618
+     - 0.866
+     - 0.749
    * - ``afe_data[4]``
-     - 0.908
-     - 0.587
-     - 0.880
-     - 0.728
+     - 0.888
+     - 0.617
+     - 0.866
+     - 0.748
    * - ``afe_data[5]``
-     - 0.912
-     - 0.583
-     - 0.881
-     - 0.727
+     - 0.887
+     - 0.618
+     - 0.866
+     - 0.749
 
-All figures are in ns. The six lanes lie within 5 ps of one another on each side at each corner, because the capture registers sit in one fence directly above the pins, where the ``rx_fclk`` tree reaches them within 22 ps of one another (0.560 to 0.581 ns at the slow corner and 0.237 to 0.253 ns at the fast one, in sign-off's timing of run 023), and each lane has the same input buffer and nearly the same wire. The six rising-edge registers share one leaf of the tree and the six falling-edge ones another, so each six are clocked within 1 ps of one another.
+All figures are in ns and hold for the 135 MHz and the 115 MHz part alike. The six lanes lie within 1 ps of one another on each side at each corner, and ``make check-routed`` fails if they spread over more than 5 ps. Each lane's input buffer is now fixed on the capture fence's first row, right above its pin, so every lane has the same pin wire and nearly the same buffer load (specification, section Timing budgets at 135 MHz). On the first 2.0 layout (run 029) the placer had left one of the buffers beside the fence, and the lanes spread over 10 ps of setup and 9 ps of hold at the slow corner. The capture registers sit in the same fence, where the ``rx_fclk`` tree reaches them within 6 ps of one another (0.529 to 0.533 ns at the slow corner and 0.224 to 0.229 ns at the fast one, in sign-off's timing of run 032). The six rising-edge registers share one leaf of the tree and the six falling-edge ones one inverter, so each six are clocked within 1 ps of one another.
 
-How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with sign-off's extracted parasitics of that corner (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the functional constraints as signed off: ``rx_fclk`` on a 50% waveform at its pin with its tree propagated, each lane's input delay at most 3.248 ns and at least 0.9 ns from the opposite edge (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side), 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
+Against 1.3 and 1.4 the margins are close to what they were: at the slow corner at least 0.887 and 0.617 ns of setup and hold against 0.907 and 0.583 ns, and at the fast corner at least 0.866 and 0.748 ns against 0.879 and 0.727 ns. The lanes have 20 ps less setup and 34 ps more hold margin at the slow corner, and 13 ps less and 21 ps more at the fast one. The capture registers are clocked slightly earlier. In 1.3 and 1.4 the ``rx_fclk`` tree reached them at 0.560 to 0.581 ns at the slow corner and 0.237 to 0.253 ns at the fast one (sign-off's timing of run 023), so it now arrives 0.03 to 0.05 ns earlier at the slow corner and 0.01 to 0.02 ns earlier at the fast one. The window counts from ``rx_fclk`` at its pin, so an earlier capture clock takes from setup and gives to hold, which is the direction of both changes. We have not split the differences further between the clock and the lanes' input paths.
+
+How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with the extracted parasitics of that corner from the part's own sign-off (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the part's functional constraints as signed off. ``rx_fclk`` is on a 50% waveform at its pin with its tree propagated. Each lane's input delay from the opposite edge is at most 2.604 ns for the 135 MHz part and 3.248 ns for the 115 MHz part, and at least 0.9 ns for both (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side). The sessions use 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
 
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 023, for the chip's tree to balance against. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 032, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -212,26 +235,26 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - Sinks
      - Notes
    * - ``clk_core``
-     - 1.46 / 0.91 / 0.61 ns
-     - 3,939 registers (60 of them spare flops) and 17 SRAM clock pins
-     - latest 1.651 ns at the slow corner, skew 0.390 ns over every sink, SRAM clock pins included
+     - 1.40 / 0.90 / 0.61 ns
+     - 3,943 registers (62 of them spare flops) and 17 SRAM clock pins
+     - latest 1.631 ns at the slow corner, skew 0.423 ns over every sink, SRAM clock pins included
    * - ``rx_fclk``
-     - 0.57 / 0.36 / 0.24 ns
+     - 0.52 / 0.33 / 0.22 ns
      - capture fence and FIFO write side
      -
    * - ``clk_apb``
-     - 0.55 / 0.34 / 0.23 ns
+     - 0.62 / 0.39 / 0.26 ns
      - APB slave
      -
 
-The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (2,265.1, 684.2) um. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (``scripts/clock_report.tcl`` on the final layout, with sign-off's parasitics). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. Only the slew at the pin changes them, and the timing models give their tree delays against that slew. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
+The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (2,265.1, 684.2) um, where 1.3 and 1.4 had it. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (``scripts/clock_report.tcl`` on the final layout of run 032, with sign-off's parasitics). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. Only the slew at the pin changes them, and the timing models give their tree delays against that slew. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
 
 In shift each clock port carries its own 40 ns test clock, and the insertion delays are those above.
 
 Port budgets
 ------------
 
-Each budget counts from the mean arrival of its clock at the registers, given above, so a chip that delivers a port's signal within the budget after its clock edge at the block's clock pin plus that insertion meets it. The AFE lanes are the exception: their window counts from ``rx_fclk`` at its pin. Every input is timed as driven by an ``sg13g2_buf_4`` and every output as loaded with 20 fF.
+Each budget counts from the mean arrival of its clock at the registers, given above, so a chip that delivers a port's signal within the budget after its clock edge at the block's clock pin plus that insertion meets it. The AFE lanes are the exception: their window counts from ``rx_fclk`` at its pin. Every input is timed as driven by an ``sg13g2_buf_4`` and every output as loaded with 20 fF. Where a budget follows the period, the table gives it for each part.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +265,7 @@ Each budget counts from the mean arrival of its clock at the registers, given ab
      - Output delay, max / min
    * - ``afe_data[5:0]``
      - ``rx_fclk`` at its pin, both edges
-     - 3.248 / 0.9 ns from the opposite edge
+     - 2.604 / 0.9 ns (135 MHz), 3.248 / 0.9 ns (115 MHz), from the opposite edge
      -
    * - ``tx_ref[9:0]``, ``tx_valid``
      - ``clk_core``
@@ -266,18 +289,18 @@ Each budget counts from the mean arrival of its clock at the registers, given ab
      - 9.0 / 0 ns
    * - ``test_mode``, ``scan_en``
      - ``clk_core``
-     - 4.3475 / 0 ns, static in operation
+     - 3.7035 / 0 ns (135 MHz), 4.3475 / 0 ns (115 MHz), static in operation
      -
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - the clock of the register each meets
-     - half that clock's period / 0
-     - half that clock's period / 0
+     - half that clock's period / 0, so 3.7035 ns (135 MHz) or 4.3475 ns (115 MHz) on ``clk_core`` and ``rx_fclk`` and 10 ns on ``clk_apb``
+     - as the inputs
    * - ``core_rst_n``, ``rx_rst_n``
      - none (asynchronous)
-     - at most 8.695 ns to the synchronizers
+     - at most 7.407 ns (135 MHz) or 8.695 ns (115 MHz) to the synchronizers
      -
 
-In shift every port has 10 ns of input or output delay, minimum 0, against the test clock of its tree.
+In shift every port has 10 ns of input or output delay, minimum 0, against the test clock of its tree, for both parts.
 
 
 Timing views
@@ -285,11 +308,11 @@ Timing views
 
 Each corner has its own parasitics and its own Liberty model, both from the final layout. The SPEF files are extracted once with the kit's OpenRCX rules, each via priced by its cut layer's resistance in the technology LEF, and OpenRCX then scales the capacitance, ground and coupling alike, to 1.12 times for the slow corner and 0.88 times for the fast one, with the resistance kept. This is how sign-off extracts, and the three files agree with sign-off's net for net, to rounding. The router's own extraction has one rules model and cannot scale by corner, and before the flow set the kit's via resistance its SPEF carried about a fifth of OpenRCX's resistance, so the views do not use it.
 
-Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the functional constraints as signed off. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
+Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the 135 MHz part's functional constraints as signed off. One set of models serves both parts. Written under the 115 MHz part's constraints instead, the slow model of run 032's layout differs only in ``rx_fclk``'s ``minimum_period``, 3.107 ns against 2.992 ns, which stays far below either period, and by 0.01 ps in one entry of its minimum pulse width table. Every other arc, the insertion tables and the pin capacitances are the same, so the period enters through the budgets and the SDC alone. Time the model with the functional SDC of the part. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` in run 023.
+``make check-views`` compares each model with flat timing of the final layout at its corner, both under the 135 MHz part's constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 032's layout.
 
-.. list-table:: Model minus flat timing, ps (setup / hold; insertion earliest / latest)
+.. list-table:: Model minus flat timing, run 032, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
 
    * - Ports or clock
@@ -297,63 +320,65 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - Typical
      - Fast
    * - ``afe_data[5:0]`` against ``rx_fclk``
-     - +11 / -13
-     - +10 / -11
-     - +9 / -10
+     - +3 / -4
+     - +3 / -3
+     - +2 / -2
    * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
-     - +1 / -1
-     - +1 / -2
+     - +2 / -2
+     - +2 / -2
      - +1 / -1
    * - ``ec_err[0]``, ``ec_err[11]``, ``ec_err_valid``
-     - +1 / -1
-     - +1 / -1
+     - +2 / -3
+     - +2 / -2
      - +1 / -1
    * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid`` (clock to output)
-     - -2 / +1
-     - -2 / +1
+     - -3 / +2
+     - -2 / +2
      - -2 / +1
    * - APB inputs (``apb_psel``, ``apb_penable``, ``apb_pwrite``, two address and two write data bits)
      - +6 / -7
      - +5 / -6
-     - +4 / -5
+     - +5 / -5
    * - APB outputs (``apb_prdata[0]``, ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr``)
-     - -9 / +7
-     - -7 / +6
-     - -6 / +5
+     - -10 / +7
+     - -8 / +6
+     - -7 / +5
    * - ``clk_core`` insertion
      - +2 / +2
      - +2 / +2
      - +1 / +1
    * - ``rx_fclk`` insertion
-     - +12 / +7
-     - +11 / +5
-     - +10 / +5
+     - +4 / +4
+     - +3 / +1
+     - +2 / -1
    * - ``clk_apb`` insertion
-     - +7 / +7
-     - +6 / +6
-     - +5 / +5
+     - +7 / +8
+     - +6 / +7
+     - +5 / +6
 
-The flat figures themselves, with the model's beside them, are in ``timing_views.txt`` in the views folder. Every port figure is within 13 ps. The models are slightly optimistic on input setup and output hold (up to 11 ps on the AFE lanes' setup and 7 ps on the APB outputs' hold) and slightly pessimistic on input hold and output setup (up to 13 ps, on the AFE lanes' hold). Their earliest insertion runs up to 12 ps long (``rx_fclk`` at the slow corner) and their latest up to 7 ps. We did not trace these small differences further.
+Every port figure is within 10 ps. The models are slightly optimistic on input setup and output hold (up to 6 ps on the APB inputs' setup and 7 ps on the APB outputs' hold) and slightly pessimistic on input hold and output setup (up to 10 ps, on the APB outputs' setup). Their insertion runs up to 8 ps long (``clk_apb``'s latest at the slow corner). We did not trace these small differences further. The flat figures, with the model's beside them, are in ``timing_views.txt`` in the views folder.
 
-The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner: the flat side's earliest was a FIFO entry at 0.481 ns. Counting the same sinks on both sides, the difference was 3 ps in release 1.2 and is 12 ps in run 023.
+A flip-flop's insertion is counted on the edge that it acts on. Behind the falling-edge capture's inverter a flip-flop acts on the rise that ``rx_fclk``'s falling edge makes, so its arrival is counted from that edge. The comparison used to take the earlier of a pin's rise and fall arrivals from the port's rising edge, which at those six pins is the fall that the flop does not act on. On run 032's layout that put flat timing's latest ``rx_fclk`` insertion at the falling-edge captures, 0.569 ns against the model's 0.539 ns, 30 ps apart where 25 ps is allowed; counted on the acting edge it is 0.535 ns. Latches are still counted on the earlier of their two edges.
 
-Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 51 of the 58 figures.
+The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner: the flat side's earliest was a FIFO entry at 0.481 ns. Counting the same sinks on both sides, the difference at that earliest sink was 3 ps in release 1.2, 12 ps in run 023, 2 ps in run 029 and is 4 ps in run 032.
 
-Not compared: shift mode, which has no model; the scan ports; the reset inputs, which are bounded by ``set_max_delay``; minimum pulse width and period; and any timer but OpenSTA. The router warns that the model leaves out exceptions with ``-through`` or ``-to``. In these constraints they are the crossings between clocks and the scan flops' unsampled inputs, and none of the compared port figures shows an effect.
+Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 51 of the 58 figures (run 032's layout).
+
+Not compared: shift mode, which has no model; the scan ports; the reset inputs, which are bounded by ``set_max_delay``; minimum pulse width and period; the 115 MHz part's constraints; and any timer but OpenSTA. The router warns that the model leaves out exceptions with ``-through`` or ``-to``. In these constraints they are the crossings between clocks and the scan flops' unsampled inputs, and none of the compared port figures shows an effect.
 
 Resets
 ------
 
-The three reset ports are asynchronous and active low. Each is asserted at once and released inside the block through its own two-register synchronizer, so a release needs no timing against any clock. The minimum low times are 100 ns for ``core_rst_n``, 40 ns for ``rx_rst_n`` and 60 ns for ``apb_rst_n``, and the resets may be asserted and released in any order, alone or together. The specification (section Resets) states what each reset alone clears: ``core_rst_n`` clears the core and every register and makes each APB access end with ``apb_pslverr``, ``rx_rst_n`` clears the capture and the FIFO and leaves tracking running, and ``apb_rst_n`` clears the APB slave and leaves every register. At power-up, hold all three low together for 100 ns with every clock running.
+The three reset ports are asynchronous and active low. Each is asserted at once and released inside the block through its own two-register synchronizer, so a release needs no timing against any clock. The minimum low times are 100 ns for ``core_rst_n``, 40 ns for ``rx_rst_n`` and 60 ns for ``apb_rst_n``, the same for both parts, and the resets may be asserted and released in any order, alone or together. The specification (section Resets) states what each reset alone clears: ``core_rst_n`` clears the core and every register and makes each APB access end with ``apb_pslverr``, ``rx_rst_n`` clears the capture and the FIFO and leaves tracking running, and ``apb_rst_n`` clears the APB slave and leaves every register. At power-up, hold all three low together for 100 ns with every clock running.
 
-From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between.
+From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 2.0 layout. On run 032's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.469 ns at the slow corner and 0.188 ns at the fast one, both at the catch's two registers (``u_rx_reset_catch.stage`` and ``u_rx_reset_catch.release_n``), under each part's constraints alike (``make reset-pulse`` in the release run 034). When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
 
 Test
 ----
 
-``test_mode`` is static: 0 in operation and 1 in test, where it passes each reset port straight to its registers. With ``scan_en`` high the SRAM enables are held off and the eight chains shift, ``scan_in[i]`` to ``scan_out[i]``, with the same 25 MHz test clock on all three clock ports.
+``test_mode`` is static: 0 in operation and 1 in test, where it passes each reset port straight to its registers. With ``scan_en`` high the SRAM enables are held off and the eight chains shift, ``scan_in[i]`` to ``scan_out[i]``, with the same 25 MHz test clock on all three clock ports. Test is the same for both parts.
 
-In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 023):
+In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 032):
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +397,10 @@ In test mode each reset port reaches the reset pins of its registers with no syn
      - 10.2 ns
    * - ``apb_rst_n``
      - ``clk_apb``
-     - 0.6 ns
+     - 0.7 ns
      - 10.2 ns
 
-The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival: ``clk_core`` 1.46 ns slow and 0.61 ns fast, ``rx_fclk`` 0.57 and 0.24 ns, ``clk_apb`` 0.55 and 0.23 ns), narrowed to the part common to the trees and corners. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
+The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.404 ns slow and 0.609 ns fast, ``rx_fclk`` 0.520 and 0.220 ns, ``clk_apb`` 0.625 and 0.261 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
 
 .. list-table::
    :header-rows: 1
@@ -387,63 +412,79 @@ The window is that of the other ports in shift, 0 to 10 ns after the clock edge 
    * - 0
      - 512
      - 1
-     - ``u_afe_capture.fall_bits[3]`` to ``u_coarse_correlator.lanes[34].lane_unit.sum[1]``
+     - ``u_afe_capture.fall_bits[5]`` to ``u_coarse_correlator.history.current[1]``
    * - 1
      - 512
      - 0
-     - ``u_coarse_correlator.lanes[34].lane_unit.sum[0]`` to ``u_rx_decimator.pair_sum[7][6]``
+     - ``u_coarse_correlator.history.current[13]`` to ``u_drift_tracker.gen_slot[0].stored_slope[1]``
    * - 2
      - 512
      - 0
-     - ``u_rx_decimator.gen_line[0].taps[0][6]`` to ``u_coarse_correlator.pass_cycle[10]``
+     - ``u_drift_tracker.gen_slot[0].stored_slope[3]`` to ``u_interpolator.ec_ref[6]``
    * - 3
-     - 512
+     - 513
      - 0
-     - ``u_coarse_correlator.pass_cycle[4]`` to ``u_interpolator.slope[16]``
+     - ``u_drift_tracker.gen_slot[4].stored_slope[10]`` to ``u_drift_tracker.gen_slot[19].stored_slope[8]``
    * - 4
      - 512
      - 0
-     - ``u_interpolator.reference_previous[15]`` to ``u_coarse_correlator.lanes[22].lane_unit.sum[16]``
+     - ``u_drift_tracker.gen_slot[19].stored_slope[13]`` to ``u_rx_decimator.gen_line[3].taps[2][0]``
    * - 5
-     - 513
-     - 0
-     - ``u_coarse_correlator.lanes[22].lane_unit.sum[19]`` to ``u_coarse_correlator.passes_limit[0]``
-   * - 6
-     - 513
-     - 0
-     - ``u_coarse_correlator.passes_limit[6]`` to ``u_tx_history.g_bank[7].write_data[9]``
-   * - 7
      - 512
+     - 0
+     - ``u_rx_decimator.gen_line[3].taps[3][0]`` to ``u_csr.events[3]``
+   * - 6
+     - 512
+     - 0
+     - ``u_sequencer.current[1]`` to ``u_tx_decimator.out_sample[4]``
+   * - 7
+     - 513
      - 1
-     - ``u_drift_tracker.delay[31]`` to ``u_apb_reset.release_n``
+     - ``u_tx_decimator.out_sample[7]`` to ``u_apb_slave.pslverr``
 
-The chains hold all 4,098 registers (4,096 in 1.3), 512 on each but chains 5 and 6, and are ordered by clock domain. Release 1.4 put its two new registers, made from spare flops, into chain 5 between ``u_rx_fifo.gray_stage3[1]`` and ``u_rx_fifo.gray_stage2[0]`` (``u_rx_fifo.restart``) and into chain 6 between ``u_csr.slips[8]`` and ``u_csr.slips[7]`` (``u_csr.events[6]``); the first and last registers are unchanged. The 58 unused spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,098 registers, 512 on each but chains 3 and 7, which hold 513, and are ordered by clock domain. They were stitched from 2.0's placement, so every chain has a new first and last register. The 62 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
-Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.9 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
+Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.8 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis of the bench's sustained workload at 115 MHz in run 023 gives the figures below.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 032, with those of 1.3 and 1.4 (runs 023 and 026) beside them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Power
+   * - Kind
+     - 2.0, 135 MHz
+     - 2.0, 115 MHz
+     - 1.3 and 1.4, 115 MHz
    * - SRAM macros
+     - 6.66 mW
+     - 5.68 mW
      - 5.68 mW
    * - registers
+     - 10.45 mW
+     - 8.90 mW
      - 8.94 mW
    * - clock trees and clock gates
+     - 4.72 mW
+     - 4.03 mW
      - 4.22 mW
    * - other logic
+     - 4.09 mW
+     - 3.48 mW
      - 3.44 mW
    * - whole block, all from VDD and returned on VSS
+     - 25.93 mW
+     - 22.07 mW
      - 22.28 mW
 
-Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). Since 1.2, sign-off's figure is the real one but for the single-port macro, which the analysis still counts 0.11 mW low, so the block should be budgeted at 22.39 mW (21.32 mW in 1.2).
+Of the 135 MHz part's 25.93 mW, 19.92 mW is internal power, 6.00 mW switching and 0.008 mW leakage (16.96, 5.10 and 0.008 mW for the 115 MHz part). The workload takes 88,123 cycles at 135 MHz and 88,004 at 115 MHz, and nearly the same energy, 16.92 uJ against 16.89 uJ, so every kind draws about 17% more at 135 MHz, the ratio of the clock rates.
+
+Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). Since 1.2, sign-off's figure is the real one but for the single-port macro, which the analysis still counts low. At the real rates the 135 MHz part draws 26.06 mW and the 115 MHz part 22.18 mW, and the block should be budgeted at those figures (22.39 mW in 1.3 and 1.4, 21.32 mW in 1.2).
 
 Release 1.3 draws 1.07 mW more than the 21.21 mW of 1.2, and its SRAM macros draw the same. The registers take 0.34 mW more, of which 0.29 mW is the clock pins of the 60 spare flops. The clock trees and clock gates take 0.71 mW more. Most of it is in the ``clk_core`` trunk, which now also reaches the spare flops (526 sinks against 466) and draws 2.38 mW against 1.98 mW, and in the ``rx_fclk`` tree, built again with 30 buffers against 26, which draws 0.48 mW against 0.30 mW. The gated ``clk_core`` groups add 0.13 mW together and other logic 0.02 mW. ``signoff/reports/power-023.txt`` splits the power by unit and by kind, with the SRAM accesses of each macro, the registers' clock pins, the clock trees by group and the phases of the workload, and ``power-022.txt`` does the same for 1.2.
 
-The static drop at that power is 0.92 mV, 0.08% of the supply, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
+At 115 MHz release 2.0 draws 0.21 mW less than the 22.28 mW of 1.4. The SRAM macros draw the same, and the registers and other logic stay within 0.05 mW of 1.4's. Most of the difference is in the clock trees, built again from the new placement, which draw 4.03 mW against 4.22 mW. The ``rx_fclk`` tree, with 25 buffers and an inverter against 30 buffers and an inverter, draws 0.30 mW against 0.48 mW, and the gated ``clk_core`` groups 1.25 mW against 1.33 mW, while the ``clk_core`` trunk, with 239 buffers against 202, draws 2.44 mW against 2.38 mW. The 62 spare flops' clock pins draw 0.30 mW (0.35 mW at 135 MHz). ``signoff/reports/power-135-034.txt`` and ``power-115-034.txt`` split run 032's power of each part in the same way, and ``power-026.txt`` that of 1.4.
+
+The static drop at that power is 1.05 mV, 0.09% of the supply, for the 135 MHz part and 0.895 mV, 0.07%, for the 115 MHz part, on the worse rail (VSS), from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.

@@ -1250,11 +1250,11 @@ The 1 ns of the specification leaves 0.69 ns over the worst pin. Shift mode now 
 Changes of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Release 2.0 has the function of 1.4 and is laid out again from synthesis at 7.407 ns (sections Speed grades and Timing budgets at 135 MHz). The workload power follows the clock: 25.93 mW at 135 MHz and 22.07 mW at 115 MHz for the same layout (run 032), against 22.28 mW for 1.4 at 115 MHz (run 026). ``signoff/reports/power-135-032.txt`` and ``power-115-032.txt`` split both by line and unit. At 115 MHz the layout draws 0.21 mW less than 1.4: the SRAM macros draw the same 5.68 mW, the registers 8.90 against 8.94 mW, the clock trees and gates 4.03 against 4.22 mW and other logic 3.48 against 3.44 mW. At 135 MHz every line but leakage scales with the clock, 17% more.
+Release 2.0 has the function of 1.4 and is laid out again from synthesis at 7.407 ns (sections Speed grades and Timing budgets at 135 MHz). The workload power follows the clock: 25.93 mW at 135 MHz and 22.07 mW at 115 MHz for the same layout (run 032), against 22.28 mW for 1.4 at 115 MHz (run 026). ``signoff/reports/power-135-034.txt`` and ``power-115-034.txt`` split both by line and unit. At 115 MHz the layout draws 0.21 mW less than 1.4: the SRAM macros draw the same 5.68 mW, the registers 8.90 against 8.94 mW, the clock trees and gates 4.03 against 4.22 mW and other logic 3.48 against 3.44 mW. At 135 MHz every line but leakage scales with the clock, 17% more.
 
 The clock trees were built again from the new placement, with 1,152 tree buffers against 1,099 in 1.4. ``clk_core``'s latest insertion is 1.631 ns and its skew 0.423 ns at the slow corner, SRAM clock pins included (1.651 and 0.390 ns in 1.4).
 
-The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` on the layout of run 032, as for 1.3 above, is the same for both parts, since it rests on the reset nets and the kit's pulse widths alone (the release run measures it under each part's constraints):
+The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` in the release run 034 under each part's constraints, as for 1.3 above, is the same for both parts, since it rests on the reset nets and the kit's pulse widths alone:
 
 .. list-table::
    :header-rows: 1
@@ -1282,18 +1282,18 @@ The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` on t
      - 0.41 ns
    * - ``u_rx_reset_catch`` (two)
      - fast
-     - 0.34 ns
-     - 0.31 ns
-     - 0.05 ns
-     - 0.12 ns
+     - 0.35 ns
+     - 0.32 ns
+     - 0.07 ns
      - 0.16 ns
+     - 0.19 ns
    * - ``u_rx_reset`` (two)
      - fast
-     - 0.42 ns
-     - 0.39 ns
+     - 0.43 ns
+     - 0.41 ns
      - 0.05 ns
      - 0.14 ns
-     - 0.17 ns
+     - 0.16 ns
 
 The 1 ns of the specification leaves 0.53 ns over the worst pin, at both parts. The catch falls 0.21 ns before the write side's ``u_rx_reset`` at the slow corner and 0.08 ns before it at the fast one, so the order that section Resets relies on holds.
 

@@ -1,1 +1,1 @@
-e7c1af8395712796eebd7f1fcbbb53f51f237331a240d36497929e5e9d37be18  eco.def of run 029, the layout of release 2.0 (135 MHz and 115 MHz parts)
+465776a692590703c278fe989fc4c6fbef8b1753237523a06eff5a50e32a6be9  eco.def of the release run 034, release 2.0 at commit edaf0e4 (135 MHz and 115 MHz parts)

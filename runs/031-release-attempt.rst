@@ -15,7 +15,7 @@ passed every check but the record:
 The figures had been recorded from run 029, before the input buffers were fixed. Fixing six cells before the
 timing-driven placement placed the whole block again: the wire length grew by 1.8% (1,476,900 against
 1,451,400 um), the cell area by 0.5%, and the workload power by 2.5%, over the 2% that the record allows. The
-run was stopped during the 115 MHz part's sign-off. Run 032 records the figures of this layout, and run 033
+run was stopped during the 115 MHz part's sign-off. Run 032 records the figures of this layout, and run 034
 is the release run.
 
 .. list-table::

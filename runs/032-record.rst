@@ -7,7 +7,7 @@ SHA-256 ``465776a69259...``, each AFE lane's input buffer fixed above its pin). 
 figures were recorded in ``runs/signoff.csv`` (commit b6991c9), so that the release run is held to this
 layout's figures. The two runs took 17 minutes. The own checks were then run by hand on the same layout and
 all passed (``make check-routed`` for both parts, ``path-classes``, ``reset-pulse``, ``spare-reach``,
-``hold-cells``, ``compare-releases``, ``check-abstract``); the release run 033 runs them all again.
+``hold-cells``, ``compare-releases``, ``check-abstract``); the release run 034 runs them all again.
 
 ::
 

@@ -25,3 +25,11 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 024,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.3: make signoff with --release from a clean clone at 295ceaf; layout identical to 023 (eco.def SHA-256 69efbc4f2a9b...), now the ECO base; SIGNOFF PASS (30 checks, lock, record and goals included) and every own check; power 22.28 mW; 480 spare cells in 30 groups, reach 237.8 um"
 025,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.4 metal-only ECO at ac9339c: 1.3 layout rebuilt to run 024 hash, 13 spares wired in by eco/restart_map.tcl, 42 nets routed again; SIGNOFF PASS (30 checks), figures recorded; every own check passed but final-equivalence, inconclusive with two points undecided after 30 minutes"
 026,signoff,48,0.000,0.000,0.879,0.116,0,0,55.3,1292930,33840,"release 1.4: make signoff with --release from a clean clone at ee9616c; base rebuilt with run 024 hash; map with the events gate term, 15 spares, 47 nets routed again, masks Via1 to Metal5 but Metal1; SIGNOFF PASS (31 checks, lock, record, frozen and goals included)"
+027,eco,48,0.000,0.000,0.242,0.102,0,0,55.1,1290449,33736,"first layout at 7.407 ns on the 1.4 function: the clock tree step stopped on inverting rx_fclk leaves, then moved the falling-edge capture registers onto the rising leaf (fanout 12 on clkbuf_capture_rise); with the timer's edge the flow met 7.407 ns with no violation; sign-off timing of the faulty layout +0.233 ns"
+028,signoff,48,0.000,0.000,0.237,0.087,0,0,55.1,1290449,33736,"first whole sign-off of both parts on one layout at 112ec04: SIGNOFF PASS at 135 MHz and at 115 MHz and every own check; hold 16 ps worse at 115 MHz (duty-cycle term on the half-cycle pins' hold uncertainty, review case T1), so the constraints changed and the figures were not recorded; power 25.29 mW at 135 MHz, 21.53 mW at 115 MHz"
+029,signoff,48,0.000,0.000,0.243,0.110,0,0,55.2,1290538,33759,"sign-off of both parts at c4d7469 with the duty-cycle term on setup alone: SIGNOFF PASS at 135 and 115 MHz, hold equal for both parts, every own check passed, figures recorded; AFE lanes found 10 ps apart at the slow corner, so placement then fixed the lanes' input buffers"
+030,signoff,48,,,,,,,,,33759,"release attempt at e548796, stopped by hand in the clock tree stage once the AFE lanes' spread had been read from run 029; superseded"
+031,signoff,48,0.000,0.000,0.190,0.098,0,0,55.3,,,"release attempt at b6829f8 with the lanes' input buffers fixed above their pins: 135 MHz sign-off passed all but the record (power 25.93 mW against 25.30 recorded, over 2%); stopped"
+032,signoff,48,0.000,0.000,0.190,0.098,0,0,55.3,1293235,33698,"sign-off commands alone at d6ccf45 on run 031's layout, --record for both parts: SIGNOFF PASS at 135 and 115 MHz, figures recorded; own checks run by hand, all passed; AFE lanes within 1 ps"
+033,signoff,48,,,,,,,,,33698,"release attempt at b6991c9, stopped by hand during sign-off once check-views was seen to fail on this layout (flat rx_fclk latest insertion taken on the falling-edge captures' non-acting edge, 30 ps against 25); superseded by 034"
+034,signoff,48,0.000,0.000,0.190,0.098,0,0,55.3,1293235,33698,"release 2.0: make signoff with --release from a clean clone at edaf0e4; layout identical to 032 (eco.def SHA-256 465776a69259...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part (30 checks each, lock, record and goals included); power 25.93 / 22.07 mW"
