@@ -759,7 +759,7 @@ Checks with the spares in:
 Masks
 ^^^^^
 
-Every cell of the kit has its pins on Metal1, and the block routes signals on Metal1 to Metal5, so a metal-only change of this block may touch nine masks: Metal1 to Metal5 and Via1 to Via4. Everything below Metal1, the contacts (Cont) included, belongs to the cells and is never touched. TopVia1 and TopMetal1 carry only the power grid, and TopVia2 and TopMetal2 are the chip's, so those four are held by every change. Metal5 also carries the grid's lower straps, which a change must leave as they are; its signal wires may change. ``make compare-eco`` compares the grid's special wiring shape by shape with 1.3's, and fails on any difference, so a strap cut on Metal5 is caught there, though ``make gds-xor`` allows Metal5.
+This section records the masks of release 1.4's change; its checks, ``make compare-eco`` and ``make gds-xor``, stay at commit ee9616c with its stage. Every cell of the kit has its pins on Metal1, and the block routes signals on Metal1 to Metal5, so a metal-only change of this block may touch nine masks: Metal1 to Metal5 and Via1 to Via4. Everything below Metal1, the contacts (Cont) included, belongs to the cells and is never touched. TopVia1 and TopMetal1 carry only the power grid, and TopVia2 and TopMetal2 are the chip's, so those four are held by every change. Metal5 also carries the grid's lower straps, which a change must leave as they are; its signal wires may change. ``make compare-eco`` compares the grid's special wiring shape by shape with 1.3's, and fails on any difference, so a strap cut on Metal5 is caught there, though ``make gds-xor`` allows Metal5.
 
 Metal4 and Metal5, with Via3 and Via4, could be held as well, but only if no net that the change routes again had wire on them. The router gives up a touched net's old wire whole and routes it again, so a touched net that crossed the macros or the right arm on Metal4 or Metal5 changes those masks. Holding them would take an old wire cut back by hand where a pin leaves it, and a new branch joined to an old wire where a pin arrives, which this flow does not do. Release 1.4 therefore holds only the four top masks by rule: it touches a dozen existing nets that ran on Metal4 and Metal5, and its new nets use both. Metal1 came out unchanged all the same, since every new Via1 lands inside the Metal1 shape of a cell pin and every Via1 taken away leaves that shape as it was, so the change needs eight new masks. ``make gds-xor`` lists the masks that a change touched, with the count of differing shapes on each, and fails on any change below Metal1 or on a held mask; the integration notes list the masks to make.
 
