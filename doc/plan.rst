@@ -612,6 +612,201 @@ Two cell groups are placed by constraint. The capture registers are fenced above
 - The tracker's slope slots and product lie at the right edge and in the right arm, and its integrator and delay register rose into the right column, beside the CSR that writes DELAY and near the channel that the delay register feeds.
 - The sequencer and the CSR sit in the right column instead of the right arm, beside the tracker and the correlator's peak search, which they exchange most of their signals with, and below the APB slave.
 
+Narrow floorplan (release 3.0)
+------------------------------
+
+The chip's next floorplan gives the block a slot at most 1,600 um wide. Release 3.0 lays the released 2.0 function out again for both speed grades in an L of that width with the area frozen at RTL freeze. The ports keep their edges and their order along each edge. The make variable ``FLOORPLAN`` chooses the arrangement: ``wide`` is the box of releases 1.0 to 2.0 and ``narrow`` this one. Until the release run of 3.0 passes, ``wide`` stays the default, so that ``make signoff`` still builds release 2.0.
+
+Outline
+^^^^^^^
+
+The box keeps the frozen area of 2,280.00 x 1,368.36 um. Its half width is snapped down to the 0.48 um site from 800 um, and its half height to the nearest 3.78 um row, which is what ``flow/floorplan.tcl`` computes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Wide (1.0 to 2.0)
+     - Narrow (3.0)
+   * - bounding box
+     - 2,280.00 x 1,368.36 um
+     - 1,599.36 x 1,950.48 um (3,332 sites, 516 rows)
+   * - box area
+     - 3,119,861 um2
+     - 3,119,519 um2 (-0.011%)
+   * - L area
+     - 2,339,896 um2
+     - 2,339,640 um2
+   * - notch
+     - 1,140.00 x 684.18 um
+     - 799.68 x 975.24 um
+   * - top arm, right arm
+     - 2,280.00 x 684.18, 1,140.00 x 684.18 um
+     - 1,599.36 x 975.24, 799.68 x 975.24 um
+
+The limits give the box area a range of 0.15% either way, and the floorplan check holds the width to 1,600 um and the area to that range. The cells and macros of 2.0 fill 55.3% of the L on either outline.
+
+Macros
+^^^^^^
+
+Four two-port macros need 1,610.4 um side by side, more than the box, and the right arm is 799.68 um wide, so it takes only one per row. The eight banks therefore stand in three rows in the top arm, from its left edge, and the single-port macro stays in the right arm. No macro is turned by 90 degrees. Columns are 402.61 um wide with 10 um between the first two and 80 um between the second and third (the corridor below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - y, um
+     - Banks (columns)
+     - Pins face
+   * - A
+     - R0
+     - 1,719.90 to 1,939.67
+     - 0, 1, 2 (x 5.76, 418.56, 900.96)
+     - down, channel A
+   * - B
+     - MX
+     - 1,398.60 to 1,618.37
+     - 3, 4, 5 (same columns)
+     - up, channel A
+   * - C
+     - R0
+     - 1,168.02 to 1,387.79
+     - 6, 7 (first two columns)
+     - down, the lower strip
+   * - single-port
+     - MX
+     - 151.20 to 342.54
+     - three-level history (x 1,361.76, flush with the core's right edge)
+     - up, into the right arm
+
+The spaces between them:
+
+- Channel A, between rows A and B, is 101.5 um. Both rows face it, so it keeps the 80 um that stacked IHP SRAMs need to route, and it holds the address, write-data and DOUT registers of banks 0 to 5.
+- Rows B and C stand back to back, 10.8 um apart, with a placement blockage between them. No pin faces that gap.
+- Row C's pins face the lower strip, 192.8 um deep down to the notch's edge, where banks 6 and 7 have their registers beside the capture fence and the FIFO.
+- The corridor, 80 um between the second and third columns, runs from channel A down to the bay. Rows B and C form a wall 440 um high that no signal layer crosses (the macros block Metal1 to Metal4, and Metal5 runs horizontally), so without the corridor every wire from channel A to the logic below would go round through the right column.
+- The bay is row C's third place, 482 um wide with the corridor and 423 um high, open to the right arm below and the right column beside it.
+- The right column, 286 um wide from x 1,313.6, holds the APB side under the top edge.
+
+The alternative with six macros in the top arm and a facing pair in the right arm was set aside: the pair's channel would lie about 1,350 um below channel A, so the bank address buses and the rotation would span both arms, and the pair would take the right arm's upper part, where the receive path, the tracker and the canceller ports meet.
+
+Regions
+^^^^^^^
+
+Each unit goes where its heaviest links are short. Timing-driven global placement places all but the capture registers, the lanes' input buffers and the ``ec_ref`` registers, which are fixed as in 2.0. ``make placement-report`` gives each unit's centroid and estimated wire length beside 2.0's (section Placement by unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or register
+     - Region
+     - Links that place it
+   * - DOUT registers of each bank
+     - at its macro's DOUT pins, within 40 um
+     - the SRAM read path, which has no room for wire (section Timing budgets at 135 MHz)
+   * - bank address and write registers
+     - beside their macro in channel A or the lower strip, the read address registers nearer the corridor
+     - the macros' address hold, and the delay register's buses
+   * - rotation register (``u_tx_history.taps``)
+     - the foot of the corridor, at the top of the bay
+     - 60 DOUT bits come down the corridor from channel A and 20 along the lower strip
+   * - interpolator
+     - the bay and the lower strip beside the rotation register
+     - the rotation register's 80-bit output, the heaviest link of the block
+   * - capture fence
+     - at the notch's inner corner, above the AFE pins
+     - unchanged from 2.0
+   * - FIFO
+     - the lower strip beside the fence
+     - the capture registers
+   * - receive decimator
+     - the right arm's upper left, at the notch's corner
+     - the FIFO's output and the correlator lanes' input
+   * - correlator lanes and the three-level history
+     - the right arm, around the single-port macro
+     - the decimated sample and the three-level words
+   * - transmit decimator
+     - between the transmit ports and the corridor
+     - its input register also loads the write-data registers of all eight banks
+   * - drift tracker
+     - the right column's lower part and the right arm's upper right, beside the canceller ports
+     - the error inputs, the interpolator's slope, and the bank address budget below
+   * - sequencer and CSRs
+     - the right column, between the tracker and the APB side
+     - the correlator's peak search, the tracker and the APB handshake
+   * - APB slave
+     - the right column under the top edge
+     - the APB pins
+
+Wire lengths at 135 MHz
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The loop keeps its ten edges, so the wires that the narrow outline stretches must fit the cycles they have. ``make path-classes`` reports two more classes for this: the rotation, from any DOUT register to the rotation register, and the bank address, from the tracker's delay register to each bank's read address registers, read enable and read clock gate, each bank by bank with the Manhattan span of its worst path. On release 2.0 (run 034, slow corner, 7.407 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst slack, span
+     - Allowed span at 135 MHz
+     - Narrow floorplan's farthest
+   * - rotation
+     - 2.972 ns at 1,388 um (bank 7)
+     - 3,800 um
+     - about 1,550 um (bank 0 by the corridor)
+   * - bank address
+     - 0.589 ns at 1,250 um (bank 6)
+     - 1,600 um
+     - about 1,450 um (bank 0, from the corridor's foot)
+
+On 2.0 the rotation of bank 0 (55 um) has 4.444 ns and that of bank 7 (1,388 um) 2.972 ns, so a repaired wire costs about 1.1 ps per um at the slow corner. The allowed spans keep 0.3 ns on the rotation and 0.2 ns on the bank address at that rate. The rotation fits any place in the box. The bank address does not: its logic (the window subtraction, the row select and the address compare) takes 5.4 ns of the cycle, so the delay register must sit within 1,600 um of every bank's read address registers. That puts the tracker's delay register near the corridor's foot or the right column's lower part, not at the right edge by the canceller ports, where 2.0 has it.
+
+SRAM read clock
+^^^^^^^^^^^^^^^
+
+The read register of each bank must be clocked no earlier than its macro, since the read path has only 0.03 ns of the budget to spare (section Timing budgets at 135 MHz). We budget the offset as the earliest arrival at the registers that a macro's read data drives, with the early derate, less the latest arrival at the macro's read clock pin, with the late derate and no reconvergence credit. It must lie between 0 and 0.3 ns at the slow corner. The upper bound keeps the read registers within the skew that the 0.6 ns limit leaves for the rest of the tree. On release 2.0 the nine macros lie between +0.058 ns (bank 0) and +0.150 ns (the single-port macro).
+
+The tree holds it by structure. Each bank's DOUT registers sit behind the bank's DOUT clock gate, one stage below the macro's clock pin on the same branch, and the tree builder balances the gated branches against the free ones with a skew bound of 0.3 ns. ``make check-routed`` measures the offset of each of the nine macros on the routed layout with sign-off's parasitics and fails outside the budget, and ``make check-routed-fails`` shows it failing on parasitics in which one macro's clock wire is made heavier.
+
+Pins and clocks
+^^^^^^^^^^^^^^^
+
+The pins keep 2.0's edges and order. Their places follow the new outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Place, um
+   * - notch's upper edge (y 975.24)
+     - ``rx_rst_n``, ``afe_data[0]`` to ``[2]``, ``rx_fclk``, ``afe_data[3]`` to ``[5]``
+     - x 695.76 to 779.76, 12 um apart, the last 19.9 um from the inner corner
+   * - right edge (x 1,599.36), right arm
+     - ``tx_valid``, ``tx_ref[0]`` to ``[9]``, ``ec_err_valid``, ``ec_err[0]`` to ``[11]``, ``ec_ref[0]`` to ``[15]``, ``ec_ref_valid``
+     - y 607.1 to 927.2, 8 um apart
+   * - right edge, where the arms meet
+     - ``core_rst_n``, ``clk_core``
+     - y 955.3 and 975.5
+   * - right edge, above
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - y 995.2 to 1,097.3, 6 um apart
+   * - top edge (y 1,950.48), over the right column
+     - ``clk_apb``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata`` (buses from bit 0)
+     - x 1,318.8 to 1,591.0, 3.3 um apart
+
+The integration notes give every pin's coordinates. The clocks enter as in 2.0: ``clk_core`` on the right edge at the height where the arms meet, into a fixed ``sg13g2_buf_16`` beside the pin, ``rx_fclk`` between the third and fourth lanes on the notch's edge, and ``clk_apb`` at the start of the APB pins.
+
+Grid, spares and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+The power grid is built by the same script on the new L: Metal1 rails, TopMetal1 straps of 2.2 um every 75.6 um over the whole L (VSS 13.6 um from the die's left edge), and Metal5 straps of 2.2 um every 15.12 um over each macro, across its Metal4 supply pins. TopMetal2 stays free for the chip. The IR-drop sources are the crossings with the chip's TopMetal2 straps, as in the integration notes.
+
+The spare cells follow section Spare cells unchanged: a group beside each set of registers that the ports or the macros meet (the bank groups now by column and by the channel or strip that the pins face, three in channel A and two in the lower strip), then a grid of 230 um pitch, then a group at the farthest logic until every logic cell has a group within 240 um. Every logic cell must have a full group within 250 um and every group a clock-tree cell within 150 um.
+
+The eight scan chains are ordered by clock domain and stitched by place after the first spread, with lockup latches between trees, as before; the chain lengths follow the placement.
+
 Spare cells
 -----------
 
