@@ -37,6 +37,14 @@ $(error PART is 135 or 115, not $(PART))
 endif
 export CORE_PERIOD := $(PART_PERIOD_$(PART))
 
+# Macro arrangement and outline: wide is release 2.0's box of 2,280.00 x 1,368.36 um, narrow the box of the same
+# area at most 1,600 um wide
+FLOORPLAN ?= wide
+ifeq ($(filter wide narrow,$(FLOORPLAN)),)
+$(error FLOORPLAN is wide or narrow, not $(FLOORPLAN))
+endif
+export FLOORPLAN
+
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/libraries.tcl flow/scan.tcl
@@ -100,7 +108,7 @@ synth: $(BUILD)/synth/synth.v
 
 # Floorplan, scan flops and pins
 $(BUILD)/floorplan.stamp: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$(BUILD)/synth/synth.v $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
+	$(call stamp,$(BUILD)/synth/synth.v $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD) FLOORPLAN=$(FLOORPLAN))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(REPORTS)
 	$(call layout,floorplan) > $(REPORTS)/floorplan.log 2>&1 || { tail -20 $(REPORTS)/floorplan.log; exit 1; }
@@ -246,8 +254,9 @@ check-views-fails: $(VIEWS)/$(DESIGN).lef
 	rm -f $(REPORTS)/views_wrong_corner.txt
 	! $(call compare_views,fast,fast_1p32V_m40C,slow_1p08V_125C,$(REPORTS)/views_wrong_corner.txt)
 	grep -c FAIL $(REPORTS)/views_wrong_corner.txt
-	sed -E '/PIN afe_data\[0\]/,/END afe_data\[0\]/s/RECT +([0-9.]+) 684.18 ([0-9.]+) 686.18/RECT \1 584.18 \2 586.18/' \
+	perl -0pe 's/(PIN afe_data\[0\].*?RECT\s+[0-9.]+\s+)([0-9.]+)(\s+[0-9.]+\s+)([0-9.]+)/$$1 . sprintf("%.2f", $$2 - 100) . $$3 . sprintf("%.2f", $$4 - 100)/se' \
 		$(VIEWS)/$(DESIGN).box.lef > $(BUILD)/spoiled.box.lef
+	! cmp -s $(VIEWS)/$(DESIGN).box.lef $(BUILD)/spoiled.box.lef
 	! python3 scripts/lef_outline.py $(BUILD)/spoiled.box.lef $(FINAL).def $(BUILD)/spoiled.lef
 	! $(call abstract_trial,$(VIEWS)/$(DESIGN).box.lef,0 0,$(REPORTS)/trial_box)
 	grep -E 'No access point|FAIL' $(REPORTS)/trial_box.log
@@ -292,7 +301,8 @@ check-routed:
 
 # The same checks on spoiled inputs, each of which must fail: a layout grown by a tenth on each side
 # (utilization), a read register moved 300 um from its SRAM, the clock wire into one SRAM made 200 times heavier
-# (insertion and skew), and one AFE lane's wire made 300 times heavier (setup at that lane)
+# (insertion and skew), the read clock wire of bank 0's SRAM made 10 times heavier (its read registers then
+# clocked ahead of it), and one AFE lane's wire made 300 times heavier (setup at that lane)
 check-routed-fails:
 	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
 	python3 scripts/spoil_def.py --grow $(FINAL).def $(BUILD)/grown.def
@@ -306,6 +316,9 @@ check-routed-fails:
 	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(BUILD)/clock_spoiled.spef 200 --pin u_coarse_correlator.history.buffer.macro/A_CLK
 	! $(call check_clock_tree,$(FINAL).def,$(BUILD)/clock_spoiled.spef,$(REPORTS)/clock_tree_spoiled.rpt)
 	grep '^FAIL' $(REPORTS)/clock_tree_spoiled.rpt
+	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(BUILD)/offset_spoiled.spef 10 --pin 'u_tx_history.g_bank[0].u_sram.u_macro/B_CLK'
+	! $(call check_clock_tree,$(FINAL).def,$(BUILD)/offset_spoiled.spef,$(REPORTS)/clock_tree_offset_spoiled.rpt)
+	grep '^FAIL read_clock_offset' $(REPORTS)/clock_tree_offset_spoiled.rpt
 	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(BUILD)/afe_spoiled.spef 300 --net 'afe_data[2]'
 	! $(call afe_margins,$(FINAL).def,$(BUILD)/afe_spoiled.spef,slow,$(REPORTS)/afe_spoiled.tsv)
 	grep 'FAIL' $(REPORTS)/afe_spoiled.tsv

@@ -157,6 +157,74 @@ read_constraints
 read_shift_mode
 estimate_parasitics -placement
 
+# Read registers behind their macro's clock
+# An SRAM's read path has no room for a read register clocked ahead of its macro (the plan's SRAM read clock
+# budget). The registers hang one clock gate below the macro's clock pin, which on runs 034 and 035 left them
+# 0.06 to 0.25 ns later, but the tree builder balances the gated branches against the free ones and does not
+# hold that sign. So on the narrow floorplan, once the trees stand, a macro whose read path has less than
+# 0.15 ns of setup slack gets a buffer in front of the clock gate of its read registers, which delays them by
+# about 0.1 ns; a second one where that is not enough. Moving the gate onto the macro's own leaf instead gave
+# 0.33 to 0.43 ns and broke the skew limit (run 036).
+proc gate_behind {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} { return $driver }
+        if {![string match sg13g2_buf* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc read_gate {macro} {
+    set gates {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![is_scan_flop [$load getInst]] || [[$load getMTerm] getName] ne "D"} continue
+            set gate [gate_behind [[[$load getInst] findITerm CLK] getNet]]
+            if {$gate eq ""} { error "cts: no clock gate in front of [[$load getInst] getName], a read register of [$macro getName]" }
+            if {[lsearch -exact $gates $gate] < 0} { lappend gates $gate }
+        }
+    }
+    if {[llength $gates] != 1} { error "cts: [llength $gates] clock gates in front of the read registers of [$macro getName]" }
+    return [lindex $gates 0]
+}
+# The worst setup slack of the paths from a macro's clock pins, which are its reads. The timer's names drop the
+# escapes that the database's names keep.
+proc read_slack {macro} {
+    set name [string map {\\ {}} [$macro getName]]
+    set cell ""
+    foreach candidate [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        if {[string map {\\ {}} [get_full_name $candidate]] eq $name} { set cell $candidate }
+    }
+    if {$cell eq ""} { error "cts: the timer has no macro $name" }
+    set clocks [get_pins -of_objects $cell -filter "lib_pin_name =~ *_CLK"]
+    set ends [find_timing_paths -path_delay max -from $clocks -group_path_count 1]
+    if {![llength $ends]} { error "cts: no read path from $name" }
+    get_property [lindex $ends 0] slack
+}
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"} {
+    set delays 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set gate [read_gate $macro]
+        for {set added 0} {$added < 2} {incr added} {
+            set slack [read_slack $macro]
+            puts [format "cts: read path of %s has %.3f ns of setup slack" [$macro getName] $slack]
+            if {$slack >= 0.15} break
+            lassign [$gate getLocation] x y
+            insert_buffer -load_pins [list "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_2 \
+                -buffer_name clkbuf_read_delay_$delays -net_name clknet_read_delay_$delays \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            puts "cts: clkbuf_read_delay_$delays put in front of [$gate getName]"
+            incr delays
+            estimate_parasitics -placement
+        }
+    }
+}
+
 # The tree must hang from the root buffer, with the port driving nothing else
 set port_loads [[$clock_port getNet] getITerms]
 if {[llength $port_loads] != 1 || [[lindex $port_loads 0] getInst] ne $root} {

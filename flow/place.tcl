@@ -159,12 +159,15 @@ foreach bterm [$block getBTerms] {
 }
 lappend targets portin $registers
 
-# Address, write data and read data registers of the macros: the banks by macro column, in the channel, and
-# the three-level history's single-port macro on its own
+# Address, write data and read data registers of the macros: the banks by macro column and by the channel or
+# strip that their pins face, and the three-level history's single-port macro on its own. Two facing macros
+# share a group, since their registers meet in the middle of the channel.
 set columns {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set column [expr {[string match *2P* [[$inst getMaster] getName]] ? [lindex [$inst getLocation] 0] : "history"}]
+    set box [$inst getBBox]
+    set facing [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [um 50.0] : [$box yMin] - [um 50.0]}]
+    set column [expr {[string match *2P* [[$inst getMaster] getName]] ? "[lindex [$inst getLocation] 0],[expr {round($facing / double([um 100.0]))}]" : "history"}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -174,6 +177,30 @@ foreach inst [$block getInsts] {
         } elseif {[$iterm isOutputSignal]} {
             foreach register [registers_through $net D 3] { dict lappend columns $column $register }
         }
+    }
+}
+# On the narrow floorplan a bank's read address registers may sit in channel A while its macro faces the lower
+# strip, which would put the group's point inside the wall of macros between them. There a group serves the
+# registers within 100 um in front of its macros' pins only.
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"} {
+    set facing_columns {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match *2P* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set front [expr {[$inst getOrient] eq "MX" ? [list [$box yMax] [expr {[$box yMax] + [um 100.0]}]] : [list [expr {[$box yMin] - [um 100.0]}] [$box yMin]]}]
+        set facing [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [um 50.0] : [$box yMin] - [um 50.0]}]
+        dict lappend facing_columns "[lindex [$inst getLocation] 0],[expr {round($facing / double([um 100.0]))}]" $front
+    }
+    dict for {column registers} $columns {
+        if {$column eq "history"} continue
+        set kept {}
+        foreach register $registers {
+            set y [lindex [$register getLocation] 1]
+            foreach front [dict get $facing_columns $column] {
+                if {$y >= [lindex $front 0] && $y <= [lindex $front 1]} { lappend kept $register; break }
+            }
+        }
+        dict set columns $column $kept
     }
 }
 set index 0

@@ -220,9 +220,70 @@ proc register_behind {net depth} {
     return "NULL"
 }
 
-# The logic cell farthest from every group centre: {distance x y}, in DBU
+# Length in DBU of the shortest path from (ax, ay) to (bx, by) with at most two bends that crosses no macro: an L
+# either way round, or else a Z whose middle runs along a lane 1 um outside a macro edge. Without one, none.
+proc routed_distance {ax ay bx by macros lanes_x lanes_y none} {
+    set straight [expr {abs($ax - $bx) + abs($ay - $by)}]
+    set paths [list [list $straight $ax $ay $bx $ay $bx $by] [list $straight $ax $ay $ax $by $bx $by]]
+    for {set index 0} {$index < [llength $paths]} {incr index} {
+        set points [lassign [lindex $paths $index] length]
+        set clear 1
+        foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+            foreach box $macros {
+                lassign $box left bottom right top
+                if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} break
+        }
+        if {$clear} { return $length }
+
+        # Both L paths blocked
+        if {$index == 1} {
+            set detours {}
+            foreach x $lanes_x {
+                lappend detours [list [expr {abs($ax - $x) + abs($ay - $by) + abs($x - $bx)}] $ax $ay $x $ay $x $by $bx $by]
+            }
+            foreach y $lanes_y {
+                lappend detours [list [expr {abs($ay - $y) + abs($ax - $bx) + abs($y - $by)}] $ax $ay $ax $y $bx $y $bx $by]
+            }
+            lappend paths {*}[lsort -integer -index 0 $detours]
+        }
+    }
+    return $none
+}
+
+# The logic cell farthest from every group centre: {distance x y}, in DBU. The narrow floorplan's macro rows form
+# walls, so there the distance is routed round the macros as the reach check measures it. The wide floorplan keeps
+# the Manhattan distance, which release 2.0's layout was built with.
 proc farthest_logic {} {
     global spare_centres
+    set routed [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"}]
+    if {$routed} {
+        set die [[ord::get_db_block] getDieArea]
+        set lane [um 1.0]
+        set macros {}
+        set lanes_x {}
+        set lanes_y {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            foreach x [list [expr {[$box xMin] - $lane}] [expr {[$box xMax] + $lane}]] {
+                if {$x > [$die xMin] && $x < [$die xMax]} { lappend lanes_x $x }
+            }
+            foreach y [list [expr {[$box yMin] - $lane}] [expr {[$box yMax] + $lane}]] {
+                if {$y > [$die yMin] && $y < [$die yMax]} { lappend lanes_y $y }
+            }
+        }
+        set lanes_x [lsort -integer -unique $lanes_x]
+        set lanes_y [lsort -integer -unique $lanes_y]
+
+        # A cell with no path of two bends to any group counts as farther than any path, so a gap group goes to it
+        set none [expr {2 * ([$die xMax] - [$die xMin] + [$die yMax] - [$die yMin]) + 1}]
+    }
     set worst {0 0 0}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -231,10 +292,26 @@ proc farthest_logic {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # Repair buffers still stand where repair put them, some over a macro, until legalization moves them
+        if {$routed && [lsearch -exact [lmap macro $macros { lassign $macro left bottom right top; expr {$x > $left && $x < $right && $y > $bottom && $y < $top} }] 1] >= 0} continue
         set nearest {}
-        foreach centre $spare_centres {
-            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        if {$routed} {
+            # Routes in order of Manhattan distance, which no route beats
+            set order {}
+            foreach centre $spare_centres {
+                lappend order [list [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] {*}$centre]
+            }
+            foreach entry [lsort -integer -index 0 $order] {
+                lassign $entry straight centre_x centre_y
+                if {$nearest ne "" && $straight >= $nearest} break
+                set distance [routed_distance $x $y $centre_x $centre_y $macros $lanes_x $lanes_y $none]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+        } else {
+            foreach centre $spare_centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
         }
         if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
     }
