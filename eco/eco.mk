@@ -38,16 +38,26 @@ eco-synth: $(ECO_BUILD)/synth/synth.v
 
 .PHONY: eco-rtl eco-synth
 
-# The abstract against that of releases 1.1 to 1.4 (runs 019, 022, 024 and 026). The LEF holds the outline, every pin's
-# shape, the pin order and the obstructions, which must be byte-equal. Its pins' antenna figures follow the wires
-# inside the block, so a layout built again changes them, and they are left out of the comparison.
+# The abstract against that of the releases on the same outline: releases 1.1 to 1.4 (runs 019, 022, 024 and
+# 026) on the wide floorplan, and the layout that recorded the narrow floorplan's figures on that one. The LEF
+# holds the outline, every pin's shape, the pin order and the obstructions, which must be byte-equal. Its pins'
+# antenna figures follow the wires inside the block, so a layout built again changes them, and they are left
+# out of the comparison.
+ifeq ($(FLOORPLAN),narrow)
+ABSTRACT_SHA256 := eco/base_views_narrow.sha256
+ABSTRACT_OF := the narrow floorplan's recorded abstract
+else
+ABSTRACT_SHA256 := eco/base_views.sha256
+ABSTRACT_OF := the abstract of releases 1.1 to 1.4
+endif
 define check_abstract
 	@test -f $(1) || { echo "FAIL: no abstract at $(1)"; exit 1; }
-	@if test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(sed -n 1p eco/base_views.sha256 | cut -d' ' -f1)"; then \
-		echo "check-abstract: PASS, $(1) is byte-equal to the abstract of releases 1.1 to 1.4"; \
-	elif test "$$(grep -v ANTENNA $(1) | sha256sum | cut -d' ' -f1)" = "$$(sed -n 2p eco/base_views.sha256 | cut -d' ' -f1)"; then \
-		echo "check-abstract: PASS, $(1) equals the abstract of releases 1.1 to 1.4 in every line but its $$(grep -c ANTENNA $(1)) lines of pin antenna figures, which are not compared"; \
-	else echo "check-abstract: FAIL, $(1) differs from the abstract of releases 1.1 to 1.4 beyond its antenna figures (eco/base_views.sha256)"; exit 1; fi
+	@test -f $(ABSTRACT_SHA256) || { echo "check-abstract: FAIL, no $(ABSTRACT_SHA256) to compare $(1) with"; exit 1; }
+	@if test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(sed -n 1p $(ABSTRACT_SHA256) | cut -d' ' -f1)"; then \
+		echo "check-abstract: PASS, $(1) is byte-equal to $(ABSTRACT_OF)"; \
+	elif test "$$(grep -v ANTENNA $(1) | sha256sum | cut -d' ' -f1)" = "$$(sed -n 2p $(ABSTRACT_SHA256) | cut -d' ' -f1)"; then \
+		echo "check-abstract: PASS, $(1) equals $(ABSTRACT_OF) in every line but its $$(grep -c ANTENNA $(1)) lines of pin antenna figures, which are not compared"; \
+	else echo "check-abstract: FAIL, $(1) differs from $(ABSTRACT_OF) beyond its antenna figures ($(ABSTRACT_SHA256))"; exit 1; fi
 endef
 check-abstract: $(VIEWS)/$(DESIGN).lef
 	$(call check_abstract,$(VIEWS)/$(DESIGN).lef)

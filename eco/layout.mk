@@ -76,7 +76,7 @@ functional-eco-equivalence: $(FUNCTIONAL_ECO_FINAL).def
 # compare_layouts BASE NEW REPORT [release]: with release, moves are counted rather than failed.
 ECO_MOVES ?=
 compare_layouts = BASE_DEF=$(abspath $(1)) ECO_DEF=$(abspath $(2)) REPORT=$(abspath $(3)) ALLOWED_MOVES=$(ECO_MOVES) \
-	$(if $(4),RELEASE_COMPARE=1) openroad -threads $(THREADS) -exit -no_init scripts/compare_layouts.tcl > $(3).log 2>&1
+	$(if $(4),RELEASE_COMPARE=$(if $(filter outline,$(4)),outline,1)) openroad -threads $(THREADS) -exit -no_init scripts/compare_layouts.tcl > $(3).log 2>&1
 compare-layouts: $(FUNCTIONAL_ECO_FINAL).def
 	$(call base_check,$(BASE_LAYOUT).def)
 	$(call compare_layouts,$(BASE_LAYOUT).def,$(FUNCTIONAL_ECO_FINAL).def,$(ECO_BUILD)/compare.txt) \

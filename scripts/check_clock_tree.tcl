@@ -56,6 +56,48 @@ foreach {name value limit} [list insertion_delay $insertion $insertion_limit ske
     if {!$ok} { incr failures }
     lappend lines [format "%s %s: %.3f ns, limit %.1f ns" [expr {$ok ? "PASS" : "FAIL"}] $name $value $limit]
 }
+# Read registers against their macro's clock
+# Each SRAM's read path has the whole period less the access, so the clock of its read registers must not come
+# earlier than the macro's: the earliest arrival at the registers that its read data drives, early derate,
+# less the latest at its read clock pin, late derate, must lie within the plan's 0 to 0.3 ns.
+set offset_low 0.0
+set offset_high 0.3
+set offsets {}
+set data_pins {}
+foreach pin [all_registers -data_pins] { dict set data_pins [get_full_name $pin] 1 }
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set clock_pin ""
+    foreach name {B_CLK A_CLK} {
+        set pin [get_pins -quiet -of_objects $inst -filter "lib_pin_name == $name"]
+        if {[llength $pin]} { set clock_pin $pin; break }
+    }
+    if {$clock_pin eq ""} { error "check_clock_tree: no read clock pin on [get_full_name $inst]" }
+    set macro_arrival [get_property $clock_pin arrival_max_rise]
+    set register_arrival ""
+    set registers 0
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {![dict exists $data_pins [get_full_name $load]]} continue
+            set clock [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "lib_pin_name == CLK"]
+            if {![llength $clock]} { error "check_clock_tree: no CLK pin on the register of [get_full_name $load]" }
+            set arrival [get_property [lindex $clock 0] arrival_min_rise]
+            if {![string is double -strict $arrival]} { error "check_clock_tree: no clock arrival at [get_full_name [lindex $clock 0]]" }
+            if {$register_arrival eq "" || $arrival < $register_arrival} { set register_arrival $arrival }
+            incr registers
+        }
+    }
+    if {!$registers || ![string is double -strict $macro_arrival]} { error "check_clock_tree: no read registers or no clock arrival for [get_full_name $inst]" }
+    lappend offsets [list [get_full_name $inst] [expr {$register_arrival - $macro_arrival}] $macro_arrival $register_arrival $registers]
+}
+if {[llength $offsets] != 9} { error "check_clock_tree: found [llength $offsets] SRAMs, expected 9" }
+foreach entry [lsort -real -index 1 $offsets] {
+    lassign $entry name offset macro_arrival register_arrival registers
+    set ok [expr {$offset >= $offset_low && $offset <= $offset_high}]
+    if {!$ok} { incr failures }
+    lappend lines [format "%s read_clock_offset %+.3f ns (registers %.3f, macro %.3f; %d read registers), limits %.1f to %.1f ns: %s" \
+        [expr {$ok ? "PASS" : "FAIL"}] $offset $register_arrival $macro_arrival $registers $offset_low $offset_high $name]
+}
+
 set file [open $::env(REPORT) w]
 puts $file [join $lines "\n"]
 close $file

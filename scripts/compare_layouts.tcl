@@ -4,10 +4,14 @@
 # pins, macros and power grid must stay. With METAL_ECO=1, a metal-only change: spares renamed eco_* are paired
 # with their old names, the spares used are counted by kind and group, and any cell added, removed, moved or
 # resized fails.
-# BASE_DEF=... ECO_DEF=... REPORT=... [ALLOWED_MOVES=file] [RELEASE_COMPARE=1 | METAL_ECO=1] openroad -exit -no_init scripts/compare_layouts.tcl
+# With RELEASE_COMPARE=outline, a release on a new outline: the port names, pin layers and shapes and the order
+# of the pins along each edge must stay, and the outline, pin places, macro places and grid are listed as
+# changed by design.
+# BASE_DEF=... ECO_DEF=... REPORT=... [ALLOWED_MOVES=file] [RELEASE_COMPARE=1|outline | METAL_ECO=1] openroad -exit -no_init scripts/compare_layouts.tcl
 
 source [file dirname [file normalize [info script]]]/checkout_path.tcl
-set release [expr {[info exists ::env(RELEASE_COMPARE)] && $::env(RELEASE_COMPARE) eq "1"}]
+set release [expr {[info exists ::env(RELEASE_COMPARE)] && $::env(RELEASE_COMPARE) in {1 outline}}]
+set new_outline [expr {[info exists ::env(RELEASE_COMPARE)] && $::env(RELEASE_COMPARE) eq "outline"}]
 set metal [expr {[info exists ::env(METAL_ECO)] && $::env(METAL_ECO) eq "1"}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -91,6 +95,7 @@ proc summary {block} {
         dict set wires [$net getName] $code
     }
     set pins {}
+    set pin_use {}
     set pin_order {}
     foreach bterm [$block getBTerms] {
         lappend pin_order [$bterm getName]
@@ -101,6 +106,7 @@ proc summary {block} {
             }
         }
         dict set pins [$bterm getName] [list [$bterm getIoType] [lsort $shapes]]
+        dict set pin_use [$bterm getName] [$bterm getSigType]
     }
     set outline {}
     set points [[$block getDieAreaPolygon] getPoints]
@@ -111,7 +117,7 @@ proc summary {block} {
     lappend outline [box_of [$block getDieArea]] [box_of [$block getCoreArea]]
     lappend outline [lsort [lmap row [$block getRows] { list [$row getName] {*}[$row getOrigin] [$row getSiteCount] [$row getOrient] }]]
     return [dict create cells $cells kinds $kinds fill $fill macros $macros clock_cells $clock_cells wires $wires \
-        grid $grid pins $pins pin_order $pin_order outline $outline units [$block getDefUnits]]
+        grid $grid pins $pins pin_use $pin_use pin_order $pin_order outline $outline units [$block getDefUnits]]
 }
 
 set failures 0
@@ -309,9 +315,88 @@ if {!$release} {
     foreach name $removed { say "  net gone $name" }
 }
 
+# Signal pins by edge of the box, each edge's pins in order along it (left to right, bottom to top), with the
+# shapes' layers and sizes. A pin on no outer edge lies on the notch's upper edge. The supply pins are the grid's
+# straps and go with the grid.
+proc pins_by_edge {layout} {
+    lassign [lindex [dict get $layout outline] end-2] x0 y0 x1 y1
+    set edges {}
+    dict for {name pin} [dict get $layout pins] {
+        if {[dict get $layout pin_use $name] in {POWER GROUND}} continue
+        lassign $pin direction shapes
+        if {![llength $shapes]} { dict lappend edges none [list 0 $name {}]; continue }
+        lassign [lindex $shapes 0] layer left bottom right top
+        set form [lmap shape $shapes { lassign $shape layer left bottom right top; list $layer [expr {$right - $left}] [expr {$top - $bottom}] }]
+        if {$right == $x1} { set edge right; set along $bottom
+        } elseif {$left == $x0} { set edge left; set along $bottom
+        } elseif {$top == $y1} { set edge top; set along $left
+        } elseif {$bottom == $y0} { set edge bottom; set along $left
+        } else { set edge notch; set along $left }
+        dict lappend edges $edge [list $along $name [list $direction $form]]
+    }
+    set result {}
+    dict for {edge pins} $edges {
+        dict set result $edge [lmap pin [lsort -integer -index 0 $pins] { lrange $pin 1 2 }]
+    }
+    return $result
+}
+
+if {$new_outline} {
+    set old_box [lindex [dict get $base outline] end-2]
+    set new_box [lindex [dict get $eco outline] end-2]
+    set micron [dict get $eco units]
+    say [format "outline changed by design: box %.2f x %.2f um -> %.2f x %.2f um" \
+        [expr {([lindex $old_box 2] - [lindex $old_box 0]) / double($micron)}] [expr {([lindex $old_box 3] - [lindex $old_box 1]) / double($micron)}] \
+        [expr {([lindex $new_box 2] - [lindex $new_box 0]) / double($micron)}] [expr {([lindex $new_box 3] - [lindex $new_box 1]) / double($micron)}]]
+    set old_edges [pins_by_edge $base]
+    set new_edges [pins_by_edge $eco]
+    set moved 0
+    set signal_pins 0
+    dict for {name pin} [dict get $eco pins] {
+        if {[dict get $eco pin_use $name] in {POWER GROUND}} continue
+        incr signal_pins
+        if {[dict exists $base pins $name] && [dict get $base pins $name] ne $pin} { incr moved }
+    }
+    foreach edge [lsort -unique [concat [dict keys $old_edges] [dict keys $new_edges]]] {
+        set old_pins [expr {[dict exists $old_edges $edge] ? [dict get $old_edges $edge] : {}}]
+        set new_pins [expr {[dict exists $new_edges $edge] ? [dict get $new_edges $edge] : {}}]
+        set old_names [lmap pin $old_pins { lindex $pin 0 }]
+        set new_names [lmap pin $new_pins { lindex $pin 0 }]
+        if {$old_names ne $new_names} {
+            set first [lsearch -exact -not [lmap a $old_names b $new_names { expr {$a eq $b} }] 1]
+            fail "pins: order along the $edge edge changed at position $first ([lindex $old_names $first] -> [lindex $new_names $first])"
+            continue
+        }
+        set reshaped [lmap old $old_pins new $new_pins { if {[lindex $old 1] eq [lindex $new 1]} continue; lindex $new 0 }]
+        foreach name $reshaped { fail "pins: $name changed its direction, layer or shape" }
+        if {![llength $reshaped]} { say "pins on the $edge edge: [llength $new_names], same names, order, layers and shapes" }
+    }
+    if {[dict get $base pin_order] ne [dict get $eco pin_order]} { fail "pins: the list of ports changed" }
+    say "pin places changed by design: $moved of $signal_pins signal pins moved"
+    lassign [differ [dict get $base macros] [dict get $eco macros]] removed added changed
+    foreach name $removed { fail "macros: $name gone" }
+    foreach name $added { fail "macros: $name added" }
+    foreach name $changed {
+        lassign [dict get $base macros $name] old_master old_x old_y old_orient
+        lassign [dict get $eco macros $name] new_master new_x new_y new_orient
+        if {$old_master ne $new_master} { fail "macros: $name is now a $new_master" }
+        say [format "macro place changed by design: %s (%.2f, %.2f) %s -> (%.2f, %.2f) %s" $name \
+            [expr {$old_x / double($micron)}] [expr {$old_y / double($micron)}] $old_orient \
+            [expr {$new_x / double($micron)}] [expr {$new_y / double($micron)}] $new_orient]
+    }
+    foreach net [lsort [dict keys [dict get $eco grid]]] {
+        set before [expr {[dict exists $base grid $net] ? [llength [dict get $base grid $net]] : 0}]
+        set straps [expr {[dict exists $eco pins $net] ? [llength [lindex [dict get $eco pins $net] 1]] : 0}]
+        set straps_before [expr {[dict exists $base pins $net] ? [llength [lindex [dict get $base pins $net] 1]] : 0}]
+        say "power grid changed by design: $net $before shapes -> [llength [dict get $eco grid $net]], pin straps $straps_before -> $straps"
+    }
+    if {[lsort [dict keys [dict get $base grid]]] ne [lsort [dict keys [dict get $eco grid]]]} { fail "power grid: the supply nets changed" }
+}
+
 # What must not change
 set fixed {outline outline pins pins macros macros grid "power grid" clock_cells "clock-tree cells"}
 if {$release} { set fixed [lrange $fixed 0 end-2] }
+if {$new_outline} { set fixed {} }
 foreach {key label} $fixed {
     lassign [differ [dict get $base $key] [dict get $eco $key]] removed added changed
     if {$key eq "outline"} {

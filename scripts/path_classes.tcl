@@ -33,11 +33,31 @@ set classes [list \
     sram_read $sram_outputs {} \
     csr_to_tracker [get_pins -hierarchical u_csr.lat*/CLK] [get_pins -hierarchical u_drift_tracker.product*/D] \
     sequencer_multiply [get_pins -hierarchical u_sequencer.multiplier*/CLK] [get_pins -hierarchical u_sequencer.product*/D] \
+    tracker_product [get_pins -hierarchical u_drift_tracker.error*/CLK] [get_pins -hierarchical u_drift_tracker.product*/D] \
+    tracker_delay [get_pins -hierarchical u_drift_tracker.product*/CLK] \
+        [concat [get_pins -hierarchical u_drift_tracker.delay*/D] [get_pins -hierarchical u_drift_tracker.integ*/D]] \
+    rotation [get_pins -hierarchical u_tx_history.g_bank*.dout_word*/CLK] [get_pins -hierarchical u_tx_history.taps*/D] \
+    bank_address [get_pins -hierarchical u_drift_tracker.delay*/CLK] \
+        [concat [get_pins -hierarchical u_tx_history.g_bank*.read_address*/D] [get_pins -hierarchical u_tx_history.g_bank*.read_enable*/D] \
+        [get_pins -hierarchical u_tx_history.g_bank*.u_read_gate.gate_cell/GATE]] \
     afe_lanes [get_ports {afe_data[*]}] {} \
     tx_inputs [get_ports {tx_ref[*] tx_valid}] {} \
     canceller_inputs [get_ports {ec_err[*] ec_err_valid}] {} \
     canceller_outputs {} [get_ports {ec_ref[*] ec_ref_valid}] \
 ]
+
+# Manhattan distance in um between the cells of a path's first and last pins, or - where either is a port
+proc span {first last} {
+    set places {}
+    foreach pin [list $first $last] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} { return "-" }
+        set box [[$iterm getInst] getBBox]
+        lappend places [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign $places x0 y0 x1 y1
+    format %.0f [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
 
 set rows {}
 set missing 0
@@ -73,9 +93,36 @@ foreach {name from to} $classes {
     }
     set required [expr {$end_arrival + $slack}]
     set levels [expr {([llength $points] - 1) / 2}]
-    lappend rows [format "%-20s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %5d  %s -> %s" $name $slack $start_arrival $cell_delay \
-        $wire_delay $end_arrival $required $levels [get_full_name [get_property [lindex $points 0] pin]] \
-        [get_full_name [get_property [lindex $points end] pin]]]
+    set first [get_property [lindex $points 0] pin]
+    set last [get_property [lindex $points end] pin]
+    lappend rows [format "%-20s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %5d %6s  %s -> %s" $name $slack $start_arrival $cell_delay \
+        $wire_delay $end_arrival $required $levels [span $first $last] [get_full_name $first] [get_full_name $last]]
+}
+
+# The rotation and the bank addresses bank by bank, since the farthest bank need not be the worst
+set bank_rows {}
+proc of_bank {pins bank} {
+    set kept {}
+    foreach pin $pins {
+        if {[regexp "g_bank\\\\?\\\[$bank\\\\?\\\]" [get_full_name $pin]]} { lappend kept $pin }
+    }
+    return $kept
+}
+set all_dout [get_pins -hierarchical u_tx_history.g_bank*.dout_word*/CLK]
+set all_address [concat [get_pins -hierarchical u_tx_history.g_bank*.read_address*/D] \
+    [get_pins -hierarchical u_tx_history.g_bank*.read_enable*/D] [get_pins -hierarchical u_tx_history.g_bank*.u_read_gate.gate_cell/GATE]]
+for {set bank 0} {$bank < 8} {incr bank} {
+    set dout [of_bank $all_dout $bank]
+    set address [of_bank $all_address $bank]
+    if {![llength $dout] || ![llength $address]} { error "path_classes: no DOUT or read address registers of bank $bank" }
+    set row [format "  bank %d" $bank]
+    foreach {from to} [list $dout [get_pins -hierarchical u_tx_history.taps*/D] [get_pins -hierarchical u_drift_tracker.delay*/CLK] $address] {
+        set end [lindex [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1] 0]
+        if {$end eq ""} { error "path_classes: no path in bank $bank" }
+        set points [get_property $end points]
+        append row [format "  %8.3f %6s" [get_property $end slack] [span [get_property [lindex $points 0] pin] [get_property [lindex $points end] pin]]]
+    }
+    lappend bank_rows $row
 }
 
 # clk_core endpoints by setup slack, for the spare cells' budget
@@ -102,9 +149,13 @@ set registers [llength [all_registers -clock clk_core -data_pins]]
 set file [open $::env(ROWS) w]
 puts $file [format "Worst setup path of each class at the %s corner, period %s ns, ns (scripts/path_classes.tcl)" $corner \
     [get_property [get_clocks clk_core] period]]
-puts $file "Arrivals count from the launching clock edge; cells and wires add up the data path from its first pin."
-puts $file [format "%-20s %8s %8s %8s %8s %8s %8s %5s  %s" class slack start cells wires arrival required stages "start -> end"]
+puts $file "Arrivals count from the launching clock edge; cells and wires add up the data path from its first pin; span is\nthe Manhattan distance in um between its first and last cell."
+puts $file [format "%-20s %8s %8s %8s %8s %8s %8s %5s %6s  %s" class slack start cells wires arrival required stages span "start -> end"]
 puts $file [join $rows "\n"]
+puts $file ""
+puts $file "Rotation and bank address by bank: worst slack in ns and its span in um"
+puts $file [format "  %6s  %8s %6s  %8s %6s" bank rotation span address span]
+puts $file [join $bank_rows "\n"]
 puts $file ""
 puts $file "clk_core data pins by setup slack (of $registers; the rest have 1.2 ns or more):"
 set low "-inf"

@@ -78,7 +78,10 @@ except (LayoutError, OSError) as error:
 report.append(f"Spare cell reach of {shown} (sha256 {digest[:12]})")
 report.append(f"Limits: logic cell to the nearest group that still holds an unused spare of each kind "
               f"{arguments.reach:g} um, group to the nearest clock-tree buffer or clock gate {arguments.clock_reach:g} "
-              f"um, Manhattan between cell centres.")
+              f"um, between cell centres.")
+report.append("Distances are routed round the macros, which no signal wire crosses: the shortest path of at most two "
+              "bends, an L or a Z whose middle runs 1 um outside a macro edge, that passes through no macro. Where an "
+              "L clears them it is the Manhattan distance. A pair with no such path is out of reach.")
 report.append("A group's centre is the middle of the box around its spare_ and eco_ cells, ties left out. A group is "
               "full when its spare_ cells and the eco_ cells that metal changes took from it make up the full group.")
 report.append("Full group: " + ", ".join(f"{kind_of_master[master]} {count}" for master, count in composition.items())
@@ -253,13 +256,61 @@ if not any(kind[instance] == "clock tree" for instance, _ in clock_points):
     report.append("The layout has no clock-tree buffers yet, so groups are measured to the clock gates alone.")
 
 
+# Routes round the macros. The macros block Metal1 to Metal4 and Metal5 runs only across, so no wire crosses
+# one. Lanes outside the die are dropped, since a macro may sit flush with its edge.
+LANE = 1.0
+macro_boxes = [layout.box(instance) for instance in layout.components if kind[instance] == "macro"]
+die_xs = [layout.um(x) for x, _ in layout.die]
+die_ys = [layout.um(y) for _, y in layout.die]
+lanes_x = sorted({x for left, _, right, _ in macro_boxes for x in (left - LANE, right + LANE)
+                  if min(die_xs) < x < max(die_xs)})
+lanes_y = sorted({y for _, bottom, _, top in macro_boxes for y in (bottom - LANE, top + LANE)
+                  if min(die_ys) < y < max(die_ys)})
+
+
+def straight(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def clear(points):
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        low_x, high_x = min(x0, x1), max(x0, x1)
+        low_y, high_y = min(y0, y1), max(y0, y1)
+        for left, bottom, right, top in macro_boxes:
+            if low_x < right and high_x > left and low_y < top and high_y > bottom:
+                return False
+    return True
+
+
+def routed(a, b):
+    (ax, ay), (bx, by) = a, b
+    if clear([a, (bx, ay), b]) or clear([a, (ax, by), b]):
+        return straight(a, b)
+    detours = [(abs(ax - x) + abs(ay - by) + abs(x - bx), [a, (x, ay), (x, by), b]) for x in lanes_x]
+    detours += [(abs(ay - y) + abs(ax - bx) + abs(y - by), [a, (ax, y), (bx, y), b]) for y in lanes_y]
+    for length, points in sorted(detours, key=lambda detour: detour[0]):
+        if clear(points):
+            return length
+    return float("inf")
+
+
+# Candidates in order of straight distance, routed until the next straight distance is no shorter than the
+# best route found. With no route to any, the straight nearest is named at an infinite distance.
 def nearest(point, candidates):
+    order = sorted((straight(point, other), index) for index, (_, other) in enumerate(candidates))
     best = None
-    for instance, (x, y) in candidates:
-        distance = abs(x - point[0]) + abs(y - point[1])
+    for shortest, index in order:
+        if best is not None and shortest >= best[1]:
+            break
+        instance, other = candidates[index]
+        distance = routed(point, other)
         if best is None or distance < best[1]:
             best = (instance, distance)
     return best
+
+
+def detour(distance, point, other):
+    return f" round the macros ({straight(point, other):.1f} um straight)" if distance > straight(point, other) else ""
 
 
 clock_reach = {}
@@ -335,15 +386,18 @@ for instance in logic_cells:
         worst[row] = (reach[0], instance, centre, reach[2], reach[1])
 
 
-def reached(distance, spare_kind, group):
+def reached(centre, distance, spare_kind, group):
     if group is None:
         return f"{spare_kind} left in no group"
-    return (f"{spare_kind} {distance:.1f} um > {arguments.reach:g} um, nearest "
-            + (f"full group {group}" if spare_kind == "every kind" else f"group with one {group}"))
+    target = f"full group {group}" if spare_kind == "every kind" else f"group with one {group}"
+    if distance == float("inf"):
+        return f"{spare_kind} out of reach, no path of at most two bends clears the macros to the nearest {target}"
+    return (f"{spare_kind} {distance:.1f} um > {arguments.reach:g} um{detour(distance, centre, full[group])}, "
+            f"nearest {target}")
 
 
 beyond.sort(key=lambda entry: -entry[0])
-beyond_lines = [f"{name(instance)} ({row}, {at(centre)}): " + ", ".join(reached(*entry) for entry in short)
+beyond_lines = [f"{name(instance)} ({row}, {at(centre)}): " + ", ".join(reached(centre, *entry) for entry in short)
                 for _, instance, row, centre, short in beyond]
 
 report.append("")
@@ -421,9 +475,14 @@ if centres:
         verdicts.append("FAIL clock reach: no clock-tree buffer or clock gate in the layout")
     for group in sorted(clock_reach, key=ordered):
         distance, instance, tree = clock_reach[group]
-        if distance > arguments.clock_reach:
+        if distance == float("inf"):
+            verdicts.append(f"FAIL clock reach: group {group} ({at(centres[group])}) out of reach, no path of at "
+                            f"most two bends clears the macros to the nearest {name(instance)} ({tree})")
+        elif distance > arguments.clock_reach:
             verdicts.append(f"FAIL clock reach: group {group} ({at(centres[group])}) {distance:.1f} um > "
-                            f"{arguments.clock_reach:g} um from {name(instance)} ({tree})")
+                            f"{arguments.clock_reach:g} um"
+                            f"{detour(distance, centres[group], layout.centre(instance))} from {name(instance)} "
+                            f"({tree})")
     clock_worst = max(clock_reach.items(), key=lambda item: item[1][0]) if clock_reach else None
     if clock_worst and clock_worst[1][0] <= arguments.clock_reach:
         verdicts.append(f"PASS clock reach: worst {clock_worst[1][0]:.1f} um at group {clock_worst[0]}, "

@@ -13,6 +13,8 @@ from layout_units import (Layout, LayoutError, cell_kinds, clock_cells, group_ce
 
 SPOILS = {
     "right-half": "every group whose centre lies in the right half of the die removed, with its ties and tie nets",
+    "across-macro": "every group whose centre lies in a channel between two macro rows, with a macro within 150 um "
+                    "straight above and straight below it, removed with its ties and tie nets",
     "corner": "the largest group moved into the die corner farthest from the clock trees",
     "open-input": "one input of the first spare with inputs taken off its tie net",
     "driven-output": "the output of the first logic spare added to a net of the logic",
@@ -70,6 +72,26 @@ if arguments.spoil == "right-half":
             removed.update(members["spares"] + members["ties"])
     dropped_pins = {(instance, pin) for instance, pin in layout.net_of if instance in removed}
     summary = f"{len(removed)} spares and ties removed"
+
+elif arguments.spoil == "across-macro":
+    macros = [layout.box(instance) for instance in layout.components if kind[instance] == "macro"]
+
+    def macro_near(centre, side):
+        for left, bottom, right, top in macros:
+            if left <= centre[0] <= right:
+                gap = bottom - centre[1] if side == "above" else centre[1] - top
+                if 0 <= gap <= 150:
+                    return True
+        return False
+
+    channel = [group for group in sorted(groups)
+               if macro_near(centre_of(group), "above") and macro_near(centre_of(group), "below")]
+    if not channel:
+        fail("no group lies between two macro rows")
+    for group in channel:
+        removed.update(groups[group]["spares"] + groups[group]["ties"])
+    dropped_pins = {(instance, pin) for instance, pin in layout.net_of if instance in removed}
+    summary = f"groups {', '.join(channel)} removed, {len(removed)} spares and ties"
 
 elif arguments.spoil == "corner":
     group = max(sorted(groups), key=lambda name: len(groups[name]["spares"]))

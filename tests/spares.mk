@@ -23,18 +23,23 @@ spare-reach:
 	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/spare_reach.txt
 	@$(call spare_reach,$(SPARE_DEF),$(REPORTS)/spare_reach.txt)
 
-# Six spoiled copies, each of which must fail for its own reason: the groups of the die's right half removed
-# (logic reach), one group moved into a corner away from the trees (clock reach), one spare input taken off its
-# tie and one spare output put on a net of the logic (connections), the O21AI of every group in the right half lent
-# to a metal change (logic reach of that kind), and one spare removed outright (group composition). A copy with one
-# inverter lent must pass. The copies are removed once all have been judged.
-SPOILS = right-half corner open-input driven-output lent-kind vanished
+# Seven spoiled copies, each of which must fail for its own reason: the groups of the die's right half removed
+# (logic reach), the groups in the channels between macro rows removed, so that the channel's logic is near groups
+# only across a macro (logic reach, counted round the macros), one group moved into a corner away from the trees
+# (clock reach), one spare input taken off its tie and one spare output put on a net of the logic (connections), the
+# O21AI of every group in the right half lent to a metal change (logic reach of that kind), and one spare removed
+# outright (group composition). A copy with one inverter lent must pass. The copies are removed once all have been
+# judged.
+SPOILS = right-half across-macro corner open-input driven-output lent-kind vanished
 spare-reach-fails: spare-reach-lent
 	@test -f $(SPARE_DEF) || { echo "FAIL: no layout at $(SPARE_DEF)"; exit 1; }
 	@mkdir -p $(SPARE_BUILD) && rm -f $(SPOILS:%=$(SPARE_BUILD)/%.txt)
 	$(call spoil_spares,right-half)
 	! $(call spare_reach,$(SPARE_BUILD)/right-half.def,$(SPARE_BUILD)/right-half.txt) > /dev/null
 	grep -m 3 '^spare_reach: FAIL logic reach' $(SPARE_BUILD)/right-half.txt
+	$(call spoil_spares,across-macro)
+	! $(call spare_reach,$(SPARE_BUILD)/across-macro.def,$(SPARE_BUILD)/across-macro.txt) > /dev/null
+	grep -m 3 -E '^spare_reach: FAIL logic reach: .* um > $(SPARE_REACH_UM) um round the macros' $(SPARE_BUILD)/across-macro.txt
 	$(call spoil_spares,corner)
 	! $(call spare_reach,$(SPARE_BUILD)/corner.def,$(SPARE_BUILD)/corner.txt) > /dev/null
 	grep '^spare_reach: FAIL clock reach' $(SPARE_BUILD)/corner.txt
@@ -51,7 +56,7 @@ spare-reach-fails: spare-reach-lent
 	! $(call spare_reach,$(SPARE_BUILD)/vanished.def,$(SPARE_BUILD)/vanished.txt) > /dev/null
 	grep -E '^spare_reach: FAIL group: \S+ lacks 1 ' $(SPARE_BUILD)/vanished.txt
 	rm -f $(SPOILS:%=$(SPARE_BUILD)/%.def)
-	@echo "spare reach: the six spoiled layouts failed, each for its own reason, and the lent inverter passed"
+	@echo "spare reach: the seven spoiled layouts failed, each for its own reason, and the lent inverter passed"
 
 # One inverter of a middle group lent, its input on a net of the logic: the group's other inverter still serves
 spare-reach-lent:
