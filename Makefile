@@ -37,14 +37,6 @@ $(error PART is 135 or 115, not $(PART))
 endif
 export CORE_PERIOD := $(PART_PERIOD_$(PART))
 
-# Macro arrangement and outline: wide is release 2.0's box of 2,280.00 x 1,368.36 um, narrow the box of the same
-# area at most 1,600 um wide
-FLOORPLAN ?= wide
-ifeq ($(filter wide narrow,$(FLOORPLAN)),)
-$(error FLOORPLAN is wide or narrow, not $(FLOORPLAN))
-endif
-export FLOORPLAN
-
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/libraries.tcl flow/scan.tcl
@@ -108,7 +100,7 @@ synth: $(BUILD)/synth/synth.v
 
 # Floorplan, scan flops and pins
 $(BUILD)/floorplan.stamp: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$(BUILD)/synth/synth.v $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD) FLOORPLAN=$(FLOORPLAN))
+	$(call stamp,$(BUILD)/synth/synth.v $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(REPORTS)
 	$(call layout,floorplan) > $(REPORTS)/floorplan.log 2>&1 || { tail -20 $(REPORTS)/floorplan.log; exit 1; }

@@ -38,18 +38,12 @@ eco-synth: $(ECO_BUILD)/synth/synth.v
 
 .PHONY: eco-rtl eco-synth
 
-# The abstract against that of the releases on the same outline: releases 1.1 to 1.4 (runs 019, 022, 024 and
-# 026) on the wide floorplan, and the layout that recorded the narrow floorplan's figures on that one. The LEF
-# holds the outline, every pin's shape, the pin order and the obstructions, which must be byte-equal. Its pins'
-# antenna figures follow the wires inside the block, so a layout built again changes them, and they are left
-# out of the comparison.
-ifeq ($(FLOORPLAN),narrow)
-ABSTRACT_SHA256 := eco/base_views_narrow.sha256
-ABSTRACT_OF := the narrow floorplan's recorded abstract
-else
+# The abstract against that of release 3.0 (run RUN3), the first on the narrow outline. The LEF holds the
+# outline, every pin's shape, the pin order and the obstructions, which must be byte-equal. Its pins' antenna
+# figures follow the wires inside the block, so a layout built again changes them, and they are left out of the
+# comparison.
 ABSTRACT_SHA256 := eco/base_views.sha256
-ABSTRACT_OF := the abstract of releases 1.1 to 1.4
-endif
+ABSTRACT_OF := the abstract of release 3.0
 define check_abstract
 	@test -f $(1) || { echo "FAIL: no abstract at $(1)"; exit 1; }
 	@test -f $(ABSTRACT_SHA256) || { echo "check-abstract: FAIL, no $(ABSTRACT_SHA256) to compare $(1) with"; exit 1; }

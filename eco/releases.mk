@@ -1,22 +1,11 @@
-# The new release's layout against the release before it, for a release laid out again from synthesis: what
-# moved, was resized, added or removed is counted. On the wide floorplan the previous release is 1.4, and the
-# outline, pins, macros and power grid must stay as they were. On the narrow one it is 2.0, and the port names,
-# pin layers and shapes, the order along each edge must stay, while the outline, pin places, macro places and
-# grid are listed as changed by design.
-
-ifeq ($(FLOORPLAN),narrow)
+# The new release's layout against release 2.0's, the last on the wide outline: what moved, was resized, added
+# or removed is counted; the port names, pin layers and shapes and the order along each edge must stay, while the
+# outline, pin places, macro places and grid are listed as changed by design.
 PREVIOUS_RELEASE := 2.0
 PREVIOUS_COMMIT := edaf0e4
 PREVIOUS_TARGET := eco
 PREVIOUS_DEF := build/release-2.0/build/$(DESIGN)/eco.def
 COMPARE_MODE := outline
-else
-PREVIOUS_RELEASE := 1.4
-PREVIOUS_COMMIT := ee9616c
-PREVIOUS_TARGET := metal-eco
-PREVIOUS_DEF := build/release-1.4/build/$(DESIGN)/metal_eco/final.def
-COMPARE_MODE := release
-endif
 PREVIOUS := build/release-$(PREVIOUS_RELEASE)
 PREVIOUS_SHA256 := eco/release-$(PREVIOUS_RELEASE).sha256
 
@@ -32,7 +21,7 @@ previous-release:
 	rm -rf $(PREVIOUS)/src && mkdir -p $(PREVIOUS)/src $(PREVIOUS)/build && \
 	git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS)/src && ln -s ../build $(PREVIOUS)/src/build || exit 1; \
 	echo "previous-release: building release $(PREVIOUS_RELEASE) from $(PREVIOUS_COMMIT) in $(PREVIOUS)/src (log in $(PREVIOUS)/build.log)"; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOORPLAN make -C $(PREVIOUS)/src $(PREVIOUS_TARGET) THREADS=6 > $(PREVIOUS)/build.log 2>&1 \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(PREVIOUS)/src $(PREVIOUS_TARGET) THREADS=6 > $(PREVIOUS)/build.log 2>&1 \
 		|| { tail -20 $(PREVIOUS)/build.log; exit 1; }; \
 	if $(previous_hash_ok); then echo "previous-release: $(PREVIOUS_DEF) is the layout of release $(PREVIOUS_RELEASE)"; \
 	else echo "FAIL: $(PREVIOUS_DEF) is not the layout of release $(PREVIOUS_RELEASE) ($(PREVIOUS_SHA256))"; exit 1; fi
@@ -40,21 +29,17 @@ previous-release:
 # Whatever FINAL names is the new release
 compare-releases: previous-release $(FINAL).def
 	@mkdir -p $(REPORTS)
-ifeq ($(COMPARE_MODE),outline)
 	@git diff --quiet $(PREVIOUS_COMMIT) -- rtl tb \
 		|| { echo "FAIL: rtl/ or tb/ differ from release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT))"; exit 1; }
 	@echo "compare-releases: rtl/ and tb/ equal those of release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)); make final-equivalence proves the netlist against rtl/"
-endif
 	$(call compare_layouts,$(PREVIOUS_DEF),$(FINAL).def,$(REPORTS)/compare_releases.txt,$(COMPARE_MODE)) \
 		|| { tail -3 $(REPORTS)/compare_releases.txt.log; grep '^FAIL' $(REPORTS)/compare_releases.txt; exit 1; }
 	@sed '/^compare_layouts: [PF]A/q' $(REPORTS)/compare_releases.txt
 
-# The same on two spoiled copies of the new layout, each of which must fail. On the wide floorplan: the first
-# signal pin moved up by half a micron, and the die area a micron wider. On the narrow one, where places may
-# change: the first signal pin's shape twice as wide, and the two lowest pins of the right edge swapped.
+# The same on two spoiled copies of the new layout, each of which must fail: the first signal pin's shape twice
+# as wide, and the two lowest pins of the right edge swapped
 compare-releases-fails: previous-release $(FINAL).def
 	@mkdir -p $(REPORTS)
-ifeq ($(COMPARE_MODE),outline)
 	python3 scripts/spoil_def.py --widen-pin $(FINAL).def $(BUILD)/release_spoiled_pin.def
 	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_pin.def,$(REPORTS)/compare_releases_spoiled_pin.txt,$(COMPARE_MODE))
 	grep '^FAIL pins: .* changed its direction, layer or shape' $(REPORTS)/compare_releases_spoiled_pin.txt
@@ -62,24 +47,11 @@ ifeq ($(COMPARE_MODE),outline)
 	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_order.def,$(REPORTS)/compare_releases_spoiled_order.txt,$(COMPARE_MODE))
 	grep '^FAIL pins: order along the right edge' $(REPORTS)/compare_releases_spoiled_order.txt
 	rm -f $(BUILD)/release_spoiled_pin.def $(BUILD)/release_spoiled_order.def
-else
-	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } /^ *- / { signal = /USE SIGNAL/ } \
-		pins && signal && !done && /(PLACED|FIXED) \( [0-9]+ [0-9]+ \)/ { \
-		match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); \
-		sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " xy[2] + 500 " )"); done = 1 } { print }' \
-		$(FINAL).def > $(BUILD)/release_spoiled_pin.def
-	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_pin.def,$(REPORTS)/compare_releases_spoiled_pin.txt,$(COMPARE_MODE))
-	grep '^FAIL pins' $(REPORTS)/compare_releases_spoiled_pin.txt
-	awk '/^DIEAREA/ && !done { $$(NF - 3) += 1000; $$(NF - 7) += 1000; done = 1 } { print }' $(FINAL).def > $(BUILD)/release_spoiled_die.def
-	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_die.def,$(REPORTS)/compare_releases_spoiled_die.txt,$(COMPARE_MODE))
-	grep '^FAIL outline' $(REPORTS)/compare_releases_spoiled_die.txt
-	rm -f $(BUILD)/release_spoiled_pin.def $(BUILD)/release_spoiled_die.def
-endif
 
 # Each unit's centroid and wire length against the previous release's layout, at placement
 placement-report: previous-release $(BUILD)/place.def
 	@mkdir -p $(REPORTS)
-	python3 scripts/placement_report.py --lefs "$(KIT_LEFS)" --base $(patsubst %/eco.def,%/place.def,$(patsubst %/metal_eco/final.def,%/place.def,$(PREVIOUS_DEF))) \
+	python3 scripts/placement_report.py --lefs "$(KIT_LEFS)" --base $(patsubst %/eco.def,%/place.def,$(PREVIOUS_DEF)) \
 		--new $(BUILD)/place.def --out $(REPORTS)/placement_report.txt
 
 .PHONY: previous-release compare-releases compare-releases-fails placement-report

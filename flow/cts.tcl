@@ -161,7 +161,7 @@ estimate_parasitics -placement
 # An SRAM's read path has no room for a read register clocked ahead of its macro (the plan's SRAM read clock
 # budget). The registers hang one clock gate below the macro's clock pin, which on runs 034 and 035 left them
 # 0.06 to 0.25 ns later, but the tree builder balances the gated branches against the free ones and does not
-# hold that sign. So on the narrow floorplan, once the trees stand, a macro whose read path has less than
+# hold that sign. So once the trees stand, a macro whose read path has less than
 # 0.15 ns of setup slack gets a buffer in front of the clock gate of its read registers, which delays them by
 # about 0.1 ns; a second one where that is not enough. Moving the gate onto the macro's own leaf instead gave
 # 0.33 to 0.43 ns and broke the skew limit (run 036).
@@ -205,23 +205,21 @@ proc read_slack {macro} {
     if {![llength $ends]} { error "cts: no read path from $name" }
     get_property [lindex $ends 0] slack
 }
-if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"} {
-    set delays 0
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} continue
-        set gate [read_gate $macro]
-        for {set added 0} {$added < 2} {incr added} {
-            set slack [read_slack $macro]
-            puts [format "cts: read path of %s has %.3f ns of setup slack" [$macro getName] $slack]
-            if {$slack >= 0.15} break
-            lassign [$gate getLocation] x y
-            insert_buffer -load_pins [list "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_2 \
-                -buffer_name clkbuf_read_delay_$delays -net_name clknet_read_delay_$delays \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            puts "cts: clkbuf_read_delay_$delays put in front of [$gate getName]"
-            incr delays
-            estimate_parasitics -placement
-        }
+set delays 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set gate [read_gate $macro]
+    for {set added 0} {$added < 2} {incr added} {
+        set slack [read_slack $macro]
+        puts [format "cts: read path of %s has %.3f ns of setup slack" [$macro getName] $slack]
+        if {$slack >= 0.15} break
+        lassign [$gate getLocation] x y
+        insert_buffer -load_pins [list "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_2 \
+            -buffer_name clkbuf_read_delay_$delays -net_name clknet_read_delay_$delays \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "cts: clkbuf_read_delay_$delays put in front of [$gate getName]"
+        incr delays
+        estimate_parasitics -placement
     }
 }
 

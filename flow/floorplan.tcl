@@ -13,18 +13,13 @@ set row_height 3.78
 
 # Arrangement
 # Sizes in um. The channel between facing rows of two-port macros is wider than the 80 um that is known to
-# route, because it also holds every address, write-data and DOUT register. In the wide outline the middle gap
-# lets the rotation register reach the interpolator below it. The narrow outline of release 3.0 stacks three
-# rows in the top arm, and its lowest row leaves the bay above the right arm open for the same purpose.
-set arrangement [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "wide"}]
-if {$arrangement ni {wide narrow}} { error "floorplan: FLOORPLAN is wide or narrow, not $arrangement" }
+# route, because it also holds every address, write-data and DOUT register. Three rows stack in the top arm,
+# and the lowest leaves the bay above the right arm open for the rotation register and the interpolator.
 set target_utilization 0.52
 set channel 100.0
 set pair_spacing 10.0
-set middle_gap 100.0
 set top_margin 10.0
 set least_strip 60.0
-set least_side 150.0
 set halo 5.0
 set back_gap 10.0
 set corridor 80.0
@@ -62,30 +57,16 @@ foreach inst [$block getInsts] {
 set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set box_area [expr {$l_area * 4.0 / 3.0}]
 
-# The smallest box that holds the arrangement sets the aspect ratio; the area scales it
-set least_width [expr {2.0 * ($middle_gap / 2.0 + 2.0 * $macro_width + $pair_spacing + $least_side)}]
-set least_height [expr {2.0 * ($top_margin + 2.0 * $macro_height + $channel + $least_strip)}]
-set scale [expr {sqrt($box_area / ($least_width * $least_height))}]
-if {$scale < 1.0} {
-    error "floorplan: the arrangement needs [format %.0f [expr {$least_width * $least_height * 0.75}]] um2 of L, more than [format %.0f $l_area] um2 at [expr {$target_utilization * 100}]%; change the arrangement"
-}
-set half_width [expr {round($least_width * $scale / 2.0 / $site_width) * $site_width}]
-set half_height [expr {round($least_height * $scale / 2.0 / $row_height) * $row_height}]
-puts [format "floorplan: box from 52%% of this netlist %.2f x %.2f um" [expr {2.0 * $half_width}] [expr {2.0 * $half_height}]]
+puts [format "floorplan: 52%% of this netlist asks for %.0f um2 of L" $l_area]
 
 # Frozen outline
-# The box was fixed at RTL freeze (run 005) from 52% of the netlist then; later netlists keep it. The narrow
-# box keeps that area in a slot at most 1,600 um wide: the notch's width is snapped down to the sites and its
-# height to the nearest row.
-set frozen_box {2280.00 1368.36}
-set half_width [expr {[lindex $frozen_box 0] / 2.0}]
-set half_height [expr {[lindex $frozen_box 1] / 2.0}]
-if {$arrangement eq "narrow"} {
-    set slot_width 1600.0
-    set frozen_area [expr {[lindex $frozen_box 0] * [lindex $frozen_box 1]}]
-    set half_width [expr {floor($slot_width / 2.0 / $site_width) * $site_width}]
-    set half_height [expr {round($frozen_area / (4.0 * $half_width) / $row_height) * $row_height}]
-}
+# The box was fixed at RTL freeze (run 005) from 52% of the netlist then, 2,280.00 x 1,368.36 um, and later
+# netlists keep its area. Release 3.0 puts that area in a slot at most 1,600 um wide: the notch's width is
+# snapped down to the sites and its height to the nearest row.
+set frozen_area [expr {2280.00 * 1368.36}]
+set slot_width 1600.0
+set half_width [expr {floor($slot_width / 2.0 / $site_width) * $site_width}]
+set half_height [expr {round($frozen_area / (4.0 * $half_width) / $row_height) * $row_height}]
 set width [expr {2.0 * $half_width}]
 set height [expr {2.0 * $half_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, box %.2f x %.2f um" $cell_area $macro_area $l_area $width $height]
@@ -122,47 +103,28 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Every row's pins face a channel or the lower strip: R0 has its pins on its lower edge, and MX mirrors it.
 # Macro edges sit on row boundaries so that the grid's halo around them ends on whole rows.
 proc snap {value} { expr {round($value / 0.48) * 0.48} }
-if {$arrangement eq "wide"} {
-    # Two rows of four, both centred on the inner corner's x so that the middle gap opens onto the right arm,
-    # the upper row's pins and the lower row's facing one channel
-    set upper_y [expr {floor(($height - $top_margin - $macro_height) / $row_height) * $row_height}]
-    set lower_y [expr {floor(($upper_y - $channel - $macro_height) / $row_height) * $row_height}]
-    set columns [list \
-        [expr {$half_width - $middle_gap / 2.0 - 2.0 * $macro_width - $pair_spacing}] \
-        [expr {$half_width - $middle_gap / 2.0 - $macro_width}] \
-        [expr {$half_width + $middle_gap / 2.0}] \
-        [expr {$half_width + $middle_gap / 2.0 + $macro_width + $pair_spacing}]]
-    set slots {}
-    foreach index {0 1 2 3 4 5 6 7} {
-        lappend slots [list [lindex $columns [expr {$index % 4}]] [expr {$index < 4 ? $upper_y : $lower_y}] [expr {$index < 4 ? "R0" : "MX"}]]
-    }
-    set pairs [list [list 0 1 $upper_y] [list 2 3 $upper_y] [list 0 1 $lower_y] [list 2 3 $lower_y]]
-    set strip [expr {$lower_y - $half_height}]
-} else {
-    # Three rows from the left edge: rows A (R0) and B (MX) of three face one channel, and row C (R0) of two
-    # sits back to back under row B with its pins facing the lower strip. Row C's third place is the bay, open
-    # to the right arm, where the rotation register and the interpolator go. Rows B and C make a wall that no
-    # signal layer crosses, so a corridor between the second and third columns brings the channel's wires
-    # down to the bay; without it they would go round by the right column.
-    set row_a [expr {floor(($height - $top_margin - $macro_height) / $row_height) * $row_height}]
-    set row_b [expr {floor(($row_a - $channel - $macro_height) / $row_height) * $row_height}]
-    set row_c [expr {floor(($row_b - $back_gap - $macro_height) / $row_height) * $row_height}]
-    # Each column starts on the first site that keeps its spacing, so that no gap comes out short of its width
-    proc site_after {value} { expr {ceil($value / 0.48 - 1e-6) * 0.48} }
-    set left [site_after [expr {$inset_x + $halo}]]
-    set middle [site_after [expr {$left + $macro_width + $pair_spacing}]]
-    set columns [list $left $middle [site_after [expr {$middle + $macro_width + $corridor}]]]
-    set slots {}
-    foreach index {0 1 2 3 4 5 6 7} {
-        set row [lindex [list $row_a $row_b $row_c] [expr {$index / 3}]]
-        lappend slots [list [lindex $columns [expr {$index % 3}]] $row [expr {$index / 3 == 1 ? "MX" : "R0"}]]
-    }
-    set pairs [list [list 0 1 $row_a] [list 0 1 $row_b] [list 0 1 $row_c]]
-    set strip [expr {$row_c - $half_height}]
-    if {$strip < $least_strip} { error "floorplan: the lower strip is [format %.1f $strip] um, less than $least_strip" }
-    set upper_y $row_a
-    set lower_y $row_b
+
+# Three rows from the left edge: rows A (R0) and B (MX) of three face one channel, and row C (R0) of two sits
+# back to back under row B with its pins facing the lower strip. Row C's third place is the bay, open to the
+# right arm, where the rotation register and the interpolator go. Rows B and C make a wall that no signal layer
+# crosses, so a corridor between the second and third columns brings the channel's wires down to the bay;
+# without it they would go round by the right column.
+set row_a [expr {floor(($height - $top_margin - $macro_height) / $row_height) * $row_height}]
+set row_b [expr {floor(($row_a - $channel - $macro_height) / $row_height) * $row_height}]
+set row_c [expr {floor(($row_b - $back_gap - $macro_height) / $row_height) * $row_height}]
+# Each column starts on the first site that keeps its spacing, so that no gap comes out short of its width
+proc site_after {value} { expr {ceil($value / 0.48 - 1e-6) * 0.48} }
+set left [site_after [expr {$inset_x + $halo}]]
+set middle [site_after [expr {$left + $macro_width + $pair_spacing}]]
+set columns [list $left $middle [site_after [expr {$middle + $macro_width + $corridor}]]]
+set slots {}
+foreach index {0 1 2 3 4 5 6 7} {
+    set row [lindex [list $row_a $row_b $row_c] [expr {$index / 3}]]
+    lappend slots [list [lindex $columns [expr {$index % 3}]] $row [expr {$index / 3 == 1 ? "MX" : "R0"}]]
 }
+set pairs [list [list 0 1 $row_a] [list 0 1 $row_b] [list 0 1 $row_c]]
+set strip [expr {$row_c - $half_height}]
+if {$strip < $least_strip} { error "floorplan: the lower strip is [format %.1f $strip] um, less than $least_strip" }
 foreach inst $two_port slot $slots {
     lassign $slot x y orientation
     place_macro -macro_name [$inst getName] -location [list [snap $x] $y] -orientation $orientation -exact
@@ -193,16 +155,14 @@ foreach pair $pairs {
     set x1 [snap [lindex $columns $right]]
     create_blockage -region [list $x0 $row_y $x1 [expr {$row_y + $macro_height}]]
 }
-if {$arrangement eq "narrow"} {
-    # The strip between the back-to-back rows B and C, over the two columns that row C holds
-    create_blockage -region [list [snap [lindex $columns 0]] [expr {$row_c + $macro_height}] \
-        [expr {[snap [lindex $columns 1]] + $macro_width}] $row_b]
-    # The corridor beside row B is the only way from channel A to the logic below, so it is kept for wires and
-    # a few registers: on the first narrow layout (run 035) the placer filled it with the transmit decimator,
-    # whose wires then met the channel's at the corridor's foot, the tightest place of global routing.
-    create_blockage -region [list [expr {[snap [lindex $columns 1]] + $macro_width + $halo}] $row_b \
-        [expr {[snap [lindex $columns 2]] - $halo}] [expr {$row_b + $macro_height}]] -max_density 20
-}
+# The strip between the back-to-back rows B and C, over the two columns that row C holds
+create_blockage -region [list [snap [lindex $columns 0]] [expr {$row_c + $macro_height}] \
+    [expr {[snap [lindex $columns 1]] + $macro_width}] $row_b]
+# The corridor beside row B is the only way from channel A to the logic below, so it is kept for wires and
+# a few registers: on the first narrow layout (run 035) the placer filled it with the transmit decimator,
+# whose wires then met the channel's at the corridor's foot, the tightest place of global routing.
+create_blockage -region [list [expr {[snap [lindex $columns 1]] + $macro_width + $halo}] $row_b \
+    [expr {[snap [lindex $columns 2]] - $halo}] [expr {$row_b + $macro_height}]] -max_density 20
 
 # Notch
 # The AFE sits in the notch, so nothing of ours may be placed or routed there, on any layer. The routing
@@ -365,7 +325,7 @@ $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region capture_fence]
 foreach inst $capture_cells { $group addInst $inst }
 puts [format "floorplan: capture fence %d flops under %s, %.1f x %.1f um" [llength $capture_cells] $capture_prefix [expr {$fence_x1 - $fence_x0}] [expr {$fence_y1 - $fence_y0}]]
-puts [format "floorplan: %s arrangement, channel %.1f um, lower strip %.1f um, right column %.1f um" $arrangement \
-    [expr {$upper_y - $lower_y - $macro_height}] $strip [expr {$width - $column_left + 10.0}]]
+puts [format "floorplan: channel %.1f um, lower strip %.1f um, corridor %.2f um, right column %.1f um" \
+    [expr {$row_a - $row_b - $macro_height}] $strip [expr {[lindex $columns 2] - [lindex $columns 1] - $macro_width}] [expr {$width - $column_left + 10.0}]]
 
 write_db $::env(RESULTS)/floorplan.odb

@@ -42,9 +42,9 @@ proc read_constraints {} {
     global platform
     read_sdc $::env(FUNC_SDC)
     # With two corners loaded the timer holds input pins to no default slew limit of the library, so no repair
-    # saw a reset net of run 035 that sign-off found at 2.78 ns against the library's 2.507 ns. The narrow
-    # floorplan, whose macro walls lengthen such nets, states the limit for the whole design.
-    if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"} { set_max_transition 2.5 [current_design] }
+    # saw a reset net of run 035 that sign-off found at 2.78 ns against the library's 2.507 ns. The walls of
+    # macros lengthen such nets, so the limit is stated for the whole design.
+    set_max_transition 2.5 [current_design]
     source $platform/setRC.tcl
     foreach {layer kilohms} {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3} {
         set_layer_rc -via $layer -resistance $kilohms

@@ -179,29 +179,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# On the narrow floorplan a bank's read address registers may sit in channel A while its macro faces the lower
-# strip, which would put the group's point inside the wall of macros between them. There a group serves the
-# registers within 100 um in front of its macros' pins only.
-if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"} {
-    set facing_columns {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match *2P* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        set front [expr {[$inst getOrient] eq "MX" ? [list [$box yMax] [expr {[$box yMax] + [um 100.0]}]] : [list [expr {[$box yMin] - [um 100.0]}] [$box yMin]]}]
-        set facing [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [um 50.0] : [$box yMin] - [um 50.0]}]
-        dict lappend facing_columns "[lindex [$inst getLocation] 0],[expr {round($facing / double([um 100.0]))}]" $front
-    }
-    dict for {column registers} $columns {
-        if {$column eq "history"} continue
-        set kept {}
-        foreach register $registers {
-            set y [lindex [$register getLocation] 1]
-            foreach front [dict get $facing_columns $column] {
-                if {$y >= [lindex $front 0] && $y <= [lindex $front 1]} { lappend kept $register; break }
-            }
+# A bank's read address registers may sit in channel A while its macro faces the lower strip, which would put
+# the group's point inside the wall of macros between them. So a group serves the registers within 100 um in
+# front of its macros' pins only.
+set facing_columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *2P* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set front [expr {[$inst getOrient] eq "MX" ? [list [$box yMax] [expr {[$box yMax] + [um 100.0]}]] : [list [expr {[$box yMin] - [um 100.0]}] [$box yMin]]}]
+    set facing [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [um 50.0] : [$box yMin] - [um 50.0]}]
+    dict lappend facing_columns "[lindex [$inst getLocation] 0],[expr {round($facing / double([um 100.0]))}]" $front
+}
+dict for {column registers} $columns {
+    if {$column eq "history"} continue
+    set kept {}
+    foreach register $registers {
+        set y [lindex [$register getLocation] 1]
+        foreach front [dict get $facing_columns $column] {
+            if {$y >= [lindex $front 0] && $y <= [lindex $front 1]} { lappend kept $register; break }
         }
-        dict set columns $column $kept
     }
+    dict set columns $column $kept
 }
 set index 0
 foreach column [lsort -dictionary [dict keys $columns]] {

@@ -255,35 +255,31 @@ proc routed_distance {ax ay bx by macros lanes_x lanes_y none} {
     return $none
 }
 
-# The logic cell farthest from every group centre: {distance x y}, in DBU. The narrow floorplan's macro rows form
-# walls, so there the distance is routed round the macros as the reach check measures it. The wide floorplan keeps
-# the Manhattan distance, which release 2.0's layout was built with.
+# The logic cell farthest from every group centre: {distance x y}, in DBU. The macro rows form walls, so the
+# distance is routed round the macros as the reach check measures it.
 proc farthest_logic {} {
     global spare_centres
-    set routed [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "narrow"}]
-    if {$routed} {
-        set die [[ord::get_db_block] getDieArea]
-        set lane [um 1.0]
-        set macros {}
-        set lanes_x {}
-        set lanes_y {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            foreach x [list [expr {[$box xMin] - $lane}] [expr {[$box xMax] + $lane}]] {
-                if {$x > [$die xMin] && $x < [$die xMax]} { lappend lanes_x $x }
-            }
-            foreach y [list [expr {[$box yMin] - $lane}] [expr {[$box yMax] + $lane}]] {
-                if {$y > [$die yMin] && $y < [$die yMax]} { lappend lanes_y $y }
-            }
+    set die [[ord::get_db_block] getDieArea]
+    set lane [um 1.0]
+    set macros {}
+    set lanes_x {}
+    set lanes_y {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach x [list [expr {[$box xMin] - $lane}] [expr {[$box xMax] + $lane}]] {
+            if {$x > [$die xMin] && $x < [$die xMax]} { lappend lanes_x $x }
         }
-        set lanes_x [lsort -integer -unique $lanes_x]
-        set lanes_y [lsort -integer -unique $lanes_y]
-
-        # A cell with no path of two bends to any group counts as farther than any path, so a gap group goes to it
-        set none [expr {2 * ([$die xMax] - [$die xMin] + [$die yMax] - [$die yMin]) + 1}]
+        foreach y [list [expr {[$box yMin] - $lane}] [expr {[$box yMax] + $lane}]] {
+            if {$y > [$die yMin] && $y < [$die yMax]} { lappend lanes_y $y }
+        }
     }
+    set lanes_x [lsort -integer -unique $lanes_x]
+    set lanes_y [lsort -integer -unique $lanes_y]
+
+    # A cell with no path of two bends to any group counts as farther than any path, so a gap group goes to it
+    set none [expr {2 * ([$die xMax] - [$die xMin] + [$die yMax] - [$die yMin]) + 1}]
     set worst {0 0 0}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -293,25 +289,19 @@ proc farthest_logic {} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         # Repair buffers still stand where repair put them, some over a macro, until legalization moves them
-        if {$routed && [lsearch -exact [lmap macro $macros { lassign $macro left bottom right top; expr {$x > $left && $x < $right && $y > $bottom && $y < $top} }] 1] >= 0} continue
+        if {[lsearch -exact [lmap macro $macros { lassign $macro left bottom right top; expr {$x > $left && $x < $right && $y > $bottom && $y < $top} }] 1] >= 0} continue
+
+        # Routes in order of Manhattan distance, which no route beats
         set nearest {}
-        if {$routed} {
-            # Routes in order of Manhattan distance, which no route beats
-            set order {}
-            foreach centre $spare_centres {
-                lappend order [list [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] {*}$centre]
-            }
-            foreach entry [lsort -integer -index 0 $order] {
-                lassign $entry straight centre_x centre_y
-                if {$nearest ne "" && $straight >= $nearest} break
-                set distance [routed_distance $x $y $centre_x $centre_y $macros $lanes_x $lanes_y $none]
-                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-            }
-        } else {
-            foreach centre $spare_centres {
-                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-            }
+        set order {}
+        foreach centre $spare_centres {
+            lappend order [list [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] {*}$centre]
+        }
+        foreach entry [lsort -integer -index 0 $order] {
+            lassign $entry straight centre_x centre_y
+            if {$nearest ne "" && $straight >= $nearest} break
+            set distance [routed_distance $x $y $centre_x $centre_y $macros $lanes_x $lanes_y $none]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
         }
         if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
     }

@@ -41,11 +41,8 @@ foreach corner $expected {
     }
     if {!$seen} { set corners_match 0 }
 }
-# The wide box of releases 1.0 to 2.0 is wider than tall; the narrow one is at most 1,600 um wide. Both keep the
-# box area of RTL freeze within the snapping to sites and rows (0.15% either way).
-set arrangement [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "wide"}]
-set shape_ok [expr {$arrangement eq "wide" ? $width > $height : $width <= 1600.0}]
-check outline [expr {$corners_match && $shape_ok}] [format "%s: %.2f x %.2f um, L with the lower-left quarter removed: %s" $arrangement $width $height $points]
+# At most 1,600 um wide, with the box area of RTL freeze within the snapping to sites and rows (0.15% either way)
+check outline [expr {$corners_match && $width <= 1600.0}] [format "%.2f x %.2f um, L with the lower-left quarter removed: %s" $width $height $points]
 set box_area [expr {$width * $height}]
 set frozen_area 3119861.0
 check box_area [expr {abs($box_area / $frozen_area - 1.0) <= 0.0015}] [format "%.0f um2 against %.0f um2 frozen at RTL freeze (%+.3f%%)" $box_area $frozen_area [expr {100.0 * ($box_area / $frozen_area - 1.0)}]]
@@ -301,8 +298,7 @@ foreach inst [$block getInsts] {
         RM_IHPSG13_1P_512x16_c2_bm_bist { lappend single $inst }
     }
 }
-set rows_expected [dict get {wide {4 4} narrow {5 3}} $arrangement]
-check macro_rows [expr {[llength $upper] == [lindex $rows_expected 0] && [llength $lower] == [lindex $rows_expected 1] && [llength $single] == 1}] \
+check macro_rows [expr {[llength $upper] == 5 && [llength $lower] == 3 && [llength $single] == 1}] \
     "[llength $upper] two-port R0, [llength $lower] two-port MX, [llength $single] single-port"
 # In front of every macro's pin edge (below R0, above MX) at least 80 um stay free up to the next macro or the
 # outline, so that facing rows have their channel
@@ -332,36 +328,29 @@ foreach inst [concat $upper $lower $single] {
     if {$space < $channel} { set channel $space; set narrowest [$inst getName] }
 }
 check channel [expr {$channel >= 80.0}] [format "%.1f um free in front of the pins of %s, the least of any macro" $channel $narrowest]
-if {$arrangement eq "wide"} {
-    set xs [lsort -real [lmap inst $lower { um [[$inst getBBox] xMin] }]]
-    set gaps [lmap left [lrange $xs 0 2] right [lrange $xs 1 3] { expr {$right - $left} }]
-    set middle [expr {[lindex $gaps 1] > [lindex $gaps 0] + 20.0 && [lindex $gaps 1] > [lindex $gaps 2] + 20.0}]
-    check lower_row_gap $middle "pitches of the lower row $gaps"
-} else {
-    # The lowest row leaves the bay at its right end open, above the right arm
-    set lowest [lsort -real [lmap inst [concat $upper $lower] { um [[$inst getBBox] yMin] }]]
-    set bottom [lindex $lowest 0]
-    set row_right 0.0
-    set above_right 0.0
-    foreach inst [concat $upper $lower] {
-        set box [$inst getBBox]
-        if {abs([um [$box yMin]] - $bottom) < 1.0} {
-            set row_right [expr {max($row_right, [um [$box xMax]])}]
-        } else {
-            set above_right [expr {max($above_right, [um [$box xMax]])}]
-        }
+# The lowest row leaves the bay at its right end open, above the right arm
+set lowest [lsort -real [lmap inst [concat $upper $lower] { um [[$inst getBBox] yMin] }]]
+set bottom [lindex $lowest 0]
+set row_right 0.0
+set above_right 0.0
+foreach inst [concat $upper $lower] {
+    set box [$inst getBBox]
+    if {abs([um [$box yMin]] - $bottom) < 1.0} {
+        set row_right [expr {max($row_right, [um [$box xMax]])}]
+    } else {
+        set above_right [expr {max($above_right, [um [$box xMax]])}]
     }
-    set macro_width [um [[[lindex $upper 0] getMaster] getWidth]]
-    check bay [expr {$above_right - $row_right >= $macro_width && $row_right < $half_width + $macro_width}] \
-        [format "lowest row ends at x %.1f, the rows above at %.1f, the bay %.1f um wide over the right arm" $row_right $above_right [expr {$above_right - $row_right}]]
-    # The corridor: the widest gap between neighbouring macros of the MX row, which carries channel A's wires down
-    set lefts [lsort -real -index 0 [lmap inst $lower { list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }]]
-    set corridor 0.0
-    foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
-        set corridor [expr {max($corridor, [lindex $right 0] - [lindex $left 1])}]
-    }
-    check corridor [expr {$corridor >= 80.0}] [format "%.2f um between the MX row's macros, at least 80" $corridor]
 }
+set macro_width [um [[[lindex $upper 0] getMaster] getWidth]]
+check bay [expr {$above_right - $row_right >= $macro_width && $row_right < $half_width + $macro_width}] \
+    [format "lowest row ends at x %.1f, the rows above at %.1f, the bay %.1f um wide over the right arm" $row_right $above_right [expr {$above_right - $row_right}]]
+# The corridor: the widest gap between neighbouring macros of the MX row, which carries channel A's wires down
+set lefts [lsort -real -index 0 [lmap inst $lower { list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }]]
+set corridor 0.0
+foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
+    set corridor [expr {max($corridor, [lindex $right 0] - [lindex $left 1])}]
+}
+check corridor [expr {$corridor >= 80.0}] [format "%.2f um between the MX row's macros, at least 80" $corridor]
 # Read registers at their macros: on the routed layout every cell that an SRAM's read data drives, its antenna
 # diode aside, is a register within 40 um of the pin, so that the read path pays for no wire or buffer.
 # Placement still has repair's buffers there, which the later stages take out, so it is judged once routed.
