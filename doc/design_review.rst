@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. Release 3.0 added cases N1 to N5 from a review of the narrow floorplan before its layout, by one reviewer who read only the statement of work, the architecture plan and the specification. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +282,31 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - Measured on the 2.0 layout under both parts' constraints (specification, section Changes of release 2.0).
      - ``make reset-pulse``, runs 032 and 034
+   * - N1
+     - The tracker placed beside the canceller ports, as the first regions table had it, puts its delay register about 1,840 um from bank 0's read address registers, over the 1,600 um that the bank address allows (about -0.07 ns at 1.1 ps per um); at the corridor's foot instead, the error register to delay register legs would grow by about 1,000 um, which their 0.47 and 0.65 ns of slack cannot take.
+     - serious
+     - The tracker stands up the right column from above the canceller ports to channel A's height, the error register free to leave the pins, since the input port has 2.38 ns to spare. ``make path-classes`` reports each leg (port to error register, error register to product, product to delay register, delay register to each bank) with its span, against the allowed spans of the specification's section Wire lengths at 135 MHz.
+     - ``make path-classes``, runs 035 and 036
+   * - N2
+     - Spare reach was measured as Manhattan distance between centres, so a group across a macro counts as near: a cell in channel A at (1,100, 1,625) and a group in the bay at (1,100, 1,393) are 232 um apart, but the wire goes round bank 5, about 630 um (1.09 ns by the reach formula); a group below the single-port macro is the same case.
+     - moderate
+     - ``make spare-reach`` measures the reach along the shortest path with at most two bends that crosses no macro, and on the narrow floorplan so does the placement step that adds groups in gaps; a pair with no such path counts as out of reach. The figures of 2.0 are unchanged by it (237.7 and 89.6 um).
+     - ``make spare-reach``, and ``make spare-reach-fails`` with the groups of the channels between macro rows removed
+   * - N3
+     - The read clock offset was said to hold by structure, but the tree builder balances gated and free branches: balanced exactly, the derates alone give about -0.16 ns, and its 0.3 ns skew bound allows -0.46 ns, against 0.03 ns to spare on the read path. On 2.0 the offsets were positive by chance.
+     - moderate
+     - Once the trees stand, the clock tree stage times each macro's read paths and puts a buffer in front of the clock gate of the macro's read registers where one has less than 0.15 ns of setup slack. Moving the gate onto the macro's own leaf, the fix first proposed, put the registers 0.33 to 0.43 ns late and the skew at 0.75 ns (run 036). The routed check fails an offset outside 0 to 0.3 ns.
+     - ``make check-routed`` (read clock offset of each macro) and ``make check-routed-fails``, runs 036 and 037
+   * - N4
+     - The corridor came out 79.79 um wide, not 80, because the third column's place was rounded to the nearest site.
+     - minor
+     - Each column starts on the first site that keeps its spacing: the corridor is 80.27 um. The floorplan check fails a corridor under 80 um; it failed on the layout of run 035.
+     - ``make check-floorplan``, runs 035 and 036
+   * - N5
+     - Figures and text of the specification not updated for the narrow floorplan: the wall of rows B and C is 450.35 um, not 440, the planned spans from the corridor's foot were given for another point, and the tracking loop table and the floorplan section still described the wide floorplan alone.
+     - minor
+     - Corrected in the specification (sections Floorplan, Tracking loop budget and Narrow floorplan).
+     - text only
 
 Known weaknesses
 ----------------

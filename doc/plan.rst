@@ -187,7 +187,7 @@ The canceller's adaptation bounds the loop from a residual-error sample at the p
 
    * - Edge
      - Register
-     - Where
+     - Where (wide floorplan; section Narrow floorplan gives 3.0's regions)
    * - 1
      - error input register
      - canceller ports, right edge
@@ -440,7 +440,7 @@ Why the APB request holds its address without reset. An ``apb_rst_n`` that falls
 Floorplan
 ---------
 
-The outline is an L: a bounding box of width ``W`` and height ``H``, wider than tall, with the AFE's notch (``W/2`` by ``H/2``) removed at the lower left. The top arm is the full width of the upper half; the right arm is the right half of the lower half.
+The outline is an L: a bounding box of width ``W`` and height ``H`` with the AFE's notch (``W/2`` by ``H/2``) removed at the lower left. This section describes the wide box of releases 1.0 to 2.0, which is wider than tall; release 3.0's narrow box and its arrangement are in section Narrow floorplan (release 3.0). The top arm is the full width of the upper half; the right arm is the right half of the lower half.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +649,7 @@ The limits give the box area a range of 0.15% either way, and the floorplan chec
 Macros
 ^^^^^^
 
-Four two-port macros need 1,610.4 um side by side, more than the box, and the right arm is 799.68 um wide, so it takes only one per row. The eight banks therefore stand in three rows in the top arm, from its left edge, and the single-port macro stays in the right arm. No macro is turned by 90 degrees. Columns are 402.61 um wide with 10 um between the first two and 80 um between the second and third (the corridor below).
+Four two-port macros need 1,610.4 um side by side, more than the box, and the right arm is 799.68 um wide, so it takes only one per row. The eight banks therefore stand in three rows in the top arm, from its left edge, and the single-port macro stays in the right arm. No macro is turned by 90 degrees. Columns are 402.61 um wide with 10.19 um between the first two and 80.27 um between the second and third (the corridor below). Each column starts on the first site that keeps its spacing.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +662,7 @@ Four two-port macros need 1,610.4 um side by side, more than the box, and the ri
    * - A
      - R0
      - 1,719.90 to 1,939.67
-     - 0, 1, 2 (x 5.76, 418.56, 900.96)
+     - 0, 1, 2 (x 5.76, 418.56, 901.44)
      - down, channel A
    * - B
      - MX
@@ -685,9 +685,9 @@ The spaces between them:
 - Channel A, between rows A and B, is 101.5 um. Both rows face it, so it keeps the 80 um that stacked IHP SRAMs need to route, and it holds the address, write-data and DOUT registers of banks 0 to 5.
 - Rows B and C stand back to back, 10.8 um apart, with a placement blockage between them. No pin faces that gap.
 - Row C's pins face the lower strip, 192.8 um deep down to the notch's edge, where banks 6 and 7 have their registers beside the capture fence and the FIFO.
-- The corridor, 80 um between the second and third columns, runs from channel A down to the bay. Rows B and C form a wall 440 um high that no signal layer crosses (the macros block Metal1 to Metal4, and Metal5 runs horizontally), so without the corridor every wire from channel A to the logic below would go round through the right column.
-- The bay is row C's third place, 482 um wide with the corridor and 423 um high, open to the right arm below and the right column beside it.
-- The right column, 286 um wide from x 1,313.6, holds the APB side under the top edge.
+- The corridor, 80.27 um between the second and third columns, runs from channel A down to the bay. Rows B and C form a wall 450.35 um high that no signal layer crosses (the macros block Metal1 to Metal4, and Metal5 runs horizontally), so without the corridor every wire from channel A to the logic below would go round through the right column.
+- The bay is row C's third place, 482.9 um wide with the corridor and 423.4 um high, open to the right arm below and the right column beside it.
+- The right column, 285.3 um wide from x 1,314.05, holds the APB side under the top edge.
 
 The alternative with six macros in the top arm and a facing pair in the right arm was set aside: the pair's channel would lie about 1,350 um below channel A, so the bank address buses and the rotation would span both arms, and the pair would take the right arm's upper part, where the receive path, the tracker and the canceller ports meet.
 
@@ -709,10 +709,10 @@ Each unit goes where its heaviest links are short. Timing-driven global placemen
      - beside their macro in channel A or the lower strip, the read address registers nearer the corridor
      - the macros' address hold, and the delay register's buses
    * - rotation register (``u_tx_history.taps``)
-     - the foot of the corridor, at the top of the bay
+     - the lower strip east of banks 6 and 7, below the corridor's foot
      - 60 DOUT bits come down the corridor from channel A and 20 along the lower strip
    * - interpolator
-     - the bay and the lower strip beside the rotation register
+     - the lower strip beside the rotation register, and the bay
      - the rotation register's 80-bit output, the heaviest link of the block
    * - capture fence
      - at the notch's inner corner, above the AFE pins
@@ -727,10 +727,10 @@ Each unit goes where its heaviest links are short. Timing-driven global placemen
      - the right arm, around the single-port macro
      - the decimated sample and the three-level words
    * - transmit decimator
-     - between the transmit ports and the corridor
-     - its input register also loads the write-data registers of all eight banks
+     - the bay, between the transmit ports and the corridor
+     - its input register also loads the write-data registers of all eight banks; the corridor itself is kept for wires by a placement blockage of 20% density
    * - drift tracker
-     - the right column's lower part and the right arm's upper right, beside the canceller ports
+     - up the right column, from above the canceller ports to channel A's height
      - the error inputs, the interpolator's slope, and the bank address budget below
    * - sequencer and CSRs
      - the right column, between the tracker and the APB side
@@ -742,32 +742,44 @@ Each unit goes where its heaviest links are short. Timing-driven global placemen
 Wire lengths at 135 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The loop keeps its ten edges, so the wires that the narrow outline stretches must fit the cycles they have. ``make path-classes`` reports two more classes for this: the rotation, from any DOUT register to the rotation register, and the bank address, from the tracker's delay register to each bank's read address registers, read enable and read clock gate, each bank by bank with the Manhattan span of its worst path. On release 2.0 (run 034, slow corner, 7.407 ns):
+The loop keeps its ten edges, so the wires that the narrow outline stretches must fit the cycles they have. ``make path-classes`` reports four more classes for this: the tracker's two inner legs (error register to product, product to integrator and delay register), the rotation (any DOUT register to the rotation register) and the bank address (the delay register to each bank's read address registers, read enable and read clock gate), the last two bank by bank, each with the Manhattan span of its worst path. A repaired wire costs about 1.1 ps per um at the slow corner: on release 2.0 the rotation of bank 0 (55 um) has 4.444 ns and that of bank 7 (1,388 um) 2.972 ns. The allowed span adds to 2.0's span what the slack above 0.2 ns buys at that rate (0.3 ns for the rotation):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Worst slack, span
+     - 2.0 worst slack, span (run 034, slow corner)
      - Allowed span at 135 MHz
-     - Narrow floorplan's farthest
-   * - rotation
-     - 2.972 ns at 1,388 um (bank 7)
-     - 3,800 um
-     - about 1,550 um (bank 0 by the corridor)
-   * - bank address
-     - 0.589 ns at 1,250 um (bank 6)
+     - Narrow plan
+   * - canceller input port to error register
+     - 2.380 ns, register at the pins
+     - about 1,900 um from the pins
+     - up the right column
+   * - error register to tracker product
+     - 0.473 ns, 161 um
+     - 410 um
+     - both in the right column
+   * - product to integrator and delay register
+     - 0.651 ns, 221 um
+     - 630 um
+     - both in the right column
+   * - delay register to a bank's read address
+     - 0.589 ns, 1,250 um (bank 6)
      - 1,600 um
-     - about 1,450 um (bank 0, from the corridor's foot)
+     - at most about 1,350 um (bank 0, from the right column's upper part)
+   * - rotation
+     - 2.972 ns, 1,388 um (bank 7)
+     - 3,800 um
+     - at most about 1,550 um (bank 0, down the corridor to the lower strip)
 
-On 2.0 the rotation of bank 0 (55 um) has 4.444 ns and that of bank 7 (1,388 um) 2.972 ns, so a repaired wire costs about 1.1 ps per um at the slow corner. The allowed spans keep 0.3 ns on the rotation and 0.2 ns on the bank address at that rate. The rotation fits any place in the box. The bank address does not: its logic (the window subtraction, the row select and the address compare) takes 5.4 ns of the cycle, so the delay register must sit within 1,600 um of every bank's read address registers. That puts the tracker's delay register near the corridor's foot or the right column's lower part, not at the right edge by the canceller ports, where 2.0 has it.
+The rotation fits anywhere in the box. The bank address does not: its logic (the window subtraction, the row select and the address compare) takes 5.4 ns of the cycle, so the delay register must lie within 1,600 um of every bank's read address registers, which sit in channel A and the lower strip. The canceller ports are on the right arm's edge, 900 um below channel A's mouth, and the three inner legs of the tracker leave no room for that distance. The tracker therefore stands up the right column: the error register may leave the pins, since the input port has 2.38 ns to spare, and the product, the integrator and the delay register follow it up to channel A's height, where 2.0's placement also put the integrator and the delay register (beside the CSR, section Placement by unit).
 
 SRAM read clock
 ^^^^^^^^^^^^^^^
 
 The read register of each bank must be clocked no earlier than its macro, since the read path has only 0.03 ns of the budget to spare (section Timing budgets at 135 MHz). We budget the offset as the earliest arrival at the registers that a macro's read data drives, with the early derate, less the latest arrival at the macro's read clock pin, with the late derate and no reconvergence credit. It must lie between 0 and 0.3 ns at the slow corner. The upper bound keeps the read registers within the skew that the 0.6 ns limit leaves for the rest of the tree. On release 2.0 the nine macros lie between +0.058 ns (bank 0) and +0.150 ns (the single-port macro).
 
-The tree holds it by structure. Each bank's DOUT registers sit behind the bank's DOUT clock gate, one stage below the macro's clock pin on the same branch, and the tree builder balances the gated branches against the free ones with a skew bound of 0.3 ns. ``make check-routed`` measures the offset of each of the nine macros on the routed layout with sign-off's parasitics and fails outside the budget, and ``make check-routed-fails`` shows it failing on parasitics in which one macro's clock wire is made heavier.
+The read registers hang one clock gate below the macro's clock pin, a bank's behind its DOUT gate and the single-port macro's behind its data gate, which on runs 034 and 035 left them 0.06 to 0.25 ns later than their macros. The tree builder balances the gated branches against the free ones within a skew bound of 0.3 ns and does not hold that sign: balanced exactly, the derates alone would give about -0.16 ns. So once the trees stand, the clock tree stage times each macro's read paths, and where one has less than 0.15 ns of setup slack it puts a buffer in front of the clock gate of that macro's read registers, which delays them by about 0.07 ns, and a second one where that is not enough. Moving the gate onto the macro's own leaf net instead was tried on run 036: it put every read register 0.33 to 0.43 ns behind its macro and the ``clk_core`` skew at 0.75 ns, over the limit. ``make check-routed`` measures the offset of each of the nine macros on the routed layout with sign-off's parasitics and fails outside the budget, and ``make check-routed-fails`` shows it failing on parasitics in which one macro's clock wire is made heavier.
 
 Pins and clocks
 ^^^^^^^^^^^^^^^
@@ -900,14 +912,14 @@ First, one group beside each set of registers that the ports or the macros meet,
    * - ``history``
      - the address, data and DOUT registers of the single-port macro
 
-Then a group on every point of a regular grid of 230 um pitch over the core that has logic within half a pitch and no group yet. The points alternate from row to row, so that the squares of Manhattan reach around them tile the plane, and each group serves an area of 2 x 230 x 230 um, twice what a square grid gives. Last, where logic is still more than 240 um from every group, a group goes at the farthest logic cell, and this repeats until none is. On run 023's placement the grid gave 17 groups and three more (``gap00`` to ``gap02``) went beside the macros: at the left end of the channel, at the top of the right column and at the channel's right end, where the grid's points fell on the macros.
+Then a group on every point of a regular grid of 230 um pitch over the core that has logic within half a pitch and no group yet. The points alternate from row to row, so that the squares of Manhattan reach around them tile the plane, and each group serves an area of 2 x 230 x 230 um, twice what a square grid gives. Last, where logic is still more than 240 um from every group, a group goes at the farthest logic cell, and this repeats until none is. On the narrow floorplan that distance is routed round the macros as the reach check measures it, a cell that repair has left over a macro until legalization is passed over, and a bank group serves only the registers within 100 um in front of its macros' pins, since a bank of row C can have its read address registers in channel A. On run 023's placement the grid gave 17 groups and three more (``gap00`` to ``gap02``) went beside the macros: at the left end of the channel, at the top of the right column and at the channel's right end, where the grid's points fell on the macros.
 
 Reach
 ^^^^^
 
 A metal-only fix puts a spare cell into a path, so the path gains the wire from its driver to the spare, the spare's own delay, and the wire from the spare back to the load. The worst path has 0.85 ns of setup slack at the slow corner (run 022). We let the added wire take half of it, 0.42 ns, and leave the other half for the spare's own delay (0.2 to 0.4 ns for these cells at a light load at the slow corner).
 
-At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.50 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um, Manhattan, from the cell's centre to the centre of the group's spares. A group is about 37 um wide and 19 um high (run 024), so each of its cells is then within about 280 um, 0.45 ns, a little more than half the slack.
+At the slow corner an X1 driver of the kit has about 4.4 kohm of output resistance (the slope of ``sg13g2_inv_1``'s and ``sg13g2_nand2_1``'s delay tables), and a signal wire has about 0.17 fF and 2.1 ohm per um (the platform's wire estimate). A wire of length ``L`` out to the spare and another back therefore add about ``2 x 4.4 kohm x 0.17 fF/um x L + 2.1 ohm x 0.17 fF/um x L^2 = 1.50 ps/um x L + 0.00036 ps/um2 x L^2``, which is 0.40 ns at 250 um. Every logic cell must therefore have a full group within 250 um from the cell's centre to the centre of the group's spares, measured along the shortest rectilinear path with at most two bends that crosses no macro, since no signal layer crosses a macro from one side to the other (review case N2). Where an L-shaped path is clear this is the Manhattan distance; on the wide floorplan it always was for the nearest group, so the figures of releases 1.3 to 2.0 stand. A group is about 37 um wide and 19 um high (run 024), so each of its cells is then within about 280 um, 0.45 ns, a little more than half the slack.
 
 At 135 MHz (release 2.0, run 032) the worst ``clk_core`` path has 0.19 ns of setup slack at the slow corner, so the budget above holds only for paths that still have 0.85 ns, which all but 223 of the 17,270 ``clk_core`` data pins do. A spare stage costs at least its own 0.2 to 0.4 ns and the wire out to the group and back, so a metal-only fix can no longer enter the 121 pins with less than 0.6 ns: the 80 read registers of the two-port macros (0.19 to 0.4 ns) and the 16 of the single-port macro, whose only paths are the macros' own reads, and 25 bits of the correlator lanes' sums, the tracker's delay register, the tracker's and the interpolator's products and the sequencer's product. The 102 pins between 0.6 and 0.85 ns (the correlator lanes' sums, the tracker's delay register and the interpolator's products, in the main) take a spare only from a group within about 100 um, where the wire costs 0.15 ns. ``make path-classes`` counts the pins by slack on each new layout. A fix on those paths is a base-layer change, or takes a register stage from the loop's two spare cycles.
 
@@ -921,7 +933,7 @@ A spare flop already hangs on a ``clk_core`` leaf. A fix that moves one to anoth
 
 Once a change has used spares, reach is judged kind by kind. A group counts, for each kind of the full group, for the unused spares of that kind that it still holds, and every logic cell must have a group holding an unused spare of every kind within 250 um. The group's centre stays where it was, since the used spares (renamed ``eco_*``, see below) still count for its box. Every group must still add up to a full group when its ``eco_*`` cells are counted with its spares, so a spare that went missing fails. A change therefore takes at most one of a double (inverter, NAND2, flop) from a group, and a single kind only from a group whose logic has another group with that kind in reach. Where a change cannot keep to that, the cells that lose a kind are listed by the check, which fails; the limit is not raised.
 
-``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and kind and the clock reach of each group, lists what is left in each group, and ``make signoff`` fails where either reach is over its limit. It also requires every spare and tie to be fixed, every unused spare input on its tie and every unused spare output open. ``make spare-reach-fails`` shows it failing on six spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, one spare output put on a net of the logic, the O21AI of every group on the right half lent (reach of that kind), and one spare removed from its group. A copy with one inverter lent from a group in the middle must pass. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
+``make spare-reach`` (``scripts/spare_reach.py``) measures both on the final layout, the worst logic reach in each unit and kind and the clock reach of each group, lists what is left in each group, and ``make signoff`` fails where either reach is over its limit. It also requires every spare and tie to be fixed, every unused spare input on its tie and every unused spare output open. ``make spare-reach-fails`` shows it failing on seven spoiled copies of the layout: the groups of the right half removed, one group moved to a corner, one spare input taken off its tie, one spare output put on a net of the logic, the O21AI of every group on the right half lent (reach of that kind), one spare removed from its group, and the groups in the channels between macro rows removed, where the nearest groups left are near only across a macro. A copy with one inverter lent from a group in the middle must pass. CI runs the check on the placed layout, which has no clock tree yet, so there only the logic reach and the connections are judged and the clock reach is reported as not measured.
 
 Connections
 ^^^^^^^^^^^

@@ -33,3 +33,8 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 032,signoff,48,0.000,0.000,0.190,0.098,0,0,55.3,1293235,33698,"sign-off commands alone at d6ccf45 on run 031's layout, --record for both parts: SIGNOFF PASS at 135 and 115 MHz, figures recorded; own checks run by hand, all passed; AFE lanes within 1 ps"
 033,signoff,48,,,,,,,,,33698,"release attempt at b6991c9, stopped by hand during sign-off once check-views was seen to fail on this layout (flat rx_fclk latest insertion taken on the falling-edge captures' non-acting edge, 30 ps against 25); superseded by 034"
 034,signoff,48,0.000,0.000,0.190,0.098,0,0,55.3,1293235,33698,"release 2.0: make signoff with --release from a clean clone at edaf0e4; layout identical to 032 (eco.def SHA-256 465776a69259...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part (30 checks each, lock, record and goals included); power 25.93 / 22.07 mW"
+035,signoff,48,0.000,0.000,0.235,0.083,0,0,55.2,1290587,33427,"first layout on the narrow floorplan (FLOORPLAN=narrow, box 1599.36 x 1950.48 um); 135 MHz sign-off failed electrical only: slew 2.78 ns on a reset net that crossed the wall of macros (repairs blind to the library's default limit with two corners loaded); spare groups of banks 6 and 7 found no room, 111 cells beyond 250 um; corridor 79.79 um; stopped in the 115 MHz sign-off"
+036,eco,48,0.000,0.000,0.521,0.097,0,0,,,,"flow figures: corridor 80.27 um with a 20% placement blockage, read gates moved onto their macros' leaves after the trees: read clock offsets 0.33 to 0.43 ns and clk_core skew 0.754 ns (flow extraction), over the limits; spares still short"
+037,eco,48,0.000,0.000,0.520,0.097,0,0,,1295657,,"flow figures: spare groups by the channel their pins face, gap step routed round the macros, slew limit stated for the design; every logic cell within 237.4 um of a group (32 groups); skew still 0.754 ns with the gate move"
+038,eco,48,0.000,0.000,0.285,0.096,0,0,,1293926,,"flow figures: a delay buffer ahead of a read gate where the read path has under 0.15 ns (bank 2, 0.139 to 0.240 ns); the buffer's net took the gate's bracketed name and the SPEF could not be read back; superseded"
+039,signoff,48,0.000,0.000,0.282,0.072,0,0,55.3,1293926,33653,"run 038 with the buffers named clkbuf_read_delay_N; skew 0.519 ns, read clock offsets 0.145 to 0.274 ns (flow); 135 MHz sign-off passed all but the record (excepted endpoints 20758 against 2.0's 20756); stopped for the record run 040 on the same layout (eco.def 143cc72ec817...)"
