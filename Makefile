@@ -184,6 +184,12 @@ units-picture:
 		|| { tail -5 $(REPORTS)/unit_image.log; exit 1; }
 	@cat $(REPORTS)/unit_image.log
 
+# The integration notes' table of every signal pin, from the final layout; PINS_RUN names the run that made it
+PINS_RUN ?= $(shell tail -n 1 runs/table.csv | cut -d, -f1)
+pin-table: $(FINAL).def scripts/pin_table.py
+	python3 scripts/pin_table.py $(FINAL).def $(PINS_RUN) doc/pins.rst
+.PHONY: pin-table
+
 # Feed points for IR drop, where the chip's TopMetal2 straps cross ours
 signoff/$(DESIGN).power.toml: $(FINAL).def scripts/power_sources.tcl
 	ROUTED_DEF=$(abspath $(FINAL).def) SOURCES=$(abspath $@) openroad -threads $(THREADS) -exit -no_init \
@@ -318,7 +324,9 @@ check-routed-fails:
 # The worst setup path of each path class, split as the plan's timing budgets are, and the clk_core endpoints
 # by setup slack, at both corners on sign-off's parasitics. It is a report: it fails only where a class finds
 # no path or a file is missing.
-path_classes = ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) ROWS=$(abspath $(REPORTS)/path_classes_$(PART)_$(1).txt) \
+# Each class is set beside release 2.0's slack, from the report of its release run 034's layout
+path_classes = BASELINE=signoff/reports/path_classes-034.txt \
+	ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) ROWS=$(abspath $(REPORTS)/path_classes_$(PART)_$(1).txt) \
 	openroad -threads $(THREADS) -exit -no_init scripts/path_classes.tcl > $(REPORTS)/path_classes_$(PART)_$(1).log 2>&1 \
 	|| { tail -3 $(REPORTS)/path_classes_$(PART)_$(1).log; exit 1; }
 path-classes:

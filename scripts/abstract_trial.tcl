@@ -75,23 +75,36 @@ set instance [$block findInst u_block]
 $instance setOrigin [ord::microns_to_dbu $origin_x] [ord::microns_to_dbu $origin_y]
 $instance setPlacementStatus FIRM
 
-# Each buffer 30 um off its pin, away from the block: below a pin on the notch's edge, else beyond the edge
+# Each buffer 30 um off its pin, away from the block: below a pin on the notch's edge, else beyond the edge.
+# The trial's own port goes on the die edge that the buffer faces in a straight line: the left edge for a pin in
+# the notch, the right or the top edge for the others. The port placer, left to choose, once put a notch pin's
+# port on the right edge, whose wire could only cross the block's right arm (run 040).
+set die [$block getDieArea]
 foreach pin $pins {
     set box [[$master findMTerm $pin] getBBox]
     set x [expr {[ord::dbu_to_microns [$box xMin]] + $origin_x}]
     set y [expr {[ord::dbu_to_microns [$box yMin]] + $origin_y}]
     if {[ord::dbu_to_microns [$box xMax]] >= $width} {
         set x [expr {$x + 30.0}]
+        set side right
     } elseif {[ord::dbu_to_microns [$box yMax]] >= $height} {
         set y [expr {$y + 30.0}]
+        set side top
     } else {
         set y [expr {$y - 30.0}]
+        set side left
     }
-    set buffer [$block findInst b_[string map {[ _ ] {}} $pin]]
+    set name [string map {[ _ ] {}} $pin]
+    set buffer [$block findInst b_$name]
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
+    set port [expr {[$block findBTerm in_$name] ne "NULL" ? "in_$name" : "out_$name"}]
+    switch $side {
+        left { place_pin -pin_name $port -layer Metal3 -location [list 1.0 $y] -pin_size {2.0 0.3} -force_to_die_boundary }
+        right { place_pin -pin_name $port -layer Metal3 -location [list [ord::dbu_to_microns [$die xMax]] $y] -pin_size {2.0 0.3} -force_to_die_boundary }
+        top { place_pin -pin_name $port -layer Metal2 -location [list $x [ord::dbu_to_microns [$die yMax]]] -pin_size {0.3 2.0} -force_to_die_boundary }
+    }
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2
 detailed_placement
 set_routing_layers -signal Metal2-Metal5
 global_route -allow_congestion

@@ -150,7 +150,28 @@ set file [open $::env(ROWS) w]
 puts $file [format "Worst setup path of each class at the %s corner, period %s ns, ns (scripts/path_classes.tcl)" $corner \
     [get_property [get_clocks clk_core] period]]
 puts $file "Arrivals count from the launching clock edge; cells and wires add up the data path from its first pin; span is\nthe Manhattan distance in um between its first and last cell."
-puts $file [format "%-20s %8s %8s %8s %8s %8s %8s %5s %6s  %s" class slack start cells wires arrival required stages span "start -> end"]
+# The slack of each class on a baseline layout, from that layout's report of this script, set beside this one's
+set baseline {}
+if {[info exists ::env(BASELINE)] && $::env(BASELINE) ne ""} {
+    if {![file readable $::env(BASELINE)]} { error "path_classes: cannot read the baseline $::env(BASELINE)" }
+    set section ""
+    foreach line [split [read [open $::env(BASELINE)]] "\n"] {
+        if {[regexp {^Worst setup path of each class at the (\w+) corner} $line -> section]} continue
+        if {$section eq $corner && [regexp {^(\w+)\s+(-?[0-9.]+)\s} $line -> name slack]} { dict set baseline $name $slack }
+    }
+    if {![dict size $baseline]} { error "path_classes: no $corner corner classes in the baseline $::env(BASELINE)" }
+    set rows [lmap row $rows {
+        set name [lindex $row 0]
+        set before "-"
+        if {[dict exists $baseline $name]} { set before [dict get $baseline $name] }
+        string cat [string range $row 0 28] [format " %8s" $before] [string range $row 29 end]
+    }]
+    puts $file "The baseline column is the same class's slack in $::env(BASELINE)."
+}
+set columns [list class slack]
+if {[dict size $baseline]} { lappend columns baseline }
+lappend columns start cells wires arrival required stages span "start -> end"
+puts $file [format "%-20s %8s[expr {[dict size $baseline] ? { %8s} : {}}] %8s %8s %8s %8s %8s %5s %6s  %s" {*}$columns]
 puts $file [join $rows "\n"]
 puts $file ""
 puts $file "Rotation and bank address by bank: worst slack in ns and its span in um"
