@@ -1,7 +1,26 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 2.0 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 032, which signed off release 2.0's layout for both parts, and the release run 034 rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.0 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 040, which signed off release 3.0's layout for both parts and recorded its figures, and the release run @REL@ rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is the function of release 2.0, for both speed grades, laid out again from synthesis on an outline at most 1,600 um wide for the chip's next floorplan. The area, the ports, the targets and the constraints are those of 2.0 (specification, section Narrow floorplan (release 3.0)).
+
+For the chip:
+
+- Outline. The bounding box is 1,599.36 x 1,950.48 um against 2,280.00 x 1,368.36 um, with the same area within 0.011%, and the notch is its lower-left quarter, 799.68 x 975.24 um (section Outline and pins). The LEF describes the new L.
+- Pins. Every port keeps its edge and its place in the order along it, with the same layer and shape; only the coordinates follow the new outline, and every signal pin moved. The AFE pins keep their place against the notch's inner corner: ``afe_data[5]`` is still 19.92 um from it. ``make compare-releases`` rebuilds release 2.0's layout from commit edaf0e4, holds it to its SHA-256, and finds the 152 signal pins with the same names, order, layers and shapes on each edge (section Outline and pins gives every pin's coordinates).
+- Macros and grid. The eight two-port SRAMs stand in three rows in the top arm and the single-port SRAM in the right arm's lower right. The grid has 21 TopMetal1 straps for each supply against 30, at the same pitch, and TopMetal2 stays free.
+- Function, registers and constraints. Unchanged: ``rtl/`` and ``tb/`` equal 2.0's, ID still reads 0xECA1_0002, and the SDC of both parts and of shift are those of 2.0. ``make final-equivalence`` proves the final netlist equal to the RTL.
+- Masks. The layout is new from synthesis, so every mask is new.
+- Scan chains. Stitched again from the new placement: eight chains over 4,098 registers, 512 on each but chains 3 and 7, with the two lockup latches (section Test).
+- Spare cells. 512 spare cells in 32 groups of the 1.3 kinds, against 496 in 31 groups, every one unused and named ``spare_*``; the 64 spare flops hang on the ``clk_core`` tree and are on no chain.
+- Clock. ``clk_core``'s latest insertion is 1.478 ns and its skew 0.515 ns at the slow corner, SRAM clock pins included, against 1.631 and 0.423 ns in 2.0. The mean insertion of each clock is 0.04 to 0.16 ns shorter than in 2.0 (section Clocks). The root stands beside the ``clk_core`` pin as before.
+- Timing. The worst setup slack is +0.282 ns for the 135 MHz part, on an SRAM read at the slow corner, and +0.838 ns for the 115 MHz part, on an AFE lane, against +0.190 and +0.866 ns in 2.0. The worst hold slack is +0.072 ns in function (into an SRAM's read address) and +0.105 ns in shift, at the fast corner and for both parts. The AFE lanes keep at least 0.838 ns beyond the 0.2 ns margin on the setup side and 0.641 ns on the hold side, for both parts (section AFE window).
+- Liberty changes against 2.0. ``scripts/compare_models.py`` finds the same 863 tables in run 040's models as in release 2.0's (run 034). At the slow corner 126 of them lie on a new grid of slews or loads (230 at the typical, 210 at the fast), and those are compared by their smallest entries. 255 arcs moved by 20 ps or more at the slow corner (244 at the typical, 232 at the fast). The largest moves are on the scan ports, whose registers are new from the new chains: ``scan_out[4]``'s clock to output is 906 ps shorter and ``scan_in[4]``'s setup 803 ps longer. Among the functional ports, ``core_rst_n``'s setup against ``rx_fclk`` moved by 518 ps, the canceller inputs ``ec_err[9:4]`` by up to 395 ps, ``tx_ref`` and ``tx_valid`` by up to 258 ps, the APB ports by up to 370 ps, and the AFE lanes' hold by 226 to 239 ps, with ``rx_fclk``'s clock tree paths 233 ps shorter. The capacitance of 149 pins changed, all but one by less than 1 fF. The exception is ``rx_fclk``, whose pin capacitance rose from 27.8 to 126 fF at the slow corner: the port now drives the seven buffers of the tree's first level, four of them ``sg13g2_buf_16``, over 42 fF of wire. Sign-off times it with the constraints' ``sg13g2_buf_4`` driver and finds every slew and the lanes' margins met, but the AFE's clock driver must be sized for that load. ``rx_fclk`` has no fixed root buffer, as ``clk_core`` has. Each figure is the largest change anywhere in its table. The lists are in ``signoff/reports/model_changes-040-slow.txt``, ``model_changes-040-typ.txt`` and ``model_changes-040-fast.txt``.
+- Power. 25.66 mW at 135 MHz and 21.84 mW at 115 MHz on the workload, against 25.93 and 22.07 mW for 2.0 (section Power). The static drop is 0.12% and 0.10%.
 
 Changes in release 2.0
 ----------------------
@@ -96,7 +115,9 @@ Hand-off views
 Outline and pins
 ----------------
 
-The bounding box is 2,280.00 x 1,368.36 um. The lower-left quarter, 1,140.00 x 684.18 um, is a notch for the AFE: it has placement and routing obstructions on every layer, and the LEF describes the L so that the AFE can be placed inside the notch. Signals use Metal1 to Metal5. Our grid uses Metal5 (over the SRAMs only) and TopMetal1, and TopMetal2 is left free for the chip.
+The bounding box is 1,599.36 x 1,950.48 um, the area frozen at RTL freeze (2,280.00 x 1,368.36 um up to release 2.0) in a slot at most 1,600 um wide. The lower-left quarter, 799.68 x 975.24 um, is a notch for the AFE: it has placement and routing obstructions on every layer, and the LEF describes the L so that the AFE can be placed inside the notch. Signals use Metal1 to Metal5. Our grid uses Metal5 (over the SRAMs only) and TopMetal1, and TopMetal2 is left free for the chip.
+
+Every port keeps the edge and the place in the order along it that it had in release 2.0; only the coordinates follow the new outline.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +125,7 @@ The bounding box is 2,280.00 x 1,368.36 um. The lower-left quarter, 1,140.00 x 6
    * - Side
      - Ports
    * - notch's upper edge, next to the inner corner
-     - AFE ports, in the order below
+     - AFE ports: ``rx_rst_n``, ``afe_data[0]`` to ``[2]``, ``rx_fclk``, ``afe_data[3]`` to ``[5]``, from left to right
    * - right edge, right arm
      - ``tx_valid``, ``tx_ref``, ``ec_err_valid``, ``ec_err``, ``ec_ref``, ``ec_ref_valid`` from bottom to top, then ``core_rst_n`` and ``clk_core``
    * - right edge, above the canceller ports
@@ -112,34 +133,16 @@ The bounding box is 2,280.00 x 1,368.36 um. The lower-left quarter, 1,140.00 x 6
    * - top edge, above the right column
      - APB ports, ``clk_apb`` and ``apb_rst_n``
 
-AFE pin order. The AFE pins are Metal2 pins, 0.3 um wide, on the notch's upper edge (y = 684.18 um), all within 104 um of the inner corner at x = 1,140.00 um. The clock sits between the third and fourth lanes, so that the lanes are matched about it. Under each of them the notch's Metal2 obstruction stops 0.21 um (the layer's spacing) short of the edge, over the pin's width and 0.21 um to either side, so that our router keeps its spacing to the pins. The obstructions are not drawn in the GDS, and the LEF leaves the notch free on every layer.
+The AFE pins are Metal2 pins, 0.3 um wide, on the notch's upper edge (y = 975.24 um), all within 104 um of the inner corner at x = 799.68 um. The clock sits between the third and fourth lanes, so that the lanes are matched about it. Under each of them the notch's Metal2 obstruction stops 0.21 um (the layer's spacing) short of the edge, over the pin's width and 0.21 um to either side, so that our router keeps its spacing to the pins. The obstructions are not drawn in the GDS, and the LEF leaves the notch free on every layer.
 
-.. list-table::
-   :header-rows: 1
+Pin coordinates. The table gives every signal pin's centre and shape, edge by edge in order along it, from the final layout (``make pin-table``, ``scripts/pin_table.py``). A pin on the right edge is a Metal3 shape 2.00 um long and 0.30 um high, and one on the notch's or the top edge a Metal2 shape 0.30 um wide and 2.00 um high, each running from the edge into the block.
 
-   * - Port
-     - x (um, pin centre)
-   * - ``rx_rst_n``
-     - 1,036.08
-   * - ``afe_data[0]``
-     - 1,048.08
-   * - ``afe_data[1]``
-     - 1,060.08
-   * - ``afe_data[2]``
-     - 1,072.08
-   * - ``rx_fclk``
-     - 1,084.08
-   * - ``afe_data[3]``
-     - 1,096.08
-   * - ``afe_data[4]``
-     - 1,108.08
-   * - ``afe_data[5]``
-     - 1,120.08
+.. include:: pins.rst
 
 Abstract
 --------
 
-``dalry_eca.lef`` describes the block as a ``CLASS BLOCK`` macro of 2,280.00 x 1,368.36 um. An ``OVERLAP`` polygon gives its outline, the L of the final layout's die area, so that the AFE can be placed in the notch. Metal1 to TopMetal1 are obstructed over both arms, as two rectangles on each layer. The notch is free on every layer, and TopMetal2 is free over the whole block.
+``dalry_eca.lef`` describes the block as a ``CLASS BLOCK`` macro of 1,599.36 x 1,950.48 um. An ``OVERLAP`` polygon gives its outline, the L of the final layout's die area, so that the AFE can be placed in the notch. Metal1 to TopMetal1 are obstructed over both arms, as two rectangles on each layer. The notch is free on every layer, and TopMetal2 is free over the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -148,36 +151,36 @@ Abstract
      - Layer
      - Pins
      - Reached from
-   * - notch's upper edge, y = 684.18 um
+   * - notch's upper edge, y = 975.24 um
      - Metal2
      - ``rx_rst_n``, ``afe_data[5:0]``, ``rx_fclk`` (8)
      - below, inside the notch
-   * - right edge, x = 2,280.00 um
+   * - right edge, x = 1,599.36 um
      - Metal3
      - encoder, canceller, ``clk_core``, ``core_rst_n``, test and scan (61)
      - the right
-   * - top edge, y = 1,368.36 um
+   * - top edge, y = 1,950.48 um
      - Metal2
      - APB, ``clk_apb``, ``apb_rst_n`` (83)
      - above
    * - TopMetal1 straps
      - TopMetal1
-     - VDD (30 straps), VSS (30 straps)
+     - VDD (21 straps), VSS (21 straps)
      - TopMetal2 above them (see Power)
 
 Every signal pin is a 0.30 x 2.00 um shape that runs from the edge 2 um into the arm along its layer's direction (Metal2 vertical, Metal3 horizontal), so a wire meets it end on from outside the block. The AFE reaches its eight pins from inside the notch with Metal2 wires running up to the notch's upper edge, and nothing of the block lies in the notch. The other pins are reached from beyond their edge, on Metal3 from the right and on Metal2 from above. The pin centres lie half a track off the block's own grid (x = 0.24 + 0.48k um on Metal2, y = 0.21 + 0.42k um on Metal3), so where the chip's tracks follow the block's its router makes a short jog at each pin.
 
 ``make check-views`` also routes a trial top around the LEF (``scripts/abstract_trial.tcl``). A buffer sits 30 um from each of eleven pins: four on the notch's edge, fed from inside the notch, four on the right edge and three on the top edge. Detailed routing reached every pin on its layer with no violation, both with the block's grid on the trial's and with the block 0.1 um off it. The router's own box abstract, which blocks the notch, fails the same trial (no access point for ``afe_data[0]``).
 
-Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to Metal5, and its grid on Metal5 over the SRAMs and on TopMetal1. The chip can route over the block on TopMetal2 only, which also carries its supply straps. The supply pins are the TopMetal1 straps alone, 30 for each supply, and every shape of the block, rails, straps and pins included, lies inside the L: the rows stop one row inside each horizontal edge and one site inside each vertical one, so the straps end 3.15 to 3.56 um inside the top and bottom edges (and 1.64 um above the notch).
+Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to Metal5, and its grid on Metal5 over the SRAMs and on TopMetal1. The chip can route over the block on TopMetal2 only, which also carries its supply straps. The supply pins are the TopMetal1 straps alone, 21 for each supply, and every shape of the block, rails, straps and pins included, lies inside the L: the rows stop one row inside each horizontal edge and one site inside each vertical one, so the straps end 3.15 to 3.56 um inside the top and bottom edges (and 1.64 um above the notch).
 
 
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts. The table gives the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 032. Both parts were measured, each under its own constraints, and their figures agree to the picosecond: the window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 040, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). All figures are in ns.
 
-.. list-table::
+.. list-table:: 135 MHz part (run 040)
    :header-rows: 1
 
    * - Lane
@@ -186,46 +189,85 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - Fast, setup
      - Fast, hold
    * - ``afe_data[0]``
-     - 0.887
-     - 0.618
-     - 0.866
-     - 0.748
+     - 0.839
+     - 0.642
+     - 0.843
+     - 0.770
    * - ``afe_data[1]``
-     - 0.888
-     - 0.617
-     - 0.866
-     - 0.748
+     - 0.839
+     - 0.641
+     - 0.841
+     - 0.770
    * - ``afe_data[2]``
-     - 0.887
-     - 0.618
-     - 0.866
-     - 0.748
+     - 0.839
+     - 0.642
+     - 0.843
+     - 0.771
    * - ``afe_data[3]``
-     - 0.887
-     - 0.618
-     - 0.866
-     - 0.749
+     - 0.839
+     - 0.642
+     - 0.840
+     - 0.770
    * - ``afe_data[4]``
-     - 0.888
-     - 0.617
-     - 0.866
-     - 0.748
+     - 0.839
+     - 0.641
+     - 0.840
+     - 0.770
    * - ``afe_data[5]``
-     - 0.887
-     - 0.618
-     - 0.866
-     - 0.749
+     - 0.838
+     - 0.642
+     - 0.840
+     - 0.770
 
-All figures are in ns and hold for the 135 MHz and the 115 MHz part alike. The six lanes lie within 1 ps of one another on each side at each corner, and ``make check-routed`` fails if they spread over more than 5 ps. Each lane's input buffer is now fixed on the capture fence's first row, right above its pin, so every lane has the same pin wire and nearly the same buffer load (specification, section Timing budgets at 135 MHz). On the first 2.0 layout (run 029) the placer had left one of the buffers beside the fence, and the lanes spread over 10 ps of setup and 9 ps of hold at the slow corner. The capture registers sit in the same fence, where the ``rx_fclk`` tree reaches them within 6 ps of one another (0.529 to 0.533 ns at the slow corner and 0.224 to 0.229 ns at the fast one, in sign-off's timing of run 032). The six rising-edge registers share one leaf of the tree and the six falling-edge ones one inverter, so each six are clocked within 1 ps of one another.
+.. list-table:: 115 MHz part (run 040)
+   :header-rows: 1
 
-Against 1.3 and 1.4 the margins are close to what they were: at the slow corner at least 0.887 and 0.617 ns of setup and hold against 0.907 and 0.583 ns, and at the fast corner at least 0.866 and 0.748 ns against 0.879 and 0.727 ns. The lanes have 20 ps less setup and 34 ps more hold margin at the slow corner, and 13 ps less and 21 ps more at the fast one. The capture registers are clocked slightly earlier. In 1.3 and 1.4 the ``rx_fclk`` tree reached them at 0.560 to 0.581 ns at the slow corner and 0.237 to 0.253 ns at the fast one (sign-off's timing of run 023), so it now arrives 0.03 to 0.05 ns earlier at the slow corner and 0.01 to 0.02 ns earlier at the fast one. The window counts from ``rx_fclk`` at its pin, so an earlier capture clock takes from setup and gives to hold, which is the direction of both changes. We have not split the differences further between the clock and the lanes' input paths.
+   * - Lane
+     - Slow, setup
+     - Slow, hold
+     - Fast, setup
+     - Fast, hold
+   * - ``afe_data[0]``
+     - 0.839
+     - 0.642
+     - 0.843
+     - 0.770
+   * - ``afe_data[1]``
+     - 0.839
+     - 0.641
+     - 0.841
+     - 0.770
+   * - ``afe_data[2]``
+     - 0.839
+     - 0.642
+     - 0.843
+     - 0.771
+   * - ``afe_data[3]``
+     - 0.839
+     - 0.642
+     - 0.840
+     - 0.770
+   * - ``afe_data[4]``
+     - 0.839
+     - 0.641
+     - 0.840
+     - 0.770
+   * - ``afe_data[5]``
+     - 0.838
+     - 0.642
+     - 0.840
+     - 0.770
+
+The two parts agree to the picosecond: the window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. The six lanes lie within 3 ps of one another on each side at each corner, and ``make check-routed`` fails if they spread over more than 5 ps. Each lane's input buffer is fixed on the capture fence's first row, right above its pin, so every lane has the same pin wire and nearly the same buffer load. The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
+
+Against 2.0 (run 032, the same figures as its release run 034) the lanes have 49 ps less setup and 24 ps more hold margin at the slow corner (at least 0.838 and 0.641 ns against 0.887 and 0.617 ns), and 26 ps less setup and 22 ps more hold at the fast one (0.840 and 0.770 ns against 0.866 and 0.748 ns). The ``rx_fclk`` tree was built again and reaches the capture registers earlier: in sign-off's slow setup timing the falling-edge captures are clocked 0.457 ns after the edge against 0.506 ns in 2.0, 49 ps sooner. The window counts from ``rx_fclk`` at its pin, so an earlier capture clock takes from setup and gives to hold. The fence and the pins keep their place against the notch's inner corner, which now lies 340 um further left and 291 um higher in the box.
 
 How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with the extracted parasitics of that corner from the part's own sign-off (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the part's functional constraints as signed off. ``rx_fclk`` is on a 50% waveform at its pin with its tree propagated. Each lane's input delay from the opposite edge is at most 2.604 ns for the 135 MHz part and 3.248 ns for the 115 MHz part, and at least 0.9 ns for both (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side). The sessions use 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
 
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 032, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 040, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -235,19 +277,19 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - Sinks
      - Notes
    * - ``clk_core``
-     - 1.40 / 0.90 / 0.61 ns
-     - 3,943 registers (62 of them spare flops) and 17 SRAM clock pins
-     - latest 1.631 ns at the slow corner, skew 0.423 ns over every sink, SRAM clock pins included
+     - 1.25 / 0.81 / 0.55 ns
+     - 3,946 registers (64 of them spare flops) and 17 SRAM clock pins
+     - latest 1.478 ns at the slow corner, skew 0.515 ns over every sink, SRAM clock pins included
    * - ``rx_fclk``
-     - 0.52 / 0.33 / 0.22 ns
+     - 0.48 / 0.30 / 0.20 ns
      - capture fence and FIFO write side
      -
    * - ``clk_apb``
-     - 0.62 / 0.39 / 0.26 ns
+     - 0.55 / 0.34 / 0.22 ns
      - APB slave
      -
 
-The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (2,265.1, 684.2) um, where 1.3 and 1.4 had it. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (``scripts/clock_report.tcl`` on the final layout of run 032, with sign-off's parasitics). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. Only the slew at the pin changes them, and the timing models give their tree delays against that slew. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
+The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (1,584.5, 975.2) um, on the right edge where the arms meet as in every release. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (``scripts/clock_report.tcl`` on the final layout of run 040, with sign-off's parasitics). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. The SRAMs are the earliest ``clk_core`` sinks (0.963 to 1.087 ns at the slow corner), and each macro's read registers are clocked 0.14 to 0.27 ns after it (specification, section Narrow floorplan). Only the slew at the pin changes them, and the timing models give their tree delays against that slew. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
 
 In shift each clock port carries its own 40 ns test clock, and the insertion delays are those above.
 
@@ -308,11 +350,11 @@ Timing views
 
 Each corner has its own parasitics and its own Liberty model, both from the final layout. The SPEF files are extracted once with the kit's OpenRCX rules, each via priced by its cut layer's resistance in the technology LEF, and OpenRCX then scales the capacitance, ground and coupling alike, to 1.12 times for the slow corner and 0.88 times for the fast one, with the resistance kept. This is how sign-off extracts, and the three files agree with sign-off's net for net, to rounding. The router's own extraction has one rules model and cannot scale by corner, and before the flow set the kit's via resistance its SPEF carried about a fifth of OpenRCX's resistance, so the views do not use it.
 
-Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the 135 MHz part's functional constraints as signed off. One set of models serves both parts. Written under the 115 MHz part's constraints instead, the slow model of run 032's layout differs only in ``rx_fclk``'s ``minimum_period``, 3.107 ns against 2.992 ns, which stays far below either period, and by 0.01 ps in one entry of its minimum pulse width table. Every other arc, the insertion tables and the pin capacitances are the same, so the period enters through the budgets and the SDC alone. Time the model with the functional SDC of the part. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
+Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the 135 MHz part's functional constraints as signed off. One set of models serves both parts. Written under the 115 MHz part's constraints instead, the slow model of run 032's layout (release 2.0) differed only in ``rx_fclk``'s ``minimum_period``, 3.107 ns against 2.992 ns, which stays far below either period, and by 0.01 ps in one entry of its minimum pulse width table. Every other arc, the insertion tables and the pin capacitances are the same, so the period enters through the budgets and the SDC alone. Time the model with the functional SDC of the part. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner, both under the 135 MHz part's constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 032's layout.
+``make check-views`` compares each model with flat timing of the final layout at its corner, both under the 135 MHz part's constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 040's layout.
 
-.. list-table:: Model minus flat timing, run 032, ps (setup / hold; insertion earliest / latest)
+.. list-table:: Model minus flat timing, run 040, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
 
    * - Ports or clock
@@ -320,43 +362,43 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - Typical
      - Fast
    * - ``afe_data[5:0]`` against ``rx_fclk``
-     - +3 / -4
-     - +3 / -3
-     - +2 / -2
+     - +14 / -16
+     - +14 / -16
+     - +15 / -16
    * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
      - +2 / -2
-     - +2 / -2
+     - +1 / -1
      - +1 / -1
    * - ``ec_err[0]``, ``ec_err[11]``, ``ec_err_valid``
-     - +2 / -3
-     - +2 / -2
+     - +1 / -2
+     - +1 / -2
      - +1 / -1
    * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid`` (clock to output)
      - -3 / +2
-     - -2 / +2
+     - -2 / +1
      - -2 / +1
    * - APB inputs (``apb_psel``, ``apb_penable``, ``apb_pwrite``, two address and two write data bits)
      - +6 / -7
      - +5 / -6
-     - +5 / -5
+     - +4 / -5
    * - APB outputs (``apb_prdata[0]``, ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr``)
-     - -10 / +7
-     - -8 / +6
+     - -9 / +7
      - -7 / +5
+     - -5 / +4
    * - ``clk_core`` insertion
      - +2 / +2
      - +2 / +2
      - +1 / +1
    * - ``rx_fclk`` insertion
-     - +4 / +4
-     - +3 / +1
-     - +2 / -1
+     - +17 / +15
+     - +15 / +15
+     - +16 / +15
    * - ``clk_apb`` insertion
-     - +7 / +8
-     - +6 / +7
-     - +5 / +6
+     - +7 / +7
+     - +5 / +5
+     - +5 / +4
 
-Every port figure is within 10 ps. The models are slightly optimistic on input setup and output hold (up to 6 ps on the APB inputs' setup and 7 ps on the APB outputs' hold) and slightly pessimistic on input hold and output setup (up to 10 ps, on the APB outputs' setup). Their insertion runs up to 8 ps long (``clk_apb``'s latest at the slow corner). We did not trace these small differences further. The flat figures, with the model's beside them, are in ``timing_views.txt`` in the views folder.
+Every figure is within 25 ps, and all but the AFE lanes and ``rx_fclk``'s insertion within 10 ps. Those two moved from 4 ps or less in release 2.0 (run 032) to 14 to 17 ps: the model now puts ``rx_fclk``'s tree up to 17 ps later than flat timing does, and the lanes' setup and hold follow it. We have not traced the cause, and the chip should allow for it in the lanes' margins, which are larger by far (section AFE window). The flat figures, with the model's beside them, are in ``timing_views.txt`` in the views folder.
 
 A flip-flop's insertion is counted on the edge that it acts on. Behind the falling-edge capture's inverter a flip-flop acts on the rise that ``rx_fclk``'s falling edge makes, so its arrival is counted from that edge. The comparison used to take the earlier of a pin's rise and fall arrivals from the port's rising edge, which at those six pins is the fall that the flop does not act on. On run 032's layout that put flat timing's latest ``rx_fclk`` insertion at the falling-edge captures, 0.569 ns against the model's 0.539 ns, 30 ps apart where 25 ps is allowed; counted on the acting edge it is 0.535 ns. Latches are still counted on the earlier of their two edges.
 
@@ -371,14 +413,14 @@ Resets
 
 The three reset ports are asynchronous and active low. Each is asserted at once and released inside the block through its own two-register synchronizer, so a release needs no timing against any clock. The minimum low times are 100 ns for ``core_rst_n``, 40 ns for ``rx_rst_n`` and 60 ns for ``apb_rst_n``, the same for both parts, and the resets may be asserted and released in any order, alone or together. The specification (section Resets) states what each reset alone clears: ``core_rst_n`` clears the core and every register and makes each APB access end with ``apb_pslverr``, ``rx_rst_n`` clears the capture and the FIFO and leaves tracking running, and ``apb_rst_n`` clears the APB slave and leaves every register. At power-up, hold all three low together for 100 ns with every clock running.
 
-From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 2.0 layout. On run 032's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.469 ns at the slow corner and 0.188 ns at the fast one, both at the catch's two registers (``u_rx_reset_catch.stage`` and ``u_rx_reset_catch.release_n``), under each part's constraints alike (``make reset-pulse`` in the release run 034). When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
+From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 3.0 layout. On run 040's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.384 ns at the slow corner and 0.160 ns at the fast one, both at the FIFO write side's synchronizer (``u_rx_reset.stage`` and ``u_rx_reset.release_n``), under each part's constraints alike (0.469 and 0.188 ns in 2.0). The catch on ``clk_core`` (``u_rx_reset_catch``) falls 0.20 ns before the write side at the slow corner and 0.08 ns before it at the fast one, so the order that the specification's section Resets relies on holds. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
 
 Test
 ----
 
 ``test_mode`` is static: 0 in operation and 1 in test, where it passes each reset port straight to its registers. With ``scan_en`` high the SRAM enables are held off and the eight chains shift, ``scan_in[i]`` to ``scan_out[i]``, with the same 25 MHz test clock on all three clock ports. Test is the same for both parts.
 
-In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 032):
+In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 040):
 
 .. list-table::
    :header-rows: 1
@@ -389,18 +431,18 @@ In test mode each reset port reaches the reset pins of its registers with no syn
      - to
    * - ``core_rst_n``
      - ``clk_core``, ``rx_fclk``, ``clk_apb``
-     - 1.5 ns
+     - 1.3 ns
      - 10.2 ns
    * - ``rx_rst_n``
      - ``clk_core``, ``rx_fclk``
-     - 1.5 ns
+     - 1.3 ns
      - 10.2 ns
    * - ``apb_rst_n``
      - ``clk_apb``
-     - 0.7 ns
+     - 0.6 ns
      - 10.2 ns
 
-The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.404 ns slow and 0.609 ns fast, ``rx_fclk`` 0.520 and 0.220 ns, ``clk_apb`` 0.625 and 0.261 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
+The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.247 ns slow and 0.555 ns fast, ``rx_fclk`` 0.478 and 0.204 ns, ``clk_apb`` 0.546 and 0.225 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
 
 .. list-table::
    :header-rows: 1
@@ -412,74 +454,80 @@ The window is that of the other ports in shift, 0 to 10 ns after the clock edge 
    * - 0
      - 512
      - 1
-     - ``u_afe_capture.fall_bits[5]`` to ``u_coarse_correlator.history.current[1]``
+     - ``u_afe_capture.fall_bits[0]`` to ``u_rx_decimator.gen_line[1].taps[2][3]``
    * - 1
      - 512
      - 0
-     - ``u_coarse_correlator.history.current[13]`` to ``u_drift_tracker.gen_slot[0].stored_slope[1]``
+     - ``u_rx_decimator.gen_line[1].taps[2][2]`` to ``u_coarse_correlator.lanes[4].lane_unit.sum[2]``
    * - 2
      - 512
      - 0
-     - ``u_drift_tracker.gen_slot[0].stored_slope[3]`` to ``u_interpolator.ec_ref[6]``
+     - ``u_coarse_correlator.lanes[3].lane_unit.sum[4]`` to ``u_drift_tracker.gen_slot[19].stored_slope[12]``
    * - 3
      - 513
      - 0
-     - ``u_drift_tracker.gen_slot[4].stored_slope[10]`` to ``u_drift_tracker.gen_slot[19].stored_slope[8]``
+     - ``u_drift_tracker.gen_slot[24].stored_slope[3]`` to ``u_interpolator.g_tap[5].product[8]``
    * - 4
      - 512
      - 0
-     - ``u_drift_tracker.gen_slot[19].stored_slope[13]`` to ``u_rx_decimator.gen_line[3].taps[2][0]``
+     - ``u_interpolator.g_tap[0].product[6]`` to ``u_coarse_correlator.unload_value_lag[7]``
    * - 5
      - 512
      - 0
-     - ``u_rx_decimator.gen_line[3].taps[3][0]`` to ``u_csr.events[3]``
+     - ``u_drift_tracker.gen_slot[1].stored_slope[6]`` to ``u_coarse_correlator.pass_index[4]``
    * - 6
      - 512
      - 0
-     - ``u_sequencer.current[1]`` to ``u_tx_decimator.out_sample[4]``
+     - ``u_coarse_correlator.pass_index[1]`` to ``u_tx_decimator.outer_sum[11]``
    * - 7
      - 513
      - 1
-     - ``u_tx_decimator.out_sample[7]`` to ``u_apb_slave.pslverr``
+     - ``u_tx_decimator.outer_sum[13]`` to ``u_apb_slave.prdata[24]``
 
-The chains hold all 4,098 registers, 512 on each but chains 3 and 7, which hold 513, and are ordered by clock domain. They were stitched from 2.0's placement, so every chain has a new first and last register. The 62 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,098 registers, 512 on each but chains 3 and 7, which hold 513, and are ordered by clock domain. They were stitched from 3.0's placement, so every chain has a new first and last register. The 64 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
 Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.8 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (315 points on VDD, 285 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 032, with those of 1.3 and 1.4 (runs 023 and 026) beside them.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch, 21 for each supply. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (320 points on VDD, 289 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 040, with those of release 2.0 (run 032, the same as its release run 034) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
+     - 3.0, 135 MHz
+     - 3.0, 115 MHz
      - 2.0, 135 MHz
      - 2.0, 115 MHz
-     - 1.3 and 1.4, 115 MHz
    * - SRAM macros
      - 6.66 mW
      - 5.68 mW
+     - 6.66 mW
      - 5.68 mW
    * - registers
+     - 10.27 mW
+     - 8.74 mW
      - 10.45 mW
      - 8.90 mW
-     - 8.94 mW
    * - clock trees and clock gates
+     - 4.69 mW
+     - 4.00 mW
      - 4.72 mW
      - 4.03 mW
-     - 4.22 mW
    * - other logic
+     - 4.03 mW
+     - 3.42 mW
      - 4.09 mW
      - 3.48 mW
-     - 3.44 mW
    * - whole block, all from VDD and returned on VSS
+     - 25.66 mW
+     - 21.84 mW
      - 25.93 mW
      - 22.07 mW
-     - 22.28 mW
 
-Of the 135 MHz part's 25.93 mW, 19.92 mW is internal power, 6.00 mW switching and 0.008 mW leakage (16.96, 5.10 and 0.008 mW for the 115 MHz part). The workload takes 88,123 cycles at 135 MHz and 88,004 at 115 MHz, and nearly the same energy, 16.92 uJ against 16.89 uJ, so every kind draws about 17% more at 135 MHz, the ratio of the clock rates.
+On the narrow outline the block draws 0.27 mW less than 2.0 at 135 MHz and 0.23 mW less at 115 MHz. The SRAM macros draw the same, since the workload and the reads are the same. The registers draw 0.18 mW less at 135 MHz and other logic 0.06 mW less, with 2.5% less wire in the units' nets by the placement's estimate (``signoff/reports/placement-040.txt``). The clock trees draw about the same: the ``clk_core`` trunk 2.75 mW against 2.87 mW, and the ``rx_fclk`` tree 0.43 mW against 0.36 mW. ``signoff/reports/power-135-040.txt`` and ``power-115-040.txt`` split each part's power by unit and kind. At the real rates of the SRAMs' enables (see below) the 135 MHz part draws 25.79 mW and the 115 MHz part 21.95 mW, and the block should be budgeted at those figures.
 
 Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). Since 1.2, sign-off's figure is the real one but for the single-port macro, which the analysis still counts low. At the real rates the 135 MHz part draws 26.06 mW and the 115 MHz part 22.18 mW, and the block should be budgeted at those figures (22.39 mW in 1.3 and 1.4, 21.32 mW in 1.2).
 
@@ -487,4 +535,4 @@ Release 1.3 draws 1.07 mW more than the 21.21 mW of 1.2, and its SRAM macros dra
 
 At 115 MHz release 2.0 draws 0.21 mW less than the 22.28 mW of 1.4. The SRAM macros draw the same, and the registers and other logic stay within 0.05 mW of 1.4's. Most of the difference is in the clock trees, built again from the new placement, which draw 4.03 mW against 4.22 mW. The ``rx_fclk`` tree, with 25 buffers and an inverter against 30 buffers and an inverter, draws 0.30 mW against 0.48 mW, and the gated ``clk_core`` groups 1.25 mW against 1.33 mW, while the ``clk_core`` trunk, with 239 buffers against 202, draws 2.44 mW against 2.38 mW. The 62 spare flops' clock pins draw 0.30 mW (0.35 mW at 135 MHz). ``signoff/reports/power-135-034.txt`` and ``power-115-034.txt`` split run 032's power of each part in the same way, and ``power-026.txt`` that of 1.4.
 
-The static drop at that power is 1.05 mV, 0.09% of the supply, for the 135 MHz part and 0.895 mV, 0.07%, for the 115 MHz part, on the worse rail (VSS), from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
+The static drop at that power is 1.43 mV, 0.12% of the supply, for the 135 MHz part and 1.22 mV, 0.10%, for the 115 MHz part, on the worse rail, from the feed points to every cell and macro supply pin. It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.

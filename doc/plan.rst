@@ -709,7 +709,7 @@ Each unit goes where its heaviest links are short. Timing-driven global placemen
      - beside their macro in channel A or the lower strip, the read address registers nearer the corridor
      - the macros' address hold, and the delay register's buses
    * - rotation register (``u_tx_history.taps``)
-     - the lower strip east of banks 6 and 7, below the corridor's foot
+     - the lower strip under bank 7, west of the corridor's foot
      - 60 DOUT bits come down the corridor from channel A and 20 along the lower strip
    * - interpolator
      - the lower strip beside the rotation register, and the bay
@@ -727,8 +727,8 @@ Each unit goes where its heaviest links are short. Timing-driven global placemen
      - the right arm, around the single-port macro
      - the decimated sample and the three-level words
    * - transmit decimator
-     - the bay, between the transmit ports and the corridor
-     - its input register also loads the write-data registers of all eight banks; the corridor itself is kept for wires by a placement blockage of 20% density
+     - channel A's east end, at its mouth on the right column
+     - its output loads the write-data registers of all eight banks, six of them in channel A; the corridor itself is kept for wires by a placement blockage of 20% density
    * - drift tracker
      - up the right column, from above the canceller ports to channel A's height
      - the error inputs, the interpolator's slope, and the bank address budget below
@@ -773,6 +773,95 @@ The loop keeps its ten edges, so the wires that the narrow outline stretches mus
      - at most about 1,550 um (bank 0, down the corridor to the lower strip)
 
 The rotation fits anywhere in the box. The bank address does not: its logic (the window subtraction, the row select and the address compare) takes 5.4 ns of the cycle, so the delay register must lie within 1,600 um of every bank's read address registers, which sit in channel A and the lower strip. The canceller ports are on the right arm's edge, 900 um below channel A's mouth, and the three inner legs of the tracker leave no room for that distance. The tracker therefore stands up the right column: the error register may leave the pins, since the input port has 2.38 ns to spare, and the product, the integrator and the delay register follow it up to channel A's height, where 2.0's placement also put the integrator and the delay register (beside the CSR, section Placement by unit).
+
+Placement of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make placement-report`` (``scripts/placement_report.py``) gives each unit's centroid and the half-perimeter wire of the nets it drives, on the placed layout, beside release 2.0's (run 034's placement, rebuilt from its commit). On run 040:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Centroid, 2.0 (um)
+     - Centroid, 3.0 (um)
+     - Wire, 2.0 (mm)
+     - Wire, 3.0 (mm)
+   * - ``u_afe_capture``
+     - 24
+     - 1,076, 702
+     - 750, 993
+     - 2.5
+     - 2.7
+   * - ``u_rx_fifo``
+     - 512
+     - 1,007, 753
+     - 861, 934
+     - 19.0
+     - 20.6
+   * - ``u_rx_decimator``
+     - 1,651
+     - 1,226, 498
+     - 974, 373
+     - 45.9
+     - 44.5
+   * - ``u_tx_decimator``
+     - 1,391
+     - 1,363, 1,083
+     - 1,112, 1,667
+     - 50.6
+     - 48.4
+   * - ``u_tx_history``
+     - 1,313
+     - 915, 1,062
+     - 562, 1,450
+     - 187.3
+     - 170.1
+   * - ``u_interpolator``
+     - 3,645
+     - 668, 732
+     - 726, 1,034
+     - 105.6
+     - 102.2
+   * - ``u_drift_tracker``
+     - 3,876
+     - 2,144, 610
+     - 1,464, 1,108
+     - 116.5
+     - 112.7
+   * - ``u_coarse_correlator``
+     - 9,599
+     - 1,629, 504
+     - 1,167, 734
+     - 245.5
+     - 244.9
+   * - ``u_sequencer``
+     - 542
+     - 1,990, 745
+     - 1,273, 1,267
+     - 21.5
+     - 19.1
+   * - ``u_csr``
+     - 526
+     - 2,075, 932
+     - 1,366, 1,424
+     - 40.7
+     - 40.9
+   * - ``u_apb_slave``
+     - 137
+     - 2,106, 1,163
+     - 1,408, 1,770
+     - 22.6
+     - 30.0
+   * - all units
+     -
+     -
+     -
+     - 857.8
+     - 836.1
+
+The units' wire is 2.5% shorter than on the wide outline. The estimate counts a net as the box of its pins, straight across the macros, so it understates the nets that go round the wall of rows B and C. The tracker stands up the right column as planned: its error register left the pins for (1,569, 1,136), the product sits at (1,498, 1,237), and the integrator and the delay register at about (1,482, 1,419) and (1,390, 1,419), at channel A's height. The bank read address registers of all eight banks gather in channel A at x 407 to 646, and the rotation register and the interpolator in the lower strip under bank 7. The transmit decimator went to channel A's mouth rather than the bay, beside the write-data registers of six banks. The APB slave's wire grew by 7 mm because its 83 pins now lie 3.36 um apart on the top edge over a narrower column. The lower part of the right arm, which 2.0 left empty while logic crowded the strip, now holds the correlator lanes and the receive decimator. ``signoff/reports/placement-040.txt`` holds the report.
 
 SRAM read clock
 ^^^^^^^^^^^^^^^
@@ -1503,6 +1592,55 @@ The shortest ``rx_rst_n`` pulse that acts, measured by ``make reset-pulse`` in t
      - 0.16 ns
 
 The 1 ns of the specification leaves 0.53 ns over the worst pin, at both parts. The catch falls 0.21 ns before the write side's ``u_rx_reset`` at the slow corner and 0.08 ns before it at the fast one, so the order that section Resets relies on holds.
+
+Changes of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 has the function of 2.0 and is laid out again from synthesis at 7.407 ns on the narrow floorplan (section Narrow floorplan (release 3.0)), for both speed grades. The workload power is 25.66 mW at 135 MHz and 21.84 mW at 115 MHz (run 040), against 25.93 and 22.07 mW for 2.0: the SRAMs draw the same, and registers and other logic a little less. ``clk_core``'s latest insertion is 1.478 ns and its skew 0.515 ns at the slow corner, SRAM clock pins included, and each macro's read registers are clocked 0.144 to 0.269 ns after it.
+
+Path classes at the slow corner, 135 MHz part (``make path-classes``, ``signoff/reports/path_classes-040.txt``), beside 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 2.0 (run 034)
+     - 3.0 (run 040)
+     - Span in 3.0
+   * - SRAM read
+     - +0.190 ns
+     - +0.282 ns
+     - the register at its pins
+   * - ``u_csr.lat`` to the tracker's product
+     - +0.529 ns
+     - +0.642 ns
+     - 135 um
+   * - the sequencer's multiply
+     - +0.556 ns
+     - +0.736 ns
+     - 54 um
+   * - error register to the tracker's product
+     - +0.473 ns
+     - +0.487 ns
+     - 166 um
+   * - product to the delay register
+     - +0.651 ns
+     - +1.120 ns
+     - 270 um
+   * - rotation
+     - +2.972 ns
+     - +2.430 ns
+     - 714 um (1,273 um for bank 0, 3.323 ns)
+   * - bank address
+     - +0.589 ns
+     - +0.840 ns
+     - 1,136 um (1,160 um for bank 0, 1.090 ns)
+   * - AFE lanes, beyond the 0.2 ns
+     - 0.887 ns setup, 0.617 ns hold
+     - 0.838 ns setup, 0.641 ns hold
+     - at the pins
+
+Every class keeps the span that section Wire lengths at 135 MHz allows, and each closed on the narrow floorplan's first layouts with the fixes of the review (runs 035 to 039). No RTL changed. The SRAM read gained from the read clock offset, which the clock tree stage now holds (0.144 ns at the least, against 0.058 ns in 2.0), and the rotation lost 0.54 ns to its longer wires. The spare cells' budget of section Reach is unchanged: 139 ``clk_core`` pins have less than 0.85 ns, 64 of them under 0.4 ns, against 223 and 82 in 2.0.
 
 Clock gating
 ^^^^^^^^^^^^

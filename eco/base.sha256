@@ -1,1 +1,1 @@
-465776a692590703c278fe989fc4c6fbef8b1753237523a06eff5a50e32a6be9  eco.def of the release run 034, release 2.0 at commit edaf0e4 (135 MHz and 115 MHz parts)
+143cc72ec817bb562198e95b56d94f99f5bcd78c9337bd3cecbdd34d22f8df69  eco.def of the record run 040, release 3.0 on the narrow floorplan (135 MHz and 115 MHz parts)

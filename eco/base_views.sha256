@@ -1,2 +1,2 @@
-2da6765820174aadcc174bb302b98896bc04fb0e39f322992603aa845b1e4a6c  dalry_eca.lef, the abstract of releases 1.1 and 1.2 (runs 019 and 022), written by make views
-7c16b02ef0746b12c77dc7dbbe4bfe83428440ee944ff11fd78da222566e0202  the same without its ANTENNA lines: outline, pins, their order and obstructions
+c11aed34245d97ad79729893f0968a328318d394586fc92adb9f9c2321013561  dalry_eca.lef, the abstract of release 3.0 (run 040), written by make views
+e29842dea290efb7044b88bc1c82e5f612add1a126815001c594dfd42d1dbef8  the same without its ANTENNA lines: outline, pins, their order and obstructions

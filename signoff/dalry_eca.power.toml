@@ -3,76 +3,113 @@
 
 [power]
 sources.VDD = [
-    ["TopMetal1", 51.400, 725.000],
-    ["TopMetal1", 51.400, 825.000],
-    ["TopMetal1", 51.400, 925.000],
     ["TopMetal1", 51.400, 1025.000],
     ["TopMetal1", 51.400, 1125.000],
     ["TopMetal1", 51.400, 1225.000],
     ["TopMetal1", 51.400, 1325.000],
-    ["TopMetal1", 127.000, 725.000],
-    ["TopMetal1", 127.000, 825.000],
-    ["TopMetal1", 127.000, 925.000],
+    ["TopMetal1", 51.400, 1425.000],
+    ["TopMetal1", 51.400, 1525.000],
+    ["TopMetal1", 51.400, 1625.000],
+    ["TopMetal1", 51.400, 1725.000],
+    ["TopMetal1", 51.400, 1825.000],
+    ["TopMetal1", 51.400, 1925.000],
     ["TopMetal1", 127.000, 1025.000],
     ["TopMetal1", 127.000, 1125.000],
     ["TopMetal1", 127.000, 1225.000],
     ["TopMetal1", 127.000, 1325.000],
-    ["TopMetal1", 202.600, 725.000],
-    ["TopMetal1", 202.600, 825.000],
-    ["TopMetal1", 202.600, 925.000],
+    ["TopMetal1", 127.000, 1425.000],
+    ["TopMetal1", 127.000, 1525.000],
+    ["TopMetal1", 127.000, 1625.000],
+    ["TopMetal1", 127.000, 1725.000],
+    ["TopMetal1", 127.000, 1825.000],
+    ["TopMetal1", 127.000, 1925.000],
     ["TopMetal1", 202.600, 1025.000],
     ["TopMetal1", 202.600, 1125.000],
     ["TopMetal1", 202.600, 1225.000],
     ["TopMetal1", 202.600, 1325.000],
-    ["TopMetal1", 278.200, 725.000],
-    ["TopMetal1", 278.200, 825.000],
-    ["TopMetal1", 278.200, 925.000],
+    ["TopMetal1", 202.600, 1425.000],
+    ["TopMetal1", 202.600, 1525.000],
+    ["TopMetal1", 202.600, 1625.000],
+    ["TopMetal1", 202.600, 1725.000],
+    ["TopMetal1", 202.600, 1825.000],
+    ["TopMetal1", 202.600, 1925.000],
     ["TopMetal1", 278.200, 1025.000],
     ["TopMetal1", 278.200, 1125.000],
     ["TopMetal1", 278.200, 1225.000],
     ["TopMetal1", 278.200, 1325.000],
-    ["TopMetal1", 353.800, 725.000],
-    ["TopMetal1", 353.800, 825.000],
-    ["TopMetal1", 353.800, 925.000],
+    ["TopMetal1", 278.200, 1425.000],
+    ["TopMetal1", 278.200, 1525.000],
+    ["TopMetal1", 278.200, 1625.000],
+    ["TopMetal1", 278.200, 1725.000],
+    ["TopMetal1", 278.200, 1825.000],
+    ["TopMetal1", 278.200, 1925.000],
     ["TopMetal1", 353.800, 1025.000],
     ["TopMetal1", 353.800, 1125.000],
     ["TopMetal1", 353.800, 1225.000],
     ["TopMetal1", 353.800, 1325.000],
-    ["TopMetal1", 429.400, 725.000],
-    ["TopMetal1", 429.400, 825.000],
-    ["TopMetal1", 429.400, 925.000],
+    ["TopMetal1", 353.800, 1425.000],
+    ["TopMetal1", 353.800, 1525.000],
+    ["TopMetal1", 353.800, 1625.000],
+    ["TopMetal1", 353.800, 1725.000],
+    ["TopMetal1", 353.800, 1825.000],
+    ["TopMetal1", 353.800, 1925.000],
     ["TopMetal1", 429.400, 1025.000],
     ["TopMetal1", 429.400, 1125.000],
     ["TopMetal1", 429.400, 1225.000],
     ["TopMetal1", 429.400, 1325.000],
-    ["TopMetal1", 505.000, 725.000],
-    ["TopMetal1", 505.000, 825.000],
-    ["TopMetal1", 505.000, 925.000],
+    ["TopMetal1", 429.400, 1425.000],
+    ["TopMetal1", 429.400, 1525.000],
+    ["TopMetal1", 429.400, 1625.000],
+    ["TopMetal1", 429.400, 1725.000],
+    ["TopMetal1", 429.400, 1825.000],
+    ["TopMetal1", 429.400, 1925.000],
     ["TopMetal1", 505.000, 1025.000],
     ["TopMetal1", 505.000, 1125.000],
     ["TopMetal1", 505.000, 1225.000],
     ["TopMetal1", 505.000, 1325.000],
-    ["TopMetal1", 580.600, 725.000],
-    ["TopMetal1", 580.600, 825.000],
-    ["TopMetal1", 580.600, 925.000],
+    ["TopMetal1", 505.000, 1425.000],
+    ["TopMetal1", 505.000, 1525.000],
+    ["TopMetal1", 505.000, 1625.000],
+    ["TopMetal1", 505.000, 1725.000],
+    ["TopMetal1", 505.000, 1825.000],
+    ["TopMetal1", 505.000, 1925.000],
     ["TopMetal1", 580.600, 1025.000],
     ["TopMetal1", 580.600, 1125.000],
     ["TopMetal1", 580.600, 1225.000],
     ["TopMetal1", 580.600, 1325.000],
-    ["TopMetal1", 656.200, 725.000],
-    ["TopMetal1", 656.200, 825.000],
-    ["TopMetal1", 656.200, 925.000],
+    ["TopMetal1", 580.600, 1425.000],
+    ["TopMetal1", 580.600, 1525.000],
+    ["TopMetal1", 580.600, 1625.000],
+    ["TopMetal1", 580.600, 1725.000],
+    ["TopMetal1", 580.600, 1825.000],
+    ["TopMetal1", 580.600, 1925.000],
     ["TopMetal1", 656.200, 1025.000],
     ["TopMetal1", 656.200, 1125.000],
     ["TopMetal1", 656.200, 1225.000],
     ["TopMetal1", 656.200, 1325.000],
-    ["TopMetal1", 731.800, 725.000],
-    ["TopMetal1", 731.800, 825.000],
-    ["TopMetal1", 731.800, 925.000],
+    ["TopMetal1", 656.200, 1425.000],
+    ["TopMetal1", 656.200, 1525.000],
+    ["TopMetal1", 656.200, 1625.000],
+    ["TopMetal1", 656.200, 1725.000],
+    ["TopMetal1", 656.200, 1825.000],
+    ["TopMetal1", 656.200, 1925.000],
     ["TopMetal1", 731.800, 1025.000],
     ["TopMetal1", 731.800, 1125.000],
     ["TopMetal1", 731.800, 1225.000],
     ["TopMetal1", 731.800, 1325.000],
+    ["TopMetal1", 731.800, 1425.000],
+    ["TopMetal1", 731.800, 1525.000],
+    ["TopMetal1", 731.800, 1625.000],
+    ["TopMetal1", 731.800, 1725.000],
+    ["TopMetal1", 731.800, 1825.000],
+    ["TopMetal1", 731.800, 1925.000],
+    ["TopMetal1", 807.400, 25.000],
+    ["TopMetal1", 807.400, 125.000],
+    ["TopMetal1", 807.400, 225.000],
+    ["TopMetal1", 807.400, 325.000],
+    ["TopMetal1", 807.400, 425.000],
+    ["TopMetal1", 807.400, 525.000],
+    ["TopMetal1", 807.400, 625.000],
     ["TopMetal1", 807.400, 725.000],
     ["TopMetal1", 807.400, 825.000],
     ["TopMetal1", 807.400, 925.000],
@@ -80,6 +117,19 @@ sources.VDD = [
     ["TopMetal1", 807.400, 1125.000],
     ["TopMetal1", 807.400, 1225.000],
     ["TopMetal1", 807.400, 1325.000],
+    ["TopMetal1", 807.400, 1425.000],
+    ["TopMetal1", 807.400, 1525.000],
+    ["TopMetal1", 807.400, 1625.000],
+    ["TopMetal1", 807.400, 1725.000],
+    ["TopMetal1", 807.400, 1825.000],
+    ["TopMetal1", 807.400, 1925.000],
+    ["TopMetal1", 883.000, 25.000],
+    ["TopMetal1", 883.000, 125.000],
+    ["TopMetal1", 883.000, 225.000],
+    ["TopMetal1", 883.000, 325.000],
+    ["TopMetal1", 883.000, 425.000],
+    ["TopMetal1", 883.000, 525.000],
+    ["TopMetal1", 883.000, 625.000],
     ["TopMetal1", 883.000, 725.000],
     ["TopMetal1", 883.000, 825.000],
     ["TopMetal1", 883.000, 925.000],
@@ -87,6 +137,19 @@ sources.VDD = [
     ["TopMetal1", 883.000, 1125.000],
     ["TopMetal1", 883.000, 1225.000],
     ["TopMetal1", 883.000, 1325.000],
+    ["TopMetal1", 883.000, 1425.000],
+    ["TopMetal1", 883.000, 1525.000],
+    ["TopMetal1", 883.000, 1625.000],
+    ["TopMetal1", 883.000, 1725.000],
+    ["TopMetal1", 883.000, 1825.000],
+    ["TopMetal1", 883.000, 1925.000],
+    ["TopMetal1", 958.600, 25.000],
+    ["TopMetal1", 958.600, 125.000],
+    ["TopMetal1", 958.600, 225.000],
+    ["TopMetal1", 958.600, 325.000],
+    ["TopMetal1", 958.600, 425.000],
+    ["TopMetal1", 958.600, 525.000],
+    ["TopMetal1", 958.600, 625.000],
     ["TopMetal1", 958.600, 725.000],
     ["TopMetal1", 958.600, 825.000],
     ["TopMetal1", 958.600, 925.000],
@@ -94,6 +157,19 @@ sources.VDD = [
     ["TopMetal1", 958.600, 1125.000],
     ["TopMetal1", 958.600, 1225.000],
     ["TopMetal1", 958.600, 1325.000],
+    ["TopMetal1", 958.600, 1425.000],
+    ["TopMetal1", 958.600, 1525.000],
+    ["TopMetal1", 958.600, 1625.000],
+    ["TopMetal1", 958.600, 1725.000],
+    ["TopMetal1", 958.600, 1825.000],
+    ["TopMetal1", 958.600, 1925.000],
+    ["TopMetal1", 1034.200, 25.000],
+    ["TopMetal1", 1034.200, 125.000],
+    ["TopMetal1", 1034.200, 225.000],
+    ["TopMetal1", 1034.200, 325.000],
+    ["TopMetal1", 1034.200, 425.000],
+    ["TopMetal1", 1034.200, 525.000],
+    ["TopMetal1", 1034.200, 625.000],
     ["TopMetal1", 1034.200, 725.000],
     ["TopMetal1", 1034.200, 825.000],
     ["TopMetal1", 1034.200, 925.000],
@@ -101,6 +177,19 @@ sources.VDD = [
     ["TopMetal1", 1034.200, 1125.000],
     ["TopMetal1", 1034.200, 1225.000],
     ["TopMetal1", 1034.200, 1325.000],
+    ["TopMetal1", 1034.200, 1425.000],
+    ["TopMetal1", 1034.200, 1525.000],
+    ["TopMetal1", 1034.200, 1625.000],
+    ["TopMetal1", 1034.200, 1725.000],
+    ["TopMetal1", 1034.200, 1825.000],
+    ["TopMetal1", 1034.200, 1925.000],
+    ["TopMetal1", 1109.800, 25.000],
+    ["TopMetal1", 1109.800, 125.000],
+    ["TopMetal1", 1109.800, 225.000],
+    ["TopMetal1", 1109.800, 325.000],
+    ["TopMetal1", 1109.800, 425.000],
+    ["TopMetal1", 1109.800, 525.000],
+    ["TopMetal1", 1109.800, 625.000],
     ["TopMetal1", 1109.800, 725.000],
     ["TopMetal1", 1109.800, 825.000],
     ["TopMetal1", 1109.800, 925.000],
@@ -108,6 +197,12 @@ sources.VDD = [
     ["TopMetal1", 1109.800, 1125.000],
     ["TopMetal1", 1109.800, 1225.000],
     ["TopMetal1", 1109.800, 1325.000],
+    ["TopMetal1", 1109.800, 1425.000],
+    ["TopMetal1", 1109.800, 1525.000],
+    ["TopMetal1", 1109.800, 1625.000],
+    ["TopMetal1", 1109.800, 1725.000],
+    ["TopMetal1", 1109.800, 1825.000],
+    ["TopMetal1", 1109.800, 1925.000],
     ["TopMetal1", 1185.400, 25.000],
     ["TopMetal1", 1185.400, 125.000],
     ["TopMetal1", 1185.400, 225.000],
@@ -122,6 +217,12 @@ sources.VDD = [
     ["TopMetal1", 1185.400, 1125.000],
     ["TopMetal1", 1185.400, 1225.000],
     ["TopMetal1", 1185.400, 1325.000],
+    ["TopMetal1", 1185.400, 1425.000],
+    ["TopMetal1", 1185.400, 1525.000],
+    ["TopMetal1", 1185.400, 1625.000],
+    ["TopMetal1", 1185.400, 1725.000],
+    ["TopMetal1", 1185.400, 1825.000],
+    ["TopMetal1", 1185.400, 1925.000],
     ["TopMetal1", 1261.000, 25.000],
     ["TopMetal1", 1261.000, 125.000],
     ["TopMetal1", 1261.000, 225.000],
@@ -136,6 +237,12 @@ sources.VDD = [
     ["TopMetal1", 1261.000, 1125.000],
     ["TopMetal1", 1261.000, 1225.000],
     ["TopMetal1", 1261.000, 1325.000],
+    ["TopMetal1", 1261.000, 1425.000],
+    ["TopMetal1", 1261.000, 1525.000],
+    ["TopMetal1", 1261.000, 1625.000],
+    ["TopMetal1", 1261.000, 1725.000],
+    ["TopMetal1", 1261.000, 1825.000],
+    ["TopMetal1", 1261.000, 1925.000],
     ["TopMetal1", 1336.600, 25.000],
     ["TopMetal1", 1336.600, 125.000],
     ["TopMetal1", 1336.600, 225.000],
@@ -150,6 +257,12 @@ sources.VDD = [
     ["TopMetal1", 1336.600, 1125.000],
     ["TopMetal1", 1336.600, 1225.000],
     ["TopMetal1", 1336.600, 1325.000],
+    ["TopMetal1", 1336.600, 1425.000],
+    ["TopMetal1", 1336.600, 1525.000],
+    ["TopMetal1", 1336.600, 1625.000],
+    ["TopMetal1", 1336.600, 1725.000],
+    ["TopMetal1", 1336.600, 1825.000],
+    ["TopMetal1", 1336.600, 1925.000],
     ["TopMetal1", 1412.200, 25.000],
     ["TopMetal1", 1412.200, 125.000],
     ["TopMetal1", 1412.200, 225.000],
@@ -164,6 +277,12 @@ sources.VDD = [
     ["TopMetal1", 1412.200, 1125.000],
     ["TopMetal1", 1412.200, 1225.000],
     ["TopMetal1", 1412.200, 1325.000],
+    ["TopMetal1", 1412.200, 1425.000],
+    ["TopMetal1", 1412.200, 1525.000],
+    ["TopMetal1", 1412.200, 1625.000],
+    ["TopMetal1", 1412.200, 1725.000],
+    ["TopMetal1", 1412.200, 1825.000],
+    ["TopMetal1", 1412.200, 1925.000],
     ["TopMetal1", 1487.800, 25.000],
     ["TopMetal1", 1487.800, 125.000],
     ["TopMetal1", 1487.800, 225.000],
@@ -178,6 +297,12 @@ sources.VDD = [
     ["TopMetal1", 1487.800, 1125.000],
     ["TopMetal1", 1487.800, 1225.000],
     ["TopMetal1", 1487.800, 1325.000],
+    ["TopMetal1", 1487.800, 1425.000],
+    ["TopMetal1", 1487.800, 1525.000],
+    ["TopMetal1", 1487.800, 1625.000],
+    ["TopMetal1", 1487.800, 1725.000],
+    ["TopMetal1", 1487.800, 1825.000],
+    ["TopMetal1", 1487.800, 1925.000],
     ["TopMetal1", 1563.400, 25.000],
     ["TopMetal1", 1563.400, 125.000],
     ["TopMetal1", 1563.400, 225.000],
@@ -192,224 +317,189 @@ sources.VDD = [
     ["TopMetal1", 1563.400, 1125.000],
     ["TopMetal1", 1563.400, 1225.000],
     ["TopMetal1", 1563.400, 1325.000],
-    ["TopMetal1", 1639.000, 25.000],
-    ["TopMetal1", 1639.000, 125.000],
-    ["TopMetal1", 1639.000, 225.000],
-    ["TopMetal1", 1639.000, 325.000],
-    ["TopMetal1", 1639.000, 425.000],
-    ["TopMetal1", 1639.000, 525.000],
-    ["TopMetal1", 1639.000, 625.000],
-    ["TopMetal1", 1639.000, 725.000],
-    ["TopMetal1", 1639.000, 825.000],
-    ["TopMetal1", 1639.000, 925.000],
-    ["TopMetal1", 1639.000, 1025.000],
-    ["TopMetal1", 1639.000, 1125.000],
-    ["TopMetal1", 1639.000, 1225.000],
-    ["TopMetal1", 1639.000, 1325.000],
-    ["TopMetal1", 1714.600, 25.000],
-    ["TopMetal1", 1714.600, 125.000],
-    ["TopMetal1", 1714.600, 225.000],
-    ["TopMetal1", 1714.600, 325.000],
-    ["TopMetal1", 1714.600, 425.000],
-    ["TopMetal1", 1714.600, 525.000],
-    ["TopMetal1", 1714.600, 625.000],
-    ["TopMetal1", 1714.600, 725.000],
-    ["TopMetal1", 1714.600, 825.000],
-    ["TopMetal1", 1714.600, 925.000],
-    ["TopMetal1", 1714.600, 1025.000],
-    ["TopMetal1", 1714.600, 1125.000],
-    ["TopMetal1", 1714.600, 1225.000],
-    ["TopMetal1", 1714.600, 1325.000],
-    ["TopMetal1", 1790.200, 25.000],
-    ["TopMetal1", 1790.200, 125.000],
-    ["TopMetal1", 1790.200, 225.000],
-    ["TopMetal1", 1790.200, 325.000],
-    ["TopMetal1", 1790.200, 425.000],
-    ["TopMetal1", 1790.200, 525.000],
-    ["TopMetal1", 1790.200, 625.000],
-    ["TopMetal1", 1790.200, 725.000],
-    ["TopMetal1", 1790.200, 825.000],
-    ["TopMetal1", 1790.200, 925.000],
-    ["TopMetal1", 1790.200, 1025.000],
-    ["TopMetal1", 1790.200, 1125.000],
-    ["TopMetal1", 1790.200, 1225.000],
-    ["TopMetal1", 1790.200, 1325.000],
-    ["TopMetal1", 1865.800, 25.000],
-    ["TopMetal1", 1865.800, 125.000],
-    ["TopMetal1", 1865.800, 225.000],
-    ["TopMetal1", 1865.800, 325.000],
-    ["TopMetal1", 1865.800, 425.000],
-    ["TopMetal1", 1865.800, 525.000],
-    ["TopMetal1", 1865.800, 625.000],
-    ["TopMetal1", 1865.800, 725.000],
-    ["TopMetal1", 1865.800, 825.000],
-    ["TopMetal1", 1865.800, 925.000],
-    ["TopMetal1", 1865.800, 1025.000],
-    ["TopMetal1", 1865.800, 1125.000],
-    ["TopMetal1", 1865.800, 1225.000],
-    ["TopMetal1", 1865.800, 1325.000],
-    ["TopMetal1", 1941.400, 25.000],
-    ["TopMetal1", 1941.400, 125.000],
-    ["TopMetal1", 1941.400, 225.000],
-    ["TopMetal1", 1941.400, 325.000],
-    ["TopMetal1", 1941.400, 425.000],
-    ["TopMetal1", 1941.400, 525.000],
-    ["TopMetal1", 1941.400, 625.000],
-    ["TopMetal1", 1941.400, 725.000],
-    ["TopMetal1", 1941.400, 825.000],
-    ["TopMetal1", 1941.400, 925.000],
-    ["TopMetal1", 1941.400, 1025.000],
-    ["TopMetal1", 1941.400, 1125.000],
-    ["TopMetal1", 1941.400, 1225.000],
-    ["TopMetal1", 1941.400, 1325.000],
-    ["TopMetal1", 2017.000, 25.000],
-    ["TopMetal1", 2017.000, 125.000],
-    ["TopMetal1", 2017.000, 225.000],
-    ["TopMetal1", 2017.000, 325.000],
-    ["TopMetal1", 2017.000, 425.000],
-    ["TopMetal1", 2017.000, 525.000],
-    ["TopMetal1", 2017.000, 625.000],
-    ["TopMetal1", 2017.000, 725.000],
-    ["TopMetal1", 2017.000, 825.000],
-    ["TopMetal1", 2017.000, 925.000],
-    ["TopMetal1", 2017.000, 1025.000],
-    ["TopMetal1", 2017.000, 1125.000],
-    ["TopMetal1", 2017.000, 1225.000],
-    ["TopMetal1", 2017.000, 1325.000],
-    ["TopMetal1", 2092.600, 25.000],
-    ["TopMetal1", 2092.600, 125.000],
-    ["TopMetal1", 2092.600, 225.000],
-    ["TopMetal1", 2092.600, 325.000],
-    ["TopMetal1", 2092.600, 425.000],
-    ["TopMetal1", 2092.600, 525.000],
-    ["TopMetal1", 2092.600, 625.000],
-    ["TopMetal1", 2092.600, 725.000],
-    ["TopMetal1", 2092.600, 825.000],
-    ["TopMetal1", 2092.600, 925.000],
-    ["TopMetal1", 2092.600, 1025.000],
-    ["TopMetal1", 2092.600, 1125.000],
-    ["TopMetal1", 2092.600, 1225.000],
-    ["TopMetal1", 2092.600, 1325.000],
-    ["TopMetal1", 2168.200, 25.000],
-    ["TopMetal1", 2168.200, 125.000],
-    ["TopMetal1", 2168.200, 225.000],
-    ["TopMetal1", 2168.200, 325.000],
-    ["TopMetal1", 2168.200, 425.000],
-    ["TopMetal1", 2168.200, 525.000],
-    ["TopMetal1", 2168.200, 625.000],
-    ["TopMetal1", 2168.200, 725.000],
-    ["TopMetal1", 2168.200, 825.000],
-    ["TopMetal1", 2168.200, 925.000],
-    ["TopMetal1", 2168.200, 1025.000],
-    ["TopMetal1", 2168.200, 1125.000],
-    ["TopMetal1", 2168.200, 1225.000],
-    ["TopMetal1", 2168.200, 1325.000],
-    ["TopMetal1", 2243.800, 25.000],
-    ["TopMetal1", 2243.800, 125.000],
-    ["TopMetal1", 2243.800, 225.000],
-    ["TopMetal1", 2243.800, 325.000],
-    ["TopMetal1", 2243.800, 425.000],
-    ["TopMetal1", 2243.800, 525.000],
-    ["TopMetal1", 2243.800, 625.000],
-    ["TopMetal1", 2243.800, 725.000],
-    ["TopMetal1", 2243.800, 825.000],
-    ["TopMetal1", 2243.800, 925.000],
-    ["TopMetal1", 2243.800, 1025.000],
-    ["TopMetal1", 2243.800, 1125.000],
-    ["TopMetal1", 2243.800, 1225.000],
-    ["TopMetal1", 2243.800, 1325.000]
+    ["TopMetal1", 1563.400, 1425.000],
+    ["TopMetal1", 1563.400, 1525.000],
+    ["TopMetal1", 1563.400, 1625.000],
+    ["TopMetal1", 1563.400, 1725.000],
+    ["TopMetal1", 1563.400, 1825.000],
+    ["TopMetal1", 1563.400, 1925.000]
 ]
 sources.VSS = [
-    ["TopMetal1", 13.600, 775.000],
-    ["TopMetal1", 13.600, 875.000],
-    ["TopMetal1", 13.600, 975.000],
     ["TopMetal1", 13.600, 1075.000],
     ["TopMetal1", 13.600, 1175.000],
     ["TopMetal1", 13.600, 1275.000],
-    ["TopMetal1", 89.200, 775.000],
-    ["TopMetal1", 89.200, 875.000],
-    ["TopMetal1", 89.200, 975.000],
+    ["TopMetal1", 13.600, 1375.000],
+    ["TopMetal1", 13.600, 1475.000],
+    ["TopMetal1", 13.600, 1575.000],
+    ["TopMetal1", 13.600, 1675.000],
+    ["TopMetal1", 13.600, 1775.000],
+    ["TopMetal1", 13.600, 1875.000],
     ["TopMetal1", 89.200, 1075.000],
     ["TopMetal1", 89.200, 1175.000],
     ["TopMetal1", 89.200, 1275.000],
-    ["TopMetal1", 164.800, 775.000],
-    ["TopMetal1", 164.800, 875.000],
-    ["TopMetal1", 164.800, 975.000],
+    ["TopMetal1", 89.200, 1375.000],
+    ["TopMetal1", 89.200, 1475.000],
+    ["TopMetal1", 89.200, 1575.000],
+    ["TopMetal1", 89.200, 1675.000],
+    ["TopMetal1", 89.200, 1775.000],
+    ["TopMetal1", 89.200, 1875.000],
     ["TopMetal1", 164.800, 1075.000],
     ["TopMetal1", 164.800, 1175.000],
     ["TopMetal1", 164.800, 1275.000],
-    ["TopMetal1", 240.400, 775.000],
-    ["TopMetal1", 240.400, 875.000],
-    ["TopMetal1", 240.400, 975.000],
+    ["TopMetal1", 164.800, 1375.000],
+    ["TopMetal1", 164.800, 1475.000],
+    ["TopMetal1", 164.800, 1575.000],
+    ["TopMetal1", 164.800, 1675.000],
+    ["TopMetal1", 164.800, 1775.000],
+    ["TopMetal1", 164.800, 1875.000],
     ["TopMetal1", 240.400, 1075.000],
     ["TopMetal1", 240.400, 1175.000],
     ["TopMetal1", 240.400, 1275.000],
-    ["TopMetal1", 316.000, 775.000],
-    ["TopMetal1", 316.000, 875.000],
-    ["TopMetal1", 316.000, 975.000],
+    ["TopMetal1", 240.400, 1375.000],
+    ["TopMetal1", 240.400, 1475.000],
+    ["TopMetal1", 240.400, 1575.000],
+    ["TopMetal1", 240.400, 1675.000],
+    ["TopMetal1", 240.400, 1775.000],
+    ["TopMetal1", 240.400, 1875.000],
     ["TopMetal1", 316.000, 1075.000],
     ["TopMetal1", 316.000, 1175.000],
     ["TopMetal1", 316.000, 1275.000],
-    ["TopMetal1", 391.600, 775.000],
-    ["TopMetal1", 391.600, 875.000],
-    ["TopMetal1", 391.600, 975.000],
+    ["TopMetal1", 316.000, 1375.000],
+    ["TopMetal1", 316.000, 1475.000],
+    ["TopMetal1", 316.000, 1575.000],
+    ["TopMetal1", 316.000, 1675.000],
+    ["TopMetal1", 316.000, 1775.000],
+    ["TopMetal1", 316.000, 1875.000],
     ["TopMetal1", 391.600, 1075.000],
     ["TopMetal1", 391.600, 1175.000],
     ["TopMetal1", 391.600, 1275.000],
-    ["TopMetal1", 467.200, 775.000],
-    ["TopMetal1", 467.200, 875.000],
-    ["TopMetal1", 467.200, 975.000],
+    ["TopMetal1", 391.600, 1375.000],
+    ["TopMetal1", 391.600, 1475.000],
+    ["TopMetal1", 391.600, 1575.000],
+    ["TopMetal1", 391.600, 1675.000],
+    ["TopMetal1", 391.600, 1775.000],
+    ["TopMetal1", 391.600, 1875.000],
     ["TopMetal1", 467.200, 1075.000],
     ["TopMetal1", 467.200, 1175.000],
     ["TopMetal1", 467.200, 1275.000],
-    ["TopMetal1", 542.800, 775.000],
-    ["TopMetal1", 542.800, 875.000],
-    ["TopMetal1", 542.800, 975.000],
+    ["TopMetal1", 467.200, 1375.000],
+    ["TopMetal1", 467.200, 1475.000],
+    ["TopMetal1", 467.200, 1575.000],
+    ["TopMetal1", 467.200, 1675.000],
+    ["TopMetal1", 467.200, 1775.000],
+    ["TopMetal1", 467.200, 1875.000],
     ["TopMetal1", 542.800, 1075.000],
     ["TopMetal1", 542.800, 1175.000],
     ["TopMetal1", 542.800, 1275.000],
-    ["TopMetal1", 618.400, 775.000],
-    ["TopMetal1", 618.400, 875.000],
-    ["TopMetal1", 618.400, 975.000],
+    ["TopMetal1", 542.800, 1375.000],
+    ["TopMetal1", 542.800, 1475.000],
+    ["TopMetal1", 542.800, 1575.000],
+    ["TopMetal1", 542.800, 1675.000],
+    ["TopMetal1", 542.800, 1775.000],
+    ["TopMetal1", 542.800, 1875.000],
     ["TopMetal1", 618.400, 1075.000],
     ["TopMetal1", 618.400, 1175.000],
     ["TopMetal1", 618.400, 1275.000],
-    ["TopMetal1", 694.000, 775.000],
-    ["TopMetal1", 694.000, 875.000],
-    ["TopMetal1", 694.000, 975.000],
+    ["TopMetal1", 618.400, 1375.000],
+    ["TopMetal1", 618.400, 1475.000],
+    ["TopMetal1", 618.400, 1575.000],
+    ["TopMetal1", 618.400, 1675.000],
+    ["TopMetal1", 618.400, 1775.000],
+    ["TopMetal1", 618.400, 1875.000],
     ["TopMetal1", 694.000, 1075.000],
     ["TopMetal1", 694.000, 1175.000],
     ["TopMetal1", 694.000, 1275.000],
-    ["TopMetal1", 769.600, 775.000],
-    ["TopMetal1", 769.600, 875.000],
-    ["TopMetal1", 769.600, 975.000],
+    ["TopMetal1", 694.000, 1375.000],
+    ["TopMetal1", 694.000, 1475.000],
+    ["TopMetal1", 694.000, 1575.000],
+    ["TopMetal1", 694.000, 1675.000],
+    ["TopMetal1", 694.000, 1775.000],
+    ["TopMetal1", 694.000, 1875.000],
     ["TopMetal1", 769.600, 1075.000],
     ["TopMetal1", 769.600, 1175.000],
     ["TopMetal1", 769.600, 1275.000],
+    ["TopMetal1", 769.600, 1375.000],
+    ["TopMetal1", 769.600, 1475.000],
+    ["TopMetal1", 769.600, 1575.000],
+    ["TopMetal1", 769.600, 1675.000],
+    ["TopMetal1", 769.600, 1775.000],
+    ["TopMetal1", 769.600, 1875.000],
+    ["TopMetal1", 845.200, 75.000],
+    ["TopMetal1", 845.200, 175.000],
+    ["TopMetal1", 845.200, 275.000],
+    ["TopMetal1", 845.200, 375.000],
+    ["TopMetal1", 845.200, 475.000],
+    ["TopMetal1", 845.200, 575.000],
+    ["TopMetal1", 845.200, 675.000],
     ["TopMetal1", 845.200, 775.000],
     ["TopMetal1", 845.200, 875.000],
     ["TopMetal1", 845.200, 975.000],
     ["TopMetal1", 845.200, 1075.000],
     ["TopMetal1", 845.200, 1175.000],
     ["TopMetal1", 845.200, 1275.000],
+    ["TopMetal1", 845.200, 1375.000],
+    ["TopMetal1", 845.200, 1475.000],
+    ["TopMetal1", 845.200, 1575.000],
+    ["TopMetal1", 845.200, 1675.000],
+    ["TopMetal1", 845.200, 1775.000],
+    ["TopMetal1", 845.200, 1875.000],
+    ["TopMetal1", 920.800, 75.000],
+    ["TopMetal1", 920.800, 175.000],
+    ["TopMetal1", 920.800, 275.000],
+    ["TopMetal1", 920.800, 375.000],
+    ["TopMetal1", 920.800, 475.000],
+    ["TopMetal1", 920.800, 575.000],
+    ["TopMetal1", 920.800, 675.000],
     ["TopMetal1", 920.800, 775.000],
     ["TopMetal1", 920.800, 875.000],
     ["TopMetal1", 920.800, 975.000],
     ["TopMetal1", 920.800, 1075.000],
     ["TopMetal1", 920.800, 1175.000],
     ["TopMetal1", 920.800, 1275.000],
+    ["TopMetal1", 920.800, 1375.000],
+    ["TopMetal1", 920.800, 1475.000],
+    ["TopMetal1", 920.800, 1575.000],
+    ["TopMetal1", 920.800, 1675.000],
+    ["TopMetal1", 920.800, 1775.000],
+    ["TopMetal1", 920.800, 1875.000],
+    ["TopMetal1", 996.400, 75.000],
+    ["TopMetal1", 996.400, 175.000],
+    ["TopMetal1", 996.400, 275.000],
+    ["TopMetal1", 996.400, 375.000],
+    ["TopMetal1", 996.400, 475.000],
+    ["TopMetal1", 996.400, 575.000],
+    ["TopMetal1", 996.400, 675.000],
     ["TopMetal1", 996.400, 775.000],
     ["TopMetal1", 996.400, 875.000],
     ["TopMetal1", 996.400, 975.000],
     ["TopMetal1", 996.400, 1075.000],
     ["TopMetal1", 996.400, 1175.000],
     ["TopMetal1", 996.400, 1275.000],
+    ["TopMetal1", 996.400, 1375.000],
+    ["TopMetal1", 996.400, 1475.000],
+    ["TopMetal1", 996.400, 1575.000],
+    ["TopMetal1", 996.400, 1675.000],
+    ["TopMetal1", 996.400, 1775.000],
+    ["TopMetal1", 996.400, 1875.000],
+    ["TopMetal1", 1072.000, 75.000],
+    ["TopMetal1", 1072.000, 175.000],
+    ["TopMetal1", 1072.000, 275.000],
+    ["TopMetal1", 1072.000, 375.000],
+    ["TopMetal1", 1072.000, 475.000],
+    ["TopMetal1", 1072.000, 575.000],
+    ["TopMetal1", 1072.000, 675.000],
     ["TopMetal1", 1072.000, 775.000],
     ["TopMetal1", 1072.000, 875.000],
     ["TopMetal1", 1072.000, 975.000],
     ["TopMetal1", 1072.000, 1075.000],
     ["TopMetal1", 1072.000, 1175.000],
     ["TopMetal1", 1072.000, 1275.000],
+    ["TopMetal1", 1072.000, 1375.000],
+    ["TopMetal1", 1072.000, 1475.000],
+    ["TopMetal1", 1072.000, 1575.000],
+    ["TopMetal1", 1072.000, 1675.000],
+    ["TopMetal1", 1072.000, 1775.000],
+    ["TopMetal1", 1072.000, 1875.000],
     ["TopMetal1", 1147.600, 75.000],
     ["TopMetal1", 1147.600, 175.000],
     ["TopMetal1", 1147.600, 275.000],
@@ -423,6 +513,12 @@ sources.VSS = [
     ["TopMetal1", 1147.600, 1075.000],
     ["TopMetal1", 1147.600, 1175.000],
     ["TopMetal1", 1147.600, 1275.000],
+    ["TopMetal1", 1147.600, 1375.000],
+    ["TopMetal1", 1147.600, 1475.000],
+    ["TopMetal1", 1147.600, 1575.000],
+    ["TopMetal1", 1147.600, 1675.000],
+    ["TopMetal1", 1147.600, 1775.000],
+    ["TopMetal1", 1147.600, 1875.000],
     ["TopMetal1", 1223.200, 75.000],
     ["TopMetal1", 1223.200, 175.000],
     ["TopMetal1", 1223.200, 275.000],
@@ -436,6 +532,12 @@ sources.VSS = [
     ["TopMetal1", 1223.200, 1075.000],
     ["TopMetal1", 1223.200, 1175.000],
     ["TopMetal1", 1223.200, 1275.000],
+    ["TopMetal1", 1223.200, 1375.000],
+    ["TopMetal1", 1223.200, 1475.000],
+    ["TopMetal1", 1223.200, 1575.000],
+    ["TopMetal1", 1223.200, 1675.000],
+    ["TopMetal1", 1223.200, 1775.000],
+    ["TopMetal1", 1223.200, 1875.000],
     ["TopMetal1", 1298.800, 75.000],
     ["TopMetal1", 1298.800, 175.000],
     ["TopMetal1", 1298.800, 275.000],
@@ -449,6 +551,12 @@ sources.VSS = [
     ["TopMetal1", 1298.800, 1075.000],
     ["TopMetal1", 1298.800, 1175.000],
     ["TopMetal1", 1298.800, 1275.000],
+    ["TopMetal1", 1298.800, 1375.000],
+    ["TopMetal1", 1298.800, 1475.000],
+    ["TopMetal1", 1298.800, 1575.000],
+    ["TopMetal1", 1298.800, 1675.000],
+    ["TopMetal1", 1298.800, 1775.000],
+    ["TopMetal1", 1298.800, 1875.000],
     ["TopMetal1", 1374.400, 75.000],
     ["TopMetal1", 1374.400, 175.000],
     ["TopMetal1", 1374.400, 275.000],
@@ -462,6 +570,12 @@ sources.VSS = [
     ["TopMetal1", 1374.400, 1075.000],
     ["TopMetal1", 1374.400, 1175.000],
     ["TopMetal1", 1374.400, 1275.000],
+    ["TopMetal1", 1374.400, 1375.000],
+    ["TopMetal1", 1374.400, 1475.000],
+    ["TopMetal1", 1374.400, 1575.000],
+    ["TopMetal1", 1374.400, 1675.000],
+    ["TopMetal1", 1374.400, 1775.000],
+    ["TopMetal1", 1374.400, 1875.000],
     ["TopMetal1", 1450.000, 75.000],
     ["TopMetal1", 1450.000, 175.000],
     ["TopMetal1", 1450.000, 275.000],
@@ -475,6 +589,12 @@ sources.VSS = [
     ["TopMetal1", 1450.000, 1075.000],
     ["TopMetal1", 1450.000, 1175.000],
     ["TopMetal1", 1450.000, 1275.000],
+    ["TopMetal1", 1450.000, 1375.000],
+    ["TopMetal1", 1450.000, 1475.000],
+    ["TopMetal1", 1450.000, 1575.000],
+    ["TopMetal1", 1450.000, 1675.000],
+    ["TopMetal1", 1450.000, 1775.000],
+    ["TopMetal1", 1450.000, 1875.000],
     ["TopMetal1", 1525.600, 75.000],
     ["TopMetal1", 1525.600, 175.000],
     ["TopMetal1", 1525.600, 275.000],
@@ -488,121 +608,10 @@ sources.VSS = [
     ["TopMetal1", 1525.600, 1075.000],
     ["TopMetal1", 1525.600, 1175.000],
     ["TopMetal1", 1525.600, 1275.000],
-    ["TopMetal1", 1601.200, 75.000],
-    ["TopMetal1", 1601.200, 175.000],
-    ["TopMetal1", 1601.200, 275.000],
-    ["TopMetal1", 1601.200, 375.000],
-    ["TopMetal1", 1601.200, 475.000],
-    ["TopMetal1", 1601.200, 575.000],
-    ["TopMetal1", 1601.200, 675.000],
-    ["TopMetal1", 1601.200, 775.000],
-    ["TopMetal1", 1601.200, 875.000],
-    ["TopMetal1", 1601.200, 975.000],
-    ["TopMetal1", 1601.200, 1075.000],
-    ["TopMetal1", 1601.200, 1175.000],
-    ["TopMetal1", 1601.200, 1275.000],
-    ["TopMetal1", 1676.800, 75.000],
-    ["TopMetal1", 1676.800, 175.000],
-    ["TopMetal1", 1676.800, 275.000],
-    ["TopMetal1", 1676.800, 375.000],
-    ["TopMetal1", 1676.800, 475.000],
-    ["TopMetal1", 1676.800, 575.000],
-    ["TopMetal1", 1676.800, 675.000],
-    ["TopMetal1", 1676.800, 775.000],
-    ["TopMetal1", 1676.800, 875.000],
-    ["TopMetal1", 1676.800, 975.000],
-    ["TopMetal1", 1676.800, 1075.000],
-    ["TopMetal1", 1676.800, 1175.000],
-    ["TopMetal1", 1676.800, 1275.000],
-    ["TopMetal1", 1752.400, 75.000],
-    ["TopMetal1", 1752.400, 175.000],
-    ["TopMetal1", 1752.400, 275.000],
-    ["TopMetal1", 1752.400, 375.000],
-    ["TopMetal1", 1752.400, 475.000],
-    ["TopMetal1", 1752.400, 575.000],
-    ["TopMetal1", 1752.400, 675.000],
-    ["TopMetal1", 1752.400, 775.000],
-    ["TopMetal1", 1752.400, 875.000],
-    ["TopMetal1", 1752.400, 975.000],
-    ["TopMetal1", 1752.400, 1075.000],
-    ["TopMetal1", 1752.400, 1175.000],
-    ["TopMetal1", 1752.400, 1275.000],
-    ["TopMetal1", 1828.000, 75.000],
-    ["TopMetal1", 1828.000, 175.000],
-    ["TopMetal1", 1828.000, 275.000],
-    ["TopMetal1", 1828.000, 375.000],
-    ["TopMetal1", 1828.000, 475.000],
-    ["TopMetal1", 1828.000, 575.000],
-    ["TopMetal1", 1828.000, 675.000],
-    ["TopMetal1", 1828.000, 775.000],
-    ["TopMetal1", 1828.000, 875.000],
-    ["TopMetal1", 1828.000, 975.000],
-    ["TopMetal1", 1828.000, 1075.000],
-    ["TopMetal1", 1828.000, 1175.000],
-    ["TopMetal1", 1828.000, 1275.000],
-    ["TopMetal1", 1903.600, 75.000],
-    ["TopMetal1", 1903.600, 175.000],
-    ["TopMetal1", 1903.600, 275.000],
-    ["TopMetal1", 1903.600, 375.000],
-    ["TopMetal1", 1903.600, 475.000],
-    ["TopMetal1", 1903.600, 575.000],
-    ["TopMetal1", 1903.600, 675.000],
-    ["TopMetal1", 1903.600, 775.000],
-    ["TopMetal1", 1903.600, 875.000],
-    ["TopMetal1", 1903.600, 975.000],
-    ["TopMetal1", 1903.600, 1075.000],
-    ["TopMetal1", 1903.600, 1175.000],
-    ["TopMetal1", 1903.600, 1275.000],
-    ["TopMetal1", 1979.200, 75.000],
-    ["TopMetal1", 1979.200, 175.000],
-    ["TopMetal1", 1979.200, 275.000],
-    ["TopMetal1", 1979.200, 375.000],
-    ["TopMetal1", 1979.200, 475.000],
-    ["TopMetal1", 1979.200, 575.000],
-    ["TopMetal1", 1979.200, 675.000],
-    ["TopMetal1", 1979.200, 775.000],
-    ["TopMetal1", 1979.200, 875.000],
-    ["TopMetal1", 1979.200, 975.000],
-    ["TopMetal1", 1979.200, 1075.000],
-    ["TopMetal1", 1979.200, 1175.000],
-    ["TopMetal1", 1979.200, 1275.000],
-    ["TopMetal1", 2054.800, 75.000],
-    ["TopMetal1", 2054.800, 175.000],
-    ["TopMetal1", 2054.800, 275.000],
-    ["TopMetal1", 2054.800, 375.000],
-    ["TopMetal1", 2054.800, 475.000],
-    ["TopMetal1", 2054.800, 575.000],
-    ["TopMetal1", 2054.800, 675.000],
-    ["TopMetal1", 2054.800, 775.000],
-    ["TopMetal1", 2054.800, 875.000],
-    ["TopMetal1", 2054.800, 975.000],
-    ["TopMetal1", 2054.800, 1075.000],
-    ["TopMetal1", 2054.800, 1175.000],
-    ["TopMetal1", 2054.800, 1275.000],
-    ["TopMetal1", 2130.400, 75.000],
-    ["TopMetal1", 2130.400, 175.000],
-    ["TopMetal1", 2130.400, 275.000],
-    ["TopMetal1", 2130.400, 375.000],
-    ["TopMetal1", 2130.400, 475.000],
-    ["TopMetal1", 2130.400, 575.000],
-    ["TopMetal1", 2130.400, 675.000],
-    ["TopMetal1", 2130.400, 775.000],
-    ["TopMetal1", 2130.400, 875.000],
-    ["TopMetal1", 2130.400, 975.000],
-    ["TopMetal1", 2130.400, 1075.000],
-    ["TopMetal1", 2130.400, 1175.000],
-    ["TopMetal1", 2130.400, 1275.000],
-    ["TopMetal1", 2206.000, 75.000],
-    ["TopMetal1", 2206.000, 175.000],
-    ["TopMetal1", 2206.000, 275.000],
-    ["TopMetal1", 2206.000, 375.000],
-    ["TopMetal1", 2206.000, 475.000],
-    ["TopMetal1", 2206.000, 575.000],
-    ["TopMetal1", 2206.000, 675.000],
-    ["TopMetal1", 2206.000, 775.000],
-    ["TopMetal1", 2206.000, 875.000],
-    ["TopMetal1", 2206.000, 975.000],
-    ["TopMetal1", 2206.000, 1075.000],
-    ["TopMetal1", 2206.000, 1175.000],
-    ["TopMetal1", 2206.000, 1275.000]
+    ["TopMetal1", 1525.600, 1375.000],
+    ["TopMetal1", 1525.600, 1475.000],
+    ["TopMetal1", 1525.600, 1575.000],
+    ["TopMetal1", 1525.600, 1675.000],
+    ["TopMetal1", 1525.600, 1775.000],
+    ["TopMetal1", 1525.600, 1875.000]
 ]

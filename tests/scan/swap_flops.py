@@ -14,7 +14,8 @@ import scan_chains  # noqa: E402
 
 
 def clock_inverted(netlist, roles, instance):
-    """True where an odd number of inverters lies between the flop's clock pin and a port"""
+    """True where an odd number of inverters lies between the flop's clock pin and a port. A clock gate passes
+    its clock's edge unchanged, so the walk goes on from its clock input."""
     net = netlist.instances[instance]["pins"].get("CLK")
     inversions = 0
     for _ in range(64):
@@ -26,6 +27,9 @@ def clock_inverted(netlist, roles, instance):
         name, _ = driver
         if name == "assign":
             net = driver[1]
+            continue
+        if re.match(r"sg13g2_s?lgcp_", netlist.instances[name]["master"]):
+            net = netlist.instances[name]["pins"].get("CLK")
             continue
         role = roles.get(netlist.instances[name]["master"])
         if role is None:
