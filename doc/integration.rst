@@ -1,7 +1,7 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.0 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 040, which signed off release 3.0's layout for both parts and recorded its figures, and the release run @REL@ rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.0 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 040, which signed off release 3.0's layout for both parts and recorded its figures, and the release run 041 rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
 
 Changes in release 3.0
 ----------------------

@@ -522,7 +522,7 @@ The ECO path stays in the flow for the next change, with 2.0's layout as its bas
 
 These stages add cells on free sites, so they change the base layers. A metal-only change instead uses the spare cells, as section Spare cells describes. Release 1.4 did that with a stage of its own, ``flow/metal_eco.tcl``, and its checks (``make compare-eco``, ``make gds-xor``, ``make eco-paths``), which stay at commit ee9616c; the next metal-only change starts from them.
 
-A release laid out again from synthesis, as 1.3 and 2.0 are, keeps the outline, the pins and their order, the macro places and the power grid of the release before, while every other cell may move. ``make compare-releases`` builds the layout of release 1.4 from its commit ee9616c in a checkout of its own under ``build/release-1.4`` (``make metal-eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-1.4.sha256``. A build that already has that hash is reused. (At 1.3 the same target built release 1.2 from commit 732e048.) It then compares that layout with the new one, which ``FINAL`` names, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. A change of the outline, the rows, a pin's shape, layer or place in the pin order, a macro's place or the power grid fails it, and ``make compare-releases-fails`` shows that a pin moved by half a micron and a die one micron wider each fail.
+A release laid out again from synthesis on the same outline, as 1.3 and 2.0 were, keeps the outline, the pins and their order, the macro places and the power grid of the release before, while every other cell may move. Release 3.0 changes the outline, so ``make compare-releases`` holds it to release 2.0 where it must match and lists the rest. It builds the layout of release 2.0 from its commit edaf0e4 in a checkout of its own under ``build/release-2.0`` (``make eco THREADS=6``, about eight minutes) and fails unless its DEF has the SHA-256 kept in ``eco/release-2.0.sha256``. A build that already has that hash is reused. (At 2.0 the same target built release 1.4 from commit ee9616c, and at 1.3 release 1.2 from commit 732e048.) It then checks that ``rtl/`` and ``tb/`` equal 2.0's, compares the two layouts, and writes ``compare_releases.txt`` among the build's reports. Cells are paired by instance name and counted by kind (registers, logic, buffers, hold and delay cells, clock tree, diodes, ties and macros) as kept, moved, resized, added or removed, with the median, 90th percentile and largest distance moved, and the added and removed cells are listed by name. Fill is counted apart. After a new synthesis the numbered names of logic cells pair unrelated cells, so only the registers, clock gates, macros and named repair cells are compared in a meaningful way. The nets whose wiring changed are counted. Each signal pin must keep its name, direction, layer and shape and its place in the order along its edge, and the supply nets must stay; the outline, every pin's place, the macros' places and the grid are listed as changed by design. ``make compare-releases-fails`` shows that a pin shape made twice as wide and two neighbouring pins of the right edge swapped each fail.
 
 Placement by unit
 ^^^^^^^^^^^^^^^^^
@@ -895,7 +895,7 @@ The pins keep 2.0's edges and order. Their places follow the new outline:
      - y 995.2 to 1,097.3, 6 um apart
    * - top edge (y 1,950.48), over the right column
      - ``clk_apb``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata`` (buses from bit 0)
-     - x 1,318.8 to 1,591.0, 3.3 um apart
+     - x 1,319.3 to 1,591.0, 3.3 um apart
 
 The integration notes give every pin's coordinates. The clocks enter as in 2.0: ``clk_core`` on the right edge at the height where the arms meet, into a fixed ``sg13g2_buf_16`` beside the pin, ``rx_fclk`` between the third and fourth lanes on the notch's edge, and ``clk_apb`` at the start of the APB pins.
 

@@ -6,7 +6,19 @@ Each release of Dalry-ECA is built from its own commit, and its run records stay
 Release 3.0
 -----------
 
-Release 3.0 lays the function of 2.0 out again on an outline at most 1,600 um wide; the record of its release run follows it.
+Release 3.0 is a derivative for a narrower slot in the chip's next floorplan: the released 2.0 function, for both speed grades, laid out again from synthesis in an L at most 1,600 um wide with the same area, ports and targets. It was built and released at commit 3f518e8 by the release run 041 (``runs/041-release.rst``).
+
+- Outline. 1,599.36 x 1,950.48 um, the area frozen at RTL freeze within 0.011%, with the notch a quarter of the box at the lower left (specification, section Narrow floorplan (release 3.0)). The locked die-area goal of both parts is a range of 0.15% either way around 3,119,861 um2 from this release, so that an outline of another shape can snap to sites and rows.
+- Macros. Four two-port macros no longer fit one row of the top arm, so the eight banks stand in three rows from the top arm's left edge: rows A and B of three face channel A (101.5 um), and row C of two sits back to back under row B with its pins facing the lower strip. A corridor of 80.27 um between the second and third columns brings channel A's wires down to the bay, row C's empty third place, since the wall of rows B and C can be crossed by no signal layer. The single-port macro stays in the right arm's lower right. No macro is turned by 90 degrees.
+- Pins. Every port keeps its edge, its order along it, its layer and shape; the coordinates follow the outline (integration notes, section Outline and pins). ``make compare-releases`` builds release 2.0 from commit edaf0e4 against its SHA-256 and holds 3.0 to it there, and lists the outline, the pin places, the macro places and the grid as changed by design.
+- Function. ``rtl/`` and ``tb/`` equal 2.0's. No RTL changed, and ``make final-equivalence`` proves the final netlist equal to the RTL.
+- Review. One reviewer worked cases N1 to N5 through the floorplan before layout (``doc/design_review.rst``). The tracker stands up the right column so that its delay register stays within the 1,600 um that the bank address buses allow; spare reach is measured round the macros; the clock tree stage holds each macro's read registers at or after its clock, and ``make check-routed`` fails an offset outside 0 to 0.3 ns; the corridor is at least 80 um.
+- Layout. Runs 035 to 039 closed it (``runs/035-narrow-first.rst``, ``runs/036-narrow-closure.rst``): the corridor and its placement blockage, the spare groups by the channel their pins face, a delay buffer ahead of a read gate where a read path needs it, and the library's slew limit stated for the design after a reset net round the wall broke it (run 035). Run 040 recorded the figures on the release scripts, which rebuild run 039's layout byte for byte (``runs/040-record.rst``).
+- Path classes at 7.407 ns, slow corner: SRAM read +0.282 ns (2.0: +0.190), ``u_csr.lat`` to the tracker's product +0.642 ns (+0.529), the sequencer's multiply +0.736 ns (+0.556), the AFE lanes 0.838 / 0.641 ns beyond the 0.2 ns (0.887 / 0.617), the rotation +2.430 ns and the bank address +0.840 ns (``signoff/reports/path_classes-040.txt``).
+- Power. 25.66 mW at 135 MHz and 21.84 mW at 115 MHz on the workload, against 25.93 and 22.07 mW for 2.0; IR drop 0.12% and 0.10%.
+- Views. The abstract LEF describes the new L; Liberty at each corner, SPEF, netlist and the SDC of both parts were written from the new layout. The integration notes give the pin coordinates, the per-lane margins of both parts at both corners and the changes against 2.0, Liberty included.
+
+Not run, or not shown, at 3.0: the kit's extra DRC rules and its density rules, as at every release; a comparison of the timing models with flat timing in shift mode; a timing model per part; a fixed root buffer for ``rx_fclk``, whose pin capacitance rose to 126 fF on the new layout. The placement report's wire is the half-perimeter of each net's pins, which does not see the detours round the wall of macros.
 
 Release 2.0
 -----------
@@ -122,6 +134,11 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
      - Release run
      - Commit with its README and records
      - Last stage of its layout
+   * - 3.0
+     - 3f518e8
+     - 041
+     - the commit after it (README, release notes and run 041's record)
+     - ``make eco`` (``build/dalry_eca/eco.def``, SHA-256 ``143cc72ec817...``)
    * - 2.0
      - edaf0e4
      - 034
