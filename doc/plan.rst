@@ -314,6 +314,27 @@ for the rising and, with ``-clock_fall -add_delay``, the falling edge. The captu
 
 Port budgets. Every other budget counts from the mean clock arrival at the registers: ``tx_ref`` and ``tx_valid`` 4.3 ns in (the encoder is across the die), canceller ports 3.5 ns in and out, APB 9 ns in and out, in func ``test_mode`` and ``scan_en`` half a ``clk_core`` period and each scan port half the period of the clock whose register it meets (the specification's 50% of the port's clock), and every port 10 ns in shift. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF.
 
+Forwarded clock input (release 3.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The AFE window is given at the block's pins, so it holds only as long as the AFE's clock driver and its data drivers reach our pins with the same delay. The AFE builds them alike, and they stay alike only if they see alike loads. Each lane's pin drives one ``sg13g2_buf_4`` on the capture fence's first row, right above the pin, so a lane shows 4.2 to 4.4 fF. Up to release 3.0 the ``rx_fclk`` pin drove the first level of its tree directly: on the narrow layout that is seven buffers (four ``sg13g2_buf_16``, two ``sg13g2_buf_8`` and one ``sg13g2_buf_2``) over 42 fF of wire, 126 fF in all, about 30 times a lane's load. A driver's delay grows with its load, and a weak driver's grows fastest: at the slow corner an ``sg13g2_buf_1`` takes 0.11 ns into 4 fF and 0.64 ns into 126 fF, with a 0.8 ns edge. With clock and data drivers alike, the clock then reaches our pin later than the data by an amount that depends on the driver, and the margin table holds only for the ``sg13g2_buf_4`` that the constraints assume. On 3.0's layout (run 041) the least hold margin drops from 0.641 to 0.082 ns at the slow corner when an ``sg13g2_buf_1`` drives the clock and the lanes, and the least setup margin drops from 0.838 to 0.708 ns with an ``sg13g2_buf_16``.
+
+From release 3.1, ``rx_fclk`` enters through a fixed input buffer of its own, made and placed like a lane's:
+
+- The cell is the lanes' input buffer, ``sg13g2_buf_4``, found by query from the lanes' buffers, whose input shows 3.46, 3.70 and 3.99 fF in the slow, typical and fast Liberty.
+- It stands on the capture fence's first row, centred over the ``rx_fclk`` pin on the nearest free site, as each lane's buffer stands over its pin, and it joins the fence. It is named ``clkbuf_rx_fclk_input`` and fixed.
+- It drives the seven buffers of 3.0's first level. The tree below it is 3.0's, unchanged.
+
+The pin then sees the same cell through the same 2 um of wire as a lane, so its capacitance equals a lane's to within the difference of those short wires, at every corner, and must lie within 1 fF of the lanes' in each of the three timing models. The buffer takes the 126 fF that the AFE's driver used to see. At the slow corner it drives them in about 0.28 ns with a 0.22 ns edge, the edge that the constraints' ``sg13g2_buf_4`` gave the first level in 3.0.
+
+Why matched loads keep the drivers tracking. With equal loads, a clock driver and a data driver of the same kind have equal delays and give equal edges at our pins, so the driver's delay appears on both sides of every capture check and cancels. Behind the pins the clock and the lanes pass the same cell, whose delay follows its input edge alike whatever it drives: at the slow corner an ``sg13g2_buf_4`` takes 47 ps longer with a 97 ps input edge than with a 19 ps one, both at 1 fF and at 94 fF. What is left is the load mismatch, which the 1 fF bound keeps to about 5 ps for the weakest driver (an ``sg13g2_buf_1`` takes about 4.5 ps more per fF near 4 fF at the slow corner).
+
+Range of AFE drivers. The margin table holds for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving the clock and the six lanes. ``make check-routed`` times the lanes three times at both corners, for each part: with the constraints' ``sg13g2_buf_4``, with ``sg13g2_buf_1`` and with ``sg13g2_buf_16`` on ``rx_fclk`` and the lanes together. Each time every lane must keep its 0.2 ns on both sides and the six lanes must lie within 5 ps of one another, and under either end of the range each lane's margins must lie within 10 ps of the table's (the 5 ps of a 1 fF mismatch, and as much again for the rest of the residue). ``make check-routed-fails`` shows the check failing on sign-off's parasitics with the ``rx_fclk`` port's wire given the 126 fF of 3.0's first level, and on 3.0's own layout.
+
+Where the buffer enters. A scripted stage adds it to the routed database, after routing and ahead of the ECO stage (``flow/clock_input.tcl``). It takes the fill out, puts the buffer on its site, joins it between the port and the first level, legalizes with every other cell locked, routes the nets whose pins changed and puts the fill back. The ECO stage then times the result on extracted wires in every scene and repairs whatever fails, as it does after routing. So every stage up to routing stays 3.0's byte for byte, and every other cell keeps its place and every other wire its route, except where the router moves a neighbour's wire aside. Running the clock tree stage again from 3.0's placement would have put the buffer in ahead of the tree builder, but the builder, the timing repair behind it and the whole routing would then run again: the trees, thousands of repair buffers and every wire would come out new, and every closed path would have to close again, for a change to one net.
+
+What the stage moves. The buffer adds its own delay to every ``rx_fclk`` sink, about 0.28 ns at the slow corner, but the constraints' driver no longer sees 126 fF, which cost it about 0.16 ns, so the ``rx_fclk`` insertion grows by about 0.12 ns at the slow corner and 0.06 ns at the fast. Within the tree nothing changes, so skew and the half-cycle transfers keep their figures. The lanes' setup margins grow and their hold margins shrink by the same amount, from 0.838 and 0.641 ns to about 0.96 and 0.52 ns at the slow corner. The crossings to ``clk_core`` are bounded with ``-ignore_clock_latency`` and do not see the insertion, and their synchronizers are unchanged. The ``rx_rst_n`` port is timed against ``rx_fclk``, so the reset's recovery checks gain and its removal checks lose the same 0.1 ns or so, and the shortest ``rx_rst_n`` pulse that acts (section Resets) follows the reset nets, which do not change. In shift the ``test_rx_fclk`` tree is later by the same amount, which moves the ``rx_fclk`` ports' window in shift and the lockup latch's timing where chain 0 passes to ``clk_core``. The figures of the release run replace these estimates in section Changes of release 3.1.
+
 Speed grades
 ^^^^^^^^^^^^
 
@@ -897,7 +918,7 @@ The pins keep 2.0's edges and order. Their places follow the new outline:
      - ``clk_apb``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata`` (buses from bit 0)
      - x 1,319.3 to 1,591.0, 3.3 um apart
 
-The integration notes give every pin's coordinates. The clocks enter as in 2.0: ``clk_core`` on the right edge at the height where the arms meet, into a fixed ``sg13g2_buf_16`` beside the pin, ``rx_fclk`` between the third and fourth lanes on the notch's edge, and ``clk_apb`` at the start of the APB pins.
+The integration notes give every pin's coordinates. The clocks enter as in 2.0: ``clk_core`` on the right edge at the height where the arms meet, into a fixed ``sg13g2_buf_16`` beside the pin, ``rx_fclk`` between the third and fourth lanes on the notch's edge, from release 3.1 into a fixed ``sg13g2_buf_4`` above the pin (section Forwarded clock input (release 3.1)), and ``clk_apb`` at the start of the APB pins.
 
 Grid, spares and scan
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1119,7 +1140,7 @@ The touched nets, 47 of them with the 15 new ones, lose their wires and are rout
 Clock trees
 -----------
 
-Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 019, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``; section Changes of release 2.0 gives how 2.0's trees differ.
+Each clock has a buffer tree of its own, built by the clock tree stage after placement and before timing repair, from the kit's buffers ``sg13g2_buf_1`` to ``sg13g2_buf_16``. ``clk_core`` enters on the right edge at the height where the two arms meet, ``rx_fclk`` on the notch's upper edge between the third and fourth AFE lanes, through a fixed input buffer from release 3.1, and ``clk_apb`` on the top edge above the right column. A fixed ``sg13g2_buf_16`` stands on the row beside the ``clk_core`` pin, at (2,265.1, 684.2) um, and the tree is built from its output, so the port drives 17 to 19 fF (pin and 1 um of wire) wherever placement puts the rest of the tree. The ``clk_core`` tree runs through 150 clock gates and builds a branch below each, balanced against the rest of the tree. The figures below are those of the release run 019, measured on the routed layout with sign-off's extracted parasitics by ``scripts/clock_report.tcl``; section Changes of release 2.0 gives how 2.0's trees differ.
 
 .. list-table::
    :header-rows: 1
