@@ -69,7 +69,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture units-picture views check-routed check-routed-fails path-classes hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
+.PHONY: all synth floorplan pdn place cts route clock-input eco gds picture units-picture views check-routed check-routed-fails path-classes hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
 all: place
 
 # The 135 MHz part's design file for sign-off: design.json with that part's clk_core and rx_fclk period, and
@@ -87,7 +87,7 @@ design-135: $(DESIGN_135)
 
 # Every layout stage, and whatever builds on it, runs at the layout's period
 $(BUILD)/synth/synth.v $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/place.def $(BUILD)/cts.def $(BUILD)/route.def \
-	$(BUILD)/eco.def: export CORE_PERIOD := $(LAYOUT_PERIOD)
+	$(BUILD)/clock_input.def $(BUILD)/eco.def: export CORE_PERIOD := $(LAYOUT_PERIOD)
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
@@ -138,9 +138,17 @@ $(BUILD)/route.def: $(BUILD)/route.stamp
 	@grep -E '^(route:|wns|tns|worst slack|Design area)' $(REPORTS)/route.log
 route: $(BUILD)/route.def
 
+# The forwarded clock's input buffer, added to the routed design
+$(BUILD)/clock_input.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$(BUILD)/route.odb flow/clock_input.tcl flow/layout_changes.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+$(BUILD)/clock_input.def: $(BUILD)/clock_input.stamp
+	$(call layout,clock_input) > $(REPORTS)/clock_input.log 2>&1 || { tail -20 $(REPORTS)/clock_input.log; exit 1; }
+	@grep '^clock_input:' $(REPORTS)/clock_input.log
+clock-input: $(BUILD)/clock_input.def
+
 # ECO on the routed design: what extracted timing still fails in any scene is repaired and routed again
-$(BUILD)/eco.stamp: $(BUILD)/route.def FORCE
-	$(call stamp,$(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
+$(BUILD)/eco.stamp: $(BUILD)/clock_input.def FORCE
+	$(call stamp,$(BUILD)/clock_input.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/layout_changes.tcl $(FLOW_COMMON),$(ROUTER_VERSION) CORE_PERIOD=$(LAYOUT_PERIOD))
 $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	$(call layout,eco) > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 	@grep '^eco:' $(REPORTS)/eco.log

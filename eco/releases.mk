@@ -1,13 +1,14 @@
-# The new release's layout against release 2.0's, the last on the wide outline: what moved, was resized, added
-# or removed is counted; the port names, pin layers and shapes and the order along each edge must stay, while the
-# outline, pin places, macro places and grid are listed as changed by design.
-PREVIOUS_RELEASE := 2.0
-PREVIOUS_COMMIT := edaf0e4
+# The new release's layout against release 3.0's, whose routed database it changes: the outline, the ports'
+# names, pin layers, shapes and places, the macros and the grid must stay, and every cell added, removed, moved
+# or resized is listed. The stages ahead of the clock input stage must give 3.0's files byte for byte.
+PREVIOUS_RELEASE := 3.0
+PREVIOUS_COMMIT := 3f518e8
 PREVIOUS_TARGET := eco
-PREVIOUS_DEF := build/release-2.0/build/$(DESIGN)/eco.def
-COMPARE_MODE := outline
+PREVIOUS_DEF := build/release-3.0/build/$(DESIGN)/eco.def
+COMPARE_MODE := 1
 PREVIOUS := build/release-$(PREVIOUS_RELEASE)
 PREVIOUS_SHA256 := eco/release-$(PREVIOUS_RELEASE).sha256
+UNCHANGED_STAGES := place.def cts.def route.def
 
 # The previous release from its own commit in a checkout of its own. Its router repeats the layout byte for byte
 # only at six threads, so THREADS does not apply. The inner make is a plain make with this make's flags and
@@ -26,27 +27,41 @@ previous-release:
 	if $(previous_hash_ok); then echo "previous-release: $(PREVIOUS_DEF) is the layout of release $(PREVIOUS_RELEASE)"; \
 	else echo "FAIL: $(PREVIOUS_DEF) is not the layout of release $(PREVIOUS_RELEASE) ($(PREVIOUS_SHA256))"; exit 1; fi
 
+# same_stages FOLDER: the files of the stages ahead of the change in FOLDER against the previous release's
+same_stages = for stage in $(UNCHANGED_STAGES); do \
+		test -f $(1)/$$stage -a -f $(dir $(PREVIOUS_DEF))$$stage || { echo "FAIL: no $$stage in $(1) or $(dir $(PREVIOUS_DEF))"; exit 1; }; \
+		cmp -s $(1)/$$stage $(dir $(PREVIOUS_DEF))$$stage || { echo "FAIL: $(1)/$$stage differs from release $(PREVIOUS_RELEASE)'s"; exit 1; }; \
+	done; echo "compare-releases: $(UNCHANGED_STAGES) in $(1) equal release $(PREVIOUS_RELEASE)'s byte for byte"
+
 # Whatever FINAL names is the new release
 compare-releases: previous-release $(FINAL).def
 	@mkdir -p $(REPORTS)
 	@git diff --quiet $(PREVIOUS_COMMIT) -- rtl tb \
 		|| { echo "FAIL: rtl/ or tb/ differ from release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT))"; exit 1; }
 	@echo "compare-releases: rtl/ and tb/ equal those of release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)); make final-equivalence proves the netlist against rtl/"
+	@$(call same_stages,$(BUILD))
 	$(call compare_layouts,$(PREVIOUS_DEF),$(FINAL).def,$(REPORTS)/compare_releases.txt,$(COMPARE_MODE)) \
 		|| { tail -3 $(REPORTS)/compare_releases.txt.log; grep '^FAIL' $(REPORTS)/compare_releases.txt; exit 1; }
-	@sed '/^compare_layouts: [PF]A/q' $(REPORTS)/compare_releases.txt
+	@cat $(REPORTS)/compare_releases.txt
 
 # The same on two spoiled copies of the new layout, each of which must fail: the first signal pin's shape twice
-# as wide, and the two lowest pins of the right edge swapped
+# as wide, and the two lowest pins of the right edge swapped; and the stages' files with one byte changed in the
+# last of them
 compare-releases-fails: previous-release $(FINAL).def
 	@mkdir -p $(REPORTS)
 	python3 scripts/spoil_def.py --widen-pin $(FINAL).def $(BUILD)/release_spoiled_pin.def
 	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_pin.def,$(REPORTS)/compare_releases_spoiled_pin.txt,$(COMPARE_MODE))
-	grep '^FAIL pins: .* changed its direction, layer or shape' $(REPORTS)/compare_releases_spoiled_pin.txt
+	grep '^FAIL pins: ' $(REPORTS)/compare_releases_spoiled_pin.txt
 	python3 scripts/spoil_def.py --swap-pins $(FINAL).def $(BUILD)/release_spoiled_order.def
 	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_order.def,$(REPORTS)/compare_releases_spoiled_order.txt,$(COMPARE_MODE))
-	grep '^FAIL pins: order along the right edge' $(REPORTS)/compare_releases_spoiled_order.txt
+	grep '^FAIL pins' $(REPORTS)/compare_releases_spoiled_order.txt
 	rm -f $(BUILD)/release_spoiled_pin.def $(BUILD)/release_spoiled_order.def
+	rm -rf $(BUILD)/release_spoiled_stages && mkdir -p $(BUILD)/release_spoiled_stages
+	for stage in $(UNCHANGED_STAGES); do cp $(BUILD)/$$stage $(BUILD)/release_spoiled_stages/; done
+	sed -i '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' $(BUILD)/release_spoiled_stages/$(lastword $(UNCHANGED_STAGES))
+	! ( $(call same_stages,$(BUILD)/release_spoiled_stages) ) > $(REPORTS)/compare_releases_spoiled_stages.txt
+	grep '^FAIL: .*$(lastword $(UNCHANGED_STAGES)) differs' $(REPORTS)/compare_releases_spoiled_stages.txt
+	rm -rf $(BUILD)/release_spoiled_stages
 
 # Each unit's centroid and wire length against the previous release's layout, at placement
 placement-report: previous-release $(BUILD)/place.def

@@ -1,10 +1,12 @@
-# ECO on the routed design: extracted timing in every scene, repair of what fails, incremental routing.
+# ECO on the routed design with its clock input: extracted timing in every scene, repair of what fails,
+# incremental routing.
 
 set started [clock seconds]
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] layout_changes.tcl]
 read_kit_lef
 read_kit_corners
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/clock_input.odb
 set_layers
 set_dont_use $repair_dont_use
 set ::clock_tree_built 1
@@ -67,64 +69,6 @@ proc report_violations {file} {
         report_check_types -scenes [get_name $scene] -violators -max_delay -min_delay -max_slew -max_capacitance \
             -max_fanout -digits 3 >> $file
     }
-}
-
-# Cells by name with master, place and orientation, fill apart; signal nets by their pins and wire code
-proc cell_snapshot {} {
-    global block
-    set cells {}
-    set fill {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_fill* $master]} {
-            dict set fill [list $master [$inst getLocation]] 1
-        } else {
-            dict set cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
-        }
-    }
-    return [list $cells $fill]
-}
-proc net_snapshot {} {
-    global block
-    set nets {}
-    set wires {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set code {}
-        for {set index 0} {$index < [$wire count]} {incr index} {
-            lappend code [$wire getOpcode $index] [$wire getData $index]
-        }
-        dict set wires [$net getName] $code
-    }
-    return [list $nets $wires]
-}
-
-# Keys of one dict that the other lacks
-proc missing {from in} {
-    lmap key [dict keys $from] { if {[dict exists $in $key]} continue; set key }
-}
-
-# Router markers of a detailed routing report, by kind, nets and place
-proc router_markers {file} {
-    set markers {}
-    set report [open $file]
-    while {[gets $report line] >= 0} {
-        set line [string trim $line]
-        if {[string match "violation type:*" $line]} {
-            set marker $line
-        } elseif {[string match "srcs:*" $line]} {
-            lappend marker $line
-        } elseif {[string match "bbox =*" $line]} {
-            dict incr markers [lappend marker $line]
-        }
-    }
-    close $report
-    return $markers
 }
 
 # Timing before
@@ -226,8 +170,8 @@ if {$changed > 0} {
     puts "eco: $antenna_count antenna violations"
     set markers [router_markers $reports/eco_drc.rpt]
     set marker_count [tcl::mathop::+ 0 {*}[dict values $markers]]
-    set new_markers [llength [missing $markers [router_markers $reports/route_drc.rpt]]]
-    puts "eco: $marker_count router markers, $new_markers of them not left by the routing stage, at\
+    set new_markers [llength [missing $markers [router_markers $reports/clock_input_drc.rpt]]]
+    puts "eco: $marker_count router markers, $new_markers of them not left by the clock input stage, at\
         [expr {[clock seconds] - $started}] s"
 
     # Nets whose wires the router changed, listed or not
@@ -260,7 +204,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 
 # Report of the change
 set report [open $reports/eco.rpt w]
-puts $report "ECO of $::env(RESULTS)/route.odb"
+puts $report "ECO of $::env(RESULTS)/clock_input.odb"
 if {$changed == 0} {
     puts $report "No change: no cell was added, resized, removed or moved, and the routing was not touched."
 } else {
@@ -269,7 +213,7 @@ if {$changed == 0} {
     puts $report "Nets routed again: [llength $rerouted]; wires changed on [llength $rewired] nets,\
         [llength $unlisted] of them not routed again but moved aside by the router"
     puts $report "Fill cells taken out: $fill_removed; put in: $fill_inserted"
-    puts $report "Router markers: $marker_count, of which $new_markers not left by the routing stage"
+    puts $report "Router markers: $marker_count, of which $new_markers not left by the clock input stage"
     puts $report "Antenna violations: $antenna_count"
     foreach {label names} [list added $added resized $resized moved $moved] {
         foreach name [lsort $names] {

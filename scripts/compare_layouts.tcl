@@ -252,11 +252,14 @@ proc release_cells {base eco} {
         append line [format " %8.2f %8.2f %8.2f" [rank $sorted 0.5] [rank $sorted 0.9] [rank $sorted 1.0]]
         say $line
     }
-    set largest [lmap move [lrange [lsort -real -decreasing -index 0 $moves] 0 19] {
+    # On a new outline every cell moves and the twenty largest moves stand for them; otherwise each is listed
+    global new_outline
+    set shown [expr {$new_outline ? 19 : "end"}]
+    set largest [lmap move [lrange [lsort -real -decreasing -index 0 $moves] 0 $shown] {
         lassign $move distance name from to
         format "  moved %-60s %9.2f  %s -> %s" $name $distance $from $to
     }]
-    set details [concat [list "" "Largest moves (um, previous -> new place and orientation):"] \
+    set details [concat [list "" "[expr {$new_outline ? "Largest moves" : "Moves"}] (um, previous -> new place and orientation):"] \
         [expr {[llength $largest] ? $largest : {{  none}}}] [list "" "Cells resized, removed and added:"] $resizes $details]
 }
 
