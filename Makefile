@@ -278,37 +278,59 @@ check_clock_tree = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) REPORT=$(absp
 	openroad -threads $(THREADS) -exit -no_init scripts/check_clock_tree.tcl > $(3).log 2>&1
 afe_margins = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) CORNER=$(3) ROWS=$(abspath $(4)) \
 	openroad -threads $(THREADS) -exit -no_init scripts/afe_margins.tcl > $(4).log 2>&1
-# afe_spread TABLE: the six lanes' margins must lie within 5 ps of one another on each side at each corner
-afe_spread = awk '$$1 ~ /^afe_data/ { for (side = 3; side <= 4; side++) { name = (side == 3) ? "setup" : "hold"; \
-	key = $$2 " " name; value = $$side + 0; if (!(key in low) || value < low[key]) low[key] = value; \
-	if (!(key in high) || value > high[key]) high[key] = value } } \
-	END { count = 0; for (key in low) count++; bad = count != 4; for (key in low) { spread = 1000 * (high[key] - low[key]); \
-	verdict = (spread > 5.5) ? " FAIL, over 5 ps" : ""; printf "afe lanes: %s spread %.0f ps%s\n", key, spread, verdict; \
-	if (spread > 5.5) bad = 1 } exit bad }' $(1)
+# afe_spread ROWS: under each driver at each corner the six lanes' margins must lie within 5 ps of one another on
+# each side. Every one of the 12 groups must hold six lanes, so a missing row fails too.
+afe_spread = awk '$$1 ~ /^afe_data/ { for (side = 4; side <= 5; side++) { key = $$2 " " $$3 " " ((side == 4) ? "setup" : "hold"); \
+	if (!(key in lanes)) order[++groups] = key; lanes[key]++; value = $$side + 0; \
+	if (!(key in low) || value < low[key]) low[key] = value; if (!(key in high) || value > high[key]) high[key] = value } } \
+	END { bad = groups != 12; if (bad) printf "afe lanes: FAIL, %d driver and side groups, expected 12\n", groups; \
+	for (group = 1; group <= groups; group++) { key = order[group]; spread = 1000 * (high[key] - low[key]); \
+	verdict = (spread > 5.5) ? " FAIL, over 5 ps" : (lanes[key] != 6) ? " FAIL, " lanes[key] " lanes" : ""; \
+	printf "afe lanes: %-27s spread %.0f ps%s\n", key, spread, verdict; if (verdict != "") bad = 1 } exit bad }' $(1)
 # They judge the layout that sign-off last read, so they rebuild nothing.
 check-routed:
 	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
 	PLACED_DEF=$(ROUTED_DEF) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_routed.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|PASS utilization|check_floorplan)' $(REPORTS)/check_floorplan_routed.log; \
 	$(call check_clock_tree,$(FINAL).def,$(SLOW_SPEF),$(REPORTS)/clock_tree.rpt) || status=1; cat $(REPORTS)/clock_tree.rpt; \
+	rm -f $(REPORTS)/afe_$(PART)_slow.tsv $(REPORTS)/afe_$(PART)_fast.tsv; \
 	$(call afe_margins,$(FINAL).def,$(SLOW_SPEF),slow,$(REPORTS)/afe_$(PART)_slow.tsv) || status=1; \
 	$(call afe_margins,$(FINAL).def,$(FAST_SPEF),fast,$(REPORTS)/afe_$(PART)_fast.tsv) || status=1; \
+	cat $(REPORTS)/afe_$(PART)_slow.tsv $(REPORTS)/afe_$(PART)_fast.tsv > $(REPORTS)/afe_$(PART).tsv || status=1; \
+	$(call afe_spread,$(REPORTS)/afe_$(PART).tsv) > $(REPORTS)/afe_$(PART)_spread.txt || status=1; \
+	passed=$$(grep '^afe_data.* PASS$$' $(REPORTS)/afe_$(PART).tsv | awk '{ print $$1, $$2, $$3 }' | sort -u | wc -l); \
+	verdict=""; test $$passed -eq 36 || { status=1; verdict=" FAIL, all must"; }; \
+	echo "afe rows: $$passed of 36 pass$$verdict" >> $(REPORTS)/afe_$(PART)_spread.txt; \
 	mkdir -p $(VIEWS); \
-	{ echo "AFE window margin per lane, $(PART) MHz part (period $(CORE_PERIOD) ns), ns of slack beyond the 0.2 ns that the"; \
-	  echo "constraints keep (worst of both edges)."; \
-	  echo "Written by make check-routed (scripts/afe_margins.tcl) from the routed layout and sign-off's parasitics."; \
-	  printf '%-12s %-5s %8s %8s  %-4s %s\n' lane corner setup hold "" "worst setup / hold endpoint"; \
-	  cat $(REPORTS)/afe_$(PART)_slow.tsv $(REPORTS)/afe_$(PART)_fast.tsv; } > $(VIEWS)/afe_margins_$(PART).txt \
+	{ echo "AFE window margin per lane, $(PART) MHz part (period $(CORE_PERIOD) ns), under three AFE drivers, each driving rx_fclk"; \
+	  echo "and the six lanes together. Written by make check-routed (scripts/afe_margins.tcl) from the routed layout and"; \
+	  echo "sign-off's parasitics, one timing session per corner."; \
+	  echo; \
+	  echo "driver     the AFE's driver cell, with * on the constraints' own. sg13g2_buf_1 and sg13g2_buf_16 are the ends"; \
+	  echo "           of the range that the table must hold for."; \
+	  echo "slack      worst setup and hold slack in ns over the rising- and falling-edge captures, beyond the 0.2 ns that"; \
+	  echo "           the constraints keep."; \
+	  echo "shift      slack in ps less the same lane's slack under the constraints' driver at the same corner."; \
+	  echo "endpoint   the capture register pin of the worst setup and the worst hold path."; \
+	  echo; \
+	  echo "A row passes when both slacks are 0 or more and, at either end of the range, both shifts lie within 10 ps."; \
+	  echo "A failing row names the rule it breaks. Under each driver at each corner the six lanes must also lie within"; \
+	  echo "5 ps of one another on each side (the spread lines at the end). All 36 rows must be present and pass."; \
+	  echo; \
+	  printf '%-12s %-5s %-14s %15s %17s  %s\n' "" "" "" "slack, ns" "shift, ps" "endpoint"; \
+	  printf '%-12s %-5s %-14s %7s %7s %8s %8s  %-37s %-37s %s\n' lane corner driver setup hold setup hold setup hold verdict; \
+	  cat $(REPORTS)/afe_$(PART).tsv; echo; cat $(REPORTS)/afe_$(PART)_spread.txt; } > $(VIEWS)/afe_margins_$(PART).txt \
 		|| status=1; \
 	cat $(VIEWS)/afe_margins_$(PART).txt; cp $(VIEWS)/afe_margins_$(PART).txt signoff/reports/afe_margins_$(PART).txt; \
-	test $$(grep -c PASS $(VIEWS)/afe_margins_$(PART).txt) -eq 12 || status=1; \
-	$(call afe_spread,$(VIEWS)/afe_margins_$(PART).txt) || status=1; \
 	exit $$status
 
 # The same checks on spoiled inputs, each of which must fail: a layout grown by a tenth on each side
 # (utilization), a read register moved 300 um from its SRAM, the clock wire into one SRAM made 200 times heavier
 # (insertion and skew), the read clock wire of bank 0's SRAM made 10 times heavier (its read registers then
-# clocked ahead of it), and one AFE lane's wire made 300 times heavier (setup at that lane)
+# clocked ahead of it), one AFE lane's wire made 300 times heavier (setup at that lane), and the rx_fclk port
+# given the 126 fF of 3.0's first tree level (the AFE drivers' range). The 126 fF are added as one lumped
+# capacitance at the port rather than by scaling the net, because from 3.1 the port's wire to its input buffer is
+# too short to scale to that load. They come on top of the buffer's pin, about 4 fF more.
 check-routed-fails:
 	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
 	python3 scripts/spoil_def.py --grow $(FINAL).def $(BUILD)/grown.def
@@ -328,6 +350,9 @@ check-routed-fails:
 	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(BUILD)/afe_spoiled.spef 300 --net 'afe_data[2]'
 	! $(call afe_margins,$(FINAL).def,$(BUILD)/afe_spoiled.spef,slow,$(REPORTS)/afe_spoiled.tsv)
 	grep 'FAIL' $(REPORTS)/afe_spoiled.tsv
+	python3 scripts/spoil_spef.py $(SLOW_SPEF) $(BUILD)/fclk_load_spoiled.spef --net rx_fclk --add-cap 126
+	! $(call afe_margins,$(FINAL).def,$(BUILD)/fclk_load_spoiled.spef,slow,$(REPORTS)/afe_fclk_load_spoiled.tsv)
+	grep 'FAIL.*shift over 10 ps' $(REPORTS)/afe_fclk_load_spoiled.tsv
 
 # The worst setup path of each path class, split as the plan's timing budgets are, and the clk_core endpoints
 # by setup slack, at both corners on sign-off's parasitics. It is a report: it fails only where a class finds
