@@ -329,7 +329,7 @@ The pin then sees the same cell through the same 2 um of wire as a lane, so its 
 
 Why matched loads keep the drivers tracking. With equal loads, a clock driver and a data driver of the same kind have equal delays and give equal edges at our pins, so the driver's delay appears on both sides of every capture check and cancels. Behind the pins the clock and the lanes pass the same cell, whose delay follows its input edge alike whatever it drives: at the slow corner an ``sg13g2_buf_4`` takes 47 ps longer with a 97 ps input edge than with a 19 ps one, both at 1 fF and at 94 fF. What is left is the load mismatch, which the 1 fF bound keeps to about 5 ps for the weakest driver (an ``sg13g2_buf_1`` takes about 4.5 ps more per fF near 4 fF at the slow corner).
 
-Range of AFE drivers. The margin table holds for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving the clock and the six lanes. ``make check-routed`` times the lanes three times at both corners, for each part: with the constraints' ``sg13g2_buf_4``, with ``sg13g2_buf_1`` and with ``sg13g2_buf_16`` on ``rx_fclk`` and the lanes together. Each time every lane must keep its 0.2 ns on both sides and the six lanes must lie within 5 ps of one another, and under either end of the range each lane's margins must lie within 10 ps of the table's (the 5 ps of a 1 fF mismatch, and as much again for the rest of the residue). ``make check-routed-fails`` shows the check failing on sign-off's parasitics with the ``rx_fclk`` port's wire given the 126 fF of 3.0's first level, and on 3.0's own layout.
+Range of AFE drivers. The margin table holds for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving the clock and the six lanes. ``make check-routed`` times the lanes three times at both corners, for each part: with the constraints' ``sg13g2_buf_4``, with ``sg13g2_buf_1`` and with ``sg13g2_buf_16`` on ``rx_fclk`` and the lanes together. Each time every lane must keep its 0.2 ns on both sides and the six lanes must lie within 5 ps of one another, and under either end of the range each lane's margins must lie within 10 ps of the table's (the 5 ps of a 1 fF mismatch, and as much again for the rest of the residue). ``make check-routed-fails`` shows the check failing on sign-off's parasitics with 126 fF, the load of 3.0's first level, added at the ``rx_fclk`` port. Run on 3.0's own layout, where the port still drives that level, the check fails as well.
 
 Where the buffer enters. A scripted stage adds it to the routed database, after routing and ahead of the ECO stage (``flow/clock_input.tcl``). It takes the fill out, puts the buffer on its site, joins it between the port and the first level, legalizes with every other cell locked, routes the nets whose pins changed and puts the fill back. The ECO stage then times the result on extracted wires in every scene and repairs whatever fails, as it does after routing. So every stage up to routing stays 3.0's byte for byte, and every other cell keeps its place and every other wire its route, except where the router moves a neighbour's wire aside. Running the clock tree stage again from 3.0's placement would have put the buffer in ahead of the tree builder, but the builder, the timing repair behind it and the whole routing would then run again: the trees, thousands of repair buffers and every wire would come out new, and every closed path would have to close again, for a change to one net.
 
