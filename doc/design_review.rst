@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. Release 3.0 added cases N1 to N5 from a review of the narrow floorplan before its layout, by one reviewer who read only the statement of work, the architecture plan and the specification. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. Release 3.0 added cases N1 to N5 from a review of the narrow floorplan before its layout, by one reviewer who read only the statement of work, the architecture plan and the specification. Release 3.1 added cases F1 to F5 from a review of the forwarded clock's input buffer before its layout was released, by one reviewer who read only the statement of work, the architecture plan and the specification, and who timed the new layout. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +307,31 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - Corrected in the specification (sections Floorplan, Tracking loop budget and Narrow floorplan).
      - text only
+   * - F1
+     - The lanes' setup and hold margins were said to move by one amount, to about 0.96 and 0.52 ns, and the half-cycle transfers to keep their figures. The buffer passes a rising edge more slowly than a falling one, so at the slow corner the rising-edge sinks come 130 ps later and the falling-edge ones 107 ps: setup grows to 0.935 ns and hold falls to 0.511 ns, and the falling-edge capture to sample transfer gains 32 ps.
+     - minor
+     - The specification gives the shift for each edge and check, measured on the layout.
+     - ``make check-routed`` (the lane table under three drivers), run 042; section Changes of release 3.1
+   * - F2
+     - The specification said that ``rx_rst_n``'s recovery checks gain and its removal checks lose about 0.1 ns. In func the port is bounded with ``-ignore_clock_latency`` and has no hold check, so recovery is unchanged (6.319 ns) and there is no removal check; in shift its removal slack moves by 22 ps at the synchronizer and 5 ps at the catch.
+     - minor
+     - Corrected in the specification to follow the constraints.
+     - sign-off slack in both modes and ``make reset-pulse``, run 042
+   * - F3
+     - The tree below the new buffer was said to be 3.0's, unchanged, but the first level's net changed its pins and was routed again: its wire grew from 37.70 to 38.33 fF and one branch's stage is 13.6 ps slower, and one leaf net was moved aside by the router.
+     - minor
+     - The specification says which nets were routed again; the clock input stage lists them, with the nets that the router moved aside.
+     - the clock input stage's report and ``make compare-releases``, run 042
+   * - F4
+     - The 10 ps bound of the driver range was split into 5 ps for a 1 fF mismatch and 5 ps for the rest, but with the pins matched the residue is already 7.1 ps (``sg13g2_buf_16``, slow corner), and 1 fF of mismatch adds only 0.8 to 3.4 ps, 8.4 ps at worst.
+     - minor
+     - The specification states the bound's reasons from those figures; the bound stays 10 ps.
+     - ``make check-routed`` (tracking rule) and ``make check-routed-fails`` (126 fF at the port), run 042; the 1 fF cases were timed once on the layout with ``set_load -pin_load`` and are not a standing test
+   * - F5
+     - The lanes' load was given as 4.2 to 4.4 fF and the pin-to-buffer wire as 2 um; the models show 4.1 to 4.6 fF over the three corners (4.5 to 4.6 fF at the fast one) and the wire is about 4.5 um on Metal2 and Metal3.
+     - minor
+     - Corrected in the specification, with the load at each corner.
+     - the pin capacitance check of ``make check-views`` at the three corners
 
 Known weaknesses
 ----------------

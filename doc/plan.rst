@@ -317,23 +317,23 @@ Port budgets. Every other budget counts from the mean clock arrival at the regis
 Forwarded clock input (release 3.1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The AFE window is given at the block's pins, so it holds only as long as the AFE's clock driver and its data drivers reach our pins with the same delay. The AFE builds them alike, and they stay alike only if they see alike loads. Each lane's pin drives one ``sg13g2_buf_4`` on the capture fence's first row, right above the pin, so a lane shows 4.2 to 4.4 fF. Up to release 3.0 the ``rx_fclk`` pin drove the first level of its tree directly: on the narrow layout that is seven buffers (four ``sg13g2_buf_16``, two ``sg13g2_buf_8`` and one ``sg13g2_buf_2``) over 42 fF of wire, 126 fF in all, about 30 times a lane's load. A driver's delay grows with its load, and a weak driver's grows fastest: at the slow corner an ``sg13g2_buf_1`` takes 0.11 ns into 4 fF and 0.64 ns into 126 fF, with a 0.8 ns edge. With clock and data drivers alike, the clock then reaches our pin later than the data by an amount that depends on the driver, and the margin table holds only for the ``sg13g2_buf_4`` that the constraints assume. On 3.0's layout (run 041) the least hold margin drops from 0.641 to 0.082 ns at the slow corner when an ``sg13g2_buf_1`` drives the clock and the lanes, and the least setup margin drops from 0.838 to 0.708 ns with an ``sg13g2_buf_16``.
+The AFE window is given at the block's pins, so it holds only as long as the AFE's clock driver and its data drivers reach our pins with the same delay. The AFE builds them alike, and they stay alike only if they see alike loads. Each lane's pin drives one ``sg13g2_buf_4`` on the capture fence's first row, right above the pin, so a lane shows 4.1 to 4.3 fF in the slow timing model, 4.3 to 4.4 fF in the typical and 4.5 to 4.6 fF in the fast. Up to release 3.0 the ``rx_fclk`` pin drove the first level of its tree directly: on the narrow layout that is seven buffers (four ``sg13g2_buf_16``, two ``sg13g2_buf_8`` and one ``sg13g2_buf_2``) over 42 fF of wire, 126 fF in all, about 30 times a lane's load. A driver's delay grows with its load, and a weak driver's grows fastest: at the slow corner an ``sg13g2_buf_1`` takes 0.11 ns into 4 fF and 0.64 ns into 126 fF, with a 0.8 ns edge. With clock and data drivers alike, the clock then reaches our pin later than the data by an amount that depends on the driver, and the margin table holds only for the ``sg13g2_buf_4`` that the constraints assume. On 3.0's layout (run 041) the least hold margin drops from 0.641 to 0.082 ns at the slow corner when an ``sg13g2_buf_1`` drives the clock and the lanes, and the least setup margin drops from 0.838 to 0.708 ns with an ``sg13g2_buf_16``.
 
 From release 3.1, ``rx_fclk`` enters through a fixed input buffer of its own, made and placed like a lane's:
 
 - The cell is the lanes' input buffer, ``sg13g2_buf_4``, found by query from the lanes' buffers, whose input shows 3.46, 3.70 and 3.99 fF in the slow, typical and fast Liberty.
 - It stands on the capture fence's first row, centred over the ``rx_fclk`` pin on the nearest free site, as each lane's buffer stands over its pin, and it joins the fence. It is named ``clkbuf_rx_fclk_input`` and fixed.
-- It drives the seven buffers of 3.0's first level. The tree below it is 3.0's, unchanged.
+- It drives the seven buffers of 3.0's first level. The tree below it keeps 3.0's cells and places, but the first level's net now starts at the buffer and is routed again (section Changes of release 3.1 gives what that moved).
 
-The pin then sees the same cell through the same 2 um of wire as a lane, so its capacitance equals a lane's to within the difference of those short wires, at every corner, and must lie within 1 fF of the lanes' in each of the three timing models. The buffer takes the 126 fF that the AFE's driver used to see. At the slow corner it drives them in about 0.28 ns with a 0.22 ns edge, the edge that the constraints' ``sg13g2_buf_4`` gave the first level in 3.0.
+The pin then sees the same cell through the same short wire as a lane, about 4.5 um on Metal2 and Metal3, so its capacitance equals a lane's to within the difference of those short wires, at every corner, and must lie within 1 fF of the lanes' in each of the three timing models. The buffer takes the 126 fF that the AFE's driver used to see. At the slow corner it drives them in about 0.28 ns with a 0.22 ns edge, the edge that the constraints' ``sg13g2_buf_4`` gave the first level in 3.0.
 
-Why matched loads keep the drivers tracking. With equal loads, a clock driver and a data driver of the same kind have equal delays and give equal edges at our pins, so the driver's delay appears on both sides of every capture check and cancels. Behind the pins the clock and the lanes pass the same cell, whose delay follows its input edge alike whatever it drives: at the slow corner an ``sg13g2_buf_4`` takes 47 ps longer with a 97 ps input edge than with a 19 ps one, both at 1 fF and at 94 fF. What is left is the load mismatch, which the 1 fF bound keeps to about 5 ps for the weakest driver (an ``sg13g2_buf_1`` takes about 4.5 ps more per fF near 4 fF at the slow corner).
+Why matched loads keep the drivers tracking. With equal loads, a clock driver and a data driver of the same kind have equal delays and give equal edges at our pins, so the driver's delay appears on both sides of every capture check and cancels. Behind the pins the clock and the lanes pass the same cell, whose delay follows its input edge alike whatever it drives: at the slow corner an ``sg13g2_buf_4`` takes 47 ps longer with a 97 ps input edge than with a 19 ps one, both at 1 fF and at 94 fF. What is left is the residue of the two sides' different loads behind the buffers (the clock buffer drives 126 fF, a lane's buffer two registers) and of the load mismatch at the pins, which the 1 fF bound limits.
 
-Range of AFE drivers. The margin table holds for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving the clock and the six lanes. ``make check-routed`` times the lanes three times at both corners, for each part: with the constraints' ``sg13g2_buf_4``, with ``sg13g2_buf_1`` and with ``sg13g2_buf_16`` on ``rx_fclk`` and the lanes together. Each time every lane must keep its 0.2 ns on both sides and the six lanes must lie within 5 ps of one another, and under either end of the range each lane's margins must lie within 10 ps of the table's (the 5 ps of a 1 fF mismatch, and as much again for the rest of the residue). ``make check-routed-fails`` shows the check failing on sign-off's parasitics with 126 fF, the load of 3.0's first level, added at the ``rx_fclk`` port. Run on 3.0's own layout, where the port still drives that level, the check fails as well.
+Range of AFE drivers. The margin table holds for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving the clock and the six lanes. ``make check-routed`` times the lanes three times at both corners, for each part: with the constraints' ``sg13g2_buf_4``, with ``sg13g2_buf_1`` and with ``sg13g2_buf_16`` on ``rx_fclk`` and the lanes together. Each time every lane must keep its 0.2 ns on both sides and the six lanes must lie within 5 ps of one another, and under either end of the range each lane's margins must lie within 10 ps of the table's. On run 042's layout the residue with the pins matched is 7.1 ps at most, under ``sg13g2_buf_16`` at the slow corner, and 1 fF more on the clock pin or on every lane adds 0.8 to 3.4 ps, 8.4 ps at worst. ``make check-routed-fails`` shows the check failing on sign-off's parasitics with 126 fF, the load of 3.0's first level, added at the ``rx_fclk`` port. Run on 3.0's own layout, where the port still drives that level, the check fails as well.
 
 Where the buffer enters. A scripted stage adds it to the routed database, after routing and ahead of the ECO stage (``flow/clock_input.tcl``). It takes the fill out, puts the buffer on its site, joins it between the port and the first level, legalizes with every other cell locked, routes the nets whose pins changed and puts the fill back. The ECO stage then times the result on extracted wires in every scene and repairs whatever fails, as it does after routing. So every stage up to routing stays 3.0's byte for byte, and every other cell keeps its place and every other wire its route, except where the router moves a neighbour's wire aside. Running the clock tree stage again from 3.0's placement would have put the buffer in ahead of the tree builder, but the builder, the timing repair behind it and the whole routing would then run again: the trees, thousands of repair buffers and every wire would come out new, and every closed path would have to close again, for a change to one net.
 
-What the stage moves. The buffer adds its own delay to every ``rx_fclk`` sink, about 0.28 ns at the slow corner, but the constraints' driver no longer sees 126 fF, which cost it about 0.16 ns, so the ``rx_fclk`` insertion grows by about 0.12 ns at the slow corner and 0.06 ns at the fast. Within the tree nothing changes, so skew and the half-cycle transfers keep their figures. The lanes' setup margins grow and their hold margins shrink by the same amount, from 0.838 and 0.641 ns to about 0.96 and 0.52 ns at the slow corner. The crossings to ``clk_core`` are bounded with ``-ignore_clock_latency`` and do not see the insertion, and their synchronizers are unchanged. The ``rx_rst_n`` port is timed against ``rx_fclk``, so the reset's recovery checks gain and its removal checks lose the same 0.1 ns or so, and the shortest ``rx_rst_n`` pulse that acts (section Resets) follows the reset nets, which do not change. In shift the ``test_rx_fclk`` tree is later by the same amount, which moves the ``rx_fclk`` ports' window in shift and the lockup latch's timing where chain 0 passes to ``clk_core``. The figures of the release run replace these estimates in section Changes of release 3.1.
+What the stage moves. The buffer adds its own delay to every ``rx_fclk`` sink, but the constraints' driver no longer sees 126 fF, which cost it 0.158 ns at the slow corner. The buffer passes a rising edge more slowly than a falling one into its 130 fF (0.276 against 0.238 ns at the slow corner), so on run 042's layout the rising-edge sinks come 130 ps later than in 3.0 and the falling-edge ones 107 ps later at the slow corner, and 55 and 46 ps later at the fast. The lanes' least setup margin therefore grows from 0.838 to 0.935 ns and their least hold margin shrinks from 0.641 to 0.511 ns at the slow corner, so the capture edge sits further from the window's centre than in 3.0 (setup less hold, 0.424 against 0.197 ns), with more than 0.5 ns beyond the 0.2 ns on both sides. The half-cycle transfer from the falling-edge capture register to the sample register gains 32 ps of setup slack from the edges' different shift. The crossings to ``clk_core`` are bounded with ``-ignore_clock_latency`` and do not see the insertion, and their synchronizers are unchanged. In func ``rx_rst_n`` is bounded in the same way and has no hold or removal check, so its recovery slack is unchanged; in shift its input delays count from the trees' mean arrival, and its removal slack at the reset synchronizer moves from 0.871 to 0.849 ns and at the catch from 0.602 to 0.597 ns. The shortest ``rx_rst_n`` pulse that acts (section Resets) follows the reset nets, which do not change. In shift the ``test_rx_fclk`` tree is later too: where chain 0 passes to ``clk_core`` the lockup latch's hold slack moves from 0.559 to 0.572 ns and its setup slack from 19.04 to 18.93 ns. Section Changes of release 3.1 gives the release run's figures.
 
 Speed grades
 ^^^^^^^^^^^^
