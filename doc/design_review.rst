@@ -313,7 +313,7 @@ The plan was reviewed before design work by reviewers who had only the statement
      - The specification gives the shift for each edge and check, measured on the layout.
      - ``make check-routed`` (the lane table under three drivers), run 042; section Changes of release 3.1
    * - F2
-     - The specification said that ``rx_rst_n``'s recovery checks gain and its removal checks lose about 0.1 ns. In func the port is bounded with ``-ignore_clock_latency`` and has no hold check, so recovery is unchanged (6.319 ns) and there is no removal check; in shift its removal slack moves by 22 ps at the synchronizer and 5 ps at the catch.
+     - The specification said that ``rx_rst_n``'s recovery checks gain and its removal checks lose about 0.1 ns. In func the port is bounded with ``-ignore_clock_latency`` and has no hold check, so recovery is unchanged (6.330 ns at the slow corner, 135 MHz part) and there is no removal check; in shift its removal slack moves by 12 ps at the synchronizer and by less than 1 ps at the catch.
      - minor
      - Corrected in the specification to follow the constraints.
      - sign-off slack in both modes and ``make reset-pulse``, run 042

@@ -333,7 +333,7 @@ Range of AFE drivers. The margin table holds for any AFE driver from the kit's `
 
 Where the buffer enters. A scripted stage adds it to the routed database, after routing and ahead of the ECO stage (``flow/clock_input.tcl``). It takes the fill out, puts the buffer on its site, joins it between the port and the first level, legalizes with every other cell locked, routes the nets whose pins changed and puts the fill back. The ECO stage then times the result on extracted wires in every scene and repairs whatever fails, as it does after routing. So every stage up to routing stays 3.0's byte for byte, and every other cell keeps its place and every other wire its route, except where the router moves a neighbour's wire aside. Running the clock tree stage again from 3.0's placement would have put the buffer in ahead of the tree builder, but the builder, the timing repair behind it and the whole routing would then run again: the trees, thousands of repair buffers and every wire would come out new, and every closed path would have to close again, for a change to one net.
 
-What the stage moves. The buffer adds its own delay to every ``rx_fclk`` sink, but the constraints' driver no longer sees 126 fF, which cost it 0.158 ns at the slow corner. The buffer passes a rising edge more slowly than a falling one into its 130 fF (0.276 against 0.238 ns at the slow corner), so on run 042's layout the rising-edge sinks come 130 ps later than in 3.0 and the falling-edge ones 107 ps later at the slow corner, and 55 and 46 ps later at the fast. The lanes' least setup margin therefore grows from 0.838 to 0.935 ns and their least hold margin shrinks from 0.641 to 0.511 ns at the slow corner, so the capture edge sits further from the window's centre than in 3.0 (setup less hold, 0.424 against 0.197 ns), with more than 0.5 ns beyond the 0.2 ns on both sides. The half-cycle transfer from the falling-edge capture register to the sample register gains 32 ps of setup slack from the edges' different shift. The crossings to ``clk_core`` are bounded with ``-ignore_clock_latency`` and do not see the insertion, and their synchronizers are unchanged. In func ``rx_rst_n`` is bounded in the same way and has no hold or removal check, so its recovery slack is unchanged; in shift its input delays count from the trees' mean arrival, and its removal slack at the reset synchronizer moves from 0.871 to 0.849 ns and at the catch from 0.602 to 0.597 ns. The shortest ``rx_rst_n`` pulse that acts (section Resets) follows the reset nets, which do not change. In shift the ``test_rx_fclk`` tree is later too: where chain 0 passes to ``clk_core`` the lockup latch's hold slack moves from 0.559 to 0.572 ns and its setup slack from 19.04 to 18.93 ns. Section Changes of release 3.1 gives the release run's figures.
+What the stage moves. The buffer adds its own delay to every ``rx_fclk`` sink, but the constraints' driver no longer sees 126 fF, which cost it 0.158 ns at the slow corner. The buffer passes a rising edge more slowly than a falling one into its 130 fF (0.276 against 0.238 ns at the slow corner), so on run 042's layout the rising-edge sinks come 130 ps later than in 3.0 and the falling-edge ones 107 ps later at the slow corner, and 55 and 46 ps later at the fast. The lanes' least setup margin therefore grows from 0.838 to 0.935 ns and their least hold margin shrinks from 0.641 to 0.511 ns at the slow corner, so the capture edge sits further from the window's centre than in 3.0 (setup less hold, 0.424 against 0.197 ns), with more than 0.5 ns beyond the 0.2 ns on both sides. The half-cycle transfer from the falling-edge capture register to the sample register gains 32 ps of setup slack from the edges' different shift. The crossings to ``clk_core`` are bounded with ``-ignore_clock_latency`` and do not see the insertion, and their synchronizers are unchanged. In func ``rx_rst_n`` is bounded in the same way and has no hold or removal check, so its recovery slack is unchanged; in shift its input delays count from the trees' mean arrival, and at the slow corner its removal slack at the reset synchronizer moves from 0.861 to 0.849 ns, while at the catch it stays at 0.597 ns. The shortest ``rx_rst_n`` pulse that acts (section Resets) follows the reset nets, which do not change. In shift the ``test_rx_fclk`` tree is later too: where chain 0 passes to ``clk_core`` at the slow corner the lockup latch's hold slack moves from 0.56 to 0.57 ns and the setup slack of the path from it into ``clk_core`` from 19.04 to 18.93 ns. Section Changes of release 3.1 gives the release run's figures.
 
 Speed grades
 ^^^^^^^^^^^^
