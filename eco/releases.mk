@@ -70,3 +70,35 @@ placement-report: previous-release $(BUILD)/place.def
 		--new $(BUILD)/place.def --out $(REPORTS)/placement_report.txt
 
 .PHONY: previous-release compare-releases compare-releases-fails placement-report
+
+# What the clock input stage moved: the figures of scripts/clock_input_report.tcl on release 3.0's layout and on
+# this one, both on parasitics extracted as for the views, side by side. The crossings' rows count the bound.
+PREVIOUS_SPEFS := $(PREVIOUS)/parasitics
+CLOCK_INPUT_REPORT := $(REPORTS)/clock_input_report
+clock_input_rows = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) CORNER=$(3) MODE=$(4) ROWS=$(abspath $(5)) \
+	openroad -threads $(THREADS) -exit -no_init scripts/clock_input_report.tcl > $(5).log 2>&1 || { tail -3 $(5).log; exit 1; }
+clock-input-report: previous-release $(VIEW_SPEFS)
+	@mkdir -p $(PREVIOUS_SPEFS) $(CLOCK_INPUT_REPORT)
+	@test -f $(PREVIOUS_SPEFS)/$(DESIGN)_fast_1p32V_m40C.spef || { ROUTED_DEF=$(abspath $(PREVIOUS_DEF)) \
+		SPEF_DIR=$(abspath $(PREVIOUS_SPEFS)) openroad -threads $(THREADS) -exit -no_init scripts/corner_parasitics.tcl \
+		> $(PREVIOUS_SPEFS)/extraction.log 2>&1 || { tail -5 $(PREVIOUS_SPEFS)/extraction.log; exit 1; }; }
+	@rm -f $(CLOCK_INPUT_REPORT)/*.rows
+	@for corner in slow fast; do spef=$(DESIGN)_$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+		for mode in func shift; do \
+			$(call clock_input_rows,$(PREVIOUS_DEF),$(PREVIOUS_SPEFS)/$$spef,$$corner,$$mode,$(CLOCK_INPUT_REPORT)/previous_$${corner}_$$mode.rows); \
+			$(call clock_input_rows,$(FINAL).def,$(VIEWS)/$$spef,$$corner,$$mode,$(CLOCK_INPUT_REPORT)/new_$${corner}_$$mode.rows); \
+		done; done
+	@{ echo "What the clock input moved: release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)) against this layout, $(PART) MHz part, on"; \
+	   echo "parasitics extracted as for the views (make clock-input-report, scripts/clock_input_report.tcl)"; \
+	   printf '%-5s %-5s %-58s %9s %9s %8s\n' corner mode figure $(PREVIOUS_RELEASE) new change; \
+	   cat $(CLOCK_INPUT_REPORT)/previous_*.rows > $(CLOCK_INPUT_REPORT)/previous.all; \
+	   cat $(CLOCK_INPUT_REPORT)/new_*.rows | awk 'FNR == NR { old[substr($$0, 1, 70)] = substr($$0, 71); next } \
+		{ key = substr($$0, 1, 70); value = substr($$0, 71); \
+		  if (!(key in old)) { print "FAIL: no $(PREVIOUS_RELEASE) figure for " key; next } \
+		  if (old[key] ~ /none/ || value ~ /none/) { gsub(/ /, "", old[key]); gsub(/ /, "", value); \
+		      printf "%s %9s %9s\n", key, old[key], value; next } \
+		  printf "%s %9.3f %9.3f %+8.3f\n", key, old[key], value, value - old[key] }' $(CLOCK_INPUT_REPORT)/previous.all -; \
+	} > $(REPORTS)/clock_input_report.txt
+	@cat $(REPORTS)/clock_input_report.txt
+	@! grep -q '^FAIL' $(REPORTS)/clock_input_report.txt
+.PHONY: clock-input-report
