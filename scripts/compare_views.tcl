@@ -1,6 +1,6 @@
-# A timing model of the block against flat timing of the final layout, at one corner and under the same port
-# budgets: setup and hold slack at a few ports of every interface, and the insertion delay of each clock.
-# FINAL_DEF=... SPEF=... MODEL=... CORNER=slow|typical|fast ROWS=... openroad -exit -no_init scripts/compare_views.tcl
+# A timing model of the block against flat timing of the final layout, at one corner and in one mode under the
+# same port budgets: setup and hold slack at a few ports of every interface, and the insertion delay of each clock.
+# FINAL_DEF=... SPEF=... MODEL=... CORNER=slow|typical|fast MODE=func|shift ROWS=... openroad -exit -no_init scripts/compare_views.tcl
 # The flat session writes a wrapper netlist and its constraints, and runs this script again in sta, with
 # COMPARE_SIDE=model, on the model alone.
 
@@ -18,19 +18,40 @@ switch $corner {
 set rows_file $::env(ROWS)
 set work [file rootname $rows_file]
 set side [expr {[info exists ::env(COMPARE_SIDE)] ? $::env(COMPARE_SIDE) : "flat"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # Largest difference, in ns, that a port slack or an insertion delay may show
 set limit 0.025
 
-set ports {
-    afe_data[0] afe_data[1] afe_data[2] afe_data[3] afe_data[4] afe_data[5]
-    tx_ref[0] tx_ref[9] tx_valid
-    ec_err[0] ec_err[11] ec_err_valid
-    ec_ref[0] ec_ref[15] ec_ref_valid
-    apb_psel apb_penable apb_pwrite apb_paddr[2] apb_paddr[11] apb_pwdata[0] apb_pwdata[31]
-    apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr
+# Ports and clocks of each mode, each clock with its port. In shift, test_mode and scan_en are held by case
+# analysis and the functional inputs reach only the scan flops' D pins, which shift never samples, so flat
+# timing finds no path from them; the model must find none either.
+switch $mode {
+    func {
+        set ports {
+            afe_data[0] afe_data[1] afe_data[2] afe_data[3] afe_data[4] afe_data[5]
+            tx_ref[0] tx_ref[9] tx_valid
+            ec_err[0] ec_err[11] ec_err_valid
+            ec_ref[0] ec_ref[15] ec_ref_valid
+            apb_psel apb_penable apb_pwrite apb_paddr[2] apb_paddr[11] apb_pwdata[0] apb_pwdata[31]
+            apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr
+        }
+        set untimed {}
+        set clocks {clk_core clk_core rx_fclk rx_fclk clk_apb clk_apb}
+    }
+    shift {
+        set ports {
+            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+            scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+            ec_err_valid apb_psel
+            ec_ref[0] ec_ref[15] ec_ref_valid
+            apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr
+        }
+        set untimed {test_mode scan_en afe_data[0] tx_ref[0] ec_err[0] apb_paddr[2] apb_pwdata[0]}
+        set clocks {test_clk_core clk_core test_rx_fclk rx_fclk test_clk_apb clk_apb}
+    }
+    default { error "compare_views: unknown mode $mode" }
 }
-set clocks {clk_core rx_fclk clk_apb}
 
 # Worst slack of the paths that start at an input or end at an output, and the clock uncertainty in it
 proc port_slack {name delay} {
@@ -52,11 +73,21 @@ proc port_slack {name delay} {
 }
 
 proc measure_ports {} {
-    global ports
+    global ports untimed
     set rows {}
     foreach name $ports {
         foreach {delay check} {max setup min hold} {
             lappend rows [list $name $check {*}[port_slack $name $delay]]
+        }
+    }
+    foreach name $untimed {
+        set port [get_ports $name]
+        if {![llength $port]} { error "compare_views: no port $name" }
+        set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach {delay check} {max setup min hold} {
+            set ends [find_timing_paths $way $port -path_delay $delay -group_path_count 1]
+            set value [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+            lappend rows [list $name $check $value 0.0]
         }
     }
     return $rows
@@ -107,12 +138,15 @@ if {$side eq "model"} {
     set source [open $::env(MODEL)]
     set liberty [read $source]
     close $source
-    foreach clock $clocks {
-        set pin [get_pins u_block/$clock]
+    foreach {clock port} $clocks {
+        set pin [get_pins u_block/$port]
         foreach {kind label} {min early max late} {
-            set delay [tree_delay $liberty $clock ${kind}_clock_tree_path [get_property $pin slew_${kind}_rise]]
-            lappend rows [list $clock $label [expr {[get_property $pin arrival_${kind}_rise] + $delay}] 0.0]
+            set arrival [get_property $pin arrival_${kind}_rise]
+            set delay [tree_delay $liberty $port ${kind}_clock_tree_path [get_property $pin slew_${kind}_rise]]
+            lappend rows [list $clock $label [expr {$arrival + $delay}] 0.0]
+            lappend rows [list $clock "pin $label" $arrival 0.0] [list $clock "tree $label" $delay 0.0]
         }
+        lappend rows [list $clock edge [get_property $pin slew_max_rise] 0.0]
     }
     set file [open $work.model.rows w]
     puts $file [join $rows "\n"]
@@ -130,7 +164,7 @@ read_def $::env(FINAL_DEF)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 suppress_message STA 1010
-read_sdc $root/constraints/func.sdc
+read_sdc $root/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set rows [measure_ports]
@@ -212,7 +246,14 @@ proc acting_edge_arrival {pin kind half latch_pins} {
     set rise [get_property $pin arrival_${kind}_rise]
     return [expr {$rise >= $half ? $rise - $half : $rise}]
 }
-foreach clock $clocks {
+
+# The same insertion split at the block's clock pin: the arrival of the port's rising edge there, which is the
+# constraints' driving cell's delay, and the tree behind it. The flat timer folds the driver's delay into the
+# port's wire arcs, each of which adds that wire's Elmore delay to it, so the driver's delay is each first-level
+# input's arrival less its Elmore delay (the same for every input to within a picosecond). The model states the
+# port as a lumped pin capacitance, so its arrival is that of the pin itself.
+set split {}
+foreach {clock port} $clocks {
     set early {}
     set late {}
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -224,7 +265,25 @@ foreach clock $clocks {
         lappend late [acting_edge_arrival $pin max $half $latch_pins]
     }
     if {![llength $early]} { error "compare_views: $clock reaches no register" }
-    lappend rows [list $clock early [tcl::mathfunc::min {*}$early] 0.0] [list $clock late [tcl::mathfunc::max {*}$late] 0.0]
+    set insertion(early) [tcl::mathfunc::min {*}$early]
+    set insertion(late) [tcl::mathfunc::max {*}$late]
+    lappend rows [list $clock early $insertion(early) 0.0] [list $clock late $insertion(late) 0.0]
+
+    set port_pin [sta::get_port_pin [get_ports $port]]
+    set trees {}
+    foreach {kind label} {min early max late} {
+        set drive {}
+        foreach load [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+            set elmore [sta::find_elmore $port_pin $load rise $kind]
+            if {$elmore eq ""} { error "compare_views: no Elmore delay from $port to [get_full_name $load]" }
+            lappend drive [expr {[get_property $load arrival_${kind}_rise] - [sta::time_sta_ui $elmore]}]
+        }
+        if {![llength $drive]} { error "compare_views: $port drives no input" }
+        set arrival [expr {$kind eq "min" ? [tcl::mathfunc::min {*}$drive] : [tcl::mathfunc::max {*}$drive]}]
+        lappend split [list $clock "pin $label" $arrival]
+        lappend trees [list $clock "tree $label" [expr {$insertion($label) - $arrival}]]
+    }
+    lappend split [list $clock edge [get_property $port_pin slew_max_rise]] {*}$trees
 }
 
 # The model's side
@@ -250,6 +309,14 @@ foreach row $rows {
     lassign $row item check flat flat_uncertainty
     if {![dict exists $model $item,$check]} { error "compare_views: the model's session has no $check of $item" }
     lassign [dict get $model $item,$check] value model_uncertainty
+    # A port that flat timing leaves without a path must have none in the model either
+    if {"none" in [list $flat $value]} {
+        set verdict [expr {$flat eq $value ? "" : "FAIL"}]
+        if {$verdict ne ""} { incr failures }
+        set shown [lmap figure [list $flat $value] { expr {$figure eq "none" ? "none" : [format %.3f $figure]} }]
+        lappend table [format "%-14s %-6s %8s %8s %10s %11s %s" $item $check {*}$shown "" "" $verdict]
+        continue
+    }
     set difference [expr {$value - $flat}]
     set inner [expr {$flat_uncertainty - $model_uncertainty}]
     set verdict ""
@@ -260,12 +327,24 @@ foreach row $rows {
     lappend table [format "%-14s %-6s %8.3f %8.3f %10.3f %11s %s" $item $check $flat $value $difference \
         [expr {abs($inner) < 0.0005 ? "" : [format %.3f $inner]}] $verdict]
 }
+
+# Insertion split
+# Shown beside the judged insertion, to tell a difference at the pin from one in the tree
+lappend table "" "Insertion split at the clock pin: the rising edge's arrival with the port's driving cell, the edge\
+    there, and the tree behind the pin (not judged)"
+lappend table [format "%-14s %-10s %8s %8s %10s" clock part flat model difference]
+foreach row $split {
+    lassign $row clock part flat
+    if {![dict exists $model $clock,$part]} { error "compare_views: the model's session has no $part of $clock" }
+    set value [lindex [dict get $model $clock,$part] 0]
+    lappend table [format "%-14s %-10s %8.3f %8.3f %10.3f" $clock $part $flat $value [expr {$value - $flat}]]
+}
 set file [open $rows_file w]
 puts $file [join $table "\n"]
 close $file
 puts [join $table "\n"]
 if {$failures} {
-    puts "compare_views: $failures of [llength $rows] figures at $corner differ by more than [expr {round($limit * 1000)}] ps"
+    puts "compare_views: $failures of [llength $rows] figures at $corner in $mode differ by more than [expr {round($limit * 1000)}] ps"
     exit 1
 }
-puts "compare_views: every figure at $corner within [expr {round($limit * 1000)}] ps of flat timing"
+puts "compare_views: every figure at $corner in $mode within [expr {round($limit * 1000)}] ps of flat timing"
