@@ -203,8 +203,8 @@ signoff/$(DESIGN).power.toml: $(FINAL).def scripts/power_sources.tcl
 	ROUTED_DEF=$(abspath $(FINAL).def) SOURCES=$(abspath $@) openroad -threads $(THREADS) -exit -no_init \
 		scripts/power_sources.tcl > $(REPORTS)/power_sources.log 2>&1 || { tail -5 $(REPORTS)/power_sources.log; exit 1; }
 
-# Hand-off views: GDS, the LEF of the L, parasitics and Liberty at each corner, netlist, and the SDC of both modes,
-# the functional one for each part.
+# Hand-off views: GDS, the LEF of the L, parasitics and Liberty at each corner, a shift-mode Liberty at the slow and
+# fast corner, netlist, and the SDC of both modes, the functional one for each part.
 # They read the final layout through FINAL.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -218,7 +218,7 @@ $(VIEW_SPEFS) &: $(FINAL).def scripts/corner_parasitics.tcl
 
 $(VIEWS)/$(DESIGN).lef: $(FINAL).def $(BUILD)/final.gds $(VIEW_SPEFS) flow/views.tcl scripts/lef_outline.py
 	@mkdir -p $(VIEWS)
-	for view in slow,func,135 typical,func,135 fast,func,135 slow,shift,135 slow,func,115; do \
+	for view in slow,func,135 typical,func,135 fast,func,135 slow,shift,135 fast,shift,135 slow,func,115; do \
 		IFS=, read corner mode part <<< "$$view"; period=PART_PERIOD_$$part; \
 		VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_PART=$$part LAYOUT_PART=135 CORE_PERIOD=$${!period} \
 			VIEWS=$(abspath $(VIEWS)) FINAL_ODB=$(abspath $(FINAL).odb) \
@@ -230,9 +230,9 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL).def $(BUILD)/final.gds $(VIEW_SPEFS) flow/views
 views: $(VIEWS)/$(DESIGN).lef
 
 # Each corner's model against flat timing of the final layout with that corner's parasitics, at a few ports of
-# every interface and at the clock insertion: compare_views CORNER SPEF_CORNER MODEL_CORNER TABLE
+# every interface and at the clock insertion: compare_views CORNER SPEF_CORNER MODEL TABLE [MODE], MODEL a file
 compare_views = FINAL_DEF=$(abspath $(FINAL).def) SPEF=$(abspath $(VIEWS)/$(DESIGN)_$(2).spef) \
-	MODEL=$(abspath $(VIEWS)/$(DESIGN)_$(3).lib) CORNER=$(1) ROWS=$(abspath $(4)) \
+	MODEL=$(abspath $(3)) CORNER=$(1) MODE=$(or $(5),func) ROWS=$(abspath $(4)) \
 	openroad -threads $(THREADS) -exit -no_init scripts/compare_views.tcl > $(4).log 2>&1
 # The abstract in a trial top, where buffers in the notch and beyond the edges are routed to a few of its pins:
 # abstract_trial LEF "X Y" WORK_DIR, the block's offset from the trial's grid in um
@@ -240,17 +240,21 @@ abstract_trial = BLOCK_LEF=$(abspath $(1)) OFFSET="$(2)" WORK=$(abspath $(3)) op
 	scripts/abstract_trial.tcl > $(3).log 2>&1
 .PHONY: check-views check-views-fails
 check-views: $(VIEWS)/$(DESIGN).lef
-	@rm -f $(REPORTS)/views_slow.txt $(REPORTS)/views_typical.txt $(REPORTS)/views_fast.txt; status=0; \
+	@rm -f $(REPORTS)/views_slow.txt $(REPORTS)/views_typical.txt $(REPORTS)/views_fast.txt \
+		$(REPORTS)/views_shift_slow.txt $(REPORTS)/views_shift_fast.txt; status=0; \
 	$(call abstract_trial,$(VIEWS)/$(DESIGN).lef,0 0,$(REPORTS)/trial_on_grid) || status=1; tail -1 $(REPORTS)/trial_on_grid.log; \
 	$(call abstract_trial,$(VIEWS)/$(DESIGN).lef,0.1 0.05,$(REPORTS)/trial_off_grid) || status=1; tail -1 $(REPORTS)/trial_off_grid.log; \
-	$(call compare_views,slow,slow_1p08V_125C,slow_1p08V_125C,$(REPORTS)/views_slow.txt) || status=1; \
-	$(call compare_views,typical,typ_1p20V_25C,typ_1p20V_25C,$(REPORTS)/views_typical.txt) || status=1; \
-	$(call compare_views,fast,fast_1p32V_m40C,fast_1p32V_m40C,$(REPORTS)/views_fast.txt) || status=1; \
-	for corner in slow typical fast; do \
-		echo "Timing model against flat timing at $$corner, ns (make check-views, scripts/compare_views.tcl)"; \
-		cat $(REPORTS)/views_$$corner.txt || status=1; echo; \
+	$(call compare_views,slow,slow_1p08V_125C,$(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib,$(REPORTS)/views_slow.txt) || status=1; \
+	$(call compare_views,typical,typ_1p20V_25C,$(VIEWS)/$(DESIGN)_typ_1p20V_25C.lib,$(REPORTS)/views_typical.txt) || status=1; \
+	$(call compare_views,fast,fast_1p32V_m40C,$(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib,$(REPORTS)/views_fast.txt) || status=1; \
+	$(call compare_views,slow,slow_1p08V_125C,$(VIEWS)/$(DESIGN)_shift_slow_1p08V_125C.lib,$(REPORTS)/views_shift_slow.txt,shift) || status=1; \
+	$(call compare_views,fast,fast_1p32V_m40C,$(VIEWS)/$(DESIGN)_shift_fast_1p32V_m40C.lib,$(REPORTS)/views_shift_fast.txt,shift) || status=1; \
+	for view in slow,func typical,func fast,func slow,shift fast,shift; do \
+		IFS=, read corner mode <<< "$$view"; table=views_$$corner.txt; [ $$mode = shift ] && table=views_shift_$$corner.txt; \
+		echo "Timing model against flat timing at $$corner in $$mode mode, ns (make check-views, scripts/compare_views.tcl)"; \
+		cat $(REPORTS)/$$table || status=1; echo; \
 	done > $(VIEWS)/timing_views.txt; \
-	for corner in slow typical fast; do tail -1 $(REPORTS)/views_$$corner.txt.log; done; \
+	for table in slow typical fast shift_slow shift_fast; do tail -1 $(REPORTS)/views_$$table.txt.log; done; \
 	exit $$status
 
 # The same on spoiled inputs, each of which must fail: the slow model timed at the fast corner (on the figures,
@@ -258,7 +262,7 @@ check-views: $(VIEWS)/$(DESIGN).lef
 # in the trial top, where the notch is blocked
 check-views-fails: $(VIEWS)/$(DESIGN).lef
 	rm -f $(REPORTS)/views_wrong_corner.txt
-	! $(call compare_views,fast,fast_1p32V_m40C,slow_1p08V_125C,$(REPORTS)/views_wrong_corner.txt)
+	! $(call compare_views,fast,fast_1p32V_m40C,$(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib,$(REPORTS)/views_wrong_corner.txt)
 	grep -c FAIL $(REPORTS)/views_wrong_corner.txt
 	perl -0pe 's/(PIN afe_data\[0\].*?RECT\s+[0-9.]+\s+)([0-9.]+)(\s+[0-9.]+\s+)([0-9.]+)/$$1 . sprintf("%.2f", $$2 - 100) . $$3 . sprintf("%.2f", $$4 - 100)/se' \
 		$(VIEWS)/$(DESIGN).box.lef > $(BUILD)/spoiled.box.lef

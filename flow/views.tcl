@@ -32,10 +32,10 @@ if {$corner eq "slow"} {
 if {$part ne $::env(LAYOUT_PART)} exit
 
 # The model leaves the constraints' sg13g2_buf_4 drivers out of its arcs (it comes out the same without them),
-# so the chip's own drivers add their delay at the top. A set_drive cannot replace a driving cell here.
-if {$mode eq "func"} {
-    write_timing_model -library_name $::env(DESIGN_NAME)_$suffix $views/$::env(DESIGN_NAME)_$suffix.lib
-}
+# so the chip's own drivers add their delay at the top. A set_drive cannot replace a driving cell here. A shift
+# model carries the mode in its file and library name, so that it is never read for functional timing.
+set model [expr {$mode eq "func" ? "$::env(DESIGN_NAME)_$suffix" : "$::env(DESIGN_NAME)_${mode}_$suffix"}]
+write_timing_model -library_name $model $views/$model.lib
 
 if {$corner eq "slow" && $mode eq "func"} {
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$::env(DESIGN_NAME).v
