@@ -31,6 +31,14 @@ if {$corner eq "slow"} {
 }
 if {$part ne $::env(LAYOUT_PART)} exit
 
+# Shift's false paths into the scan flops' D pins end in -to, which the model writer leaves out, so a shift model
+# timed the functional inputs into D pins that shift never samples (afe_data[0] held by 0.048 ns at the fast
+# corner, where flat timing finds no path). The session disables those checks instead, which also drops the 40 ns
+# bound that shift puts on them from the other trees.
+if {$mode eq "shift"} {
+    set_disable_timing -from CLK -to D [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"]
+}
+
 # The model leaves the constraints' sg13g2_buf_4 drivers out of its arcs (it comes out the same without them),
 # so the chip's own drivers add their delay at the top. A set_drive cannot replace a driving cell here. A shift
 # model carries the mode in its file and library name, so that it is never read for functional timing.
