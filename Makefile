@@ -234,12 +234,13 @@ views: $(VIEWS)/$(DESIGN).lef
 compare_views = FINAL_DEF=$(abspath $(FINAL).def) SPEF=$(abspath $(VIEWS)/$(DESIGN)_$(2).spef) \
 	MODEL=$(abspath $(3)) CORNER=$(1) MODE=$(or $(5),func) ROWS=$(abspath $(4)) \
 	openroad -threads $(THREADS) -exit -no_init scripts/compare_views.tcl > $(4).log 2>&1
+VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 # The abstract in a trial top, where buffers in the notch and beyond the edges are routed to a few of its pins:
 # abstract_trial LEF "X Y" WORK_DIR, the block's offset from the trial's grid in um
 abstract_trial = BLOCK_LEF=$(abspath $(1)) OFFSET="$(2)" WORK=$(abspath $(3)) openroad -threads $(THREADS) -exit -no_init \
 	scripts/abstract_trial.tcl > $(3).log 2>&1
 .PHONY: check-views check-views-fails
-check-views: $(VIEWS)/$(DESIGN).lef
+check-views: $(VIEWS)/$(DESIGN).lef scripts/check_pin_capacitance.py
 	@rm -f $(REPORTS)/views_slow.txt $(REPORTS)/views_typical.txt $(REPORTS)/views_fast.txt \
 		$(REPORTS)/views_shift_slow.txt $(REPORTS)/views_shift_fast.txt; status=0; \
 	$(call abstract_trial,$(VIEWS)/$(DESIGN).lef,0 0,$(REPORTS)/trial_on_grid) || status=1; tail -1 $(REPORTS)/trial_on_grid.log; \
@@ -255,15 +256,27 @@ check-views: $(VIEWS)/$(DESIGN).lef
 		cat $(REPORTS)/$$table || status=1; echo; \
 	done > $(VIEWS)/timing_views.txt; \
 	for table in slow typical fast shift_slow shift_fast; do tail -1 $(REPORTS)/views_$$table.txt.log; done; \
+	python3 scripts/check_pin_capacitance.py $(VIEW_MODELS) | tee $(REPORTS)/pin_capacitance.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
 # The same on spoiled inputs, each of which must fail: the slow model timed at the fast corner (on the figures,
-# not by a crash), a box abstract whose afe_data[0] pin has moved into the notch, and the router's box abstract
-# in the trial top, where the notch is blocked
-check-views-fails: $(VIEWS)/$(DESIGN).lef
+# not by a crash), a box abstract whose afe_data[0] pin has moved into the notch, the router's box abstract in the
+# trial top, where the notch is blocked, a slow model whose rx_fclk shows 1.2 fF more than afe_data[0], and a fast
+# model without its rx_fclk pin
+check-views-fails: $(VIEWS)/$(DESIGN).lef scripts/check_pin_capacitance.py
 	rm -f $(REPORTS)/views_wrong_corner.txt
 	! $(call compare_views,fast,fast_1p32V_m40C,$(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib,$(REPORTS)/views_wrong_corner.txt)
 	grep -c FAIL $(REPORTS)/views_wrong_corner.txt
+	perl -0pe 'my ($$lane) = /(pin\("afe_data\[0\]"\)\s*\{.*?\n    \})/s; my %lane = $$lane =~ /\n\s*(\w*capacitance) : ([\d.]+);/g; \
+		s{(pin\("rx_fclk"\)\s*\{.*?\n    \})}{my $$pin = $$1; $$pin =~ s/(\n\s*(\w*capacitance) : )[\d.]+;/$$1 . sprintf("%.6f", $$lane{$$2} + 0.0012) . ";"/ge; $$pin}se' \
+		$(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib > $(BUILD)/spoiled_slow.lib
+	! cmp -s $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib $(BUILD)/spoiled_slow.lib
+	! python3 scripts/check_pin_capacitance.py $(BUILD)/spoiled_slow.lib $(wordlist 2,3,$(VIEW_MODELS)) > $(REPORTS)/pin_capacitance_spoiled.txt
+	grep '^FAIL slow' $(REPORTS)/pin_capacitance_spoiled.txt
+	sed 's/pin("rx_fclk")/pin("rx_fclk_removed")/' $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib > $(BUILD)/spoiled_fast.lib
+	! python3 scripts/check_pin_capacitance.py $(wordlist 1,2,$(VIEW_MODELS)) $(BUILD)/spoiled_fast.lib > $(REPORTS)/pin_capacitance_no_pin.txt
+	grep '^FAIL no pin rx_fclk' $(REPORTS)/pin_capacitance_no_pin.txt
 	perl -0pe 's/(PIN afe_data\[0\].*?RECT\s+[0-9.]+\s+)([0-9.]+)(\s+[0-9.]+\s+)([0-9.]+)/$$1 . sprintf("%.2f", $$2 - 100) . $$3 . sprintf("%.2f", $$4 - 100)/se' \
 		$(VIEWS)/$(DESIGN).box.lef > $(BUILD)/spoiled.box.lef
 	! cmp -s $(VIEWS)/$(DESIGN).box.lef $(BUILD)/spoiled.box.lef
