@@ -374,8 +374,8 @@ check-routed-fails:
 # The worst setup path of each path class, split as the plan's timing budgets are, and the clk_core endpoints
 # by setup slack, at both corners on sign-off's parasitics. It is a report: it fails only where a class finds
 # no path or a file is missing.
-# Each class is set beside release 2.0's slack, from the report of its release run 034's layout
-path_classes = BASELINE=signoff/reports/path_classes-034.txt \
+# Each class is set beside release 3.0's slack, from the report of its record run 040's layout
+path_classes = BASELINE=signoff/reports/path_classes-040.txt \
 	ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) ROWS=$(abspath $(REPORTS)/path_classes_$(PART)_$(1).txt) \
 	openroad -threads $(THREADS) -exit -no_init scripts/path_classes.tcl > $(REPORTS)/path_classes_$(PART)_$(1).log 2>&1 \
 	|| { tail -3 $(REPORTS)/path_classes_$(PART)_$(1).log; exit 1; }

@@ -90,14 +90,15 @@ clock-input-report: previous-release $(VIEW_SPEFS)
 		done; done
 	@{ echo "What the clock input moved: release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)) against this layout, $(PART) MHz part, on"; \
 	   echo "parasitics extracted as for the views (make clock-input-report, scripts/clock_input_report.tcl)"; \
-	   printf '%-5s %-5s %-58s %9s %9s %8s\n' corner mode figure $(PREVIOUS_RELEASE) new change; \
+	   printf '%-5s %-5s %-62s %9s %9s %8s\n' corner mode figure $(PREVIOUS_RELEASE) new change; \
 	   cat $(CLOCK_INPUT_REPORT)/previous_*.rows > $(CLOCK_INPUT_REPORT)/previous.all; \
-	   cat $(CLOCK_INPUT_REPORT)/new_*.rows | awk 'FNR == NR { old[substr($$0, 1, 70)] = substr($$0, 71); next } \
-		{ key = substr($$0, 1, 70); value = substr($$0, 71); \
-		  if (!(key in old)) { print "FAIL: no $(PREVIOUS_RELEASE) figure for " key; next } \
-		  if (old[key] ~ /none/ || value ~ /none/) { gsub(/ /, "", old[key]); gsub(/ /, "", value); \
-		      printf "%s %9s %9s\n", key, old[key], value; next } \
-		  printf "%s %9.3f %9.3f %+8.3f\n", key, old[key], value, value - old[key] }' $(CLOCK_INPUT_REPORT)/previous.all -; \
+	   cat $(CLOCK_INPUT_REPORT)/new_*.rows | awk -F '\t' 'FNR == NR { if (NF != 4) { print "FAIL: unparsed row " $$0; next } \
+		old[$$1 FS $$2 FS $$3] = $$4; next } \
+		NF != 4 { print "FAIL: unparsed row " $$0; next } \
+		{ key = $$1 FS $$2 FS $$3; line = sprintf("%-5s %-5s %-62s", $$1, $$2, $$3); \
+		  if (!(key in old)) { print "FAIL: no $(PREVIOUS_RELEASE) figure for " $$3 " (" $$1 ", " $$2 ")"; next } \
+		  if (old[key] == "none" || $$4 == "none") { printf "%s %9s %9s\n", line, old[key], $$4; next } \
+		  printf "%s %9.3f %9.3f %+8.3f\n", line, old[key], $$4, $$4 - old[key] }' $(CLOCK_INPUT_REPORT)/previous.all -; \
 	} > $(REPORTS)/clock_input_report.txt
 	@cat $(REPORTS)/clock_input_report.txt
 	@! grep -q '^FAIL' $(REPORTS)/clock_input_report.txt

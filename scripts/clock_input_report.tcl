@@ -28,9 +28,10 @@ read_sdc $root/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set rows {}
+# One row a figure: corner, mode, name and value, separated by tabs
 proc row {name value} {
     global rows corner mode
-    lappend rows [format "%-5s %-5s %-58s %9.3f" $corner $mode $name $value]
+    lappend rows [join [list $corner $mode $name [format %.3f $value]] "\t"]
 }
 
 # Worst slack of the paths found, or an error where there are none
@@ -56,15 +57,15 @@ if {$mode eq "func"} {
     set rise_clock [get_pins -of_objects [one_cell {u_afe_capture.rise_bits[0]*}] -filter "lib_pin_name == CLK"]
     set fall_clock [get_pins -of_objects [one_cell {u_afe_capture.fall_bits[0]*}] -filter "lib_pin_name == CLK"]
     row "rising-edge capture clock, latest arrival (ns)" [get_property $rise_clock arrival_max_rise]
-    row "falling-edge capture clock, latest arrival from the falling edge (ns)" \
+    row "falling-edge capture clock, latest after the falling edge (ns)" \
         [expr {[get_property $fall_clock arrival_max_rise] - [get_property [get_clocks rx_fclk] period] / 2.0}]
-    worst "half-cycle transfer, falling-edge capture to sample, setup (ns)" \
+    worst "half-cycle transfer, fall_bits to sample, setup (ns)" \
         -from [get_cells {u_afe_capture.fall_bits*}] -to [get_cells {u_afe_capture.sample*}] -path_delay max
     worst "rx_rst_n recovery (ns)" -from [get_ports rx_rst_n] -path_delay max
     if {[llength [find_timing_paths -from [get_ports rx_rst_n] -path_delay min]]} {
         worst "rx_rst_n removal (ns)" -from [get_ports rx_rst_n] -path_delay min
     } else {
-        lappend rows [format "%-5s %-5s %-58s %9s" $corner $mode "rx_rst_n removal" "none"]
+        lappend rows [join [list $corner $mode "rx_rst_n removal" none] "\t"]
     }
     worst "crossings rx_fclk to clk_core, bound (ns)" -from [get_clocks rx_fclk] -to [get_clocks clk_core] -path_delay max
     worst "crossings clk_core to rx_fclk, bound (ns)" -from [get_clocks clk_core] -to [get_clocks rx_fclk] -path_delay max

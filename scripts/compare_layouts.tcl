@@ -312,7 +312,8 @@ say "Fill cells added: [llength $added]; removed: [llength $removed]; refilled a
 lassign [differ [dict get $base wires] [dict get $eco wires]] removed added changed
 say "Nets with changed wiring: [llength $changed]; new nets: [llength $added]; nets gone: [llength $removed];\
  unchanged: [expr {[dict size [dict get $base wires]] - [llength $removed] - [llength $changed]}]"
-if {!$release} {
+# A release on a new outline rewires every net, so only the counts are given there
+if {!$new_outline} {
     foreach name $changed { say "  rewired $name" }
     foreach name $added { say "  new net $name" }
     foreach name $removed { say "  net gone $name" }

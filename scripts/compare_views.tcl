@@ -93,8 +93,10 @@ proc measure_ports {} {
     return $rows
 }
 
-# Rise-to-rise delay of a clock pin's clock tree path in the Liberty text, at the given input slew
-proc tree_delay {liberty clock kind slew} {
+# Delay of a clock pin's clock tree path to a register's rising clock pin in the Liberty text, at the given input
+# slew: from the pin's rise (positive_unate) or, for the registers behind an inverter, from its fall
+# (negative_unate). An empty result means that the model has no such path.
+proc tree_delay {liberty clock kind slew {sense positive_unate}} {
     set start [string first "pin(\"$clock\")" $liberty]
     if {$start < 0} { error "compare_views: the model has no pin $clock" }
     set end [string first "\n    pin(" $liberty $start+1]
@@ -102,7 +104,7 @@ proc tree_delay {liberty clock kind slew} {
     foreach timing [regexp -all -inline -indices {timing\(\) \{} $group] {
         set text [string range $group [lindex $timing 0] end]
         set text [string range $text 0 [expr {[string first "\n      \}" $text] - 1}]]
-        if {![string match "*timing_type : $kind;*" $text] || ![string match "*positive_unate*" $text]} continue
+        if {![string match "*timing_type : $kind;*" $text] || ![string match "*$sense*" $text]} continue
         if {![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} continue
         set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template]
         if {![regexp $pattern $liberty -> slews]} {
@@ -118,7 +120,8 @@ proc tree_delay {liberty clock kind slew} {
         lassign [lrange $values $at $at+1] y0 y1
         return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
     }
-    error "compare_views: the model has no rising $kind at $clock"
+    if {$sense eq "positive_unate"} { error "compare_views: the model has no rising $kind at $clock" }
+    return ""
 }
 
 if {$side eq "model"} {
@@ -138,13 +141,22 @@ if {$side eq "model"} {
     set source [open $::env(MODEL)]
     set liberty [read $source]
     close $source
+    # The registers behind an inverter act on the pin's fall, half a period after the rise, and count from it as
+    # flat timing counts them; on 3.1's rx_fclk the falling-edge capture registers are the earliest sinks, since
+    # the input buffer passes a fall faster than a rise.
     foreach {clock port} $clocks {
         set pin [get_pins u_block/$port]
+        set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
         foreach {kind label} {min early max late} {
             set arrival [get_property $pin arrival_${kind}_rise]
-            set delay [tree_delay $liberty $port ${kind}_clock_tree_path [get_property $pin slew_${kind}_rise]]
-            lappend rows [list $clock $label [expr {$arrival + $delay}] 0.0]
-            lappend rows [list $clock "pin $label" $arrival 0.0] [list $clock "tree $label" $delay 0.0]
+            set insertion [expr {$arrival + [tree_delay $liberty $port ${kind}_clock_tree_path [get_property $pin slew_${kind}_rise]]}]
+            set fall_delay [tree_delay $liberty $port ${kind}_clock_tree_path [get_property $pin slew_${kind}_fall] negative_unate]
+            if {$fall_delay ne ""} {
+                set from_fall [expr {[get_property $pin arrival_${kind}_fall] - $half + $fall_delay}]
+                set insertion [expr {$kind eq "min" ? min($insertion, $from_fall) : max($insertion, $from_fall)}]
+            }
+            lappend rows [list $clock $label $insertion 0.0]
+            lappend rows [list $clock "pin $label" $arrival 0.0] [list $clock "tree $label" [expr {$insertion - $arrival}] 0.0]
         }
         lappend rows [list $clock edge [get_property $pin slew_max_rise] 0.0]
     }
@@ -192,7 +204,22 @@ set dropped 0
 foreach line $lines {
     if {[regexp {^set_(input|output)_delay ([-\d.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> way value head pin tail]} {
         set which [expr {[string match "* -max *" " $head "] ? "max" : "min"}]
-        set arrival [get_property [get_pins $pin] arrival_${which}_rise]
+        # A budget on the falling edge counts from that edge's arrival at the pin, which the tree's rise and
+        # fall delays can set apart from the rising edge's by tens of ps; the arrival of either transition that
+        # lies within half a period after the edge is the one
+        if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $head -> clock_name]} {
+            error "compare_views: no clock in the budget $line"
+        }
+        set clock [get_clocks $clock_name]
+        set period [get_property $clock period]
+        set edge [sta::time_sta_ui [lindex [$clock waveform] [expr {[string match "* -clock_fall *" " $head "] ? 1 : 0}]]]
+        set latencies {}
+        foreach transition {rise fall} {
+            set latency [expr {[get_property [get_pins $pin] arrival_${which}_$transition] - $edge}]
+            if {$latency >= 0.0 && $latency < $period / 2.0} { lappend latencies $latency }
+        }
+        if {[llength $latencies] != 1} { error "compare_views: no single arrival of $clock_name's edge at $pin ($latencies)" }
+        set arrival [lindex $latencies 0]
         set value [expr {$way eq "input" ? $value + $arrival : $value - $arrival}]
         lappend kept "set_${way}_delay [format %.6f $value] $head $tail"
     } elseif {[regexp {\[get_(pins|cells|nets) } $line] || [string match "current_design *" $line]} {
