@@ -102,36 +102,12 @@ puts [format "clock_input: %s %s at (%.2f, %.2f) um over the rx_fclk pin, as eac
 
 # What changed
 lassign [cell_snapshot] cells_after fill_after
-set added [missing $cells_after $cells_before]
-set removed [missing $cells_before $cells_after]
-set resized {}
-set moved {}
-dict for {name cell} $cells_after {
-    if {![dict exists $cells_before $name]} continue
-    set old [dict get $cells_before $name]
-    if {[lindex $old 0] ne [lindex $cell 0]} {
-        lappend resized $name
-    } elseif {$old ne $cell} {
-        lappend moved $name
-    }
-}
+set changes [cell_changes $cells_before $cells_after]
+dict with changes {}
 
 # Incremental routing
 # Nets whose pins changed or whose cells moved lose their wires and are routed again; the others keep theirs.
-set touched_cells {}
-foreach name [concat $added $resized $moved] { dict set touched_cells $name 1 }
-set rerouted {}
-dict for {name pins} [lindex [net_snapshot] 0] {
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    foreach pin $pins {
-        if {$touched} break
-        set touched [dict exists $touched_cells [lindex $pin 0]]
-    }
-    if {!$touched} continue
-    lappend rerouted $name
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+set rerouted [unwire_touched $nets_before $changes]
 puts "clock_input: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
     [llength $moved] moved, [llength $rerouted] nets to route again, at [expr {[clock seconds] - $started}] s"
 global_route -end_incremental
@@ -146,15 +122,7 @@ if {$antenna_count > 0 || $new_markers > 0} {
     error "clock_input: the new wiring breaks antenna or routing rules ($reports/clock_input_antenna.rpt, $reports/clock_input_drc.rpt)"
 }
 
-# Wires that the router changed, listed or not
-set wires_after [lindex [net_snapshot] 1]
-set listed {}
-foreach name $rerouted { dict set listed $name 1 }
-set unlisted {}
-dict for {name wire} $wires_after {
-    if {[dict exists $listed $name]} continue
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} { lappend unlisted $name }
-}
+set unlisted [moved_aside $wires_before $rerouted]
 
 write_db $::env(RESULTS)/clock_input.odb
 write_def $::env(RESULTS)/clock_input.def

@@ -130,17 +130,8 @@ if {[info exists cells_before]} {
 
     # What changed
     lassign [cell_snapshot] cells_after fill_after
-    set added [missing $cells_after $cells_before]
-    set removed [missing $cells_before $cells_after]
-    dict for {name cell} $cells_after {
-        if {![dict exists $cells_before $name]} continue
-        set old [dict get $cells_before $name]
-        if {[lindex $old 0] ne [lindex $cell 0]} {
-            lappend resized $name
-        } elseif {$old ne $cell} {
-            lappend moved $name
-        }
-    }
+    set changes [cell_changes $cells_before $cells_after]
+    dict with changes {}
     set fill_removed [llength [missing $fill_before $fill_after]]
     set fill_inserted [llength [missing $fill_after $fill_before]]
 }
@@ -149,19 +140,7 @@ set changed [llength [concat $added $resized $removed $moved]]
 # Incremental routing
 # Nets whose pins changed or moved lose their wires and are routed again; the others keep theirs.
 if {$changed > 0} {
-    set touched_cells {}
-    foreach name [concat $added $resized $moved] { dict set touched_cells $name 1 }
-    dict for {name pins} [lindex [net_snapshot] 0] {
-        set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-        foreach pin $pins {
-            if {$touched} break
-            set touched [dict exists $touched_cells [lindex $pin 0]]
-        }
-        if {!$touched} continue
-        lappend rerouted $name
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    set rerouted [unwire_touched $nets_before $changes]
     puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
         [llength $moved] moved, [llength $rerouted] nets to route again, at [expr {[clock seconds] - $started}] s"
     global_route -end_incremental
@@ -174,15 +153,7 @@ if {$changed > 0} {
     puts "eco: $marker_count router markers, $new_markers of them not left by the clock input stage, at\
         [expr {[clock seconds] - $started}] s"
 
-    # Nets whose wires the router changed, listed or not
-    set wires_after [lindex [net_snapshot] 1]
-    set rewired {}
-    dict for {name wire} $wires_after {
-        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} { lappend rewired $name }
-    }
-    set listed {}
-    foreach name $rerouted { dict set listed $name 1 }
-    set unlisted [lmap name $rewired { if {[dict exists $listed $name]} continue; set name }]
+    set unlisted [moved_aside $wires_before $rerouted]
 } elseif {[info exists cells_before]} {
     global_route -end_incremental
 }
@@ -210,8 +181,8 @@ if {$changed == 0} {
 } else {
     puts $report "Cells added: [llength $added]; resized: [llength $resized]; removed: [llength $removed];\
         moved: [llength $moved]"
-    puts $report "Nets routed again: [llength $rerouted]; wires changed on [llength $rewired] nets,\
-        [llength $unlisted] of them not routed again but moved aside by the router"
+    puts $report "Nets routed again: [llength $rerouted]; wires changed on [llength $unlisted] more nets, moved aside\
+        by the router"
     puts $report "Fill cells taken out: $fill_removed; put in: $fill_inserted"
     puts $report "Router markers: $marker_count, of which $new_markers not left by the clock input stage"
     puts $report "Antenna violations: $antenna_count"
