@@ -353,8 +353,9 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - The ``rx_rst_n`` pulse bench runs the RTL without delays or metastability. Its clock edges sit on half picoseconds, so no pulse edge meets a clock edge exactly. In TRACK it checks ``ec_ref_valid`` and the state, not ``ec_ref``'s values, with the error input held invalid. No APB transfer overlaps a pulse, each pulse width covers every FIFO write slot and every core phase but not every pair of them, and the clocks differ by only 2 to 6 ps a period. The DELAY-against-ALIGN bench runs at unit level, without the APB slave and the registers, and with LAT, HOLD and the polarity override fixed.
 - The bench measures the coarse pass by halving the difference of two START-to-TRACK times, each with an APB crossing of its own length, so its figure can lie one cycle off: it reads 1,087 cycles at 7.407 ns and 1,088 at 8.695 ns, for passes that the correlator's ``in_pass`` register shows to be 1,088 cycles long at both periods (the power table holds the two within one cycle).
 - The SRAM read budget at 135 MHz has 0.03 ns to spare. Up to release 2.0 no rule held the read registers' clock at or after their macro's; from 3.0 ``make check-routed`` fails an offset outside 0 to 0.3 ns, and the clock tree stage adds a delay where a read path has under 0.15 ns. The offsets of run 040 reach +0.269 ns, 31 ps under that upper bound, and the delay buffer is the only means the flow has to move them.
-- On the narrow floorplan ``rx_fclk``'s port drives the seven buffers of its tree's first level, and its pin capacitance rose from 27.8 fF in 2.0 to 126 fF. Sign-off times it with the constraints' ``sg13g2_buf_4`` driver, but the AFE's clock driver must be sized for it; a fixed root buffer, as ``clk_core`` has, is not built.
-- The timing models put ``rx_fclk``'s insertion up to 17 ps later than flat timing does, and the AFE lanes' setup and hold follow it (4 ps or less in 2.0). The figures stay within the 25 ps that ``make check-views`` allows, and the cause has not been traced.
+- From 3.1 the margin table holds for AFE drivers from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell on the clock and the lanes. An AFE whose clock driver differs from its data drivers, or a driver outside that range, is not covered, and neither is a load on the chip's wires between the AFE and our pins.
+- The clock input buffer puts the capture edge later, so the lanes keep 0.935 ns beyond the 0.2 ns on the setup side and 0.511 ns on the hold side at the slow corner, further from the window's centre than in 3.0 (0.838 and 0.641 ns). Both sides keep more than 0.5 ns.
+- The shift-mode models have no arc into the scan flops' functional ``D`` pins, since the model writer drops shift's ``-to`` false paths and the shift sessions disable those checks instead. The 40 ns bound that shift puts on paths into ``D`` pins from another tree is therefore not in the models.
 - The read address registers of all eight banks sit in channel A, so those of banks 6 and 7, whose macros face the lower strip, reach their address pins round the wall of rows B and C through the corridor. The path has ns of slack, but its wires are long and the placement estimate does not see the detour.
 - ``clk_core``'s skew is 0.515 ns on the narrow layout against the 0.6 ns limit (0.423 ns in 2.0): the SRAMs are its earliest sinks (0.963 ns) and the read registers behind the delay buffer its latest (1.478 ns).
 - The Liberty models are written under the 135 MHz part's constraints and serve both parts. Written under the 115 MHz part's, the slow model differed only in ``rx_fclk``'s ``minimum_period`` entry (3.041 and 2.912 ns in the two models, from a scratch run on run 029's layout that was not kept); a model per part is not built.

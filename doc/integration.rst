@@ -1,7 +1,26 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.0 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 040, which signed off release 3.0's layout for both parts and recorded its figures, and the release run 041 rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.1 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 043, which signed off release 3.1's layout for both parts and recorded its figures, and the release run 044 rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 is release 3.0's layout with one cell added: a fixed input buffer on ``rx_fclk``, so that the forwarded clock's pin shows the load of an AFE lane's pin and the AFE's clock and data drivers see matched loads (specification, section Forwarded clock input (release 3.1)). Nothing else changes by intent, for both parts.
+
+For the chip:
+
+- ``rx_fclk``'s load. The port drives ``clkbuf_rx_fclk_input``, an ``sg13g2_buf_4`` over its pin, like each lane's input buffer. Its pin capacitance is 4.2, 4.3 and 4.5 fF in the slow, typical and fast models (126.0, 127.1 and 129.3 fF in 3.0), within 0.08 fF of every lane's at every corner and on both edges (``make check-views``).
+- AFE drivers. The margin table now holds for any AFE driver from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell on the clock and the lanes: each lane's margins move by at most 7.0 ps across that range, against up to 559 ps in 3.0 (section AFE window). The AFE's clock driver no longer needs sizing for 126 fF.
+- AFE margins. At least 0.935 ns setup and 0.511 ns hold beyond the 0.2 ns at the slow corner, and 0.882 and 0.715 ns at the fast one, for both parts (3.0: 0.838 and 0.641, 0.840 and 0.770). The capture clock is 130 ps later on the rising-edge captures and 107 ps on the falling-edge ones at the slow corner.
+- Clock. ``rx_fclk``'s mean insertion is 0.60, 0.38 and 0.26 ns at the slow, typical and fast corners (0.48, 0.30 and 0.20 ns), with the buffer in it. ``clk_core`` and ``clk_apb`` are unchanged: ``clk_core``'s latest insertion is 1.478 ns and its skew 0.515 ns.
+- Outline, pins, macros and grid. Unchanged. ``make compare-releases`` rebuilds 3.0 from commit 3f518e8 to its SHA-256 and finds the outline, the 154 pins, the nine macros and the grid equal, the placement, clock tree and routing stages' files equal byte for byte, and one cell added, none removed, moved or resized. Two nets were routed again (``rx_fclk`` and the first tree level's net, now ``clknet_rx_fclk_input``) and one, ``clknet_leaf_11_rx_fclk``, was moved aside by the router.
+- Abstract. The LEF equals 3.0's but for ``rx_fclk``'s antenna figures: its gate area is 0.31 um2 on Metal3 against 7.47 um2 on Metal5, since the pin now meets one buffer through a short wire. The pin's shape and place are 3.0's.
+- Function, registers and constraints. Unchanged: ``rtl/`` and ``tb/`` equal 3.0's, and the SDC of both parts and of shift are 3.0's. ``make final-equivalence`` proves the final netlist equal to the RTL.
+- Masks. Every base layer mask changes where the buffer and four fill cells stand, and the wiring masks where the three nets run.
+- Timing. Setup slack is +0.282 ns for the 135 MHz part (an SRAM read, as in 3.0) and +0.882 ns for the 115 MHz part (an AFE lane at the fast corner), and hold slack +0.072 ns in function and +0.105 ns in shift, as in 3.0.
+- Timing views. Liberty, SPEF and netlist were written again. A shift-mode model is new, at the slow and fast corners (section Timing views). Against 3.0's models, ``scripts/compare_models.py`` finds the same 863 tables on the same grids, and at each corner the same 32 arcs moved by 1 ps or more, every one on ``rx_fclk``: the six lanes' setup and hold on both edges, ``scan_in[0]`` against the falling edge, the setup of ``core_rst_n`` and ``rx_rst_n`` against ``rx_fclk``, its minimum pulse width and period, and its two clock tree paths. The tree paths now hold the input buffer, whose load the AFE's driver carried in 3.0: at a zero input edge they are 335 ps longer at the slow corner (0.225 against 0.560 ns for the earliest register), and at the largest edges up to 508 ps, since a slow edge at the pin now meets one buffer and not the 126 fF. The only pin capacitance that changed is ``rx_fclk``'s. The lists are in ``signoff/reports/model_changes-043-slow.txt``, ``model_changes-043-typ.txt`` and ``model_changes-043-fast.txt``.
+- Power. 25.69 mW at 135 MHz and 21.87 mW at 115 MHz on the workload (3.0: 25.66 and 21.84 mW); the static drop is 0.12% and 0.10%.
 
 Changes in release 3.0
 ----------------------
@@ -101,6 +120,8 @@ Hand-off views
      - ``dalry_eca.lef``
    * - timing, one model per corner, for both parts
      - ``dalry_eca_slow_1p08V_125C.lib``, ``dalry_eca_typ_1p20V_25C.lib``, ``dalry_eca_fast_1p32V_m40C.lib``
+   * - timing in scan shift, from 3.1
+     - ``dalry_eca_shift_slow_1p08V_125C.lib``, ``dalry_eca_shift_fast_1p32V_m40C.lib``
    * - parasitics, one file per corner
      - ``dalry_eca_slow_1p08V_125C.spef`` (maximum RC), ``dalry_eca_typ_1p20V_25C.spef``, ``dalry_eca_fast_1p32V_m40C.spef`` (minimum RC)
    * - final netlist
@@ -178,96 +199,82 @@ Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to M
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, from ``make check-routed`` on the final layout of run 040, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). All figures are in ns.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts, and for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving ``rx_fclk`` and the six lanes. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, under the constraints' ``sg13g2_buf_4`` and under the two ends of the range, from ``make check-routed`` on the final layout of run 043, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). The two parts agree to the picosecond, so one table serves both at each corner.
 
-.. list-table:: 135 MHz part (run 040)
+.. list-table:: Both parts, slow corner (run 043), ns beyond the 0.2 ns, setup / hold
    :header-rows: 1
 
    * - Lane
-     - Slow, setup
-     - Slow, hold
-     - Fast, setup
-     - Fast, hold
+     - ``sg13g2_buf_4`` (the constraints')
+     - ``sg13g2_buf_1``
+     - ``sg13g2_buf_16``
    * - ``afe_data[0]``
-     - 0.839
-     - 0.642
-     - 0.843
-     - 0.770
+     - 0.936 / 0.512
+     - 0.932 / 0.507
+     - 0.943 / 0.519
    * - ``afe_data[1]``
-     - 0.839
-     - 0.641
-     - 0.841
-     - 0.770
+     - 0.936 / 0.511
+     - 0.932 / 0.507
+     - 0.941 / 0.518
    * - ``afe_data[2]``
-     - 0.839
-     - 0.642
-     - 0.843
-     - 0.771
+     - 0.936 / 0.512
+     - 0.932 / 0.508
+     - 0.943 / 0.519
    * - ``afe_data[3]``
-     - 0.839
-     - 0.642
-     - 0.840
-     - 0.770
+     - 0.936 / 0.512
+     - 0.932 / 0.507
+     - 0.941 / 0.519
    * - ``afe_data[4]``
-     - 0.839
-     - 0.641
-     - 0.840
-     - 0.770
+     - 0.936 / 0.511
+     - 0.931 / 0.507
+     - 0.942 / 0.518
    * - ``afe_data[5]``
-     - 0.838
-     - 0.642
-     - 0.840
-     - 0.770
+     - 0.935 / 0.512
+     - 0.930 / 0.508
+     - 0.940 / 0.519
 
-.. list-table:: 115 MHz part (run 040)
+.. list-table:: Both parts, fast corner (run 043), ns beyond the 0.2 ns, setup / hold
    :header-rows: 1
 
    * - Lane
-     - Slow, setup
-     - Slow, hold
-     - Fast, setup
-     - Fast, hold
+     - ``sg13g2_buf_4`` (the constraints')
+     - ``sg13g2_buf_1``
+     - ``sg13g2_buf_16``
    * - ``afe_data[0]``
-     - 0.839
-     - 0.642
-     - 0.843
-     - 0.770
+     - 0.885 / 0.715
+     - 0.883 / 0.713
+     - 0.887 / 0.717
    * - ``afe_data[1]``
-     - 0.839
-     - 0.641
-     - 0.841
-     - 0.770
+     - 0.882 / 0.715
+     - 0.881 / 0.713
+     - 0.885 / 0.717
    * - ``afe_data[2]``
-     - 0.839
-     - 0.642
-     - 0.843
-     - 0.771
+     - 0.885 / 0.716
+     - 0.883 / 0.714
+     - 0.887 / 0.718
    * - ``afe_data[3]``
-     - 0.839
-     - 0.642
-     - 0.840
-     - 0.770
+     - 0.882 / 0.715
+     - 0.880 / 0.713
+     - 0.884 / 0.717
    * - ``afe_data[4]``
-     - 0.839
-     - 0.641
-     - 0.840
-     - 0.770
+     - 0.882 / 0.715
+     - 0.880 / 0.713
+     - 0.885 / 0.717
    * - ``afe_data[5]``
-     - 0.838
-     - 0.642
-     - 0.840
-     - 0.770
+     - 0.882 / 0.715
+     - 0.880 / 0.713
+     - 0.884 / 0.717
 
-The two parts agree to the picosecond: the window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. The six lanes lie within 3 ps of one another on each side at each corner, and ``make check-routed`` fails if they spread over more than 5 ps. Each lane's input buffer is fixed on the capture fence's first row, right above its pin, so every lane has the same pin wire and nearly the same buffer load. The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
+The window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. Under every driver the six lanes lie within 3 ps of one another on each side at each corner, and each lane's margins under ``sg13g2_buf_1`` and ``sg13g2_buf_16`` lie within 7.0 ps of those under ``sg13g2_buf_4`` (within 2.4 ps at the fast corner). ``make check-routed`` fails a lane under 0, lanes spread over more than 5 ps, or a margin at either end of the range more than 10 ps from the constraints' driver's. Each lane's input buffer, and from 3.1 the clock's, is an ``sg13g2_buf_4`` fixed on the capture fence's first row right above its pin, so every one of the seven pins shows the same load (section Changes in release 3.1). The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
 
-Against 2.0 (run 032, the same figures as its release run 034) the lanes have 49 ps less setup and 24 ps more hold margin at the slow corner (at least 0.838 and 0.641 ns against 0.887 and 0.617 ns), and 26 ps less setup and 22 ps more hold at the fast one (0.840 and 0.770 ns against 0.866 and 0.748 ns). The ``rx_fclk`` tree was built again and reaches the capture registers earlier: in sign-off's slow setup timing the falling-edge captures are clocked 0.457 ns after the edge against 0.506 ns in 2.0, 49 ps sooner. The window counts from ``rx_fclk`` at its pin, so an earlier capture clock takes from setup and gives to hold. The fence and the pins keep their place against the notch's inner corner, which now lies 340 um further left and 291 um higher in the box.
+Against 3.0 the lanes have 97 ps more setup and 130 ps less hold margin at the slow corner (at least 0.935 and 0.511 ns against 0.838 and 0.641 ns), and 42 ps more setup and 55 ps less hold at the fast one (0.882 and 0.715 ns against 0.840 and 0.770 ns). The clock's new input buffer delays the capture clock, by 130 ps on the rising-edge captures and 107 ps on the falling-edge ones at the slow corner, since the buffer passes a rising edge more slowly into its 130 fF. In 3.0 the AFE's driver carried that load itself: with an ``sg13g2_buf_1`` driving clock and lanes, the least hold margin fell to 0.082 ns at the slow corner, and with an ``sg13g2_buf_16`` the least setup margin to 0.708 ns, so 3.0's table held for the constraints' driver alone.
 
-How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with the extracted parasitics of that corner from the part's own sign-off (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the part's functional constraints as signed off. ``rx_fclk`` is on a 50% waveform at its pin with its tree propagated. Each lane's input delay from the opposite edge is at most 2.604 ns for the 135 MHz part and 3.248 ns for the 115 MHz part, and at least 0.9 ns for both (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side). The sessions use 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
+How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with the extracted parasitics of that corner from the part's own sign-off (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the part's functional constraints as signed off. ``rx_fclk`` is on a 50% waveform at its pin with its tree propagated. Each lane's input delay from the opposite edge is at most 2.604 ns for the 135 MHz part and 3.248 ns for the 115 MHz part, and at least 0.9 ns for both (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side). The sessions use 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin as the constraints set it. Each session then sets ``sg13g2_buf_1`` and then ``sg13g2_buf_16`` as the driving cell of ``rx_fclk`` and the six lanes together and times the lanes again. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
 
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 040, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 043, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -281,15 +288,17 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - 3,946 registers (64 of them spare flops) and 17 SRAM clock pins
      - latest 1.478 ns at the slow corner, skew 0.515 ns over every sink, SRAM clock pins included
    * - ``rx_fclk``
-     - 0.48 / 0.30 / 0.20 ns
+     - 0.60 / 0.38 / 0.26 ns
      - capture fence and FIFO write side
-     -
+     - 0.48 / 0.30 / 0.20 ns in 3.0; from 3.1 the port drives one fixed ``sg13g2_buf_4``
    * - ``clk_apb``
      - 0.55 / 0.34 / 0.22 ns
      - APB slave
      -
 
 The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (1,584.5, 975.2) um, on the right edge where the arms meet as in every release. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (``scripts/clock_report.tcl`` on the final layout of run 040, with sign-off's parasitics). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. The SRAMs are the earliest ``clk_core`` sinks (0.963 to 1.087 ns at the slow corner), and each macro's read registers are clocked 0.14 to 0.27 ns after it (specification, section Narrow floorplan). Only the slew at the pin changes them, and the timing models give their tree delays against that slew. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
+
+From release 3.1 the ``rx_fclk`` port also drives a single cell, ``clkbuf_rx_fclk_input``, an ``sg13g2_buf_4`` fixed on the capture fence's first row over the pin, at (741.60, 979.02) um, exactly as each lane's input buffer stands over its own pin. The pin shows 4.2, 4.3 and 4.5 fF in the slow, typical and fast models, against 4.1 to 4.3, 4.3 to 4.4 and 4.5 to 4.6 fF on the lanes and 126.0, 127.1 and 129.3 fF on ``rx_fclk`` in 3.0, when the port drove the seven buffers of its tree's first level over 42 fF of wire. The AFE's clock driver therefore sees the load that its data drivers see, and its delay tracks theirs (section AFE window). The buffer adds its delay to the tree, which is why the mean insertion grew by 0.12 ns at the slow corner. The insertion delays above include it.
 
 In shift each clock port carries its own 40 ns test clock, and the insertion delays are those above.
 
@@ -352,9 +361,11 @@ Each corner has its own parasitics and its own Liberty model, both from the fina
 
 Each model is written from its own corner's SPEF, in a session with only that corner's libraries, under the 135 MHz part's functional constraints as signed off. One set of models serves both parts. Written under the 115 MHz part's constraints instead, the slow model of run 032's layout (release 2.0) differed only in ``rx_fclk``'s ``minimum_period``, 3.107 ns against 2.992 ns, which stays far below either period, and by 0.01 ps in one entry of its minimum pulse width table. Every other arc, the insertion tables and the pin capacitances are the same, so the period enters through the budgets and the SDC alone. Time the model with the functional SDC of the part. The model leaves the constraints' ``sg13g2_buf_4`` port drivers out of its arcs, so the chip's drivers add their own delay. Time the model instance with the same 5% early and late derates on cells and nets as the block: its clock-to-output arcs are nominal and take the derate at the top, while its setup and hold arcs already hold the block's derates. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` give the nominal insertion from each clock pin to the earliest and the latest register, latches included, for the chip's tree to balance against.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner, both under the 135 MHz part's constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and ``constraints/func.sdc``. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by that register's clock arrival, late for ``-max`` and early for ``-min``. Both then report the worst setup and hold slack from or to 26 ports of every interface, and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 040's layout.
+Scan shift has models of its own from 3.1, at the slow and the fast corner, each written in a session of its own under the shift constraints. Shift's false paths into the scan flops' functional ``D`` pins end in ``-to``, which the model writer leaves out, so the shift sessions disable the flops' ``D`` checks before the model is written; the shift model therefore has no arc into a ``D`` pin, which shift never samples. Time it with ``dalry_eca_shift.sdc``.
 
-.. list-table:: Model minus flat timing, run 040, ps (setup / hold; insertion earliest / latest)
+``make check-views`` compares each model with flat timing of the final layout at its corner, the functional ones under the 135 MHz part's constraints and the shift ones under the shift constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and the mode's constraints. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by the arrival, late for ``-max`` and early for ``-min``, of the budget's clock edge at that register. Both then report the worst setup and hold slack from or to the ports of every interface (26 in func, 32 in shift), and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 043's layout, with 3.0's figures (run 040) beside them.
+
+.. list-table:: Model minus flat timing, run 043 (3.0's run 040 in brackets where it differs), ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
 
    * - Ports or clock
@@ -362,9 +373,9 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - Typical
      - Fast
    * - ``afe_data[5:0]`` against ``rx_fclk``
-     - +14 / -16
-     - +14 / -16
-     - +15 / -16
+     - 0 / 0 (+14 / -16)
+     - 0 / 0 (+14 / -16)
+     - 0 / 0 (+15 / -16)
    * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
      - +2 / -2
      - +1 / -1
@@ -390,37 +401,81 @@ Each model is written from its own corner's SPEF, in a session with only that co
      - +2 / +2
      - +1 / +1
    * - ``rx_fclk`` insertion
-     - +17 / +15
-     - +15 / +15
-     - +16 / +15
+     - 0 / 0 (+17 / +15)
+     - 0 / 0 (+15 / +15)
+     - 0 / 0 (+16 / +15)
    * - ``clk_apb`` insertion
      - +7 / +7
      - +5 / +5
      - +5 / +4
 
-Every figure is within 25 ps, and all but the AFE lanes and ``rx_fclk``'s insertion within 10 ps. Those two moved from 4 ps or less in release 2.0 (run 032) to 14 to 17 ps: the model now puts ``rx_fclk``'s tree up to 17 ps later than flat timing does, and the lanes' setup and hold follow it. We have not traced the cause, and the chip should allow for it in the lanes' margins, which are larger by far (section AFE window). The flat figures, with the model's beside them, are in ``timing_views.txt`` in the views folder.
+.. list-table:: Model minus flat timing in shift, run 043, ps (setup / hold; insertion earliest / latest)
+   :header-rows: 1
 
-A flip-flop's insertion is counted on the edge that it acts on. Behind the falling-edge capture's inverter a flip-flop acts on the rise that ``rx_fclk``'s falling edge makes, so its arrival is counted from that edge. The comparison used to take the earlier of a pin's rise and fall arrivals from the port's rising edge, which at those six pins is the fall that the flop does not act on. On run 032's layout that put flat timing's latest ``rx_fclk`` insertion at the falling-edge captures, 0.569 ns against the model's 0.539 ns, 30 ps apart where 25 ps is allowed; counted on the acting edge it is 0.535 ns. Latches are still counted on the earlier of their two edges.
+   * - Ports or clock
+     - Slow
+     - Fast
+   * - ``scan_in[7:0]``
+     - +3 / -3
+     - +1 / -1
+   * - ``scan_out[7:0]`` (clock to output)
+     - -8 / +6
+     - -5 / +3
+   * - ``ec_err_valid``, ``apb_psel`` (into clock gates)
+     - +2 / -4
+     - +2 / -3
+   * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid``, APB outputs (clock to output)
+     - -9 / +7
+     - -5 / +4
+   * - ``test_clk_core``, ``test_rx_fclk``, ``test_clk_apb`` insertion
+     - +2 / +2, 0 / 0, +7 / +7
+     - +1 / +1, 0 / 0, +5 / +4
 
-The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner: the flat side's earliest was a FIFO entry at 0.481 ns. Counting the same sinks on both sides, the difference at that earliest sink was 3 ps in release 1.2, 12 ps in run 023, 2 ps in run 029 and is 4 ps in run 032.
+Every figure is within 25 ps, and all within 10 ps. In 3.0 the AFE lanes and ``rx_fclk``'s insertion differed by 14 to 17 ps, and the cause is now measured. ``compare_views.tcl`` splits each clock's insertion at the block's pin into the arrival there, which is the constraints' driving cell's delay, and the tree behind it. On 3.0 the tree differed by 3 ps at most, and the pin by 14 ps at the slow corner, 15 at the typical and 16 at the fast (flat 0.141 ns against the model's 0.154 ns at the slow corner, the edge at the pin within 2 ps). The model states the port as a lumped 126 fF pin capacitance, which the driving cell charges whole. In flat timing the port's wire, reduced to 8.4 fF, 174 ohm and 117.6 fF, shields most of that load behind its resistance. Timed flat with the net's 126 fF lumped at the pin and no wire delay, the driver gives 0.154 ns, the model's figure. ``clk_apb``'s pin, which carries 50 fF, shows 4 to 5 ps for the same reason and ``clk_core``'s 17 fF none. On 3.1 the pin shows 4.2 fF and the pin part differs by nothing at any corner, and the lanes agree to the picosecond. The flat figures, with the model's beside them and the split of each clock, are in ``timing_views.txt`` in the views folder.
 
-Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses 51 of the 58 figures (run 032's layout).
+A flip-flop's insertion is counted on the edge that it acts on, on both sides. Behind the falling-edge capture's inverter a flip-flop acts on the rise that ``rx_fclk``'s falling edge makes, so its arrival is counted from that edge, and the model gives those registers in its clock tree paths from the pin's fall. On 3.1 they are the earliest ``rx_fclk`` sinks, since the input buffer passes a fall faster than a rise. The comparison read only the paths from the pin's rise at first, and then put the model's earliest insertion 2 to 10 ps later than flat timing's. Latches are counted on the earlier of their two edges. A budget on the falling edge, such as ``scan_in[0]``'s in shift against the ``test_rx_fclk`` tree, counts from the falling edge's arrival at its reference register; the comparison first took the rising edge's, which on 3.1 put 52 ps between model and flat, since the buffer's rise and fall differ.
 
-Not compared: shift mode, which has no model; the scan ports; the reset inputs, which are bounded by ``set_max_delay``; minimum pulse width and period; the 115 MHz part's constraints; and any timer but OpenSTA. The router warns that the model leaves out exceptions with ``-through`` or ``-to``. In these constraints they are the crossings between clocks and the scan flops' unsampled inputs, and none of the compared port figures shows an effect.
+The insertion is compared over every register clock pin that the model counts, latches and falling-edge captures included. The comparison first took only the rising-edge flip-flops on the flat side, and in runs 017 and 018 it then missed the model's earliest ``rx_fclk`` sink, chain 0's lockup latch (0.452 ns in flat timing), by 26 ps at the slow corner.
+
+Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses all 58 figures (run 043's layout; 51 on run 032's).
+
+``make check-views`` also holds ``rx_fclk``'s pin capacitance within 1 fF of every lane's, on both edges, in each functional model (``scripts/check_pin_capacitance.py``), and ``make check-views-fails`` shows it failing on a model whose ``rx_fclk`` shows 1.2 fF more than a lane and on one without the pin. On run 043's models:
+
+.. list-table:: Pin capacitance, fF, rise / fall (3.0: ``rx_fclk`` 126.0, 127.1 and 129.3 fF)
+   :header-rows: 1
+
+   * - Model
+     - ``rx_fclk``
+     - lanes, least to largest
+     - largest difference
+   * - slow
+     - 4.17 / 3.84
+     - 4.14 to 4.25 / 3.81 to 3.92
+     - 0.08
+   * - typical
+     - 4.34 / 4.03
+     - 4.31 to 4.42 / 4.00 to 4.10
+     - 0.07
+   * - fast
+     - 4.54 / 4.30
+     - 4.51 to 4.60 / 4.27 to 4.37
+     - 0.06
+
+Not compared: the typical corner in shift, which has no model; the reset inputs, which are bounded by ``set_max_delay`` with ``-through`` and which the models leave out; ``test_mode`` and ``scan_en``, which the shift constraints hold by case analysis, so that neither side has a path; minimum pulse width and period; the 115 MHz part's constraints; and any timer but OpenSTA. The router warns that the model leaves out exceptions with ``-through`` or ``-to``. In the functional constraints they are the crossings between clocks and the scan flops' unsampled inputs, and none of the compared port figures shows an effect.
 
 Resets
 ------
 
 The three reset ports are asynchronous and active low. Each is asserted at once and released inside the block through its own two-register synchronizer, so a release needs no timing against any clock. The minimum low times are 100 ns for ``core_rst_n``, 40 ns for ``rx_rst_n`` and 60 ns for ``apb_rst_n``, the same for both parts, and the resets may be asserted and released in any order, alone or together. The specification (section Resets) states what each reset alone clears: ``core_rst_n`` clears the core and every register and makes each APB access end with ``apb_pslverr``, ``rx_rst_n`` clears the capture and the FIFO and leaves tracking running, and ``apb_rst_n`` clears the APB slave and leaves every register. At power-up, hold all three low together for 100 ns with every clock running.
 
-From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 3.0 layout. On run 040's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.384 ns at the slow corner and 0.160 ns at the fast one, both at the FIFO write side's synchronizer (``u_rx_reset.stage`` and ``u_rx_reset.release_n``), under each part's constraints alike (0.469 and 0.188 ns in 2.0). The catch on ``clk_core`` (``u_rx_reset_catch``) falls 0.20 ns before the write side at the slow corner and 0.08 ns before it at the fast one, so the order that the specification's section Resets relies on holds. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
+From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 3.1 layout, whose reset nets are 3.0's. On run 043's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.384 ns at the slow corner and 0.160 ns at the fast one, both at the FIFO write side's synchronizer (``u_rx_reset.stage`` and ``u_rx_reset.release_n``), under each part's constraints alike, as in 3.0 (0.469 and 0.188 ns in 2.0). The catch on ``clk_core`` (``u_rx_reset_catch``) falls 0.20 ns before the write side at the slow corner and 0.08 ns before it at the fast one, so the order that the specification's section Resets relies on holds. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
 
 Test
 ----
 
 ``test_mode`` is static: 0 in operation and 1 in test, where it passes each reset port straight to its registers. With ``scan_en`` high the SRAM enables are held off and the eight chains shift, ``scan_in[i]`` to ``scan_out[i]``, with the same 25 MHz test clock on all three clock ports. Test is the same for both parts.
 
-In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 040):
+In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 043, the same window as in 3.0):
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +497,7 @@ In test mode each reset port reaches the reset pins of its registers with no syn
      - 0.6 ns
      - 10.2 ns
 
-The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.247 ns slow and 0.555 ns fast, ``rx_fclk`` 0.478 and 0.204 ns, ``clk_apb`` 0.546 and 0.225 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
+The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.247 ns slow and 0.555 ns fast, ``rx_fclk`` 0.601 and 0.256 ns from 3.1, ``clk_apb`` 0.546 and 0.225 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
 
 .. list-table::
    :header-rows: 1
@@ -491,16 +546,16 @@ Capture must clock one tree at a time. The functional paths between trees (for e
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch, 21 for each supply. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (320 points on VDD, 289 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 040, with those of release 2.0 (run 032, the same as its release run 034) beside them.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch, 21 for each supply. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (320 points on VDD, 289 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 043, with those of release 3.0 (run 040, the same as its release run 041) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
+     - 3.1, 135 MHz
+     - 3.1, 115 MHz
      - 3.0, 135 MHz
      - 3.0, 115 MHz
-     - 2.0, 135 MHz
-     - 2.0, 115 MHz
    * - SRAM macros
      - 6.66 mW
      - 5.68 mW
@@ -509,25 +564,27 @@ The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMeta
    * - registers
      - 10.27 mW
      - 8.74 mW
-     - 10.45 mW
-     - 8.90 mW
+     - 10.27 mW
+     - 8.74 mW
    * - clock trees and clock gates
-     - 4.69 mW
-     - 4.00 mW
      - 4.72 mW
      - 4.03 mW
+     - 4.69 mW
+     - 4.00 mW
    * - other logic
      - 4.03 mW
      - 3.42 mW
-     - 4.09 mW
-     - 3.48 mW
+     - 4.03 mW
+     - 3.42 mW
    * - whole block, all from VDD and returned on VSS
+     - 25.69 mW
+     - 21.87 mW
      - 25.66 mW
      - 21.84 mW
-     - 25.93 mW
-     - 22.07 mW
 
-On the narrow outline the block draws 0.27 mW less than 2.0 at 135 MHz and 0.23 mW less at 115 MHz. The SRAM macros draw the same, since the workload and the reads are the same. The registers draw 0.18 mW less at 135 MHz and other logic 0.06 mW less, with 2.5% less wire in the units' nets by the placement's estimate (``signoff/reports/placement-040.txt``). The clock trees draw about the same: the ``clk_core`` trunk 2.75 mW against 2.87 mW, and the ``rx_fclk`` tree 0.43 mW against 0.36 mW. ``signoff/reports/power-135-040.txt`` and ``power-115-040.txt`` split each part's power by unit and kind. At the real rates of the SRAMs' enables (see below) the 135 MHz part draws 25.79 mW and the 115 MHz part 21.95 mW, and the block should be budgeted at those figures.
+The clock input buffer adds 0.03 mW at both periods, all in the ``rx_fclk`` tree (0.46 against 0.43 mW at 135 MHz, 27 buffers against 26), since it switches the first level's 130 fF that the AFE's driver switched before; everything else draws what it drew in 3.0. ``signoff/reports/power-135-043.txt`` and ``power-115-043.txt`` split each part's power by unit and kind. At the real rates of the SRAMs' enables (see below) the 135 MHz part draws 25.82 mW and the 115 MHz part 21.98 mW, and the block should be budgeted at those figures.
+
+On the narrow outline release 3.0 drew 0.27 mW less than 2.0 at 135 MHz (25.93 mW) and 0.23 mW less at 115 MHz (22.07 mW). The SRAM macros drew the same, the registers 0.18 mW less at 135 MHz and other logic 0.06 mW less, with 2.5% less wire in the units' nets by the placement's estimate (``signoff/reports/placement-040.txt``), and the clock trees about the same (``power-135-040.txt``, ``power-115-040.txt``).
 
 Release 1.1 reads only the SRAM bank whose word changes and gates the clocks of most registers, which took the workload power from 47.72 mW in release 1.0 (run 014) to 18.45 mW as counted then (run 019). Release 1.2 selects each SRAM write by its memory enable alone, as the reads already were, so that the analysis, which weighs a macro's enables as if they were independent, counts the writes at their real rate. Release 1.1 drew 20.87 mW at the real rates, and 1.2 draws 0.43 mW more in the idle state of the write ports that its wiring creates (specification, section Power). Since 1.2, sign-off's figure is the real one but for the single-port macro, which the analysis still counts low. At the real rates the 135 MHz part draws 26.06 mW and the 115 MHz part 22.18 mW, and the block should be budgeted at those figures (22.39 mW in 1.3 and 1.4, 21.32 mW in 1.2).
 

@@ -1663,6 +1663,37 @@ Path classes at the slow corner, 135 MHz part (``make path-classes``, ``signoff/
 
 Every class keeps the span that section Wire lengths at 135 MHz allows, and each closed on the narrow floorplan's first layouts with the fixes of the review (runs 035 to 039). No RTL changed. The SRAM read gained from the read clock offset, which the clock tree stage now holds (0.144 ns at the least, against 0.058 ns in 2.0), and the rotation lost 0.54 ns to its longer wires. The spare cells' budget of section Reach is unchanged: 139 ``clk_core`` pins have less than 0.85 ns, 64 of them under 0.4 ns, against 223 and 82 in 2.0.
 
+Changes of release 3.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.1 is 3.0's layout with the forwarded clock's input buffer (section Forwarded clock input (release 3.1)). The clock input stage added ``clkbuf_rx_fclk_input`` at (741.60, 979.02) um on the free sites over the ``rx_fclk`` pin, where only fill stood, so no cell moved, and routed ``rx_fclk`` and the first level's net again; the router moved one leaf net of the ``rx_fclk`` tree aside. The ECO stage found no violation in any scene and changed nothing (run 042). Every stage before the clock input stage gives 3.0's files byte for byte.
+
+Measured on the layout with the views' parasitics (``make clock-input-report``, run 043), against 3.0's:
+
+.. list-table:: Change from 3.0, ps, slow / fast corner (``signoff/reports/clock_input_report-043.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - Change
+   * - latest arrival at the rising-edge capture registers
+     - +130 / +56
+   * - latest arrival at the falling-edge capture registers, after the falling edge
+     - +108 / +47
+   * - setup slack of the half-cycle transfer from the falling-edge capture to the sample register
+     - +32 / +12
+   * - ``rx_rst_n`` recovery slack in func (bounded, no removal check)
+     - 0 / 0
+   * - ``rx_rst_n`` removal slack in shift, at the reset synchronizer and at the catch
+     - -12 and 0 / -6 and 0
+   * - hold slack into chain 0's lockup latch, in shift
+     - +14 / +5
+   * - setup slack from the lockup latch into ``clk_core``, in shift
+     - -107 / -47
+   * - slack of the bounded crossings between ``rx_fclk`` and ``clk_core``, both ways
+     - 0 / 0
+
+The ``rx_fclk`` tree's mean insertion grew from 0.48 to 0.60 ns at the slow corner in sign-off's timing, and from 0.20 to 0.26 ns at the fast. The shortest ``rx_rst_n`` pulse that acts is 0.384 ns at the slow corner and 0.160 ns at the fast, as in 3.0 (``make reset-pulse``). Every path class of section Changes of release 3.0 keeps its slack but the AFE lanes (``make path-classes``). The workload power rose by 0.03 mW at both periods, the new buffer's switching of its 130 fF.
+
 Clock gating
 ^^^^^^^^^^^^
 

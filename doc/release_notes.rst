@@ -3,6 +3,21 @@ Release notes
 
 Each release of Dalry-ECA is built from its own commit, and its run records stay in ``runs/``. The newest release comes first. Section Building an earlier release says how to build each one.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's layout with a fixed input buffer on the forwarded clock, for both speed grades. On 3.0 the ``rx_fclk`` port drove the seven buffers of its tree's first level, 126 fF against 4.2 fF on a lane, so the AFE's clock driver and its data drivers saw loads 30 times apart and the margin table held for the constraints' ``sg13g2_buf_4`` driver alone. Run 043 signed off and recorded its layout (``runs/043-record.rst``); the release run builds it from a clean checkout.
+
+- Plan. The specification's section Forwarded clock input (release 3.1) came ahead of every script: the buffer, its cell and place, why matched loads keep the drivers tracking, the range of AFE drivers and its check, the stage that adds it and what it moves. One reviewer read it beside the statement of work and timed the new layout, and found cases F1 to F5, all minor, which corrected the specification's figures (``doc/design_review.rst``).
+- Layout. A clock input stage after routing puts an ``sg13g2_buf_4``, the lanes' input buffer cell, over the ``rx_fclk`` pin on the capture fence's first row, where only fill stood, and routes the two nets whose pins changed; the ECO stage then finds nothing to repair (``runs/042-clock-input.rst``). ``make compare-releases`` builds 3.0 from commit 3f518e8 to its SHA-256 (``143cc72ec817...``) and finds the placement, clock tree and routing files equal byte for byte, the outline, pins, macros and grid equal, one cell added and none removed, moved or resized.
+- Pin load. ``rx_fclk`` shows 4.2, 4.3 and 4.5 fF in the slow, typical and fast models, within 0.08 fF of every lane (3.0: 126.0, 127.1 and 129.3 fF). ``make check-views`` fails a difference over 1 fF, and ``make check-views-fails`` shows it failing.
+- AFE drivers. ``make check-routed`` times the lanes under the constraints' driver, ``sg13g2_buf_1`` and ``sg13g2_buf_16``, on the clock and the lanes together, at both corners for both parts. Every lane keeps its 0.2 ns, the lanes lie within 3 ps of one another, and the margins move by at most 7.0 ps across the range (the check allows 10). On 3.0's layout the same check fails: with ``sg13g2_buf_1`` the least hold margin falls from 0.641 to 0.082 ns. ``make check-routed-fails`` shows it failing with 126 fF added at the port.
+- Timing views. The model-against-flat difference on ``rx_fclk``'s insertion and the AFE lanes, up to 17 ps in 3.0, is traced to the port's load: the model states the pin as a lumped 126 fF that the constraints' driving cell charges whole, while in flat timing the wire's resistance shields most of it, 14 to 16 ps of the driver's delay at the three corners. On 3.1 the pin shows 4.2 fF, the lanes agree to the picosecond and ``rx_fclk``'s insertion within 1 ps. Shift-mode models are new, at the slow and fast corners, and ``make check-views`` compares them with flat shift timing: every figure within 9 ps at both corners, the three test clocks' insertion within 7 ps. On 3.1 the comparison had to count a budget on a clock's falling edge from that edge's arrival, and the registers behind an inverter from the model's paths of the pin's fall, since the input buffer passes a rise and a fall with different delays.
+- Figures. Every 3.0 target holds on the one layout for both parts: setup +0.282 ns at 135 MHz and +0.882 ns at 115 MHz, hold +0.072 ns in function and +0.105 ns in shift, ``clk_core`` insertion 1.478 ns and skew 0.515 ns, read clock offsets +0.144 to +0.269 ns, IR drop 0.12% and 0.10%, power 25.69 and 21.87 mW, spare reach 234.2 and 39.3 um, the shortest acting ``rx_rst_n`` pulse 0.384 and 0.160 ns, no shift-only delay cell on a functional reset path, coverage and mutants, equivalence and the eight scan chains.
+- Function. ``rtl/`` and ``tb/`` equal 3.0's, and ``make final-equivalence`` proves the final netlist equal to the RTL.
+
+Not run, or not shown, at 3.1: the kit's extra DRC rules and its density rules, as at every release; a timing model per part; the typical corner in shift mode; the reset inputs in the shift comparison, whose bounds the model leaves out. Still weak, as in 3.0: ``clk_core``'s skew is 0.515 ns of the 0.6 ns allowed, the largest read clock offset +0.269 ns of 0.3 ns, and the read address registers of banks 6 and 7 sit in channel A, so their wires go round the wall of macros through the corridor.
+
 Release 3.0
 -----------
 
@@ -137,7 +152,7 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
    * - 3.0
      - 3f518e8
      - 041
-     - the commit after it (README, release notes and run 041's record)
+     - 02f128c
      - ``make eco`` (``build/dalry_eca/eco.def``, SHA-256 ``143cc72ec817...``)
    * - 2.0
      - edaf0e4

@@ -1,1 +1,1 @@
-143cc72ec817bb562198e95b56d94f99f5bcd78c9337bd3cecbdd34d22f8df69  eco.def of the release run 041, release 3.0 at commit 3f518e8 (135 MHz and 115 MHz parts), the layout of runs 039 and 040
+32f9eb9afb5e6b8827cfaa2f10d18ea93968ba4d5912ba08f6799fccb09be75c  eco.def of release 3.1 (135 MHz and 115 MHz parts), the layout of runs 042 and 043
