@@ -6,7 +6,7 @@ Each release of Dalry-ECA is built from its own commit, and its run records stay
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0's layout with a fixed input buffer on the forwarded clock, for both speed grades. On 3.0 the ``rx_fclk`` port drove the seven buffers of its tree's first level, 126 fF against 4.2 fF on a lane, so the AFE's clock driver and its data drivers saw loads 30 times apart and the margin table held for the constraints' ``sg13g2_buf_4`` driver alone. Run 043 signed off and recorded its layout (``runs/043-record.rst``); the release run builds it from a clean checkout.
+Release 3.1 is release 3.0's layout with a fixed input buffer on the forwarded clock, for both speed grades. On 3.0 the ``rx_fclk`` port drove the seven buffers of its tree's first level, 126 fF against 4.2 fF on a lane, so the AFE's clock driver and its data drivers saw loads 30 times apart and the margin table held for the constraints' ``sg13g2_buf_4`` driver alone. It was built and released at commit aaa3874 by the release run 044 (``runs/044-release.rst``), on the layout that run 043 recorded (``runs/043-record.rst``).
 
 - Plan. The specification's section Forwarded clock input (release 3.1) came ahead of every script: the buffer, its cell and place, why matched loads keep the drivers tracking, the range of AFE drivers and its check, the stage that adds it and what it moves. One reviewer read it beside the statement of work and timed the new layout, and found cases F1 to F5, all minor, which corrected the specification's figures (``doc/design_review.rst``).
 - Layout. A clock input stage after routing puts an ``sg13g2_buf_4``, the lanes' input buffer cell, over the ``rx_fclk`` pin on the capture fence's first row, where only fill stood, and routes the two nets whose pins changed; the ECO stage then finds nothing to repair (``runs/042-clock-input.rst``). ``make compare-releases`` builds 3.0 from commit 3f518e8 to its SHA-256 (``143cc72ec817...``) and finds the placement, clock tree and routing files equal byte for byte, the outline, pins, macros and grid equal, one cell added and none removed, moved or resized.
@@ -149,6 +149,11 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
      - Release run
      - Commit with its README and records
      - Last stage of its layout
+   * - 3.1
+     - aaa3874
+     - 044
+     - the commit after it (README, release notes and run 044's record)
+     - ``make eco`` (``build/dalry_eca/eco.def``, SHA-256 ``32f9eb9afb5e...``)
    * - 3.0
      - 3f518e8
      - 041
