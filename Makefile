@@ -13,6 +13,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/messages.mk
 
 # Sources in design.json's order, else packages first
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -95,7 +96,7 @@ $(BUILD)/synth.stamp: FORCE
 $(BUILD)/synth/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(BUILD)/synth $(REPORTS)
 	$(call synthesize,$(BUILD)/synth,$(abspath $(FUNC_SDC)),$(RTL_FILES)) > $(REPORTS)/synth.log 2>&1 || { tail -20 $(REPORTS)/synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(REPORTS)/synth.log || true
+	@grep -E '$(SYNTHESIS_SUMMARY)' $(REPORTS)/synth.log || true
 synth: $(BUILD)/synth/synth.v
 
 # Floorplan, scan flops and pins

@@ -1068,7 +1068,7 @@ Spares and their ties are named ``spare_<group>_<kind>_<n>``, so ``spare_*`` fin
 
 Checks with the spares in:
 
-- Equivalence (``make final-equivalence``, eqcheck) sets the spares apart: it takes every ``spare_*`` cell out of its copy of the netlist once the nets that their outputs drive are shown to reach spare inputs alone, so that taking them out cannot change the function; a spare output on a logic net stops it. Sign-off's own equivalence, RTL and structure checks read the netlist with the spares and need no entry for them.
+- Equivalence (``make final-equivalence``) sets the spares apart: it takes every ``spare_*`` cell out of its copy of the netlist once the nets that their outputs drive are shown to reach spare inputs alone, so that taking them out cannot change the function; a spare output on a logic net stops it. Sign-off's own equivalence, RTL and structure checks read the netlist with the spares and need no entry for them.
 - The floorplan check and the scan chain tracer expect the spare flops off the chains and still fail on any other flop that no chain reaches, and on a spare flop that one does.
 - The gate-level bench, the reset X check on the netlist and the scan shift simulation run with the spares in. A spare's output is open and its inputs are constant, so none of them sees it.
 - The reach check is the only one that judges open outputs and tied inputs, and only for ``spare_*`` cells; any other open or floating pin is for sign-off's structure and routing checks, which have no entry for spares.

@@ -19,7 +19,7 @@ checks included, and every own check passed in the same run.
    compare_views: every figure at slow, typical and fast within 25 ps of flat timing
    check-abstract: PASS, build/dalry_eca/views/dalry_eca.lef is byte-equal to the abstract of release 1.1
    compare_layouts: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)  (final netlist against the patched RTL, scan_en held at 0)
+   equivalence: the final netlist is equivalent to the RTL  (final netlist against the patched RTL, scan_en held at 0)
    reset_pulse: PASS at slow, worst 0.534 ns at u_rx_reset_catch.release_n$_DFF_PN0_/RESET_B, within the 1.000 ns guaranteed
    reset_pulse: PASS at fast, worst 0.201 ns at u_rx_reset_catch.release_n$_DFF_PN0_/RESET_B, within the 1.000 ns guaranteed
    scan shift: all 8 chains pass

@@ -24,7 +24,7 @@ the same run.
    compare_layouts: PASS   (outline, 154 pins, 9 macros and power grid unchanged)
    FAIL pins: afe_data[0] changed / FAIL outline changed   (the two spoiled copies)
    equivalence: 990 spare cells and ties set apart, driving 480 nets of their own
-   [eqcheck] Verdict: EQUIVALENT (exit 0)   (final netlist against rtl/, scan_en held at 0)
+   equivalence: the final netlist is equivalent to the RTL   (final netlist against rtl/, scan_en held at 0)
    reset_pulse: PASS at slow, worst 0.314 ns at u_rx_reset.release_n$_DFF_PN0_/RESET_B, within the 1.000 ns guaranteed
    reset_pulse: PASS at fast, worst 0.134 ns at u_rx_reset.release_n$_DFF_PN0_/RESET_B, within the 1.000 ns guaranteed
    scan shift: all 8 chains pass

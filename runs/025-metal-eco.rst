@@ -90,8 +90,8 @@ runs the checker on a fixed four threads. The release run 026 signs off that map
 
 ::
 
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted 2 compare points are not decided   (run 025)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)                                                          (map with the gate term)
+   equivalence: undecided, 2 compare points left when the search budget ran out   (run 025)
+   equivalence: the final netlist is equivalent to the RTL                                                          (map with the gate term)
 
 The run took about 60 minutes on six threads with the own checks, beside other jobs. Report
 excerpts: ``signoff/reports/signoff-025.txt`` and ``power-025.txt``.

@@ -33,7 +33,7 @@ the same run, which took 50 minutes on six threads.
       Via4 (70), Metal5 (35)
    gds xor: Activ, TopMetal1, 255/0 and the cut-off file failed, each for its own reason
    equivalence: 960 spare cells and ties set apart, driving 465 nets of their own
-   [eqcheck] Verdict: EQUIVALENT (exit 0)   (final netlist against the patched RTL, scan_en held at 0)
+   equivalence: the final netlist is equivalent to the RTL   (final netlist against the patched RTL, scan_en held at 0)
    reset_pulse: PASS at slow, worst 0.314 ns / at fast, worst 0.134 ns, within the 1.000 ns guaranteed
    rx reset: PASS, seeds 1 to 4, 352 pulses each, misses: none   (patched RTL and pulse bench)
    restart bench: release 1.3 failed every run on its ID and the slips, resets and restart runs on RESTART

@@ -8,8 +8,8 @@ maps for 7.407 ns.
 
 ::
 
-   Note: [FLOW-040] 24106 cells, 4098 of them registers, area 1153731.3; the clock of 7.41 ns is missed by 0.03 ns,
-         by an estimate of the layout
+   synthesis summary: 24106 cells, 4098 of them registers, area 1153731.3; the clock of 7.41 ns missed by
+                      0.03 ns by an estimate of the layout
    Error: cts.tcl, 111 cts: no rising-edge capture register found
 
 The clock tree step stopped. At 7.407 ns the tree builder gave ``rx_fclk`` inverting leaves

@@ -13,7 +13,7 @@ minutes.
    SIGNOFF PASS dalry_eca_135: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS dalry_eca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    path_classes: sram_read 0.243, csr_to_tracker 0.470, sequencer_multiply 0.846, afe_lanes 0.758 (slow)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: the final netlist is equivalent to the RTL
 
 .. list-table::
    :header-rows: 1

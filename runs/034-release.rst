@@ -21,7 +21,7 @@ passed. The run took 60 minutes, 8 of them building release 1.4 from its commit 
    spare_reach: PASS, 31 full groups, 496 spare cells, logic reach 237.7 um, clock reach 89.6 um
    previous-release: build/release-1.4/build/dalry_eca/metal_eco/final.def is the layout of release 1.4
    compare_layouts: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: the final netlist is equivalent to the RTL
    reset_pulse: PASS at slow, worst 0.469 ns at u_rx_reset_catch.release_n$_DFF_PN0_/RESET_B (fast 0.188 ns; both parts)
    rx reset: PASS, seed 1 to 4, 352 pulses each
    scan shift: all 8 chains pass

@@ -17,7 +17,7 @@ figures in ``runs/signoff.csv``:
    check_floorplan: all passed
    spare_reach: PASS, 32 full groups, 512 spare cells, logic reach 234.2 um, clock reach 39.3 um
    compare_layouts: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: the final netlist is equivalent to the RTL
    scan shift: all 8 chains pass
 
 Two own checks failed, and neither on the layout:

@@ -22,7 +22,7 @@ for both parts under the release bars, the lock, record and goals checks include
    spare reach: the seven spoiled layouts failed, each for its own reason, and the lent inverter passed
    previous-release: build/release-2.0/build/dalry_eca/eco.def is the layout of release 2.0
    compare_layouts: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: the final netlist is equivalent to the RTL
    reset_pulse: PASS at slow, worst 0.384 ns; PASS at fast, worst 0.160 ns (both parts)
    rx reset: PASS, seeds 1 to 4, 352 pulses each
    scan shift: all 8 chains pass

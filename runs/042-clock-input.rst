@@ -43,7 +43,7 @@ commit 89f09e0 and the driver-range check merged during the run:
    compare-releases: place.def cts.def route.def in build/dalry_eca equal release 3.0's byte for byte
    compare_layouts: PASS (1 cell added, none moved, resized or removed; outline, 154 pins, 9 macros, grid unchanged)
    reset_pulse: PASS at slow, worst 0.384 ns; PASS at fast, worst 0.160 ns
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: the final netlist is equivalent to the RTL
    scan shift: all 8 chains pass
 
 .. list-table:: Before and after, 135 MHz part (the 115 MHz part's lanes are the same)
