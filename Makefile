@@ -32,6 +32,10 @@ PART_CONFIG_135 := signoff/$(DESIGN)_135.toml
 PART_CONFIG_115 := signoff/$(DESIGN).toml
 PART_SIGNOFF_135 := build/signoff/$(DESIGN)_135
 PART_SIGNOFF_115 := build/signoff/$(DESIGN)
+# The kit's whole rule set on the same GDS, in a run of its own: a release of over 10,000 cells leaves the extra
+# rules out, and the density rules include TopMetal2's, which is the chip's layer
+RULES_CONFIG := signoff/$(DESIGN)_drc.toml
+RULES_SIGNOFF := build/signoff/$(DESIGN)_drc
 export PART_PERIOD_135 PART_PERIOD_115
 ifeq ($(PART_PERIOD_$(PART)),)
 $(error PART is 135 or 115, not $(PART))
@@ -70,7 +74,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route clock-input eco gds picture units-picture views check-routed check-routed-fails path-classes hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
+.PHONY: all synth floorplan pdn place cts route clock-input eco gds fill picture fill-picture units-picture views check-routed check-routed-fails path-classes hold-cells signoff early spare-reach-placed equivalence final-equivalence check-floorplan check-floorplan-fails ci signoff-bench signoff-bench-135 design-135 clean FORCE
 all: place
 
 # The 135 MHz part's design file for sign-off: design.json with that part's clk_core and rx_fclk period, and
@@ -167,12 +171,24 @@ KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
 $(BUILD)/gds.stamp: $(FINAL).def FORCE
 	$(call stamp,$(FINAL).def scripts/def2gds.py,$(KIT_LEFS) $(KIT_GDS))
-$(BUILD)/final.gds: $(BUILD)/gds.stamp
+$(BUILD)/routed.gds: $(BUILD)/gds.stamp
 	klayout -zz -r scripts/def2gds.py -rd routed=$(FINAL).def -rd out=$@ -rd lefs="$(KIT_LEFS)" \
 		-rd layouts="$(KIT_GDS)" -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(REPORTS)/gds.log 2>&1 \
 		|| { grep -v 'No mapping' $(REPORTS)/gds.log | tail -5; exit 1; }
 	@grep '^def2gds' $(REPORTS)/gds.log
-gds: $(BUILD)/final.gds
+
+# Fill stage: the routed GDS filled to the kit's density rules, which every later step reads as the final GDS.
+# FILL_SHAPES lists the fill, so that the views' extraction can count it.
+FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+FILL_SHAPES := $(BUILD)/fill.tsv
+$(BUILD)/fill.stamp: $(BUILD)/routed.gds FORCE
+	$(call stamp,$(BUILD)/routed.gds flow/fill.py $(FILL_RULES),)
+$(BUILD)/final.gds: $(BUILD)/fill.stamp
+	klayout -zz -r flow/fill.py -rd routed=$(BUILD)/routed.gds -rd out=$@ -rd rules=$(FILL_RULES) \
+		-rd shapes=$(FILL_SHAPES) > $(REPORTS)/fill.log 2>&1 || { tail -5 $(REPORTS)/fill.log; exit 1; }
+	@grep '^fill:' $(REPORTS)/fill.log
+gds: $(BUILD)/routed.gds
+fill: $(BUILD)/final.gds
 
 # The layout picture of the README
 doc/layout.png: $(FINAL).def scripts/layout_image.tcl
@@ -180,6 +196,13 @@ doc/layout.png: $(FINAL).def scripts/layout_image.tcl
 		openroad -threads $(THREADS) -exit -no_init scripts/layout_image.tcl > $(REPORTS)/layout_image.log 2>&1 \
 		|| { tail -5 $(REPORTS)/layout_image.log; exit 1; }
 picture: doc/layout.png
+
+# The picture of the fill's extent, from the final GDS; FILL_RUN names the run that made it
+FILL_RUN ?= $(shell tail -n 1 runs/table.csv | cut -d, -f1)
+doc/fill.png: $(BUILD)/final.gds scripts/fill_image.py
+	klayout -zz -r scripts/fill_image.py -rd gds=$(BUILD)/final.gds -rd image=$(abspath $@) -rd run=$(FILL_RUN) \
+		> $(REPORTS)/fill_image.log 2>&1 || { tail -5 $(REPORTS)/fill_image.log; exit 1; }
+fill-picture: doc/fill.png
 
 # The placed cells coloured by unit, over the macros and the L. It draws the layout named by UNITS_DEF and
 # rebuilds nothing, so the release layout can be drawn from wherever it lies.
@@ -211,10 +234,12 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 
-# One extraction per corner with sign-off's rules, in OpenROAD's extractor, since the router's lacks adjust_rc
-$(VIEW_SPEFS) &: $(FINAL).def scripts/corner_parasitics.tcl
+# One extraction per corner with sign-off's rules, in OpenROAD's extractor, since the router's lacks adjust_rc.
+# It counts the fill as grounded metal, which sign-off's own extraction cannot see.
+$(VIEW_SPEFS) &: $(FINAL).def $(BUILD)/final.gds scripts/corner_parasitics.tcl
 	@mkdir -p $(VIEWS)
-	ROUTED_DEF=$(abspath $(FINAL).def) SPEF_DIR=$(abspath $(VIEWS)) openroad -threads $(THREADS) -exit -no_init \
+	ROUTED_DEF=$(abspath $(FINAL).def) SPEF_DIR=$(abspath $(VIEWS)) FILL_SHAPES=$(abspath $(FILL_SHAPES)) \
+		openroad -threads $(THREADS) -exit -no_init \
 		scripts/corner_parasitics.tcl > $(REPORTS)/views_parasitics.log 2>&1 || { tail -5 $(REPORTS)/views_parasitics.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).lef: $(FINAL).def $(BUILD)/final.gds $(VIEW_SPEFS) flow/views.tcl scripts/lef_outline.py
@@ -285,12 +310,12 @@ check-views-fails: $(VIEWS)/$(DESIGN).lef scripts/check_pin_capacitance.py
 	! $(call abstract_trial,$(VIEWS)/$(DESIGN).box.lef,0 0,$(REPORTS)/trial_box)
 	grep -E 'No access point|FAIL' $(REPORTS)/trial_box.log
 
-# Own checks of the routed layout that sign-off does not make, on sign-off's extracted parasitics: utilization
-# and the floorplan rules, the clk_core tree at the slow corner, and the AFE window margin of every lane at both
-# corners, written as a table
-PARASITICS := $(PART_SIGNOFF_$(PART))/parasitics
-SLOW_SPEF := $(PARASITICS)/slow_1p08V_125C.spef
-FAST_SPEF := $(PARASITICS)/fast_1p32V_m40C.spef
+# Own checks of the routed layout that sign-off does not make: utilization and the floorplan rules, the clk_core
+# tree at the slow corner, and the AFE window margin of every lane at both corners, written as a table. They time
+# the views' parasitics, which count the fill as grounded metal, since sign-off's extraction cannot see the fill.
+PARASITICS := $(VIEWS)
+SLOW_SPEF := $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef
+FAST_SPEF := $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.spef
 ROUTED_DEF := $(abspath $(FINAL).def)
 check_clock_tree = ROUTED_DEF=$(abspath $(1)) SPEF=$(abspath $(2)) REPORT=$(abspath $(3)) \
 	openroad -threads $(THREADS) -exit -no_init scripts/check_clock_tree.tcl > $(3).log 2>&1
@@ -307,7 +332,7 @@ afe_spread = awk '$$1 ~ /^afe_data/ { for (side = 4; side <= 5; side++) { key = 
 	printf "afe lanes: %-27s spread %.0f ps%s\n", key, spread, verdict; if (verdict != "") bad = 1 } exit bad }' $(1)
 # They judge the layout that sign-off last read, so they rebuild nothing.
 check-routed:
-	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run make views first"; exit 1; }
 	PLACED_DEF=$(ROUTED_DEF) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_routed.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|PASS utilization|check_floorplan)' $(REPORTS)/check_floorplan_routed.log; \
 	$(call check_clock_tree,$(FINAL).def,$(SLOW_SPEF),$(REPORTS)/clock_tree.rpt) || status=1; cat $(REPORTS)/clock_tree.rpt; \
@@ -322,7 +347,7 @@ check-routed:
 	mkdir -p $(VIEWS); \
 	{ echo "AFE window margin per lane, $(PART) MHz part (period $(CORE_PERIOD) ns), under three AFE drivers, each driving rx_fclk"; \
 	  echo "and the six lanes together. Written by make check-routed (scripts/afe_margins.tcl) from the routed layout and"; \
-	  echo "sign-off's parasitics, one timing session per corner."; \
+	  echo "the views' parasitics, with the fill counted as grounded metal, one timing session per corner."; \
 	  echo; \
 	  echo "driver     the AFE's driver cell, with * on the constraints' own. sg13g2_buf_1 and sg13g2_buf_16 are the ends"; \
 	  echo "           of the range that the table must hold for."; \
@@ -350,7 +375,7 @@ check-routed:
 # capacitance at the port rather than by scaling the net, because from 3.1 the port's wire to its input buffer is
 # too short to scale to that load. They come on top of the buffer's pin, about 4 fF more.
 check-routed-fails:
-	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run make views first"; exit 1; }
 	python3 scripts/spoil_def.py --grow $(FINAL).def $(BUILD)/grown.def
 	! PLACED_DEF=$(abspath $(BUILD)/grown.def) openroad -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl \
 		> $(REPORTS)/check_floorplan_grown.log 2>&1
@@ -373,28 +398,28 @@ check-routed-fails:
 	grep 'FAIL.*shift over 10 ps' $(REPORTS)/afe_fclk_load_spoiled.tsv
 
 # The worst setup path of each path class, split as the plan's timing budgets are, and the clk_core endpoints
-# by setup slack, at both corners on sign-off's parasitics. It is a report: it fails only where a class finds
-# no path or a file is missing.
+# by setup slack, at both corners on the views' parasitics with the fill. It is a report: it fails only where a
+# class finds no path or a file is missing.
 # Each class is set beside release 3.0's slack, from the report of its record run 040's layout
 path_classes = BASELINE=signoff/reports/path_classes-040.txt \
 	ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) ROWS=$(abspath $(REPORTS)/path_classes_$(PART)_$(1).txt) \
 	openroad -threads $(THREADS) -exit -no_init scripts/path_classes.tcl > $(REPORTS)/path_classes_$(PART)_$(1).log 2>&1 \
 	|| { tail -3 $(REPORTS)/path_classes_$(PART)_$(1).log; exit 1; }
 path-classes:
-	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run make views first"; exit 1; }
 	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/path_classes_$(PART)_*.txt
 	@$(call path_classes,slow,$(SLOW_SPEF))
 	@$(call path_classes,fast,$(FAST_SPEF))
 	@cat $(REPORTS)/path_classes_$(PART)_slow.txt $(REPORTS)/path_classes_$(PART)_fast.txt
 
-# Hold cells by the mode that needs them and the kind of path they serve, on the routed layout and sign-off's
-# parasitics: one timing session per mode and corner, then the table
+# Hold cells by the mode that needs them and the kind of path they serve, on the routed layout and the views'
+# parasitics with the fill: one timing session per mode and corner, then the table
 HOLD_CELLS := $(REPORTS)/hold_cells
 hold_cells = ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) MODE=$(3) ROWS=$(abspath $(HOLD_CELLS)/$(3)_$(1).tsv) \
 	openroad -threads $(THREADS) -exit -no_init scripts/hold_cells.tcl > $(HOLD_CELLS)/$(3)_$(1).log 2>&1 \
 	|| { tail -3 $(HOLD_CELLS)/$(3)_$(1).log; exit 1; }
 hold-cells:
-	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run sign-off first"; exit 1; }
+	@test -f $(ROUTED_DEF) -a -f $(SLOW_SPEF) -a -f $(FAST_SPEF) || { echo "FAIL: no routed layout or no extracted parasitics in $(PARASITICS); run make views first"; exit 1; }
 	@mkdir -p $(HOLD_CELLS) && rm -f $(HOLD_CELLS)/*.tsv $(REPORTS)/hold_cells.txt
 	$(call hold_cells,slow,$(SLOW_SPEF),func)
 	$(call hold_cells,slow,$(SLOW_SPEF),shift)
@@ -403,15 +428,96 @@ hold-cells:
 	ROWS="$(foreach session,func_slow shift_slow func_fast shift_fast,$(abspath $(HOLD_CELLS)/$(session).tsv))" \
 		TABLE=$(abspath $(REPORTS)/hold_cells.txt) openroad -exit -no_init scripts/hold_cells.tcl
 
+# Setup and hold of both parts at both corners in both modes, timed as sign-off times but on parasitics that count
+# the fill. Floating fill loads each net somewhere between no fill and grounded fill, so three sets are timed: the
+# views' (every net with grounded fill), and two mixes of those with bare parasitics (no fill, as sign-off
+# extracts): the clock nets with fill and the rest bare, which is the worse case for hold, and the reverse, the
+# worse for setup. The AFE lanes' margins are timed on both mixes as well. Shift mode does not depend on the
+# part's period, so it is timed once.
+FILL_TIMING := $(REPORTS)/fill_timing
+BARE_SPEFS := $(BUILD)/bare_parasitics
+$(BARE_SPEFS)/$(DESIGN)_slow_1p08V_125C.spef: $(FINAL).def scripts/corner_parasitics.tcl
+	@mkdir -p $(BARE_SPEFS)
+	ROUTED_DEF=$(abspath $(FINAL).def) SPEF_DIR=$(abspath $(BARE_SPEFS)) openroad -threads $(THREADS) -exit -no_init \
+		scripts/corner_parasitics.tcl > $(BARE_SPEFS)/extraction.log 2>&1 || { tail -5 $(BARE_SPEFS)/extraction.log; exit 1; }
+fill_timing = ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) MODE=$(3) PART=$(4) CORE_PERIOD=$(6) \
+	ROWS=$(abspath $(5)) openroad -threads $(THREADS) -exit -no_init scripts/fill_timing.tcl > $(5).log 2>&1
+corner_suffix = $$( [ $(1) = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C )
+fill-timing: $(VIEW_SPEFS) $(BARE_SPEFS)/$(DESIGN)_slow_1p08V_125C.spef scripts/mix_spef.py
+	@mkdir -p $(FILL_TIMING) && rm -f $(FILL_TIMING)/*.tsv $(FILL_TIMING)/*.spef
+	@for corner in slow fast; do suffix=$(call corner_suffix,$$corner); \
+		python3 scripts/mix_spef.py $(FINAL).def $(VIEWS)/$(DESIGN)_$$suffix.spef $(BARE_SPEFS)/$(DESIGN)_$$suffix.spef \
+			$(FILL_TIMING)/clock_fill_$$corner.spef || exit 1; \
+		python3 scripts/mix_spef.py $(FINAL).def $(BARE_SPEFS)/$(DESIGN)_$$suffix.spef $(VIEWS)/$(DESIGN)_$$suffix.spef \
+			$(FILL_TIMING)/data_fill_$$corner.spef || exit 1; \
+		cp $(VIEWS)/$(DESIGN)_$$suffix.spef $(FILL_TIMING)/fill_$$corner.spef; \
+	done
+	@status=0; for variant in fill clock_fill data_fill; do ( \
+		for session in 135,func 135,shift 115,func; do IFS=, read part mode <<< "$$session"; period=PART_PERIOD_$$part; \
+			for corner in slow fast; do row=$(FILL_TIMING)/$${variant}_$${part}_$${mode}_$$corner.tsv; \
+				$(call fill_timing,$$corner,$(FILL_TIMING)/$${variant}_$$corner.spef,$$mode,$$part,$$row,$${!period}) \
+					|| { echo "$$variant: FAIL"; tail -2 $$row.log; }; \
+				sed -i "s/^/$$variant /" $$row; \
+		done; done ) & done; wait; \
+	for variant in clock_fill data_fill; do for corner in slow fast; do rows=$(FILL_TIMING)/afe_$${variant}_$$corner.tsv; \
+		$(call afe_margins,$(FINAL).def,$(FILL_TIMING)/$${variant}_$$corner.spef,$$corner,$$rows) \
+			|| { status=1; echo "afe lanes on $$variant at $$corner: FAIL"; }; \
+	done; done; \
+	{ echo "Worst setup and hold slack in ns with the fill (make fill-timing, scripts/fill_timing.tcl): fill counts as grounded"; \
+	  echo "metal on every net (fill), on the clock nets alone (clock_fill) or on all nets but the clocks (data_fill)."; \
+	  echo "Shift mode is the same for both parts. A row passes when no endpoint fails."; \
+	  printf '%-10s %-4s %-6s %-5s %7s %7s %5s %5s  %s\n' parasitics part mode corner setup hold fails fails verdict; \
+	  for variant in fill clock_fill data_fill; do for session in 135_func 115_func 135_shift; do for corner in slow fast; do \
+		cat $(FILL_TIMING)/$${variant}_$${session}_$$corner.tsv | awk '{ printf "%-10s %s", $$1, substr($$0, length($$1) + 2) "\n" }'; \
+	  done; done; done; \
+	  echo; echo "AFE lanes under the three drivers on the two mixes (scripts/afe_margins.tcl), least slack beyond the 0.2 ns:"; \
+	  for variant in clock_fill data_fill; do for corner in slow fast; do \
+		awk -v what="$$variant $$corner" '$$1 ~ /^afe_data/ { rows++; if (rows == 1 || $$4 < setup) setup = $$4; \
+			if (rows == 1 || $$5 < hold) hold = $$5; if ($$NF != "PASS") bad++ } \
+			END { printf "%-17s %2d rows, setup %.3f, hold %.3f%s\n", what, rows, setup, hold, \
+			(rows == 18 && !bad) ? "  PASS" : "  FAIL" }' $(FILL_TIMING)/afe_$${variant}_$$corner.tsv; \
+	  done; done; } > $(VIEWS)/timing_with_fill.txt || status=1; \
+	cat $(VIEWS)/timing_with_fill.txt; \
+	test $$(grep -c ' PASS$$' $(VIEWS)/timing_with_fill.txt) -eq 22 || status=1; \
+	rm -f $(FILL_TIMING)/*.spef; \
+	exit $$status
+
+# The same on spoiled parasitics, which must fail: one AFE lane's wire 300 times heavier at the slow corner
+fill-timing-fails: $(VIEW_SPEFS)
+	@mkdir -p $(FILL_TIMING)
+	python3 scripts/spoil_spef.py $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef $(BUILD)/fill_timing_spoiled.spef 300 --net 'afe_data[2]'
+	! $(call fill_timing,slow,$(BUILD)/fill_timing_spoiled.spef,func,135,$(FILL_TIMING)/spoiled.tsv,$(PART_PERIOD_135))
+	grep ' FAIL$$' $(FILL_TIMING)/spoiled.tsv
+	rm -f $(BUILD)/fill_timing_spoiled.spef
+
+# The fill stage and the extraction that counts the fill, on spoiled inputs, each of which must fail: the kit's
+# rule table with a Metal fill keep-out above the stage's own, and a list of fill shapes on an unknown layer
+fill-fails: $(BUILD)/routed.gds $(BUILD)/final.gds
+	python3 -c 'import json, sys; table = json.load(open(sys.argv[1])); table["drc_rules"]["MFil_c"] = 0.7; \
+		json.dump(table, open(sys.argv[2], "w"))' $(FILL_RULES) $(BUILD)/fill_rules_spoiled.json
+	! klayout -zz -r flow/fill.py -rd routed=$(BUILD)/routed.gds -rd out=$(BUILD)/fill_spoiled.gds \
+		-rd rules=$(BUILD)/fill_rules_spoiled.json -rd shapes=$(BUILD)/fill_spoiled.tsv > $(REPORTS)/fill_spoiled.log 2>&1
+	grep "^fill: 0.42 um is below the kit's MFil_c" $(REPORTS)/fill_spoiled.log
+	head -1 $(FILL_SHAPES) | sed 's/^[A-Za-z0-9]*/Metal9/' > $(BUILD)/fill_shapes_spoiled.tsv
+	! ROUTED_DEF=$(abspath $(FINAL).def) SPEF_DIR=$(abspath $(BUILD)) FILL_SHAPES=$(abspath $(BUILD)/fill_shapes_spoiled.tsv) \
+		openroad -threads $(THREADS) -exit -no_init scripts/corner_parasitics.tcl > $(REPORTS)/fill_shapes_spoiled.log 2>&1
+	grep 'fill on unknown layer Metal9' $(REPORTS)/fill_shapes_spoiled.log
+	rm -f $(BUILD)/fill_rules_spoiled.json $(BUILD)/fill_spoiled.gds $(BUILD)/fill_spoiled.tsv $(BUILD)/fill_shapes_spoiled.tsv
+.PHONY: fill-timing fill-timing-fails fill-fails
+
 # Sign-off from a clean checkout: the layout from synthesis, GDS and views, sign-off of both parts on that one
 # layout, and the own checks, those that follow the period for each part. All run, and any failing fails the
 # target.
-signoff: $(BUILD)/final.gds $(DESIGN_135) signoff/$(DESIGN).power.toml views picture
+signoff: $(BUILD)/final.gds $(DESIGN_135) signoff/$(DESIGN).power.toml views picture fill-picture
 	signoff run $(PART_CONFIG_135) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run $(PART_CONFIG_115) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(RULES_CONFIG) --only drc -j $(THREADS) --out $(RULES_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory check-routed PART=135 || status=1; \
 	$(MAKE) --no-print-directory check-routed PART=115 || status=1; \
 	$(MAKE) --no-print-directory path-classes PART=135 || status=1; \
+	$(MAKE) --no-print-directory fill-timing || status=1; \
+	$(MAKE) --no-print-directory fill-timing-fails || status=1; \
+	$(MAKE) --no-print-directory fill-fails || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \

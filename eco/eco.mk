@@ -38,10 +38,10 @@ eco-synth: $(ECO_BUILD)/synth/synth.v
 
 .PHONY: eco-rtl eco-synth
 
-# The abstract against that of release 3.0 (run RUN3), the first on the narrow outline. The LEF holds the
+# The abstract against that of release 3.0 (run 040), the first on the narrow outline. The LEF holds the
 # outline, every pin's shape, the pin order and the obstructions, which must be byte-equal. Its pins' antenna
 # figures follow the wires inside the block, so a layout built again changes them, and they are left out of the
-# comparison.
+# comparison, as are the comment lines on fill that release 3.2 added.
 ABSTRACT_SHA256 := eco/base_views.sha256
 ABSTRACT_OF := the abstract of release 3.0
 define check_abstract
@@ -49,8 +49,9 @@ define check_abstract
 	@test -f $(ABSTRACT_SHA256) || { echo "check-abstract: FAIL, no $(ABSTRACT_SHA256) to compare $(1) with"; exit 1; }
 	@if test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(sed -n 1p $(ABSTRACT_SHA256) | cut -d' ' -f1)"; then \
 		echo "check-abstract: PASS, $(1) is byte-equal to $(ABSTRACT_OF)"; \
-	elif test "$$(grep -v ANTENNA $(1) | sha256sum | cut -d' ' -f1)" = "$$(sed -n 2p $(ABSTRACT_SHA256) | cut -d' ' -f1)"; then \
-		echo "check-abstract: PASS, $(1) equals $(ABSTRACT_OF) in every line but its $$(grep -c ANTENNA $(1)) lines of pin antenna figures, which are not compared"; \
+	elif test "$$(grep -v ANTENNA $(1) | grep -v '^  # Fill over the block\|^  # chip adds none\|^  # must cover' | sha256sum | cut -d' ' -f1)" = \
+		"$$(sed -n 2p $(ABSTRACT_SHA256) | cut -d' ' -f1)"; then \
+		echo "check-abstract: PASS, $(1) equals $(ABSTRACT_OF) in every line but its $$(grep -c ANTENNA $(1)) lines of pin antenna figures and its note on fill, which are not compared"; \
 	else echo "check-abstract: FAIL, $(1) differs from $(ABSTRACT_OF) beyond its antenna figures ($(ABSTRACT_SHA256))"; exit 1; fi
 endef
 check-abstract: $(VIEWS)/$(DESIGN).lef

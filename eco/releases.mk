@@ -1,14 +1,14 @@
-# The new release's layout against release 3.0's, whose routed database it changes: the outline, the ports'
-# names, pin layers, shapes and places, the macros and the grid must stay, and every cell added, removed, moved
-# or resized is listed. The stages ahead of the clock input stage must give 3.0's files byte for byte.
-PREVIOUS_RELEASE := 3.0
-PREVIOUS_COMMIT := 3f518e8
+# The new release's layout against release 3.1's, which it fills: the outline, the ports' names, pin layers,
+# shapes and places, the macros and the grid must stay, and every cell added, removed, moved or resized is listed.
+# Every stage ahead of the fill stage must give 3.1's files byte for byte, so no cell or wire changes.
+PREVIOUS_RELEASE := 3.1
+PREVIOUS_COMMIT := aaa3874
 PREVIOUS_TARGET := eco
-PREVIOUS_DEF := build/release-3.0/build/$(DESIGN)/eco.def
 COMPARE_MODE := 1
 PREVIOUS := build/release-$(PREVIOUS_RELEASE)
+PREVIOUS_DEF := $(PREVIOUS)/build/$(DESIGN)/eco.def
 PREVIOUS_SHA256 := eco/release-$(PREVIOUS_RELEASE).sha256
-UNCHANGED_STAGES := place.def cts.def route.def
+UNCHANGED_STAGES := place.def cts.def route.def clock_input.def eco.def
 
 # The previous release from its own commit in a checkout of its own. Its router repeats the layout byte for byte
 # only at six threads, so THREADS does not apply. The inner make is a plain make with this make's flags and
@@ -34,7 +34,7 @@ same_stages = for stage in $(UNCHANGED_STAGES); do \
 	done; echo "compare-releases: $(UNCHANGED_STAGES) in $(1) equal release $(PREVIOUS_RELEASE)'s byte for byte"
 
 # Whatever FINAL names is the new release
-compare-releases: previous-release $(FINAL).def
+compare-releases: previous-release $(FINAL).def $(BUILD)/final.gds
 	@mkdir -p $(REPORTS)
 	@git diff --quiet $(PREVIOUS_COMMIT) -- rtl tb \
 		|| { echo "FAIL: rtl/ or tb/ differ from release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT))"; exit 1; }
@@ -43,6 +43,14 @@ compare-releases: previous-release $(FINAL).def
 	$(call compare_layouts,$(PREVIOUS_DEF),$(FINAL).def,$(REPORTS)/compare_releases.txt,$(COMPARE_MODE)) \
 		|| { tail -3 $(REPORTS)/compare_releases.txt.log; grep '^FAIL' $(REPORTS)/compare_releases.txt; exit 1; }
 	@cat $(REPORTS)/compare_releases.txt
+	@$(call fill_added,$(FILL_SHAPES))
+
+# fill_added SHAPES: the fill that the fill stage added, per layer, from its list of shapes in um
+fill_added = test -s $(1) || { echo "FAIL: no list of fill shapes at $(1)"; exit 1; }; \
+	awk -F '\t' 'NF != 5 { print "FAIL: unparsed fill shape: " $$0; bad = 1; next } \
+		{ if (!($$1 in shapes)) order[++layers] = $$1; shapes[$$1]++; area[$$1] += ($$4 - $$2) * ($$5 - $$3) } \
+		END { for (layer = 1; layer <= layers; layer++) printf "compare-releases: fill added on %-9s %8d shapes, %10.0f um2\n", \
+			order[layer], shapes[order[layer]], area[order[layer]]; exit bad || layers == 0 }' $(1)
 
 # The same on two spoiled copies of the new layout, each of which must fail: the first signal pin's shape twice
 # as wide, and the two lowest pins of the right edge swapped; and the stages' files with one byte changed in the

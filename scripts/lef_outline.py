@@ -70,7 +70,11 @@ for pin, body in re.findall(r"(?ms)^  PIN (\S+)\n(.*?)^  END \1\n", text):
         if 0 < x < width and 0 < y < height and not inside(rectangles, x, y):
             sys.exit(f"lef_outline: pin {pin} at {x:g} {y:g} lies off the outline")
 
-lines = ["  OBS", "    LAYER OVERLAP ;",
+# What the chip's fill may do over the block, for whoever reads the abstract
+FILL_NOTE = ["  # Fill over the block: the block carries its own fill on Activ, GatPoly and Metal1 to TopMetal1, so the",
+             "  # chip adds none inside the L on those layers. TopMetal2 is free: the chip's straps and its fill there",
+             "  # must cover 25% to 70% of the L (the kit's TM2.c and TM2.d)."]
+lines = FILL_NOTE + ["  OBS", "    LAYER OVERLAP ;",
          "     POLYGON " + " ".join(f"{microns(x)} {microns(y)}" for x, y in points) + " ;"]
 for layer in OBSTRUCTED:
     lines.append(f"    LAYER {layer} ;")

@@ -68,6 +68,11 @@ set libraries {}
 foreach library $given(libs) { lappend libraries [need_file [relocate $library]] }
 set odb_path [need_file [relocate $given(odb)]]
 set spef_path [need_file [relocate $given(spef)]]
+# FILL_SPEF, where given, replaces sign-off's parasitics with parasitics that count the fill as grounded metal,
+# which sign-off's extraction cannot see. The table then differs from sign-off's figures by the fill's share, and
+# those differences are reported, not judged.
+set fill_spef [expr {[info exists ::env(FILL_SPEF)] ? $::env(FILL_SPEF) : ""}]
+if {$fill_spef ne ""} { set spef_path [need_file $fill_spef] }
 set ports_path [need_file [relocate $given(here)]/ports.sdc]
 set activity_path [need_file [relocate $given(annotate)]]
 
@@ -172,7 +177,7 @@ proc pins_where {names test} {
     return $result
 }
 
-set tolerance 0.005
+set tolerance [expr {$fill_spef eq "" ? 0.005 : 1.0}]
 set failures {}
 proc judge {label value reference} {
     set difference [expr {$reference == 0 ? ($value == 0 ? 0.0 : 1.0) : abs($value - $reference) / abs($reference)}]
@@ -930,6 +935,11 @@ lappend lines [format "passes by %d to %d cycles (mean %.1f)." [::tcl::mathfunc:
 if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
     error "power_table: [llength $failures] checks failed, $table_path not written"
+}
+if {$fill_spef ne ""} {
+    if {$total_difference eq "0.000%"} { error "power_table: the fill's parasitics change no power" }
+    lappend lines "" "Parasitics: [checkout_path $fill_spef], with the fill counted as grounded metal, in place of sign-off's.\
+        The total differs from sign-off's by $total_difference."
 }
 file mkdir [file dirname $table_path]
 set file [open $table_path w]

@@ -5,11 +5,6 @@ synth = "build/dalry_eca/synth/synth.v"
 def = "build/dalry_eca/eco.def"
 gds = "build/dalry_eca/final.gds"
 
-# Over 10,000 cells the kit's extra rules take over an hour on this die, and a release of this size leaves them
-# out as well, so they are not run
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 

@@ -85,9 +85,11 @@ xcheck-fails:
 
 # Workload power by unit and by kind from the power inputs of a sign-off folder, written to
 # signoff/reports/power-$(POWER_RUN).txt. POWER_RUN names the run whose sign-off folder POWER_SIGNOFF is, e.g.
-# make power-table POWER_SIGNOFF=/var/cache/dalry-eca/release/signoff/dalry_eca POWER_RUN=014
+# make power-table POWER_SIGNOFF=/var/cache/dalry-eca/release/signoff/dalry_eca POWER_RUN=014. POWER_FILL_SPEF,
+# where given, adds the total on parasitics that count the fill.
 POWER_SIGNOFF ?= build/signoff/$(DESIGN)
 POWER_RUN ?=
+POWER_FILL_SPEF ?=
 
 .PHONY: power-table
 
@@ -95,6 +97,7 @@ power-table:
 	@test -n "$(POWER_RUN)" || { echo "FAIL: POWER_RUN must name the run that $(POWER_SIGNOFF) belongs to"; exit 1; }
 	@mkdir -p $(CHECKS)
 	SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF)) RUN=$(POWER_RUN) TABLE=$(abspath signoff/reports/power-$(POWER_RUN).txt) \
+		FILL_SPEF=$(if $(POWER_FILL_SPEF),$(abspath $(POWER_FILL_SPEF))) \
 		openroad -threads $(THREADS) -exit -no_init scripts/power_table.tcl > $(CHECKS)/power_table.log 2>&1 \
 		|| { grep -E '^(FAIL|Error)' $(CHECKS)/power_table.log; exit 1; }
 	@grep -E '^power_table: PASS' $(CHECKS)/power_table.log
