@@ -197,6 +197,20 @@ doc/layout.png: $(FINAL).def scripts/layout_image.tcl
 		|| { tail -5 $(REPORTS)/layout_image.log; exit 1; }
 picture: doc/layout.png
 
+# Density of each filled layer over the L and per window of the kit's density grid, a report for the documents;
+# DENSITY_RUN names the run that made it. On the routed GDS, which has no outline on prBoundary, it must fail.
+DENSITY_RUN ?= $(shell tail -n 1 runs/table.csv | cut -d, -f1)
+density-report: $(BUILD)/final.gds scripts/density_report.py
+	@mkdir -p $(VIEWS)
+	klayout -zz -r scripts/density_report.py -rd gds=$(BUILD)/final.gds -rd report=$(abspath $(VIEWS))/density.txt \
+		-rd run=$(DENSITY_RUN) > $(REPORTS)/density_report.log 2>&1 || { tail -5 $(REPORTS)/density_report.log; exit 1; }
+	@cat $(VIEWS)/density.txt
+density-report-fails: $(BUILD)/routed.gds scripts/density_report.py
+	! klayout -zz -r scripts/density_report.py -rd gds=$(BUILD)/routed.gds -rd report=$(abspath $(BUILD))/density_spoiled.txt \
+		-rd run=none > $(REPORTS)/density_report_spoiled.log 2>&1
+	grep 'no outline on prBoundary' $(REPORTS)/density_report_spoiled.log
+.PHONY: density-report density-report-fails
+
 # The picture of the fill's extent, from the final GDS; FILL_RUN names the run that made it
 FILL_RUN ?= $(shell tail -n 1 runs/table.csv | cut -d, -f1)
 doc/fill.png: $(BUILD)/final.gds scripts/fill_image.py
@@ -441,7 +455,7 @@ $(BARE_SPEFS)/$(DESIGN)_slow_1p08V_125C.spef: $(FINAL).def scripts/corner_parasi
 	ROUTED_DEF=$(abspath $(FINAL).def) SPEF_DIR=$(abspath $(BARE_SPEFS)) openroad -threads $(THREADS) -exit -no_init \
 		scripts/corner_parasitics.tcl > $(BARE_SPEFS)/extraction.log 2>&1 || { tail -5 $(BARE_SPEFS)/extraction.log; exit 1; }
 fill_timing = ROUTED_DEF=$(ROUTED_DEF) SPEF=$(abspath $(2)) CORNER=$(1) MODE=$(3) PART=$(4) CORE_PERIOD=$(6) \
-	ROWS=$(abspath $(5)) openroad -threads $(THREADS) -exit -no_init scripts/fill_timing.tcl > $(5).log 2>&1
+	ROWS=$(5) openroad -threads $(THREADS) -exit -no_init scripts/fill_timing.tcl > $(5).log 2>&1
 corner_suffix = $$( [ $(1) = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C )
 fill-timing: $(VIEW_SPEFS) $(BARE_SPEFS)/$(DESIGN)_slow_1p08V_125C.spef scripts/mix_spef.py
 	@mkdir -p $(FILL_TIMING) && rm -f $(FILL_TIMING)/*.tsv $(FILL_TIMING)/*.spef
@@ -459,8 +473,8 @@ fill-timing: $(VIEW_SPEFS) $(BARE_SPEFS)/$(DESIGN)_slow_1p08V_125C.spef scripts/
 					|| { echo "$$variant: FAIL"; tail -2 $$row.log; }; \
 				sed -i "s/^/$$variant /" $$row; \
 		done; done ) & done; wait; \
-	for variant in clock_fill data_fill; do for corner in slow fast; do rows=$(FILL_TIMING)/afe_$${variant}_$$corner.tsv; \
-		$(call afe_margins,$(FINAL).def,$(FILL_TIMING)/$${variant}_$$corner.spef,$$corner,$$rows) \
+	for variant in clock_fill data_fill; do for corner in slow fast; do \
+		$(call afe_margins,$(FINAL).def,$(FILL_TIMING)/$${variant}_$$corner.spef,$$corner,$(FILL_TIMING)/afe_$${variant}_$$corner.tsv) \
 			|| { status=1; echo "afe lanes on $$variant at $$corner: FAIL"; }; \
 	done; done; \
 	{ echo "Worst setup and hold slack in ns with the fill (make fill-timing, scripts/fill_timing.tcl): fill counts as grounded"; \
@@ -518,6 +532,8 @@ signoff: $(BUILD)/final.gds $(DESIGN_135) signoff/$(DESIGN).power.toml views pic
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory fill-timing-fails || status=1; \
 	$(MAKE) --no-print-directory fill-fails || status=1; \
+	$(MAKE) --no-print-directory density-report || status=1; \
+	$(MAKE) --no-print-directory density-report-fails || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \

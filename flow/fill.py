@@ -151,7 +151,7 @@ for left in range(box.left, box.right - window + step, step):
         if (frame & notch).area() > frame.area() / 5:
             near_notch += frame & die
 near_notch.merge()
-print(f"fill: {near_notch.area() * dbu * dbu / 1e6:.4f} mm2 of the L lie in windows that reach into the notch")
+print(f"fill: {near_notch.area() * dbu * dbu / 1e6:.4f} mm2 of the L lie in windows with over a fifth of their area in the notch")
 
 # Metal1 to Metal5
 # Each layer takes the kit's recommended fill shape, turned on alternate layers as the flow's fill settings turn
