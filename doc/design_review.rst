@@ -1,7 +1,7 @@
 Dalry-ECA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. Release 3.0 added cases N1 to N5 from a review of the narrow floorplan before its layout, by one reviewer who read only the statement of work, the architecture plan and the specification. Release 3.1 added cases F1 to F5 from a review of the forwarded clock's input buffer before its layout was released, by one reviewer who read only the statement of work, the architecture plan and the specification, and who timed the new layout. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each working concrete cases through it. A second reading of the plan and the statement of work added cases S1 to S3, and the power work of release 1.1 added cases P1 to P4, worked through the changed plan in the same way. Release 1.2 added E1, the weakness of ``rx_rst_n`` that 1.1 listed, and cases E2 to E8 from a review of the changed plan in which only the statement of work and the plan were read. Release 1.3 added cases B1 to B8 from a review of the same kind of its plan changes, the spare cells and the reset ports' timing in shift, release 1.4 cases M1 to M12 from a review of its changes, EVENTS.RESTART and the first metal-only change, by one reviewer who read only the specification and the interface, and release 2.0 cases T1 to T9 from a review of its two-part constraints and path budgets by one reviewer who read only the statement of work, the architecture plan, the specification, the constraints and the locked limits of both parts. Release 3.0 added cases N1 to N5 from a review of the narrow floorplan before its layout, by one reviewer who read only the statement of work, the architecture plan and the specification. Release 3.1 added cases F1 to F5 from a review of the forwarded clock's input buffer before its layout was released, by one reviewer who read only the statement of work, the architecture plan and the specification, and who timed the new layout. Release 3.2 added cases G1 to G6 from a review of the specification's section on fill beside the statement of work, by one reviewer who checked it against the kit's decks, ran the kit's density deck on the first filled GDS and extracted the layout with and without fill. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +333,37 @@ The plan was reviewed before design work by reviewers who had only the statement
      - Corrected in the specification, with the load at each corner.
      - the pin capacitance check of ``make check-views`` at the three corners
 
+   * - G1
+     - The section named only the two windows at the notch's corner as out of reach and gave no figures after fill. The kit's density deck on the first filled GDS also failed the windows from (400, 0) and (400, 400) um, which hold 50% and 64% of L: Activ at 16.5% and 22.6%, Metal1 at 22.5%, Metal2 at 19.8% and 18.9%, Metal3 at 20.0% and 19.4%, Metal4 at 23.4% and 24.0%. Metal2 needs 39% over the L part of the second and had 29.5%, below what it reaches over the whole block. The claim that the corner window would need a nearly solid strip was wrong: a solid strip of 0.32 by 800 um is 0.04% of the window.
+     - serious
+     - The fill stage fills the L's part of every window that has more than a fifth of its area in the notch more densely: every metal keeps only the kit's 0.42 um from its own shapes there, and the bars go at 0.45 um. The specification gives the density of every rule and window before and after, and what the AFE must bring over its part of each window that still fails. Those windows stay listed in ``signoff/pending`` with their figures.
+     - ``make signoff`` (the kit's whole rule set, ``signoff/dalry_eca_drc.toml``); section Fill (release 3.2)
+   * - G2
+     - The small fill squares sit on a grid fitted to each gap, so squares of two neighbouring gaps can come closer than the extra deck's 0.42 um between fill shapes (M2Fil.b to M5Fil.b): 37, 12, 1 and 1 places on Metal2 to Metal5, such as two Metal4 squares 0.15 um apart at (689, 1630) um.
+     - serious
+     - After each layer's fill the stage drops every shape that comes closer than 0.45 um to another, which it counts in its log (a few dozen to a hundred and fifty squares a layer). The extra deck finds no fill spacing fault.
+     - ``make signoff`` (the extra rules' run); the fill stage's log
+   * - G3
+     - The fill kept 0.6 um from the outline on Activ and GatPoly and 1.55 um on TopMetal1, less than the kit's distances from fill to another block's shapes at its edge: 1.1 um to GatPoly and contacts (AFil.c, GFil.d), 1 um to NWell (AFil.d) and 3 um to TopMetal1 (TM1Fil.c). An AFE with such shapes at its edge would fail once the layouts meet. What the AFE's fill must keep from our pins and straps was not stated.
+     - moderate
+     - Activ and GatPoly fill keep 1.1 um from the outline and TopMetal1 fill 3 um. The integration notes give both directions.
+     - the fill stage; integration notes, section Fill
+   * - G4
+     - Grounded fill on every net bounds setup but not hold or skew. Floating fill loads each net somewhere between none and grounded, on its own: a clock leaf grows from 59.0 to 96.7 fF with grounded fill while another grows by 0.6%, so the worst hold case is a capture clock with fill against data without, which neither extraction gives. Some nets even lose a little capacitance (2.639 to 2.617 fF). Activ and GatPoly fill under Metal1 and the chip's TopMetal2 over Metal5 are not counted.
+     - moderate
+     - ``make fill-timing`` times three sets: grounded fill on every net, on the clock nets alone with the others bare, and on all nets but the clocks; the AFE lanes' margins are timed on both mixes. Every target holds on each. A mix inside one tree, one branch loaded and another not, is not timed, and it and the uncounted loads are listed as weaknesses.
+     - ``make fill-timing`` and ``make fill-timing-fails``
+   * - G5
+     - The TopMetal2 statement was not in the integration notes, the failure of TM2.c in the block's run was not resolved, and the density was not tied to the straps that the IR-drop analysis assumes: one strap every 100 um for each supply must be at least 12.5 um wide to give 25% without fill.
+     - moderate
+     - The integration notes give the range and the strap width it implies, and TM2.c is listed in ``signoff/pending`` for the rules' run with its figure and cause.
+     - integration notes, section Fill; ``signoff/pending``
+   * - G6
+     - The section called Metal1 the hardest layer, while after fill Activ has the least margin (35.40% against 35%), and cited the rule table's 1.0 and 0.6 um fill spacings as the kit's rules, where the decks' AFil.b and MnFil.b are 0.42 um.
+     - minor
+     - Corrected in the specification.
+     - text only
+
 Known weaknesses
 ----------------
 
@@ -360,3 +391,5 @@ These were found by the mutant check, by probing and by reasoning, and are left 
 - ``clk_core``'s skew is 0.515 ns on the narrow layout against the 0.6 ns limit (0.423 ns in 2.0): the SRAMs are its earliest sinks (0.963 ns) and the read registers behind the delay buffer its latest (1.478 ns).
 - The Liberty models are written under the 135 MHz part's constraints and serve both parts. Written under the 115 MHz part's, the slow model differed only in ``rx_fclk``'s ``minimum_period`` entry (3.041 and 2.912 ns in the two models, from a scratch run on run 029's layout that was not kept); a model per part is not built.
 - Sign-off's power analysis still counts the single-port SRAM 0.11 mW low, because its three enables are weighed as independent and no wiring of a single port makes them so.
+- Release 3.2's timing counts the fill as grounded metal on every net, on the clock nets alone or on all others. A mix within one clock tree is not timed, and neither are the Activ and GatPoly fill under Metal1 or the chip's own TopMetal2 and its fill above Metal5, which the block cannot know.
+- The kit's density windows that reach into the AFE's notch count the notch as empty. The block cannot meet them on its own, and they are the chip's to judge with the AFE in place (``signoff/pending``).

@@ -196,6 +196,108 @@ Every signal pin is a 0.30 x 2.00 um shape that runs from the edge 2 um into the
 Over the arms the block uses every layer up to TopMetal1: signals on Metal2 to Metal5, and its grid on Metal5 over the SRAMs and on TopMetal1. The chip can route over the block on TopMetal2 only, which also carries its supply straps. The supply pins are the TopMetal1 straps alone, 21 for each supply, and every shape of the block, rails, straps and pins included, lies inside the L: the rows stop one row inside each horizontal edge and one site inside each vertical one, so the straps end 3.15 to 3.56 um inside the top and bottom edges (and 1.64 um above the notch).
 
 
+Fill
+----
+
+From release 3.2 the block carries its own fill, drawn to the kit's rules on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (specification, section Fill (release 3.2)). It lives in the GDS alone, as boxes on each layer's filler datatype (22) in the top cell, and the L is drawn on prBoundary (189/0) so that the kit's density rules measure over the block's own area. The database, DEF and LEF have no fill.
+
+.. list-table:: Global density over the L, the kit's density deck on the final GDS (run 045)
+   :header-rows: 1
+
+   * - Layer
+     - Before fill (3.1)
+     - After fill
+     - Rule
+   * - Activ
+     - 34.18%
+     - 35.28%
+     - 35% to 55%
+   * - GatPoly
+     - 23.92%
+     - 23.95%
+     - at least 15%
+   * - Metal1
+     - 26.42%
+     - 41.54%
+     - 35% to 60%
+   * - Metal2
+     - 16.24%
+     - 39.24%
+     - 35% to 60%
+   * - Metal3
+     - 18.84%
+     - 42.02%
+     - 35% to 60%
+   * - Metal4
+     - 17.75%
+     - 44.28%
+     - 35% to 60%
+   * - Metal5
+     - 11.39%
+     - 50.60%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.75%
+     - 35.37%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25% to 70%, the chip's
+
+What the chip must do:
+
+- Inside the L, on Activ, GatPoly and Metal1 to TopMetal1, the chip adds no fill: the block's is there, and the LEF obstructs those layers over both arms. The LEF says the same in a comment.
+- TopMetal2 over the block is the chip's. The kit asks for 25% to 70% of TopMetal2 over the die (TM2.c, TM2.d), and the block draws none, so over the L the chip's straps and its own TopMetal2 fill must cover 25% to 70%. The straps that the IR-drop figures assume, one every 100 um for each supply, give 25% alone if they are at least 12.5 um wide; narrower straps need TopMetal2 fill between them, which may go anywhere over the block, since the block has no TopMetal2 shape to keep away from.
+- At the outline the block's fill keeps at least the kit's distance from fill to another block's drawn shapes: 0.6 um on the metals (MFil.c is 0.42 um), 1.1 um on Activ and GatPoly (AFil.c, GFil.d) and 3 um on TopMetal1 (TM1Fil.c). The AFE's fill and the chip's must keep the same distances from our shapes at the edge: the AFE pins are Metal2 shapes that reach the notch's upper edge, and our TopMetal1 straps end 1.64 um above it.
+- The kit's density windows (800 um, stepping 400 um from the lower left of our bounding box) that reach into the notch count it as empty at the block level, and the two nearest the notch's corner can never reach 25% from the block alone. With the AFE in place they must be judged on the chip. Over its part of each such window the AFE must bring the density in the table to reach 25%; every window inside the L passes.
+
+.. list-table:: Windows that reach into the notch and fall short at the block level: density over the window with the notch empty, the L's share of the window, and the density that the notch's part must bring (``make density-report``, run 045)
+   :header-rows: 1
+
+   * - Window's lower left
+     - Share of L
+     - Activ
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - (0, 0) um
+     - 0.04%
+     - 0.00%, 25.0%
+     - 0.00%, 25.0%
+     - 0.00%, 25.0%
+     - 0.00%, 25.0%
+     - 0.00%, 25.0%
+     - 0.00%, 25.0%
+   * - (0, 400) um
+     - 28.1%
+     - 9.76%, 21.2%
+     - 12.20%, 17.8%
+     - 10.87%, 19.7%
+     - 11.07%, 19.4%
+     - 13.73%, 15.7%
+     - 11.98%, 18.1%
+   * - (400, 0) um
+     - 50.0%
+     - 16.49%, 17.0%
+     - 22.46%, 5.1%
+     - 21.74%, 6.5%
+     - 21.95%, 6.1%
+     - passes
+     - passes
+   * - (400, 400) um
+     - 64.1%
+     - 22.53%, 6.9%
+     - passes
+     - 20.81%, 11.7%
+     - 21.40%, 10.0%
+     - passes
+     - passes
+
+Timing sees the fill as follows. Sign-off extracts from the database and does not see the fill, so its figures are those of 3.1's layout. The views' parasitics count every fill box on Metal1 to TopMetal1 as grounded metal, which loads each wire at least as much as floating fill does, and the hand-off SPEF and Liberty are written from them. The own checks time the same parasitics, and ``make fill-timing`` also times two mixes, fill on the clock nets alone and on every other net alone, since floating fill can load one net and not its neighbour.
+
 AFE window
 ----------
 

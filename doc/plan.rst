@@ -1277,6 +1277,188 @@ Size and power
 
 The ``clk_core`` tree has 1,063 buffers, against 738 in 1.0. Only 201 stand ahead of the gates, where they drive 464 sinks, and 862 stand behind the 150 gates. A leaf may drive eight sinks, and each gate drives a branch of its own, so the many small gated groups (a tracker slot of 18 registers, a bank's DOUT register of 10) need more leaves than the same registers on free-running nets would. On the workload the clock trees and gates draw 3.50 mW, against 6.00 mW in 1.0: 1.98 mW ahead of the gates, 1.20 mW for the gates and their branches, 0.30 mW for ``rx_fclk`` and 0.02 mW for ``clk_apb`` (``signoff/reports/power-019.txt``). The branches behind the gates carry most of the tree's capacitance (23 pF of 30 pF at the slow corner), but they pass few edges. The registers' own clock pins are counted with the registers, not here.
 
+Fill (release 3.2)
+------------------
+
+The chip's density rules apply over the block as over any other part of the die, and they can only be met here, where the block's own wires are. Release 3.2 therefore fills the routed layout of release 3.1 and checks it against the kit's whole rule set: the main rules, the extra rules and the density rules. Nothing else changes: the RTL, bench, outline, pins, macros, grid, cells and wires are 3.1's.
+
+Layers
+^^^^^^
+
+The block fills Activ and GatPoly, Metal1 to Metal5, and TopMetal1. It draws no TopMetal2, which the statement of work leaves to the chip's power (section Floorplan), so it draws no TopMetal2 fill either. The kit's TopMetal2 density rules (TM2.c, at least 25% over the die, and TM2.d, at most 70%) then fall to the chip: over the block its TopMetal2 straps and its own TopMetal2 fill must cover between 25% and 70% of the L, and that fill may go anywhere over the block, since the block has no TopMetal2 shape to keep away from. The integration notes state the same.
+
+Rules
+^^^^^
+
+The density rules are the kit's density deck (``libs.tech/klayout/tech/drc/rule_decks/density.drc`` in the installed kit), whose values stand in the kit's rule table (``sg13g2_tech_default.json`` beside it). It measures every layer twice: over the whole block (global), and in windows of 800 x 800 um that step by 400 um from the lower left of the block's bounding box. The fill's own shapes are checked by the main deck (``rule_decks/beol/5_18_metalnfiller.drc``, ``5_23_topmetal1filler.drc``, ``rule_decks/feol/5_6_activfiller.drc`` and ``5_9_gatpolyfiller.drc``) and by the extra deck (``sg13g2_maximal.drc``).
+
+.. list-table:: Density rules
+   :header-rows: 1
+
+   * - Layer
+     - Global
+     - Per window
+   * - Activ
+     - 35% to 55% (AFil.g, AFil.g1)
+     - 25% to 65% (AFil.g2, AFil.g3)
+   * - GatPoly
+     - at least 15% (GFil.g)
+     - none
+   * - Metal1 to Metal5
+     - 35% to 60% (M1.j, M1.k, Mn.j, Mn.k)
+     - 25% to 75% (MnFil.h, MnFil.k)
+   * - TopMetal1
+     - 25% to 70% (TM1.c, TM1.d)
+     - none
+   * - TopMetal2
+     - 25% to 70% (TM2.c, TM2.d), the chip's
+     - none
+
+The deck measures against the block's outline on the kit's prBoundary layer, and counts the bounding box when there is none. The routed GDS carries the die area only on prBoundary's datatype 4, so the fill stage draws the L on prBoundary as well. Without it the notch would count as empty block, a quarter of the box.
+
+Before fill
+^^^^^^^^^^^
+
+3.1's GDS was measured with sign-off's density rules before any fill was drawn (``signoff run signoff/dalry_eca_drc.toml --only drc`` on the GDS of run 044, which has no prBoundary, so over the bounding box), and again over the L with a short KLayout script outside the project. The main and extra rules found nothing in that GDS. Every layer but GatPoly is short of its global minimum.
+
+.. list-table:: Global density of release 3.1, before fill
+   :header-rows: 1
+
+   * - Layer
+     - Over the bounding box (sign-off)
+     - Over the L
+     - Minimum
+   * - Activ
+     - 25.66%
+     - 34.18%
+     - 35%
+   * - GatPoly
+     - met
+     - 23.92%
+     - 15%
+   * - Metal1
+     - 19.83%
+     - 26.42%
+     - 35%
+   * - Metal2
+     - 12.18%
+     - 16.24%
+     - 35%
+   * - Metal3
+     - 14.13%
+     - 18.84%
+     - 35%
+   * - Metal4
+     - 13.31%
+     - 17.75%
+     - 35%
+   * - Metal5
+     - 8.54%
+     - 11.39%
+     - 35%
+   * - TopMetal1
+     - 4.32%
+     - 5.75%
+     - 25%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25% (the chip's)
+
+The macros hold 33% of the L and block Metal1 to Metal4, so those layers must reach their 35% in the other two thirds. Activ has the least room: it can go only where no cell stands, and it starts 0.8 points short. On Metal1 the rows are full of cells, and between two rails a filler cell leaves a gap of about 2.5 um once the fill keeps its 0.42 um from the rails.
+
+Shapes
+^^^^^^
+
+The kit's own fill scripts (``libs.tech/klayout/tech/macros/sg13g2_filler_*.lym``) fill only inside a seal ring, which a block does not have, so the fill stage (``flow/fill.py``) draws the fill itself. It reads the kit's rule table at run time for every shape size and recommended spacing, and for the keep-outs that it checks its own against. The decks' own limits between fill shapes are 0.42 um on Activ (AFil.b) and on every metal (M1Fil.b to M5Fil.b), and 3 um on TopMetal1 (TM1Fil.b); the rule table's spacings of 1 um (AFil_b) and 0.6 um (MFil_b) are wider, and the stage uses them where it says so. Every shape is a box on the layer's filler datatype (22), in the top cell.
+
+.. list-table:: Fill shapes
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Keeps away from
+   * - Activ
+     - the kit's 3.4 um square at the kit's 1 um fill spacing (AFil_size, AFil_b), then 1.4 um squares in what is left
+     - every placed cell and macro by 1.1 um (AFil.c, the largest of AFil.c, c1, d and e), and the outline by as much
+   * - GatPoly
+     - the kit's 5 x 1.4 um bar at its 3.6 um spacing (GFil_size, GFil_space)
+     - every cell, the Activ fill and the outline by 1.1 um (GFil.d)
+   * - Metal1 to Metal5
+     - the kit's 5 x 2 um bar (MFil_size), upright on Metal1, Metal3 and Metal5 as the flow's fill settings turn it, at 0.6 um (MFil_b), then 1 um squares at 0.45 um in what is left; near the notch (see below) the bars go at 0.45 um
+     - its own layer's shapes by 0.42 um on Metal1 and 0.6 um on Metal2 to Metal5 (MFil.c is 0.42 um), 0.42 um on every layer near the notch, the macros on Metal1 to Metal4, the outline by 0.6 um
+   * - TopMetal1
+     - the kit's 5 x 10 um bar (TM1Fil_size) at 3.1 um, a little over the 3 um rule, as the kit's own script widens it
+     - the grid's straps and the outline by 3 um (TM1Fil.c)
+
+Device layers never lie over a cell, so Activ and GatPoly fill only the macros' halos, the channels and the strip between the rows and the outline. No fill goes inside a macro on the layers that it blocks. The small squares fit two rows between two Metal1 rails, where the 0.6 um spacing would fit one. Squares fitted to two neighbouring gaps can come closer than 0.45 um to each other, so after each layer the stage drops every shape that does, and logs how many. On Metal2 to Metal5 the keep-out is larger than the rule's 0.42 um to bound the capacitance that the fill adds beside a signal wire. At the outline each layer keeps at least its rule's distance from fill to another block's drawn shapes, so that the AFE and the chip can draw up to our edge.
+
+Database or GDS
+^^^^^^^^^^^^^^^
+
+The fill lives in the GDS alone, as the last step after the ECO stage. Activ and GatPoly are not layers of the technology LEF, so they could not live in the database anyway. For the metals, a database copy would gain nothing: the extractor reads no fill from the database (an extraction of 3.1 before and after the router's own metal fill gave the same SPEF), and the sign-off command holds the GDS to the database's cells, wires and vias and allows fill in the GDS alone. Kept out of the database, every stage up to the ECO stage stays 3.1's byte for byte, and a later change of the routed database only runs the fill stage again.
+
+Timing with the fill
+^^^^^^^^^^^^^^^^^^^^
+
+Sign-off extracts its parasitics from the database, so its timing cannot see the fill. The views' extraction (``scripts/corner_parasitics.tcl``) therefore adds every fill box of Metal1 to TopMetal1 to VSS as a grounded shape of its own, which the extractor does count as a neighbour of each wire. Grounded fill puts the larger load on a wire than floating fill does, so this is the bound on the fill's effect. Activ and GatPoly fill lie below every wire and are left out. The hand-off SPEF and Liberty views, the AFE margin table, the clock tree checks and ``make fill-timing`` (setup and hold of both parts, both corners and both modes) all use these parasitics, and every target must hold on them.
+
+Windows at the notch
+^^^^^^^^^^^^^^^^^^^^
+
+The deck counts the part of a window outside the outline as empty. The notch is 799.68 x 975.24 um, just short of one window, so the window at the lower left holds only a strip of the L 0.32 um wide, 0.04% of the window, and the window above it holds 28% of L. Those two windows can never reach 25% on any layer: the first is almost all notch, and the second would need 89% of its L covered, more than any layer's rules allow beside the wires. The windows from (400, 0) and (400, 400) um hold 50% and 64% of L, so their L must reach 50% and 39%. The fill stage therefore fills the L's part of every window with more than a fifth of its area in the notch more densely: on every metal the fill keeps only the kit's 0.42 um from the wires and the bars go at 0.45 um. On the chip the AFE fills the notch, and these windows are the chip's to judge with it in place. The integration notes give, for each window that falls short, the density that the notch's part must bring.
+
+After fill
+^^^^^^^^^^
+
+Three fills were tried, each measured with the kit's density deck (run 045). The first kept 1 um from the wires on Metal2 to Metal5 and placed the bars at the rule table's 1.2 um spacing: Metal1 to Metal4 stayed at 33 to 34%, under the 35% minimum. The second kept 0.6 um and placed the bars at 0.6 um and the small squares at 0.45 um: every global rule but TopMetal2's passed, and the windows at the notch failed on every layer. The third added the denser fill near the notch, and brought Metal4 and Metal5 to 25% in every window that is not mostly notch; Activ, Metal1, Metal2 and Metal3 stay short there. That is the fill of release 3.2.
+
+.. list-table:: Density after fill: global, the sparsest window inside the L, and the windows that reach into the notch and fall short (``make density-report``, run 045)
+   :header-rows: 1
+
+   * - Layer
+     - Global (rule)
+     - Sparsest window inside the L
+     - Windows at the notch under 25%
+   * - Activ
+     - 35.28% (35% to 55%)
+     - 32.71% at (799.36, 0)
+     - (0, 0) 0.00%, (0, 400) 9.76%, (400, 0) 16.49%, (400, 400) 22.53%
+   * - GatPoly
+     - 23.95% (15%)
+     - no window rule
+     - none
+   * - Metal1
+     - 41.54% (35% to 60%)
+     - 38.02% at (400, 1,150.48)
+     - (0, 0) 0.00%, (0, 400) 12.20%, (400, 0) 22.46%
+   * - Metal2
+     - 39.24%
+     - 31.63% at (799.36, 400)
+     - (0, 0) 0.00%, (0, 400) 10.87%, (400, 400) 20.81%, (400, 0) 21.74%
+   * - Metal3
+     - 42.02%
+     - 32.59% at (799.36, 400)
+     - (0, 0) 0.00%, (0, 400) 11.07%, (400, 400) 21.40%, (400, 0) 21.95%
+   * - Metal4
+     - 44.28%
+     - 37.43% at (799.36, 400)
+     - (0, 0) 0.00%, (0, 400) 13.73%
+   * - Metal5
+     - 50.60%
+     - 47.44% at (799.36, 400)
+     - (0, 0) 0.00%, (0, 400) 11.98%
+   * - TopMetal1
+     - 35.37% (25% to 70%)
+     - no window rule
+     - none
+   * - TopMetal2
+     - 0.00% (25% to 70%), the chip's
+     - no window rule
+     - none
+
+The densest window of each layer stays under its maximum: Metal5's reaches 56.79% of 75%, Activ's 38.42% of 65%. The report's global figures lie within 0.03 points of the deck's, which the table gives. The main and extra rules find nothing in the filled GDS, and LVS passes on it. What stays short is listed in ``signoff/pending`` for the rules' run alone, with these figures: TopMetal2's global density, which is the chip's, and the windows at the notch, whose missing density the AFE must bring. Activ's 0.28 points over its minimum are the least margin of any rule.
+
 Power
 -----
 
