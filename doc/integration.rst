@@ -1,7 +1,22 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.1 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from run 043, which signed off release 3.1's layout for both parts and recorded its figures, and the release run 044 rebuilds it byte for byte. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.2 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide, now filled to the kit's density rules. Every figure here is for that one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from the release run 046, which signed off release 3.2 for both parts; figures of sign-off's own timing and power are those of run 043, which recorded 3.1's layout, since sign-off does not see the fill and the layout is otherwise 3.1's. Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+
+Changes in release 3.2
+----------------------
+
+Release 3.2 is release 3.1's layout with fill in its GDS, checked against the kit's main, extra and density rules (section Fill, and the specification's section Fill (release 3.2)). Nothing else changes by intent, for both parts.
+
+For the chip:
+
+- GDS. Fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, on each layer's filler datatype, in the top cell, and the L on prBoundary. The main and extra rules find nothing in it, and LVS passes on it. Every global density rule is met but TopMetal2's, which is the chip's to meet over the block (section Fill). The density windows that reach into the notch need the AFE's density over its part of them.
+- Outline, pins, macros, grid, cells and wires. Unchanged: ``make compare-releases`` rebuilds 3.1 from commit aaa3874 to its SHA-256 and finds every stage's file up to the ECO stage equal byte for byte.
+- Abstract. The LEF equals 3.1's but for its pins' antenna figures and a comment on what the chip's fill may do.
+- Timing. Sign-off's figures are 3.1's, since it does not see the fill. With the fill counted as grounded metal, setup slack is +0.279 ns for the 135 MHz part and +0.954 ns for the 115 MHz part at the slow corner, and hold slack +0.088 ns in function and +0.115 ns in shift at the fast corner; on the mixes of filled and bare nets the worst are +0.279 and +0.934 ns setup and +0.071 and +0.105 ns hold. ``clk_core``'s latest insertion is 1.587 ns and its skew 0.524 ns (1.478 and 0.515 ns in 3.1).
+- AFE margins. At least 0.950 ns setup and 0.480 ns hold beyond the 0.2 ns at the slow corner, and 0.887 and 0.705 ns at the fast one, with the fill (3.1: 0.935 and 0.511, 0.882 and 0.715); at least 0.928 and 0.478 ns on the mixes. The lanes stay within 3 ps of one another and within 7.1 ps across the AFE drivers.
+- Timing views. SPEF and Liberty come from the filled layout's parasitics, with the fill as grounded metal. Against 3.1's models, ``scripts/compare_models.py`` finds the same 863 tables, and 256 arcs moved by 1 ps or more at the slow corner (256 at typical, 254 at fast). The largest are the outputs with long wires: ``apb_prdata`` up to 464 ps at the table's largest load and slew, ``scan_out`` up to 348 ps, and ``ec_ref`` by about 200 ps, of which 109 ps is ``clk_core``'s later insertion. Input constraints moved by -158 to +176 ps, the AFE lanes by at most 27 ps. Every pin's capacitance grew, by up to 20.4 fF on ``clk_apb`` and 1 fF on most others; ``rx_fclk`` shows 4.3, 4.5 and 4.7 fF, within 0.2 fF of each lane. The lists are ``signoff/reports/model_changes-046-slow.txt``, ``model_changes-046-typ.txt`` and ``model_changes-046-fast.txt``.
+- Power. Sign-off's workload power is 3.1's, 25.69 mW at 135 MHz and 21.87 mW at 115 MHz. With the fill counted as grounded metal the same workload draws 26.20 and 22.30 mW, 1.98% more (``signoff/reports/power-135-046.txt``, ``power-115-046.txt``). The fill is not on the grid, so the static drop, 0.12% and 0.10% by sign-off, grows only with that power, to about 0.12% and 0.10%.
 
 Changes in release 3.1
 ----------------------
@@ -201,7 +216,7 @@ Fill
 
 From release 3.2 the block carries its own fill, drawn to the kit's rules on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (specification, section Fill (release 3.2)). It lives in the GDS alone, as boxes on each layer's filler datatype (22) in the top cell, and the L is drawn on prBoundary (189/0) so that the kit's density rules measure over the block's own area. The database, DEF and LEF have no fill.
 
-.. list-table:: Global density over the L, the kit's density deck on the final GDS (run 045)
+.. list-table:: Global density over the L, the kit's density deck on the final GDS (runs 045 and 046, ``signoff/reports/drc-rules-046.txt``)
    :header-rows: 1
 
    * - Layer
@@ -252,7 +267,7 @@ What the chip must do:
 - At the outline the block's fill keeps at least the kit's distance from fill to another block's drawn shapes: 0.6 um on the metals (MFil.c is 0.42 um), 1.1 um on Activ and GatPoly (AFil.c, GFil.d) and 3 um on TopMetal1 (TM1Fil.c). The AFE's fill and the chip's must keep the same distances from our shapes at the edge: the AFE pins are Metal2 shapes that reach the notch's upper edge, and our TopMetal1 straps end 1.64 um above it.
 - The kit's density windows (800 um, stepping 400 um from the lower left of our bounding box) that reach into the notch count it as empty at the block level, and the two nearest the notch's corner can never reach 25% from the block alone. With the AFE in place they must be judged on the chip. Over its part of each such window the AFE must bring the density in the table to reach 25%; every window inside the L passes.
 
-.. list-table:: Windows that reach into the notch and fall short at the block level: density over the window with the notch empty, the L's share of the window, and the density that the notch's part must bring (``make density-report``, run 045)
+.. list-table:: Windows that reach into the notch and fall short at the block level: density over the window with the notch empty, the L's share of the window, and the density that the notch's part must bring (``make density-report``, run 046, ``signoff/reports/density-046.txt``)
    :header-rows: 1
 
    * - Window's lower left

@@ -1401,7 +1401,43 @@ The fill lives in the GDS alone, as the last step after the ECO stage. Activ and
 Timing with the fill
 ^^^^^^^^^^^^^^^^^^^^
 
-Sign-off extracts its parasitics from the database, so its timing cannot see the fill. The views' extraction (``scripts/corner_parasitics.tcl``) therefore adds every fill box of Metal1 to TopMetal1 to VSS as a grounded shape of its own, which the extractor does count as a neighbour of each wire. Grounded fill puts the larger load on a wire than floating fill does, so this is the bound on the fill's effect. Activ and GatPoly fill lie below every wire and are left out. The hand-off SPEF and Liberty views, the AFE margin table, the clock tree checks and ``make fill-timing`` (setup and hold of both parts, both corners and both modes) all use these parasitics, and every target must hold on them.
+Sign-off extracts its parasitics from the database, so its timing cannot see the fill. The views' extraction (``scripts/corner_parasitics.tcl``) therefore adds every fill box of Metal1 to TopMetal1 to VSS as a grounded shape of its own, which the extractor does count as a neighbour of each wire. Grounded fill puts the larger load on a wire than floating fill does. It does not bound every difference between two paths, though: floating fill loads each net by its own amount between none and grounded, so a capture clock can be loaded while the data is not, which is the worse case for hold. ``make fill-timing`` therefore times setup and hold of both parts, at both corners and in both modes, on three sets of parasitics: grounded fill on every net, on the clock nets alone with every other net bare (as sign-off extracts it), and on every net but the clocks. It times the AFE lanes on both mixes too. Activ and GatPoly fill lie below every wire and are left out. The hand-off SPEF and Liberty views, the AFE margin table, the clock tree checks, the reset pulse and the hold cell reports use the grounded parasitics, and every target must hold on all three sets.
+
+.. list-table:: Worst slack in ns with the fill, slow / fast corner (``make fill-timing``, runs 045 and 046, ``signoff/reports/timing_with_fill-046.txt``), against sign-off's figures of 3.1's layout
+   :header-rows: 1
+
+   * - Check
+     - Sign-off, no fill
+     - Grounded fill
+     - Fill on the clocks alone
+     - Fill on all but the clocks
+   * - setup, 135 MHz part
+     - +0.282 / +0.882
+     - +0.279 / +0.889
+     - +0.282 / +0.889
+     - +0.279 / +0.881
+   * - setup, 115 MHz part
+     - +0.935 / +0.882
+     - +0.954 / +0.889
+     - +0.956 / +0.889
+     - +0.934 / +0.881
+   * - hold in func
+     - +0.252 / +0.072
+     - +0.274 / +0.088
+     - +0.268 / +0.071
+     - +0.258 / +0.089
+   * - hold in shift
+     - +0.297 / +0.105
+     - +0.298 / +0.115
+     - +0.298 / +0.115
+     - +0.298 / +0.105
+   * - AFE lanes, least setup / hold beyond 0.2 ns, slow corner
+     - 0.935 / 0.511
+     - 0.950 / 0.480
+     - 0.952 / 0.478
+     - 0.928 / 0.508
+
+``clk_core``'s insertion grows from 1.478 to 1.587 ns with grounded fill and its skew from 0.515 to 0.524 ns, and the read clock offsets lie between +0.137 and +0.256 ns. The summed capacitance of all nets grows by 13.4% at the typical corner.
 
 Windows at the notch
 ^^^^^^^^^^^^^^^^^^^^
@@ -1411,9 +1447,9 @@ The deck counts the part of a window outside the outline as empty. The notch is 
 After fill
 ^^^^^^^^^^
 
-Three fills were tried, each measured with the kit's density deck (run 045). The first kept 1 um from the wires on Metal2 to Metal5 and placed the bars at the rule table's 1.2 um spacing: Metal1 to Metal4 stayed at 33 to 34%, under the 35% minimum. The second kept 0.6 um and placed the bars at 0.6 um and the small squares at 0.45 um: every global rule but TopMetal2's passed, and the windows at the notch failed on every layer. The third added the denser fill near the notch, and brought Metal4 and Metal5 to 25% in every window that is not mostly notch; Activ, Metal1, Metal2 and Metal3 stay short there. That is the fill of release 3.2.
+Three fills were tried in run 045, the second and third measured with the kit's density deck and the first by the fill stage's own figures. The first kept 1 um from the wires on Metal2 to Metal5 and placed the bars at the rule table's 1.2 um spacing: Metal1 to Metal4 stayed at 33 to 34%, under the 35% minimum. The second kept 0.6 um and placed the bars at 0.6 um and the small squares at 0.45 um: every global rule but TopMetal2's passed, and the windows at the notch failed on every layer. The third added the denser fill near the notch, and brought Metal4 and Metal5 to 25% in every window that is not mostly notch; Activ, Metal1, Metal2 and Metal3 stay short there. That is the fill of release 3.2.
 
-.. list-table:: Density after fill: global, the sparsest window inside the L, and the windows that reach into the notch and fall short (``make density-report``, run 045)
+.. list-table:: Density after fill: global, the sparsest window inside the L, and the windows that reach into the notch and fall short (``make density-report``, runs 045 and 046, ``signoff/reports/density-046.txt``)
    :header-rows: 1
 
    * - Layer

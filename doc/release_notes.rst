@@ -3,6 +3,20 @@ Release notes
 
 Each release of Dalry-ECA is built from its own commit, and its run records stay in ``runs/``. The newest release comes first. Section Building an earlier release says how to build each one.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's layout, filled and checked against the kit's whole rule set, for both speed grades. Up to 3.1 every release had been checked with the kit's main DRC rules alone, and the block had never been filled. It was built and released at commit 7e4cb6a by the release run 046 (``runs/046-release.rst``); run 045 planned and drew the fill (``runs/045-fill.rst``).
+
+- Plan. The specification's section Fill (release 3.2) came ahead of the fill stage, from the density of 3.1's GDS measured with sign-off's density rules: the layers, TopMetal2 left to the chip, the fill's shapes and keep-outs from the kit's rule table, why the fill lives in the GDS alone, how timing sees it, and the windows at the notch. One reviewer checked it against the kit's decks and found cases G1 to G6 (``doc/design_review.rst``), two of them serious: windows at the notch that the fill could still raise, and fill shapes closer than the extra rules allow.
+- Layout. A fill stage after the ECO stage fills the routed GDS on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and draws the L on prBoundary. Every stage up to the ECO stage is 3.1's byte for byte: ``make compare-releases`` builds 3.1 from commit aaa3874 to its SHA-256 (``32f9eb9afb5e...``), finds ``place.def``, ``cts.def``, ``route.def``, ``clock_input.def`` and ``eco.def`` equal, no cell added, removed, moved or resized, no net's wires changed, and lists the fill per layer. ``doc/fill.png`` shows where it lies.
+- DRC and LVS. On the filled GDS the main and extra rules find nothing, every global density rule but TopMetal2's is met, and LVS passes. Open, for the rules' run alone (``signoff/pending``): TopMetal2's density, 0% against 25%, which is the chip's layer, and the windows that reach into the AFE's notch, which the kit's deck counts as empty. The integration notes give what the chip and the AFE must bring.
+- Timing. Sign-off cannot see the fill, so the views' extraction counts it as grounded metal, and the views, the own checks and ``make fill-timing`` time those parasitics and two mixes of them with bare ones. Every target holds: setup +0.279 ns at 135 MHz and +0.934 ns at 115 MHz, hold +0.071 ns in function and +0.105 ns in shift at worst, ``clk_core`` insertion 1.587 ns and skew 0.524 ns, read clock offsets +0.137 to +0.256 ns, the AFE lanes at least 0.928 ns setup and 0.478 ns hold beyond the 0.2 ns.
+- Views. The SPEF, Liberty and netlist were written again from the filled layout's parasitics. The LEF equals 3.1's but for its pins' antenna figures and a note on what the chip's fill may do over the block.
+- Function. ``rtl/`` and ``tb/`` equal 3.1's, and ``make final-equivalence`` proves the final netlist equal to the RTL.
+
+Not run, or not shown, at 3.2: the timing of a mix of filled and bare nets within one clock tree; the load of the Activ and GatPoly fill, and of the chip's TopMetal2 above the block; the windows at the notch with the AFE in place. Still weak, as in 3.1: ``clk_core``'s skew, now 0.524 ns with the fill of the 0.6 ns allowed; the largest read clock offset, +0.256 ns of 0.3 ns; the read address registers of banks 6 and 7 in channel A; the shift models' missing checks into the scan flops' ``D`` pins; and the 1 fF cases behind the driver range's 10 ps bound, timed once by hand.
+
 Release 3.1
 -----------
 
@@ -149,10 +163,15 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
      - Release run
      - Commit with its README and records
      - Last stage of its layout
+   * - 3.2
+     - 7e4cb6a
+     - 046
+     - the commit after it (README, release notes and run 046's record)
+     - ``make fill`` (``build/dalry_eca/final.gds``, on ``eco.def`` SHA-256 ``32f9eb9afb5e...``)
    * - 3.1
      - aaa3874
      - 044
-     - the commit after it (README, release notes and run 044's record)
+     - c825535
      - ``make eco`` (``build/dalry_eca/eco.def``, SHA-256 ``32f9eb9afb5e...``)
    * - 3.0
      - 3f518e8

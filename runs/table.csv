@@ -43,3 +43,5 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 042,signoff,48,0.000,0.000,0.282,0.072,0,0,55.3,1293941,33654,"release 3.1 layout: the clock input stage adds one sg13g2_buf_4 over the rx_fclk pin on 3.0's routed database (nothing moved, two nets routed again), the ECO stage changes nothing (eco.def 32f9eb9afb5e...); SIGNOFF PASS at 135 and 115 MHz; own checks passed, the driver-range check included; power 25.69 / 21.87 mW"
 043,signoff,48,0.000,0.000,0.282,0.072,0,0,55.3,1293941,33654,record of 3.1's figures on run 042's layout (eco.def 32f9eb9afb5e...): SIGNOFF PASS at 135 and 115 MHz with --record; view checks with the shift models and the pin capacitance check passed after the comparison counted falling-edge budgets from their own edge; power 25.69 / 21.87 mW
 044,signoff,48,0.000,0.000,0.282,0.072,0,0,55.3,1293941,33654,"release 3.1: make signoff with --release from a clean clone at aaa3874; layout identical to 042 and 043 (eco.def 32f9eb9afb5e...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part (30 checks each, lock, record and goals included); every own check passed; power 25.69 / 21.87 mW"
+045,fill,48,0.000,0.000,0.279,0.071,0,20,55.3,1293941,33654,"release 3.2 fill on 3.1's routed layout (eco.def 32f9eb9afb5e...), third of three fills: the kit's main and extra rules clean, every global density rule met but TopMetal2's (0%, the chip's); 20 density markers, all TM2.c and windows reaching into the AFE's notch, listed in signoff/pending; LVS clean; slacks with the fill as grounded metal and its clock/data mixes"
+046,signoff,48,0.000,0.000,0.279,0.071,0,20,55.3,1293941,33654,"release 3.2: make signoff with --release from a clean clone at 7e4cb6a; eco.def 3.1's (32f9eb9afb5e...), fill as run 045's (fill.tsv 4ed2eed9b146...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part on the filled GDS (30 checks each); the rules' run SIGNOFF PARTIAL with only signoff/pending's 20 density markers open; every own check passed; slacks with the fill and its mixes; power 26.20 / 22.30 mW with the fill"
