@@ -18,6 +18,52 @@ For the chip:
 - Timing views. SPEF and Liberty come from the filled layout's parasitics, with the fill as grounded metal. Against 3.1's models, ``scripts/compare_models.py`` finds the same 863 tables, and 256 arcs moved by 1 ps or more at the slow corner (256 at typical, 254 at fast). The largest are the outputs with long wires: ``apb_prdata`` up to 464 ps at the table's largest load and slew, ``scan_out`` up to 348 ps, and ``ec_ref`` by about 200 ps, of which 109 ps is ``clk_core``'s later insertion. Input constraints moved by -158 to +176 ps, the AFE lanes by at most 27 ps. Every pin's capacitance grew, by up to 20.4 fF on ``clk_apb`` and 1 fF on most others; ``rx_fclk`` shows 4.3, 4.5 and 4.7 fF, within 0.2 fF of each lane. The lists are ``signoff/reports/model_changes-046-slow.txt``, ``model_changes-046-typ.txt`` and ``model_changes-046-fast.txt``.
 - Power. Sign-off's workload power is 3.1's, 25.69 mW at 135 MHz and 21.87 mW at 115 MHz. With the fill counted as grounded metal the same workload draws 26.20 and 22.30 mW, 1.98% more (``signoff/reports/power-135-046.txt``, ``power-115-046.txt``). The fill is not on the grid, so the static drop, 0.12% and 0.10% by sign-off, grows only with that power, to about 0.12% and 0.10%.
 
+.. list-table:: Release 3.1 (run 044) against release 3.2 (run 046)
+   :header-rows: 1
+
+   * - Figure
+     - 3.1, run 044
+     - 3.2 with fill, run 046
+   * - setup, 135 MHz part, slow / fast
+     - +0.282 / +0.882 ns
+     - +0.279 / +0.881 ns (worst of the three sets)
+   * - setup, 115 MHz part, slow / fast
+     - +0.935 / +0.882 ns
+     - +0.934 / +0.881 ns
+   * - hold, func / shift, fast corner
+     - +0.072 / +0.105 ns
+     - +0.071 / +0.105 ns
+   * - ``clk_core`` insertion / skew
+     - 1.478 / 0.515 ns
+     - 1.587 / 0.524 ns
+   * - read clock offset (0 to 0.3 ns)
+     - +0.144 to +0.269 ns
+     - +0.137 to +0.256 ns
+   * - AFE lanes, least setup / hold beyond 0.2 ns, slow
+     - 0.935 / 0.511 ns
+     - 0.950 / 0.480 ns; 0.928 / 0.478 ns on the mixes
+   * - AFE lanes, fast
+     - 0.882 / 0.715 ns
+     - 0.887 / 0.705 ns; 0.879 / 0.704 ns on the mixes
+   * - largest move across the AFE drivers; lanes' spread
+     - 7.0 ps; 3 ps
+     - 7.1 ps; 3 ps
+   * - ``rx_fclk`` pin, rising, slow / typical / fast; lanes
+     - 4.2 / 4.3 / 4.5 fF
+     - 4.35 / 4.50 / 4.68 fF, within 0.10 fF of the lanes
+   * - model against flat timing, func and shift
+     - within 9 ps
+     - within 11 ps
+   * - workload power, 135 / 115 MHz
+     - 25.69 / 21.87 mW
+     - 26.20 / 22.30 mW
+   * - IR drop, 135 / 115 MHz
+     - 0.12% / 0.10%
+     - 0.12% / 0.10% by sign-off; the fill is not on the grid
+   * - shortest acting ``rx_rst_n`` pulse, slow / fast
+     - 0.384 / 0.160 ns
+     - 0.387 / 0.161 ns
+
 Changes in release 3.1
 ----------------------
 
@@ -316,9 +362,9 @@ Timing sees the fill as follows. Sign-off extracts from the database and does no
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts, and for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving ``rx_fclk`` and the six lanes. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, under the constraints' ``sg13g2_buf_4`` and under the two ends of the range, from ``make check-routed`` on the final layout of run 043, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). The two parts agree to the picosecond, so one table serves both at each corner.
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts, and for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving ``rx_fclk`` and the six lanes. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, under the constraints' ``sg13g2_buf_4`` and under the two ends of the range, from ``make check-routed`` on the filled layout of the release run 046, with the fill counted as grounded metal, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). The two parts agree to the picosecond, so one table serves both at each corner. Without the fill, as sign-off extracts, the margins are 3.1's (at least 0.935 / 0.511 ns at the slow corner and 0.882 / 0.715 ns at the fast), and on the mixes of filled and bare nets at least 0.928 / 0.478 ns and 0.879 / 0.704 ns (``make fill-timing``).
 
-.. list-table:: Both parts, slow corner (run 043), ns beyond the 0.2 ns, setup / hold
+.. list-table:: Both parts, slow corner (run 046, with the fill as grounded metal), ns beyond the 0.2 ns, setup / hold
    :header-rows: 1
 
    * - Lane
@@ -326,31 +372,31 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - ``sg13g2_buf_1``
      - ``sg13g2_buf_16``
    * - ``afe_data[0]``
-     - 0.936 / 0.512
-     - 0.932 / 0.507
-     - 0.943 / 0.519
+     - 0.955 / 0.486
+     - 0.950 / 0.481
+     - 0.962 / 0.493
    * - ``afe_data[1]``
-     - 0.936 / 0.511
-     - 0.932 / 0.507
-     - 0.941 / 0.518
+     - 0.956 / 0.485
+     - 0.952 / 0.480
+     - 0.962 / 0.492
    * - ``afe_data[2]``
-     - 0.936 / 0.512
-     - 0.932 / 0.508
-     - 0.943 / 0.519
+     - 0.956 / 0.486
+     - 0.951 / 0.481
+     - 0.963 / 0.493
    * - ``afe_data[3]``
-     - 0.936 / 0.512
-     - 0.932 / 0.507
-     - 0.941 / 0.519
+     - 0.956 / 0.485
+     - 0.951 / 0.480
+     - 0.962 / 0.492
    * - ``afe_data[4]``
-     - 0.936 / 0.511
-     - 0.931 / 0.507
-     - 0.942 / 0.518
+     - 0.957 / 0.484
+     - 0.951 / 0.480
+     - 0.962 / 0.491
    * - ``afe_data[5]``
-     - 0.935 / 0.512
-     - 0.930 / 0.508
-     - 0.940 / 0.519
+     - 0.954 / 0.486
+     - 0.950 / 0.481
+     - 0.960 / 0.493
 
-.. list-table:: Both parts, fast corner (run 043), ns beyond the 0.2 ns, setup / hold
+.. list-table:: Both parts, fast corner (run 046, with the fill as grounded metal), ns beyond the 0.2 ns, setup / hold
    :header-rows: 1
 
    * - Lane
@@ -358,35 +404,35 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - ``sg13g2_buf_1``
      - ``sg13g2_buf_16``
    * - ``afe_data[0]``
-     - 0.885 / 0.715
-     - 0.883 / 0.713
-     - 0.887 / 0.717
+     - 0.891 / 0.707
+     - 0.889 / 0.705
+     - 0.894 / 0.710
    * - ``afe_data[1]``
-     - 0.882 / 0.715
-     - 0.881 / 0.713
-     - 0.885 / 0.717
+     - 0.889 / 0.707
+     - 0.887 / 0.705
+     - 0.892 / 0.709
    * - ``afe_data[2]``
-     - 0.885 / 0.716
-     - 0.883 / 0.714
-     - 0.887 / 0.718
+     - 0.891 / 0.708
+     - 0.889 / 0.706
+     - 0.894 / 0.710
    * - ``afe_data[3]``
-     - 0.882 / 0.715
-     - 0.880 / 0.713
-     - 0.884 / 0.717
+     - 0.889 / 0.707
+     - 0.887 / 0.705
+     - 0.891 / 0.709
    * - ``afe_data[4]``
-     - 0.882 / 0.715
-     - 0.880 / 0.713
-     - 0.885 / 0.717
+     - 0.889 / 0.707
+     - 0.887 / 0.705
+     - 0.892 / 0.709
    * - ``afe_data[5]``
-     - 0.882 / 0.715
-     - 0.880 / 0.713
-     - 0.884 / 0.717
+     - 0.889 / 0.707
+     - 0.887 / 0.705
+     - 0.891 / 0.710
 
-The window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. Under every driver the six lanes lie within 3 ps of one another on each side at each corner, and each lane's margins under ``sg13g2_buf_1`` and ``sg13g2_buf_16`` lie within 7.0 ps of those under ``sg13g2_buf_4`` (within 2.4 ps at the fast corner). ``make check-routed`` fails a lane under 0, lanes spread over more than 5 ps, or a margin at either end of the range more than 10 ps from the constraints' driver's. Each lane's input buffer, and from 3.1 the clock's, is an ``sg13g2_buf_4`` fixed on the capture fence's first row right above its pin, so every one of the seven pins shows the same load (section Changes in release 3.1). The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
+The window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. Under every driver the six lanes lie within 3 ps of one another on each side at each corner, and each lane's margins under ``sg13g2_buf_1`` and ``sg13g2_buf_16`` lie within 7.1 ps of those under ``sg13g2_buf_4`` (within 2.4 ps at the fast corner). ``make check-routed`` fails a lane under 0, lanes spread over more than 5 ps, or a margin at either end of the range more than 10 ps from the constraints' driver's. Each lane's input buffer, and from 3.1 the clock's, is an ``sg13g2_buf_4`` fixed on the capture fence's first row right above its pin, so every one of the seven pins shows the same load (section Changes in release 3.1). The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
 
 Against 3.0 the lanes have 97 ps more setup and 130 ps less hold margin at the slow corner (at least 0.935 and 0.511 ns against 0.838 and 0.641 ns), and 42 ps more setup and 55 ps less hold at the fast one (0.882 and 0.715 ns against 0.840 and 0.770 ns). The clock's new input buffer delays the capture clock, by 130 ps on the rising-edge captures and 107 ps on the falling-edge ones at the slow corner, since the buffer passes a rising edge more slowly into its 130 fF. In 3.0 the AFE's driver carried that load itself: with an ``sg13g2_buf_1`` driving clock and lanes, the least hold margin fell to 0.082 ns at the slow corner, and with an ``sg13g2_buf_16`` the least setup margin to 0.708 ns, so 3.0's table held for the constraints' driver alone.
 
-How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with the extracted parasitics of that corner from the part's own sign-off (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88) and the part's functional constraints as signed off. ``rx_fclk`` is on a 50% waveform at its pin with its tree propagated. Each lane's input delay from the opposite edge is at most 2.604 ns for the 135 MHz part and 3.248 ns for the 115 MHz part, and at least 0.9 ns for both (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side). The sessions use 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin as the constraints set it. Each session then sets ``sg13g2_buf_1`` and then ``sg13g2_buf_16`` as the driving cell of ``rx_fclk`` and the six lanes together and times the lanes again. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
+How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD at one corner per session, with the views' extracted parasitics of that corner, which count the fill as grounded metal (slow with the maximum RC, capacitance times 1.12, and fast with the minimum, times 0.88, as sign-off extracts) and the part's functional constraints as signed off. ``rx_fclk`` is on a 50% waveform at its pin with its tree propagated. Each lane's input delay from the opposite edge is at most 2.604 ns for the 135 MHz part and 3.248 ns for the 115 MHz part, and at least 0.9 ns for both (the AFE's 1.3 ns before and 1.1 ns after each edge, less the 0.2 ns margin on each side). The sessions use 0.26 ns of setup and 50 ps of hold uncertainty, 5% early and late derates on cells and nets, and an ``sg13g2_buf_4`` driving each pin as the constraints set it. Each session then sets ``sg13g2_buf_1`` and then ``sg13g2_buf_16`` as the driving cell of ``rx_fclk`` and the six lanes together and times the lanes again. The lanes' paths carry no duty-cycle uncertainty, which applies only to the half-cycle transfers inside the block. A lane passes when its worst setup and hold slack over both edges' captures is zero or more, so the figures are margin beyond the 0.2 ns.
 
 Clocks
 ------
