@@ -1290,7 +1290,7 @@ The block fills Activ and GatPoly, Metal1 to Metal5, and TopMetal1. It draws no 
 Rules
 ^^^^^
 
-The density rules are the kit's density deck (``libs.tech/klayout/tech/drc/rule_decks/density.drc`` in the installed kit), whose values stand in the kit's rule table (``sg13g2_tech_default.json`` beside it). It measures every layer twice: over the whole block (global), and in windows of 800 x 800 um that step by 400 um from the lower left of the block's bounding box. The fill's own shapes are checked by the main deck (``rule_decks/beol/5_18_metalnfiller.drc``, ``5_23_topmetal1filler.drc``, ``rule_decks/feol/5_6_activfiller.drc`` and ``5_9_gatpolyfiller.drc``) and by the extra deck (``sg13g2_maximal.drc``).
+The density rules are the kit's density deck (``libs.tech/klayout/tech/drc/rule_decks/density.drc`` in the installed kit), whose values stand in the kit's rule table (``sg13g2_tech_default.json`` beside it). It measures each layer over the whole block (global), and Activ and Metal1 to Metal5 also in windows of 800 x 800 um that step by 400 um from the lower left of the block's bounding box. The fill's own shapes are checked by the main deck (``rule_decks/beol/5_18_metalnfiller.drc``, ``5_23_topmetal1filler.drc``, ``rule_decks/feol/5_6_activfiller.drc`` and ``5_9_gatpolyfiller.drc``) and by the extra deck (``sg13g2_maximal.drc``).
 
 .. list-table:: Density rules
    :header-rows: 1
