@@ -36,7 +36,8 @@ passed.
 
 The filled GDS is 3.1's layout with the fill of run 045's third attempt: the list of fill shapes
 (``build/dalry_eca/fill.tsv``) has the same SHA-256 in both runs, which ``eco/fill.sha256`` keeps beside
-``eco/base.sha256``. Sign-off's own figures equal 3.1's, since it extracts from the database, and the excerpts
+``eco/base.sha256``. The GDS files carry the time they were written, so their bytes differ from run to run; the
+layout and the list of fill shapes identify the filled GDS. Sign-off's own figures equal 3.1's, since it extracts from the database, and the excerpts
 ``signoff/reports/signoff-135-046.txt`` and ``signoff-115-046.txt`` hold the same figures as run 044's. With the
 fill counted as grounded metal, and on its two mixes with bare parasitics:
 
