@@ -70,7 +70,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=lags",
       "+test=range",
       "+test=inverted",
       "+test=fullscale",
@@ -78,9 +77,10 @@
       "+test=slips",
       "+test=resets",
       "+test=registers",
-      "+test=drift +rx_ppm=150",
       "+test=lags +rx_phase=0.97",
-      "+test=drift +rx_ppm=-150 +rx_phase=0.62"
+      "+test=drift +rx_ppm=-150 +rx_phase=0.62",
+      "+test=defaults",
+      "+test=bias"
     ]
   },
   "spec": "doc/plan.rst",

@@ -268,7 +268,7 @@ module csr #(
 
   always_ff @(posedge qual_clk or negedge rst_n) begin
     if (!rst_n) begin
-      qual <= 12'd64;
+      qual <= 12'd128;
     end else begin
       qual <= req_wdata[11:0];
     end

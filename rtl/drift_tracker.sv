@@ -195,19 +195,33 @@ module drift_tracker (
   assign pol_neg = pol_ovr ? pol : latched_neg;
 
   // Scaled loop terms
-  // phi is P for an inverted echo and -P otherwise. The negation is folded into the adders: (-P) >>> k equals
-  // ~(P >>> k) plus one exactly when the k bits shifted out of P are all zero, and that bit goes in as a carry.
+  // Both terms are phi >>> k rounded to nearest, halves up, so that a phi of zero mean moves neither register.
+  // phi is P for an inverted echo and -P otherwise, and the negation and the rounding are folded into the adders
+  // as one carry: for phi = P it is the last bit shifted out, and for phi = -P, taken as ~(P >>> k), it is one
+  // unless the bits shifted out of P exceed half of the last bit kept.
   logic signed [31:0] product_wide;
   logic signed [31:0] proportional;
   logic signed [31:0] integral;
+  logic [31:0]        proportional_half;
+  logic [31:0]        integral_half;
+  logic               proportional_round;
+  logic               integral_round;
+  logic               proportional_exact;
+  logic               integral_exact;
   logic               proportional_carry;
   logic               integral_carry;
 
   assign product_wide = 32'(product);
   assign proportional = pol_neg ? product_wide >>> kp : ~(product_wide >>> kp);
   assign integral = pol_neg ? product_wide >>> ki : ~(product_wide >>> ki);
-  assign proportional_carry = !pol_neg && (product_wide & ~(32'hFFFF_FFFF << kp)) == 32'd0;
-  assign integral_carry = !pol_neg && (product_wide & ~(32'hFFFF_FFFF << ki)) == 32'd0;
+  assign proportional_half = kp == 5'd0 ? 32'd0 : 32'd1 << (kp - 5'd1);
+  assign integral_half = ki == 5'd0 ? 32'd0 : 32'd1 << (ki - 5'd1);
+  assign proportional_round = (product_wide & proportional_half) != 32'd0;
+  assign integral_round = (product_wide & integral_half) != 32'd0;
+  assign proportional_exact = (product_wide & (proportional_half - 32'd1)) == 32'd0;
+  assign integral_exact = (product_wide & (integral_half - 32'd1)) == 32'd0;
+  assign proportional_carry = pol_neg ? proportional_round : !proportional_round || proportional_exact;
+  assign integral_carry = pol_neg ? integral_round : !integral_round || integral_exact;
 
   // Delay sum, carry-save
   logic signed [33:0] delay_operand;

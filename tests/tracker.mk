@@ -17,10 +17,11 @@ tracker-unit:
 		tests/tracker/tracker_tb.sv,$(TRACKER_CELLS)) > $(TRACKER_WORK)/unit.log 2>&1; \
 		status=$$?; grep -E 'tracker unit: ' $(TRACKER_WORK)/unit.log | tail -20; exit $$status
 
-# The same bench on spoiled copies of the RTL, each of which must fail with wrong delays: a slot that keeps a
-# valid bit while slopes are invalid, an update without the paired slope's valid bit, and LAT 1 read from the
-# slots instead of the slope input.
-TRACKER_SPOILS := slot_valid_kept update_unpaired read_bypass_removed
+# The same bench on spoiled copies of the RTL, each of which must fail with wrong delays or integrator values: a slot that keeps a
+# valid bit while slopes are invalid, an update without the paired slope's valid bit, LAT 1 read from the
+# slots instead of the slope input, both loop terms shifted without rounding, and the integral term's halves
+# rounded down for an inverted echo.
+TRACKER_SPOILS := slot_valid_kept update_unpaired read_bypass_removed shift_truncated tie_rounded_down
 
 tracker-unit-fails:
 	@rm -rf $(TRACKER_BUILD)/fails
@@ -33,10 +34,10 @@ tracker-unit-fails:
 		fi; \
 		line=$$(grep -E '^tracker unit: (PASS|FAIL),' $$copy/check.log); \
 		echo "$$spoil: $$line"; \
-		echo "$$line" | grep -q -E '^tracker unit: FAIL,.*: delay [1-9]' \
-			|| { echo "tracker unit: $$spoil shows no delay misses"; exit 1; }; \
+		echo "$$line" | grep -q -E '^tracker unit: FAIL,.*misses: (delay [1-9]|delay 0, integrator [1-9])' \
+			|| { echo "tracker unit: $$spoil shows no delay or integrator misses"; exit 1; }; \
 	done
-	@echo "tracker unit: every spoiled run failed with wrong delays"
+	@echo "tracker unit: every spoiled run failed with wrong delays or integrator values"
 
 # A software DELAY write and the sequencer's ALIGN load at one edge, and one edge apart in both orders: the
 # software value must win at the shared edge and tracking must go on from it.

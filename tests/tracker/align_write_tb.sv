@@ -131,6 +131,12 @@ module align_write_tb;
     return value;
   endfunction
 
+  // phi >>> shift rounded to nearest, halves up
+  function automatic longint round_shift(longint value, int shift);
+    if (shift == 0) return value;
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
   function automatic longint saturate(longint value);
     if (value > 64'sd2147483647) return 64'sd2147483647;
     if (value < -64'sd2147483648) return -64'sd2147483648;
@@ -173,7 +179,7 @@ module align_write_tb;
       end else if (align_next) begin
         model_delay = clamp_delay(align_value);
       end else if (update) begin
-        sum = model_delay + (phi >>> kp) + model_integ;
+        sum = model_delay + round_shift(phi, kp) + model_integ;
         model_delay = clamp_delay(sum);
         model_clamp_hit = model_delay != sum;
         updates++;
@@ -182,7 +188,7 @@ module align_write_tb;
         model_integ = 0;
         model_negative = align_negative_next;
       end else if (update && !sw_write) begin
-        model_integ = saturate(model_integ + (phi >>> ki));
+        model_integ = saturate(model_integ + round_shift(phi, ki));
       end
       if (start_command) model_track = 1'b0;
       if (align_next) model_track = 1'b1;

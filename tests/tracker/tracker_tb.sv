@@ -70,6 +70,12 @@ module tracker_tb;
     return value;
   endfunction
 
+  // phi >>> shift rounded to nearest, halves up
+  function automatic longint round_shift(longint value, int shift);
+    if (shift == 0) return value;
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
   function automatic longint saturate(longint value);
     if (value > 64'sd2147483647) return 64'sd2147483647;
     if (value < -64'sd2147483648) return -64'sd2147483648;
@@ -167,6 +173,7 @@ module tracker_tb;
   int writes_over_update = 0;
   int aligns = 0;
   int aligns_clamped = 0;
+  int ties [2][2];
   int lat_updates [32];
   int polarity_updates [2][2];
 
@@ -213,6 +220,8 @@ module tracker_tb;
         if (model_product_pairing == 1) early_updates++;
         if (model_product_pairing == 2) aged_updates++;
         if (sw_write) writes_over_update++;
+        if (!sw_write && kp > 0 && (phi & ((longint'(1) << kp) - 1)) == (longint'(1) << (kp - 1))) ties[0][negative]++;
+        if (!sw_write && ki > 0 && (phi & ((longint'(1) << ki) - 1)) == (longint'(1) << (ki - 1))) ties[1][negative]++;
       end
       if (sw_write) begin
         model_delay = clamp_delay(longint'(sw_value));
@@ -225,7 +234,7 @@ module tracker_tb;
         aligns++;
         if (model_delay != longint'(align_int) <<< 20) aligns_clamped++;
       end else if (update) begin
-        sum = model_delay + (phi >>> kp) + model_integ;
+        sum = model_delay + round_shift(phi, kp) + model_integ;
         model_delay = clamp_delay(sum);
         model_clamp_hit = model_delay != sum;
         if (sum < longint'(D_MIN)) clamps_low++;
@@ -234,7 +243,7 @@ module tracker_tb;
       if (align_load) begin
         model_integ = 0;
       end else if (update && !sw_write) begin
-        sum = model_integ + (phi >>> ki);
+        sum = model_integ + round_shift(phi, ki);
         model_integ = saturate(sum);
         if (sum > model_integ) saturations_high++;
         if (sum < model_integ) saturations_low++;
@@ -571,7 +580,8 @@ module tracker_tb;
         lowerings > 0 && aged_updates > 0 && early_updates > 0 && writes_low > 0 && writes_high > 0 &&
         writes_over_update > 0 && aligns_clamped > 0 && lat_values == 32 && polarity_updates[0][0] > 0 &&
         polarity_updates[0][1] > 0 && polarity_updates[1][0] > 0 && polarity_updates[1][1] > 0 &&
-        transition_checks > 0 && unpaired_checks > 0;
+        transition_checks > 0 && unpaired_checks > 0 && ties[0][0] > 0 && ties[0][1] > 0 && ties[1][0] > 0 &&
+        ties[1][1] > 0;
       verdict = misses == 0 && covered ? "PASS" : "FAIL";
       $display("%s", {
         $sformatf("tracker unit: %s, %0d edges checked, %0d updates at %0d LAT values ", verdict, checked,
@@ -590,6 +600,9 @@ module tracker_tb;
           transition_checks, unpaired_checks),
         $sformatf("software writes %0d (%0d below, %0d above, %0d over an update), ALIGN %0d (%0d clamped); ",
           writes, writes_low, writes_high, writes_over_update, aligns, aligns_clamped),
+        $sformatf("updates with a scaled term halfway between two steps %0d, %0d (proportional, positive and inverted echo), ",
+          ties[0][0], ties[0][1]),
+        $sformatf("%0d, %0d (integral); ", ties[1][0], ties[1][1]),
         $sformatf("misses: delay %0d, integrator %0d, clamp %0d, software clamp %0d, polarity %0d",
           delay_misses, integ_misses, clamp_misses, sw_clamp_misses, polarity_misses)});
       if (!covered) $error("tracker unit: the run did not reach every case it is meant to cover");
