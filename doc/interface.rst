@@ -148,7 +148,7 @@ History reads. The interpolator's window is read from the eight banks as the spe
 AFE capture
 -----------
 
-One 12-bit sample is assembled in every ``rx_fclk`` period: bit ``2l + 1`` from lane ``l`` at a rising edge and bit ``2l`` from lane ``l`` at the next falling edge. The samples enter the FIFO and reach the receive decimator two to five ``clk_core`` cycles later, one per core cycle; the exact latency depends on the clocks' phase and is not part of the interface. A slip (specification, Receive path and decimators) repeats or drops up to three samples.
+One 12-bit sample is assembled in every ``rx_fclk`` period: bit ``2l + 1`` from lane ``l`` at a rising edge and bit ``2l`` from lane ``l`` at the next falling edge. The samples enter the FIFO and reach the receive decimator one per core cycle. The FIFO's read register, the decimator's input, loads each sample 2 to 6 ``clk_core`` periods after the ``rx_fclk`` edge that writes it. The latency moves within that range as the clocks' phase drifts between slips, and is not part of the interface. A slip (specification, Receive path and decimators) repeats or drops up to three samples.
 
 Registers
 ---------
@@ -255,7 +255,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 22:16
      - RO
      - 0
-     - current pass in SWEEP
+     - current pass in SWEEP; it changes only when a pass starts, so outside SWEEP it keeps the last pass
    * - 0x00C
      - EVENTS
      - LAG_RANGE
@@ -332,13 +332,13 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 12:0
      - RW
      - 0x100
-     - three-level quantizer threshold T
+     - three-level quantizer threshold T, unsigned, 0 to 8,191
    * - 0x01C
      - QUAL
      - QUAL
      - 11:0
      - RW
-     - 64
+     - 128
      - peak qualification factor
    * - 0x020
      - LOOP
@@ -367,7 +367,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 3:0
      - RW
      - 3
-     - try limit
+     - try limit; a failed try that brings TRIES to REACQ or above ends the acquisition, and 0 acts as 1
    * - 0x028
      - DELAY
      - DELAY
@@ -381,7 +381,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 9:0
      - RO
      - 0
-     - winning lag of the last sweep
+     - winning lag of the last completed sweep; RESULT, PEAK and QSUM load when its last pass has been searched and keep their values while the next sweep runs
    * -
      -
      - NEG
@@ -395,14 +395,14 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 21:0
      - RO
      - 0
-     - magnitude of the winning correlation
+     - magnitude of the winning correlation of the last completed sweep
    * - 0x034
      - QSUM
      - QSUM
      - 31:0
      - RO
      - 0
-     - sum of the magnitudes of all lags searched
+     - sum of the magnitudes of all lags searched in the last completed sweep
    * - 0x038
      - SLIPS
      - SLIPS
@@ -439,7 +439,7 @@ The slave follows APB3. In the setup phase it loads address, direction and write
      - Outcome
    * - address not in the table (from 0x044 upward)
      - ``apb_pslverr`` = 1, read data zero, a write changes nothing
-   * - ``core_rst_n`` low, or the core still leaving reset, when the transfer starts
+   * - ``core_rst_n`` low when the transfer starts, or risen so recently that the transfer's first access-phase edge is among the first four ``clk_apb`` edges after the rise (five when the rise falls within the synchronizer's recovery window)
      - completes within 6 ``clk_apb`` cycles with ``apb_pslverr`` = 1 and zero data; nothing is written
    * - ``core_rst_n`` falls while the transfer waits
      - if the core had already taken the transfer, it completes normally within 3 ``clk_apb`` cycles of the reset (a read returns the register as the core read it); otherwise it completes within 6 ``clk_apb`` cycles of the reset with ``apb_pslverr`` = 1 and zero data. A write that was taken is lost with the reset
@@ -455,6 +455,8 @@ The slave follows APB3. In the setup phase it loads address, direction and write
      - the bit stays set
    * - CTRL with START and ABORT both set
      - ABORT
+   * - CTRL.START or CTRL.ABORT taken in ALIGN
+     - RESULT, PEAK and QSUM already hold the sweep's values. The command abandons ALIGN's decision, also when taken at the deciding edge: no NO_PEAK or LAG_RANGE, no delay load and no TRACK. START goes on to FILL and ABORT to IDLE
 
 Shared resources
 ----------------

@@ -45,7 +45,7 @@ Shared wrappers are ``sync_2ff``, ``reset_sync``, ``clock_gate`` (``sg13g2_slgcp
 Time base
 ---------
 
-Core cycle index ``i`` counts ``clk_core`` edges from the first edge at which the core logic leaves reset (``i = 0``). Every unit that works on decimated data uses the same phase: decimated sample ``m`` is produced from the raw samples up to ``i = 4m + 3``. A frame is 32 core cycles (eight decimated samples) and starts where ``i`` is a multiple of 32.
+Core cycle index ``i`` counts ``clk_core`` edges from the edge at which the core logic leaves reset (``i = 0``), which is the second rising edge after ``core_rst_n`` rises, or with ``test_mode`` the last edge before it rises. Every unit that works on decimated data uses the same phase: decimated sample ``m`` is produced from the raw samples up to ``i = 4m + 3``. A frame is 32 core cycles (eight decimated samples) and starts where ``i`` is a multiple of 32.
 
 Data path
 ---------
@@ -53,7 +53,7 @@ Data path
 Transmit history
 ^^^^^^^^^^^^^^^^
 
-The transmit input register samples ``tx_ref`` and ``tx_valid`` at every edge. The sample captured at edge ``k`` is ``tx[k] = tx_ref`` if ``tx_valid`` was high and 0 otherwise, so the history is indexed by time and a silent line stores zeros. ``tx[k]`` is written two edges later, through port A, into bank ``k mod 8`` at address ``(k >> 3) mod 512``. Each bank is one ``RM_IHPSG13_2P_512x16_c2_bm_bist``; bits 9:0 hold the sample and bits 15:10 are written as zero.
+The transmit input register samples ``tx_ref`` and ``tx_valid`` at every edge from ``i = 1``, so a sample presented before that is not stored. The sample captured at edge ``k`` is ``tx[k] = tx_ref`` if ``tx_valid`` was high and 0 otherwise, so the history is indexed by time and a silent line stores zeros. ``tx[k]`` is written two edges later, through port A, into bank ``k mod 8`` at address ``(k >> 3) mod 512``. Each bank is one ``RM_IHPSG13_2P_512x16_c2_bm_bist``; bits 9:0 hold the sample and bits 15:10 are written as zero.
 
 The delay register ``D`` is 32 bits, unsigned: a 12-bit integer part ``D_int = D[31:20]``, the 4-bit phase ``p = D[19:16]`` and 16 further fraction bits. The reference sample loaded into ``ec_ref`` at edge ``t`` is
 
@@ -61,7 +61,7 @@ The delay register ``D`` is 32 bits, unsigned: a 12-bit integer part ``D_int = D
 
    y[t] = \mathrm{sat}_{16}\Big(\big(\textstyle\sum_{j=0}^{7} c[p][j]\, tx[t - 11 - D_{int} + j] + 8\big) \gg 4\Big)
 
-where ``D_int`` and ``p`` are the values the delay register held after edge ``t - 7``, ``c`` is the interpolator table, ``>>`` is an arithmetic shift and ``sat16`` clamps to -32,768 and 32,767. Row ``p`` of the table places the point ``p/16`` of a sample before tap 4, so the reference is the transmit signal at ``t - 7 - D`` with ``D`` read as a fixed-point number, scaled by 64.
+where ``D_int`` and ``p`` are the values the delay register held after edge ``t - 7``, ``c`` is the interpolator table, ``>>`` is an arithmetic shift and ``sat16`` clamps to -32,768 and 32,767. Row ``p`` of the table places the point ``p/16`` of a sample before tap 4, so the reference is the transmit signal at ``t - 7 - D`` with ``D`` read to its phase, ``D_int + p/16``, scaled by 64.
 
 Window and clamp. While sample ``n`` is written, the read window holds samples ``n - D_int - 4`` to ``n - D_int + 3``. It must lie inside ``n - 4095`` to ``n - 1``, because sample ``n - 4096`` shares the bank and address of sample ``n``. Hence
 
@@ -79,7 +79,165 @@ History full. A flag rises once 4,096 samples have been written since core reset
 Interpolator and slope
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The interpolator forms the eight products ``c[p][j] x_j`` from the rotated taps in one stage and sums them in the next (see the loop table below). The 16 x 8 table has 12-bit signed coefficients, each row summing to 1,024. Phase 0 is the unit impulse on tap 4.
+The interpolator forms the eight products ``c[p][j] x_j`` from the rotated taps in one stage and sums them in the next (see the loop table below). The 16 x 8 table has 12-bit signed coefficients, each row summing to 1,024. Phase 0 is the unit impulse on tap 4. Row ``p`` samples a Lanczos kernel (``a = 4``) centred ``p/16`` of a sample before tap 4, scaled to 1,024 and rounded half up with the residue on its largest tap, and the package ``eca_coeffs_pkg`` holds the same values.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Phase
+     - Tap 0
+     - Tap 1
+     - Tap 2
+     - Tap 3
+     - Tap 4
+     - Tap 5
+     - Tap 6
+     - Tap 7
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1024
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 7
+     - -22
+     - 62
+     - 1017
+     - -53
+     - 19
+     - -6
+   * - 2
+     - -1
+     - 15
+     - -45
+     - 132
+     - 995
+     - -97
+     - 35
+     - -10
+   * - 3
+     - -2
+     - 23
+     - -69
+     - 208
+     - 961
+     - -131
+     - 48
+     - -14
+   * - 4
+     - -4
+     - 32
+     - -94
+     - 289
+     - 915
+     - -156
+     - 57
+     - -15
+   * - 5
+     - -6
+     - 41
+     - -117
+     - 375
+     - 857
+     - -172
+     - 62
+     - -16
+   * - 6
+     - -8
+     - 49
+     - -139
+     - 462
+     - 789
+     - -178
+     - 65
+     - -16
+   * - 7
+     - -11
+     - 56
+     - -157
+     - 549
+     - 716
+     - -178
+     - 64
+     - -15
+   * - 8
+     - -13
+     - 61
+     - -170
+     - 634
+     - 634
+     - -170
+     - 61
+     - -13
+   * - 9
+     - -15
+     - 64
+     - -178
+     - 716
+     - 549
+     - -157
+     - 56
+     - -11
+   * - 10
+     - -16
+     - 65
+     - -178
+     - 789
+     - 462
+     - -139
+     - 49
+     - -8
+   * - 11
+     - -16
+     - 62
+     - -172
+     - 857
+     - 375
+     - -117
+     - 41
+     - -6
+   * - 12
+     - -15
+     - 57
+     - -156
+     - 915
+     - 289
+     - -94
+     - 32
+     - -4
+   * - 13
+     - -14
+     - 48
+     - -131
+     - 961
+     - 208
+     - -69
+     - 23
+     - -2
+   * - 14
+     - -10
+     - 35
+     - -97
+     - 995
+     - 132
+     - -45
+     - 15
+     - -1
+   * - 15
+     - -6
+     - 19
+     - -53
+     - 1017
+     - 62
+     - -22
+     - 7
+     - 0
 
 The reference slope is the central difference of the output, ``g[t] = y[t+1] - y[t-1]``, 17 bits signed, on the saturated values. It is available in a register two edges after ``y[t]`` and is delayed with the valid bit of ``y[t]`` for the drift tracker.
 
@@ -109,16 +267,16 @@ A decimator keeps one result in four, so each of its stages loads in one phase o
 Three-level history
 ^^^^^^^^^^^^^^^^^^^
 
-``t3[m]`` is +1 if ``u[m] > T``, -1 if ``u[m] < -T`` and 0 otherwise, with ``T`` from the register THRESH. Eight 2-bit values are packed per word (value ``m`` in bits ``2(m mod 8) + 1 : 2(m mod 8)`` of word ``(m >> 3) mod 512``; 0 is ``00``, +1 is ``01``, -1 is ``11``) into the single-port macro ``RM_IHPSG13_1P_512x16_c2_bm_bist``, a circular buffer of 4,096 decimated samples. Accesses use fixed slots of each frame: slot 0 writes the word completed in the previous frame, slot 1 is the steady read of the correlator, and slots 2 to 31 are preload reads. Reads and writes therefore never meet on the port.
+``t3[m]`` is +1 if ``u[m] > T``, -1 if ``u[m] < -T`` and 0 otherwise, with ``T`` from the register THRESH. ``t3[m]`` uses THRESH as it is when ``u[m]`` is made (edge ``4m + 7``), so a pass that reaches lag 1,023 correlates against values quantized up to 4,020 cycles before it starts. Eight 2-bit values are packed per word (value ``m`` in bits ``2(m mod 8) + 1 : 2(m mod 8)`` of word ``(m >> 3) mod 512``; 0 is ``00``, +1 is ``01``, -1 is ``11``) into the single-port macro ``RM_IHPSG13_1P_512x16_c2_bm_bist``, a circular buffer of 4,096 decimated samples. Accesses use fixed slots of each frame: slot 0 writes the word completed in the previous frame, slot 1 is the steady read of the correlator, and slots 2 to 31 are preload reads. Reads and writes therefore never meet on the port.
 
 A value reaches the macro up to 16 decimated samples after it is made. The correlator's window and preload take the newest 16 values from the packing register and the last written word whenever the value they need is among them, so even lag 0 reads current data.
 
 Coarse correlator
 ^^^^^^^^^^^^^^^^^
 
-The sweep covers the lags ``LAG_FIRST`` to 1,023 (register SWEEP) in passes of ``LANES`` consecutive lags. Pass ``q`` covers ``L_q = LAG_FIRST + q * LANES`` to ``L_q + LANES - 1``; lags above 1,023 are ignored. The number of passes is ``ceil((1024 - LAG_FIRST) / LANES)``, or the register's PASSES field where that is smaller and not zero.
+The sweep covers the lags ``LAG_FIRST`` to 1,023 (register SWEEP) in passes of ``LANES`` consecutive lags. Pass ``q`` covers ``L_q = LAG_FIRST + q * LANES`` to ``L_q + LANES - 1``; lags above 1,023 are ignored. The number of passes is ``ceil((1024 - LAG_FIRST) / LANES)``, or the register's PASSES field where that is smaller and not zero. LAG_FIRST and PASSES are taken when a sweep's first pass starts, for a repeated or restarted sweep too, so a write during a sweep acts from the next one.
 
-A pass lasts 34 frames (1,088 cycles). The first two frames unload the previous pass into the peak search and preload the reference window; the next 32 frames accumulate the 256 decimated samples ``m = M_q`` to ``M_q + 255``. Lane ``k`` accumulates
+A sweep's first pass starts at the first frame boundary (an edge where ``i`` is a multiple of 32) at or after the edge that starts the sweep, which is the edge at which the sequencer leaves FILL, or that of the rejection or slip for a repeated or restarted sweep. A pass lasts 34 frames (1,088 cycles). The first two frames unload the previous pass into the peak search and preload the reference window; the next 32 frames accumulate the 256 decimated samples of frames 2 to 33 (those whose last raw sample ``4m + 3`` lies in them), ``m = M_q`` to ``M_q + 255`` with ``M_q = P_q / 4 + 16`` for a pass that starts at ``i = P_q``. Lane ``k`` accumulates
 
 .. math::
 
@@ -126,19 +284,21 @@ A pass lasts 34 frames (1,088 cycles). The first two frames unload the previous 
 
 in a 22-bit register that is clocked through a clock gate only when a decimated sample arrives. The product is ``+x``, ``-x`` or zero, so a lane needs no multiplier.
 
-Peak search. At each unload the lanes are compared, in increasing lag order, by magnitude with the best so far; a strictly larger magnitude replaces it, so ties keep the lowest lag. The sign of the winning correlation is kept. The magnitudes of all lags searched are summed in 32 bits for the quality figure (QSUM); at most 1,024 magnitudes below ``2^21`` cannot overflow it. With ``LANES = 48`` there are 48 magnitudes per pass, which the 64 cycles of unload still cover.
+Peak search. At each unload the lanes are compared, in increasing lag order, by magnitude with the best so far; a strictly larger magnitude replaces it, so ties keep the lowest lag. The sign of the winning correlation is kept. The magnitudes of all lags searched are summed in 32 bits for the quality figure (QSUM); at most 1,024 magnitudes below ``2^21`` cannot overflow it. With ``LANES = 48`` there are 48 magnitudes per pass, which the 64 cycles of unload still cover. ALIGN decides ``LANES + 10 + b`` cycles after the last pass ends (``i = P_q + 1088``), where ``b`` is the number of significant bits of QUAL, one cycle each for the qualification product (66 cycles with ``LANES = 48`` and QUAL = 128, 58 with QUAL = 0).
 
 Drift tracker
 ^^^^^^^^^^^^^
 
 ``ec_err`` is the canceller's residual, the received signal minus its echo estimate, as 12-bit two's complement. The error register samples ``ec_err`` and ``ec_err_valid`` at every edge. The error sampled at edge ``u`` is paired with the reference sample loaded into ``ec_ref`` at edge ``t = u - 2 - LAT``, where ``LAT`` (0 to 31, register LOOP) is the canceller's own register latency. The slope ``g[t]`` and the valid bit of ``y[t]`` are kept for that pairing in a buffer of 32 slots, one for each edge modulo 32. Each slope is written into the slot of the edge ``LAT`` cycles ahead and into that of the edge 31 cycles ahead, and the later write wins, so the buffer pairs exactly as a line of 31 stages that slopes enter at stage ``LAT``. A register reads the next edge's slot one cycle early, so the multiplier starts from a register and the loop budget is unchanged. Only one or two slots load in a cycle, each behind its own clock gate, where a line would move every stage at every edge.
 
-After ``LAT`` changes from ``L`` to ``L'``, the first ``min(L, L')`` products keep the old pairing. A raised ``LAT`` then gives ``L' - L`` products the slope of 31 cycles earlier, and a lowered one leaves ``L - L'`` slopes unpaired. ``LAT`` is therefore changed with the loop held (CTRL.HOLD).
+When the core takes a LOOP write at edge ``W``, the update at edge ``W + 1`` is the first to use the new ``KP`` and ``KI``. If the write changes ``LAT`` from ``L`` to ``L'``, the first ``min(L, L')`` products from that of edge ``W + 1`` (the error sampled at edge ``W``) keep the old pairing. A raised ``LAT`` then gives ``L' - L`` products the slope of 31 cycles earlier, and a lowered one leaves ``L - L'`` slopes unpaired. ``LAT`` is therefore changed with the loop held (CTRL.HOLD).
 
 An update happens at edge ``u + 2`` when the error was valid, the paired reference sample was valid, the sequencer is in TRACK and the loop is not held (CTRL.HOLD). With ``s = +1`` for a positive echo and ``s = -1`` for an inverted one,
 
 - edge ``u + 1``: product ``P = e * g`` (29 bits signed);
-- edge ``u + 2``: ``phi = -s * P``; ``I <- sat32(I + (phi >>> KI))``; ``D <- clamp(D + (phi >>> KP) + I_old)``, where ``I_old`` is the integrator before this update.
+- edge ``u + 2``: ``phi = -s * P``; ``I <- sat32(I + rnd(phi, KI))``; ``D <- clamp(D + rnd(phi, KP) + I_old)``, where ``I_old`` is the integrator before this update.
+
+``rnd(phi, k)`` is the arithmetic shift rounded to nearest, halves up: ``(phi + 2^(k-1)) >>> k`` for ``k`` from 1 to 31, and ``phi`` itself for ``k = 0``. A plain shift rounds towards minus infinity, so every small negative ``phi`` would take one from the integrator and no small positive one would add one, and the loop would settle with a standing error that offsets that drift. With the rounding a residual of zero mean moves neither ``I`` nor ``D``. In the RTL the rounding and the negation go into the adders as one carry.
 
 ``KP`` and ``KI`` (0 to 31) are shifts from register LOOP. The integrator ``I`` is 32 bits signed in units of ``D``'s last bit, and ALIGN clears it. ``s`` is the sign of the winning correlation, latched at ALIGN, unless CTRL.POL_OVR sets it from CTRL.POL. A clamped result sets the sticky CLAMP bit and asks the sequencer to re-acquire.
 
@@ -169,11 +329,11 @@ Sequencer
      - ``ec_ref_valid`` follows the data; the loop runs
      - to FILL on a clamp (re-acquisition), to IDLE at the try limit
 
-Qualification. The peak is accepted when it is non-zero and ``PEAK * QUAL >= QSUM`` (register QUAL; QUAL = 0 requires only a non-zero peak). ``QUAL`` is the number of lags searched divided by the wanted peak-to-mean ratio; the reset value 64 asks for a ratio of 16 over a full sweep. A rejected peak sets NO_PEAK and the sweep is repeated, counting as a try.
+Qualification. The peak is accepted when it is non-zero and ``PEAK * QUAL >= QSUM`` (register QUAL; QUAL = 0 requires only a non-zero peak). ``QUAL`` is the number of lags searched divided by the wanted peak-to-mean ratio; the reset value 128 asks for a ratio of 8 over a full sweep. A 256-sample correlation of white data against three-level data gives a matched peak of only about 13 to 17 times the mean magnitude of the other lags, so a ratio of 16 would reject a clean echo. A rejected peak sets NO_PEAK and the sweep is repeated, counting as a try.
 
-Lag check. ALIGN forms ``S = sat13(4 * LAG + OFFSET)``, with OFFSET a signed 13-bit register and ``sat13`` clamping to 0 and 8,191. The lag is searchable when ``S`` lies in ``[D_MIN + 16, D_MAX - 16]``, that is ``20 <= S <= 4075``, which leaves 16 samples of drift margin at each end. The searchable lags are therefore ``ceil((20 - OFFSET)/4) <= LAG <= floor((4075 - OFFSET)/4)`` (lags 5 to 1,018 with OFFSET = 0). A winner outside them sets the sticky LAG_RANGE bit and returns to IDLE, with no automatic retry. Otherwise ``D <- S`` as integer part, with phase and fraction zero, unless a software DELAY write lands in the same cycle and wins (section Drift tracker).
+Lag check. ALIGN forms ``S = sat13(4 * LAG + OFFSET)``, with OFFSET a signed 13-bit register and ``sat13`` clamping to 0 and 8,191. The lag is searchable when ``S`` lies in ``[D_MIN + 16, D_MAX - 16]``, that is ``20 <= S <= 4075``, which leaves 16 samples of drift margin at each end. The searchable lags are therefore ``ceil((20 - OFFSET)/4) <= LAG <= floor((4075 - OFFSET)/4)`` (lags 5 to 1,018 with OFFSET = 0). A winner outside them sets the sticky LAG_RANGE bit and returns to IDLE, with no automatic retry. The lag is checked only for a peak that the qualification accepted, so a rejected peak outside the searchable lags sets NO_PEAK and the sweep is repeated. Otherwise ``D <- S`` as integer part, with phase and fraction zero, unless a software DELAY write lands in the same cycle and wins (section Drift tracker).
 
-Re-acquisition. A clamp in TRACK, when CTRL.AUTO is set, starts a new acquisition from FILL and counts a try. Tries (clamps and rejected peaks) are counted from CTRL.START; at the limit REACQ (0 to 15) the sequencer sets REACQ_LIMIT and goes to IDLE. CTRL.START in any state restarts the acquisition and clears the count; CTRL.ABORT returns to IDLE and wins over START in the same write.
+Re-acquisition. A clamp in TRACK, when CTRL.AUTO is set, starts a new acquisition from FILL and counts a try. TRACK ends at the edge after the clamping update. An update at that edge still acts, and a clamp there counts no second try. Tries (clamps and rejected peaks) are counted from CTRL.START. A failed try that brings TRIES to the limit REACQ (0 to 15) or above ends the acquisition, and the sequencer sets REACQ_LIMIT and goes to IDLE. REACQ = 0 acts as 1. CTRL.START in any state restarts the acquisition and clears the count; CTRL.ABORT returns to IDLE and wins over START in the same write.
 
 Reference valid. The bank address stage attaches a valid bit, high in TRACK, which travels with the data to ``ec_ref_valid``. ``ec_ref_valid`` thus rises with the first sample read at the delay loaded at ALIGN (ALIGN's own, or a software value written in the same cycle) and stays high in every cycle whose sample was addressed in TRACK.
 
@@ -435,7 +595,7 @@ Each domain has its own active-low reset port. Each is asserted asynchronously a
      - the APB side's state
      - 100 ns
    * - ``rx_rst_n``
-     - the assembled-sample register and the FIFO write side at once (the two half-sample registers have no reset); the FIFO read side by a synchronous clear that acts at every core edge from the third or fourth after the fall to the fourth or fifth after the rise, which also masks its distance check; the restart counts as one slip and sets RESTART
+     - the assembled-sample register and the FIFO write side at once (the two half-sample registers have no reset); the FIFO read side by a synchronous clear that acts at every core edge from the third or fourth after the fall to the fourth or fifth after the rise, which also masks its distance check; the read side restarts (STATUS.FIFO_RUN rises) at the eighth or ninth core edge after the rise, or the tenth when the rise falls within the recovery window of the write side's synchronizer, and the restart counts as one slip and sets RESTART
      - all core state; TRACK continues with ``ec_ref_valid`` high
      - 40 ns; any pulse from 1 ns acts the same
    * - ``apb_rst_n``
