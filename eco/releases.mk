@@ -1,14 +1,16 @@
-# The new release's layout against release 3.1's, which it fills: the outline, the ports' names, pin layers,
-# shapes and places, the macros and the grid must stay, and every cell added, removed, moved or resized is listed.
-# Every stage ahead of the fill stage must give 3.1's files byte for byte, so no cell or wire changes.
-PREVIOUS_RELEASE := 3.1
-PREVIOUS_COMMIT := aaa3874
+# The new release's layout against release 3.2's: the outline, the ports' names, pin layers, shapes and places,
+# the macros and the grid must stay, and every cell added, removed, moved or resized is counted. Release 3.3 is
+# laid out again from synthesis, since its RTL changed, so no stage's file is held to 3.2's; rtl/ and tb/ may
+# differ from 3.2's in the files of RELEASE_CHANGES alone.
+PREVIOUS_RELEASE := 3.2
+PREVIOUS_COMMIT := 7e4cb6a
 PREVIOUS_TARGET := eco
 COMPARE_MODE := 1
 PREVIOUS := build/release-$(PREVIOUS_RELEASE)
 PREVIOUS_DEF := $(PREVIOUS)/build/$(DESIGN)/eco.def
 PREVIOUS_SHA256 := eco/release-$(PREVIOUS_RELEASE).sha256
-UNCHANGED_STAGES := place.def cts.def route.def clock_input.def eco.def
+UNCHANGED_STAGES :=
+RELEASE_CHANGES := rtl/csr.sv rtl/drift_tracker.sv tb/dalry_eca_tb.sv tb/dalry_eca_tb_tests.svh tb/eca_model_pkg.sv
 
 # The previous release from its own commit in a checkout of its own. Its router repeats the layout byte for byte
 # only at six threads, so THREADS does not apply. The inner make is a plain make with this make's flags and
@@ -31,14 +33,20 @@ previous-release:
 same_stages = for stage in $(UNCHANGED_STAGES); do \
 		test -f $(1)/$$stage -a -f $(dir $(PREVIOUS_DEF))$$stage || { echo "FAIL: no $$stage in $(1) or $(dir $(PREVIOUS_DEF))"; exit 1; }; \
 		cmp -s $(1)/$$stage $(dir $(PREVIOUS_DEF))$$stage || { echo "FAIL: $(1)/$$stage differs from release $(PREVIOUS_RELEASE)'s"; exit 1; }; \
-	done; echo "compare-releases: $(UNCHANGED_STAGES) in $(1) equal release $(PREVIOUS_RELEASE)'s byte for byte"
+	done; echo "compare-releases: $(or $(UNCHANGED_STAGES),no stage's file) in $(1) held equal to release $(PREVIOUS_RELEASE)'s"
+
+# source_changes FILES: the files of rtl/ and tb/ that differ from the previous release's commit must be FILES
+source_changes = changed="$$(git diff --name-only $(PREVIOUS_COMMIT) -- rtl tb | sort | paste -sd ' ')"; \
+	expected="$$(echo $(1) | tr ' ' '\n' | sort | paste -sd ' ')"; \
+	if test "$$changed" = "$$expected"; then \
+		echo "compare-releases: rtl/ and tb/ differ from release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)) in $${changed:-no file} alone; make final-equivalence proves the netlist against rtl/"; \
+	else echo "FAIL: rtl/ and tb/ differ from release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)) in $${changed:-no file}, expected $${expected:-none}"; exit 1; fi
 
 # Whatever FINAL names is the new release
 compare-releases: previous-release $(FINAL).def $(BUILD)/final.gds
 	@mkdir -p $(REPORTS)
-	@git diff --quiet $(PREVIOUS_COMMIT) -- rtl tb \
-		|| { echo "FAIL: rtl/ or tb/ differ from release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT))"; exit 1; }
-	@echo "compare-releases: rtl/ and tb/ equal those of release $(PREVIOUS_RELEASE) (commit $(PREVIOUS_COMMIT)); make final-equivalence proves the netlist against rtl/"
+	@git cat-file -e $(PREVIOUS_COMMIT)^{commit} 2>/dev/null || { echo "FAIL: commit $(PREVIOUS_COMMIT) is not in this clone"; exit 1; }
+	@$(call source_changes,$(RELEASE_CHANGES))
 	@$(call same_stages,$(BUILD))
 	$(call compare_layouts,$(PREVIOUS_DEF),$(FINAL).def,$(REPORTS)/compare_releases.txt,$(COMPARE_MODE)) \
 		|| { tail -3 $(REPORTS)/compare_releases.txt.log; grep '^FAIL' $(REPORTS)/compare_releases.txt; exit 1; }
@@ -52,9 +60,10 @@ fill_added = test -s $(1) || { echo "FAIL: no list of fill shapes at $(1)"; exit
 		END { for (layer = 1; layer <= layers; layer++) printf "compare-releases: fill added on %-9s %8d shapes, %10.0f um2\n", \
 			order[layer], shapes[order[layer]], area[order[layer]]; exit bad || layers == 0 }' $(1)
 
-# The same on two spoiled copies of the new layout, each of which must fail: the first signal pin's shape twice
-# as wide, and the two lowest pins of the right edge swapped; and the stages' files with one byte changed in the
-# last of them
+# The same on spoiled inputs, each of which must fail: two copies of the new layout, one with the first signal
+# pin's shape twice as wide and one with the two lowest pins of the right edge swapped; the source check with
+# the last file of RELEASE_CHANGES left out; and, where stages are held, their files with one byte changed in
+# the last of them
 compare-releases-fails: previous-release $(FINAL).def
 	@mkdir -p $(REPORTS)
 	python3 scripts/spoil_def.py --widen-pin $(FINAL).def $(BUILD)/release_spoiled_pin.def
@@ -64,12 +73,16 @@ compare-releases-fails: previous-release $(FINAL).def
 	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_order.def,$(REPORTS)/compare_releases_spoiled_order.txt,$(COMPARE_MODE))
 	grep '^FAIL pins' $(REPORTS)/compare_releases_spoiled_order.txt
 	rm -f $(BUILD)/release_spoiled_pin.def $(BUILD)/release_spoiled_order.def
+	! ( $(call source_changes,$(filter-out $(lastword $(RELEASE_CHANGES)),$(RELEASE_CHANGES))) ) > $(REPORTS)/compare_releases_spoiled_sources.txt
+	grep '^FAIL: rtl/ and tb/ differ' $(REPORTS)/compare_releases_spoiled_sources.txt
+ifneq ($(UNCHANGED_STAGES),)
 	rm -rf $(BUILD)/release_spoiled_stages && mkdir -p $(BUILD)/release_spoiled_stages
 	for stage in $(UNCHANGED_STAGES); do cp $(BUILD)/$$stage $(BUILD)/release_spoiled_stages/; done
 	sed -i '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' $(BUILD)/release_spoiled_stages/$(lastword $(UNCHANGED_STAGES))
 	! ( $(call same_stages,$(BUILD)/release_spoiled_stages) ) > $(REPORTS)/compare_releases_spoiled_stages.txt
 	grep '^FAIL: .*$(lastword $(UNCHANGED_STAGES)) differs' $(REPORTS)/compare_releases_spoiled_stages.txt
 	rm -rf $(BUILD)/release_spoiled_stages
+endif
 
 # Each unit's centroid and wire length against the previous release's layout, at placement
 placement-report: previous-release $(BUILD)/place.def

@@ -57,8 +57,14 @@ lassign [net_snapshot] nets_before wires_before
 global_route -start_incremental
 remove_fillers
 
-# Input buffer
+# Input buffer, on the site that placement kept free for it
 set x [expr {[pin_centre $clock_port] + $offset}]
+set reserved 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $x && [$box yMin] == $row_y} { odb::dbBlockage_destroy $blockage; incr reserved }
+}
+if {$reserved != 1} { error "clock_input: $reserved placement blockages on the input buffer's site, expected 1" }
 insert_buffer -net [$clock_net getName] -buffer_cell $lane_master -buffer_name clkbuf_rx_fclk_input \
     -net_name clknet_rx_fclk_input -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $row_y]]
 # The command numbers the names that it is given, so they are set back

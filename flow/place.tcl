@@ -24,15 +24,16 @@ foreach row [$block getRows] {
 }
 set taken {}
 
-proc place_beside {inst x y} {
+proc place_beside {inst x y {row_list ""} {reach_sites 100}} {
     global rows taken
+    if {$row_list eq ""} { set row_list $rows }
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set nearest [lsort -integer -index 0 [lmap row $rows { list [expr {abs([lindex $row 1] + $height / 2 - $y)}] $row }]]
+    set nearest [lsort -integer -index 0 [lmap row $row_list { list [expr {abs([lindex $row 1] + $height / 2 - $y)}] $row }]]
     foreach entry [lrange $nearest 0 20] {
         lassign [lindex $entry 1] x0 y0 x1 orient site
         set start [expr {$x0 + (min($x1 - $width, max($x0, $x - $width / 2)) - $x0) / $site * $site}]
-        for {set step 0} {$step < 200} {incr step} {
+        for {set step 0} {$step < 2 * $reach_sites} {incr step} {
             set left [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
             if {$left < $x0 || $left + $width > $x1} continue
             set clear 1
@@ -106,6 +107,7 @@ set fence_group [$block findGroup capture_fence]
 if {$fence_group eq "NULL"} { error "place: no capture fence" }
 set fence_bottom [[lindex [[$fence_group getRegion] getBoundaries] 0] yMin]
 set lane_buffers 0
+set lane_buffer_list {}
 foreach bterm [$block getBTerms] {
     if {![string match afe_data* [$bterm getName]]} continue
     set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
@@ -116,12 +118,97 @@ foreach bterm [$block getBTerms] {
     set pin [$bterm getBBox]
     place_beside $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$fence_bottom + [[$buffer getMaster] getHeight] / 2}]
     $fence_group addInst $buffer
+    lappend lane_buffer_list $buffer
     incr lane_buffers
 }
 puts "place: $lane_buffers AFE input buffers fixed above their pins"
 
+# The clock input stage puts rx_fclk's input buffer over its pin as the lanes' buffers stand over theirs, after
+# routing, so that site is kept free by a placement blockage, which that stage takes away
+set clock_pin [[$block findBTerm rx_fclk] getBBox]
+set lane_pin [lindex [[[[lindex $lane_buffer_list 0] findITerm A] getNet] getBTerms] 0]
+lassign [[lindex $lane_buffer_list 0] getLocation] lane_x lane_y
+set reserved_x [expr {$lane_x - ([[$lane_pin getBBox] xMin] + [[$lane_pin getBBox] xMax]) / 2 + ([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set reserved_width [[[lindex $lane_buffer_list 0] getMaster] getWidth]
+odb::dbBlockage_create $block $reserved_x $lane_y [expr {$reserved_x + $reserved_width}] \
+    [expr {$lane_y + [[[lindex $lane_buffer_list 0] getMaster] getHeight]}]
+dict lappend taken $lane_y [list $reserved_x [expr {$reserved_x + $reserved_width}]]
+puts [format "place: site of rx_fclk's input buffer kept free at (%.2f, %.2f) um" [ord::dbu_to_microns $reserved_x] [ord::dbu_to_microns $lane_y]]
+
+# Capture registers above the buffers
+# The two capture registers of each lane are fixed in the fence's second and third rows, the rising-edge one in
+# the second, in lane order at the registers' own width and centred on the lanes' buffers, so that every lane
+# has the same wires. Left to the placer, three lanes' registers lay up to 32 um from their buffers and the lanes
+# spread over 7 ps of setup (run 047).
+set rx_fclk_net [$block findNet rx_fclk]
+set lane_buffer_list [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $lane_buffer_list]
+set lane_registers {}
+set register_width 0
+set buffer_centre 0
+foreach buffer $lane_buffer_list {
+    set rising {}
+    set falling {}
+    foreach load [[[$buffer findITerm X] getNet] getITerms] {
+        if {[[$load getMTerm] getName] ne "D"} continue
+        set register [$load getInst]
+        if {[[$register findITerm CLK] getNet] eq $rx_fclk_net} { lappend rising $register } else { lappend falling $register }
+        set register_width [expr {max($register_width, [[$register getMaster] getWidth])}]
+    }
+    if {[llength $rising] != 1 || [llength $falling] != 1} {
+        error "place: [$buffer getName] reaches [llength $rising] rising-edge and [llength $falling] other capture registers"
+    }
+    lappend lane_registers [list {*}$rising {*}$falling]
+    set buffer_centre [expr {$buffer_centre + [lindex [$buffer getLocation] 0] + [[$buffer getMaster] getWidth] / 2}]
+}
+set buffer_centre [expr {$buffer_centre / [llength $lane_buffer_list]}]
+set row_height [[[lindex $lane_buffer_list 0] getMaster] getHeight]
+set lane_count [llength $lane_registers]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set x [expr {round($buffer_centre + ($lane - ($lane_count - 1) / 2.0) * $register_width)}]
+    lassign [lindex $lane_registers $lane] rising falling
+    place_beside $rising $x [expr {$fence_bottom + 3 * $row_height / 2}]
+    place_beside $falling $x [expr {$fence_bottom + 5 * $row_height / 2}]
+}
+puts "place: $lane_count pairs of capture registers fixed above their lanes' buffers"
+
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density 0.6 -random_seed 1
+
+# Read registers at their macros
+# Every register that an SRAM's read-data pin drives is fixed on the nearest free site within 12 um of the pin's
+# column, in the first row outside the macro's halo and the placement blockages that has one, so that the pin
+# drives it through a short wire alone. The timing-driven
+# spread usually puts them there, but once left one 44 um from its pin (run 048).
+set read_registers 0
+set farthest_read 0
+set site_width [lindex [lindex $rows 0] 4]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row $rows {
+        set row_y [lindex $row 1]
+        if {$row_y + $row_height <= [$box yMin] || $row_y >= [$box yMax]} continue
+        dict lappend taken $row_y [list [$box xMin] [$box xMax]]
+    }
+}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set level_rows [lmap row $rows { if {[lindex $row 0] > $pin_x || [lindex $row 2] < $pin_x} continue; set row }]
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || ![is_scan_flop [$load getInst]]} continue
+            set register [$load getInst]
+            place_beside $register $pin_x $pin_y $level_rows [expr {[um 12.0] / $site_width}]
+            lassign [$register getLocation] x y
+            set farthest_read [expr {max($farthest_read, abs($x - [$pin xMin]) + abs($y - [$pin yMin]))}]
+            incr read_registers
+        }
+    }
+}
+puts [format "place: %d read registers fixed at their macros' pins, the farthest %.1f um away" $read_registers [ord::dbu_to_microns $farthest_read]]
 
 # Repair and legalize
 # repair_design also builds the buffer tree of scan_en, whose net reaches every flop.
