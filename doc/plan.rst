@@ -298,7 +298,7 @@ An update happens at edge ``u + 2`` when the error was valid, the paired referen
 - edge ``u + 1``: product ``P = e * g`` (29 bits signed);
 - edge ``u + 2``: ``phi = -s * P``; ``I <- sat32(I + rnd(phi, KI))``; ``D <- clamp(D + rnd(phi, KP) + I_old)``, where ``I_old`` is the integrator before this update.
 
-``rnd(phi, k)`` is the arithmetic shift rounded to nearest, halves up: ``(phi + 2^(k-1)) >>> k`` for ``k`` from 1 to 31, and ``phi`` itself for ``k = 0``. A plain shift rounds towards minus infinity, so every small negative ``phi`` would take one from the integrator and no small positive one would add one, and the loop would settle with a standing error that offsets that drift. With the rounding a residual of zero mean moves neither ``I`` nor ``D``. In the RTL the rounding and the negation go into the adders as one carry.
+``rnd(phi, k)`` is the arithmetic shift rounded to nearest, halves up: ``(phi + 2^(k-1)) >>> k`` for ``k`` from 1 to 31, and ``phi`` itself for ``k = 0``. A plain shift rounds towards minus infinity, so every small negative ``phi`` would take one from the integrator and no small positive one would add one, and the loop would settle with a standing error that offsets that drift. With the rounding a residual of zero mean moves neither ``I`` nor ``D``. In the RTL the rounding and the negation go into the adders as one carry. The rounding gives the integrator a dead band: an update with ``|phi| < 2^(KI-1)`` leaves it unchanged, so after pull-in it can keep a residual value, which the proportional term then balances with a standing error. With the reset gains, ALIGN's whole-sample start below the echo and the bench's signal, the ``defaults`` test finds the reference two or three phases (0.125 or 0.1875 sample) above the echo in 11 of 16 cases, seeds 1 to 8 at both periods, with the integrator left at +23 to +40; the test allows 1/16 of a sample (run 049).
 
 ``KP`` and ``KI`` (0 to 31) are shifts from register LOOP. The integrator ``I`` is 32 bits signed in units of ``D``'s last bit, and ALIGN clears it. ``s`` is the sign of the winning correlation, latched at ALIGN, unless CTRL.POL_OVR sets it from CTRL.POL. A clamped result sets the sticky CLAMP bit and asks the sequencer to re-acquire.
 
@@ -420,13 +420,13 @@ SRAM read, ``B_CLK`` of a two-port macro to its DOUT register. The access is the
      - at least 0.03
      - 0.19
 
-In 1.4 a repair buffer sat between the worst DOUT pins and their registers and drove 99 fF of wire and pins. The buffer cost 0.33 ns and its slow edge 0.1 ns more of setup. The read register therefore belongs at its macro's DOUT pins, driven by the pin alone: at 7.407 ns the timing-driven placement puts all 80 read registers next to their pins (the farthest 23 um away in run 027, and the single-port macro's 16 within 32 um), and the floorplan check fails the routed layout if any load of an SRAM's read-data pin is not a register within 40 um. We use no useful skew on this class. The read registers hang behind their bank's DOUT clock gate, whose branch reaches them 0.08 ns after the macro's clock pin with the derates applied (the capture's early arrival against the launch's late one), and the reconvergence credit for the part of the tree that both share adds 0.03 ns; the 0.6 ns skew limit counts the SRAM pins with every other ``clk_core`` sink. No rule holds that offset at zero or more, and the budget column has only 0.03 ns to spare, so a tree that clocked a read register earlier than its macro could use that up: sign-off's setup check judges it, and ``make path-classes`` shows the split on every layout.
+In 1.4 a repair buffer sat between the worst DOUT pins and their registers and drove 99 fF of wire and pins. The buffer cost 0.33 ns and its slow edge 0.1 ns more of setup. The read register therefore belongs at its macro's DOUT pins, driven by the pin alone: placement fixes each of the 96 read registers on the nearest free site within 12 um of its pin's column, in the first row outside the macro's halo and the placement blockages (the farthest 25.3 um from its pin), and the floorplan check fails the routed layout if any load of an SRAM's read-data pin is not a register within 40 um. We use no useful skew on this class. The read registers hang behind their bank's DOUT clock gate, whose branch reaches them 0.08 ns after the macro's clock pin with the derates applied (the capture's early arrival against the launch's late one), and the reconvergence credit for the part of the tree that both share adds 0.03 ns; the 0.6 ns skew limit counts the SRAM pins with every other ``clk_core`` sink. No rule holds that offset at zero or more, and the budget column has only 0.03 ns to spare, so a tree that clocked a read register earlier than its macro could use that up: sign-off's setup check judges it, and ``make path-classes`` shows the split on every layout.
 
 ``u_csr.lat`` to ``u_drift_tracker.product``: the canceller latency selects the stored slope, which the tracker then multiplies by the error, about 30 stages in one cycle. In 1.4 the path arrived at 8.33 ns, 0.08 ns too late for 7.407 ns, mostly through X1 cells that synthesis had chosen for 8.695 ns. Synthesis now maps for 7.407 ns, since its script takes the period from the constraints, and the layout's repair sizes what remains: the path arrives at 7.70 ns, with 0.53 ns of slack (run 032). No RTL change was needed.
 
 ``u_sequencer.multiplier`` to ``u_sequencer.product``: the quality test's shift-and-add, 32 stages. The same cause and the same fix: 7.70 ns of arrival and 0.56 ns of slack, against 8.35 ns in 1.4.
 
-AFE lanes. The window is stated against each edge of ``rx_fclk``, so it does not move with the period: the maximum input delay and the half period shrink together, by 0.644 ns, and a lane's margins stay what its capture path makes them. The lanes must stay matched within 5 ps. On the first 2.0 layouts they were not: the placer left one lane's input buffer 23 um beside the fence and the others a row above it, at different distances from their pins, and the lanes spread over 10 ps of setup and 9 ps of hold at the slow corner (run 029). Placement now fixes each lane's input buffer on the fence's first row right above its pin, inside the fence, and the two capture registers of the lane gather round it, so every lane has the same pin wire and nearly the same buffer load; the lanes then lie within 1 ps of one another, with at least 0.887 ns of setup and 0.617 ns of hold margin beyond the 0.2 ns at the slow corner (run 032; 0.907 and 0.583 ns in 1.4). ``make check-routed`` fails where they spread over more than 5 ps. The integration notes give the table.
+AFE lanes. The window is stated against each edge of ``rx_fclk``, so it does not move with the period: the maximum input delay and the half period shrink together, by 0.644 ns, and a lane's margins stay what its capture path makes them. The lanes must stay matched within 5 ps. On the first 2.0 layouts they were not: the placer left one lane's input buffer 23 um beside the fence and the others a row above it, at different distances from their pins, and the lanes spread over 10 ps of setup and 9 ps of hold at the slow corner (run 029). Placement now fixes each lane's input buffer on the fence's first row right above its pin, inside the fence, and the lane's two capture registers in the second and third rows, in lane order and centred on the buffers, so every lane has the same pin wire and nearly the same buffer load; the lanes then lie within 1 ps of one another, with at least 0.887 ns of setup and 0.617 ns of hold margin beyond the 0.2 ns at the slow corner (run 032; 0.907 and 0.583 ns in 1.4). ``make check-routed`` fails where they spread over more than 5 ps. The integration notes give the table.
 
 Ports. The port budgets are fixed in ns, and the registers on the port paths sit at the pins, so they lose only the period's change: ``tx_ref`` keeps 1.40 ns, the canceller inputs 2.38 ns and outputs 2.84 ns at the slow corner.
 
@@ -483,7 +483,7 @@ From release 3.1, ``rx_fclk`` enters through a fixed input buffer of its own, ma
 
 - The cell is the lanes' input buffer, ``sg13g2_buf_4``, found by query from the lanes' buffers, whose input shows 3.46, 3.70 and 3.99 fF in the slow, typical and fast Liberty.
 - It stands on the capture fence's first row, centred over the ``rx_fclk`` pin on the nearest free site, as each lane's buffer stands over its pin, and it joins the fence. It is named ``clkbuf_rx_fclk_input`` and fixed.
-- It drives the seven buffers of 3.0's first level. The tree below it keeps 3.0's cells and places, but the first level's net now starts at the buffer and is routed again (section Changes of release 3.1 gives what that moved).
+- It drives the first level of the tree that the clock tree stage built below the port: seven buffers on 3.0's layout, whose cells and places 3.1 kept, and one root buffer on the layout of release 3.3. The first level's net starts at the buffer and is routed again (section Changes of release 3.1 gives what that moved in 3.1).
 
 The pin then sees the same cell through the same short wire as a lane, about 4.5 um on Metal2 and Metal3, so its capacitance equals a lane's to within the difference of those short wires, at every corner, and must lie within 1 fF of the lanes' in each of the three timing models. The buffer takes the 126 fF that the AFE's driver used to see. At the slow corner it drives them in about 0.28 ns with a 0.22 ns edge, the edge that the constraints' ``sg13g2_buf_4`` gave the first level in 3.0.
 
@@ -491,7 +491,7 @@ Why matched loads keep the drivers tracking. With equal loads, a clock driver an
 
 Range of AFE drivers. The margin table holds for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving the clock and the six lanes. ``make check-routed`` times the lanes three times at both corners, for each part: with the constraints' ``sg13g2_buf_4``, with ``sg13g2_buf_1`` and with ``sg13g2_buf_16`` on ``rx_fclk`` and the lanes together. Each time every lane must keep its 0.2 ns on both sides and the six lanes must lie within 5 ps of one another, and under either end of the range each lane's margins must lie within 10 ps of the table's. On run 042's layout the residue with the pins matched is 7.1 ps at most, under ``sg13g2_buf_16`` at the slow corner, and 1 fF more on the clock pin or on every lane adds 0.8 to 3.4 ps, 8.4 ps at worst. ``make check-routed-fails`` shows the check failing on sign-off's parasitics with 126 fF, the load of 3.0's first level, added at the ``rx_fclk`` port. Run on 3.0's own layout, where the port still drives that level, the check fails as well.
 
-Where the buffer enters. A scripted stage adds it to the routed database, after routing and ahead of the ECO stage (``flow/clock_input.tcl``). It takes the fill out, puts the buffer on its site, joins it between the port and the first level, legalizes with every other cell locked, routes the nets whose pins changed and puts the fill back. The ECO stage then times the result on extracted wires in every scene and repairs whatever fails, as it does after routing. So every stage up to routing stays 3.0's byte for byte, and every other cell keeps its place and every other wire its route, except where the router moves a neighbour's wire aside. Running the clock tree stage again from 3.0's placement would have put the buffer in ahead of the tree builder, but the builder, the timing repair behind it and the whole routing would then run again: the trees, thousands of repair buffers and every wire would come out new, and every closed path would have to close again, for a change to one net.
+Where the buffer enters. A scripted stage adds it to the routed database, after routing and ahead of the ECO stage (``flow/clock_input.tcl``). Placement keeps the buffer's site free with a placement blockage of its size, which the stage removes first. It takes the fill out, puts the buffer on its site, joins it between the port and the first level, legalizes with every other cell locked, routes the nets whose pins changed and puts the fill back. The ECO stage then times the result on extracted wires in every scene and repairs whatever fails, as it does after routing. So every stage up to routing stays 3.0's byte for byte, and every other cell keeps its place and every other wire its route, except where the router moves a neighbour's wire aside. Running the clock tree stage again from 3.0's placement would have put the buffer in ahead of the tree builder, but the builder, the timing repair behind it and the whole routing would then run again: the trees, thousands of repair buffers and every wire would come out new, and every closed path would have to close again, for a change to one net.
 
 What the stage moves. The buffer adds its own delay to every ``rx_fclk`` sink, but the constraints' driver no longer sees 126 fF, which cost it 0.158 ns at the slow corner. The buffer passes a rising edge more slowly than a falling one into its 130 fF (0.276 against 0.238 ns at the slow corner), so on run 042's layout the rising-edge sinks come 130 ps later than in 3.0 and the falling-edge ones 107 ps later at the slow corner, and 55 and 46 ps later at the fast. The lanes' least setup margin therefore grows from 0.838 to 0.935 ns and their least hold margin shrinks from 0.641 to 0.511 ns at the slow corner, so the capture edge sits further from the window's centre than in 3.0 (setup less hold, 0.424 against 0.197 ns), with more than 0.5 ns beyond the 0.2 ns on both sides. The half-cycle transfer from the falling-edge capture register to the sample register gains 32 ps of setup slack from the edges' different shift. The crossings to ``clk_core`` are bounded with ``-ignore_clock_latency`` and do not see the insertion, and their synchronizers are unchanged. In func ``rx_rst_n`` is bounded in the same way and has no hold or removal check, so its recovery slack is unchanged; in shift its input delays count from the trees' mean arrival, and at the slow corner its removal slack at the reset synchronizer moves from 0.861 to 0.849 ns, while at the catch it stays at 0.597 ns. The shortest ``rx_rst_n`` pulse that acts (section Resets) follows the reset nets, which do not change. In shift the ``test_rx_fclk`` tree is later too: where chain 0 passes to ``clk_core`` at the slow corner the lockup latch's hold slack moves from 0.56 to 0.57 ns and the setup slack of the path from it into ``clk_core`` from 19.04 to 18.93 ns. Section Changes of release 3.1 gives the release run's figures.
 

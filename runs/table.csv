@@ -45,3 +45,6 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 044,signoff,48,0.000,0.000,0.282,0.072,0,0,55.3,1293941,33654,"release 3.1: make signoff with --release from a clean clone at aaa3874; layout identical to 042 and 043 (eco.def 32f9eb9afb5e...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part (30 checks each, lock, record and goals included); every own check passed; power 25.69 / 21.87 mW"
 045,fill,48,0.000,0.000,0.279,0.071,0,20,55.3,1293941,33654,"release 3.2 fill on 3.1's routed layout (eco.def 32f9eb9afb5e...), third of three fills: the kit's main and extra rules clean, every global density rule met but TopMetal2's (0%, the chip's); 20 density markers, all TM2.c and windows reaching into the AFE's notch, listed in signoff/pending; LVS clean; slacks with the fill as grounded metal and its clock/data mixes"
 046,signoff,48,0.000,0.000,0.279,0.071,0,20,55.3,1293941,33654,"release 3.2: make signoff with --release from a clean clone at 7e4cb6a; eco.def 3.1's (32f9eb9afb5e...), fill as run 045's (fill.tsv 4ed2eed9b146...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part on the filled GDS (30 checks each); the rules' run SIGNOFF PARTIAL with only signoff/pending's 20 density markers open; every own check passed; slacks with the fill and its mixes; power 26.20 / 22.30 mW with the fill"
+047,eco,48,0.000,0.000,0.206,,0,,55.3,,,"new RTL (drift loop rounding, QUAL 128) laid out from synthesis with 3.2's scripts: bench before the fix 2 of 12 runs pass, after 14 of 14; AFE lanes spread 7 to 8 ps (limit 5), capture registers of three lanes up to 32 um from their buffers; skew 0.569 ns"
+048,eco,48,0.000,0.000,,,0,,55.3,,,"capture registers fixed above their buffers: the clock input stage first stopped (site over rx_fclk taken), then a read register lay 44.0 um from its pin (limit 40); skew 0.421 ns, lanes within 5 ps"
+049,signoff,48,0.000,0.000,0.279,0.076,0,0,55.3,1294530,33859,"read registers fixed at their pins (farthest 25.3 um), eco.def 2bd2d92f20d0...: figures recorded with --record for both parts; 135 MHz part's bench, gate-level, coverage and mutants open on the locked test defaults (reference two phases above the echo, the loop's dead band), 115 MHz part passes them; own checks passed"
