@@ -16,6 +16,10 @@ FIGURES = [
 
 ]
 
+# Checks that give no figure when they fail, by the figures they give
+FIGURE_CHECKS = {"lines_percent": "coverage", "branches_percent": "coverage", "mutants_percent": "mutants",
+                 "control_mutants_percent": "mutants"}
+
 # The frozen check's figures, which only a configuration with a [frozen] table has
 FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 
@@ -31,7 +35,12 @@ def main(report_path, run, out_path):
     figures = report["figures"]
     for name in FIGURES:
         if name not in figures:
-            sys.exit(f"signoff_excerpt: figure {name} missing from {report_path}")
+            check = FIGURE_CHECKS.get(name)
+            status = report["checks"].get(check, {}).get("status") if check else None
+            if status in (None, "pass"):
+                sys.exit(f"signoff_excerpt: figure {name} missing from {report_path}")
+            lines.append(f"{name} = none, its check {check} is {status}")
+            continue
         value = figures[name]
         lines.append(f"{name} = {value:.4g}" if isinstance(value, float) else f"{name} = {value}")
     if report["checks"].get("frozen", {}).get("status") == "pass":

@@ -324,7 +324,8 @@ if spares:
 if "capture_fence" in regions:
     rectangle(fence_layer, *[um(value) for value in regions["capture_fence"]])
 
-text_size = 28.0
+# Text scales with the notch, where the legend stands, so that its longest line fits the panel
+text_size = min(28.0, half_width / 40.0)
 for instance in macros:
     left, bottom, right, top_edge = box_of(instance)
     bank = re.search(r"g_bank\[(\d+)", unescape(instance))
