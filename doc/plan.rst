@@ -708,15 +708,23 @@ A release laid out again from synthesis on the same outline, as 1.3 and 2.0 were
 Placement by unit
 ^^^^^^^^^^^^^^^^^
 
-The picture shows the final layout of the release run 019 (``eco.def``, SHA-256 ``1ffd051efdc8...``, 32,900 placed standard cells besides fill) with every placed cell coloured by its unit. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,234 cells are matched by name (``u_rx_fifo...``) and the other 19,102 logic cells take the unit of the first registers their output reaches, or of those that feed them where they reach none. Clock-tree, hold, repair and port buffers, the ties on the SRAM pins, antenna diodes, the two scan lockup latches and the top level's reset synchronizers are grey (9,560 cells), and fill and decap cells are left out. The legend sits in the AFE notch, which holds no cells. The small black box at the notch's inner corner is the capture fence.
+The picture shows the final layout of the release run 050 (``eco.def``, SHA-256 ``2bd2d92f20d0...``), release 3.3 on the narrow outline of section Narrow floorplan (release 3.0), with every placed cell coloured by its unit. The layout holds 33,859 placed standard cells besides fill and decap. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,236 cells are matched by name (``u_rx_fifo...``), 18,890 logic cells take the unit of the first registers their output reaches, and 26 that reach none take the unit of the registers that feed them. The 9,618 cells that belong to no unit are grey: 1,119 clock-tree cells, 4,287 hold, repair and port buffers, 2,533 tie cells, 1,660 antenna diodes, the two scan lockup latches, the 14 cells of the top level's synchronizers and three logic cells that the attribution leaves without a unit. The 1,089 cells of the spare groups (the spares and their ties) are the dark grey blocks, and fill and decap cells are left out. The two decimators share a colour and are labelled at their centroids. The legend sits in the AFE notch, which holds no cells, and the small black box at the notch's inner corner is the capture fence.
 
 .. image:: units.png
-   :width: 700
-   :alt: placed cells of run 019 coloured by unit, over the SRAMs and the L
+   :width: 600
+   :alt: placed cells of run 050 coloured by unit, over the nine SRAMs and the narrow L
 
-``make units-picture`` draws it from the DEF named by ``UNITS_DEF`` (by default the build's final ``eco.def``) and prints the figures used here. ``UNITS_RUN`` gives the run named in the picture.
+``make units-picture`` draws it from the DEF named by ``UNITS_DEF`` (by default the build's final ``eco.def``) and prints the figures used here. ``UNITS_RUN`` gives the run named in the picture. The target rebuilds nothing, so a release layout can be drawn from wherever it lies.
 
-Coordinates are in um from the lower left corner of the bounding box, so the notch is x < 1,140 and y < 684. The regions are measured from the macros: the lower strip is y 684 to 816, the channel y 1,036 to 1,138, the right column x > 2,005 above the notch's height, and the right arm x > 1,140 below it. Centroids are weighted by cell area.
+Coordinates are in um from the lower left corner of the bounding box, so the notch is x < 799.7 and y < 975.2. The drawing script measures its regions from the two-port macros, and a point counts in the first region of this list that holds it:
+
+- right arm: x > 799.7 below the notch's height.
+- right column: x > 1,304.1, the right edge of banks 2 and 5, above the notch's height.
+- channel: y 1,387.8 to 1,719.9, from the top of row C to the bottom of row A. Besides channel A it takes in row B with the gaps around its macros, the corridor and a 10.8 um strip along the top of the bay.
+- lower strip: y 975.2 to 1,168.0, from the notch's edge up to row C, which takes in the lower part of the bay.
+- beside macros: the rest of the top arm left of the right column, mainly the bay's upper part beside bank 7.
+
+Centroids are weighted by cell area. Cells cover 58.7% of the free rows in the lower strip and 54.9% in the channel, against 34.7% to 37.5% in the other three regions.
 
 .. list-table::
    :header-rows: 1
@@ -729,69 +737,211 @@ Coordinates are in um from the lower left corner of the bounding box, so the not
    * - ``u_afe_capture``
      - capture fence
      - 24
-     - 1,077, 702
+     - 728, 992
      - lower strip 100%
    * - ``u_rx_fifo``
-     - lower strip
-     - 510
-     - 1,019, 754
+     - lower strip, beside the fence
+     - 508
+     - 628, 1,055
      - lower strip 100%
    * - ``u_rx_decimator``
-     - lower strip
-     - 1,653
-     - 1,247, 470
+     - right arm, upper left at the notch's corner
+     - 1,648
+     - 990, 369
      - right arm 100%
    * - ``u_tx_decimator``
-     - right arm
-     - 1,403
-     - 1,193, 1,093
-     - channel 78%, beside macros 22%
+     - channel A's east end
+     - 1,391
+     - 1,123, 1,664
+     - channel 68%, right column 31%
    * - ``u_tx_history``
-     - channel
-     - 1,311
-     - 914, 1,067
-     - channel 97%
+     - channel A and the lower strip, the rotation under bank 7
+     - 1,313
+     - 688, 1,496
+     - channel 54%, beside macros 37%, lower strip 6%
    * - ``u_interpolator``
-     - below the lower-row gap
-     - 3,601
-     - 590, 741
-     - lower strip 85%, beside macros 10%, right arm 5%
+     - lower strip beside the rotation, and the bay
+     - 3,645
+     - 1,061, 1,155
+     - beside macros 57%, lower strip 38%, right arm 5%
    * - ``u_drift_tracker``
-     - right arm, at the right edge
-     - 3,780
-     - 2,150, 648
-     - right column 61%, right arm 39%
+     - up the right column
+     - 3,883
+     - 1,414, 1,097
+     - right column 60%, right arm 15%, beside macros 13%, lower strip 12%
    * - ``u_coarse_correlator``
-     - right arm
-     - 9,802
-     - 1,675, 478
-     - right arm 87%, lower strip 10%, right column 2%
+     - right arm, around the single-port macro
+     - 9,547
+     - 1,162, 716
+     - right arm 95%, right column 5%
    * - ``u_sequencer``
-     - right arm
-     - 514
-     - 2,075, 799
-     - right column 96%, right arm 3%
+     - right column
+     - 538
+     - 1,495, 1,282
+     - right column 98%, right arm 2%
    * - ``u_csr``
-     - right arm
-     - 606
-     - 2,087, 990
-     - right column 99%
+     - right column
+     - 521
+     - 1,436, 1,438
+     - right column 100%
    * - ``u_apb_slave``
-     - top right column
-     - 132
-     - 2,132, 1,212
+     - right column, under the top edge
+     - 134
+     - 1,447, 1,744
      - right column 100%
 
-The macros, the capture fence, the channel and the APB column are as planned. The write-address and write-data registers of every bank lie within their own macro's width, and the DOUT registers of seven banks, the correlator lanes fill the right arm, and the three-level packing register sits beside the single-port macro at (1,986, 334).
+The registers of the tracking loop, by its edges, and those at the ends of the data path lie as follows. For the bank registers the last column counts the banks whose set has its mean x within its own macro's width.
 
-Two cell groups are placed by constraint. The capture registers are fenced above their pins, and the 16 ``ec_ref`` output registers and ``ec_ref_valid`` are fixed on the free sites nearest their pins before global placement (``flow/place.tcl`` finds them as the registers that reach an output port through buffers alone). Every other cell is placed by the global placer from wire length, density and timing. The figures below on wires come from ``scripts/unit_wires.tcl``, which estimates each net from placement and prices it at the workload's toggle rates (0.5 C V\ :sup:`2` per toggle at 1.2 V). On that estimate the block's signal nets draw 3.37 mW, and the links below 1.06 mW of it.
+.. list-table::
+   :header-rows: 1
 
-- The ``ec_ref`` output register now lies 8 to 205 um from its pins (in 1.0, 750 to 1,070 um). The interpolator stayed beside the rotation register at the west end of the lower strip, so the 16-bit sum now runs a mean of 1,920 um to the register instead of from it to the pins: 181 uW on the register's input against 31 uW on its output. Trials at the clock tree stage showed the move costs the same power within the placement's noise (the two sides together drew 156 uW before it and 143 uW after), while the output's setup slack rose from 2.71 to 4.24 ns. The interpolator follows the rotation register's 80-bit output, the heaviest link of the block (677 uW), which is why it stays west.
-- The receive path follows the data now. The FIFO lies beside the capture fence (centroid 1,019, 754), and the receive decimator sits in the right arm (centroid 1,247, 470), 160 to 330 um from the correlator's input registers, so the decimated sample costs 11 uW. The FIFO's output runs 240 to 620 um to the decimator (35 uW). A fence that kept the decimator at the notch's corner was tried at the clock tree stage and saved nothing over three placements, because it pushed the interpolator west, and the decimator's input toggles 2.8 times as often as its output.
-- The bank read-address registers (edge 4 of the tracking loop) are still not beside their macros. All 72 sit at x 729 to 966, and their wires to the macros reach up to 979 um (bank 3), 28 uW on the workload. Fixing each set beside its macro was tried: it cut that to 7 uW, but the shared address logic then fanned out up to 1,944 um to the eight sets, and the two sides together rose from 57 to 68 uW, with 44 more hold delay cells. The registers stay where the placer puts them.
-- The transmit decimator sits in the channel (78% of its cells) and beside the macros, not in the right arm. Its input register also loads the write-data registers of all eight banks, so the transmit sample's nets span the channel anyway.
-- The tracker's slope slots and product lie at the right edge and in the right arm, and its integrator and delay register rose into the right column, beside the CSR that writes DELAY and near the channel that the delay register feeds.
-- The sequencer and the CSR sit in the right column instead of the right arm, beside the tracker and the correlator's peak search, which they exchange most of their signals with, and below the APB slave.
+   * - Edge
+     - Registers
+     - Count
+     - Centroid
+     - x
+     - y
+     - Within the macro
+   * - 1
+     - error input
+     - 12
+     - 1,434, 781
+     - 1,416 to 1,451
+     - 765 to 803
+     -
+   * - 2
+     - tracker product
+     - 29
+     - 1,310, 1,152
+     - 1,241 to 1,374
+     - 1,113 to 1,189
+     -
+   * - 3
+     - integrator
+     - 32
+     - 1,303, 1,404
+     - 1,242 to 1,341
+     - 1,340 to 1,510
+     -
+   * - 3
+     - delay
+     - 32
+     - 1,395, 1,434
+     - 1,370 to 1,407
+     - 1,355 to 1,510
+     -
+   * - 4
+     - bank read address
+     - 72
+     - 600, 1,669
+     - 483 to 772
+     - 1,635 to 1,707
+     - 3 of 8
+   * - 6
+     - DOUT
+     - 80
+     - 493, 1,541
+     - 9 to 1,195
+     - 1,159 to 1,710
+     - 8 of 8
+   * - 7
+     - rotation
+     - 80
+     - 915, 1,306
+     - 835 to 990
+     - 1,072 to 1,382
+     -
+   * - 8
+     - interpolator products
+     - 140
+     - 993, 1,206
+     - 843 to 1,147
+     - 1,026 to 1,378
+     -
+   * - 9
+     - adder tree
+     - 18
+     - 1,096, 1,140
+     - 1,065 to 1,109
+     - 1,072 to 1,215
+     -
+   * - 10
+     - ``ec_ref``
+     - 16
+     - 1,578, 859
+     - 1,578
+     - 799 to 920
+     -
+   * -
+     - bank write address
+     - 72
+     - 610, 1,538
+     - 192 to 1,186
+     - 1,143 to 1,710
+     - 8 of 8
+   * -
+     - bank write data
+     - 80
+     - 505, 1,538
+     - 55 to 1,242
+     - 1,136 to 1,707
+     - 8 of 8
+   * -
+     - capture sample
+     - 12
+     - 713, 997
+     - 684 to 748
+     - 988 to 1,004
+     -
+   * -
+     - receive FIFO entries
+     - 96
+     - 633, 1,039
+     - 559 to 720
+     - 981 to 1,102
+     -
+   * -
+     - correlator receive input
+     - 28
+     - 1,128, 546
+     - 1,070 to 1,246
+     - 440 to 750
+     -
+   * -
+     - transmit input
+     - 10
+     - 1,403, 745
+     - 1,292 to 1,477
+     - 641 to 924
+     -
+   * -
+     - three-level packing
+     - 16
+     - 1,448, 476
+     - 1,398 to 1,496
+     - 463 to 490
+     -
+
+The macros, the capture fence, the FIFO, the transmit decimator, the correlator lanes, the sequencer, the CSRs and the APB slave are where the plan puts them. The write address, write data and DOUT registers of every bank lie within their own macro's width.
+
+Five groups of cells are placed by constraint in ``flow/place.tcl``. Every other cell is placed by the global placer from wire length, density and timing.
+
+- The 16 ``ec_ref`` registers and the ``ec_ref_valid`` register, found as the registers that reach an output port through buffers alone, are fixed on the free sites nearest their pins before the first spread. The 16 stand in one column at x 1,578, y 799 to 920.
+- Each AFE lane's input buffer is fixed on the capture fence's first row right above its pin, and the lane's two capture registers on the second and third rows (the rising-edge one on the second), side by side in lane order and centred on the buffers. All 24 cells of ``u_afe_capture`` lie inside the fence, which spans x 675.7 to 799.7 and y 979.0 to 1,005.5.
+- The site over the ``rx_fclk`` pin, between the third and fourth lanes, is kept free by a placement blockage. The clock input stage removes it after routing and puts the clock's input buffer there, level with the lanes' buffers.
+- After timing-driven placement, every register that an SRAM's read data pin drives is fixed on the nearest free site within 12 um of the pin's column, in the first row outside the macro's halo and the placement blockages.
+- The spare groups are fixed on free rows before legalization, beside the registers that the ports and the macros meet and then on a grid, as section Spare cells describes.
+
+Where the placement differs from the plan, or the plan leaves it open:
+
+- The tracker climbs from the canceller ports towards channel A, as section Wire lengths at 135 MHz plans, but stops short of it. Its error input registers sit away from the pins at (1,434, 781) in the right arm, the product sits at (1,310, 1,152), where the bay meets the right column, and the integrator and the delay register reach y 1,510, level with row B. Of its cells 60% are in the right column, and the rest spread into the right arm and the east side of the bay.
+- All 72 bank read address registers gather in channel A at x 483 to 772, including those of banks 6 and 7, whose macros face the lower strip. That span lies inside the second macro column, so only the sets of banks 1, 4 and 7 lie within their own macro's width. They are left to the placer. On run 019's wide layout, fixing each set beside its macro cut the estimated power of its wires to the macro (``scripts/unit_wires.tcl``) from 28 to 7 uW, but the shared address logic then fanned out to eight places and the two sides together rose from 57 to 68 uW.
+- Hold repair put 89 buffers in front of the 72 read address pins (``B_ADDR``) of the two-port macros, 178 in front of their 72 write address pins (``A_ADDR``) and 133 in front of their 128 write data pins (``A_DIN``).
+- The rotation register sits in the bay, at the corridor's foot and east of it, rather than in the lower strip under bank 7. The interpolator fills the bay around it, with its product and adder registers beside the rotation register, whose 80-bit output is the heaviest link of the block. The 5% of the interpolator in the right arm sits at the right edge around the fixed ``ec_ref`` registers.
+- The receive decimator lies in the right arm's lower left rather than at the notch's corner, left of the three-level history's macro (the 5th to 95th percentiles of its cells span x 861 to 1,118 and y 285 to 448), below the correlator's receive input registers. Its centroid lies about 1,050 um (Manhattan) from the FIFO's, so the FIFO's output crosses the upper part of the right arm to reach it.
+- The transmit input registers stay in the right arm at (1,403, 745), towards the transmit ports on its right edge, while the transmit decimator sits at channel A's east end beside the write data registers, so the transmit sample crosses from the right arm to channel A.
+- The three-level packing registers lie above the single-port macro at x 1,398 to 1,496, y 463 to 490, in front of its pins.
+- The sequencer and the CSRs stand in the right column between the tracker and the APB slave, which sits under the top edge.
 
 Narrow floorplan (release 3.0)
 ------------------------------

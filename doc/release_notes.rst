@@ -3,6 +3,21 @@ Release notes
 
 Each release of Dalry-ECA is built from its own commit, and its run records stay in ``runs/``. The newest release comes first. Section Building an earlier release says how to build each one.
 
+Release 3.3
+-----------
+
+Release 3.3 corrects two faults of the function, for both speed grades, and is laid out again from synthesis on 3.2's floorplan, grid and fill. It was built and released at commit a10c6ed by the release run 050 (``runs/050-release.rst``); runs 047 to 049 laid it out (``runs/047-rounding-layout.rst``, ``runs/048-fixed-registers.rst``, ``runs/049-record.rst``).
+
+- Drift loop. Both shifts of the loop update round to nearest, halves up (specification, section Drift tracker). The arithmetic shifts rounded towards minus infinity, so a residual of zero mean drove the integrator down by half an LSB per update and the reference settled about 0.6 sample below the echo. The rounding bit and the negation enter the adders as one carry, so the loop keeps its 10 cycles.
+- QUAL. Its reset value is 128, a peak-to-mean ratio of 8 over a full sweep (specification, section Qualification). At 64 the ratio of 16 rejected nearly every clean echo.
+- Bench. ``tb/`` is the locked bench, with the tests ``defaults`` and ``bias`` and a model that rounds both shifts. The sign-off command takes twelve bench runs at most, so the lag test at phase 0 and the drift test at +150 ppm run in an extra bench that coverage and mutants run but a release does not count. The unit benches' models round too, and ``make tracker-unit-fails`` adds two spoiled copies of the rounding.
+- Layout. The new RTL's first layouts left three lanes' capture registers up to 32 um from their buffers (the lanes spread over 7 to 8 ps, against 5) and one read register 44 um from its macro's pin (against 40): both had been left to the placer and held in 3.2 by chance. Placement now fixes each lane's capture registers above its input buffer and every read register at its pin, and keeps the site of ``rx_fclk``'s input buffer free for the clock input stage. ``make compare-releases`` builds 3.2 from commit 7e4cb6a to its SHA-256 (``32f9eb9afb5e...``) and finds the outline, the pins, the macros and the grid equal; every other cell may have moved.
+- Figures. Setup +0.279 ns at 135 MHz and +0.980 ns at 115 MHz at the slow corner in sign-off (+0.174 and +0.978 ns with the fill as grounded metal, worst of the three sets), hold +0.076 ns in function and +0.120 ns in shift (+0.062 ns with the fill on the clock nets alone), ``clk_core`` insertion 1.632 ns and skew 0.435 ns, read clock offsets +0.073 to +0.188 ns, the AFE lanes at least 0.907 ns setup and 0.422 ns hold beyond the 0.2 ns, IR drop 0.19% and 0.16%, power 25.38 and 21.60 mW (25.88 and 22.02 mW with the fill). The kit's main and extra rules find nothing on the filled GDS, LVS passes, and the rules' run is open only on TopMetal2's density and the windows that reach into the notch, as in 3.2.
+- Verdicts. SIGNOFF PASS for the 115 MHz part under the release bars. The 135 MHz part passed 26 checks, among them lock, record, goals, timing, DRC and LVS, and failed on the open items below.
+- Open. The locked test ``defaults`` fails in the 135 MHz part's bench and gate-level runs: with the reset gains the rounded integrator keeps a residual after pull-in, and the reference settles two phases above the echo (specification, section Drift tracker; ``signoff/pending``). The 135 MHz part is therefore not signed off.
+
+Not run, or not shown, at 3.3: the same as at 3.2. Still weak: the drift loop's dead band above, which the bench's 115 MHz run misses only by its seed; the read address registers of banks 6 and 7 in channel A; the shift models' missing checks into the scan flops' ``D`` pins; and the 1 fF cases behind the driver range's 10 ps bound, timed once by hand.
+
 Release 3.2
 -----------
 
@@ -163,10 +178,15 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
      - Release run
      - Commit with its README and records
      - Last stage of its layout
+   * - 3.3
+     - a10c6ed
+     - 050
+     - the commit after it (README, release notes and run 050's record)
+     - ``make fill`` (``build/dalry_eca/final.gds``, on ``eco.def`` SHA-256 ``2bd2d92f20d0...``)
    * - 3.2
      - 7e4cb6a
      - 046
-     - the commit after it (README, release notes and run 046's record)
+     - bded06c
      - ``make fill`` (``build/dalry_eca/final.gds``, on ``eco.def`` SHA-256 ``32f9eb9afb5e...``)
    * - 3.1
      - aaa3874

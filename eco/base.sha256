@@ -1,1 +1,1 @@
-32f9eb9afb5e6b8827cfaa2f10d18ea93968ba4d5912ba08f6799fccb09be75c  eco.def of the release run 044, release 3.1 at commit aaa3874 (135 MHz and 115 MHz parts), the layout of runs 042 and 043
+2bd2d92f20d05a24e0966f338a196066ee1ca75980fd668082f30f4a567f328a  eco.def of the release run 050, release 3.3 at commit a10c6ed (135 MHz and 115 MHz parts), the layout of run 049

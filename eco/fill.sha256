@@ -1,1 +1,1 @@
-4ed2eed9b146856002d176bf7c029886219a9a7739560c9b0bd46792dbebc8d2  fill.tsv, the fill shapes of the release run 046, release 3.2 at commit 7e4cb6a, drawn by make fill on the layout that eco/base.sha256 names
+fdea8e96be2629941bc7ffe35cbf6bb8dc354472e27f5b611c71eae8c6fd56c3  fill.tsv, the fill shapes of the release run 050, release 3.3 at commit a10c6ed, drawn by make fill on the layout that eco/base.sha256 names

@@ -48,3 +48,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 047,eco,48,0.000,0.000,0.206,,0,,55.3,,,"new RTL (drift loop rounding, QUAL 128) laid out from synthesis with 3.2's scripts: bench before the fix 2 of 12 runs pass, after 14 of 14; AFE lanes spread 7 to 8 ps (limit 5), capture registers of three lanes up to 32 um from their buffers; skew 0.569 ns"
 048,eco,48,0.000,0.000,,,0,,55.3,,,"capture registers fixed above their buffers: the clock input stage first stopped (site over rx_fclk taken), then a read register lay 44.0 um from its pin (limit 40); skew 0.421 ns, lanes within 5 ps"
 049,signoff,48,0.000,0.000,0.279,0.076,0,0,55.3,1294530,33859,"read registers fixed at their pins (farthest 25.3 um), eco.def 2bd2d92f20d0...: figures recorded with --record for both parts; 135 MHz part's bench, gate-level, coverage and mutants open on the locked test defaults (reference two phases above the echo, the loop's dead band), 115 MHz part passes them; own checks passed"
+050,signoff,48,0.000,0.000,0.279,0.076,0,20,55.3,1294530,33859,"release 3.3: make signoff with --release from a clean clone at a10c6ed; layout identical to 049 (eco.def 2bd2d92f20d0..., fill list fdea8e96be26...); SIGNOFF PASS for the 115 MHz part (30 checks); the 135 MHz part SIGNOFF FAIL on the locked test defaults alone (bench, gate-level, coverage, mutants; 26 checks passed); the rules' run SIGNOFF PARTIAL with only signoff/pending's 20 density markers open; every own check passed; power 25.38 / 21.60 mW, 25.88 / 22.02 mW with the fill"
