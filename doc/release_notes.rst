@@ -181,7 +181,7 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
    * - 3.3
      - a10c6ed
      - 050
-     - the commit after it (README, release notes and run 050's record)
+     - the two commits after it (the report scripts' fixes, then the README, release notes and run 050's record)
      - ``make fill`` (``build/dalry_eca/final.gds``, on ``eco.def`` SHA-256 ``2bd2d92f20d0...``)
    * - 3.2
      - 7e4cb6a
