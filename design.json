@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=lags",
       "+test=range",
       "+test=inverted",
       "+test=fullscale",
       "+test=nopeak",
       "+test=slips",
       "+test=resets",
-      "+test=registers",
+      "+test=registers +then=defaults",
+      "+test=drift +rx_ppm=150",
       "+test=lags +rx_phase=0.97",
-      "+test=drift +rx_ppm=-150 +rx_phase=0.62",
-      "+test=defaults",
-      "+test=bias"
+      "+test=drift +rx_ppm=-150 +rx_phase=0.62"
     ]
   },
   "spec": "doc/plan.rst",

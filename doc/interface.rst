@@ -416,7 +416,7 @@ The registers are 32 bits wide, at word addresses. Fields not listed read as zer
      - 31:0
      - RO
      - 0
-     - loop integrator
+     - loop integrator ``I[47:16]``, in units of DELAY's last bit (the 16 fraction bits below it are not readable, specification, section Drift tracker)
    * - 0x040
      - CONFIG
      - LANES

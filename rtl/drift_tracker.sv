@@ -198,12 +198,14 @@ module drift_tracker (
   // Both terms are phi >>> k rounded to nearest, halves up, so that a phi of zero mean moves neither register.
   // phi is P for an inverted echo and -P otherwise, and the negation and the rounding are folded into the adders
   // as one carry: for phi = P it is the last bit shifted out, and for phi = -P, taken as ~(P >>> k), it is one
-  // unless the bits shifted out of P exceed half of the last bit kept.
+  // unless the bits shifted out of P exceed half of the last bit kept. The integral term is taken from
+  // phi * 2^16, since the integrator keeps 16 bits below the delay's last bit.
   logic signed [31:0] product_wide;
+  logic signed [47:0] product_fraction;
   logic signed [31:0] proportional;
-  logic signed [31:0] integral;
+  logic signed [47:0] integral;
   logic [31:0]        proportional_half;
-  logic [31:0]        integral_half;
+  logic [47:0]        integral_half;
   logic               proportional_round;
   logic               integral_round;
   logic               proportional_exact;
@@ -212,45 +214,53 @@ module drift_tracker (
   logic               integral_carry;
 
   assign product_wide = 32'(product);
+  assign product_fraction = {product_wide, 16'd0};
   assign proportional = pol_neg ? product_wide >>> kp : ~(product_wide >>> kp);
-  assign integral = pol_neg ? product_wide >>> ki : ~(product_wide >>> ki);
+  assign integral = pol_neg ? product_fraction >>> ki : ~(product_fraction >>> ki);
   assign proportional_half = kp == 5'd0 ? 32'd0 : 32'd1 << (kp - 5'd1);
-  assign integral_half = ki == 5'd0 ? 32'd0 : 32'd1 << (ki - 5'd1);
+  assign integral_half = ki == 5'd0 ? 48'd0 : 48'd1 << (ki - 5'd1);
   assign proportional_round = (product_wide & proportional_half) != 32'd0;
-  assign integral_round = (product_wide & integral_half) != 32'd0;
+  assign integral_round = (product_fraction & integral_half) != 48'd0;
   assign proportional_exact = (product_wide & (proportional_half - 32'd1)) == 32'd0;
-  assign integral_exact = (product_wide & (integral_half - 32'd1)) == 32'd0;
+  assign integral_exact = (product_fraction & (integral_half - 48'd1)) == 48'd0;
   assign proportional_carry = pol_neg ? proportional_round : !proportional_round || proportional_exact;
   assign integral_carry = pol_neg ? integral_round : !integral_round || integral_exact;
 
   // Delay sum, carry-save
+  // The integrator enters rounded to the delay's last bit, its upper 32 bits plus its bit 15. That bit is the
+  // final adder's carry in, through an extra low bit on both operands.
+  logic [47:0]        integrator;
   logic signed [33:0] delay_operand;
   logic signed [33:0] proportional_operand;
   logic signed [33:0] integ_operand;
   logic [33:0]        save_sum;
   logic [33:0]        save_carry;
+  logic [34:0]        delay_sum_carried;
   logic signed [33:0] delay_sum;
 
   assign delay_operand = {2'b00, delay};
   assign proportional_operand = 34'(proportional);
-  assign integ_operand = 34'(signed'(integ));
+  assign integ_operand = 34'(signed'(integrator[47:16]));
   assign save_sum = delay_operand ^ proportional_operand ^ integ_operand;
   assign save_carry = {(delay_operand[32:0] & proportional_operand[32:0])
                      | (delay_operand[32:0] & integ_operand[32:0])
                      | (proportional_operand[32:0] & integ_operand[32:0]), proportional_carry};
-  assign delay_sum = save_sum + save_carry;
+  assign delay_sum_carried = {save_sum, 1'b1} + {save_carry, integrator[15]};
+  assign delay_sum = delay_sum_carried[34:1];
 
   // Integrator sum, saturated
-  logic signed [32:0] integ_sum;
-  logic [31:0]        integ_next;
+  logic [49:0]        integ_sum_carried;
+  logic signed [48:0] integ_sum;
+  logic [47:0]        integ_next;
 
-  assign integ_sum = 33'(signed'(integ)) + 33'(integral) + 33'(integral_carry);
+  assign integ_sum_carried = {49'(signed'(integrator)), 1'b1} + {49'(integral), integral_carry};
+  assign integ_sum = integ_sum_carried[49:1];
 
   always_comb begin
-    if (integ_sum[32] != integ_sum[31]) begin
-      integ_next = integ_sum[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    if (integ_sum[48] != integ_sum[47]) begin
+      integ_next = integ_sum[48] ? 48'h8000_0000_0000 : 48'h7FFF_FFFF_FFFF;
     end else begin
-      integ_next = integ_sum[31:0];
+      integ_next = integ_sum[47:0];
     end
   end
 
@@ -315,11 +325,13 @@ module drift_tracker (
 
   always_ff @(posedge integ_clk or negedge rst_n) begin
     if (!rst_n) begin
-      integ <= 32'd0;
+      integrator <= 48'd0;
     end else begin
-      integ <= align_load ? 32'd0 : integ_next;
+      integrator <= align_load ? 48'd0 : integ_next;
     end
   end
+
+  assign integ = integrator[47:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

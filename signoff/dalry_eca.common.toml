@@ -87,10 +87,3 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 [[goal]]
 figure = "power_mw"
 max = 38.2
-
-# The bench takes twelve runs at most. These two are the lag and drift tests at a second receive phase and drift
-# direction, which coverage and mutants still run
-[[extra_bench]]
-top = "dalry_eca_tb"
-files = ["tb/eca_model_pkg.sv", "tb/dalry_eca_tb.sv"]
-plusargs = ["+test=lags", "+test=drift +rx_ppm=150"]

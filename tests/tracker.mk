@@ -19,9 +19,11 @@ tracker-unit:
 
 # The same bench on spoiled copies of the RTL, each of which must fail with wrong delays or integrator values: a slot that keeps a
 # valid bit while slopes are invalid, an update without the paired slope's valid bit, LAT 1 read from the
-# slots instead of the slope input, both loop terms shifted without rounding, and the integral term's halves
-# rounded down for an inverted echo.
-TRACKER_SPOILS := slot_valid_kept update_unpaired read_bypass_removed shift_truncated tie_rounded_down
+# slots instead of the slope input, both loop terms shifted without rounding, the integral term's halves
+# rounded down for an inverted echo, the integrator's upper bits added to the delay without its bit 15, and an
+# integrator that keeps no fraction, its term rounded at KI to a whole delay step.
+TRACKER_SPOILS := slot_valid_kept update_unpaired read_bypass_removed shift_truncated tie_rounded_down \
+	fraction_unrounded fraction_dropped
 
 tracker-unit-fails:
 	@rm -rf $(TRACKER_BUILD)/fails

@@ -138,8 +138,8 @@ module align_write_tb;
   endfunction
 
   function automatic longint saturate(longint value);
-    if (value > 64'sd2147483647) return 64'sd2147483647;
-    if (value < -64'sd2147483648) return -64'sd2147483648;
+    if (value > (longint'(1) <<< 47) - 1) return (longint'(1) <<< 47) - 1;
+    if (value < -(longint'(1) <<< 47)) return -(longint'(1) <<< 47);
     return value;
   endfunction
 
@@ -179,7 +179,7 @@ module align_write_tb;
       end else if (align_next) begin
         model_delay = clamp_delay(align_value);
       end else if (update) begin
-        sum = model_delay + round_shift(phi, kp) + model_integ;
+        sum = model_delay + round_shift(phi, kp) + round_shift(model_integ, 16);
         model_delay = clamp_delay(sum);
         model_clamp_hit = model_delay != sum;
         updates++;
@@ -188,7 +188,7 @@ module align_write_tb;
         model_integ = 0;
         model_negative = align_negative_next;
       end else if (update && !sw_write) begin
-        model_integ = saturate(model_integ + round_shift(phi, ki));
+        model_integ = saturate(model_integ + round_shift(phi <<< 16, ki));
       end
       if (start_command) model_track = 1'b0;
       if (align_next) model_track = 1'b1;
@@ -220,9 +220,10 @@ module align_write_tb;
         miss("delay", $sformatf("%s: delay %h, expected %h", trial_name, delay, 32'(model_delay)));
         if (!$isunknown(delay)) model_delay = longint'(delay);
       end
-      if (integ !== 32'(model_integ)) begin
-        miss("integrator", $sformatf("%s: integrator %h, expected %h", trial_name, integ, 32'(model_integ)));
-        if (!$isunknown(integ)) model_integ = longint'($signed(integ));
+      if (integ !== 32'(model_integ >>> 16) || u_tracker.integrator !== 48'(model_integ)) begin
+        miss("integrator", $sformatf("%s: integrator %h (INTEG %h), expected %h", trial_name,
+          u_tracker.integrator, integ, 48'(model_integ)));
+        if (!$isunknown(u_tracker.integrator)) model_integ = longint'($signed(u_tracker.integrator));
       end
       if (pol_neg !== model_negative) begin
         miss("polarity", $sformatf("%s: pol_neg %b, expected %b", trial_name, pol_neg, model_negative));

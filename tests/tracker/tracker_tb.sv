@@ -76,9 +76,12 @@ module tracker_tb;
     return (value + (longint'(1) << (shift - 1))) >>> shift;
   endfunction
 
+  localparam longint INTEG_MAX = (longint'(1) <<< 47) - 1;
+  localparam longint INTEG_MIN = -(longint'(1) <<< 47);
+
   function automatic longint saturate(longint value);
-    if (value > 64'sd2147483647) return 64'sd2147483647;
-    if (value < -64'sd2147483648) return -64'sd2147483648;
+    if (value > INTEG_MAX) return INTEG_MAX;
+    if (value < INTEG_MIN) return INTEG_MIN;
     return value;
   endfunction
 
@@ -173,7 +176,8 @@ module tracker_tb;
   int writes_over_update = 0;
   int aligns = 0;
   int aligns_clamped = 0;
-  int ties [2][2];
+  int ties [3][2];
+  int ki_updates [3];
   int lat_updates [32];
   int polarity_updates [2][2];
 
@@ -221,7 +225,10 @@ module tracker_tb;
         if (model_product_pairing == 2) aged_updates++;
         if (sw_write) writes_over_update++;
         if (!sw_write && kp > 0 && (phi & ((longint'(1) << kp) - 1)) == (longint'(1) << (kp - 1))) ties[0][negative]++;
-        if (!sw_write && ki > 0 && (phi & ((longint'(1) << ki) - 1)) == (longint'(1) << (ki - 1))) ties[1][negative]++;
+        if (!sw_write && ki > 0 && ((phi <<< 16) & ((longint'(1) << ki) - 1)) == (longint'(1) << (ki - 1))) begin
+          ties[1][negative]++;
+        end
+        if (!sw_write) ki_updates[ki < 16 ? 0 : ki == 16 ? 1 : 2]++;
       end
       if (sw_write) begin
         model_delay = clamp_delay(longint'(sw_value));
@@ -234,8 +241,9 @@ module tracker_tb;
         aligns++;
         if (model_delay != longint'(align_int) <<< 20) aligns_clamped++;
       end else if (update) begin
-        sum = model_delay + round_shift(phi, kp) + model_integ;
+        sum = model_delay + round_shift(phi, kp) + round_shift(model_integ, 16);
         model_delay = clamp_delay(sum);
+        if ((model_integ & 64'hFFFF) == 64'h8000) ties[2][model_integ < 0]++;
         model_clamp_hit = model_delay != sum;
         if (sum < longint'(D_MIN)) clamps_low++;
         if (sum > longint'(D_MAX)) clamps_high++;
@@ -243,7 +251,7 @@ module tracker_tb;
       if (align_load) begin
         model_integ = 0;
       end else if (update && !sw_write) begin
-        sum = model_integ + round_shift(phi, ki);
+        sum = model_integ + round_shift(phi <<< 16, ki);
         model_integ = saturate(sum);
         if (sum > model_integ) saturations_high++;
         if (sum < model_integ) saturations_low++;
@@ -334,18 +342,23 @@ module tracker_tb;
   endtask
 
   // A wrong delay or integrator is counted once, and the model goes on from the unit's value.
+  // The integrator's 16 fraction bits are not on a port, so the unit's register is read by its hierarchical name.
+  // It is compared in full as well as through INTEG, and a miss reloads all 48 bits, because a model that took only
+  // bits 47:16 would keep a wrong fraction and count the same fault again at later edges.
   always @(negedge clk) begin
     if (rst_n && model_edge >= 0) begin
       bit negative;
+      logic [47:0] integrator;
       checked++;
       negative = pol_ovr ? pol : model_latched_neg;
+      integrator = dut.integrator;
       if (delay !== 32'(model_delay)) begin
         miss(delay_misses, $sformatf("delay %h, expected %h", delay, 32'(model_delay)));
         if (!$isunknown(delay)) model_delay = longint'(delay);
       end
-      if (integ !== 32'(model_integ)) begin
-        miss(integ_misses, $sformatf("integrator %h, expected %h", integ, 32'(model_integ)));
-        if (!$isunknown(integ)) model_integ = longint'($signed(integ));
+      if (integ !== 32'(model_integ >>> 16) || integrator !== 48'(model_integ)) begin
+        miss(integ_misses, $sformatf("integrator %h (INTEG %h), expected %h", integrator, integ, 48'(model_integ)));
+        if (!$isunknown(integrator)) model_integ = longint'($signed(integrator));
       end
       if (clamp_hit !== model_clamp_hit) begin
         miss(clamp_misses, $sformatf("clamp_hit %b, expected %b", clamp_hit, model_clamp_hit));
@@ -581,7 +594,8 @@ module tracker_tb;
         writes_over_update > 0 && aligns_clamped > 0 && lat_values == 32 && polarity_updates[0][0] > 0 &&
         polarity_updates[0][1] > 0 && polarity_updates[1][0] > 0 && polarity_updates[1][1] > 0 &&
         transition_checks > 0 && unpaired_checks > 0 && ties[0][0] > 0 && ties[0][1] > 0 && ties[1][0] > 0 &&
-        ties[1][1] > 0;
+        ties[1][1] > 0 && ties[2][0] > 0 && ties[2][1] > 0 && ki_updates[0] > 0 && ki_updates[1] > 0 &&
+        ki_updates[2] > 0;
       verdict = misses == 0 && covered ? "PASS" : "FAIL";
       $display("%s", {
         $sformatf("tracker unit: %s, %0d edges checked, %0d updates at %0d LAT values ", verdict, checked,
@@ -602,7 +616,11 @@ module tracker_tb;
           writes, writes_low, writes_high, writes_over_update, aligns, aligns_clamped),
         $sformatf("updates with a scaled term halfway between two steps %0d, %0d (proportional, positive and inverted echo), ",
           ties[0][0], ties[0][1]),
-        $sformatf("%0d, %0d (integral); ", ties[1][0], ties[1][1]),
+        $sformatf("%0d, %0d (integral), ", ties[1][0], ties[1][1]),
+        $sformatf("integrator fraction at one half in the delay sum %0d positive, %0d negative; ", ties[2][0],
+          ties[2][1]),
+        $sformatf("integral terms at KI below 16 %0d, at 16 %0d, above 16 %0d; ", ki_updates[0], ki_updates[1],
+          ki_updates[2]),
         $sformatf("misses: delay %0d, integrator %0d, clamp %0d, software clamp %0d, polarity %0d",
           delay_misses, integ_misses, clamp_misses, sw_clamp_misses, polarity_misses)});
       if (!covered) $error("tracker unit: the run did not reach every case it is meant to cover");
