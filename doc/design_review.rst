@@ -369,7 +369,6 @@ Known weaknesses
 
 These were found by the mutant check, by probing and by reasoning, and are left as they are.
 
-- The specification's section Transmit history gives the bank of the sample captured at edge ``k`` as ``k mod 8`` and its address as ``(k >> 3) mod 512``; with core index 0 defined as the edge at which the core leaves reset, the RTL writes it to bank ``(k - 1) mod 8`` and address ``((k - 1) >> 3) mod 512`` (a simulation of the RTL saw the sample of ``i = 1`` in bank 0, address 0). The ports do not show the bank, so the text was left as it is.
 - Three mutants survive the bench. Losing the reset of the APB side's acknowledge synchronizer only makes the first transfer after ``apb_rst_n`` complete one or two ``clk_apb`` cycles sooner, with correct data, because the synchronizer samples the acknowledge throughout the 60 ns minimum reset. Losing the reset of the correlator's reference window changes nothing, because every pass rewrites all ``LANES`` entries before its first accumulation. Extra preload reads of the three-level buffer while the correlator is idle change nothing at the ports, because each pass fetches its window afresh. A probe bench that recorded every APB response and a checksum of ``ec_ref`` saw no difference for any of them.
 - An ``rx_rst_n`` pulse shorter than 1 ns is outside the specification and can reach some of its registers and not others. Zero-delay simulation cannot show the 1 ns floor, which rests on the kit's minimum pulse widths and the layout's reset nets (``make reset-pulse``).
 - The bench runs RTL without metastability, so the receive latency through the FIFO came out as 6 cycles at every phase tried, and the latency spread that real synchronizers show is not exercised.

@@ -53,7 +53,7 @@ Data path
 Transmit history
 ^^^^^^^^^^^^^^^^
 
-The transmit input register samples ``tx_ref`` and ``tx_valid`` at every edge from ``i = 1``, so a sample presented before that is not stored. The sample captured at edge ``k`` is ``tx[k] = tx_ref`` if ``tx_valid`` was high and 0 otherwise, so the history is indexed by time and a silent line stores zeros. ``tx[k]`` is written two edges later, through port A, into bank ``k mod 8`` at address ``(k >> 3) mod 512``. Each bank is one ``RM_IHPSG13_2P_512x16_c2_bm_bist``; bits 9:0 hold the sample and bits 15:10 are written as zero.
+The transmit input register samples ``tx_ref`` and ``tx_valid`` at every edge from ``i = 1``, so a sample presented before that is not stored. The sample captured at edge ``k`` is ``tx[k] = tx_ref`` if ``tx_valid`` was high and 0 otherwise, so the history is indexed by time and a silent line stores zeros. ``tx[k]`` is written two edges later, through port A, into bank ``(k - 1) mod 8`` at address ``((k - 1) >> 3) mod 512``, so the first sample stored, that of ``i = 1``, lands in bank 0 at address 0. Each bank is one ``RM_IHPSG13_2P_512x16_c2_bm_bist``; bits 9:0 hold the sample and bits 15:10 are written as zero.
 
 The delay register ``D`` is 32 bits, unsigned: a 12-bit integer part ``D_int = D[31:20]``, the 4-bit phase ``p = D[19:16]`` and 16 further fraction bits. The reference sample loaded into ``ec_ref`` at edge ``t`` is
 
@@ -70,7 +70,7 @@ Window and clamp. While sample ``n`` is written, the read window holds samples `
 
 That gives 4,088 usable integer delays. One clamp at the input of the delay register serves every writer: the tracker, ALIGN, a software write and the reset value. A value below ``D_MIN`` is loaded as ``D_MIN`` and one above ``D_MAX`` as ``D_MAX``. The reset value is ``D_MIN``. The two ports of a bank therefore never address the same word at one edge, and the macros need no collision logic.
 
-Bank addressing. For the window that starts at sample ``s = n - D_int - 4``, bank ``b`` reads the sample ``s + ((b - s) mod 8)``, at address ``((s + ((b - s) mod 8)) >> 3) mod 512``. The rotation register then puts the eight words in tap order by ``s mod 8``.
+Bank addressing. For the window that starts at sample ``s = n - D_int - 4``, bank ``b`` reads the sample ``s + ((b + 1 - s) mod 8)``, at address ``((s - 1 + ((b + 1 - s) mod 8)) >> 3) mod 512``. The rotation register then puts the eight words in tap order by ``(s - 1) mod 8``. For example, the window of ``s = 2`` reads sample 9 from bank 0 at address 1 and samples 2 to 8 from banks 1 to 7 at address 0, and the rotation by 1 brings bank 1's word to tap 0.
 
 Reads. A bank's word of the window changes only when its address does, so each bank's read-address register compares the next address with the one it holds, and the bank is read (``B_MEN`` high for one edge) only when they differ. The read-address register and, one edge later, the DOUT register load behind their own clock gates at those edges alone. While the delay holds, ``s`` advances by one per cycle and one bank is read per cycle, against eight before. The DOUT registers that are not loaded keep words that are still in the window, and the clamp guarantees that none of them has been overwritten in the meantime. ``B_REN`` stays high outside scan shift and ``B_MEN`` alone selects a read, so that sign-off's power analysis counts reads at their real rate (section Power gives the cost of that wiring). Release 1.2 wires the write port the same way: ``A_MEN`` selects a write, ``A_WEN`` is held high outside scan shift and ``A_REN`` is low.
 
