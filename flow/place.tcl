@@ -171,6 +171,65 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 puts "place: $lane_count pairs of capture registers fixed above their lanes' buffers"
 
+# Constant pins
+# Synthesis drives the constant pins, the RESET_B pins of the registers without a reset among them, from two tie
+# cells, one of them through eight inverters. Timing-driven placement repairs fanout on those nets and keeps the
+# buffer trees that it builds, which the timer never checks again, because it propagates no slew on a constant
+# net. On run 051 one such buffer drove 0.4 pF at 2.56 ns in sign-off. The buffers and inverters behind each tie
+# cell are therefore taken out, their loads go onto a tie net of the value that they saw, and every pin gets a
+# tie cell of its own beside it.
+set tie_nets {}
+set tie_roots {}
+foreach tie [$block getInsts] {
+    set tie_master [[$tie getMaster] getName]
+    if {$tie_master ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set tie_net [[$tie getFirstOutput] getNet]
+    if {$tie_net eq "NULL"} continue
+    set level [expr {$tie_master eq "sg13g2_tiehi"}]
+    lappend tie_roots [list $tie_net $level]
+    if {![dict exists $tie_nets $level]} { dict set tie_nets $level $tie_net }
+}
+set constant_buffers {}
+set constant_nets {}
+foreach root $tie_roots {
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net level
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName] match kind]} continue
+            set output [[$cell getFirstOutput] getNet]
+            if {$output eq "NULL" || [$output getBTermCount] > 0} continue
+            set output_level [expr {$kind eq "inv" ? !$level : $level}]
+            lappend queue [list $output $output_level]
+            lappend constant_buffers $cell
+            lappend constant_nets [list $output $output_level]
+        }
+    }
+}
+foreach entry $constant_nets {
+    lassign $entry net level
+    if {![dict exists $tie_nets $level]} {
+        set master [[ord::get_db] findMaster [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+        set tie [odb::dbInst_create $block $master constant_tie_$level]
+        $tie setLocation {*}[[lindex $constant_buffers 0] getLocation]
+        $tie setPlacementStatus PLACED
+        dict set tie_nets $level [odb::dbNet_create $block constant_net_$level]
+        [$tie getFirstOutput] connect [dict get $tie_nets $level]
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [lsearch -exact $constant_buffers [$load getInst]] >= 0} continue
+        $load disconnect
+        $load connect [dict get $tie_nets $level]
+    }
+}
+foreach cell $constant_buffers { odb::dbInst_destroy $cell }
+foreach entry $constant_nets { odb::dbNet_destroy [lindex $entry 0] }
+puts "place: [llength $constant_buffers] buffers and inverters behind tie cells taken out"
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density 0.6 -random_seed 1
 
