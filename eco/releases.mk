@@ -1,16 +1,16 @@
-# The new release's layout against release 3.2's: the outline, the ports' names, pin layers, shapes and places,
-# the macros and the grid must stay, and every cell added, removed, moved or resized is counted. Release 3.3 is
-# laid out again from synthesis, since its RTL changed, so no stage's file is held to 3.2's; rtl/ and tb/ may
-# differ from 3.2's in the files of RELEASE_CHANGES alone.
-PREVIOUS_RELEASE := 3.2
-PREVIOUS_COMMIT := 7e4cb6a
+# The new release's layout against release 3.3's: the outline, the ports' names, pin layers, shapes and places,
+# the macros and the grid must stay, and every cell added, removed, moved or resized is counted. Release 3.4 is
+# laid out again from synthesis, since its RTL changed, so no stage's file is held to 3.3's; rtl/ and tb/ may
+# differ from 3.3's in the files of RELEASE_CHANGES alone.
+PREVIOUS_RELEASE := 3.3
+PREVIOUS_COMMIT := a10c6ed
 PREVIOUS_TARGET := eco
 COMPARE_MODE := 1
 PREVIOUS := build/release-$(PREVIOUS_RELEASE)
 PREVIOUS_DEF := $(PREVIOUS)/build/$(DESIGN)/eco.def
 PREVIOUS_SHA256 := eco/release-$(PREVIOUS_RELEASE).sha256
 UNCHANGED_STAGES :=
-RELEASE_CHANGES := rtl/csr.sv rtl/drift_tracker.sv tb/dalry_eca_tb.sv tb/dalry_eca_tb_tests.svh tb/eca_model_pkg.sv
+RELEASE_CHANGES := rtl/drift_tracker.sv tb/dalry_eca_tb.sv tb/dalry_eca_tb_tests.svh tb/eca_model_pkg.sv
 
 # The previous release from its own commit in a checkout of its own. Its router repeats the layout byte for byte
 # only at six threads, so THREADS does not apply. The inner make is a plain make with this make's flags and
