@@ -177,7 +177,8 @@ puts "place: $lane_count pairs of capture registers fixed above their lanes' buf
 # buffer trees that it builds, which the timer never checks again, because it propagates no slew on a constant
 # net. On run 051 one such buffer drove 0.4 pF at 2.56 ns in sign-off. The buffers and inverters behind each tie
 # cell are therefore taken out, their loads go onto a tie net of the value that they saw, and every pin gets a
-# tie cell of its own beside it.
+# tie cell of its own beside it. The repair in timing-driven placement then lets neighbouring pins share a tie
+# cell again, up to eight of them, but builds no buffers behind it.
 set tie_nets {}
 set tie_roots {}
 foreach tie [$block getInsts] {

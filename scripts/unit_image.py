@@ -179,7 +179,7 @@ for (title, _, _), numbers in zip(UNITS, unit_figures):
 LOOP = [
     ("1 error input", r"u_drift_tracker\.error\["),
     ("2 tracker product", r"u_drift_tracker\.product\["),
-    ("3 integrator", r"u_drift_tracker\.integ\["),
+    ("3 integrator", r"u_drift_tracker\.integrator\["),
     ("3 delay", r"u_drift_tracker\.delay\["),
     ("4 bank read address", r"u_tx_history\.g_bank\[(\d)\]\.read_address\["),
     ("6 DOUT", r"u_tx_history\.g_bank\[(\d)\]\.dout_word\["),
