@@ -483,7 +483,7 @@ From release 3.1, ``rx_fclk`` enters through a fixed input buffer of its own, ma
 
 - The cell is the lanes' input buffer, ``sg13g2_buf_4``, found by query from the lanes' buffers, whose input shows 3.46, 3.70 and 3.99 fF in the slow, typical and fast Liberty.
 - It stands on the capture fence's first row, centred over the ``rx_fclk`` pin on the nearest free site, as each lane's buffer stands over its pin, and it joins the fence. It is named ``clkbuf_rx_fclk_input`` and fixed.
-- It drives the first level of the tree that the clock tree stage built below the port: seven buffers on 3.0's layout, whose cells and places 3.1 kept, and one root buffer on the layout of release 3.3. The first level's net starts at the buffer and is routed again (section Changes of release 3.1 gives what that moved in 3.1).
+- It drives the first level of the tree that the clock tree stage built below the port: seven buffers on 3.0's layout, whose cells and places 3.1 kept, one root buffer on the layout of release 3.3 and five buffers on that of release 3.4. The first level's net starts at the buffer and is routed again (section Changes of release 3.1 gives what that moved in 3.1).
 
 The pin then sees the same cell through the same short wire as a lane, about 4.5 um on Metal2 and Metal3, so its capacitance equals a lane's to within the difference of those short wires, at every corner, and must lie within 1 fF of the lanes' in each of the three timing models. The buffer takes the 126 fF that the AFE's driver used to see. At the slow corner it drives them in about 0.28 ns with a 0.22 ns edge, the edge that the constraints' ``sg13g2_buf_4`` gave the first level in 3.0.
 
@@ -708,11 +708,11 @@ A release laid out again from synthesis on the same outline, as 1.3 and 2.0 were
 Placement by unit
 ^^^^^^^^^^^^^^^^^
 
-The picture shows the final layout of the release run 050 (``eco.def``, SHA-256 ``2bd2d92f20d0...``), release 3.3 on the narrow outline of section Narrow floorplan (release 3.0), with every placed cell coloured by its unit. The layout holds 33,859 placed standard cells besides fill and decap. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,236 cells are matched by name (``u_rx_fifo...``), 18,890 logic cells take the unit of the first registers their output reaches, and 26 that reach none take the unit of the registers that feed them. The 9,618 cells that belong to no unit are grey: 1,119 clock-tree cells, 4,287 hold, repair and port buffers, 2,533 tie cells, 1,660 antenna diodes, the two scan lockup latches, the 14 cells of the top level's synchronizers and three logic cells that the attribution leaves without a unit. The 1,089 cells of the spare groups (the spares and their ties) are the dark grey blocks, and fill and decap cells are left out. The two decimators share a colour and are labelled at their centroids. The legend sits in the AFE notch, which holds no cells, and the small black box at the notch's inner corner is the capture fence.
+The picture shows the final layout of the release run 053 (``eco.def``, SHA-256 ``d943426d8da3...``), release 3.4 on the narrow outline of section Narrow floorplan (release 3.0), with every placed cell coloured by its unit. The layout holds 34,189 placed standard cells besides fill and decap. Synthesis flattens the block and keeps instance names only on registers, clock gates and macros, so 4,252 cells are matched by name (``u_rx_fifo...``), 19,020 logic cells take the unit of the first registers their output reaches, and 26 that reach none take the unit of the registers that feed them. The 9,736 cells that belong to no unit are grey: 1,113 clock-tree cells, 4,194 hold, repair and port buffers, 2,750 tie cells, 1,660 antenna diodes, the two scan lockup latches, the 14 cells of the top level's synchronizers and three logic cells that the attribution leaves without a unit. There are 217 more tie cells than in run 050 because the 1,341 constant pins of registers and latches (1,332 of them ``RESET_B``) are now driven directly by 224 tie cells, at most eight pins to each, where run 050 reached all but three of them through 270 buffers and inverters under five tie cells. The 1,155 cells of the spare groups (the spares and their ties) are the dark grey blocks, and fill and decap cells are left out. The two decimators share a colour and are labelled at their centroids. The legend sits in the AFE notch, which holds no cells, and the small black box at the notch's inner corner is the capture fence.
 
 .. image:: units.png
    :width: 600
-   :alt: placed cells of run 050 coloured by unit, over the nine SRAMs and the narrow L
+   :alt: placed cells of run 053 coloured by unit, over the nine SRAMs and the narrow L
 
 ``make units-picture`` draws it from the DEF named by ``UNITS_DEF`` (by default the build's final ``eco.def``) and prints the figures used here. ``UNITS_RUN`` gives the run named in the picture. The target rebuilds nothing, so a release layout can be drawn from wherever it lies.
 
@@ -724,7 +724,7 @@ Coordinates are in um from the lower left corner of the bounding box, so the not
 - lower strip: y 975.2 to 1,168.0, from the notch's edge up to row C, which takes in the lower part of the bay.
 - beside macros: the rest of the top arm left of the right column, mainly the bay's upper part beside bank 7.
 
-Centroids are weighted by cell area. Cells cover 58.7% of the free rows in the lower strip and 54.9% in the channel, against 34.7% to 37.5% in the other three regions.
+Centroids are weighted by cell area. Cells cover 97.1% of the free rows in the lower strip and 51.9% in the channel, 37.8% in the right arm, 34.0% in the right column and 15.2% beside the macros.
 
 .. list-table::
    :header-rows: 1
@@ -737,58 +737,58 @@ Centroids are weighted by cell area. Cells cover 58.7% of the free rows in the l
    * - ``u_afe_capture``
      - capture fence
      - 24
-     - 728, 992
+     - 749, 991
      - lower strip 100%
    * - ``u_rx_fifo``
      - lower strip, beside the fence
-     - 508
-     - 628, 1,055
-     - lower strip 100%
+     - 511
+     - 874, 883
+     - right arm 100%
    * - ``u_rx_decimator``
      - right arm, upper left at the notch's corner
-     - 1,648
-     - 990, 369
+     - 1,645
+     - 910, 422
      - right arm 100%
    * - ``u_tx_decimator``
      - channel A's east end
-     - 1,391
-     - 1,123, 1,664
-     - channel 68%, right column 31%
+     - 1,398
+     - 1,183, 1,661
+     - channel 50%, right column 49%
    * - ``u_tx_history``
      - channel A and the lower strip, the rotation under bank 7
-     - 1,313
-     - 688, 1,496
-     - channel 54%, beside macros 37%, lower strip 6%
+     - 1,323
+     - 608, 1,446
+     - channel 54%, lower strip 43%
    * - ``u_interpolator``
      - lower strip beside the rotation, and the bay
-     - 3,645
-     - 1,061, 1,155
-     - beside macros 57%, lower strip 38%, right arm 5%
+     - 3,607
+     - 784, 1,028
+     - lower strip 93%, right arm 6%
    * - ``u_drift_tracker``
      - up the right column
-     - 3,883
-     - 1,414, 1,097
-     - right column 60%, right arm 15%, beside macros 13%, lower strip 12%
+     - 3,943
+     - 1,439, 1,031
+     - right column 70%, right arm 29%
    * - ``u_coarse_correlator``
      - right arm, around the single-port macro
-     - 9,547
-     - 1,162, 716
-     - right arm 95%, right column 5%
+     - 9,551
+     - 1,185, 696
+     - right arm 80%, lower strip 9%, right column 7%, beside macros 3%
    * - ``u_sequencer``
      - right column
-     - 538
-     - 1,495, 1,282
-     - right column 98%, right arm 2%
+     - 550
+     - 1,267, 1,301
+     - beside macros 71%, right column 26%, lower strip 2%
    * - ``u_csr``
      - right column
-     - 521
-     - 1,436, 1,438
-     - right column 100%
+     - 611
+     - 1,374, 1,432
+     - right column 84%, beside macros 16%
    * - ``u_apb_slave``
      - right column, under the top edge
-     - 134
-     - 1,447, 1,744
-     - right column 100%
+     - 135
+     - 1,438, 1,758
+     - right column 99%
 
 The registers of the tracking loop, by its edges, and those at the ends of the data path lie as follows. For the bank registers the last column counts the banks whose set has its mean x within its own macro's width.
 
@@ -805,65 +805,65 @@ The registers of the tracking loop, by its edges, and those at the ends of the d
    * - 1
      - error input
      - 12
-     - 1,434, 781
-     - 1,416 to 1,451
-     - 765 to 803
+     - 1,572, 1,005
+     - 1,545 to 1,589
+     - 985 to 1,022
      -
    * - 2
      - tracker product
      - 29
-     - 1,310, 1,152
-     - 1,241 to 1,374
-     - 1,113 to 1,189
+     - 1,497, 1,122
+     - 1,428 to 1,562
+     - 1,106 to 1,147
      -
    * - 3
      - integrator
-     - 32
-     - 1,303, 1,404
-     - 1,242 to 1,341
-     - 1,340 to 1,510
+     - 48
+     - 1,542, 1,386
+     - 1,482 to 1,589
+     - 1,302 to 1,457
      -
    * - 3
      - delay
      - 32
-     - 1,395, 1,434
-     - 1,370 to 1,407
-     - 1,355 to 1,510
+     - 1,427, 1,418
+     - 1,394 to 1,473
+     - 1,329 to 1,487
      -
    * - 4
      - bank read address
      - 72
-     - 600, 1,669
-     - 483 to 772
-     - 1,635 to 1,707
+     - 644, 1,674
+     - 518 to 801
+     - 1,642 to 1,703
      - 3 of 8
    * - 6
      - DOUT
      - 80
-     - 493, 1,541
-     - 9 to 1,195
+     - 494, 1,541
+     - 9 to 1,208
      - 1,159 to 1,710
      - 8 of 8
    * - 7
      - rotation
      - 80
-     - 915, 1,306
-     - 835 to 990
-     - 1,072 to 1,382
+     - 505, 1,093
+     - 370 to 658
+     - 996 to 1,140
      -
    * - 8
      - interpolator products
      - 140
-     - 993, 1,206
-     - 843 to 1,147
-     - 1,026 to 1,378
+     - 657, 1,049
+     - 391 to 918
+     - 981 to 1,159
      -
    * - 9
      - adder tree
      - 18
-     - 1,096, 1,140
-     - 1,065 to 1,109
-     - 1,072 to 1,215
+     - 853, 991
+     - 790 to 914
+     - 958 to 1,041
      -
    * - 10
      - ``ec_ref``
@@ -875,54 +875,54 @@ The registers of the tracking loop, by its edges, and those at the ends of the d
    * -
      - bank write address
      - 72
-     - 610, 1,538
-     - 192 to 1,186
-     - 1,143 to 1,710
+     - 628, 1,539
+     - 202 to 1,283
+     - 1,140 to 1,707
      - 8 of 8
    * -
      - bank write data
      - 80
-     - 505, 1,538
-     - 55 to 1,242
-     - 1,136 to 1,707
+     - 544, 1,537
+     - 42 to 1,318
+     - 1,140 to 1,744
      - 8 of 8
    * -
      - capture sample
      - 12
-     - 713, 997
-     - 684 to 748
-     - 988 to 1,004
+     - 755, 995
+     - 715 to 791
+     - 981 to 1,004
      -
    * -
      - receive FIFO entries
      - 96
-     - 633, 1,039
-     - 559 to 720
-     - 981 to 1,102
+     - 863, 873
+     - 809 to 937
+     - 815 to 947
      -
    * -
      - correlator receive input
      - 28
-     - 1,128, 546
-     - 1,070 to 1,246
-     - 440 to 750
+     - 1,145, 684
+     - 1,068 to 1,187
+     - 626 to 743
      -
    * -
      - transmit input
      - 10
-     - 1,403, 745
-     - 1,292 to 1,477
-     - 641 to 924
+     - 1,514, 696
+     - 1,412 to 1,550
+     - 652 to 716
      -
    * -
      - three-level packing
      - 16
-     - 1,448, 476
-     - 1,398 to 1,496
-     - 463 to 490
+     - 1,431, 427
+     - 1,377 to 1,484
+     - 403 to 455
      -
 
-The macros, the capture fence, the FIFO, the transmit decimator, the correlator lanes, the sequencer, the CSRs and the APB slave are where the plan puts them. The write address, write data and DOUT registers of every bank lie within their own macro's width.
+The macros, the capture fence, the transmit decimator, the transmit history with its rotation under bank 7, the correlator lanes, the CSRs and the APB slave are where the plan puts them. The write address, write data and DOUT registers of every bank lie within their own macro's width.
 
 Five groups of cells are placed by constraint in ``flow/place.tcl``. Every other cell is placed by the global placer from wire length, density and timing.
 
@@ -934,14 +934,16 @@ Five groups of cells are placed by constraint in ``flow/place.tcl``. Every other
 
 Where the placement differs from the plan, or the plan leaves it open:
 
-- The tracker climbs from the canceller ports towards channel A, as section Wire lengths at 135 MHz plans, but stops short of it. Its error input registers sit away from the pins at (1,434, 781) in the right arm, the product sits at (1,310, 1,152), where the bay meets the right column, and the integrator and the delay register reach y 1,510, level with row B. Of its cells 60% are in the right column, and the rest spread into the right arm and the east side of the bay.
-- All 72 bank read address registers gather in channel A at x 483 to 772, including those of banks 6 and 7, whose macros face the lower strip. That span lies inside the second macro column, so only the sets of banks 1, 4 and 7 lie within their own macro's width. They are left to the placer. On run 019's wide layout, fixing each set beside its macro cut the estimated power of its wires to the macro (``scripts/unit_wires.tcl``) from 28 to 7 uW, but the shared address logic then fanned out to eight places and the two sides together rose from 57 to 68 uW.
-- Hold repair put 89 buffers in front of the 72 read address pins (``B_ADDR``) of the two-port macros, 178 in front of their 72 write address pins (``A_ADDR``) and 133 in front of their 128 write data pins (``A_DIN``).
-- The rotation register sits in the bay, at the corridor's foot and east of it, rather than in the lower strip under bank 7. The interpolator fills the bay around it, with its product and adder registers beside the rotation register, whose 80-bit output is the heaviest link of the block. The 5% of the interpolator in the right arm sits at the right edge around the fixed ``ec_ref`` registers.
-- The receive decimator lies in the right arm's lower left rather than at the notch's corner, left of the three-level history's macro (the 5th to 95th percentiles of its cells span x 861 to 1,118 and y 285 to 448), below the correlator's receive input registers. Its centroid lies about 1,050 um (Manhattan) from the FIFO's, so the FIFO's output crosses the upper part of the right arm to reach it.
-- The transmit input registers stay in the right arm at (1,403, 745), towards the transmit ports on its right edge, while the transmit decimator sits at channel A's east end beside the write data registers, so the transmit sample crosses from the right arm to channel A.
-- The three-level packing registers lie above the single-port macro at x 1,398 to 1,496, y 463 to 490, in front of its pins.
-- The sequencer and the CSRs stand in the right column between the tracker and the APB slave, which sits under the top edge.
+- The tracker climbs from the canceller ports towards channel A, as section Wire lengths at 135 MHz plans, but stops short of it. Its error input registers sit at the right edge at (1,572, 1,005), 200 to 300 um above their pins (y 703 to 791), the product sits at (1,497, 1,122) in the right column, and the integrator and the delay register reach y 1,487, level with row B. Of its cells 70% are in the right column and 29% in the right arm, most of those between the pins' height and the notch's (y 720 to 962). The other 21 lie at the lower strip's east end, while run 050 had a quarter of the tracker in the bay and the lower strip.
+- All 72 bank read address registers gather in channel A at x 518 to 801, including those of banks 6 and 7, whose macros face the lower strip. That span lies inside the second macro column, so only the sets of banks 1, 4 and 7 lie within their own macro's width. They are left to the placer. On run 019's wide layout, fixing each set beside its macro cut the estimated power of its wires to the macro (``scripts/unit_wires.tcl``) from 28 to 7 uW, but the shared address logic then fanned out to eight places and the two sides together rose from 57 to 68 uW.
+- Hold repair put 83 buffers in front of the 72 read address pins (``B_ADDR``) of the two-port macros, 162 in front of their 72 write address pins (``A_ADDR``) and 118 in front of their 128 write data pins (``A_DIN``).
+- The rotation register sits in the lower strip under bank 7 (x 370 to 658), as planned, and the interpolator fills the lower strip around it, mostly between x 385 and 881, rather than the bay. Its product registers lie beside the rotation register, whose 80-bit output is the heaviest link of the block, and its adder tree at the notch's corner, so the sum crosses the right arm to the ``ec_ref`` registers, whose centroid lies about 860 um (Manhattan) from the adder tree's. Of the interpolator's 234 cells in the right arm, 194 sit near the right edge around the fixed ``ec_ref`` registers and 40 at the notch's corner.
+- The receive FIFO lies in the right arm at the notch's corner, right of and below the capture fence (the 5th to 95th percentiles of its cells span x 810 to 930 and y 822 to 947), rather than in the lower strip beside the fence.
+- The receive decimator lies below the FIFO along the notch's edge rather than at the notch's corner (x 828 to 1,008 and y 293 to 550), left of the three-level history's macro and below and left of the correlator's receive input registers. Its centroid lies about 500 um (Manhattan) from the FIFO's, against 1,050 um in run 050.
+- The transmit input registers stay in the right arm at (1,514, 696), towards the transmit ports on its right edge, while the transmit decimator sits at channel A's east end beside the write data registers, so the transmit sample crosses from the right arm to channel A.
+- About a fifth of the correlator leaves the right arm above the notch's height. Of its cells 9% lie in the bay's lower part (x 1,047 to 1,295, in the lower strip), 7% in the right column and 3% in the bay's east side beside the sequencer.
+- The three-level packing registers lie above the single-port macro at x 1,377 to 1,484, y 403 to 455, in front of its pins.
+- The sequencer lies mostly in the bay's upper east corner under bank 5 rather than in the right column (71% of its cells, at x 1,199 to 1,300 and y 1,253 to 1,378). The CSRs stand beside it in the right column, next to the tracker's integrator and delay register, and the APB slave sits under the top edge.
 
 Narrow floorplan (release 3.0)
 ------------------------------

@@ -1,1 +1,1 @@
-2bd2d92f20d05a24e0966f338a196066ee1ca75980fd668082f30f4a567f328a  eco.def of the release run 050, release 3.3 at commit a10c6ed (135 MHz and 115 MHz parts), the layout of run 049
+d943426d8da3fbb99a8643db3a090a0ba87b824be49710807a53c8706215d2d4  eco.def of the release run 053, release 3.4 at commit 8d15775 (135 MHz and 115 MHz parts), the layout of run 052

@@ -1,1 +1,1 @@
-fdea8e96be2629941bc7ffe35cbf6bb8dc354472e27f5b611c71eae8c6fd56c3  fill.tsv, the fill shapes of the release run 050, release 3.3 at commit a10c6ed, drawn by make fill on the layout that eco/base.sha256 names
+1696b47b5e6d526ae8d5221c4163f3376952db35829e748eb6fe9ce960764aa9  fill.tsv, the fill shapes of the release run 053, release 3.4 at commit 8d15775, drawn by make fill on the layout that eco/base.sha256 names

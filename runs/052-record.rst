@@ -4,8 +4,9 @@
 Run 052 is the layout of commit 9f05ab8, ``make eco THREADS=6`` from synthesis in the working build
 (``eco.def`` SHA-256 ``d943426d8da3...``, fill list ``1696b47b5e6d...``). Placement now takes out the buffers and
 inverters behind the tie cells and gives every constant pin a tie cell of its own before timing-driven placement
-(run 051). No tie cell of the logic has a buffer or inverter behind it any more, and the placed cells went from
-33,859 in 3.3 to 34,189. The ECO stage found nothing to repair in any scene.
+(run 051), whose repair then lets neighbouring pins share one again. In the final layout 224 tie cells drive the
+1,341 constant pins of registers and latches directly, at most eight pins each, with no buffer or inverter behind
+any of them, and the placed cells went from 33,859 in 3.3 to 34,189. The ECO stage found nothing to repair in any scene.
 
 Two attempts came first, each judged in minutes. A slew limit of 2.3 ns in the ECO stage found no violation,
 because the timer reads no slew on a constant net at any limit. ``repair_tie_fanout`` moved ahead of
