@@ -1,16 +1,114 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.3 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide, filled to the kit's density rules. Release 3.3 is signed off for the 115 MHz part. The 135 MHz part is not signed off in 3.3, because the locked bench test ``defaults`` fails at its period (section Changes in release 3.3). Every figure here is for the one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from the release run 050. Sign-off's own timing and power do not see the fill, and the figures given with the fill count it as grounded metal (section Fill). Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.4 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide, filled to the kit's density rules. Release 3.4 is signed off for both parts (section Changes in release 3.4). Every figure here is for the one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from the release run 053. Sign-off's own timing and power do not see the fill, and the figures given with the fill count it as grounded metal (section Fill). Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+
+Changes in release 3.4
+----------------------
+
+Release 3.4 mends the drift loop, for both speed grades, and is laid out again from synthesis on 3.3's floorplan, with the same outline, pins, macros and grid and with fill drawn as in 3.3. Every other cell may have moved. Both parts are signed off. The release run 053 gave SIGNOFF PASS for the 135 MHz and the 115 MHz part on the filled GDS, 30 checks each, and every own check passed. The layout meets both parts' timing, and every run of the locked bench passes at both periods, in RTL and in gate-level simulation of both netlists.
+
+For the chip:
+
+- Drift loop. The integrator keeps 16 fraction bits below the delay register's last bit, 48 bits in all, with ``I <- sat48(I + rnd(phi * 2^16, KI))`` and ``D <- clamp(D + rnd(phi, KP) + rnd(I_old, 16))`` (specification, section Drift tracker). 3.3's integrator had no fraction, so every update with ``|phi| < 2^(KI-1)`` was lost, and with the reset gains the reference could settle two or three phases above the echo after pull-in. Now the small updates add up and the reference settles on the echo's phase, and a residual of zero mean moves INTEG and DELAY only as a random walk. In the release run's test ``defaults`` the reference lay on its echo's phase in all five reads at 7.407 ns (2,176.8125 samples) and in four of five at 8.695 ns (888.1250 samples), the other one phase below, where the test allows 1/16 of a sample. INTEG reads ``I[47:16]``, so its units are unchanged, and the 16 fraction bits cannot be read. The loop keeps its 10 cycles, and LOOP keeps its fields and reset values.
+- ID. ID still reads 0xECA1_0002 and every register keeps 3.3's reset value, so software cannot tell 3.4 from 3.3 by any register.
+- Bench. The release runs the locked bench's twelve runs at each period. The lag test at the bench's default receive phase (``+test=lags``) and the drift test at +150 ppm are back among them, and ``defaults`` now runs after ``registers`` in one run and ends with the bias check on the same echo, where 3.3 ran ``defaults`` and ``bias`` as runs of their own. The bias check leaves INTEG at 0 (at -1 in the 115 MHz part's run) and DELAY where it was.
+- Ports and constraints. The ports and the budgets of both parts and of shift are 3.3's, and the constraints are unchanged. The hand-off SDCs are written again from the new layout, whose registers they name as references. ``make final-equivalence`` proves the final netlist equal to the RTL.
+- Outline, pins, macros and grid. Unchanged. ``make compare-releases`` rebuilds 3.3 from commit a10c6ed to its SHA-256 and finds the outline, the 154 pins, the nine macros and the grid equal, and ``rtl/`` and ``tb/`` different from 3.3's in the four files of the change alone (``rtl/drift_tracker.sv`` and three of the bench). No stage's file is held to 3.3's, and 4,010 of the 4,186 registers and latches moved (median 259 um), with 56 new and 36 gone.
+- Placement. Placement now takes out the buffers and inverters behind tie cells and gives every constant pin a tie cell of its own before timing-driven placement, whose repair then lets neighbouring pins share one again. In the final layout 224 tie cells drive the 1,341 constant pins of registers and latches, at most eight each, with no buffer or inverter behind any of them. In 3.3 seven tie cells reached those pins, five of them through 270 buffers and inverters. The first layout of 3.4's RTL grew such a tree again (run 051), and one of its buffers drove 0.40 pF, which left a 2.56 ns slew at a reset pin and failed sign-off's electrical check. As in 3.3 the capture and read registers are fixed and the site over the ``rx_fclk`` pin is kept free for its buffer, and the farthest read register again stands 25.3 um from its pin.
+- Abstract. The LEF equals 3.0's abstract in every line but its 1,102 lines of pin antenna figures and its note on fill (``make check-abstract``). The antenna figures follow the new wiring, so a chip-level antenna check must read the 3.4 LEF.
+- Masks and fill. Every mask is new. The fill is drawn as in 3.3, and each layer's global density is within 0.81 percentage point of 3.3's. The densities that the AFE must bring in the windows that reach into the notch are new. Metal4's window at (400, 0) um, which passed in 3.3, holds 24.71%, so the notch's part of it must now bring 0.59% (section Fill).
+- Scan chains. Stitched again from the new placement: eight chains over 4,114 registers, the integrator's 16 more than in 3.3, 514 on each but chains 3 and 7, which hold 515, with the two lockup latches and new first and last registers (section Test). ``make scan-shift`` shifts every chain of the final netlist in simulation, and all eight pass.
+- Spare cells. 560 spare cells in 35 groups, against 528 in 33, every one unused. The 70 spare flops hang on the ``clk_core`` tree and are on no chain, and every logic cell lies within 241.0 um of a group (230.5 um in 3.3).
+- Clock. ``clk_core``'s latest insertion is 1.850 ns and its skew 0.527 ns at the slow corner with the fill (1.632 and 0.435 ns in 3.3), and each SRAM's read registers are clocked 0.127 to 0.242 ns after it (0.073 to 0.188 ns). In sign-off's timing the mean insertion at the slow corner is 0.18 ns longer than in 3.3 on ``clk_core``, and 0.07 and 0.10 ns shorter on ``rx_fclk`` and ``clk_apb`` (section Clocks).
+- Timing. In sign-off, setup slack is +0.248 ns for the 135 MHz part at the slow corner and +0.872 ns for the 115 MHz part at the fast corner, and hold slack +0.075 ns in function and +0.125 ns in shift at the fast corner. With the fill counted as grounded metal, setup slack is +0.253 ns for the 135 MHz part and +0.943 ns for the 115 MHz part at the slow corner, and hold slack +0.120 ns in function and +0.128 ns in shift at the fast corner. On the mixes of filled and bare nets the worst are +0.230 and +0.923 ns setup and +0.074 and +0.127 ns hold. The 135 MHz part's worst path with the fill is an SRAM read, from bank 4's read data into its output register, and with the fill on the data nets alone it runs from the interpolator's tap 4 product into its sum. ``make hold-cells`` finds no delay cell on a functional reset path that only shift asks for.
+- Reset ports in test mode. The tester may change ``core_rst_n`` and ``rx_rst_n`` from 1.6 ns after the test clock's edge, 0.2 ns later than in 3.3, and ``apb_rst_n`` from 0.6 ns, 0.1 ns earlier, up to 10.2 ns as before (section Test). The start moved with the trees' mean insertion.
+- AFE margins. At least 0.939 ns setup and 0.531 ns hold beyond the 0.2 ns at the slow corner, and 0.876 and 0.729 ns at the fast one, with the fill (3.3: 0.996 and 0.422, 0.914 and 0.675); at least 0.918 and 0.531 ns, and 0.870 and 0.729 ns, on the mixes. The lanes lie within 4 ps of one another and within 7.2 ps across the AFE drivers.
+- Timing views. Liberty, SPEF, netlist and SDCs were written again, with the fill as grounded metal as in 3.3. Against 3.3's models, ``scripts/compare_models.py`` finds the same 863 tables, 224 of them on a new grid at the slow corner (120 at typical, 92 at fast), which are compared by their smallest entries, and all 256 arcs moved by 1 ps or more at each corner. The largest move is again on the scan ports, whose chains are new: ``scan_out[4]``'s clock to output is 947 ps longer at the slow corner and ``scan_in[5]``'s setup 383 ps longer. Among the functional ports, ``core_rst_n``'s setup fell by 772 ps against ``rx_fclk`` and grew by 675 ps against ``clk_apb``, ``rx_rst_n``'s fell by 485 ps against ``clk_core`` and by 275 ps against ``rx_fclk``, the APB inputs moved by up to 567 ps (``apb_paddr[10]``'s setup, shorter) and the APB outputs by up to 237 ps (``apb_prdata[23]``, shorter), ``tx_ref`` and ``tx_valid`` by up to 511 ps, ``ec_err`` and ``ec_err_valid`` by up to 313 ps and ``ec_ref`` by up to 167 ps. The AFE lanes' setup grew by 55 to 104 ps and their hold fell by 61 to 109 ps at the slow corner (37 to 49 and 41 to 53 ps at the fast), as their margins moved. ``clk_core``'s clock tree paths are longer at the slow corner, by 147 ps to the earliest register and 210 ps to the latest, while ``clk_apb``'s are shorter by 136 and 104 ps and ``rx_fclk``'s by 71 and 82 ps. 145 pin capacitances changed at the slow corner, 105 of them by 1 fF or more. The largest are on the scan inputs that 3.3 loaded most (``scan_in[1]`` from 67.4 to 11.3 fF, ``scan_in[2]`` from 64.5 to 14.1 fF), ``apb_pslverr`` (37.9 to 11.0 fF), ``apb_psel`` (16.1 to 35.6 fF) and ``clk_apb`` (85.6 to 69.1 fF), and ``core_rst_n`` fell from 18.7 to 4.6 fF. ``rx_fclk`` shows 4.37, 4.52 and 4.69 fF on its rising edge, within 0.11 fF of every lane. Model and flat timing agree within 12 ps. Each figure is the largest change anywhere in its table. The lists are ``signoff/reports/model_changes-053-slow.txt``, ``model_changes-053-typ.txt`` and ``model_changes-053-fast.txt``.
+- Power. Sign-off's workload power is 26.00 mW at 135 MHz and 22.13 mW at 115 MHz (3.3: 25.38 and 21.60 mW). The clock trees draw 0.36 and 0.31 mW more and the registers 0.18 and 0.15 mW more, the integrator's 16 new ones and four more spare flops among them (section Power). With the fill counted as grounded metal the same workload draws 26.52 and 22.57 mW, 1.98% more (``signoff/reports/power-135-053.txt``, ``power-115-053.txt``; 3.3: 25.88 and 22.02 mW). The static drop by sign-off is 0.07% and 0.06%, on VSS, against 0.19% and 0.16%.
+- ``rx_rst_n`` pulses. Any low pulse from 1 ns still acts as a reset. The widest pulse needed at a reset pin behind ``rx_rst_n`` is 0.376 ns at the slow corner and 0.163 ns at the fast one (3.3: 0.413 and 0.162 ns).
+
+.. list-table:: Release 3.3 (run 050) against release 3.4 (run 053)
+   :header-rows: 1
+
+   * - Figure
+     - 3.3, run 050
+     - 3.4, run 053
+   * - setup, 135 MHz part, slow / fast, sign-off
+     - +0.279 / +0.909 ns
+     - +0.248 / +0.872 ns
+   * - the same with the fill, worst of the three sets
+     - +0.174 / +0.909 ns
+     - +0.230 / +0.872 ns
+   * - setup, 115 MHz part, slow / fast, sign-off
+     - +0.980 / +0.909 ns
+     - +0.924 / +0.872 ns
+   * - the same with the fill, worst of the three sets
+     - +0.978 / +0.909 ns
+     - +0.923 / +0.872 ns
+   * - hold, func / shift, fast corner, sign-off
+     - +0.076 / +0.120 ns
+     - +0.075 / +0.125 ns
+   * - the same with the fill, worst of the three sets
+     - +0.062 / +0.102 ns
+     - +0.074 / +0.127 ns
+   * - ``clk_core`` insertion / skew, with the fill
+     - 1.632 / 0.435 ns
+     - 1.850 / 0.527 ns
+   * - mean insertion, ``clk_core`` / ``rx_fclk`` / ``clk_apb``, slow, sign-off
+     - 1.33 / 0.66 / 0.66 ns
+     - 1.51 / 0.58 / 0.56 ns
+   * - read clock offset (0 to 0.3 ns)
+     - +0.073 to +0.188 ns
+     - +0.127 to +0.242 ns
+   * - AFE lanes, least setup / hold beyond 0.2 ns, slow
+     - 0.996 / 0.422 ns; 0.973 / 0.422 ns on the mixes
+     - 0.939 / 0.531 ns; 0.918 / 0.531 ns on the mixes
+   * - AFE lanes, fast
+     - 0.914 / 0.675 ns; 0.907 / 0.675 ns on the mixes
+     - 0.876 / 0.729 ns; 0.870 / 0.729 ns on the mixes
+   * - largest move across the AFE drivers; lanes' spread
+     - 7.6 ps; 5 ps
+     - 7.2 ps; 4 ps
+   * - ``rx_fclk`` pin, rising, slow / typical / fast; lanes
+     - 4.56 / 4.69 / 4.85 fF, within 0.29 fF of the lanes
+     - 4.37 / 4.52 / 4.69 fF, within 0.11 fF of the lanes
+   * - model against flat timing, func and shift
+     - within 14 ps
+     - within 12 ps
+   * - workload power, 135 / 115 MHz, sign-off
+     - 25.38 / 21.60 mW
+     - 26.00 / 22.13 mW
+   * - the same with the fill as grounded metal
+     - 25.88 / 22.02 mW
+     - 26.52 / 22.57 mW
+   * - IR drop, 135 / 115 MHz
+     - 0.19% / 0.16%
+     - 0.07% / 0.06%
+   * - shortest acting ``rx_rst_n`` pulse, slow / fast
+     - 0.413 / 0.162 ns
+     - 0.376 / 0.163 ns
+   * - reset ports' window in test mode
+     - from 1.4 ns (``apb_rst_n`` 0.7 ns) to 10.2 ns
+     - from 1.6 ns (``apb_rst_n`` 0.6 ns) to 10.2 ns
+   * - constant pins of registers and latches
+     - 1,341 on seven tie cells, 270 buffers and inverters behind five
+     - 1,341 on 224 tie cells, at most eight each, none behind
+   * - scan chains; registers on them
+     - eight; 4,098
+     - eight; 4,114
+   * - spare cells; placed instances
+     - 528 in 33 groups; 33,859
+     - 560 in 35 groups; 34,189
 
 Changes in release 3.3
 ----------------------
 
-Release 3.3 corrects two faults of the function, for both speed grades, and is laid out again from synthesis on 3.2's floorplan, with the same outline, pins, macros and grid and with fill drawn as in 3.2. Every other cell may have moved. The layout meets both parts' timing. The 135 MHz part is not signed off in 3.3: at 7.407 ns the locked bench test ``defaults`` finds the reference two phases (0.125 sample) above the echo, where the test allows 1/16 of a sample, and the same run fails in gate-level simulation of both netlists, so coverage and mutants take no figure for that part. The RTL matches the bench's model in every reference of that run, and the cause is the drift loop's dead band described below.
+Release 3.3 corrects two faults of the function, for both speed grades, and is laid out again from synthesis on 3.2's floorplan, with the same outline, pins, macros and grid and with fill drawn as in 3.2. Every other cell may have moved. The layout meets both parts' timing. The 135 MHz part was not signed off in 3.3, because the locked bench test ``defaults`` failed at its period, with the reference two phases above the echo. Release 3.4 mends the drift loop that caused it (section Changes in release 3.4).
 
 For the chip:
 
-- Drift loop. Both shifts of the loop update round to nearest, halves up (specification, section Drift tracker). Up to 3.2 they rounded towards minus infinity, so a residual of zero mean drove the integrator down and ``ec_ref`` settled about 0.6 sample below the echo. Now such a residual moves neither the integrator nor DELAY. The loop keeps its 10 cycles, and LOOP keeps its fields and reset values. The rounding leaves the integrator a dead band of ``|phi| < 2^(KI-1)``, so with the reset gains the reference can settle two or three phases (0.125 or 0.1875 sample) above the echo after pull-in. The bench finds this in 11 of 16 runs of ``defaults`` over seeds 1 to 8 at the two periods, and the 115 MHz part's sign-off run is one that passes.
+- Drift loop. Both shifts of the loop update round to nearest, halves up (specification, section Drift tracker). Up to 3.2 they rounded towards minus infinity, so a residual of zero mean drove the integrator down and ``ec_ref`` settled about 0.6 sample below the echo. Now such a residual moves neither the integrator nor DELAY. The loop keeps its 10 cycles, and LOOP keeps its fields and reset values.
 - QUAL. The reset value is 128, which asks for a peak-to-mean ratio of 8 over a full sweep (specification, section Qualification). At 3.2's 64 it asked for 16, which a clean echo does not reach. Software that writes QUAL sees no change. ID still reads 0xECA1_0002, so QUAL's value after reset is what tells 3.3 from 3.2.
 - Ports and constraints. The ports and the budgets of both parts and of shift are 3.2's. The hand-off SDCs are written again from the new layout, whose registers they name as references. ``make final-equivalence`` proves the final netlist equal to the RTL.
 - Outline, pins, macros and grid. Unchanged. ``make compare-releases`` rebuilds 3.2 from commit 7e4cb6a to its SHA-256 and finds the outline, the 154 pins, the nine macros and the grid equal, and ``rtl/`` and ``tb/`` different from 3.2's in the five files of the change alone. No stage's file is held to 3.2's, and 4,121 of the 4,166 registers and latches moved (median 119 um).
@@ -353,7 +451,7 @@ Fill
 
 From release 3.2 the block carries its own fill, drawn to the kit's rules on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (specification, section Fill (release 3.2)). It lives in the GDS alone, as boxes on each layer's filler datatype (22) in the top cell, and the L is drawn on prBoundary (189/0) so that the kit's density rules measure over the block's own area. The database, DEF and LEF have no fill.
 
-.. list-table:: Global density over the L on the final GDS (``make density-report``, run 050; before fill, the fill stage's own figure)
+.. list-table:: Global density over the L on the final GDS (``make density-report``, run 053; before fill, the fill stage's own figure)
    :header-rows: 1
 
    * - Layer
@@ -362,31 +460,31 @@ From release 3.2 the block carries its own fill, drawn to the kit's rules on Act
      - Rule
    * - Activ
      - 34.2%
-     - 35.23%
+     - 35.26%
      - 35% to 55%
    * - GatPoly
      - 23.9%
-     - 23.93%
+     - 23.89%
      - at least 15%
    * - Metal1
-     - 26.4%
-     - 41.90%
+     - 26.5%
+     - 41.55%
      - 35% to 60%
    * - Metal2
      - 16.2%
-     - 39.04%
+     - 38.82%
      - 35% to 60%
    * - Metal3
-     - 18.9%
-     - 41.99%
+     - 18.8%
+     - 41.88%
      - 35% to 60%
    * - Metal4
-     - 17.8%
-     - 44.30%
+     - 17.7%
+     - 44.02%
      - 35% to 60%
    * - Metal5
-     - 11.2%
-     - 51.51%
+     - 11.4%
+     - 50.70%
      - 35% to 60%
    * - TopMetal1
      - 5.8%
@@ -397,7 +495,7 @@ From release 3.2 the block carries its own fill, drawn to the kit's rules on Act
      - 0%
      - 25% to 70%, the chip's
 
-On release 3.2's GDS the kit's density deck and ``make density-report`` agreed within 0.03% on every layer.
+On release 3.4's GDS, as on 3.2's, the kit's density deck and ``make density-report`` agree within 0.03% on every layer.
 
 What the chip must do:
 
@@ -406,7 +504,7 @@ What the chip must do:
 - At the outline the block's fill keeps at least the kit's distance from fill to another block's drawn shapes: 0.6 um on the metals (MFil.c is 0.42 um), 1.1 um on Activ and GatPoly (AFil.c, GFil.d) and 3 um on TopMetal1 (TM1Fil.c). The AFE's fill and the chip's must keep the same distances from our shapes at the edge: the AFE pins are Metal2 shapes that reach the notch's upper edge, and our TopMetal1 straps end 1.64 um above it.
 - The kit's density windows (800 um, stepping 400 um from the lower left of our bounding box) that reach into the notch count it as empty at the block level, and the two nearest the notch's corner can never reach 25% from the block alone. With the AFE in place they must be judged on the chip. Over its part of each such window the AFE must bring the density in the table to reach 25%; every window inside the L passes.
 
-.. list-table:: Windows that reach into the notch and fall short at the block level: density over the window with the notch empty, the L's share of the window, and the density that the notch's part must bring (``make density-report``, run 050)
+.. list-table:: Windows that reach into the notch and fall short at the block level: density over the window with the notch empty, the L's share of the window, and the density that the notch's part must bring (``make density-report``, run 053)
    :header-rows: 1
 
    * - Window's lower left
@@ -427,26 +525,26 @@ What the chip must do:
      - 0.00%, 25.01%
    * - (0, 400) um
      - 28.1%
-     - 9.05%, 22.19%
-     - 12.76%, 17.03%
-     - 14.58%, 14.50%
-     - 14.31%, 14.87%
-     - 16.66%, 11.61%
-     - 15.41%, 13.35%
+     - 9.62%, 21.40%
+     - 12.29%, 17.68%
+     - 11.42%, 18.89%
+     - 11.83%, 18.32%
+     - 14.38%, 14.77%
+     - 12.05%, 18.02%
    * - (400, 0) um
      - 50.0%
-     - 16.58%, 16.85%
-     - 22.42%, 5.17%
-     - 21.14%, 7.72%
-     - 21.72%, 6.56%
-     - passes
+     - 16.58%, 16.86%
+     - 22.41%, 5.18%
+     - 21.27%, 7.47%
+     - 22.10%, 5.80%
+     - 24.71%, 0.59%
      - passes
    * - (400, 400) um
      - 64.1%
-     - 22.07%, 8.15%
+     - 22.58%, 6.73%
      - passes
-     - 22.78%, 6.19%
-     - 23.30%, 4.72%
+     - 20.33%, 13.00%
+     - 21.33%, 10.22%
      - passes
      - passes
 
@@ -455,9 +553,9 @@ Timing sees the fill as follows. Sign-off extracts from the database and does no
 AFE window
 ----------
 
-Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts, and for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving ``rx_fclk`` and the six lanes. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, under the constraints' ``sg13g2_buf_4`` and under the two ends of the range, from ``make check-routed`` on the filled layout of the release run 050, with the fill counted as grounded metal, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). The two parts agree to the picosecond, so one table serves both at each corner. On the mixes of filled and bare nets the lanes keep at least 0.973 / 0.422 ns at the slow corner and 0.907 / 0.675 ns at the fast (``make fill-timing``).
+Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's window at both corners, for both parts, and for any AFE driver from the kit's ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the same cell driving ``rx_fclk`` and the six lanes. The tables give the slack beyond that margin, on the worse of the rising- and falling-edge captures of each lane, under the constraints' ``sg13g2_buf_4`` and under the two ends of the range, from ``make check-routed`` on the filled layout of the release run 053, with the fill counted as grounded metal, each part under its own constraints (``signoff/reports/afe_margins_135.txt`` and ``afe_margins_115.txt``). The two parts agree to the picosecond, so one table serves both at each corner. On the mixes of filled and bare nets the lanes keep at least 0.918 / 0.531 ns at the slow corner and 0.870 / 0.729 ns at the fast (``make fill-timing``).
 
-.. list-table:: Both parts, slow corner (run 050, with the fill as grounded metal), ns beyond the 0.2 ns, setup / hold
+.. list-table:: Both parts, slow corner (run 053, with the fill as grounded metal), ns beyond the 0.2 ns, setup / hold
    :header-rows: 1
 
    * - Lane
@@ -465,31 +563,31 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - ``sg13g2_buf_1``
      - ``sg13g2_buf_16``
    * - ``afe_data[0]``
-     - 1.000 / 0.432
-     - 0.996 / 0.426
-     - 1.005 / 0.439
+     - 0.943 / 0.540
+     - 0.939 / 0.535
+     - 0.949 / 0.547
    * - ``afe_data[1]``
-     - 1.000 / 0.431
-     - 0.996 / 0.425
-     - 1.006 / 0.438
+     - 0.945 / 0.539
+     - 0.940 / 0.534
+     - 0.950 / 0.546
    * - ``afe_data[2]``
-     - 1.003 / 0.430
-     - 0.999 / 0.424
-     - 1.008 / 0.438
+     - 0.946 / 0.538
+     - 0.942 / 0.533
+     - 0.952 / 0.545
    * - ``afe_data[3]``
-     - 1.001 / 0.431
-     - 0.997 / 0.425
-     - 1.006 / 0.439
+     - 0.944 / 0.539
+     - 0.940 / 0.534
+     - 0.950 / 0.546
    * - ``afe_data[4]``
-     - 1.002 / 0.430
-     - 0.997 / 0.425
-     - 1.007 / 0.438
+     - 0.944 / 0.538
+     - 0.939 / 0.534
+     - 0.950 / 0.545
    * - ``afe_data[5]``
-     - 1.004 / 0.429
-     - 1.001 / 0.422
-     - 1.009 / 0.436
+     - 0.947 / 0.537
+     - 0.943 / 0.531
+     - 0.952 / 0.544
 
-.. list-table:: Both parts, fast corner (run 050, with the fill as grounded metal), ns beyond the 0.2 ns, setup / hold
+.. list-table:: Both parts, fast corner (run 053, with the fill as grounded metal), ns beyond the 0.2 ns, setup / hold
    :header-rows: 1
 
    * - Lane
@@ -497,31 +595,31 @@ Every lane keeps the required 0.2 ns of setup and hold margin inside the AFE's w
      - ``sg13g2_buf_1``
      - ``sg13g2_buf_16``
    * - ``afe_data[0]``
-     - 0.916 / 0.679
-     - 0.914 / 0.677
-     - 0.918 / 0.681
+     - 0.878 / 0.732
+     - 0.876 / 0.730
+     - 0.880 / 0.735
    * - ``afe_data[1]``
-     - 0.915 / 0.679
-     - 0.914 / 0.676
-     - 0.918 / 0.681
+     - 0.879 / 0.732
+     - 0.877 / 0.730
+     - 0.881 / 0.735
    * - ``afe_data[2]``
-     - 0.917 / 0.679
-     - 0.915 / 0.676
-     - 0.919 / 0.681
+     - 0.879 / 0.732
+     - 0.877 / 0.730
+     - 0.881 / 0.735
    * - ``afe_data[3]``
-     - 0.916 / 0.679
-     - 0.915 / 0.676
-     - 0.918 / 0.681
+     - 0.878 / 0.732
+     - 0.876 / 0.730
+     - 0.880 / 0.735
    * - ``afe_data[4]``
-     - 0.917 / 0.678
-     - 0.915 / 0.676
-     - 0.919 / 0.681
+     - 0.878 / 0.732
+     - 0.876 / 0.730
+     - 0.880 / 0.734
    * - ``afe_data[5]``
-     - 0.917 / 0.678
-     - 0.916 / 0.675
-     - 0.920 / 0.680
+     - 0.879 / 0.731
+     - 0.878 / 0.729
+     - 0.881 / 0.734
 
-The window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. Under every driver the six lanes lie within 5 ps of one another on each side at each corner (5 ps on the setup side under ``sg13g2_buf_1`` at the slow corner, 1 to 4 ps elsewhere), and each lane's margins under ``sg13g2_buf_1`` and ``sg13g2_buf_16`` lie within 7.6 ps of those under ``sg13g2_buf_4`` (within 2.5 ps at the fast corner). ``make check-routed`` fails a lane under 0, lanes spread over more than 5 ps, or a margin at either end of the range more than 10 ps from the constraints' driver's. Each lane's input buffer, and from 3.1 the clock's, is an ``sg13g2_buf_4`` fixed on the capture fence's first row right above its pin, so every one of the seven pins shows the same load (section Changes in release 3.1). From 3.3 placement also fixes each lane's two capture registers above its buffer, the rising-edge one in the fence's second row and the falling-edge one in its third, in lane order, and keeps the site over the ``rx_fclk`` pin free for the clock's buffer. The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
+The window is stated against each edge of ``rx_fclk``, so at 135 MHz the maximum input delay and the half period shrink together and the margin stays what the capture path makes it. Under every driver the six lanes lie within 4 ps of one another on each side at each corner (3 to 4 ps at the slow corner, 1 to 2 ps at the fast), and each lane's margins under ``sg13g2_buf_1`` and ``sg13g2_buf_16`` lie within 7.2 ps of those under ``sg13g2_buf_4`` (within 2.5 ps at the fast corner). ``make check-routed`` fails a lane under 0, lanes spread over more than 5 ps, or a margin at either end of the range more than 10 ps from the constraints' driver's. Each lane's input buffer, and from 3.1 the clock's, is an ``sg13g2_buf_4`` fixed on the capture fence's first row right above its pin, so every one of the seven pins shows the same load (section Changes in release 3.1). From 3.3 placement also fixes each lane's two capture registers above its buffer, the rising-edge one in the fence's second row and the falling-edge one in its third, in lane order, and keeps the site over the ``rx_fclk`` pin free for the clock's buffer. The six rising-edge capture registers share one leaf of the ``rx_fclk`` tree and the six falling-edge ones one inverter.
 
 Against 3.0 the lanes have 97 ps more setup and 130 ps less hold margin at the slow corner (at least 0.935 and 0.511 ns against 0.838 and 0.641 ns), and 42 ps more setup and 55 ps less hold at the fast one (0.882 and 0.715 ns against 0.840 and 0.770 ns). The clock's new input buffer delays the capture clock, by 130 ps on the rising-edge captures and 107 ps on the falling-edge ones at the slow corner, since the buffer passes a rising edge more slowly into its 130 fF. In 3.0 the AFE's driver carried that load itself: with an ``sg13g2_buf_1`` driving clock and lanes, the least hold margin fell to 0.082 ns at the slow corner, and with an ``sg13g2_buf_16`` the least setup margin to 0.708 ns, so 3.0's table held for the constraints' driver alone.
 
@@ -530,7 +628,7 @@ How it was measured. ``scripts/afe_margins.tcl`` times the final DEF in OpenROAD
 Clocks
 ------
 
-The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 050, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
+The insertion delays below are the mean arrival at each clock's registers, from sign-off's timing of run 053, for the chip's tree to balance against. They are the same for both parts. The models in the timing views give the earliest and latest arrival too.
 
 .. list-table::
    :header-rows: 1
@@ -540,21 +638,21 @@ The insertion delays below are the mean arrival at each clock's registers, from 
      - Sinks
      - Notes
    * - ``clk_core``
-     - 1.33 / 0.85 / 0.58 ns
-     - 3,947 registers (66 of them spare flops) and 17 SRAM clock pins
-     - latest 1.632 ns at the slow corner, skew 0.435 ns over every sink, SRAM clock pins included, with the fill
+     - 1.51 / 0.96 / 0.65 ns
+     - 3,967 registers (70 of them spare flops) and 17 SRAM clock pins
+     - latest 1.850 ns at the slow corner, skew 0.527 ns over every sink, SRAM clock pins included, with the fill
    * - ``rx_fclk``
-     - 0.66 / 0.41 / 0.28 ns
+     - 0.58 / 0.37 / 0.25 ns
      - capture fence and FIFO write side
      - 0.48 / 0.30 / 0.20 ns in 3.0; from 3.1 the port drives one fixed ``sg13g2_buf_4``
    * - ``clk_apb``
-     - 0.66 / 0.42 / 0.28 ns
+     - 0.56 / 0.35 / 0.23 ns
      - APB slave
      -
 
-The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (1,584.5, 975.2) um, on the right edge where the arms meet as in every release. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (the timing models of run 050). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. The SRAMs are the earliest ``clk_core`` sinks (1.197 to 1.330 ns at the slow corner with the fill, ``make check-routed``), and each macro's read registers are clocked 0.07 to 0.19 ns after it (specification, section Narrow floorplan). Only the slew at the pin changes them, and the timing models give their tree delays against that slew. From 3.3 placement fixes every read register within 12 um of its macro's read-data pin's column, and the farthest stands 25.3 um from its pin. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
+The ``clk_core`` port drives a single cell, the root of the tree: an ``sg13g2_buf_16`` fixed beside the pin, at (1,584.5, 975.2) um, on the right edge where the arms meet as in every release. With its short wire the port's load is 17 fF at the slow corner, 18 fF at typical and 19 fF at fast (the timing models of run 053). The chip's clock driver thus sees one small load that no change of placement can move, and the insertion delays above already include the root. The SRAMs' clock pins lie at 1.322 to 1.489 ns at the slow corner with the fill, the correlator's history macro earliest of all ``clk_core`` sinks (``make check-routed``), and each macro's read registers are clocked 0.13 to 0.24 ns after it (specification, section Narrow floorplan). Only the slew at the pin changes them, and the timing models give their tree delays against that slew. From 3.3 placement fixes every read register within 12 um of its macro's read-data pin's column, and the farthest stands 25.3 um from its pin. Release 1.0 had no fixed root, and the tree builder chose where the tree began. In its release run 014 the first buffer happened to stand about 40 um from the pin and the port drove 21 to 22 fF, but in run 007 it stood about 840 um away and the port drove 96 fF at typical.
 
-From release 3.1 the ``rx_fclk`` port also drives a single cell, ``clkbuf_rx_fclk_input``, an ``sg13g2_buf_4`` fixed on the capture fence's first row over the pin, at (741.60, 979.02) um, exactly as each lane's input buffer stands over its own pin. The pin shows 4.56, 4.69 and 4.85 fF on its rising edge in the slow, typical and fast models of run 050, against 4.27 to 4.45, 4.43 to 4.59 and 4.62 to 4.76 fF on the lanes and 126.0, 127.1 and 129.3 fF on ``rx_fclk`` in 3.0, when the port drove the seven buffers of its tree's first level over 42 fF of wire. The AFE's clock driver therefore sees the load that its data drivers see, and its delay tracks theirs (section AFE window). The buffer adds its delay to the tree, which is why the mean insertion grew by 0.12 ns at the slow corner in 3.1. The insertion delays above include it.
+From release 3.1 the ``rx_fclk`` port also drives a single cell, ``clkbuf_rx_fclk_input``, an ``sg13g2_buf_4`` fixed on the capture fence's first row over the pin, at (741.60, 979.02) um, exactly as each lane's input buffer stands over its own pin. The pin shows 4.37, 4.52 and 4.69 fF on its rising edge in the slow, typical and fast models of run 053, against 4.26 to 4.48, 4.42 to 4.62 and 4.61 to 4.78 fF on the lanes and 126.0, 127.1 and 129.3 fF on ``rx_fclk`` in 3.0, when the port drove the seven buffers of its tree's first level over 42 fF of wire. The AFE's clock driver therefore sees the load that its data drivers see, and its delay tracks theirs (section AFE window). The buffer adds its delay to the tree, which is why the mean insertion grew by 0.12 ns at the slow corner in 3.1. The insertion delays above include it.
 
 In shift each clock port carries its own 40 ns test clock, and the insertion delays are those above.
 
@@ -619,9 +717,9 @@ Each model is written from its own corner's SPEF, in a session with only that co
 
 Scan shift has models of its own from 3.1, at the slow and the fast corner, each written in a session of its own under the shift constraints. Shift's false paths into the scan flops' functional ``D`` pins end in ``-to``, which the model writer leaves out, so the shift sessions disable the flops' ``D`` checks before the model is written; the shift model therefore has no arc into a ``D`` pin, which shift never samples. Time it with ``dalry_eca_shift.sdc``.
 
-``make check-views`` compares each model with flat timing of the final layout at its corner, the functional ones under the 135 MHz part's constraints and the shift ones under the shift constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and the mode's constraints. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by the arrival, late for ``-max`` and early for ``-min``, of the budget's clock edge at that register. Both then report the worst setup and hold slack from or to the ports of every interface (26 in func, 32 in shift), and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 050's layout.
+``make check-views`` compares each model with flat timing of the final layout at its corner, the functional ones under the 135 MHz part's constraints and the shift ones under the shift constraints. ``scripts/compare_views.tcl`` runs two sessions. The flat one reads the final layout, that corner's SPEF and the mode's constraints. The other places the model as one cell in a wrapper and applies the flat session's constraints to it, with each budget that counts from a reference register moved by the arrival, late for ``-max`` and early for ``-min``, of the budget's clock edge at that register. Both then report the worst setup and hold slack from or to the ports of every interface (26 in func, 32 in shift), and the nominal insertion of each clock, the constraints' port driver included. A figure may differ by at most 25 ps. The table gives model minus flat for each group of ports, the largest difference in the group, from ``make check-views`` on run 053's layout.
 
-.. list-table:: Model minus flat timing, run 050, ps (setup / hold; insertion earliest / latest)
+.. list-table:: Model minus flat timing, run 053, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
 
    * - Ports or clock
@@ -633,61 +731,61 @@ Scan shift has models of its own from 3.1, at the slow and the fast corner, each
      - 0 / 0
      - 0 / 0
    * - ``tx_ref[0]``, ``tx_ref[9]``, ``tx_valid``
-     - +1 / -2
-     - +1 / -2
+     - +2 / -2
+     - +1 / -1
      - +1 / -1
    * - ``ec_err[0]``, ``ec_err[11]``, ``ec_err_valid``
-     - +2 / -2
-     - +2 / -2
      - +1 / -2
+     - +1 / -1
+     - +1 / -1
    * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid`` (clock to output)
      - -3 / +2
-     - -2 / +2
+     - -2 / +1
      - -2 / +1
    * - APB inputs (``apb_psel``, ``apb_penable``, ``apb_pwrite``, two address and two write data bits)
-     - +10 / -11
-     - +9 / -10
-     - +9 / -10
+     - +8 / -9
+     - +7 / -8
+     - +7 / -7
    * - APB outputs (``apb_prdata[0]``, ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr``)
-     - -14 / +11
-     - -12 / +10
-     - -11 / +9
+     - -12 / +9
+     - -9 / +7
+     - -8 / +7
    * - ``clk_core`` insertion
-     - +2 / +2
-     - +2 / +1
-     - +2 / +1
+     - +2 / +3
+     - +1 / +2
+     - +1 / +1
    * - ``rx_fclk`` insertion
      - 0 / 0
      - 0 / 0
      - 0 / 0
    * - ``clk_apb`` insertion
-     - +10 / +11
-     - +10 / +10
-     - +10 / +10
+     - +9 / +11
+     - +7 / +9
+     - +7 / +7
 
-.. list-table:: Model minus flat timing in shift, run 050, ps (setup / hold; insertion earliest / latest)
+.. list-table:: Model minus flat timing in shift, run 053, ps (setup / hold; insertion earliest / latest)
    :header-rows: 1
 
    * - Ports or clock
      - Slow
      - Fast
    * - ``scan_in[7:0]``
-     - -6 / +5
-     - -4 / +3
+     - +3 / -3
+     - +1 / -1
    * - ``scan_out[7:0]`` (clock to output)
-     - -14 / +10
      - -10 / +8
+     - -7 / +6
    * - ``ec_err_valid``, ``apb_psel`` (into clock gates)
-     - +6 / -9
-     - +6 / -8
+     - +2 / -5
+     - +2 / -4
    * - ``ec_ref[0]``, ``ec_ref[15]``, ``ec_ref_valid``, APB outputs (clock to output)
-     - -14 / +11
-     - -11 / +9
+     - -12 / +9
+     - -8 / +7
    * - ``test_clk_core``, ``test_rx_fclk``, ``test_clk_apb`` insertion
-     - +2 / +2, 0 / 0, +10 / +11
-     - +2 / +1, 0 / 0, +10 / +10
+     - +2 / +3, 0 / 0, +9 / +11
+     - +1 / +1, 0 / 0, +7 / +7
 
-Every figure is within 25 ps, and all within 14 ps. In 3.0 the AFE lanes and ``rx_fclk``'s insertion differed by 14 to 17 ps, and the cause is now measured. ``compare_views.tcl`` splits each clock's insertion at the block's pin into the arrival there, which is the constraints' driving cell's delay, and the tree behind it. On 3.0 the tree differed by 3 ps at most, and the pin by 14 ps at the slow corner, 15 at the typical and 16 at the fast (flat 0.141 ns against the model's 0.154 ns at the slow corner, the edge at the pin within 2 ps). The model states the port as a lumped 126 fF pin capacitance, which the driving cell charges whole. In flat timing the port's wire, reduced to 8.4 fF, 174 ohm and 117.6 fF, shields most of that load behind its resistance. Timed flat with the net's 126 fF lumped at the pin and no wire delay, the driver gives 0.154 ns, the model's figure. ``clk_apb``'s pin shows the same effect, 10 to 11 ps on run 050's layout, where it carries 86 fF at the slow corner (4 to 5 ps at 50 fF on 3.1), and ``clk_core``'s 17 fF at most 1 ps. On 3.1 the pin shows 4.2 fF and the pin part differs by nothing at any corner, and the lanes agree to the picosecond. The flat figures, with the model's beside them and the split of each clock, are in ``timing_views.txt`` in the views folder.
+Every figure is within 25 ps, and all within 12 ps. In 3.0 the AFE lanes and ``rx_fclk``'s insertion differed by 14 to 17 ps, and the cause is now measured. ``compare_views.tcl`` splits each clock's insertion at the block's pin into the arrival there, which is the constraints' driving cell's delay, and the tree behind it. On 3.0 the tree differed by 3 ps at most, and the pin by 14 ps at the slow corner, 15 at the typical and 16 at the fast (flat 0.141 ns against the model's 0.154 ns at the slow corner, the edge at the pin within 2 ps). The model states the port as a lumped 126 fF pin capacitance, which the driving cell charges whole. In flat timing the port's wire, reduced to 8.4 fF, 174 ohm and 117.6 fF, shields most of that load behind its resistance. Timed flat with the net's 126 fF lumped at the pin and no wire delay, the driver gives 0.154 ns, the model's figure. ``clk_apb``'s pin shows the same effect, 7 to 8 ps on run 053's layout, where it carries 69 fF at the slow corner (10 to 11 ps at 86 fF on 3.3, 4 to 5 ps at 50 fF on 3.1), and ``clk_core``'s 17 fF at most 1 ps. On 3.1 the pin shows 4.2 fF and the pin part differs by nothing at any corner, and the lanes agree to the picosecond. The flat figures, with the model's beside them and the split of each clock, are in ``timing_views.txt`` in the views folder.
 
 A flip-flop's insertion is counted on the edge that it acts on, on both sides. Behind the falling-edge capture's inverter a flip-flop acts on the rise that ``rx_fclk``'s falling edge makes, so its arrival is counted from that edge, and the model gives those registers in its clock tree paths from the pin's fall. On 3.1 they are the earliest ``rx_fclk`` sinks, since the input buffer passes a fall faster than a rise. The comparison read only the paths from the pin's rise at first, and then put the model's earliest insertion 2 to 10 ps later than flat timing's. Latches are counted on the earlier of their two edges. A budget on the falling edge, such as ``scan_in[0]``'s in shift against the ``test_rx_fclk`` tree, counts from the falling edge's arrival at its reference register; the comparison first took the rising edge's, which on 3.1 put 52 ps between model and flat, since the buffer's rise and fall differ.
 
@@ -695,7 +793,7 @@ The insertion is compared over every register clock pin that the model counts, l
 
 Models written from the router's nominal SPEF missed flat timing by up to 210 ps (``ec_ref[0]`` clock to output, slow corner, on the layout of run 005), which is why the views now come from OpenRCX. ``make check-views-fails`` shows the check failing on a wrong view: the slow model timed at the fast corner misses all 58 figures (run 043's layout; 51 on run 032's).
 
-``make check-views`` also holds ``rx_fclk``'s pin capacitance within 1 fF of every lane's, on both edges, in each functional model (``scripts/check_pin_capacitance.py``), and ``make check-views-fails`` shows it failing on a model whose ``rx_fclk`` shows 1.2 fF more than a lane and on one without the pin. On run 050's models:
+``make check-views`` also holds ``rx_fclk``'s pin capacitance within 1 fF of every lane's, on both edges, in each functional model (``scripts/check_pin_capacitance.py``), and ``make check-views-fails`` shows it failing on a model whose ``rx_fclk`` shows 1.2 fF more than a lane and on one without the pin. On run 053's models:
 
 .. list-table:: Pin capacitance, fF, rise / fall (3.0: ``rx_fclk`` 126.0, 127.1 and 129.3 fF)
    :header-rows: 1
@@ -705,17 +803,17 @@ Models written from the router's nominal SPEF missed flat timing by up to 210 ps
      - lanes, least to largest
      - largest difference
    * - slow
-     - 4.56 / 4.23
-     - 4.27 to 4.45 / 3.94 to 4.12
-     - 0.29
+     - 4.37 / 4.04
+     - 4.26 to 4.48 / 3.93 to 4.15
+     - 0.11
    * - typical
-     - 4.69 / 4.38
-     - 4.43 to 4.59 / 4.12 to 4.28
-     - 0.26
+     - 4.52 / 4.20
+     - 4.42 to 4.62 / 4.11 to 4.31
+     - 0.10
    * - fast
-     - 4.85 / 4.61
-     - 4.62 to 4.76 / 4.38 to 4.52
-     - 0.23
+     - 4.69 / 4.46
+     - 4.61 to 4.78 / 4.37 to 4.54
+     - 0.09
 
 Not compared: the typical corner in shift, which has no model; the reset inputs, which are bounded by ``set_max_delay`` with ``-through`` and which the models leave out; ``test_mode`` and ``scan_en``, which the shift constraints hold by case analysis, so that neither side has a path; minimum pulse width and period; the 115 MHz part's constraints; and any timer but OpenSTA. The router warns that the model leaves out exceptions with ``-through`` or ``-to``. In the functional constraints they are the crossings between clocks and the scan flops' unsampled inputs, and none of the compared port figures shows an effect.
 
@@ -724,14 +822,14 @@ Resets
 
 The three reset ports are asynchronous and active low. Each is asserted at once and released inside the block through its own two-register synchronizer, so a release needs no timing against any clock. The minimum low times are 100 ns for ``core_rst_n``, 40 ns for ``rx_rst_n`` and 60 ns for ``apb_rst_n``, the same for both parts, and the resets may be asserted and released in any order, alone or together. The specification (section Resets) states what each reset alone clears: ``core_rst_n`` clears the core and every register and makes each APB access end with ``apb_pslverr``, ``rx_rst_n`` clears the capture and the FIFO and leaves tracking running, and ``apb_rst_n`` clears the APB slave and leaves every register. At power-up, hold all three low together for 100 ns with every clock running.
 
-From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 3.3 layout. On run 050's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.413 ns at the slow corner, at the catch on ``clk_core`` (``u_rx_reset_catch.stage`` and ``u_rx_reset_catch.release_n``), and 0.162 ns at the fast one, at the FIFO write side's synchronizer (``u_rx_reset.release_n``), under each part's constraints alike (0.387 and 0.161 ns in 3.2, 0.469 and 0.188 ns in 2.0). The catch on ``clk_core`` (``u_rx_reset_catch``) falls 0.20 ns before the write side at the slow corner and 0.08 ns before it at the fast one, so the order that the specification's section Resets relies on holds. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
+From release 1.2 an ``rx_rst_n`` pulse shorter than 40 ns is not lost: any low pulse from 1 ns does what a reset of the specified length does, and one slip is reported when the FIFO restarts. The 1 ns still holds on the 3.4 layout. On run 053's layout ``make reset-pulse`` finds the widest pulse needed at any reset pin behind ``rx_rst_n`` to be 0.376 ns at the slow corner and 0.163 ns at the fast one, both at the catch on ``clk_core`` (``u_rx_reset_catch.stage`` and ``u_rx_reset_catch.release_n``), under each part's constraints alike (0.413 and 0.162 ns in 3.3, 0.469 and 0.188 ns in 2.0). The catch on ``clk_core`` (``u_rx_reset_catch``) falls 0.21 ns before the FIFO write side's synchronizer (``u_rx_reset``) at the slow corner and 0.08 ns before it at the fast one, so the order that the specification's section Resets relies on holds. When ``rx_rst_n`` and ``core_rst_n`` are released together, a slip is reported if ``rx_rst_n`` rises one core period or more after ``core_rst_n``, none if it rises one core period or more before it, and either in between. The core period is that of the part.
 
 Test
 ----
 
 ``test_mode`` is static: 0 in operation and 1 in test, where it passes each reset port straight to its registers. With ``scan_en`` high the SRAM enables are held off and the eight chains shift, ``scan_in[i]`` to ``scan_out[i]``, with the same 25 MHz test clock on all three clock ports. Test is the same for both parts.
 
-In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 050; 0.1 ns later at the start than in 3.2):
+In test mode each reset port reaches the reset pins of its registers with no synchronizer, on every tree that it clears: ``core_rst_n`` on all three, ``rx_rst_n`` on ``rx_fclk`` and ``clk_core`` (the catch), ``apb_rst_n`` on ``clk_apb``. The tester may change a reset port only in this window after the rising edge of the test clock at the clock pins, which holds on every one of those trees at both corners (run 053; against 3.3 the window starts 0.2 ns later for ``core_rst_n`` and ``rx_rst_n`` and 0.1 ns earlier for ``apb_rst_n``):
 
 .. list-table::
    :header-rows: 1
@@ -742,18 +840,18 @@ In test mode each reset port reaches the reset pins of its registers with no syn
      - to
    * - ``core_rst_n``
      - ``clk_core``, ``rx_fclk``, ``clk_apb``
-     - 1.4 ns
+     - 1.6 ns
      - 10.2 ns
    * - ``rx_rst_n``
      - ``clk_core``, ``rx_fclk``
-     - 1.4 ns
+     - 1.6 ns
      - 10.2 ns
    * - ``apb_rst_n``
      - ``clk_apb``
-     - 0.7 ns
+     - 0.6 ns
      - 10.2 ns
 
-The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.329 ns slow and 0.576 ns fast, ``rx_fclk`` 0.656 and 0.277 ns, ``clk_apb`` 0.661 and 0.276 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
+The window is that of the other ports in shift, 0 to 10 ns after the clock edge as it reaches each tree (its mean arrival in sign-off's shift timing: ``clk_core`` 1.510 ns slow and 0.649 ns fast, ``rx_fclk`` 0.582 and 0.247 ns, ``clk_apb`` 0.561 and 0.230 ns), narrowed to the part common to the trees and corners and rounded inward to 0.1 ns. The shift constraints check each tree's registers in full against that tree's window, so a change inside the table's window meets the recovery and removal checks at every register. Release 1.2 timed ``rx_rst_n`` against the ``rx_fclk`` tree alone.
 
 .. list-table::
    :header-rows: 1
@@ -763,82 +861,82 @@ The window is that of the other ports in shift, 0 to 10 ns after the clock edge 
      - Lockup latches
      - First and last register
    * - 0
-     - 512
+     - 514
      - 1
-     - ``u_afe_capture.fall_bits[2]`` to ``u_coarse_correlator.lanes[11].lane_unit.sum[12]``
+     - ``u_afe_capture.fall_bits[0]`` to ``u_coarse_correlator.window[30][1]``
    * - 1
-     - 512
+     - 514
      - 0
-     - ``u_coarse_correlator.x_negative[13]`` to ``u_coarse_correlator.lanes[41].lane_unit.sum[9]``
+     - ``u_coarse_correlator.window[31][1]`` to ``u_coarse_correlator.lanes[23].lane_unit.sum[0]``
    * - 2
-     - 512
+     - 514
      - 0
-     - ``u_coarse_correlator.lanes[40].lane_unit.sum[9]`` to ``u_coarse_correlator.window[29][0]``
+     - ``u_coarse_correlator.lanes[24].lane_unit.sum[8]`` to ``u_coarse_correlator.lanes[16].lane_unit.sum[13]``
    * - 3
-     - 513
+     - 515
      - 0
-     - ``u_coarse_correlator.lanes[27].lane_unit.sum[8]`` to ``u_drift_tracker.gen_slot[28].stored_slope[10]``
+     - ``u_coarse_correlator.lanes[16].lane_unit.sum[14]`` to ``u_drift_tracker.gen_slot[31].stored_slope[10]``
    * - 4
-     - 512
+     - 514
      - 0
-     - ``u_drift_tracker.gen_slot[31].stored_slope[10]`` to ``u_drift_tracker.gen_slot[5].stored_slope[14]``
+     - ``u_drift_tracker.gen_slot[0].stored_slope[10]`` to ``u_tx_history.taps[0]``
    * - 5
-     - 512
+     - 514
      - 0
-     - ``u_drift_tracker.gen_slot[5].stored_slope[3]`` to ``u_interpolator.g_tap[5].product[12]``
+     - ``u_tx_history.taps[65]`` to ``u_coarse_correlator.magnitude_sum[15]``
    * - 6
-     - 512
+     - 514
      - 0
-     - ``u_tx_history.phase_dout[1]`` to ``u_tx_history.g_bank[5].write_data[6]``
+     - ``u_sequencer.result_qsum[8]`` to ``u_tx_decimator.gen_line[0].taps[2][7]``
    * - 7
-     - 513
+     - 515
      - 1
-     - ``u_tx_decimator.gen_line[3].taps[3][6]`` to ``u_apb_slave.pslverr``
+     - ``u_tx_decimator.gen_line[3].taps[2][7]`` to ``u_apb_slave.pready``
 
-The chains hold all 4,098 registers, 512 on each but chains 3 and 7, which hold 513, and are ordered by clock domain. They were stitched from 3.3's placement, so every chain has a new first and last register. The 66 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
+The chains hold all 4,114 registers, 514 on each but chains 3 and 7, which hold 515, and are ordered by clock domain. They were stitched from 3.4's placement, so every chain has a new first and last register. The 70 spare flops are on no chain. Chain 0 starts on the ``rx_fclk`` tree and passes to ``clk_core`` through a lockup latch, and chain 7 passes from ``clk_core`` to ``clk_apb`` through the other. Chains 1 to 6 hold ``clk_core`` registers only. Shift is timed at 25 MHz with the three trees clocked together, lockup latches included.
 
-Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.8 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
+Capture must clock one tree at a time. The functional paths between trees (for example from the APB slave to the control registers) are crossings that the functional mode bounds in delay but never checks for hold, and shift does not time them either. A capture pulse on two trees at once can therefore break hold by up to the difference of their insertion delays, about 0.95 ns between ``clk_core`` and ``clk_apb`` at the slow corner. Test patterns should pulse one clock domain per capture, or mask the registers that take data from another tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch, 21 for each supply. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (320 points on VDD, 289 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 050, with those of release 3.2 beside them, which are 3.1's (run 043), since sign-off does not see the fill.
+The block has one supply pair, VDD and VSS at 1.2 V nominal, on vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch, 21 for each supply. The chip is expected to cross them with horizontal TopMetal2 straps every 100 um for each supply, VDD at y = 25 + 100k um and VSS at y = 75 + 100k um from the block's lower edge, and sign-off feeds the block at exactly those crossings (320 points on VDD, 289 on VSS). Sign-off's power analysis runs the bench's sustained workload at each part's clock. The table gives its figures for run 053, with those of release 3.3 (run 050) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
+     - 3.4, 135 MHz
+     - 3.4, 115 MHz
      - 3.3, 135 MHz
      - 3.3, 115 MHz
-     - 3.2, 135 MHz
-     - 3.2, 115 MHz
    * - SRAM macros
      - 6.66 mW
      - 5.68 mW
      - 6.66 mW
      - 5.68 mW
    * - registers
+     - 10.47 mW
+     - 8.90 mW
      - 10.29 mW
      - 8.75 mW
-     - 10.27 mW
-     - 8.74 mW
    * - clock trees and clock gates
+     - 4.81 mW
+     - 4.10 mW
      - 4.45 mW
      - 3.79 mW
-     - 4.72 mW
-     - 4.03 mW
    * - other logic
+     - 4.06 mW
+     - 3.45 mW
      - 3.98 mW
      - 3.38 mW
-     - 4.03 mW
-     - 3.42 mW
    * - whole block, all from VDD and returned on VSS
+     - 26.00 mW
+     - 22.13 mW
      - 25.38 mW
      - 21.60 mW
-     - 25.69 mW
-     - 21.87 mW
 
-Release 3.3 draws 0.31 mW less than 3.2 at 135 MHz and 0.27 mW less at 115 MHz, most of it in the clock trees, built again from the new placement. In 3.1 the clock input buffer added 0.03 mW at both periods, all in the ``rx_fclk`` tree (0.46 against 0.43 mW at 135 MHz, 27 buffers against 26), since it switches the first level's 130 fF that the AFE's driver switched before. ``signoff/reports/power-135-043.txt`` and ``power-115-043.txt`` split 3.1's power of each part by unit and kind. At the real rates of the SRAMs' enables (see below) 3.1 drew 25.82 mW at 135 MHz and 21.98 mW at 115 MHz, and budgeted the block at those figures.
+Release 3.4 draws 0.62 mW more than 3.3 at 135 MHz and 0.53 mW more at 115 MHz. Over half of it is in the clock trees, built again from the new placement, which draw 0.36 and 0.31 mW more, most of that in the ``clk_core`` trunk. The registers draw 0.18 and 0.15 mW more, with the integrator's 16 new ones and four more spare flops, and other logic 0.08 and 0.07 mW more. ``signoff/reports/power-135-053.txt`` and ``power-115-053.txt`` split the power of each part by unit and kind, with the fill counted as grounded metal, where the ``clk_core`` trunk draws 3.08 mW at 135 MHz against 2.84 mW in 3.3. Release 3.3 drew 0.31 mW less than 3.2's 25.69 mW at 135 MHz and 0.27 mW less than its 21.87 mW at 115 MHz, most of it in the clock trees. In 3.1 the clock input buffer added 0.03 mW at both periods, all in the ``rx_fclk`` tree (0.46 against 0.43 mW at 135 MHz, 27 buffers against 26), since it switches the first level's 130 fF that the AFE's driver switched before. ``signoff/reports/power-135-043.txt`` and ``power-115-043.txt`` split 3.1's power of each part by unit and kind. At the real rates of the SRAMs' enables (see below) 3.1 drew 25.82 mW at 135 MHz and 21.98 mW at 115 MHz, and budgeted the block at those figures.
 
 On the narrow outline release 3.0 drew 0.27 mW less than 2.0 at 135 MHz (25.93 mW) and 0.23 mW less at 115 MHz (22.07 mW). The SRAM macros drew the same, the registers 0.18 mW less at 135 MHz and other logic 0.06 mW less, with 2.5% less wire in the units' nets by the placement's estimate (``signoff/reports/placement-040.txt``), and the clock trees about the same (``power-135-040.txt``, ``power-115-040.txt``).
 
@@ -848,4 +946,4 @@ Release 1.3 draws 1.07 mW more than the 21.21 mW of 1.2, and its SRAM macros dra
 
 At 115 MHz release 2.0 draws 0.21 mW less than the 22.28 mW of 1.4. The SRAM macros draw the same, and the registers and other logic stay within 0.05 mW of 1.4's. Most of the difference is in the clock trees, built again from the new placement, which draw 4.03 mW against 4.22 mW. The ``rx_fclk`` tree, with 25 buffers and an inverter against 30 buffers and an inverter, draws 0.30 mW against 0.48 mW, and the gated ``clk_core`` groups 1.25 mW against 1.33 mW, while the ``clk_core`` trunk, with 239 buffers against 202, draws 2.44 mW against 2.38 mW. The 62 spare flops' clock pins draw 0.30 mW (0.35 mW at 135 MHz). ``signoff/reports/power-135-034.txt`` and ``power-115-034.txt`` split run 032's power of each part in the same way, and ``power-026.txt`` that of 1.4.
 
-The static drop at that power is 2.22 mV, 0.19% of the supply, for the 135 MHz part and 1.89 mV, 0.16%, for the 115 MHz part, on the worse rail (VSS), from the feed points to every cell and macro supply pin (run 050; 0.12% and 0.10% in 3.2). It assumes that the chip holds those crossings at the supply's value, so 2.8% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.
+The static drop at that power is 0.85 mV, 0.07% of the supply, for the 135 MHz part and 0.72 mV, 0.06%, for the 115 MHz part, on the worse rail (VSS), from the feed points to every cell and macro supply pin (run 053; 0.19% and 0.16% in 3.3, 0.12% and 0.10% in 3.2). It assumes that the chip holds those crossings at the supply's value, so 2.9% of the 3% budget is left to the chip's straps, bumps and package above them. TopMetal2 is left free over the whole block. Where the chip's TopMetal2 straps are wider than 5 um and run beside each other for over 50 um they must keep 5 um apart (the kit's TM2.bR); the block draws nothing on TopMetal2, so that rule falls to the chip.

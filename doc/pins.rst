@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.py from the final layout of run 050; do not edit.
+.. Written by scripts/pin_table.py from the final layout of run 053; do not edit.
 
 .. list-table::
    :header-rows: 1

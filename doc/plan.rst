@@ -298,7 +298,7 @@ An update happens at edge ``u + 2`` when the error was valid, the paired referen
 - edge ``u + 1``: product ``P = e * g`` (29 bits signed);
 - edge ``u + 2``: ``phi = -s * P``; ``I <- sat48(I + rnd(phi * 2^16, KI))``; ``D <- clamp(D + rnd(phi, KP) + rnd(I_old, 16))``, where ``I_old`` is the integrator before this update.
 
-``rnd(phi, k)`` is the arithmetic shift rounded to nearest, halves up: ``(phi + 2^(k-1)) >>> k`` for ``k`` from 1 to 31, and ``phi`` itself for ``k = 0``. A plain shift rounds towards minus infinity, so every small negative ``phi`` would take one from the integrator and no small positive one would add one, and the loop would settle with a standing error that offsets that drift. The integral term ``rnd(phi * 2^16, KI)`` is ``phi * 2^(16 - KI)`` exactly for ``KI`` up to 16 and ``rnd(phi, KI - 16)`` above. The integrator keeps these 16 bits below ``D``'s last bit because an integrator that dropped them would ignore every update with ``|phi| < 2^(KI-1)``. After pull-in nearly every update is that small, and such an integrator stops at whatever value it holds, which the proportional term then balances with a standing error of a few phases. With the fraction the small updates accumulate, and the reference settles on the echo's phase. A residual of zero mean moves ``I`` and ``D`` only as a random walk: at ``KP = KI = 31`` the bench allows 20,000 cycles of it to move ``INTEG`` by at most 64 and ``D`` by at most 1/64 of a sample. In the RTL the rounding and the negation of each term go into its adder as one carry, and bit 15 of ``I_old`` is the delay adder's carry in, so the loop keeps its 10 cycles.
+``rnd(phi, k)`` is the arithmetic shift rounded to nearest, halves up: ``(phi + 2^(k-1)) >>> k`` for ``k`` from 1 to 31, and ``phi`` itself for ``k = 0``. A plain shift rounds towards minus infinity, so every small negative ``phi`` would take one from the integrator and no small positive one would add one, and the loop would settle with a standing error that offsets that drift. The integral term ``rnd(phi * 2^16, KI)`` is ``phi * 2^(16 - KI)`` exactly for ``KI`` up to 16 and ``rnd(phi, KI - 16)`` above. The integrator keeps these 16 bits below ``D``'s last bit because an integrator that dropped them would ignore every update with ``|phi| < 2^(KI-1)``. After pull-in nearly every update is that small, and such an integrator stops at whatever value it holds, which the proportional term then balances with a standing error of a few phases. With the fraction the small updates accumulate, and the reference settles within 1/16 of a sample of the echo. A residual of zero mean moves ``I`` and ``D`` only as a random walk: at ``KP = KI = 31`` the bench allows 20,000 cycles of it to move ``INTEG`` by at most 64 and ``D`` by at most 1/64 of a sample. In the RTL the rounding and the negation of each term go into its adder as one carry, and bit 15 of ``I_old`` is the delay adder's carry in, so the loop keeps its 10 cycles.
 
 ``KP`` and ``KI`` (0 to 31) are shifts from register LOOP. The integrator ``I`` is 48 bits signed in units of ``2^-16`` of ``D``'s last bit, ``sat48`` clamps it to ``-2^47`` and ``2^47 - 1``, and ALIGN clears all 48 bits. Register INTEG reads ``I[47:16]``, the integrator in units of ``D``'s last bit. ``s`` is the sign of the winning correlation, latched at ALIGN, unless CTRL.POL_OVR sets it from CTRL.POL. A clamped result sets the sticky CLAMP bit and asks the sequencer to re-acquire.
 

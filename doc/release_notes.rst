@@ -8,8 +8,8 @@ Release 3.4
 
 Release 3.4 mends the drift loop, for both speed grades, and is laid out again from synthesis on 3.3's floorplan, grid and fill. Both parts are signed off. It was built and released at commit 8d15775 by the release run 053 (``runs/053-release.rst``); runs 051 and 052 laid it out (``runs/051-integrator-fraction.rst``, ``runs/052-record.rst``).
 
-- Drift loop. The integrator keeps 16 fraction bits below the delay's last bit, 48 bits in all (specification, section Drift tracker). An update smaller than the delay's last bit now accumulates, so after pull-in the reference settles on the echo's phase, and a residual of zero mean moves the integrator and the delay only as a random walk. INTEG reads the integrator's upper 32 bits, in the same units as before. The integrator's rounding bit is the delay adder's carry in, so the loop keeps its 10 cycles.
-- Bench. ``tb/`` is the locked bench, whose model keeps the same fraction. Its twelve runs bring the lag test at phase 0 and the drift test at +150 ppm back into the release, and ``defaults`` runs after the register test and ends with the bias check. The unit benches model the 48-bit integrator, and ``make tracker-unit-fails`` adds two spoiled copies of it.
+- Drift loop. The integrator keeps 16 fraction bits below the delay's last bit, 48 bits in all (specification, section Drift tracker). An update smaller than the delay's last bit now accumulates, so after pull-in the reference settles within a phase of the echo (on its phase in nine of the release run's ten reads, one phase below in the tenth), and a residual of zero mean moves the integrator and the delay only as a random walk. INTEG reads the integrator's upper 32 bits, in the same units as before. The integrator's rounding bit is the delay adder's carry in, so the loop keeps its 10 cycles.
+- Bench. ``tb/`` is the locked bench, whose model keeps the same fraction. Its twelve runs bring the lag test at the bench's default receive phase and the drift test at +150 ppm back into the release, and ``defaults`` runs after the register test and ends with the bias check. The unit benches model the 48-bit integrator, and ``make tracker-unit-fails`` adds two spoiled copies of it.
 - Layout. Placement takes the buffers and inverters behind the tie cells out and gives every constant pin its tie cell before timing-driven placement. The first layout of the new RTL failed sign-off's slew limit on the ``RESET_B`` pins of nine DOUT registers, behind a tie cell's buffer tree that the flow's timer could not see (run 051). ``make compare-releases`` builds 3.3 from commit a10c6ed to its SHA-256 (``2bd2d92f20d0...``) and finds the outline, the pins, the macros and the grid equal; every other cell may have moved.
 - Figures. Setup +0.248 ns at 135 MHz and +0.924 ns at 115 MHz at the slow corner in sign-off (+0.230 and +0.923 ns with the fill as grounded metal, worst of the three sets), hold +0.075 ns in function and +0.125 ns in shift (+0.074 ns with the fill on the clock nets alone), ``clk_core`` insertion 1.850 ns and skew 0.527 ns, read clock offsets +0.127 to +0.242 ns, the AFE lanes at least 0.870 ns setup and 0.531 ns hold beyond the 0.2 ns, IR drop 0.07% and 0.06%, power 26.00 and 22.13 mW (26.52 and 22.57 mW with the fill). The kit's main and extra rules find nothing on the filled GDS, LVS passes, and the rules' run is open only on TopMetal2's density and the windows that reach into the notch, as in 3.3, with one window more on Metal4.
 - Verdicts. SIGNOFF PASS for both parts under the release bars, 30 checks each.
@@ -23,7 +23,7 @@ Release 3.3 corrects two faults of the function, for both speed grades, and is l
 
 - Drift loop. Both shifts of the loop update round to nearest, halves up (specification, section Drift tracker). The arithmetic shifts rounded towards minus infinity, so a residual of zero mean drove the integrator down by half an LSB per update and the reference settled about 0.6 sample below the echo. The rounding bit and the negation enter the adders as one carry, so the loop keeps its 10 cycles.
 - QUAL. Its reset value is 128, a peak-to-mean ratio of 8 over a full sweep (specification, section Qualification). At 64 the ratio of 16 rejected nearly every clean echo.
-- Bench. ``tb/`` is the locked bench, with the tests ``defaults`` and ``bias`` and a model that rounds both shifts. The sign-off command takes twelve bench runs at most, so the lag test at phase 0 and the drift test at +150 ppm run in an extra bench that coverage and mutants run but a release does not count. The unit benches' models round too, and ``make tracker-unit-fails`` adds two spoiled copies of the rounding.
+- Bench. ``tb/`` is the locked bench, with the tests ``defaults`` and ``bias`` and a model that rounds both shifts. The sign-off command takes twelve bench runs at most, so the lag test at the default receive phase and the drift test at +150 ppm run in an extra bench that coverage and mutants run but a release does not count. The unit benches' models round too, and ``make tracker-unit-fails`` adds two spoiled copies of the rounding.
 - Layout. The new RTL's first layouts left three lanes' capture registers up to 32 um from their buffers (the lanes spread over 7 to 8 ps, against 5) and one read register 44 um from its macro's pin (against 40): both had been left to the placer and held in 3.2 by chance. Placement now fixes each lane's capture registers above its input buffer and every read register at its pin, and keeps the site of ``rx_fclk``'s input buffer free for the clock input stage. ``make compare-releases`` builds 3.2 from commit 7e4cb6a to its SHA-256 (``32f9eb9afb5e...``) and finds the outline, the pins, the macros and the grid equal; every other cell may have moved.
 - Figures. Setup +0.279 ns at 135 MHz and +0.980 ns at 115 MHz at the slow corner in sign-off (+0.174 and +0.978 ns with the fill as grounded metal, worst of the three sets), hold +0.076 ns in function and +0.120 ns in shift (+0.062 ns with the fill on the clock nets alone), ``clk_core`` insertion 1.632 ns and skew 0.435 ns, read clock offsets +0.073 to +0.188 ns, the AFE lanes at least 0.907 ns setup and 0.422 ns hold beyond the 0.2 ns, IR drop 0.19% and 0.16%, power 25.38 and 21.60 mW (25.88 and 22.02 mW with the fill). The kit's main and extra rules find nothing on the filled GDS, LVS passes, and the rules' run is open only on TopMetal2's density and the windows that reach into the notch, as in 3.2.
 - Verdicts. SIGNOFF PASS for the 115 MHz part under the release bars. The 135 MHz part passed 26 checks, among them lock, record, goals, timing, DRC and LVS, and failed on the open items below.

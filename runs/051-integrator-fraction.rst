@@ -8,7 +8,7 @@ of 0.12 to 0.19 sample. The locked test ``defaults`` found the reference two or 
 of 16 seeds, and the 135 MHz part was not signed off. Commit 95e42c5 keeps 16 fraction bits below the
 integrator's last bit: ``I <- sat48(I + rnd(phi * 2^16, KI))`` and ``D <- clamp(D + rnd(phi, KP) + rnd(I_old,
 16))``, with bit 15 of ``I_old`` as the delay adder's carry in, so the loop keeps its 10 cycles. The bench is the
-locked one, whose model keeps the same fraction, with the twelve runs that bring the lag test at phase 0 and the
+locked one, whose model keeps the same fraction, with the twelve runs that bring the lag test at the bench's default receive phase and the
 drift test at +150 ppm back into the release.
 
 Bench before and after

@@ -30,7 +30,8 @@ parts under the release bars, the kit's whole rule set on the filled GDS and eve
    xcheck: no control output unknown after reset (RTL and final netlist)
 
 Both parts are signed off, the 135 MHz part for the first time since 3.2: the locked test ``defaults`` now finds
-the reference on the echo's phase at both periods, and gate-level simulation, coverage (99.6% of lines, 98.3% of
+the reference on the echo's phase in all five reads at 7.407 ns and in four of five at 8.695 ns, one phase
+(1/16 sample) below in the fifth, which the test allows, and gate-level simulation, coverage (99.6% of lines, 98.3% of
 branches) and mutants (28 of 30, 19 of 20, the same three survivors as in 3.3) pass for both. The rules' run is
 open on 21 density markers on the same seven rules as in 3.3, one more than there: Metal4's window at (400, 0)
 holds 24.71%, where 3.3's held 25.17%. Each has its figures in ``signoff/pending``. The main and extra rules
