@@ -89,6 +89,8 @@ proc port_clock {port clocks} {
 # Hold keeps the plain 50 ps there. The hold check of a half-cycle transfer lies at least 45% of a period from
 # its launch, so the duty cycle cannot bind it, while a pin's hold uncertainty also reaches the same-edge checks
 # at that pin, such as the removal check of the sample register's reset, where the duty cycle plays no part.
+# A pin's uncertainty replaces its clock's for setup and hold alike, so the 50 ps of hold is set on these pins
+# again, beside their setup figure.
 proc half_cycle_capture_pins {clock} {
     set pins {}
     foreach {from to} {-fall_clock -rise_clock -rise_clock -fall_clock} {
@@ -107,6 +109,7 @@ set half_cycle_pins [half_cycle_capture_pins rx_fclk]
 set duty_cycle_loss [expr {0.05 * $core_period}]
 if {[llength $half_cycle_pins]} {
     set_clock_uncertainty -setup [expr {0.26 + $duty_cycle_loss}] $half_cycle_pins
+    set_clock_uncertainty -hold 0.05 $half_cycle_pins
 }
 
 # AFE lanes

@@ -240,7 +240,7 @@ The plan was reviewed before design work by reviewers who had only the statement
    * - T1
      - The functional SDC put the duty-cycle term on the hold uncertainty of the half-cycle capture pins as well (0.05 ns plus 5% of the period). A pin's hold uncertainty also reaches its same-edge checks, such as the removal check of the sample register's reset, and it is 0.065 ns larger at 115 MHz than at 135 MHz, where the layout's hold repair ran. So closing at 7.407 ns did not close every hold check of the 115 MHz part, against the specification's claim.
      - moderate
-     - The duty cycle stays on setup only. The hold check of a half-cycle transfer lies at least 45% of a period from its launch, so the duty cycle cannot bind it. The layout was built again with that constraint, and the specification's section Speed grades says why closing at 135 MHz now covers the 115 MHz part.
+     - The duty cycle stays on setup only, and the capture pins keep the plain 50 ps of hold uncertainty, which the constraints set on them beside the setup figure. The hold check of a half-cycle transfer lies at least 45% of a period from its launch, so the duty cycle cannot bind it. The layout was built again with that constraint, and the specification's section Speed grades says why closing at 135 MHz now covers the 115 MHz part.
      - sign-off of both parts on the one layout, runs 029, 032 and 034; run 028 (with the first constraint) shows the difference
    * - T2
      - The SRAM read table's clock offset (+0.12 ns) did not follow from the text (about 0.08 ns), so the 0.23 ns slack looked 0.1 ns too high.

@@ -463,7 +463,7 @@ The kit's scan flops check setup and hold on both data inputs whatever ``SCE`` s
 
 Reset ports in shift. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches the reset pins of its registers directly, on every tree that it clears: ``core_rst_n`` the core registers, the FIFO write side's synchronizer on ``rx_fclk`` and the APB side's on ``clk_apb``, ``rx_rst_n`` the capture and FIFO write side on ``rx_fclk`` and the catch on ``clk_core``, and ``apb_rst_n`` the APB side. The tester changes a reset port only in the window of the other ports, 0 to 10 ns after the test clock's rising edge as it reaches each of those trees (their mean arrival). The shift constraints therefore give each reset port one input delay for each tree that it meets, found by a walk from the port through the reset nets' buffer trees, and check each in full at that tree's registers only. At another tree's registers the path is bounded to the 40 ns period, with no removal check. The integration notes give the window at the pins.
 
-``rx_fclk`` is declared with a 50% waveform. Its 45 to 55% duty cycle matters only on the internal half-cycle transfers from the falling-edge capture register to rising-edge registers, which get an extra 5% of the period (0.435 ns at 115 MHz, 0.370 ns at 135 MHz) of setup uncertainty. Only transfers into a register's ``D`` pin count, so that a scan chain link between edges does not give a capture register's pin path the extra uncertainty. The pin window does not depend on the duty cycle.
+``rx_fclk`` is declared with a 50% waveform. Its 45 to 55% duty cycle matters only on the internal half-cycle transfers from the falling-edge capture register to rising-edge registers, which get an extra 5% of the period (0.435 ns at 115 MHz, 0.370 ns at 135 MHz) of setup uncertainty. Their hold uncertainty stays at the plain 50 ps. A pin's uncertainty replaces its clock's for setup and hold alike, so the constraints set both figures on those capture pins. Only transfers into a register's ``D`` pin count, so that a scan chain link between edges does not give a capture register's pin path the extra uncertainty. The pin window does not depend on the duty cycle.
 
 AFE window. Each lane is valid from 1.3 ns before to 1.1 ns after every ``rx_fclk`` edge at the pins, and every lane must keep 0.2 ns of margin on each side. Stated against ``rx_fclk`` at its pin as delays from the opposite edge:
 
@@ -529,6 +529,10 @@ One functional SDC serves both parts. It reads the period from the variable ``CO
      - 0.26 ns plus ``0.05 T``
      - 0.695 ns
      - 0.630 ns
+   * - hold uncertainty on half-cycle ``rx_fclk`` transfers
+     - 0.05 ns
+     - 0.05 ns
+     - 0.05 ns
    * - ``test_mode`` and ``scan_en`` in func, scan ports in func
      - ``T / 2`` (scan ports: half their own clock's period)
      - 4.3475 ns
@@ -542,7 +546,7 @@ The shift constraints do not depend on the part. The bench runs each part at its
 
 ``rx_fclk`` and ``clk_apb`` share no path: the scan chains run through the ``rx_fclk`` registers first, then ``clk_core``'s, then ``clk_apb``'s, so no chain link joins the two, and no functional path does.
 
-Closing the layout at 7.407 ns closes the 115 MHz part too, because every check is at least as hard at 135 MHz. Setup and the bounds scale with the period, and no hold or removal check gets harder with a longer one. The duty-cycle term would have been the exception: up to 2.0's first layout (run 028) it was also added to the hold uncertainty of the half-cycle capture pins, where it reached same-edge checks such as the removal check of the sample register's reset and was 0.065 ns larger at 115 MHz than at the 135 MHz that hold repair worked to. The hold check of a half-cycle transfer lies at least 45% of a period from its launch, so the duty cycle cannot bind it, and the term is now on setup alone. Sign-off of both parts on the one layout shows the result.
+Closing the layout at 7.407 ns closes the 115 MHz part too, because every check is at least as hard at 135 MHz. Setup and the bounds scale with the period, and no hold or removal check gets harder with a longer one. The duty-cycle term would have been the exception: up to 2.0's first layout (run 028) it was also added to the hold uncertainty of the half-cycle capture pins, where it reached same-edge checks such as the removal check of the sample register's reset and was 0.065 ns larger at 115 MHz than at the 135 MHz that hold repair worked to. The hold check of a half-cycle transfer lies at least 45% of a period from its launch, so the duty cycle cannot bind it, and the term is now on setup alone, while those pins keep the plain 50 ps of hold. Sign-off of both parts on the one layout shows the result.
 
 Clock-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
