@@ -1,16 +1,16 @@
-# The new release's layout against release 3.3's: the outline, the ports' names, pin layers, shapes and places,
-# the macros and the grid must stay, and every cell added, removed, moved or resized is counted. Release 3.4 is
-# laid out again from synthesis, since its RTL changed, so no stage's file is held to 3.3's; rtl/ and tb/ may
-# differ from 3.3's in the files of RELEASE_CHANGES alone.
-PREVIOUS_RELEASE := 3.3
-PREVIOUS_COMMIT := a10c6ed
+# The new release's layout against release 3.4's: the outline, the ports' names, pin layers, shapes and places,
+# the macros and the grid must stay, and every cell added, removed, moved or resized is counted. Release 3.5
+# changes the functional constraints alone, so every stage's file is held to 3.4's and rtl/ and tb/ may not
+# differ from 3.4's at all.
+PREVIOUS_RELEASE := 3.4
+PREVIOUS_COMMIT := 8d15775
 PREVIOUS_TARGET := eco
 COMPARE_MODE := 1
 PREVIOUS := build/release-$(PREVIOUS_RELEASE)
 PREVIOUS_DEF := $(PREVIOUS)/build/$(DESIGN)/eco.def
 PREVIOUS_SHA256 := eco/release-$(PREVIOUS_RELEASE).sha256
-UNCHANGED_STAGES :=
-RELEASE_CHANGES := rtl/drift_tracker.sv tb/dalry_eca_tb.sv tb/dalry_eca_tb_tests.svh tb/eca_model_pkg.sv
+UNCHANGED_STAGES := place.def cts.def route.def clock_input.def eco.def
+RELEASE_CHANGES :=
 
 # The previous release from its own commit in a checkout of its own. Its router repeats the layout byte for byte
 # only at six threads, so THREADS does not apply. The inner make is a plain make with this make's flags and
@@ -62,8 +62,9 @@ fill_added = test -s $(1) || { echo "FAIL: no list of fill shapes at $(1)"; exit
 
 # The same on spoiled inputs, each of which must fail: two copies of the new layout, one with the first signal
 # pin's shape twice as wide and one with the two lowest pins of the right edge swapped; the source check with
-# the last file of RELEASE_CHANGES left out; and, where stages are held, their files with one byte changed in
-# the last of them
+# the last file of RELEASE_CHANGES left out, or with the top's RTL listed where no file is; and, where stages
+# are held, their files with one byte changed in the last of them
+SPOILED_CHANGES := $(if $(RELEASE_CHANGES),$(filter-out $(lastword $(RELEASE_CHANGES)),$(RELEASE_CHANGES)),rtl/$(DESIGN).sv)
 compare-releases-fails: previous-release $(FINAL).def
 	@mkdir -p $(REPORTS)
 	python3 scripts/spoil_def.py --widen-pin $(FINAL).def $(BUILD)/release_spoiled_pin.def
@@ -73,7 +74,7 @@ compare-releases-fails: previous-release $(FINAL).def
 	! $(call compare_layouts,$(PREVIOUS_DEF),$(BUILD)/release_spoiled_order.def,$(REPORTS)/compare_releases_spoiled_order.txt,$(COMPARE_MODE))
 	grep '^FAIL pins' $(REPORTS)/compare_releases_spoiled_order.txt
 	rm -f $(BUILD)/release_spoiled_pin.def $(BUILD)/release_spoiled_order.def
-	! ( $(call source_changes,$(filter-out $(lastword $(RELEASE_CHANGES)),$(RELEASE_CHANGES))) ) > $(REPORTS)/compare_releases_spoiled_sources.txt
+	! ( $(call source_changes,$(SPOILED_CHANGES)) ) > $(REPORTS)/compare_releases_spoiled_sources.txt
 	grep '^FAIL: rtl/ and tb/ differ' $(REPORTS)/compare_releases_spoiled_sources.txt
 ifneq ($(UNCHANGED_STAGES),)
 	rm -rf $(BUILD)/release_spoiled_stages && mkdir -p $(BUILD)/release_spoiled_stages
