@@ -1,7 +1,19 @@
 Dalry-ECA integration notes
 ===========================
 
-These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.4 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide, filled to the kit's density rules. Release 3.4 is signed off for both parts (section Changes in release 3.4). Every figure here is for the one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from the release run 053. Sign-off's own timing and power do not see the fill, and the figures given with the fill count it as grounded metal (section Fill). Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+These notes are for the chip team that places ``dalry_eca`` beside the AFE, the transmit encoder and the echo canceller. Release 3.5 comes in two speed grades, a 115 MHz part and a 135 MHz part, which differ only in the ``clk_core`` and ``rx_fclk`` period and share one layout, on an outline at most 1,600 um wide, filled to the kit's density rules. Release 3.5 is signed off for both parts (section Changes in release 3.5), on release 3.4's layout. Every figure here is for the one layout, and a figure that depends on the period is given for each part. Unless stated otherwise, the figures come from the release run 053 of 3.4, and the release run 054 of 3.5 gave the same figures. Sign-off's own timing and power do not see the fill, and the figures given with the fill count it as grounded metal (section Fill). Ports and registers are in the interface document (*Dalry-ECA interface*), and the function, clocks, resets and speed grades in the specification (*Dalry-ECA specification*).
+
+Changes in release 3.5
+----------------------
+
+Release 3.5 changes the functional constraints alone and keeps 3.4's layout byte for byte. Both parts are signed off. The release run 054 gave SIGNOFF PASS for the 135 MHz and the 115 MHz part on the filled GDS, 30 checks each, and every own check passed.
+
+For the chip:
+
+- Constraints. In both parts' functional SDC the six ``u_afe_capture.sample`` registers that capture from the falling-edge ``rx_fclk`` registers now carry 50 ps of hold uncertainty on their clock pins, beside the setup figure that includes the duty cycle. In 3.4 those pins had a setup figure alone, which replaced ``rx_fclk``'s uncertainty for hold too, so their hold and removal checks were timed with none. A chip-level timing run that reads the hand-off SDCs now times them with the specification's 50 ps. Their least slack is 0.373 ns, the removal check of ``u_afe_capture.sample[2]``'s reset at the fast corner with the fill as grounded metal, 50 ps below 3.4's figure.
+- Layout, masks and fill. Unchanged. ``make compare-releases`` rebuilds 3.4 from commit 8d15775 to its SHA-256 and finds every stage's file equal, and ``rtl/`` and ``tb/`` equal 3.4's.
+- Views. The LEF, the netlist, the shift SDC and the Liberty models equal 3.4's. The functional SDCs differ in the six hold lines alone, and the GDS and SPEF in their time stamps alone.
+- Figures. Sign-off and every own check give 3.4's figures, which the sections below state.
 
 Changes in release 3.4
 ----------------------

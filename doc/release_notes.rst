@@ -3,6 +3,19 @@ Release notes
 
 Each release of Dalry-ECA is built from its own commit, and its run records stay in ``runs/``. The newest release comes first. Section Building an earlier release says how to build each one.
 
+Release 3.5
+-----------
+
+Release 3.5 corrects the functional constraints of both speed grades and keeps 3.4's layout. Both parts are signed off. It was built and released at commit dc8c5e3 by the release run 054 (``runs/054-release.rst``).
+
+- Constraints. The six sample registers that capture the half-cycle transfers from the falling-edge ``rx_fclk`` registers carry the duty cycle's extra setup uncertainty on their clock pins. A pin's uncertainty replaces its clock's for setup and hold alike, and 3.4 gave those pins a setup figure alone, so their hold and removal checks ran with no uncertainty instead of the specification's 50 ps. The constraints now set 50 ps of hold on the same pins (specification, section Clocks and modes). Their checks lose exactly 50 ps and keep at least 0.373 ns (removal of ``u_afe_capture.sample[2]``'s reset at the fast corner, with the fill as grounded metal).
+- Layout. Placed and routed again from synthesis with the new constraints, it is 3.4's byte for byte: ``make compare-releases`` builds 3.4 from commit 8d15775 to its SHA-256 (``d943426d8da3...``) and finds ``place.def``, ``cts.def``, ``route.def``, ``clock_input.def`` and ``eco.def`` equal, and the fill list is 3.4's (``1696b47b5e6d...``). ``rtl/`` and ``tb/`` equal 3.4's.
+- Views. The functional SDCs of both parts gain the six hold lines. The LEF, the netlist, the shift SDC and every Liberty model equal 3.4's, and the GDS and SPEF differ from 3.4's in their time stamps alone.
+- Figures. Every figure of sign-off's reports and of the own checks is 3.4's: setup +0.248 ns at 135 MHz and +0.924 ns at 115 MHz, hold +0.075 ns in function and +0.125 ns in shift, power 26.00 and 22.13 mW. The worst hold paths lie elsewhere, so the change moves no worst figure.
+- Verdicts. SIGNOFF PASS for both parts under the release bars, 30 checks each.
+
+Not run, or not shown, at 3.5: the same as at 3.4. Still weak: the same items as at 3.4.
+
 Release 3.4
 -----------
 
@@ -191,6 +204,11 @@ Every release is built from its commit in a checkout of its own: ``git worktree 
      - Release run
      - Commit with its README and records
      - Last stage of its layout
+   * - 3.5
+     - dc8c5e3
+     - 054
+     - the commits after it (the README, release notes, integration notes and run 054's record)
+     - ``make fill`` (``build/dalry_eca/final.gds``, on ``eco.def`` SHA-256 ``d943426d8da3...``)
    * - 3.4
      - 8d15775
      - 053

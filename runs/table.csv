@@ -52,3 +52,4 @@ run,stage,lanes,wns_ns,tns_ns,worst_setup_slack_ns,worst_hold_slack_ns,overflow,
 051,signoff,48,0.000,0.000,0.202,0.085,0,,55.4,1296582,,"new RTL (the integrator's 16 fraction bits) laid out from synthesis with 3.3's scripts: bench before the change 4 of 12 runs pass at 8.695 ns, after 12 of 12 at both periods; own checks passed (skew 0.383 ns, lanes within 4 ps); sign-off of the 135 MHz part failed electrical on a tie cell's buffer tree that the flow's timer cannot see (9 RESET_B pins at up to 2.558 ns against 2.507)"
 052,signoff,48,0.000,0.000,0.248,0.075,0,,55.5,1297794,34189,"every constant pin on a tie cell of its own before timing-driven placement (9f05ab8), eco.def d943426d8da3..., fill list 1696b47b5e6d...: figures recorded with --record for both parts, every recorded check passed (electrical 19 of 19), gate-level, coverage and mutants of the 135 MHz part passed; own checks passed (skew 0.527 ns, read offsets up to +0.242 ns, lanes within 4 ps); power 26.00 / 22.13 mW"
 053,signoff,48,0.000,0.000,0.248,0.075,0,21,55.5,1297794,34189,"release 3.4: make signoff with --release from a clean clone at 8d15775; layout identical to 052 (eco.def d943426d8da3..., fill list 1696b47b5e6d...); SIGNOFF PASS for the 135 MHz part and for the 115 MHz part (30 checks each); the rules' run SIGNOFF PARTIAL with only signoff/pending's 21 density markers open; every own check passed; power 26.00 / 22.13 mW, 26.52 / 22.57 mW with the fill"
+054,signoff,48,0.000,0.000,0.248,0.075,0,21,55.5,1297794,34189,"release 3.5: make signoff with --release from a clean clone at dc8c5e3; the functional constraints give the six half-cycle rx_fclk capture pins 50 ps of hold uncertainty beside their setup figure; layout identical to 053 (eco.def d943426d8da3..., fill list 1696b47b5e6d...) and every stage held to release 3.4 by make compare-releases; SIGNOFF PASS for the 135 MHz part and for the 115 MHz part (30 checks each) with 053's figures; the rules' run SIGNOFF PARTIAL with only signoff/pending's 21 density markers open; every own check passed"
